@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x64.sv : simulation model of the 256x64 bank macro
+// ----------------------------------------------------------------------------
+
+// A read of the row written in the same cycle returns the old word, and
+// rd_out keeps its last value while ce_in is low.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
