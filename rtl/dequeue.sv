@@ -1,0 +1,416 @@
+// ----------------------------------------------------------------------------
+// dequeue.sv : head removal pipeline and output queues
+// ----------------------------------------------------------------------------
+
+module dequeue
+  import corridor_tm_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+
+  // Stage 0 bundle from the scheduler
+  input  logic                     stage0_valid,
+  input  logic                     stage0_drop,
+  input  bearer_t                  stage0_bearer,
+  input  cell_t                    stage0_cell,
+  input  slice_t                   stage0_slice,
+  input  entry_t                   stage0_entry,
+  input  logic [TIMER_BITS-1:0]    stage0_timer,
+
+  // Table words in stage 1
+  input  entry_t                   deq_table_head,
+  input  logic [COUNT_BITS-1:0]    deq_table_dequeue_count,
+  input  logic [COUNT_BITS-1:0]    deq_table_enqueue_count,
+  input  logic [QUANTUM_BITS-1:0]  deq_table_quantum,
+  input  logic [DEFICIT_BITS-1:0]  deq_table_deficit,
+
+  // Table writes in stage 2
+  output logic                     deq_table_write_valid,
+  output bearer_t                  deq_table_write_bearer,
+  output entry_t                   deq_table_write_head,
+  output logic [COUNT_BITS-1:0]    deq_table_write_count,
+  output logic                     deq_table_write_deficit_valid,
+  output logic [DEFICIT_BITS-1:0]  deq_table_write_deficit,
+
+  // Enqueue stage 2
+  input  logic                     notify_valid,
+  input  bearer_t                  notify_bearer,
+
+  // Descriptor store
+  output logic                     deq_read_valid,
+  output entry_t                   deq_read_entry,
+  input  logic [WORD_BITS-1:0]     deq_read_word,
+  output logic                     release_valid,
+  output entry_t                   release_entry,
+
+  // Scheduler
+  output logic                     verdict_valid,
+  output bearer_t                  verdict_bearer,
+  output logic                     verdict_empty,
+  output logic                     charge_valid,
+  output bearer_t                  charge_bearer,
+  output cell_t                    charge_cell,
+  output slice_t                   charge_slice,
+  output logic [LENGTH_BITS-1:0]   charge_length,
+  output logic                     charge_turn_end,
+  output logic                     rlc_room,
+
+  // Sweep
+  input  logic [STAMP_BITS-1:0]    now,
+  output logic                     drop_done_valid,
+  output bearer_t                  drop_done_bearer,
+  output logic                     discard_room,
+
+  // RLC port
+  output logic                     rlc_valid,
+  input  logic                     rlc_ready,
+  output logic [HANDLE_BITS-1:0]   rlc_handle,
+  output logic [LENGTH_BITS-1:0]   rlc_length,
+  output bearer_t                  rlc_bearer,
+  output cell_t                    rlc_cell,
+
+  // Discard report port
+  output logic                     discard_valid,
+  input  logic                     discard_ready,
+  output logic [HANDLE_BITS-1:0]   discard_handle,
+  output bearer_t                  discard_bearer
+);
+
+  localparam int SUM_BITS = DEFICIT_BITS + 2;
+
+  typedef logic signed [SUM_BITS-1:0] sum_t;
+
+  // ---------------------------------------------------------------------------
+  // Stage 1 registers
+  // ---------------------------------------------------------------------------
+
+  logic                  stage1_valid;
+  logic                  stage1_drop;
+  bearer_t               stage1_bearer;
+  cell_t                 stage1_cell;
+  slice_t                stage1_slice;
+  entry_t                stage1_entry;
+  logic [TIMER_BITS-1:0] stage1_timer;
+  logic                  stage1_repeat;
+  logic                  stage1_enqueued_before;
+
+  logic                  stage2_valid;
+  bearer_t               stage2_bearer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1_valid           <= 1'b0;
+      stage1_repeat          <= 1'b0;
+      stage1_enqueued_before <= 1'b0;
+    end else begin
+      stage1_valid           <= stage0_valid;
+      stage1_repeat          <= stage0_valid && stage2_valid && (stage0_bearer == stage2_bearer);
+      stage1_enqueued_before <= notify_valid && (notify_bearer == stage0_bearer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_drop   <= stage0_drop;
+    stage1_bearer <= stage0_bearer;
+    stage1_cell   <= stage0_cell;
+    stage1_slice  <= stage0_slice;
+    stage1_entry  <= stage0_entry;
+    stage1_timer  <= stage0_timer;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: head, counts and verdict
+  // ---------------------------------------------------------------------------
+
+  // Values left by the pass two cycles ahead, for a repeated pass
+  entry_t                   head_register;
+  entry_t                   given_head;
+  logic                     forward_advanced;
+  logic [COUNT_BITS-1:0]    forward_count;
+  logic [DEFICIT_BITS-1:0]  forward_deficit;
+
+  entry_t                   head;
+  logic [COUNT_BITS-1:0]    dequeue_count;
+  logic [DEFICIT_BITS-1:0]  deficit;
+  logic [COUNT_BITS-1:0]    held;
+  logic                     enqueued_now;
+  logic                     was_empty;
+  logic                     left_empty;
+  logic                     cancel;
+  sum_t                     deficit_renewed;
+
+  // A repeated pass takes the head register when the earlier pass removed its
+  // head and the head it was given otherwise. Both selects are registered, so
+  // the bank address sees only multiplexers after the head register.
+  always_comb begin
+    if (!stage1_repeat) begin
+      head = deq_table_head;
+    end else if (forward_advanced) begin
+      head = head_register;
+    end else begin
+      head = given_head;
+    end
+  end
+
+  assign dequeue_count = stage1_repeat ? forward_count : deq_table_dequeue_count;
+  assign deficit       = stage1_repeat ? forward_deficit : deq_table_deficit;
+
+  assign deq_read_valid = stage1_valid;
+  assign deq_read_entry = head;
+
+  // Enqueues of this bearer in enqueue stage 2 now and one cycle ago are not
+  // yet in the copy of the enqueue count that stage 0 read.
+  assign enqueued_now = notify_valid && (notify_bearer == stage1_bearer);
+  assign held         = deq_table_enqueue_count - dequeue_count;
+
+  always_comb begin
+    case ({enqueued_now, stage1_enqueued_before})
+      2'b00: begin
+        was_empty  = (held == '0);
+        left_empty = (held == '0) || (held == COUNT_BITS'(1));
+      end
+      2'b11: begin
+        was_empty  = 1'b0;
+        left_empty = 1'b0;
+      end
+      default: begin
+        was_empty  = 1'b0;
+        left_empty = (held == '0);
+      end
+    endcase
+  end
+
+  // A drop stands only while the bearer holds descriptors and the entry is
+  // still its head
+  assign cancel = was_empty || (stage1_drop && (head != stage1_entry));
+
+  assign verdict_valid  = stage1_valid && !stage1_drop;
+  assign verdict_bearer = stage1_bearer;
+  assign verdict_empty  = left_empty;
+
+  assign deficit_renewed = sum_t'(signed'(deficit)) + sum_t'(deq_table_quantum);
+
+  // Expiry window of a drop. A head stamped inside [oldest, now] is still
+  // fresh, so stage 2 needs two compares against registers instead of a
+  // subtraction on the bank word. A timer of 0 gives a window of every stamp.
+  // The window trails the current time by one cycle, which can only keep a
+  // head a little longer.
+  logic [STAMP_BITS-1:0] fresh_oldest;
+
+  assign fresh_oldest = now - STAMP_BITS'(stage1_timer) + 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // Stage 2 registers
+  // ---------------------------------------------------------------------------
+
+  logic                     stage2_drop;
+  logic                     stage2_cancel;
+  logic                     stage2_left_empty;
+  cell_t                    stage2_cell;
+  slice_t                   stage2_slice;
+  entry_t                   stage2_head;
+  logic [COUNT_BITS-1:0]    stage2_count;
+  logic [COUNT_BITS-1:0]    stage2_count_next;
+  logic [DEFICIT_BITS-1:0]  stage2_deficit;
+  sum_t                     stage2_deficit_renewed;
+  logic [QUANTUM_BITS-1:0]  stage2_quantum;
+  logic [STAMP_BITS-1:0]    stage2_fresh_oldest;
+  logic [STAMP_BITS-1:0]    stage2_fresh_newest;
+  logic                     stage2_fresh_wraps;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_drop            <= stage1_drop;
+    stage2_cancel          <= cancel;
+    stage2_left_empty      <= left_empty;
+    stage2_bearer          <= stage1_bearer;
+    stage2_cell            <= stage1_cell;
+    stage2_slice           <= stage1_slice;
+    stage2_head            <= head;
+    stage2_count           <= dequeue_count;
+    stage2_count_next      <= dequeue_count + 1'b1;
+    stage2_deficit         <= deficit;
+    stage2_deficit_renewed <= deficit_renewed;
+    stage2_quantum         <= deq_table_quantum;
+    stage2_fresh_oldest    <= fresh_oldest;
+    stage2_fresh_newest    <= now;
+    stage2_fresh_wraps     <= (fresh_oldest > now);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: word, drop test and bearer deficit
+  // ---------------------------------------------------------------------------
+
+  desc_word_t               word;
+  logic                     after_oldest;
+  logic                     before_newest;
+  logic                     fresh;
+  logic                     expired;
+  logic                     active;
+  logic                     emit_pick;
+  logic                     emit_drop;
+  logic                     advanced;
+  sum_t                     spent;
+  sum_t                     renewed;
+  logic                     turn_end;
+  logic [DEFICIT_BITS-1:0]  renewed_clamped;
+  logic [DEFICIT_BITS-1:0]  deficit_next;
+  logic [COUNT_BITS-1:0]    count_next;
+
+  assign word          = desc_word_t'(deq_read_word);
+  assign after_oldest  = (word.arrival >= stage2_fresh_oldest);
+  assign before_newest = (word.arrival <= stage2_fresh_newest);
+  assign fresh         = stage2_fresh_wraps ? (after_oldest || before_newest)
+                                            : (after_oldest && before_newest);
+  assign expired       = !fresh;
+
+  assign active    = stage2_valid && !stage2_cancel;
+  assign emit_pick = active && !stage2_drop;
+  assign emit_drop = active && stage2_drop && expired;
+  assign advanced  = emit_pick || emit_drop;
+
+  // The turn ends once the deficit is spent, and the next quantum is added at
+  // once. A long run of small quanta is held at the most negative deficit.
+  assign spent    = sum_t'(signed'(stage2_deficit)) - sum_t'(word.length);
+  assign renewed  = stage2_deficit_renewed - sum_t'(word.length);
+  assign turn_end = (spent <= 0);
+
+  assign renewed_clamped = (renewed < sum_t'(-(2 ** (DEFICIT_BITS - 1))))
+                         ? DEFICIT_BITS'(1 << (DEFICIT_BITS - 1))
+                         : renewed[DEFICIT_BITS-1:0];
+
+  always_comb begin
+    if (stage2_left_empty) begin
+      deficit_next = DEFICIT_BITS'(stage2_quantum);
+    end else if (turn_end) begin
+      deficit_next = renewed_clamped;
+    end else begin
+      deficit_next = spent[DEFICIT_BITS-1:0];
+    end
+  end
+
+  assign count_next = advanced ? stage2_count_next : stage2_count;
+
+  // Table writes
+  assign deq_table_write_valid         = active;
+  assign deq_table_write_bearer        = stage2_bearer;
+  assign deq_table_write_head          = advanced ? word.next : stage2_head;
+  assign deq_table_write_count         = count_next;
+  assign deq_table_write_deficit_valid = stage2_valid && !stage2_drop;
+  assign deq_table_write_deficit       = deficit_next;
+
+  // Store and scheduler
+  assign release_valid = advanced;
+  assign release_entry = stage2_head;
+
+
+  assign charge_valid    = emit_pick;
+  assign charge_bearer   = stage2_bearer;
+  assign charge_cell     = stage2_cell;
+  assign charge_slice    = stage2_slice;
+  assign charge_length   = word.length;
+  assign charge_turn_end = emit_pick && turn_end;
+
+  assign drop_done_valid  = stage2_valid && stage2_drop;
+  assign drop_done_bearer = stage2_bearer;
+
+  // Forwarding to a repeated pass
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward_advanced <= 1'b0;
+    end else if (stage2_valid) begin
+      forward_advanced <= advanced;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      head_register   <= word.next;
+      given_head      <= stage2_head;
+      forward_count   <= count_next;
+      forward_deficit <= stage2_drop ? stage2_deficit : deficit_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output queues
+  // ---------------------------------------------------------------------------
+
+  localparam int LEVEL_BITS = $clog2(RLC_QUEUE_DEPTH + 2);
+  localparam int DISCARD_LEVEL_BITS = $clog2(DISCARD_QUEUE_DEPTH + 2);
+  localparam int RLC_WIDTH = HANDLE_BITS + LENGTH_BITS + BEARER_BITS + CELL_BITS;
+  localparam int DISCARD_WIDTH = HANDLE_BITS + BEARER_BITS;
+
+  logic [LEVEL_BITS-1:0]         rlc_level;
+  logic [DISCARD_LEVEL_BITS-1:0] discard_level;
+
+  output_queue #(
+    .WIDTH (RLC_WIDTH),
+    .DEPTH (RLC_QUEUE_DEPTH)
+  ) u_rlc_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push_valid (emit_pick),
+    .push_data  ({word.handle, word.length, stage2_bearer, stage2_cell}),
+    .out_valid  (rlc_valid),
+    .out_ready  (rlc_ready),
+    .out_data   ({rlc_handle, rlc_length, rlc_bearer, rlc_cell}),
+    .level      (rlc_level)
+  );
+
+  output_queue #(
+    .WIDTH (DISCARD_WIDTH),
+    .DEPTH (DISCARD_QUEUE_DEPTH)
+  ) u_discard_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push_valid (emit_drop),
+    .push_data  ({word.handle, stage2_bearer}),
+    .out_valid  (discard_valid),
+    .out_ready  (discard_ready),
+    .out_data   ({discard_handle, discard_bearer}),
+    .level      (discard_level)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Queue room
+  // ---------------------------------------------------------------------------
+
+  // Room is promised for a decision in the next cycle. Every pass that may
+  // still push is counted, including the one that the previous room allowed,
+  // and pops are ignored to keep the port ready off this path.
+  logic [4:0] rlc_claimed;
+  logic [4:0] discard_claimed;
+
+  assign rlc_claimed = 5'(rlc_level)
+                     + 5'(stage2_valid && !stage2_drop)
+                     + 5'(stage1_valid && !stage1_drop)
+                     + 5'(stage0_valid && !stage0_drop)
+                     + 5'(rlc_room)
+                     + 5'd1;
+
+  assign discard_claimed = 5'(discard_level)
+                         + 5'(stage2_valid && stage2_drop)
+                         + 5'(stage1_valid && stage1_drop)
+                         + 5'(stage0_valid && stage0_drop)
+                         + 5'(discard_room)
+                         + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rlc_room     <= 1'b0;
+      discard_room <= 1'b0;
+    end else begin
+      rlc_room     <= (rlc_claimed <= 5'(RLC_QUEUE_DEPTH + 1));
+      discard_room <= (discard_claimed <= 5'(DISCARD_QUEUE_DEPTH + 1));
+    end
+  end
+
+endmodule
