@@ -1,0 +1,1049 @@
+// ----------------------------------------------------------------------------
+// scheduler.sv : cell, slice and bearer pick for dequeue
+// ----------------------------------------------------------------------------
+
+module scheduler
+  import corridor_tm_pkg::*;
+#(
+  parameter int SLICES_PER_CELL = 8
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          init_done,
+
+  // MAC grant port
+  input  logic                          mac_grant_valid,
+  input  logic [CELL_BITS-1:0]          mac_grant_cell,
+  input  logic [GRANT_BITS-1:0]         mac_grant_bytes,
+
+  // Enqueue notification
+  input  logic                          notify_valid,
+  input  logic [BEARER_BITS-1:0]        notify_bearer,
+  input  logic                          notify_enable,
+  input  logic [CELL_BITS-1:0]          notify_cell,
+  input  logic [SLICE_BITS-1:0]         notify_slice,
+
+  // Dequeue verdict and charge
+  input  logic                          verdict_valid,
+  input  logic [BEARER_BITS-1:0]        verdict_bearer,
+  input  logic                          verdict_empty,
+  input  logic                          charge_valid,
+  input  logic [BEARER_BITS-1:0]        charge_bearer,
+  input  logic [CELL_BITS-1:0]          charge_cell,
+  input  logic [SLICE_BITS-1:0]         charge_slice,
+  input  logic [LENGTH_BITS-1:0]        charge_length,
+  input  logic                          charge_turn_end,
+
+  // Sweep drop requests
+  input  logic                          drop_req_valid,
+  input  logic [BEARER_BITS-1:0]        drop_req_bearer,
+  input  logic [ENTRY_BITS-1:0]         drop_req_entry,
+  input  logic [TIMER_BITS-1:0]         drop_req_timer,
+  output logic                          drop_req_ready,
+
+  // Pass gating
+  input  logic                          pick_hold,
+  input  logic                          rlc_room,
+
+  // Bearer mapping writes
+  input  logic                          map_valid,
+  input  logic [BEARER_BITS-1:0]        map_bearer,
+  input  logic                          map_enable,
+  input  logic [CELL_BITS-1:0]          map_cell,
+  input  logic [SLICE_BITS-1:0]         map_slice,
+
+  // Configuration access
+  input  logic                          sched_cfg_valid,
+  input  logic                          sched_cfg_write,
+  input  logic                          sched_cfg_kind,
+  input  logic [CELL_BITS-1:0]          sched_cfg_cell,
+  input  logic [SLICE_BITS-1:0]         sched_cfg_slice,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]                   sched_cfg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [31:0]                   sched_cfg_rdata,
+
+  // Stage-0 bundle
+  output logic                          stage0_valid,
+  output logic                          stage0_drop,
+  output logic [BEARER_BITS-1:0]        stage0_bearer,
+  output logic [CELL_BITS-1:0]          stage0_cell,
+  output logic [SLICE_BITS-1:0]         stage0_slice,
+  output logic [ENTRY_BITS-1:0]         stage0_entry,
+  output logic [TIMER_BITS-1:0]         stage0_timer,
+
+  output logic [BEARERS-1:0]            bearer_nonempty
+);
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+
+  localparam int LISTS              = CELLS * SLICES_PER_CELL;
+  localparam int LIST_BITS          = $clog2(LISTS);
+  localparam int SLICE_DEFICIT_BITS = 18;
+  localparam int WIDE_DEFICIT_BITS  = SLICE_DEFICIT_BITS + 2;
+  localparam int WIDE_CREDIT_BITS   = CREDIT_BITS + 2;
+
+  localparam logic [SLICE_QUANTUM_BITS-1:0] DEFAULT_QUANTUM = SLICE_QUANTUM_BITS'(2048);
+
+  localparam logic signed [WIDE_DEFICIT_BITS-1:0] DEFICIT_FLOOR =
+    -(WIDE_DEFICIT_BITS'(1) <<< (SLICE_DEFICIT_BITS - 1));
+  localparam logic signed [WIDE_CREDIT_BITS-1:0] CREDIT_CEILING =
+    (WIDE_CREDIT_BITS'(1) <<< (CREDIT_BITS - 1)) - WIDE_CREDIT_BITS'(1);
+  localparam logic signed [WIDE_CREDIT_BITS-1:0] CREDIT_FLOOR =
+    -(WIDE_CREDIT_BITS'(1) <<< (CREDIT_BITS - 1));
+
+  typedef logic [LIST_BITS-1:0]                 list_t;
+  typedef logic signed [SLICE_DEFICIT_BITS-1:0] deficit_t;
+  typedef logic signed [CREDIT_BITS-1:0]        credit_t;
+
+  function automatic list_t list_of(input cell_t c, input slice_t slice);
+    return list_t'(int'(c) * SLICES_PER_CELL + int'(slice));
+  endfunction
+
+  function automatic logic [LISTS-1:0] list_decode(input cell_t c, input slice_t slice);
+    logic [LISTS-1:0] select;
+    select = '0;
+    if (int'(slice) < SLICES_PER_CELL) select[list_of(c, slice)] = 1'b1;
+    return select;
+  endfunction
+
+  function automatic slice_t slice_index(input logic [SLICES_PER_CELL-1:0] onehot);
+    slice_t index;
+    index = '0;
+    for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+      if (onehot[slice]) index = index | slice_t'(slice);
+    end
+    return index;
+  endfunction
+
+  function automatic cell_t cell_index(input logic [CELLS-1:0] onehot);
+    cell_t index;
+    index = '0;
+    for (int c = 0; c < CELLS; c++) begin
+      if (onehot[c]) index = index | cell_t'(c);
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  // Bearer lists
+  bearer_t                          next_bearer [BEARERS];
+  logic [BEARERS-1:0]               on_list;
+  logic [BEARERS-1:0]               nonempty;
+
+  // Slice lists
+  bearer_t                          list_head   [LISTS];
+  bearer_t                          list_second [LISTS];
+  bearer_t                          list_tail   [LISTS];
+  logic [LISTS-1:0]                 list_active;
+  logic [LISTS-1:0]                 list_multi;
+  logic [LISTS-1:0]                 head_ready;
+
+  // Slice deficit round-robin
+  deficit_t                         slice_deficit  [LISTS];
+  logic [LISTS-1:0]                 slice_positive;
+  logic [SLICE_QUANTUM_BITS-1:0]    slice_quantum  [LISTS];
+  logic [SLICES_PER_CELL-1:0]       turn           [CELLS];
+  logic [SLICES_PER_CELL-1:0]       previous_turn  [CELLS];
+  slice_t                           turn_index     [CELLS];
+  logic [CELLS-1:0]                 turn_started;
+
+  // Cell credit
+  credit_t                          credit [CELLS];
+  logic [CELLS-1:0]                 credit_positive;
+  logic [CELLS-1:0]                 cell_pointer;
+
+  // Head of another slice of each cell
+  logic [CELLS-1:0]                 other_valid;
+  bearer_t                          other_bearer [CELLS];
+  logic [SLICES_PER_CELL-1:0]       other_select [CELLS];
+
+  // Head removal planned for this cycle
+  logic                             plan_valid;
+  logic                             plan_rotate;
+  logic                             plan_relist;
+  list_t                            plan_list;
+  logic [LISTS-1:0]                 plan_select;
+  logic [LISTS-1:0]                 plan_busy;
+  bearer_t                          plan_bearer;
+  logic                             plan_flag_q;
+  logic                             plan_notified;
+  logic                             plan_cleared;
+  logic                             plan_listed;
+  logic                             pop_denied;
+  logic [LISTS-1:0]                 pop_pointer;
+  logic                             candidate_valid;
+  logic [LISTS-1:0]                 candidate_select;
+  list_t                            candidate_list;
+  bearer_t                          candidate_bearer;
+
+  // Registered inputs
+  logic                             grant_valid_q;
+  cell_t                            grant_cell_q;
+  logic [GRANT_BITS-1:0]            grant_bytes_q;
+  logic                             notify_valid_q;
+  logic                             notify_listed;
+  logic                             notify_listed_q;
+  bearer_t                          notify_bearer_q;
+  logic                             notify_enable_q;
+  cell_t                            notify_cell_q;
+  slice_t                           notify_slice_q;
+  logic                             verdict_clear_q;
+  bearer_t                          verdict_bearer_q;
+  logic                             charge_valid_q;
+  cell_t                            charge_cell_q;
+  slice_t                           charge_slice_q;
+  logic [LENGTH_BITS-1:0]           charge_length_q;
+  logic                             map_valid_q;
+  bearer_t                          map_bearer_q;
+  logic                             map_enable_q;
+  cell_t                            map_cell_q;
+  slice_t                           map_slice_q;
+
+  // Pick history for verdicts
+  logic [LISTS-1:0]                 pick_select_1;
+  logic [LISTS-1:0]                 pick_select_2;
+  logic [LISTS-1:0]                 notify_select;
+  logic [LISTS-1:0]                 charge_select;
+
+  // --------------------------------------------------------------------------
+  // Registered inputs
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_valid_q    <= 1'b0;
+      grant_cell_q     <= '0;
+      grant_bytes_q    <= '0;
+      notify_valid_q   <= 1'b0;
+      notify_listed_q  <= 1'b0;
+      notify_bearer_q  <= '0;
+      notify_enable_q  <= 1'b0;
+      notify_cell_q    <= '0;
+      notify_slice_q   <= '0;
+      verdict_clear_q  <= 1'b0;
+      verdict_bearer_q <= '0;
+      charge_valid_q   <= 1'b0;
+      charge_cell_q    <= '0;
+      charge_slice_q   <= '0;
+      charge_length_q  <= '0;
+      map_valid_q      <= 1'b0;
+      map_bearer_q     <= '0;
+      map_enable_q     <= 1'b0;
+      map_cell_q       <= '0;
+      map_slice_q      <= '0;
+      pick_select_1    <= '0;
+      pick_select_2    <= '0;
+      notify_select    <= '0;
+      charge_select    <= '0;
+    end else begin
+      grant_valid_q    <= mac_grant_valid;
+      grant_cell_q     <= mac_grant_cell;
+      grant_bytes_q    <= mac_grant_bytes;
+      notify_valid_q   <= notify_valid;
+      notify_listed_q  <= notify_listed;
+      notify_bearer_q  <= notify_bearer;
+      notify_enable_q  <= notify_enable;
+      notify_cell_q    <= notify_cell;
+      notify_slice_q   <= notify_slice;
+      verdict_clear_q  <= verdict_valid & verdict_empty;
+      verdict_bearer_q <= verdict_bearer;
+      charge_valid_q   <= charge_valid;
+      charge_cell_q    <= charge_cell;
+      charge_slice_q   <= charge_slice;
+      charge_length_q  <= charge_length;
+      map_valid_q      <= map_valid;
+      map_bearer_q     <= map_bearer;
+      map_enable_q     <= map_enable;
+      map_cell_q       <= map_cell;
+      map_slice_q      <= map_slice;
+      pick_select_1    <= list_decode(stage0_cell, stage0_slice);
+      pick_select_2    <= pick_select_1;
+      notify_select    <= list_decode(notify_cell, notify_slice);
+      charge_select    <= list_decode(charge_cell, charge_slice);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bearer flags after this cycle's notification and verdict
+  // --------------------------------------------------------------------------
+
+  logic notify_in_range;
+  logic map_in_range;
+  logic charge_in_range;
+  logic verdict_clears;
+
+  always_comb begin
+    notify_in_range = int'(notify_slice_q) < SLICES_PER_CELL;
+    map_in_range    = int'(map_slice_q) < SLICES_PER_CELL;
+    charge_in_range = int'(charge_slice_q) < SLICES_PER_CELL;
+    verdict_clears  = verdict_clear_q & ~(notify_valid_q & (notify_bearer_q == verdict_bearer_q));
+  end
+
+  // A notification in the verdict's cycle keeps the bearer non-empty
+  function automatic logic nonempty_after(input bearer_t bearer);
+    logic set;
+    logic clear;
+    set   = notify_valid_q & (notify_bearer_q == bearer);
+    clear = verdict_clears & (verdict_bearer_q == bearer);
+    return set | (nonempty[bearer] & ~clear);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Head removal and appends
+  // --------------------------------------------------------------------------
+
+  bearer_t x_head;
+  bearer_t x_second;
+  bearer_t x_tail;
+  logic    x_active;
+  logic    x_multi;
+  logic    x_two;
+  logic    plan_match;
+  logic    plan_flag;
+  logic    leave;
+  logic    rotate;
+  logic    cancel;
+  logic    removal;
+  logic    second_flag;
+  bearer_t refill_bearer;
+
+  list_t   notify_list;
+  list_t   map_list;
+  logic    relist;
+  logic    plan_append;
+  logic    append_n;
+  logic    notify_hit;
+  bearer_t notify_tail;
+  logic    verdict_hit;
+
+  logic    write_r;
+  bearer_t write_r_address;
+  logic    write_n;
+  bearer_t write_n_address;
+
+  // Planned removal
+  always_comb begin
+    x_head   = '0;
+    x_second = '0;
+    x_tail   = '0;
+    for (int list = 0; list < LISTS; list++) begin
+      if (plan_select[list]) begin
+        x_head   = x_head | list_head[list];
+        x_second = x_second | list_second[list];
+        x_tail   = x_tail | list_tail[list];
+      end
+    end
+    x_active      = |(plan_select & list_active);
+    x_multi       = |(plan_select & list_multi);
+    x_two         = x_multi & (x_second == x_tail);
+    plan_match    = plan_valid & ~plan_relist & x_active & (x_head == plan_bearer);
+    plan_flag     = plan_notified | (plan_flag_q & ~plan_cleared);
+    leave         = plan_match & ~plan_flag;
+    rotate        = plan_match & plan_flag & x_multi & plan_rotate;
+    cancel        = plan_match & plan_flag & ~plan_rotate;
+    removal       = leave | rotate;
+    relist        = plan_valid & plan_relist & plan_flag & ~plan_listed
+                  & ~(append_n & plan_notified);
+    plan_append   = rotate | relist;
+    second_flag   = nonempty_after(x_second);
+    refill_bearer = next_bearer[x_second];
+  end
+
+  // Notification appends and head updates
+  always_comb begin
+    automatic bearer_t notify_head  = '0;
+    automatic bearer_t verdict_head = '0;
+    notify_tail = '0;
+    for (int list = 0; list < LISTS; list++) begin
+      if (notify_select[list]) notify_head = notify_head | list_head[list];
+      if (pick_select_2[list]) verdict_head = verdict_head | list_head[list];
+      if (notify_select[list]) notify_tail = notify_tail | list_tail[list];
+    end
+    notify_list = list_of(notify_cell_q, notify_slice_q);
+    map_list    = list_of(map_cell_q, map_slice_q);
+
+    append_n = notify_valid_q & notify_enable_q & notify_in_range & ~notify_listed_q;
+
+    notify_hit  = notify_valid_q & |(notify_select & list_active) & (notify_head == notify_bearer_q);
+    verdict_hit = verdict_clears & |(pick_select_2 & list_active) & (verdict_head == verdict_bearer_q);
+  end
+
+  // Pointer writes, the planned append ahead of the notification
+  always_comb begin
+    write_r         = rotate | (relist & x_active);
+    write_r_address = x_tail;
+
+    write_n = append_n
+            & ((|(notify_select & list_active) & ~(leave & ~x_multi & (plan_list == notify_list)))
+               | (plan_append & (plan_list == notify_list)));
+    if (plan_append && plan_list == notify_list) write_n_address = plan_bearer;
+    else write_n_address = notify_tail;
+  end
+
+  // Next state of every slice list
+  bearer_t          head_next   [LISTS];
+  bearer_t          second_next [LISTS];
+  bearer_t          tail_next   [LISTS];
+  logic [LISTS-1:0] active_next;
+  logic [LISTS-1:0] multi_next;
+  logic [LISTS-1:0] ready_next;
+
+  always_comb begin
+    for (int list = 0; list < LISTS; list++) begin
+      automatic logic    here_removal  = removal & plan_select[list];
+      automatic logic    here_r        = plan_append & plan_select[list];
+      automatic logic    here_n        = append_n & notify_select[list];
+      automatic logic    here_notify   = notify_hit & notify_select[list];
+      automatic logic    here_verdict  = verdict_hit & pick_select_2[list];
+      automatic logic    here_cancel   = cancel & plan_select[list];
+      automatic logic    kept_active;
+      automatic logic    kept_multi;
+      automatic bearer_t kept_head;
+      automatic bearer_t kept_second;
+      automatic logic    kept_ready;
+      automatic bearer_t first_item;
+      automatic bearer_t second_item;
+      automatic bearer_t last_item;
+      automatic logic    any_item;
+      automatic logic    many_items;
+
+      // Removal of the head
+      kept_active = list_active[list] & ~(here_removal & ~list_multi[list]);
+      kept_multi  = here_removal ? (list_multi[list] & ~x_two) : list_multi[list];
+      kept_head   = here_removal ? list_second[list] : list_head[list];
+      kept_second = here_removal ? refill_bearer : list_second[list];
+      if (here_removal) kept_ready = second_flag;
+      else kept_ready = (head_ready[list] | here_notify | here_cancel) & ~here_verdict;
+
+      // Appended bearers
+      any_item    = here_r | here_n;
+      many_items  = here_r & here_n;
+      first_item  = here_r ? plan_bearer : notify_bearer_q;
+      second_item = notify_bearer_q;
+      last_item   = here_n ? notify_bearer_q : plan_bearer;
+
+      // Combined result
+      active_next[list] = kept_active | any_item;
+      tail_next[list]   = any_item ? last_item : list_tail[list];
+      if (kept_active) begin
+        head_next[list]  = kept_head;
+        ready_next[list] = kept_ready;
+        multi_next[list] = kept_multi | any_item;
+        if (!kept_multi && any_item) second_next[list] = first_item;
+        else second_next[list] = kept_second;
+      end else begin
+        head_next[list]   = any_item ? first_item : list_head[list];
+        ready_next[list]  = any_item;
+        multi_next[list]  = many_items;
+        second_next[list] = many_items ? second_item : list_second[list];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Removal planning
+  // --------------------------------------------------------------------------
+
+  logic [LISTS-1:0] pop_request;
+  logic [LISTS-1:0] pop_grant;
+  logic             pop_first;
+  logic             rotation_request;
+  logic             relist_request;
+  logic             charge_at_head;
+  logic             early_flag;
+  logic             charge_flag;
+  logic             map_listed;
+  bearer_t          early_bearer;
+  logic             early_notified;
+  logic             early_cleared;
+  logic             charge_notified;
+  logic             charge_cleared;
+
+  // Pops are chosen a cycle before they are planned
+  always_comb begin
+    for (int list = 0; list < LISTS; list++) begin
+      pop_request[list] = list_active[list] & ~head_ready[list]
+                        & ~(plan_valid & plan_select[list])
+                        & ~(candidate_valid & candidate_select[list]);
+    end
+  end
+
+  sched_rr_arbiter #(.WIDTH(LISTS)) u_pop_arbiter (
+    .request (pop_request),
+    .last    (pop_pointer),
+    .grant   (pop_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid  <= 1'b0;
+      candidate_select <= '0;
+      candidate_list   <= '0;
+      candidate_bearer <= '0;
+      pop_pointer      <= '0;
+    end else begin
+      automatic list_t   list_number = '0;
+      automatic bearer_t head        = '0;
+      for (int list = 0; list < LISTS; list++) begin
+        if (pop_grant[list]) begin
+          list_number = list_number | list_t'(list);
+          head        = head | list_head[list];
+        end
+      end
+      candidate_valid  <= |pop_request;
+      candidate_select <= pop_grant;
+      candidate_list   <= list_number;
+      candidate_bearer <= head;
+      if (|pop_request) pop_pointer <= pop_grant;
+    end
+  end
+
+  // Flags looked up a cycle ahead, from the bearer numbers alone
+  always_comb begin
+    rotation_request = charge_valid & charge_turn_end & (int'(charge_slice) < SLICES_PER_CELL);
+    relist_request   = map_valid_q & map_enable_q & map_in_range;
+    pop_first        = pop_denied & candidate_valid;
+    charge_at_head   = list_head[list_of(charge_cell, charge_slice)] == charge_bearer;
+    early_bearer     = relist_request ? map_bearer_q : candidate_bearer;
+    early_flag       = nonempty_after(early_bearer);
+    charge_flag      = nonempty_after(charge_bearer);
+
+    // Next cycle's notification and verdict, compared here off the late path
+    early_notified   = notify_valid & (notify_bearer == early_bearer);
+    early_cleared    = verdict_valid & verdict_empty & (verdict_bearer == early_bearer);
+    charge_notified  = notify_valid & (notify_bearer == charge_bearer);
+    charge_cleared   = verdict_valid & verdict_empty & (verdict_bearer == charge_bearer);
+    map_listed       = (append_n & (notify_bearer_q == map_bearer_q))
+                     | (relist & (plan_bearer == map_bearer_q))
+                     | (on_list[map_bearer_q] & ~(leave & (plan_bearer == map_bearer_q)));
+    notify_listed    = (append_n & (notify_bearer_q == notify_bearer))
+                     | (relist & (plan_bearer == notify_bearer))
+                     | (on_list[notify_bearer] & ~(leave & (plan_bearer == notify_bearer)));
+  end
+
+  // A mapping write takes the next slot at once. A pop that lost its slot wins
+  // the following one. A rotation that loses is dropped, so that bearer keeps
+  // its place for one more turn.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      plan_valid    <= 1'b0;
+      plan_rotate   <= 1'b0;
+      plan_relist   <= 1'b0;
+      plan_list     <= '0;
+      plan_select   <= '0;
+      plan_busy     <= '0;
+      plan_bearer   <= '0;
+      plan_flag_q   <= 1'b0;
+      plan_notified <= 1'b0;
+      plan_cleared  <= 1'b0;
+      plan_listed   <= 1'b0;
+      pop_denied    <= 1'b0;
+    end else begin
+      pop_denied    <= candidate_valid & ~pop_first & (rotation_request | relist_request);
+      plan_listed   <= map_listed;
+      if (relist_request) begin
+        plan_valid    <= 1'b1;
+        plan_rotate   <= 1'b0;
+        plan_relist   <= 1'b1;
+        plan_list     <= map_list;
+        plan_select   <= list_decode(map_cell_q, map_slice_q);
+        plan_busy     <= '0;
+        plan_bearer   <= map_bearer_q;
+        plan_flag_q   <= early_flag;
+        plan_notified <= early_notified;
+        plan_cleared  <= early_cleared;
+      end else if (rotation_request && !pop_first) begin
+        plan_valid    <= 1'b1;
+        plan_rotate   <= 1'b1;
+        plan_relist   <= 1'b0;
+        plan_list     <= list_of(charge_cell, charge_slice);
+        plan_select   <= list_decode(charge_cell, charge_slice);
+        plan_busy     <= list_decode(charge_cell, charge_slice) & {LISTS{charge_at_head}};
+        plan_bearer   <= charge_bearer;
+        plan_flag_q   <= charge_flag;
+        plan_notified <= charge_notified;
+        plan_cleared  <= charge_cleared;
+      end else if (candidate_valid) begin
+        plan_valid    <= 1'b1;
+        plan_rotate   <= 1'b0;
+        plan_relist   <= 1'b0;
+        plan_list     <= candidate_list;
+        plan_select   <= candidate_select;
+        plan_busy     <= candidate_select;
+        plan_bearer   <= candidate_bearer;
+        plan_flag_q   <= early_flag;
+        plan_notified <= early_notified;
+        plan_cleared  <= early_cleared;
+      end else begin
+        plan_valid    <= 1'b0;
+        plan_rotate   <= 1'b0;
+        plan_relist   <= 1'b0;
+        plan_select   <= '0;
+        plan_busy     <= '0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // List storage
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int bearer = 0; bearer < BEARERS; bearer++) begin
+      if (reset) begin
+        next_bearer[bearer] <= '0;
+      end else if (write_r && int'(write_r_address) == bearer) begin
+        next_bearer[bearer] <= plan_bearer;
+      end else if (write_n && int'(write_n_address) == bearer) begin
+        next_bearer[bearer] <= notify_bearer_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bearer = 0; bearer < BEARERS; bearer++) begin
+      if (reset) begin
+        on_list[bearer]  <= 1'b0;
+        nonempty[bearer] <= 1'b0;
+      end else begin
+        if (append_n && int'(notify_bearer_q) == bearer) on_list[bearer] <= 1'b1;
+        else if (relist && int'(plan_bearer) == bearer) on_list[bearer] <= 1'b1;
+        else if (leave && int'(plan_bearer) == bearer) on_list[bearer] <= 1'b0;
+
+        if (notify_valid_q && int'(notify_bearer_q) == bearer) nonempty[bearer] <= 1'b1;
+        else if (verdict_clears && int'(verdict_bearer_q) == bearer) nonempty[bearer] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int list = 0; list < LISTS; list++) begin
+      if (reset) begin
+        list_head[list]   <= '0;
+        list_second[list] <= '0;
+        list_tail[list]   <= '0;
+        list_active[list] <= 1'b0;
+        list_multi[list]  <= 1'b0;
+        head_ready[list]  <= 1'b0;
+      end else begin
+        list_head[list]   <= head_next[list];
+        list_second[list] <= second_next[list];
+        list_tail[list]   <= tail_next[list];
+        list_active[list] <= active_next[list];
+        list_multi[list]  <= multi_next[list];
+        head_ready[list]  <= ready_next[list];
+      end
+    end
+  end
+
+  assign bearer_nonempty = nonempty;
+
+  // --------------------------------------------------------------------------
+  // Cell credit
+  // --------------------------------------------------------------------------
+
+  credit_t credit_next [CELLS];
+
+  always_comb begin
+    for (int c = 0; c < CELLS; c++) begin
+      automatic logic signed [WIDE_CREDIT_BITS-1:0] sum;
+      sum = WIDE_CREDIT_BITS'(credit[c]);
+      if (grant_valid_q && int'(grant_cell_q) == c) begin
+        sum = sum + $signed({{(WIDE_CREDIT_BITS - GRANT_BITS){1'b0}}, grant_bytes_q});
+      end
+      if (charge_valid_q && int'(charge_cell_q) == c) begin
+        sum = sum - $signed({{(WIDE_CREDIT_BITS - LENGTH_BITS){1'b0}}, charge_length_q});
+      end
+      if (sum > CREDIT_CEILING) credit_next[c] = CREDIT_CEILING[CREDIT_BITS-1:0];
+      else if (sum < CREDIT_FLOOR) credit_next[c] = CREDIT_FLOOR[CREDIT_BITS-1:0];
+      else credit_next[c] = sum[CREDIT_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CELLS; c++) begin
+      if (reset) begin
+        credit[c]          <= '0;
+        credit_positive[c] <= 1'b0;
+      end else begin
+        credit[c]          <= credit_next[c];
+        credit_positive[c] <= (credit_next[c] > 0);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slice deficit round-robin
+  // --------------------------------------------------------------------------
+
+  function automatic deficit_t clamp_deficit(input logic signed [WIDE_DEFICIT_BITS-1:0] value);
+    if (value < DEFICIT_FLOOR) return DEFICIT_FLOOR[SLICE_DEFICIT_BITS-1:0];
+    return value[SLICE_DEFICIT_BITS-1:0];
+  endfunction
+
+  deficit_t                   charged_deficit;
+  logic [SLICES_PER_CELL-1:0] next_turn     [CELLS];
+  logic [CELLS-1:0]           precredit;
+  logic [CELLS-1:0]           turn_over;
+  logic [CELLS-1:0]           turn_idle;
+  deficit_t                   precredit_value [CELLS];
+
+  always_comb begin
+    automatic logic [SLICE_DEFICIT_BITS-1:0] charged_before = '0;
+    for (int list = 0; list < LISTS; list++) begin
+      if (charge_select[list]) charged_before = charged_before | slice_deficit[list];
+    end
+    charged_deficit = clamp_deficit(WIDE_DEFICIT_BITS'($signed(charged_before))
+                      - $signed({{(WIDE_DEFICIT_BITS - LENGTH_BITS){1'b0}}, charge_length_q}));
+  end
+
+  for (genvar c = 0; c < CELLS; c++) begin : g_turn
+    logic [SLICES_PER_CELL-1:0] active_slices;
+
+    always_comb begin
+      for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+        active_slices[slice] = list_active[c * SLICES_PER_CELL + slice];
+      end
+    end
+
+    sched_rr_arbiter #(.WIDTH(SLICES_PER_CELL)) u_turn_arbiter (
+      .request (active_slices),
+      .last    (turn[c]),
+      .grant   (next_turn[c])
+    );
+
+    // Turn start and end. An idle cell turns at once to the slice that a
+    // notification lists, to save a cycle of latency.
+    always_comb begin
+      automatic logic [SLICE_DEFICIT_BITS-1:0]        turn_deficit  = '0;
+      automatic logic [SLICE_QUANTUM_BITS-1:0]        turn_quantum  = '0;
+      automatic logic                                 turn_active   = 1'b0;
+      automatic logic                                 turn_positive = 1'b0;
+      automatic logic                                 charge_on_turn;
+      automatic logic signed [WIDE_DEFICIT_BITS-1:0]  carried;
+      automatic logic signed [WIDE_DEFICIT_BITS-1:0]  value;
+
+      for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+        if (turn[c][slice]) begin
+          turn_deficit  = turn_deficit | slice_deficit[c * SLICES_PER_CELL + slice];
+          turn_quantum  = turn_quantum | slice_quantum[c * SLICES_PER_CELL + slice];
+          turn_active   = turn_active | list_active[c * SLICES_PER_CELL + slice];
+          turn_positive = turn_positive | slice_positive[c * SLICES_PER_CELL + slice];
+        end
+      end
+
+      charge_on_turn = charge_valid_q & charge_in_range & (int'(charge_cell_q) == c)
+                     & (charge_slice_q == turn_index[c]);
+
+      // Unused positive deficit is not carried into a new turn
+      carried = $signed(turn_deficit) > 0 ? '0 : WIDE_DEFICIT_BITS'($signed(turn_deficit));
+      value   = carried + $signed({{(WIDE_DEFICIT_BITS - SLICE_QUANTUM_BITS){1'b0}}, turn_quantum});
+      if (charge_on_turn) begin
+        value = value - $signed({{(WIDE_DEFICIT_BITS - LENGTH_BITS){1'b0}}, charge_length_q});
+      end
+      precredit_value[c] = clamp_deficit(value);
+
+      turn_idle[c] = ~turn_active;
+      precredit[c] = ~turn_started[c] & turn_active;
+      if (!turn_active) turn_over[c] = 1'b1;
+      else if (!turn_started[c]) turn_over[c] = 1'b0;
+      else if (charge_on_turn) turn_over[c] = (charged_deficit <= 0);
+      else turn_over[c] = ~turn_positive;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        turn[c]          <= SLICES_PER_CELL'(1);
+        previous_turn[c] <= '0;
+        turn_index[c]    <= '0;
+        turn_started[c]  <= 1'b0;
+      end else if (turn_over[c] && (|active_slices)) begin
+        previous_turn[c] <= turn[c];
+        turn[c]          <= next_turn[c];
+        turn_index[c]    <= slice_index(next_turn[c]);
+        turn_started[c]  <= 1'b0;
+      end else if (turn_idle[c] && append_n && int'(notify_cell_q) == c) begin
+        previous_turn[c] <= turn[c];
+        turn[c]          <= SLICES_PER_CELL'(1) << notify_slice_q;
+        turn_index[c]    <= notify_slice_q;
+        turn_started[c]  <= 1'b0;
+      end else if (precredit[c]) begin
+        turn_started[c]  <= 1'b1;
+      end
+    end
+  end
+
+  // Deficit and quantum registers
+  always_ff @(posedge clk) begin
+    for (int list = 0; list < LISTS; list++) begin
+      automatic int c     = list / SLICES_PER_CELL;
+      automatic int slice = list % SLICES_PER_CELL;
+      if (reset) begin
+        slice_deficit[list]  <= '0;
+        slice_positive[list] <= 1'b0;
+        slice_quantum[list]  <= DEFAULT_QUANTUM;
+      end else begin
+        if (precredit[c] && int'(turn_index[c]) == slice) begin
+          slice_deficit[list]  <= precredit_value[c];
+          slice_positive[list] <= (precredit_value[c] > 0);
+        end else if (charge_valid_q && charge_select[list]) begin
+          slice_deficit[list]  <= charged_deficit;
+          slice_positive[list] <= (charged_deficit > 0);
+        end
+
+        if (sched_cfg_valid && sched_cfg_write && !sched_cfg_kind
+            && int'(sched_cfg_cell) == c && int'(sched_cfg_slice) == slice) begin
+          slice_quantum[list] <= sched_cfg_wdata[SLICE_QUANTUM_BITS-1:0];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Other-slice candidates
+  // --------------------------------------------------------------------------
+
+  // Chosen one cycle ahead. A head that moved since is still a listed bearer
+  // of that slice, so a stale choice costs at most a cancelled pass.
+  logic [CELLS-1:0]           other_valid_next;
+  bearer_t                    other_bearer_next [CELLS];
+  logic [SLICES_PER_CELL-1:0] other_select_next [CELLS];
+
+  for (genvar c = 0; c < CELLS; c++) begin : g_other
+    logic [SLICES_PER_CELL-1:0] other_request;
+    logic [SLICES_PER_CELL-1:0] other_grant;
+
+    always_comb begin
+      for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+        other_request[slice] = list_active[c * SLICES_PER_CELL + slice]
+                             & head_ready[c * SLICES_PER_CELL + slice]
+                             & ~turn[c][slice];
+      end
+    end
+
+    sched_rr_arbiter #(.WIDTH(SLICES_PER_CELL)) u_other_arbiter (
+      .request (other_request),
+      .last    (turn[c]),
+      .grant   (other_grant)
+    );
+
+    always_comb begin
+      other_bearer_next[c] = '0;
+      for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+        if (other_grant[slice]) begin
+          other_bearer_next[c] = other_bearer_next[c] | list_head[c * SLICES_PER_CELL + slice];
+        end
+      end
+      other_valid_next[c]  = |other_grant;
+      other_select_next[c] = other_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CELLS; c++) begin
+      if (reset) begin
+        other_valid[c]  <= 1'b0;
+        other_bearer[c] <= '0;
+        other_select[c] <= '0;
+      end else begin
+        other_valid[c]  <= other_valid_next[c];
+        other_bearer[c] <= other_bearer_next[c];
+        other_select[c] <= other_select_next[c];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pick decision
+  // --------------------------------------------------------------------------
+
+  logic [LISTS-1:0] busy;
+  bearer_t          primary_bearer [CELLS];
+  logic [CELLS-1:0] primary_request;
+  logic [CELLS-1:0] fill_request;
+  bearer_t          fill_bearer [CELLS];
+  slice_t           fill_slice  [CELLS];
+  logic [CELLS-1:0] primary_grant;
+  logic [CELLS-1:0] fill_grant;
+  logic             drop_take;
+  logic             pick_take;
+  logic             use_primary;
+  bearer_t          pick_bearer;
+  cell_t            pick_cell;
+  slice_t           pick_slice;
+  logic [CELLS-1:0] pick_grant;
+
+  // A head under removal in this cycle is offered only as the last fill. The
+  // head test was made a cycle early, so a miss costs one extra pick of it.
+  always_comb begin
+    busy = plan_busy & list_multi;
+  end
+
+  // Primary is the head of the turn slice. The fill is the bearer behind it,
+  // else the head of another slice, else a head whose turn has just ended.
+  // The other slice was chosen against last cycle's turn, so the slice that
+  // just lost the turn stands in when the choice has become the turn slice.
+  always_comb begin
+    for (int c = 0; c < CELLS; c++) begin
+      automatic bearer_t head        = '0;
+      automatic bearer_t second      = '0;
+      automatic logic    head_listed = 1'b0;
+      automatic logic    head_busy   = 1'b0;
+      automatic logic    turn_multi  = 1'b0;
+      automatic logic    other_busy  = 1'b0;
+      automatic logic    other_turn  = 1'b0;
+      automatic bearer_t last_head   = '0;
+      automatic logic    last_ready  = 1'b0;
+      automatic logic    head_free;
+      automatic logic    second_free;
+      automatic logic    other_free;
+      automatic logic    last_free;
+      for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+        automatic list_t list = list_t'(c * SLICES_PER_CELL + slice);
+        if (turn[c][slice]) begin
+          head        = head | list_head[list];
+          second      = second | list_second[list];
+          head_listed = head_listed | (list_active[list] & head_ready[list]);
+          head_busy   = head_busy | busy[list];
+          turn_multi  = turn_multi | list_multi[list];
+        end
+        if (other_select[c][slice]) begin
+          other_busy = other_busy | busy[list];
+          other_turn = other_turn | turn[c][slice];
+        end
+        if (previous_turn[c][slice] && !turn[c][slice]) begin
+          last_head  = last_head | list_head[list];
+          last_ready = last_ready | (list_active[list] & head_ready[list] & ~busy[list]);
+        end
+      end
+
+      head_free   = head_listed & ~(stage0_valid & (head == stage0_bearer));
+      second_free = turn_multi & ~(stage0_valid & (second == stage0_bearer));
+      other_free  = other_valid[c] & ~other_busy & ~other_turn
+                  & ~(stage0_valid & (other_bearer[c] == stage0_bearer));
+      last_free   = last_ready & ~(stage0_valid & (last_head == stage0_bearer));
+
+      primary_bearer[c]  = head;
+      primary_request[c] = credit_positive[c] & head_free & ~head_busy;
+      fill_request[c]    = credit_positive[c] & (second_free | other_free | last_free | head_free);
+      if (second_free) begin
+        fill_bearer[c] = second;
+        fill_slice[c]  = turn_index[c];
+      end else if (other_free) begin
+        fill_bearer[c] = other_bearer[c];
+        fill_slice[c]  = slice_index(other_select[c]);
+      end else if (last_free) begin
+        fill_bearer[c] = last_head;
+        fill_slice[c]  = slice_index(previous_turn[c]);
+      end else begin
+        fill_bearer[c] = head;
+        fill_slice[c]  = turn_index[c];
+      end
+    end
+  end
+
+  sched_rr_arbiter #(.WIDTH(CELLS)) u_primary_arbiter (
+    .request (primary_request),
+    .last    (cell_pointer),
+    .grant   (primary_grant)
+  );
+
+  sched_rr_arbiter #(.WIDTH(CELLS)) u_fill_arbiter (
+    .request (fill_request),
+    .last    (cell_pointer),
+    .grant   (fill_grant)
+  );
+
+  always_comb begin
+    use_primary = |primary_request;
+    pick_grant  = use_primary ? primary_grant : fill_grant;
+    pick_bearer = '0;
+    pick_slice  = '0;
+    for (int c = 0; c < CELLS; c++) begin
+      if (use_primary && primary_grant[c]) begin
+        pick_bearer = pick_bearer | primary_bearer[c];
+        pick_slice  = pick_slice | turn_index[c];
+      end
+      if (!use_primary && fill_grant[c]) begin
+        pick_bearer = pick_bearer | fill_bearer[c];
+        pick_slice  = pick_slice | fill_slice[c];
+      end
+    end
+    pick_cell = cell_index(pick_grant);
+
+    drop_take = drop_req_valid & init_done & ~pick_hold
+              & ~(stage0_valid & (stage0_bearer == drop_req_bearer));
+    pick_take = ~drop_take & init_done & ~pick_hold & rlc_room
+              & (use_primary | (|fill_request));
+  end
+
+  assign drop_req_ready = drop_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage0_valid  <= 1'b0;
+      stage0_drop   <= 1'b0;
+      stage0_bearer <= '0;
+      stage0_cell   <= '0;
+      stage0_slice  <= '0;
+      stage0_entry  <= '0;
+      stage0_timer  <= '0;
+      cell_pointer  <= '0;
+    end else begin
+      stage0_valid <= drop_take | pick_take;
+      stage0_drop  <= drop_take;
+      stage0_entry <= drop_req_entry;
+      stage0_timer <= drop_req_timer;
+      if (drop_take) begin
+        stage0_bearer <= drop_req_bearer;
+        stage0_cell   <= '0;
+        stage0_slice  <= '0;
+      end else begin
+        stage0_bearer <= pick_bearer;
+        stage0_cell   <= pick_cell;
+        stage0_slice  <= pick_slice;
+      end
+      if (pick_take) cell_pointer <= pick_grant;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration reads
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sched_cfg_rdata <= '0;
+    end else if (sched_cfg_valid) begin
+      if (sched_cfg_kind) begin
+        sched_cfg_rdata <= 32'(credit[sched_cfg_cell]);
+      end else if (int'(sched_cfg_slice) < SLICES_PER_CELL) begin
+        sched_cfg_rdata <= 32'(slice_quantum[list_of(sched_cfg_cell, sched_cfg_slice)]);
+      end else begin
+        sched_cfg_rdata <= '0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Two-cycle rule, drops included
+  assert property (@(posedge clk) disable iff (reset)
+    stage0_valid && $past(stage0_valid) |-> stage0_bearer != $past(stage0_bearer));
+
+  // Mapped slices exist
+  assert property (@(posedge clk) disable iff (reset)
+    notify_valid_q && notify_enable_q |-> notify_in_range);
+
+  assert property (@(posedge clk) disable iff (reset)
+    map_valid_q && map_enable_q |-> map_in_range);
+
+endmodule
