@@ -1,0 +1,181 @@
+// ----------------------------------------------------------------------------
+// ahb_slave.sv : AHB-Lite configuration slave
+// ----------------------------------------------------------------------------
+
+module ahb_slave (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_mode,
+
+  // AHB-Lite
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  // Configuration link
+  output logic        link_load,
+  output logic        link_write,
+  output logic [15:2] link_addr,
+  output logic [31:0] link_wdata,
+  input  logic        link_idle,
+  input  logic        core_ready,
+  input  logic        link_done,
+  input  logic        link_error,
+  input  logic [31:0] link_rdata
+);
+
+  localparam logic [31:0] ID_VALUE     = 32'h4354_4D01;
+  localparam logic [2:0]  SIZE_WORD    = 3'b010;
+  localparam logic [1:0]  TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0]  TRANS_SEQ    = 2'b11;
+
+  typedef enum logic [1:0] {
+    PHASE_IDLE,
+    PHASE_START,
+    PHASE_WAIT,
+    PHASE_ERROR
+  } phase_t;
+
+  phase_t      phase;
+  logic        access_write;
+  logic [15:2] access_addr;
+  logic        address_phase;
+  logic        bad_access;
+  logic        local_access;
+  logic        read_load;
+  logic [31:0] read_value;
+  logic        read_clk;
+
+  // ---------------------------------------------------------------------------
+  // Address phase decode
+  // ---------------------------------------------------------------------------
+
+  // IDLE and BUSY transfers get the zero-wait OKAY of the idle phase
+  assign address_phase = ahb_hsel && ahb_hready && (ahb_htrans == TRANS_NONSEQ || ahb_htrans == TRANS_SEQ);
+  assign bad_access    = (ahb_hsize != SIZE_WORD) || (ahb_haddr[1:0] != 2'b00);
+  assign local_access  = ahb_haddr[15:4] == 12'h000;
+
+  // ---------------------------------------------------------------------------
+  // Data phase
+  // ---------------------------------------------------------------------------
+
+  // PHASE_IDLE is also the last cycle of every data phase, in which the next
+  // address phase is decoded straight into the response registers.
+  //
+  // The synchronized reset is released three cycles after the port reset. A
+  // transfer started in that window gets the two-cycle ERROR, so that no
+  // access is taken with an OKAY while the link is still held in reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_write <= 1'b0;
+      access_addr  <= '0;
+      if (phase == PHASE_ERROR) begin
+        phase         <= PHASE_IDLE;
+        ahb_hreadyout <= 1'b1;
+      end else if (address_phase) begin
+        phase         <= PHASE_ERROR;
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp     <= 1'b1;
+      end else begin
+        phase         <= PHASE_IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp     <= 1'b0;
+      end
+    end else begin
+      case (phase)
+        PHASE_IDLE: begin
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp     <= 1'b0;
+          if (address_phase) begin
+            access_write <= ahb_hwrite;
+            access_addr  <= ahb_haddr[15:2];
+            if (bad_access || (!local_access && !core_ready)) begin
+              phase         <= PHASE_ERROR;
+              ahb_hreadyout <= 1'b0;
+              ahb_hresp     <= 1'b1;
+            end else if (!local_access) begin
+              phase         <= PHASE_START;
+              ahb_hreadyout <= 1'b0;
+            end
+          end
+        end
+
+        PHASE_START: begin
+          if (!core_ready) begin
+            phase     <= PHASE_ERROR;
+            ahb_hresp <= 1'b1;
+          end else if (link_idle) begin
+            phase <= PHASE_WAIT;
+          end
+        end
+
+        PHASE_WAIT: begin
+          if (link_done && link_error) begin
+            phase     <= PHASE_ERROR;
+            ahb_hresp <= 1'b1;
+          end else if (link_done) begin
+            phase         <= PHASE_IDLE;
+            ahb_hreadyout <= 1'b1;
+          end
+        end
+
+        default: begin
+          phase         <= PHASE_IDLE;
+          ahb_hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request to the core
+  // ---------------------------------------------------------------------------
+
+  // Loaded in a data-phase cycle, where the write data is valid and held.
+  assign link_load  = (phase == PHASE_START) && core_ready && link_idle;
+  assign link_write = access_write;
+  assign link_addr  = access_addr;
+  assign link_wdata = ahb_hwdata;
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    read_load  = 1'b0;
+    read_value = link_rdata;
+    if (!reset && phase == PHASE_IDLE && address_phase && !bad_access && local_access && !ahb_hwrite) begin
+      read_load = 1'b1;
+      case (ahb_haddr[3:2])
+        2'd0:    read_value = ID_VALUE;
+        2'd1:    read_value = {31'd0, core_ready};
+        default: read_value = '0;
+      endcase
+    end else if (phase == PHASE_WAIT && link_done && !link_error && !access_write) begin
+      read_load = 1'b1;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_load || reset),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      ahb_hrdata <= '0;
+    end else begin
+      ahb_hrdata <= read_value;
+    end
+  end
+
+endmodule
