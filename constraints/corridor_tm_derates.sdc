@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# corridor_tm_derates.sdc : on-chip variation derates
+# ----------------------------------------------------------------------------
+
+# Cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The macros have a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
