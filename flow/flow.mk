@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# flow.mk : synthesis, floorplan and placement stages
+# ----------------------------------------------------------------------------
+
+# The tool commands come from tools/tools.mk, which this file includes.
+include tools/tools.mk
+
+FLOW_DIR        ?= build/flow
+SLICES_PER_CELL ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL_SOURCES  := rtl/corridor_tm_pkg.sv $(filter-out rtl/corridor_tm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
+OUTLINE_FILE := flow/corridor_tm_outline.tcl
+FLOW_COMMON  := flow/corridor_tm_settings.tcl flow/libraries.tcl
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each key covers the stage's own inputs and the key of the stage before it,
+# and names the stamp file that marks the stage as done.
+content_key = $(shell cat $(wildcard $(1)) /dev/null | sha256sum | cut -c1-16)
+
+SYNTH_KEY     := $(call content_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/flow.mk tools/tools.mk)-$(SLICES_PER_CELL)
+FLOORPLAN_KEY := $(call content_key,$(OUTLINE_FILE) $(FLOW_COMMON) $(CONSTRAINTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl)-$(SYNTH_KEY)
+PLACE_KEY     := $(call content_key,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)-$(FLOORPLAN_KEY)
+
+SYNTH_STAMP     := $(FLOW_DIR)/synth/done.$(SYNTH_KEY)
+FLOORPLAN_STAMP := $(FLOW_DIR)/floorplan/done.$(FLOORPLAN_KEY)
+PLACE_STAMP     := $(FLOW_DIR)/place/done.$(PLACE_KEY)
+
+SYNTH_NETLIST := $(FLOW_DIR)/synth/corridor_tm.v
+FLOORPLAN_DB  := $(FLOW_DIR)/floorplan/floorplan.odb
+PLACE_DB      := $(FLOW_DIR)/place/place.odb
+PLACE_DEF     := $(FLOW_DIR)/place/place.def
+PLACE_NETLIST := $(FLOW_DIR)/place/place.v
+
+.PHONY: synth outline floorplan place congestion picture check-flow check-floorplan check-floorplan-bad early ci-flow
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_STAMP)
+
+# Synthesis reads a copy of the RTL, which the equivalence check reads too,
+# so that both see the same text while the sources are being edited.
+SYNTH_RTL := $(addprefix $(FLOW_DIR)/synth/,$(RTL_SOURCES))
+
+$(SYNTH_STAMP):
+	rm -rf $(FLOW_DIR)/synth
+	mkdir -p $(FLOW_DIR)/synth/rtl
+	cp $(RTL_SOURCES) $(FLOW_DIR)/synth/rtl/
+	$(SYNTHESIZE) $(FLOW_DIR)/synth $(SLICES_PER_CELL) $(SYNTH_RTL) > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; exit 1)
+	touch $@
+
+# The outline is frozen with the RTL, so it is written only on request.
+outline: $(SYNTH_STAMP)
+	SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE) $(LAYOUT) flow/size_outline.tcl > $(FLOW_DIR)/synth/outline.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/outline.log; exit 1)
+	tail -1 $(FLOW_DIR)/synth/outline.log
+
+floorplan: $(FLOORPLAN_STAMP)
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -rf $(FLOW_DIR)/floorplan
+	mkdir -p $(FLOW_DIR)/floorplan
+	SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE) STAGE_DIR=$(FLOW_DIR)/floorplan \
+	    $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan/floorplan.log; exit 1)
+	touch $@
+
+place: $(PLACE_STAMP)
+
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -rf $(FLOW_DIR)/place
+	mkdir -p $(FLOW_DIR)/place
+	FLOORPLAN_DB=$(FLOORPLAN_DB) STAGE_DIR=$(FLOW_DIR)/place \
+	    $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place/place.log; exit 1)
+	touch $@
+
+# Trial global route for the congestion of the macro channels
+congestion: $(PLACE_STAMP)
+	PLACE_DB=$(PLACE_DB) STAGE_DIR=$(FLOW_DIR)/place \
+	    $(LAYOUT) flow/congestion.tcl > $(FLOW_DIR)/place/congestion.log 2>&1 || (tail -20 $(FLOW_DIR)/place/congestion.log; exit 1)
+	grep -A14 'Routing resources analysis' $(FLOW_DIR)/place/congestion.log || grep -i overflow $(FLOW_DIR)/place/congestion.log | tail -5
+
+picture: $(FLOW_DIR)/place/place.png
+
+$(FLOW_DIR)/place/place.png: $(PLACE_STAMP)
+	PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/place/picture.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Unmatched constraints, unconstrained endpoints, illegal macros, open supplies
+check-flow: $(PLACE_STAMP)
+	CHECK_DB=$(PLACE_DB) $(LAYOUT) flow/checks.tcl > $(FLOW_DIR)/place/checks.log 2>&1; \
+	    status=$$?; grep -E '^(FAULT|flow checks)' $(FLOW_DIR)/place/checks.log; exit $$status
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(PLACE_STAMP)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --outline $(OUTLINE_FILE) --settings flow/corridor_tm_settings.tcl
+
+# The check must reject a placement that breaks the targets, by name and not
+# by a crash: the turned macro and the PDCP pin on the east edge must show.
+check-floorplan-bad:
+	mkdir -p $(FLOW_DIR)
+	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/bad_place.def \
+	    --outline $(OUTLINE_FILE) --settings flow/corridor_tm_settings.tcl > $(FLOW_DIR)/check_floorplan_bad.log; \
+	    status=$$?; cat $(FLOW_DIR)/check_floorplan_bad.log; \
+	    test $$status -eq 1 && grep -q '^macro orientation R0 or MY *FAIL' $(FLOW_DIR)/check_floorplan_bad.log \
+	        && grep -q '^pin sides *FAIL' $(FLOW_DIR)/check_floorplan_bad.log
+
+# The recipe is in tools/tools.mk.
+equivalence: $(PLACE_STAMP)
+
+early: $(PLACE_STAMP)
+	signoff run signoff/corridor_tm.toml --early $(PLACE_DEF)
+
+ci-flow: check-flow check-floorplan check-floorplan-bad equivalence early
