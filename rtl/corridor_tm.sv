@@ -5,7 +5,7 @@
 module corridor_tm
   import corridor_tm_pkg::*;
 #(
-  parameter int SLICES_PER_CELL = 8
+  parameter int SLICES_PER_CELL = 4
 ) (
   // Clocks and resets
   input  logic                   clk_core,
