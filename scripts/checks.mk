@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# checks.mk : the project's own checks and their bad inputs
+# ----------------------------------------------------------------------------
+
+# The simulator commands come from tools/checks_tools.mk.
+include tools/checks_tools.mk
+
+FLOW_DIR         ?= build/flow
+OUTLINE_FILE     ?= flow/corridor_tm_outline.tcl
+SYNTH_NETLIST    ?= $(FLOW_DIR)/synth/corridor_tm.v
+export FLOW_HOME ?= /opt/orfs/flow
+
+CHECKS_DIR    := build/checks
+CHECK_DEF     ?= $(FLOW_DIR)/place/place.def
+CHECK_NETLIST ?= $(FLOW_DIR)/place/place.v
+KIT_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS  := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
+CASES         := tests/cases
+
+.PHONY: checks check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
+        x-after-reset x-after-reset-bad scan-shift scan-shift-bad
+
+checks: check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
+        x-after-reset x-after-reset-bad scan-shift scan-shift-bad
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+
+check-vt-mix: $(CHECK_DEF)
+	python3 scripts/check_vt_mix.py $(CHECK_DEF)
+
+check-vt-mix-bad: $(CASES)/check_vt_mix/slvt_heavy.def
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_vt_mix.py $< > $(CHECKS_DIR)/vt_mix_bad.log; \
+	    status=$$?; cat $(CHECKS_DIR)/vt_mix_bad.log; \
+	    test $$status -eq 1 && grep -q '^check_vt_mix: FAIL SLVT 40.0%' $(CHECKS_DIR)/vt_mix_bad.log
+
+# ----------------------------------------------------------------------------
+# Utilization of the frozen outline
+# ----------------------------------------------------------------------------
+
+check-outline: $(SYNTH_NETLIST) $(OUTLINE_FILE)
+	python3 scripts/check_outline.py --netlist $(SYNTH_NETLIST) --outline $(OUTLINE_FILE)
+
+check-outline-bad: $(CASES)/check_outline/one_bank.v $(CASES)/check_outline/tight_outline.tcl
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_outline.py --netlist $(CASES)/check_outline/one_bank.v \
+	    --outline $(CASES)/check_outline/tight_outline.tcl > $(CHECKS_DIR)/outline_bad.log; \
+	    status=$$?; cat $(CHECKS_DIR)/outline_bad.log; \
+	    test $$status -eq 1 && grep -q '^check_outline: FAIL utilization 78.1%' $(CHECKS_DIR)/outline_bad.log
+
+# ----------------------------------------------------------------------------
+# Unknown outputs after reset
+# ----------------------------------------------------------------------------
+
+X_DIR := $(CHECKS_DIR)/x_after_reset
+
+x-after-reset: design.json tests/x_after_reset_tb.sv
+	mkdir -p $(X_DIR)
+	python3 scripts/x_after_reset.py files --design design.json --kit $(KIT_MODELS) --models $(MACRO_MODELS) \
+	    --bench tests/x_after_reset_tb.sv --out $(X_DIR)/files.f
+	$(call SIMULATE_RTL,$(X_DIR)/files.f,x_after_reset_tb) > $(X_DIR)/sim.log 2>&1; \
+	    python3 scripts/x_after_reset.py judge --log $(X_DIR)/sim.log --status $$?
+
+# The output queue without its pointer reset must show rlc_valid unknown.
+x-after-reset-bad: design.json tests/x_after_reset_tb.sv $(CASES)/x_after_reset/output_queue.sv
+	mkdir -p $(X_DIR)/bad
+	python3 scripts/x_after_reset.py files --design design.json --kit $(KIT_MODELS) --models $(MACRO_MODELS) \
+	    --bench tests/x_after_reset_tb.sv --replace rtl/output_queue.sv=$(CASES)/x_after_reset/output_queue.sv \
+	    --out $(X_DIR)/bad/files.f
+	$(call SIMULATE_RTL,$(X_DIR)/bad/files.f,x_after_reset_tb) > $(X_DIR)/bad/sim.log 2>&1; \
+	    python3 scripts/x_after_reset.py judge --log $(X_DIR)/bad/sim.log --status $$? > $(X_DIR)/bad/verdict.log; \
+	    status=$$?; cat $(X_DIR)/bad/verdict.log; \
+	    test $$status -eq 1 && grep -q '^x_after_reset: FAIL .* first: rlc_valid unknown' $(X_DIR)/bad/verdict.log
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+
+scan-shift: $(CHECK_NETLIST) tests/scan_shift_tb.sv
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) --kit $(KIT_MODELS) --models $(MACRO_MODELS) \
+	    --bench tests/scan_shift_tb.sv --out $(SCAN_DIR)
+	$(call SIMULATE_GATES,$(SCAN_DIR)/files.f,scan_shift_tb) > $(SCAN_DIR)/sim.log 2>&1; \
+	    python3 scripts/scan_shift.py judge --log $(SCAN_DIR)/sim.log --status $$?
+
+# A flop whose scan enable is tied low must break chain 3 in simulation.
+scan-shift-bad: $(CASES)/scan_shift/se_tied_low.v tests/scan_shift_tb.sv
+	mkdir -p $(SCAN_DIR)/bad
+	python3 scripts/scan_shift.py prepare --netlist $< --kit $(KIT_MODELS) --models $(MACRO_MODELS) \
+	    --bench tests/scan_shift_tb.sv --out $(SCAN_DIR)/bad
+	$(call SIMULATE_GATES,$(SCAN_DIR)/bad/files.f,scan_shift_tb) > $(SCAN_DIR)/bad/sim.log 2>&1; \
+	    python3 scripts/scan_shift.py judge --log $(SCAN_DIR)/bad/sim.log --status $$? > $(SCAN_DIR)/bad/verdict.log; \
+	    status=$$?; cat $(SCAN_DIR)/bad/verdict.log; \
+	    test $$status -eq 1 && grep -q '^scan_shift: FAIL chain 3 ' $(SCAN_DIR)/bad/verdict.log

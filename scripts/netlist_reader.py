@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# netlist_reader.py : flat gate netlist and DEF component readers
+# ----------------------------------------------------------------------------
+
+import re
+from pathlib import Path
+
+KIT_CELL   = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(L|R|SL)$")
+MACROS     = ("fakeram_256x64", "fakeregfile_128x64")
+PHYSICAL   = ("TAPCELL", "FILLER", "DECAP")
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+
+
+class NetlistError(Exception):
+    pass
+
+
+def clean(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name
+
+
+def cell_kind(master):
+    if master in MACROS:
+        return "macro"
+    if master.startswith(PHYSICAL):
+        return "physical"
+    if KIT_CELL.match(master):
+        return "cell"
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Verilog
+# ----------------------------------------------------------------------------
+
+def statements(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"\bendmodule\b", ";", text)
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if statement:
+            yield statement
+
+
+def read_verilog(path):
+    """Instances as {name: (master, {pin: net})}, ports as {name: direction}, assigns as {left: right}."""
+    text = Path(path).read_text()
+    instances = {}
+    ports = {}
+    assigns = {}
+    modules = 0
+    for statement in statements(text):
+        words = statement.split(None, 1)
+        keyword = words[0]
+        if keyword == "module":
+            modules += 1
+            continue
+        if keyword in ("input", "output", "inout"):
+            body = re.sub(r"^(input|output|inout)\s+(wire\s+)?(\[[^\]]*\]\s*)?", "", statement)
+            for name in body.split(","):
+                ports[clean(name)] = keyword
+            continue
+        if keyword in ("wire", "supply0", "supply1", "tri"):
+            continue
+        if keyword == "assign":
+            match = re.match(r"assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+            if not match:
+                raise NetlistError("%s: unread assign: %s" % (path, statement[:80]))
+            assigns[clean(match.group(1))] = clean(match.group(2))
+            continue
+        match = re.match(r"(%s)\s+(%s)\s*\((.*)\)$" % (IDENTIFIER, IDENTIFIER), statement, re.S)
+        if not match:
+            raise NetlistError("%s: unread statement: %s" % (path, statement[:80]))
+        master, name, body = match.groups()
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)?[^()]*?)\s*\)", body):
+            pins[pin] = clean(net)
+        instances[clean(name)] = (master, pins)
+    if modules != 1:
+        raise NetlistError("%s: %d modules, a flat netlist has one" % (path, modules))
+    if not instances:
+        raise NetlistError("%s: no instances" % path)
+    return instances, ports, assigns
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+
+def read_def_components(path):
+    """Component masters as {name: master}."""
+    text = Path(path).read_text()
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not match:
+        raise NetlistError("%s: no COMPONENTS section" % path)
+    components = {}
+    for statement in match.group(2).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        part = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+        if not part:
+            raise NetlistError("%s: unread component: %s" % (path, statement[:80]))
+        components[clean(part.group(1))] = part.group(2)
+    if len(components) != int(match.group(1)):
+        raise NetlistError("%s: %d components read, header says %s" % (path, len(components), match.group(1)))
+    return components
+
+
+def read_masters(path):
+    """Master of every instance, from a DEF or a flat Verilog netlist."""
+    if str(path).endswith(".def"):
+        return read_def_components(path)
+    instances, _, _ = read_verilog(path)
+    return {name: master for name, (master, _) in instances.items()}
