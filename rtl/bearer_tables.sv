@@ -19,7 +19,7 @@ module bearer_tables
   output logic [QUANTUM_BITS-1:0]  deq_table_quantum,
   output logic [DEFICIT_BITS-1:0]  deq_table_deficit,
 
-  // Dequeue stage 2 writes
+  // Dequeue stage 2 writes, the deficit in stage 3
   input  logic                     deq_table_write_valid,
   input  bearer_t                  deq_table_write_bearer,
   input  entry_t                   deq_table_write_head,
@@ -125,17 +125,19 @@ module bearer_tables
   row_t init_row;
   logic init_write;
 
+  // The write strobe is a register of its own, set during reset, to keep the
+  // reset tree off the macro pins. Row 0 is then written during reset too.
   always_ff @(posedge clk) begin
     if (reset) begin
-      init_row  <= '0;
-      init_done <= 1'b0;
+      init_row   <= '0;
+      init_done  <= 1'b0;
+      init_write <= 1'b1;
     end else if (!init_done) begin
-      init_row  <= init_row + 1'b1;
-      init_done <= (init_row == row_t'(TABLE_ROWS - 1));
+      init_row   <= init_row + 1'b1;
+      init_done  <= (init_row == row_t'(TABLE_ROWS - 1));
+      init_write <= (init_row != row_t'(TABLE_ROWS - 1));
     end
   end
-
-  assign init_write = !init_done && !reset;
 
   // ---------------------------------------------------------------------------
   // Configuration access arbitration
@@ -394,7 +396,14 @@ module bearer_tables
     end
   end
 
-  // Deficit table
+  // Deficit table. Dequeue writes the deficit one cycle after the head and
+  // count, so its bearer is the write bearer of the previous cycle.
+  bearer_t deficit_write_bearer;
+
+  always_ff @(posedge clk) begin
+    deficit_write_bearer <= deq_table_write_bearer;
+  end
+
   always_comb begin
     if (init_write) begin
       deficit_write_enable  = 1'b1;
@@ -403,9 +412,9 @@ module bearer_tables
       deficit_write_mask    = '1;
     end else begin
       deficit_write_enable  = deq_table_write_deficit_valid;
-      deficit_write_address = row_of(deq_table_write_bearer);
+      deficit_write_address = row_of(deficit_write_bearer);
       deficit_write_data    = {4{deq_table_write_deficit}};
-      deficit_write_mask    = quarter_mask(deq_table_write_bearer[1:0]);
+      deficit_write_mask    = quarter_mask(deficit_write_bearer[1:0]);
     end
   end
 
@@ -598,24 +607,31 @@ module bearer_tables
   logic [COUNT_BITS-1:0]   status_dequeue_count;
   logic [QUANTUM_BITS-1:0] status_quantum;
   logic [TIMER_BITS-1:0]   status_timer;
-  logic [COUNT_BITS-1:0]   status_occupancy;
 
   assign status_tail_slot     = 20'(half_slot(tail_read_data[cfg_parity_q], cfg_slot_q[1]) >> 12);
   assign status_dequeue_count = COUNT_BITS'(half_slot(head_read_data[cfg_parity_q], cfg_slot_q[1]) >> 12);
   assign status_quantum       = QUANTUM_BITS'(half_slot(quantum_read_data[cfg_parity_q], cfg_slot_q[1]));
   assign status_timer         = TIMER_BITS'(quarter_slot(timer_read_data, cfg_slot_q));
-  assign status_occupancy     = status_tail_slot[23:12] - status_dequeue_count;
+
+  // The counts are registered as read and subtracted after the register,
+  // to keep the subtraction off the macro read path.
+  logic [63:12]          status_fields;
+  logic [COUNT_BITS-1:0] status_enqueued;
+  logic [COUNT_BITS-1:0] status_dequeued;
 
   always_ff @(posedge clk) begin
     if (status_reading) begin
-      tbl_cfg_rdata <= {16'h0,
-                        status_timer,
-                        status_quantum,
-                        status_tail_slot[31:28],
-                        status_tail_slot[27:25],
-                        status_tail_slot[24],
-                        status_occupancy};
+      status_fields   <= {16'h0,
+                          status_timer,
+                          status_quantum,
+                          status_tail_slot[31:28],
+                          status_tail_slot[27:25],
+                          status_tail_slot[24]};
+      status_enqueued <= status_tail_slot[23:12];
+      status_dequeued <= status_dequeue_count;
     end
   end
+
+  assign tbl_cfg_rdata = {status_fields, status_enqueued - status_dequeued};
 
 endmodule

@@ -44,7 +44,7 @@ package corridor_tm_pkg;
 
   // Queue depths
   localparam int RECYCLE_DEPTH   = 8;
-  localparam int POSTED_DEPTH    = 4;
+  localparam int POSTED_DEPTH    = 8;
   localparam int RLC_QUEUE_DEPTH = 8;
   localparam int DISCARD_QUEUE_DEPTH = 8;
   localparam int WAIT_LIMIT      = 32;

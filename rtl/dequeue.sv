@@ -92,19 +92,24 @@ module dequeue
   entry_t                stage1_entry;
   logic [TIMER_BITS-1:0] stage1_timer;
   logic                  stage1_repeat;
+  logic                  stage1_after_write;
   logic                  stage1_enqueued_before;
 
   logic                  stage2_valid;
   bearer_t               stage2_bearer;
+  logic                  stage3_write;
+  bearer_t               stage3_bearer;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage1_valid           <= 1'b0;
       stage1_repeat          <= 1'b0;
+      stage1_after_write     <= 1'b0;
       stage1_enqueued_before <= 1'b0;
     end else begin
       stage1_valid           <= stage0_valid;
       stage1_repeat          <= stage0_valid && stage2_valid && (stage0_bearer == stage2_bearer);
+      stage1_after_write     <= stage0_valid && stage3_write && (stage0_bearer == stage3_bearer);
       stage1_enqueued_before <= notify_valid && (notify_bearer == stage0_bearer);
     end
   end
@@ -128,16 +133,18 @@ module dequeue
   logic                     forward_advanced;
   logic [COUNT_BITS-1:0]    forward_count;
   logic [DEFICIT_BITS-1:0]  forward_deficit;
+  logic [DEFICIT_BITS-1:0]  stage4_deficit;
 
   entry_t                   head;
   logic [COUNT_BITS-1:0]    dequeue_count;
   logic [DEFICIT_BITS-1:0]  deficit;
-  logic [COUNT_BITS-1:0]    held;
+  logic [COUNT_BITS-1:0]    dequeue_count_next;
+  logic                     held_none;
+  logic                     held_one;
   logic                     enqueued_now;
   logic                     was_empty;
   logic                     left_empty;
   logic                     cancel;
-  sum_t                     deficit_renewed;
 
   // A repeated pass takes the head register when the earlier pass removed its
   // head and the head it was given otherwise. Both selects are registered, so
@@ -152,8 +159,19 @@ module dequeue
     end
   end
 
+  // The deficit table is written a cycle after stage 2, so a pass that read
+  // it in that cycle takes the written value from the stage 4 register.
   assign dequeue_count = stage1_repeat ? forward_count : deq_table_dequeue_count;
-  assign deficit       = stage1_repeat ? forward_deficit : deq_table_deficit;
+
+  always_comb begin
+    if (stage1_repeat) begin
+      deficit = forward_deficit;
+    end else if (stage1_after_write) begin
+      deficit = stage4_deficit;
+    end else begin
+      deficit = deq_table_deficit;
+    end
+  end
 
   assign deq_read_valid = stage1_valid;
   assign deq_read_entry = head;
@@ -161,13 +179,18 @@ module dequeue
   // Enqueues of this bearer in enqueue stage 2 now and one cycle ago are not
   // yet in the copy of the enqueue count that stage 0 read.
   assign enqueued_now = notify_valid && (notify_bearer == stage1_bearer);
-  assign held         = deq_table_enqueue_count - dequeue_count;
+
+  // Occupancy of 0 or 1 by equality compares, which are faster than a
+  // subtraction on the table words
+  assign dequeue_count_next = dequeue_count + 1'b1;
+  assign held_none          = (deq_table_enqueue_count == dequeue_count);
+  assign held_one           = (deq_table_enqueue_count == dequeue_count_next);
 
   always_comb begin
     case ({enqueued_now, stage1_enqueued_before})
       2'b00: begin
-        was_empty  = (held == '0);
-        left_empty = (held == '0) || (held == COUNT_BITS'(1));
+        was_empty  = held_none;
+        left_empty = held_none || held_one;
       end
       2'b11: begin
         was_empty  = 1'b0;
@@ -175,7 +198,7 @@ module dequeue
       end
       default: begin
         was_empty  = 1'b0;
-        left_empty = (held == '0);
+        left_empty = held_none;
       end
     endcase
   end
@@ -187,8 +210,6 @@ module dequeue
   assign verdict_valid  = stage1_valid && !stage1_drop;
   assign verdict_bearer = stage1_bearer;
   assign verdict_empty  = left_empty;
-
-  assign deficit_renewed = sum_t'(signed'(deficit)) + sum_t'(deq_table_quantum);
 
   // Expiry window of a drop. A head stamped inside [oldest, now] is still
   // fresh, so stage 2 needs two compares against registers instead of a
@@ -212,7 +233,6 @@ module dequeue
   logic [COUNT_BITS-1:0]    stage2_count;
   logic [COUNT_BITS-1:0]    stage2_count_next;
   logic [DEFICIT_BITS-1:0]  stage2_deficit;
-  sum_t                     stage2_deficit_renewed;
   logic [QUANTUM_BITS-1:0]  stage2_quantum;
   logic [STAMP_BITS-1:0]    stage2_fresh_oldest;
   logic [STAMP_BITS-1:0]    stage2_fresh_newest;
@@ -227,21 +247,20 @@ module dequeue
   end
 
   always_ff @(posedge clk) begin
-    stage2_drop            <= stage1_drop;
-    stage2_cancel          <= cancel;
-    stage2_left_empty      <= left_empty;
-    stage2_bearer          <= stage1_bearer;
-    stage2_cell            <= stage1_cell;
-    stage2_slice           <= stage1_slice;
-    stage2_head            <= head;
-    stage2_count           <= dequeue_count;
-    stage2_count_next      <= dequeue_count + 1'b1;
-    stage2_deficit         <= deficit;
-    stage2_deficit_renewed <= deficit_renewed;
-    stage2_quantum         <= deq_table_quantum;
-    stage2_fresh_oldest    <= fresh_oldest;
-    stage2_fresh_newest    <= now;
-    stage2_fresh_wraps     <= (fresh_oldest > now);
+    stage2_drop         <= stage1_drop;
+    stage2_cancel       <= cancel;
+    stage2_left_empty   <= left_empty;
+    stage2_bearer       <= stage1_bearer;
+    stage2_cell         <= stage1_cell;
+    stage2_slice        <= stage1_slice;
+    stage2_head         <= head;
+    stage2_count        <= dequeue_count;
+    stage2_count_next   <= dequeue_count_next;
+    stage2_deficit      <= deficit;
+    stage2_quantum      <= deq_table_quantum;
+    stage2_fresh_oldest <= fresh_oldest;
+    stage2_fresh_newest <= now;
+    stage2_fresh_wraps  <= (fresh_oldest > now);
   end
 
   // ---------------------------------------------------------------------------
@@ -257,11 +276,7 @@ module dequeue
   logic                     emit_pick;
   logic                     emit_drop;
   logic                     advanced;
-  sum_t                     spent;
-  sum_t                     renewed;
   logic                     turn_end;
-  logic [DEFICIT_BITS-1:0]  renewed_clamped;
-  logic [DEFICIT_BITS-1:0]  deficit_next;
   logic [COUNT_BITS-1:0]    count_next;
 
   assign word          = desc_word_t'(deq_read_word);
@@ -276,25 +291,9 @@ module dequeue
   assign emit_drop = active && stage2_drop && expired;
   assign advanced  = emit_pick || emit_drop;
 
-  // The turn ends once the deficit is spent, and the next quantum is added at
-  // once. A long run of small quanta is held at the most negative deficit.
-  assign spent    = sum_t'(signed'(stage2_deficit)) - sum_t'(word.length);
-  assign renewed  = stage2_deficit_renewed - sum_t'(word.length);
-  assign turn_end = (spent <= 0);
-
-  assign renewed_clamped = (renewed < sum_t'(-(2 ** (DEFICIT_BITS - 1))))
-                         ? DEFICIT_BITS'(1 << (DEFICIT_BITS - 1))
-                         : renewed[DEFICIT_BITS-1:0];
-
-  always_comb begin
-    if (stage2_left_empty) begin
-      deficit_next = DEFICIT_BITS'(stage2_quantum);
-    end else if (turn_end) begin
-      deficit_next = renewed_clamped;
-    end else begin
-      deficit_next = spent[DEFICIT_BITS-1:0];
-    end
-  end
+  // The turn ends once the deficit is spent. A compare, not a subtraction,
+  // because the length arrives late from the bank mux.
+  assign turn_end = (sum_t'(signed'(stage2_deficit)) <= sum_t'(word.length));
 
   assign count_next = advanced ? stage2_count_next : stage2_count;
 
@@ -303,8 +302,6 @@ module dequeue
   assign deq_table_write_bearer        = stage2_bearer;
   assign deq_table_write_head          = advanced ? word.next : stage2_head;
   assign deq_table_write_count         = count_next;
-  assign deq_table_write_deficit_valid = stage2_valid && !stage2_drop;
-  assign deq_table_write_deficit       = deficit_next;
 
   // Store and scheduler
   assign release_valid = advanced;
@@ -332,11 +329,80 @@ module dequeue
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
-      head_register   <= word.next;
-      given_head      <= stage2_head;
-      forward_count   <= count_next;
-      forward_deficit <= stage2_drop ? stage2_deficit : deficit_next;
+      head_register <= word.next;
+      given_head    <= stage2_head;
+      forward_count <= count_next;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: bearer deficit
+  // ---------------------------------------------------------------------------
+
+  // The deficit is computed and written a cycle after the bank word arrives,
+  // to keep the length off the bank mux path. A repeated pass meets this
+  // stage in its stage 1 and takes the result directly.
+  logic                     stage3_drop;
+  logic [LENGTH_BITS-1:0]   stage3_length;
+  logic [DEFICIT_BITS-1:0]  stage3_deficit;
+  logic [QUANTUM_BITS-1:0]  stage3_quantum;
+  sum_t                     stage3_renewed;
+  logic                     stage3_left_empty;
+  logic                     stage3_turn_end;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage3_write <= 1'b0;
+    end else begin
+      stage3_write <= stage2_valid && !stage2_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_drop       <= stage2_drop;
+    stage3_bearer     <= stage2_bearer;
+    stage3_length     <= word.length;
+    stage3_deficit    <= stage2_deficit;
+    stage3_quantum    <= stage2_quantum;
+    stage3_renewed    <= sum_t'(signed'(stage2_deficit)) + sum_t'(stage2_quantum);
+    stage3_left_empty <= stage2_left_empty;
+    stage3_turn_end   <= turn_end;
+  end
+
+  logic [DEFICIT_BITS-1:0]  spent;
+  sum_t                     renewed;
+  logic [DEFICIT_BITS-1:0]  renewed_clamped;
+  logic [DEFICIT_BITS-1:0]  deficit_next;
+
+  // The next quantum is added as soon as the turn ends. A long run of small
+  // quanta is held at the most negative deficit. The spent deficit is used
+  // only while it is positive, so it is kept to the table width.
+  assign spent   = stage3_deficit - DEFICIT_BITS'(stage3_length);
+  assign renewed = stage3_renewed - sum_t'(stage3_length);
+
+  assign renewed_clamped = (renewed < sum_t'(-(2 ** (DEFICIT_BITS - 1))))
+                         ? DEFICIT_BITS'(1 << (DEFICIT_BITS - 1))
+                         : renewed[DEFICIT_BITS-1:0];
+
+  always_comb begin
+    if (stage3_left_empty) begin
+      deficit_next = DEFICIT_BITS'(stage3_quantum);
+    end else if (stage3_turn_end) begin
+      deficit_next = renewed_clamped;
+    end else begin
+      deficit_next = spent;
+    end
+  end
+
+  assign forward_deficit = stage3_drop ? stage3_deficit : deficit_next;
+
+  // The tables take the bearer of this write from the previous cycle's
+  // stage 2 write bearer.
+  assign deq_table_write_deficit_valid = stage3_write;
+  assign deq_table_write_deficit       = deficit_next;
+
+  always_ff @(posedge clk) begin
+    stage4_deficit <= deficit_next;
   end
 
   // ---------------------------------------------------------------------------

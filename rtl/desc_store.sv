@@ -104,7 +104,7 @@ module desc_store
   logic [BANKS-1:0][WORD_BITS-1:0] write_word;
   logic [1:0][ENTRY_BITS-1:0] search_entry;
   logic [1:0]                 search_hit;
-  logic [1:0][WORD_BITS-1:0]  search_word;
+  logic [1:0][WORD_BITS-1:0]  forward_word;
 
   assign search_entry[0] = deq_read_entry;
   assign search_entry[1] = sweep_read_entry;
@@ -132,7 +132,7 @@ module desc_store
     .queued_banks     (queued_banks),
     .search_entry     (search_entry),
     .search_hit       (search_hit),
-    .search_word      (search_word)
+    .forward_word     (forward_word)
   );
 
   // ==========================================================================
@@ -155,14 +155,22 @@ module desc_store
     logic [ROW_BITS-1:0]  address;
     logic [WORD_BITS-1:0] write_data;
 
-    assign enable = deq_here[i] | sweep_here[i] | write_valid[i] | upkeep_here[i];
+    // A queued write issues unless a read takes its bank, so only the write
+    // strobe waits for the issue decision, and the dequeue row goes first.
+    assign enable = deq_here[i] | sweep_here[i] | queued_banks[i] | upkeep_here[i];
     assign write  = write_valid[i];
 
-    // The streams are exclusive on a bank, so the row is an AND-OR
-    assign address = ({ROW_BITS{deq_here[i]}}          & deq_read_entry[ROW_BITS-1:0])
-                   | ({ROW_BITS{sweep_here[i]}}        & sweep_read_entry[ROW_BITS-1:0])
-                   | ({ROW_BITS{write_valid[i]}}       & write_row[i])
-                   | ({ROW_BITS{upkeep_here[i]}}       & upkeep_entry[ROW_BITS-1:0]);
+    always_comb begin
+      if (deq_here[i]) begin
+        address = deq_read_entry[ROW_BITS-1:0];
+      end else if (sweep_here[i]) begin
+        address = sweep_read_entry[ROW_BITS-1:0];
+      end else if (queued_banks[i]) begin
+        address = write_row[i];
+      end else begin
+        address = upkeep_entry[ROW_BITS-1:0];
+      end
+    end
 
     // Write data needs no qualifier, the macro ignores it on a read
     assign write_data = write_word[i];
@@ -210,32 +218,22 @@ module desc_store
   end
 
   // Forwarded words
-  logic                  deq_forward;
-  logic [WORD_BITS-1:0]  deq_forward_word;
-  logic                  sweep_forward;
-  logic [STAMP_BITS-1:0] sweep_forward_arrival;
+  logic deq_forward;
+  logic sweep_forward;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      deq_forward           <= 1'b0;
-      sweep_forward         <= 1'b0;
-      deq_forward_word      <= '0;
-      sweep_forward_arrival <= '0;
+      deq_forward   <= 1'b0;
+      sweep_forward <= 1'b0;
     end else begin
       deq_forward   <= deq_read_valid && search_hit[0];
       sweep_forward <= sweep_read_grant && search_hit[1];
-      if (search_hit[0]) begin
-        deq_forward_word <= search_word[0];
-      end
-      if (search_hit[1]) begin
-        sweep_forward_arrival <= search_word[1][STAMP_BITS-1:0];
-      end
     end
   end
 
   always_comb begin
-    deq_read_word      = {WORD_BITS{deq_forward}} & deq_forward_word;
-    sweep_read_arrival = {STAMP_BITS{sweep_forward}} & sweep_forward_arrival;
+    deq_read_word      = {WORD_BITS{deq_forward}} & forward_word[0];
+    sweep_read_arrival = {STAMP_BITS{sweep_forward}} & forward_word[1][STAMP_BITS-1:0];
     upkeep_next        = '0;
     for (int q = 0; q < QUADS; q++) begin
       deq_read_word      = deq_read_word | quad_deq_word[q];

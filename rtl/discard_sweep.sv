@@ -68,9 +68,10 @@ module discard_sweep
   index_t                 index      [POINTERS];
   logic                   present    [POINTERS];
   logic                   after_drop [POINTERS];
+  logic                   skip       [POINTERS];
   logic [ENTRY_BITS-1:0]  head       [POINTERS];
   logic [TIMER_BITS-1:0]  timer      [POINTERS];
-  logic [STAMP_BITS-1:0]  arrival    [POINTERS];
+  logic [STAMP_BITS-1:0]  age        [POINTERS];
   logic [WAIT_BITS-1:0]   wait_count [POINTERS];
   logic                   urgent     [POINTERS];
 
@@ -135,7 +136,7 @@ module discard_sweep
 
   always_comb begin
     for (int p = 0; p < POINTERS; p++) begin
-      read_want[p] = state[p] == READ;
+      read_want[p] = state[p] == READ && !skip[p];
     end
     if (read_want[0] && read_want[1]) begin
       read_winner = urgent[0] ? 1'b0 : urgent[1] ? 1'b1 : read_turn;
@@ -194,7 +195,7 @@ module discard_sweep
   always_comb begin
     for (int p = 0; p < POINTERS; p++) begin
       blocked[p] = (init_done && state[p] == SCAN && present[p] && !lookup_grant[p])
-                || (state[p] == READ && !read_grant[p]);
+                || (read_want[p] && !read_grant[p]);
       hold_raise[p] = blocked[p] && wait_count[p] == WAIT_BITS'(WAIT_LIMIT - 1);
     end
   end
@@ -226,12 +227,11 @@ module discard_sweep
 
   always_comb begin
     for (int p = 0; p < POINTERS; p++) begin
-      expired[p] = (now - arrival[p]) >= {1'b0, timer[p]};
+      expired[p] = age[p] >= {1'b0, timer[p]};
       advance[p] = 1'b0;
       case (state[p])
         SCAN:    advance[p] = init_done && !present[p];
-        HEAD:    advance[p] = sweep_lookup_timer == '0
-                           || (after_drop[p] && sweep_lookup_head == head[p]);
+        READ:    advance[p] = skip[p];
         TEST:    advance[p] = !expired[p];
         default: advance[p] = 1'b0;
       endcase
@@ -297,19 +297,25 @@ module discard_sweep
       end
     end
 
-    // Entry, timer and arrival of the visit
+    // Entry, timer and age of the visit. The skip decision and the age are
+    // registered as the table word and the arrival come in, to keep those
+    // reads off the pointer update. The age can lag by one tick, which only
+    // keeps a head a little longer.
     always_ff @(posedge clk) begin
       if (reset) begin
         head[p]    <= '0;
         timer[p]   <= '0;
-        arrival[p] <= '0;
+        skip[p]    <= 1'b0;
+        age[p]     <= '0;
       end else begin
         if (state[p] == HEAD) begin
           head[p]  <= sweep_lookup_head;
           timer[p] <= sweep_lookup_timer;
+          skip[p]  <= sweep_lookup_timer == '0
+                   || (after_drop[p] && sweep_lookup_head == head[p]);
         end
         if (state[p] == ARRIVE) begin
-          arrival[p] <= sweep_read_arrival;
+          age[p] <= now - sweep_read_arrival;
         end
       end
     end

@@ -44,28 +44,46 @@ module entry_allocator
   typedef logic [ROW_BITS-1:0]   row_t;
   typedef logic [LIST_BITS-1:0]  count_t;
 
-  // First set bit at or after start, wrapping
-  function automatic bank_t first_from(input logic [BANKS-1:0] mask, input bank_t start);
+  function automatic bank_t lowest_set(input logic [BANKS-1:0] mask);
     bank_t result;
-    result = start;
-    for (int k = BANKS - 1; k >= 0; k--) begin
-      if (mask[start + bank_t'(k)]) begin
-        result = start + bank_t'(k);
-      end
+    result = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (mask[b]) result = bank_t'(b);
     end
     return result;
   endfunction
 
-  // First set bit below start, going down and wrapping
-  function automatic bank_t first_below(input logic [BANKS-1:0] mask, input bank_t start);
+  function automatic bank_t highest_set(input logic [BANKS-1:0] mask);
     bank_t result;
-    result = start;
-    for (int k = BANKS; k >= 1; k--) begin
-      if (mask[start - bank_t'(k)]) begin
-        result = start - bank_t'(k);
-      end
+    result = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (mask[b]) result = bank_t'(b);
     end
     return result;
+  endfunction
+
+  // First set bit after start, wrapping. The banks above start are masked
+  // off by a compare with each bank number rather than indexed from start,
+  // to keep the search at priority-encoder depth.
+  function automatic bank_t first_after(input logic [BANKS-1:0] mask, input bank_t start);
+    logic [BANKS-1:0] upper;
+    for (int b = 0; b < BANKS; b++) begin
+      upper[b] = mask[b] && bank_t'(b) > start;
+    end
+    if (mask == '0) return start + 1'b1;
+    if (upper != '0) return lowest_set(upper);
+    return lowest_set(mask);
+  endfunction
+
+  // First set bit below start, going down and wrapping
+  function automatic bank_t first_below(input logic [BANKS-1:0] mask, input bank_t start);
+    logic [BANKS-1:0] lower;
+    for (int b = 0; b < BANKS; b++) begin
+      lower[b] = mask[b] && bank_t'(b) < start;
+    end
+    if (mask == '0) return start;
+    if (lower != '0) return highest_set(lower);
+    return highest_set(mask);
   endfunction
 
   // ==========================================================================
@@ -218,7 +236,7 @@ module entry_allocator
       second_candidate <= '0;
       candidates_valid <= 1'b0;
     end else begin
-      first_candidate  <= first_from(bank_mask, first_candidate + 1'b1);
+      first_candidate  <= first_after(bank_mask, first_candidate);
       second_candidate <= first_below(bank_mask, first_candidate);
       candidates_valid <= |bank_mask;
     end
@@ -231,7 +249,6 @@ module entry_allocator
   logic  prepare;
   bank_t candidate;
   logic  pop;
-  logic  take_fresh;
 
   assign first_usable  = candidates_valid && source_ready[first_candidate]
                       && !(list_ready[first_candidate] && deq_read_valid
@@ -244,17 +261,48 @@ module entry_allocator
   assign use_second    = !first_usable && second_usable;
   assign prepare       = !offer_valid[1] && (use_first || use_second);
   assign candidate     = use_second ? second_candidate : first_candidate;
-  assign pop           = prepare && list_ready[candidate];
-  assign take_fresh    = prepare && !list_ready[candidate];
 
+  // Both candidates' entries are made up from registered state, and the
+  // dequeue bank compare, which is late, only chooses between them
+  logic                  first_pops;
+  logic                  second_pops;
+  logic                  first_more;
+  logic                  second_more;
+  logic [ENTRY_BITS-1:0] first_entry;
+  logic [ENTRY_BITS-1:0] second_entry;
   logic [ENTRY_BITS-1:0] prepared_entry;
+  logic [BANKS-1:0]      pop_bank;
+  logic [BANKS-1:0]      fresh_bank;
 
-  assign prepared_entry = pop ? {candidate, list_head[candidate]}
-                              : {candidate, fresh_row[candidate][ROW_BITS-1:0]};
+  assign first_pops   = list_ready[first_candidate];
+  assign second_pops  = list_ready[second_candidate];
+  assign first_more   = list_count[first_candidate] != count_t'(1);
+  assign second_more  = list_count[second_candidate] != count_t'(1);
+  assign first_entry  = {first_candidate, first_pops ? list_head[first_candidate]
+                                                     : fresh_row[first_candidate][ROW_BITS-1:0]};
+  assign second_entry = {second_candidate, second_pops ? list_head[second_candidate]
+                                                       : fresh_row[second_candidate][ROW_BITS-1:0]};
+
+  assign pop            = prepare && (use_second ? second_pops : first_pops);
+  assign prepared_entry = use_second ? second_entry : first_entry;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      automatic logic first_here  = first_candidate == bank_t'(b);
+      automatic logic second_here = second_candidate == bank_t'(b);
+      pop_bank[b]   = !offer_valid[1]
+                    && ((use_first && first_pops && first_here)
+                        || (use_second && second_pops && second_here));
+      fresh_bank[b] = !offer_valid[1]
+                    && ((use_first && !first_pops && first_here)
+                        || (use_second && !second_pops && second_here));
+    end
+  end
 
   // The last entry of a list needs no next pointer
-  assign upkeep_valid = pop && list_count[candidate] != count_t'(1);
-  assign upkeep_entry = {candidate, list_head[candidate]};
+  assign upkeep_valid = pop && (use_second ? second_more : first_more);
+  assign upkeep_entry = use_second ? {second_candidate, list_head[second_candidate]}
+                                   : {first_candidate, list_head[first_candidate]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -296,23 +344,29 @@ module entry_allocator
   assign recycle_count_next = recycle_count + (PTR_BITS+1)'(release_valid)
                                             - (PTR_BITS+1)'(recycle_leave);
 
-  // Close up behind the entries that leave and append the release
+  // Close up behind the entries that leave and append the release. At most
+  // place 0 (push) and the reused place leave, so each place takes the entry
+  // zero, one or two places above it, chosen by compares with constants
+  // rather than by a running count.
   always_comb begin
-    int fill;
-    fill               = 0;
-    recycle_valid_next = '0;
-    recycle_entry_next = recycle_entry;
-    for (int i = 0; i < RECYCLE_DEPTH; i++) begin
-      if (recycle_valid[i] && !(reuse && reused_place == PTR_BITS'(i))
-                           && !(push && i == 0)) begin
-        recycle_valid_next[fill] = 1'b1;
-        recycle_entry_next[fill] = recycle_entry[i];
-        fill = fill + 1;
+    for (int k = 0; k < RECYCLE_DEPTH; k++) begin
+      automatic int                  above = k + int'(push);
+      automatic int                  shift;
+      automatic logic [PTR_BITS-1:0] kept;
+      automatic logic                at_fill;
+      shift = int'(push) + int'(reuse && int'(reused_place) <= above);
+      kept  = PTR_BITS'(k + shift);
+      case (recycle_leave)
+        2'd0:    at_fill = recycle_count == (PTR_BITS+1)'(k);
+        2'd1:    at_fill = recycle_count == (PTR_BITS+1)'(k + 1);
+        default: at_fill = recycle_count == (PTR_BITS+1)'(k + 2);
+      endcase
+      recycle_entry_next[k] = (k + shift < RECYCLE_DEPTH) ? recycle_entry[kept] : recycle_entry[k];
+      recycle_valid_next[k] = (k + shift < RECYCLE_DEPTH) && recycle_valid[kept];
+      if (release_valid && at_fill) begin
+        recycle_entry_next[k] = release_entry;
+        recycle_valid_next[k] = 1'b1;
       end
-    end
-    if (release_valid && fill < RECYCLE_DEPTH) begin
-      recycle_valid_next[fill] = 1'b1;
-      recycle_entry_next[fill] = release_entry;
     end
   end
 
@@ -403,12 +457,13 @@ module entry_allocator
         list_head[upkeep_flight_bank] <= upkeep_next[ROW_BITS-1:0];
       end
 
-      if (pop) begin
-        list_count[candidate] <= list_count[candidate] - 1'b1;
-      end
-
-      if (take_fresh) begin
-        fresh_row[candidate] <= fresh_row[candidate] + 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (pop_bank[b]) begin
+          list_count[b] <= list_count[b] - 1'b1;
+        end
+        if (fresh_bank[b]) begin
+          fresh_row[b] <= fresh_row[b] + 1'b1;
+        end
       end
 
       if (push) begin

@@ -88,7 +88,7 @@ module output_queue #(
 
   // Overflow check
   no_push_when_full : assert property (
-    @(posedge clk) disable iff (reset) !(push_valid && level == ($clog2(DEPTH+2))'(CAPACITY))
+    @(posedge clk) disable iff (reset !== 1'b0) !(push_valid && level == ($clog2(DEPTH+2))'(CAPACITY))
   );
 
 endmodule

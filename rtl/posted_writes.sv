@@ -35,7 +35,7 @@ module posted_writes
 
   input  logic [SEARCHES-1:0][ENTRY_BITS-1:0] search_entry,
   output logic [SEARCHES-1:0]                 search_hit,
-  output logic [SEARCHES-1:0][WORD_BITS-1:0]  search_word
+  output logic [SEARCHES-1:0][WORD_BITS-1:0]  forward_word
 );
 
   localparam int DEPTH = POSTED_DEPTH;
@@ -116,10 +116,12 @@ module posted_writes
   // A push must leave room for this cycle's post and for the post that
   // post_ready has already promised for the next cycle. Slots freed by this
   // cycle's issues are not used, because issues depend on this cycle's reads.
-  logic [2:0] slot_count;
+  localparam int LEVEL_BITS = $clog2(DEPTH + 3);
 
-  assign slot_count = 3'($countones(slot_valid));
-  assign push_room  = (slot_count + 3'(post_valid) + 3'(post_ready)) < 3'(DEPTH);
+  logic [LEVEL_BITS-1:0] slot_count;
+
+  assign slot_count = LEVEL_BITS'($countones(slot_valid));
+  assign push_room  = (slot_count + LEVEL_BITS'(post_valid) + LEVEL_BITS'(post_ready)) < LEVEL_BITS'(DEPTH);
 
   // First two free slots
   logic [DEPTH-1:0] first_free;
@@ -150,9 +152,9 @@ module posted_writes
   assign next_valid = (slot_valid & ~issue) | post_slot | push_slot;
 
   // post_ready promises room for a post in the cycle after it is seen
-  logic [2:0] next_count;
+  logic [LEVEL_BITS-1:0] next_count;
 
-  assign next_count = 3'($countones(next_valid));
+  assign next_count = LEVEL_BITS'($countones(next_valid));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -161,7 +163,7 @@ module posted_writes
       post_ready <= 1'b0;
     end else begin
       slot_valid <= next_valid;
-      post_ready <= (next_count + 3'(post_ready)) < 3'(DEPTH);
+      post_ready <= (next_count + LEVEL_BITS'(post_ready)) < LEVEL_BITS'(DEPTH);
 
       // A new write is younger than every queued one, and a push younger
       // than the post of the same cycle
@@ -198,28 +200,51 @@ module posted_writes
   // Searches
   // ==========================================================================
 
-  // Youngest match wins: this cycle's post and push, then the slots by age
+  // Youngest match wins: this cycle's post and push, then the slots by age.
+  // The search yields the slot that holds the word in the next cycle, and
+  // the word is read from it then. A matched slot is valid and a new write
+  // goes to a slot that was free, so the slot keeps the word for that cycle.
+  logic [SEARCHES-1:0][DEPTH-1:0] search_slot;
+  logic [SEARCHES-1:0][DEPTH-1:0] forward_slot;
+
   always_comb begin
     for (int s = 0; s < SEARCHES; s++) begin
       logic [DEPTH-1:0] match;
       search_hit[s]  = 1'b0;
-      search_word[s] = '0;
+      search_slot[s] = '0;
       for (int i = 0; i < DEPTH; i++) begin
         match[i] = slot_valid[i] && slot_entry[i] == search_entry[s];
       end
       for (int i = 0; i < DEPTH; i++) begin
         if (match[i] && (match & older[i]) == '0) begin
           search_hit[s]  = 1'b1;
-          search_word[s] = slot_word[i];
+          search_slot[s] = DEPTH'(1) << i;
         end
       end
       if (push_valid && push_entry == search_entry[s]) begin
         search_hit[s]  = 1'b1;
-        search_word[s] = push_word;
+        search_slot[s] = push_slot;
       end
       if (post_valid && post_entry == search_entry[s]) begin
         search_hit[s]  = 1'b1;
-        search_word[s] = post_word;
+        search_slot[s] = post_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward_slot <= '0;
+    end else begin
+      forward_slot <= search_slot;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SEARCHES; s++) begin
+      forward_word[s] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        forward_word[s] = forward_word[s] | ({WORD_BITS{forward_slot[s][i]}} & slot_word[i]);
       end
     end
   end

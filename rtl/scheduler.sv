@@ -80,6 +80,9 @@ module scheduler
   // --------------------------------------------------------------------------
 
   localparam int LISTS              = CELLS * SLICES_PER_CELL;
+  localparam int GROUP_SIZE         = 16;
+  localparam int GROUPS             = BEARERS / GROUP_SIZE;
+  localparam int MEMBER_BITS        = $clog2(GROUP_SIZE);
   localparam int LIST_BITS          = $clog2(LISTS);
   localparam int SLICE_DEFICIT_BITS = 18;
   localparam int WIDE_DEFICIT_BITS  = SLICE_DEFICIT_BITS + 2;
@@ -171,6 +174,9 @@ module scheduler
   logic [LISTS-1:0]                 plan_select;
   logic [LISTS-1:0]                 plan_busy;
   bearer_t                          plan_bearer;
+  bearer_t                          plan_second;
+  logic [GROUPS-1:0]                second_group;
+  logic [GROUP_SIZE-1:0]            second_member;
   logic                             plan_flag_q;
   logic                             plan_notified;
   logic                             plan_cleared;
@@ -312,6 +318,7 @@ module scheduler
   logic    removal;
   logic    second_flag;
   bearer_t refill_bearer;
+  logic    second_nonempty;
 
   list_t   notify_list;
   list_t   map_list;
@@ -327,7 +334,10 @@ module scheduler
   logic    write_n;
   bearer_t write_n_address;
 
-  // Planned removal
+  // Planned removal. The bearer behind the head is looked up through
+  // plan_second, registered with the plan, to keep the list multiplexer off
+  // the bearer array's read. A plan whose list has a new second by then is
+  // not carried out, and is planned again later.
   always_comb begin
     x_head   = '0;
     x_second = '0;
@@ -342,7 +352,8 @@ module scheduler
     x_active      = |(plan_select & list_active);
     x_multi       = |(plan_select & list_multi);
     x_two         = x_multi & (x_second == x_tail);
-    plan_match    = plan_valid & ~plan_relist & x_active & (x_head == plan_bearer);
+    plan_match    = plan_valid & ~plan_relist & x_active & (x_head == plan_bearer)
+                  & (~x_multi | (x_second == plan_second));
     plan_flag     = plan_notified | (plan_flag_q & ~plan_cleared);
     leave         = plan_match & ~plan_flag;
     rotate        = plan_match & plan_flag & x_multi & plan_rotate;
@@ -351,8 +362,30 @@ module scheduler
     relist        = plan_valid & plan_relist & plan_flag & ~plan_listed
                   & ~(append_n & plan_notified);
     plan_append   = rotate | relist;
-    second_flag   = nonempty_after(x_second);
-    refill_bearer = next_bearer[x_second];
+    second_flag   = (notify_valid_q & (notify_bearer_q == plan_second))
+                  | (second_nonempty & ~(verdict_clears & (verdict_bearer_q == plan_second)));
+  end
+
+  // Lookups at plan_second through its registered one-hot halves, so that no
+  // address decode lies on the removal path
+  always_comb begin
+    automatic bearer_t           group_next [GROUPS];
+    automatic logic [GROUPS-1:0] group_nonempty = '0;
+    refill_bearer   = '0;
+    second_nonempty = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_next[group] = '0;
+      for (int member = 0; member < GROUP_SIZE; member++) begin
+        if (second_member[member]) begin
+          group_next[group]     = group_next[group] | next_bearer[group * GROUP_SIZE + member];
+          group_nonempty[group] = group_nonempty[group] | nonempty[group * GROUP_SIZE + member];
+        end
+      end
+      if (second_group[group]) begin
+        refill_bearer   = refill_bearer | group_next[group];
+        second_nonempty = second_nonempty | group_nonempty[group];
+      end
+    end
   end
 
   // Notification appends and head updates
@@ -454,14 +487,20 @@ module scheduler
   logic [LISTS-1:0] pop_grant;
   logic             pop_first;
   logic             rotation_request;
+  logic             rotation_q;
+  bearer_t          rotation_bearer;
   logic             relist_request;
   logic             charge_at_head;
-  logic             early_flag;
+  bearer_t          charge_second;
+  bearer_t          candidate_second;
+  logic             map_flag;
+  logic             candidate_flag;
   logic             charge_flag;
   logic             map_listed;
-  bearer_t          early_bearer;
-  logic             early_notified;
-  logic             early_cleared;
+  logic             map_notified;
+  logic             map_cleared;
+  logic             candidate_notified;
+  logic             candidate_cleared;
   logic             charge_notified;
   logic             charge_cleared;
 
@@ -504,27 +543,50 @@ module scheduler
     end
   end
 
+  // A turn end is registered before its rotation is planned, because it
+  // depends on the length in the bank word. Its list is marked busy for the
+  // pick meanwhile.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotation_q      <= 1'b0;
+      rotation_bearer <= '0;
+    end else begin
+      rotation_q      <= rotation_request;
+      rotation_bearer <= charge_bearer;
+    end
+  end
+
   // Flags looked up a cycle ahead, from the bearer numbers alone
   always_comb begin
+    automatic bearer_t charge_head = '0;
     rotation_request = charge_valid & charge_turn_end & (int'(charge_slice) < SLICES_PER_CELL);
     relist_request   = map_valid_q & map_enable_q & map_in_range;
     pop_first        = pop_denied & candidate_valid;
-    charge_at_head   = list_head[list_of(charge_cell, charge_slice)] == charge_bearer;
-    early_bearer     = relist_request ? map_bearer_q : candidate_bearer;
-    early_flag       = nonempty_after(early_bearer);
-    charge_flag      = nonempty_after(charge_bearer);
+    charge_second    = '0;
+    candidate_second = '0;
+    for (int list = 0; list < LISTS; list++) begin
+      if (charge_select[list]) charge_head = charge_head | list_head[list];
+      if (charge_select[list]) charge_second = charge_second | list_second[list];
+      if (candidate_select[list]) candidate_second = candidate_second | list_second[list];
+    end
+    charge_at_head   = charge_head == rotation_bearer;
+    map_flag         = nonempty_after(map_bearer_q);
+    candidate_flag   = nonempty_after(candidate_bearer);
+    charge_flag      = nonempty_after(rotation_bearer);
 
     // Next cycle's notification and verdict, compared here off the late path
-    early_notified   = notify_valid & (notify_bearer == early_bearer);
-    early_cleared    = verdict_valid & verdict_empty & (verdict_bearer == early_bearer);
-    charge_notified  = notify_valid & (notify_bearer == charge_bearer);
-    charge_cleared   = verdict_valid & verdict_empty & (verdict_bearer == charge_bearer);
-    map_listed       = (append_n & (notify_bearer_q == map_bearer_q))
-                     | (relist & (plan_bearer == map_bearer_q))
-                     | (on_list[map_bearer_q] & ~(leave & (plan_bearer == map_bearer_q)));
-    notify_listed    = (append_n & (notify_bearer_q == notify_bearer))
-                     | (relist & (plan_bearer == notify_bearer))
-                     | (on_list[notify_bearer] & ~(leave & (plan_bearer == notify_bearer)));
+    map_notified       = notify_valid & (notify_bearer == map_bearer_q);
+    map_cleared        = verdict_valid & verdict_empty & (verdict_bearer == map_bearer_q);
+    candidate_notified = notify_valid & (notify_bearer == candidate_bearer);
+    candidate_cleared  = verdict_valid & verdict_empty & (verdict_bearer == candidate_bearer);
+    charge_notified    = notify_valid & (notify_bearer == rotation_bearer);
+    charge_cleared     = verdict_valid & verdict_empty & (verdict_bearer == rotation_bearer);
+    map_listed         = (append_n & (notify_bearer_q == map_bearer_q))
+                       | (relist & (plan_bearer == map_bearer_q))
+                       | (on_list[map_bearer_q] & ~(leave & (plan_bearer == map_bearer_q)));
+    notify_listed      = (append_n & (notify_bearer_q == notify_bearer))
+                       | (relist & (plan_bearer == notify_bearer))
+                       | (on_list[notify_bearer] & ~(leave & (plan_bearer == notify_bearer)));
   end
 
   // A mapping write takes the next slot at once. A pop that lost its slot wins
@@ -539,13 +601,16 @@ module scheduler
       plan_select   <= '0;
       plan_busy     <= '0;
       plan_bearer   <= '0;
+      plan_second   <= '0;
+      second_group  <= '0;
+      second_member <= '0;
       plan_flag_q   <= 1'b0;
       plan_notified <= 1'b0;
       plan_cleared  <= 1'b0;
       plan_listed   <= 1'b0;
       pop_denied    <= 1'b0;
     end else begin
-      pop_denied    <= candidate_valid & ~pop_first & (rotation_request | relist_request);
+      pop_denied    <= candidate_valid & ~pop_first & (rotation_q | relist_request);
       plan_listed   <= map_listed;
       if (relist_request) begin
         plan_valid    <= 1'b1;
@@ -555,17 +620,20 @@ module scheduler
         plan_select   <= list_decode(map_cell_q, map_slice_q);
         plan_busy     <= '0;
         plan_bearer   <= map_bearer_q;
-        plan_flag_q   <= early_flag;
-        plan_notified <= early_notified;
-        plan_cleared  <= early_cleared;
-      end else if (rotation_request && !pop_first) begin
+        plan_flag_q   <= map_flag;
+        plan_notified <= map_notified;
+        plan_cleared  <= map_cleared;
+      end else if (rotation_q && !pop_first) begin
         plan_valid    <= 1'b1;
         plan_rotate   <= 1'b1;
         plan_relist   <= 1'b0;
-        plan_list     <= list_of(charge_cell, charge_slice);
-        plan_select   <= list_decode(charge_cell, charge_slice);
-        plan_busy     <= list_decode(charge_cell, charge_slice) & {LISTS{charge_at_head}};
-        plan_bearer   <= charge_bearer;
+        plan_list     <= list_of(charge_cell_q, charge_slice_q);
+        plan_select   <= charge_select;
+        plan_busy     <= charge_select & {LISTS{charge_at_head}};
+        plan_bearer   <= rotation_bearer;
+        plan_second   <= charge_second;
+        second_group  <= GROUPS'(1) << charge_second[BEARER_BITS-1:MEMBER_BITS];
+        second_member <= GROUP_SIZE'(1) << charge_second[MEMBER_BITS-1:0];
         plan_flag_q   <= charge_flag;
         plan_notified <= charge_notified;
         plan_cleared  <= charge_cleared;
@@ -577,9 +645,12 @@ module scheduler
         plan_select   <= candidate_select;
         plan_busy     <= candidate_select;
         plan_bearer   <= candidate_bearer;
-        plan_flag_q   <= early_flag;
-        plan_notified <= early_notified;
-        plan_cleared  <= early_cleared;
+        plan_second   <= candidate_second;
+        second_group  <= GROUPS'(1) << candidate_second[BEARER_BITS-1:MEMBER_BITS];
+        second_member <= GROUP_SIZE'(1) << candidate_second[MEMBER_BITS-1:0];
+        plan_flag_q   <= candidate_flag;
+        plan_notified <= candidate_notified;
+        plan_cleared  <= candidate_cleared;
       end else begin
         plan_valid    <= 1'b0;
         plan_rotate   <= 1'b0;
@@ -648,21 +719,29 @@ module scheduler
   // Cell credit
   // --------------------------------------------------------------------------
 
-  credit_t credit_next [CELLS];
+  credit_t          credit_next [CELLS];
+  logic [CELLS-1:0] credit_positive_next;
 
+  // The positive test is the sign of sum - 1, which needs no zero detect on
+  // the sum and no saturation.
   always_comb begin
     for (int c = 0; c < CELLS; c++) begin
+      automatic logic signed [WIDE_CREDIT_BITS-1:0] added  = '0;
+      automatic logic signed [WIDE_CREDIT_BITS-1:0] taken  = '0;
       automatic logic signed [WIDE_CREDIT_BITS-1:0] sum;
-      sum = WIDE_CREDIT_BITS'(credit[c]);
+      automatic logic signed [WIDE_CREDIT_BITS-1:0] less_one;
       if (grant_valid_q && int'(grant_cell_q) == c) begin
-        sum = sum + $signed({{(WIDE_CREDIT_BITS - GRANT_BITS){1'b0}}, grant_bytes_q});
+        added = $signed({{(WIDE_CREDIT_BITS - GRANT_BITS){1'b0}}, grant_bytes_q});
       end
       if (charge_valid_q && int'(charge_cell_q) == c) begin
-        sum = sum - $signed({{(WIDE_CREDIT_BITS - LENGTH_BITS){1'b0}}, charge_length_q});
+        taken = $signed({{(WIDE_CREDIT_BITS - LENGTH_BITS){1'b0}}, charge_length_q});
       end
+      sum      = WIDE_CREDIT_BITS'(credit[c]) + added - taken;
+      less_one = WIDE_CREDIT_BITS'(credit[c]) + added + ~taken;
       if (sum > CREDIT_CEILING) credit_next[c] = CREDIT_CEILING[CREDIT_BITS-1:0];
       else if (sum < CREDIT_FLOOR) credit_next[c] = CREDIT_FLOOR[CREDIT_BITS-1:0];
       else credit_next[c] = sum[CREDIT_BITS-1:0];
+      credit_positive_next[c] = ~less_one[WIDE_CREDIT_BITS-1];
     end
   end
 
@@ -673,7 +752,7 @@ module scheduler
         credit_positive[c] <= 1'b0;
       end else begin
         credit[c]          <= credit_next[c];
-        credit_positive[c] <= (credit_next[c] > 0);
+        credit_positive[c] <= credit_positive_next[c];
       end
     end
   end
@@ -882,7 +961,7 @@ module scheduler
   // A head under removal in this cycle is offered only as the last fill. The
   // head test was made a cycle early, so a miss costs one extra pick of it.
   always_comb begin
-    busy = plan_busy & list_multi;
+    busy = (plan_busy | (charge_select & {LISTS{rotation_q}})) & list_multi;
   end
 
   // Primary is the head of the turn slice. The fill is the bearer behind it,
@@ -1036,14 +1115,14 @@ module scheduler
   // --------------------------------------------------------------------------
 
   // Two-cycle rule, drops included
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     stage0_valid && $past(stage0_valid) |-> stage0_bearer != $past(stage0_bearer));
 
   // Mapped slices exist
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     notify_valid_q && notify_enable_q |-> notify_in_range);
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     map_valid_q && map_enable_q |-> map_in_range);
 
 endmodule

@@ -19,10 +19,15 @@ module store_quad
   output logic [ENTRY_BITS-1:0]       upkeep_next
 );
 
-  // Select registers
-  logic [3:0] deq_select_q;
-  logic [3:0] sweep_select_q;
-  logic [3:0] upkeep_select_q;
+  // Select registers. The dequeue select is kept in one copy for each
+  // 16-bit lane of the word, because a single copy drives 64 loads on the
+  // bank-to-head-register loop.
+  localparam int LANES     = 4;
+  localparam int LANE_BITS = WORD_BITS / LANES;
+
+  logic [LANES-1:0][3:0] deq_select_q;
+  logic [3:0]            sweep_select_q;
+  logic [3:0]            upkeep_select_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -30,7 +35,7 @@ module store_quad
       sweep_select_q  <= '0;
       upkeep_select_q <= '0;
     end else begin
-      deq_select_q    <= deq_select;
+      deq_select_q    <= {LANES{deq_select}};
       sweep_select_q  <= sweep_select;
       upkeep_select_q <= upkeep_select;
     end
@@ -39,8 +44,11 @@ module store_quad
   // Dequeue word, 64 bits
   always_comb begin
     deq_word = '0;
-    for (int i = 0; i < 4; i++) begin
-      deq_word = deq_word | ({WORD_BITS{deq_select_q[i]}} & bank_data[i]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 4; i++) begin
+        deq_word[lane*LANE_BITS +: LANE_BITS] = deq_word[lane*LANE_BITS +: LANE_BITS]
+          | ({LANE_BITS{deq_select_q[lane][i]}} & bank_data[i][lane*LANE_BITS +: LANE_BITS]);
+      end
     end
   end
 
