@@ -1,0 +1,1175 @@
+=========================
+Corridor-TM Specification
+=========================
+
+1 Function
+==========
+
+Corridor-TM is the downlink traffic manager of the distributed-unit SoC. It
+takes descriptors from PDCP, keeps them in per-bearer linked lists in a banked
+descriptor store, and hands them to RLC in the order chosen by a three-level
+scheduler: cell by MAC byte credit, slice by deficit round-robin, and bearer by
+deficit round-robin within the slice. A background sweep removes descriptors
+whose bearer timer has expired and reports their handles. Software configures
+the block over AHB-Lite on the fabric clock.
+
+The SoC carries two instances, each serving up to eight cells and 512 bearers.
+A descriptor is a 24-bit buffer handle, a 14-bit length in bytes and a 9-bit
+bearer number. The block sustains one enqueue and one dequeue per core cycle in
+aggregate. Ports, registers and handshakes are given in the Corridor-TM
+Interface document, and clocks, resets, port budgets and hand-off views in the
+Corridor-TM Integration Notes.
+
+1.1 Level, clocks and modes
+---------------------------
+
+The block is built flat as one level, ``corridor_tm``. A partition would cut
+the dequeue loop or the bank crossbar, which set the clock. The names in the
+following table are used by the sign-off limits and must be kept.
+
+======================  ================================  ========================================
+Item                    Name                              Value
+======================  ================================  ========================================
+Core clock              ``clk_core``                      1.2269 ns (815 MHz), 1.1764 ns (850 MHz)
+Fabric clock            ``clk_fabric``                    2.5 ns, asynchronous to ``clk_core``
+Resets                  ``rst_core_n``, ``rst_fabric_n``  active low, one for each domain
+Functional mode         ``func``                          both clocks at speed
+Scan shift mode         ``shift``                         both clocks at 10 ns, ``scan_en`` = 1,
+                                                          ``test_mode`` = 1
+Sign-off configuration  ``corridor_tm``                   base revision and variant ``eco``
+======================  ================================  ========================================
+
+1.2 Targets
+-----------
+
+The block is signed off against the targets below. Port budgets are listed in
+the Corridor-TM Integration Notes, section 4.
+
+=================  =================================================================
+Target             Value
+=================  =================================================================
+Setup uncertainty  35 ps on ``clk_core``, 75 ps on ``clk_fabric``
+Hold uncertainty   8 ps
+Corners            SS (0.63 V, 100 C) for setup and hold, FF for hold
+Derates            5% on cells and nets, 10% on the SRAM macros (typical-only views)
+Size               about 50,000 cells and 24 SRAM macros
+Outline            1.4:1 rectangle at 56% utilization, fixed at RTL freeze
+Routing layers     signal on M1 to M7, M8 and M9 for power only
+Vt mix             LVT unrestricted, SLVT at most 28% of cells
+Static IR drop     at most 3% on each rail
+Throughput         one enqueue and one dequeue a cycle (section 10)
+Latency            at most 10 cycles from PDCP to RLC without contention
+=================  =================================================================
+
+2 Units
+=======
+
+The block contains the units in the following table. Each unit of the core
+domain has a ``clk`` input and an active-high synchronous ``reset``, and the
+fabric units likewise on ``clk_fabric``.
+
+=====================  ==================  ======  =====================================================
+Module                 Instance            Clock   Function
+=====================  ==================  ======  =====================================================
+``enqueue``            ``u_enqueue``       core    PDCP register, tail lookup, whole-word store write
+``desc_store``         ``u_store``         core    16 banks, bank arbitration, posted writes, read paths
+``entry_allocator``    in ``u_store``      core    recycle queue, per-bank free lists, fresh rows
+``bearer_tables``      ``u_tables``        core    eight table macros, port sharing, initialization
+``scheduler``          ``u_scheduler``     core    cell, slice and bearer choice, stage-0 bundle
+``dequeue``            ``u_dequeue``       core    head read, head forwarding, drops, charges
+``output_queue``       in ``u_dequeue``    core    RLC and discard queues with their port registers
+``discard_sweep``      ``u_sweep``         core    timer sweep, drop requests
+``time_base``          ``u_time_base``     core    14-bit tick counter ``now``
+``config_engine``      ``u_config``        core    core register decode, table and scheduler access
+``config_cdc_core``    ``u_cdc_core``      core    core side of the request and acknowledge crossing
+``config_cdc_fabric``  ``u_cdc_fabric``    fabric  fabric side of the request and acknowledge crossing
+``ahb_slave``          ``u_ahb``           fabric  AHB-Lite slave, fabric registers
+``reset_sync``         ``u_core_reset``    core    core reset synchronizer
+``reset_sync``         ``u_fabric_reset``  fabric  fabric reset synchronizer
+=====================  ==================  ======  =====================================================
+
+The SRAMs are used only through the wrappers ``desc_bank_ram`` and
+``bearer_table_ram``, clock gates through ``clock_gate`` and synchronizers
+through ``bit_sync``. Instance names are paths below the top, ``corridor_tm``.
+
+3 Memories
+==========
+
+3.1 Macro map
+-------------
+
+The block holds 24 macros. The 16 descriptor banks are ``fakeram_256x64``
+(single port, one access a cycle) and the eight bearer tables are
+``fakeregfile_128x64`` (one read and one masked write a cycle). The following
+table gives each macro, its instance and what it holds.
+
+===========================================  ======================  ==============================================
+Instance                                     Macro                   Content
+===========================================  ======================  ==============================================
+``u_store.gen_bank[0..3].u_bank.u_macro``    ``fakeram_256x64`` x4   quad 0, descriptor entries of banks 0 to 3
+``u_store.gen_bank[4..7].u_bank.u_macro``    ``fakeram_256x64`` x4   quad 1, banks 4 to 7
+``u_store.gen_bank[8..11].u_bank.u_macro``   ``fakeram_256x64`` x4   quad 2, banks 8 to 11
+``u_store.gen_bank[12..15].u_bank.u_macro``  ``fakeram_256x64`` x4   quad 3, banks 12 to 15
+``u_tables.u_head_table0.u_macro``           ``fakeregfile_128x64``  head and dequeue count, bearers of even parity
+``u_tables.u_head_table1.u_macro``           ``fakeregfile_128x64``  head and dequeue count, bearers of odd parity
+``u_tables.u_tail_table0.u_macro``           ``fakeregfile_128x64``  tail, enqueue count and mapping, even parity
+``u_tables.u_tail_table1.u_macro``           ``fakeregfile_128x64``  tail, enqueue count and mapping, odd parity
+``u_tables.u_quantum_table0.u_macro``        ``fakeregfile_128x64``  quantum and enqueue count copy, even parity
+``u_tables.u_quantum_table1.u_macro``        ``fakeregfile_128x64``  quantum and enqueue count copy, odd parity
+``u_tables.u_deficit_table.u_macro``         ``fakeregfile_128x64``  bearer deficit, all bearers
+``u_tables.u_timer_table.u_macro``           ``fakeregfile_128x64``  discard timer, all bearers
+===========================================  ======================  ==============================================
+
+3.2 Descriptor store
+--------------------
+
+The store holds 4,096 entries. An entry pointer is ``{bank[3:0], row[7:0]}``,
+and bank ``bank`` is quad ``bank[3:2]``. Each entry is one 64-bit word with the
+fields in the following table (``desc_word_t``).
+
+=====  ===========  ==================================================
+Bits   Field        Content
+=====  ===========  ==================================================
+63:52  ``next``     entry pointer of the next descriptor of the bearer
+51:28  ``handle``   buffer handle from PDCP
+27:14  ``length``   length in bytes
+13:0   ``arrival``  value of ``now`` when the descriptor was enqueued
+=====  ===========  ==================================================
+
+3.3 Bearer tables
+-----------------
+
+The per-bearer state is split by field so that each table has one main writer,
+and a table that two streams must read is split over two macros. In a
+two-macro table the macro is the parity of the bearer number (the exclusive OR
+of its nine bits), the row is ``bearer[8:2]`` and the slot is ``bearer[1]``
+(slot 0 in bits 31:0, slot 1 in bits 63:32). Bearers numbered in any regular
+pattern, for example by cell, therefore spread over both macros. A one-macro
+table has row ``bearer[8:2]`` and a 16-bit slot ``bearer[1:0]``. The slot
+layouts are given in the following table. Bits not listed are written as zero.
+
+=================  =========  ================================  =========================
+Table              Slot bits  Field                             Reset value
+=================  =========  ================================  =========================
+``head_table``     11:0       head entry                        bearer's reset tail entry
+``head_table``     23:12      dequeue count, modulo 4,096       0
+``tail_table``     11:0       tail entry                        bearer's reset tail entry
+``tail_table``     23:12      enqueue count, modulo 4,096       0
+``tail_table``     24         enable                            0
+``tail_table``     27:25      cell                              0
+``tail_table``     31:28      slice                             0
+``quantum_table``  14:0       bearer quantum in bytes           2,048
+``quantum_table``  26:15      copy of the enqueue count         0
+``deficit_table``  15:0       bearer deficit in bytes, signed   0
+``timer_table``    12:0       discard timer in ticks, 0 is off  0
+=================  =========  ================================  =========================
+
+Occupancy is the enqueue count minus the dequeue count, modulo 4,096. The
+readers and writers of each table, and the cycle in which they use it, are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Table
+     - Read by
+     - Written by
+   * - ``head_table``
+     - dequeue stage 0, and sweep lookups and status reads in the macro that
+       dequeue stage 0 leaves free
+     - dequeue stage 2
+   * - ``tail_table``
+     - enqueue stage 1, and status reads in the macro that enqueue stage 1
+       leaves free
+     - enqueue stage 2 (tail and count, by mask), and configuration (enable,
+       cell and slice) in the macro that enqueue stage 2 leaves free
+   * - ``quantum_table``
+     - dequeue stage 0, and status reads in the macro that dequeue stage 0
+       leaves free
+     - enqueue stage 2 (count copy, by mask), and configuration (quantum) in
+       the macro that enqueue stage 2 leaves free
+   * - ``deficit_table``
+     - dequeue stage 0
+     - dequeue, one cycle after stage 2
+   * - ``timer_table``
+     - sweep lookups, and status reads, which win the cycle
+     - configuration
+
+3.4 Macro behaviour
+-------------------
+
+The kit ships no correct simulation model for either macro, and the project
+writes its own with the behaviour below. The design never relies on the value
+returned by a read of a row written in the same cycle, because it forwards in
+logic.
+
+* A read is synchronous. Its word appears after the clock edge and is held
+  until the next read.
+* A write replaces exactly the bits selected by its mask. The other slots of
+  the row keep their values.
+* A read of the row or word written in the same cycle returns the old word,
+  all bits included.
+* In ``test_mode`` the wrappers hold the macro enables low.
+
+3.5 Initialization
+------------------
+
+After a core reset the tables write the reset values of section 3.3 into every
+row of all eight macros, one row a cycle, which takes 128 cycles. ``init_done``
+then rises. Until it does, ``pdcp_ready`` stays low, no pick, drop or sweep
+lookup is made, and configuration accesses to core state end with ERROR.
+The descriptor store needs no initialization pass (section 4).
+
+4 Queue structure
+=================
+
+Every bearer owns one allocated but unwritten tail entry. An enqueue writes the
+whole word, the descriptor and a pointer to a newly allocated entry, into the
+current tail entry, and the new entry becomes the tail. The store therefore
+sees no read-modify-write. A bearer is empty when its two counts are equal.
+
+After a core reset bearer ``b`` has its tail entry in bank ``b[3:0]``, row
+``b[8:4]``, which uses rows 0 to 31 of each bank. The other 3,584 entries are
+free, which limits the block to 3,584 descriptors.
+
+4.1 Free entries
+----------------
+
+Free entries are kept in three places:
+
+* a recycle queue of eight entries in flops, holding entries just released by
+  a dequeue or a drop,
+* a free list for each bank, linked through the ``next`` field of the store,
+* a fresh-row counter for each bank, which starts at row 32 and hands out rows
+  never used since reset, which spares the store an initialization pass.
+
+An allocation reuses a recycled entry only if its bank differs from the banks
+of the last four allocations. Otherwise the recycled entry is pushed onto its
+bank's free list, and the allocation takes the free list or fresh row of a bank
+that no other stream uses in that cycle, rotating over the banks. Without this
+rule the bearers 0, 16, 32 and so on to 496, whose tails all start in bank 0,
+keep most of the entries in circulation in bank 0, and the block reaches only
+about 0.6 descriptors a cycle. An entry is handed to enqueue stage 1 from a
+register, which allows one allocation in each cycle.
+
+The recycle queue must never overflow, because the releases of three passes
+can still be in flight when it fills. When five of its eight places are taken,
+the allocator asserts ``store_pick_hold`` and no pass starts two cycles later.
+Pushes to the free lists start two entries below that level, and the hold is
+therefore raised only when pushes have been blocked.
+
+4.2 Bank access
+---------------
+
+Each bank serves one access a cycle. Banks are granted in this order:
+
+1. the dequeue read, which is always served,
+2. the sweep read, retried in the next cycle when it loses, with a free
+   cycle forced after 32 cycles of waiting (section 7.1),
+3. posted writes, up to two a cycle to idle banks, oldest first within a bank,
+4. free-list upkeep, which reads the ``next`` field of a free-list head.
+
+Store writes and free-list pushes wait in a posted-write queue of four words.
+Every read searches the queue, and a hit returns the youngest queued word for
+that entry in place of the bank's output, including a word posted in the cycle
+in which the read is addressed. A bank whose free list was popped in one cycle
+is not popped in the next, because the popped entry's ``next`` field arrives a
+cycle later. An entry pushed and popped in the same cycle is handed straight
+out. Each quad has three read paths: 64 bits for dequeue, 14 bits (``arrival``)
+for the sweep and 12 bits (``next``) for the free lists.
+
+At each cycle boundary the free entries, the entries holding queued
+descriptors and the 512 tail entries total 4,096. At the ports this shows as
+the store's capacity of exactly 3,584 descriptors (Corridor-TM Interface,
+section 3.1).
+
+5 Pipelines
+===========
+
+5.1 Stages
+----------
+
+The enqueue and dequeue pipelines run side by side, and the sweep runs beside
+them (section 7). A table or bank read is addressed in one stage and its word
+is used in the next. The scheduler decides a pass in one cycle and registers it
+as the stage-0 bundle, so dequeue stage 0 is the cycle after the decision. The
+following table gives the stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Stage
+     - Enqueue
+     - Dequeue
+   * - D
+     -
+     - The scheduler decides a pick, or takes a drop request from the sweep,
+       which wins.
+   * - 0
+     - PDCP transfer, captured into the PDCP register or its skid entry.
+     - The stage-0 bundle addresses ``head_table``, ``deficit_table`` and
+       ``quantum_table``.
+   * - 1
+     - From the PDCP register, ``tail_table`` is addressed and the allocated
+       entry taken.
+     - Table words arrive and give the emptiness verdict. The bank is
+       addressed at the head, or from the head register for a repeated pass.
+   * - 2
+     - The tail word arrives. The store write is posted, tail, count and count
+       copy are written, and the scheduler is notified.
+     - The bank word passes the bank mux and the forwarding mux into the head
+       register. Head and count are written, the descriptor is pushed
+       to the RLC or discard queue, the entry is released and the scheduler
+       charged.
+
+5.2 Enqueue
+-----------
+
+``pdcp_ready`` is driven from a flop. The PDCP register and one skid entry
+behind it keep one transfer a cycle, and ``pdcp_ready`` is high only when both
+would have room for another transfer. Enqueue stage 1 stalls while the
+tables are initializing, while no allocated entry is ready (the store is full),
+while the posted-write queue cannot accept the store write, and for one cycle
+when a waiting configuration access takes the slot (``enq_hold``, section 8.3).
+The arrival stamp is the value of ``now`` in enqueue stage 2.
+
+When two enqueues to one bearer follow each other, the later one takes the
+tail and the enqueue count forwarded from the earlier one's stage 2, since its
+own table read in stage 1 precedes that write. Forwarding compares bearer
+numbers, never table rows, because four bearers share a row.
+
+5.3 Dequeue and the dequeue loop
+--------------------------------
+
+A bearer may be in dequeue stage 0 again two cycles after its last stage 0, and
+never in two consecutive cycles. This is the two-cycle rule, and drops count as
+passes for it. A repeated pass addresses the bank from the head register, which
+the earlier pass loads in its stage 2 from the bank output. That makes one
+single-cycle path from the bank output, through the 16:1 bank mux and the
+forwarding mux, into the head register. The forwarding mux selects the bank
+word, a posted enqueue write to the same entry or the word of the drop in
+flight, by compares registered in stage 1.
+
+A repeated pass also takes the dequeue count from the earlier pass, and the
+deficit by a registered forward, since the deficit is needed only in stage 2.
+The deficit is written to its table one cycle after stage 2, off the loop, and
+a pass that reads the table in that cycle takes the written value from a
+register instead. A pass that is cancelled reloads the head register with the
+head it was given, so a later repeated pass sees the true head.
+
+The bearer deficit is kept by dequeue. In stage 2 the descriptor's length is
+subtracted. When the result is zero or below, the bearer's turn ends
+(``charge_turn_end``) and the result plus the bearer quantum is stored, limited
+below at -32,768. When the pass leaves the bearer empty, its deficit is set to
+its quantum.
+
+5.4 Empty bearers
+-----------------
+
+The scheduler keeps two flags for each bearer, one for being on a list and one
+for holding a descriptor. In dequeue stage 1 the counts show whether the pass
+leaves the bearer empty. The enqueue count is corrected for enqueues of the
+same bearer that are in enqueue stage 2 in that cycle and in the cycle before,
+since the count copy read in stage 0 misses them. An enqueue notification in
+the cycle in which a bearer is found empty keeps it non-empty.
+
+The scheduler registers the verdict and acts on it in the cycle after
+dequeue stage 1. A bearer found empty stays on its list and leaves it when it
+reaches the front, and that pick slot is lost. A pass of the bearer decided
+before the verdict took effect finds it empty in stage 1 and is cancelled, and
+its slot is lost too.
+
+5.5 Drops
+---------
+
+The sweep never writes the tables. It asks the dequeue pipeline to drop, and
+the drop passes through the stage-0 bundle like a pick. Dequeue executes a drop
+only if all of the following hold in stage 2:
+
+* the counts show the bearer non-empty,
+* the entry is still the bearer's head,
+* the word read is still expired for the timer value that the sweep used.
+
+The last test covers an entry that was released, allocated again to the same
+bearer and became its head again. An executed drop releases the entry and goes
+to the discard queue, and it is not charged to the scheduler. A drop gives no
+verdict, so a bearer emptied by drops keeps its non-empty flag until a pick
+finds it empty. The sweep
+requests no drop while the free places of the discard queue are no more than
+the drops in flight (``discard_room``).
+
+5.6 Hazards and forwarding
+--------------------------
+
+The following table lists the cases in which two operations meet on one
+bearer, entry or row, and how it is resolved.
+
+============================================  =========================================================
+Case                                          Resolution
+============================================  =========================================================
+Repeated pass of one bearer two cycles apart  head from the head register, count and deficit forwarded
+Pass cancelled before a repeated pass         head register reloaded with the head the pass was given
+Enqueues to one bearer in consecutive cycles  tail and count forwarded from stage 2 to the next enqueue
+Enqueue in stage 2 during a pass's stage 1    emptiness verdict counts it (this and the previous cycle)
+Bank read of an entry with a posted write     youngest posted word replaces the bank output
+Posted write and free-list push of one entry  issued oldest first within a bank
+Pop of a bank in consecutive cycles           not allowed, the next pointer arrives a cycle late
+Push and pop of one entry in a cycle          entry handed straight out
+Drop and pick of one bearer                   two-cycle rule, drop rechecks bearer, head and expiry
+Masked table write and read of the same row   read returns old slots, forwarding by bearer number
+============================================  =========================================================
+
+6 Scheduler
+===========
+
+6.1 State
+---------
+
+Slice and cell state stays in flops, because each cell's selector reads all of
+its slices every cycle. The number of slices per cell is the parameter
+``SLICES_PER_CELL``, planned at 8 and accepted from 4 to 12. Its value is set
+at RTL freeze to bring the block nearest to 50,000 cells. The state is given in
+the following table.
+
+============  =======================  ============================================================
+State         Size                     Content
+============  =======================  ============================================================
+Cell credit   8 x 26 bits              signed byte credit
+Slice state   8 x ``SLICES_PER_CELL``  active-list head, second and tail, list flags, slice deficit
+                                       (18 bits), slice quantum (16 bits)
+Bearer lists  512 entries              next-bearer pointer, on-list flag, non-empty flag
+============  =======================  ============================================================
+
+6.2 Policy
+----------
+
+The scheduler registers the grant port, the enqueue notifications, the
+verdicts and the charges before using them. A grant adds ``mac_grant_bytes`` to
+its cell's credit and each charge subtracts the descriptor's length. A grant
+and a charge of one cell in the same cycle are both applied, and the sum is
+limited to the range -2^25 to 2^25 - 1. A cell is eligible when its credit is
+above zero and the front bearer of one of its slices holds a descriptor.
+Eligible cells are served round-robin, one step a pick.
+
+Within a cell, slices are served by deficit round-robin. At the start of its
+turn a slice's deficit is increased by its ``SLICE_QUANTUM``, each charge
+subtracts the length, and the turn passes to the next non-empty slice when the
+deficit is zero or below. A negative deficit is carried into the next turn, and
+a positive one is dropped when the turn ends.
+
+Within a slice, the bearer at the front of the active list is picked. Its turn
+ends with ``charge_turn_end`` (section 5.3), and it then moves behind the other
+bearers of its slice.
+
+A charge leaves dequeue stage 2 three cycles after its decision and reaches the
+credit one cycle later. A decision therefore sees neither the charges nor the
+turn ends of the passes decided in the four cycles before it.
+
+6.3 Blocked choice
+------------------
+
+The scheduler is work-conserving. When its choice is blocked by the two-cycle
+rule, the cycle goes, in this order, to:
+
+1. another eligible cell,
+2. the next bearer of the same slice's list,
+3. another non-empty slice of the same cell.
+
+Such out-of-turn picks are charged like any other. With two backlogged bearers
+in one cell, whether in one slice or two, the block therefore reaches one
+dequeue a cycle.
+
+6.4 Mapping changes and disabled bearers
+----------------------------------------
+
+An enqueue notification carries the bearer's enable, cell and slice from the
+``tail_table``. It sets the bearer's non-empty flag and appends an enabled
+bearer that is on no list to the list of its cell and slice.
+
+A ``BEARER_CONFIG`` write is acknowledged only after the scheduler has applied
+it. The bearer is unlinked from its old list, and relisted under the new cell
+and slice if it is enabled and non-empty. A disabled bearer is never listed. It
+keeps accepting and holding descriptors, and is still swept by its timer, so no
+configuration loses or leaks an entry. Passes already decided before the write
+complete under the old mapping, and their charges go to the old cell and slice.
+
+6.5 Shares and bounds
+---------------------
+
+The policy gives the shares and bounds in the following table, in which a
+maximum-length descriptor is 16,383 bytes. The lengths are assumed non-zero. A
+zero-length descriptor is delivered but charges nothing, and the byte shares
+do not hold for it.
+
+==================================  ====================================================================
+Case                                Result
+==================================  ====================================================================
+Two or more cells eligible          each eligible cell gets an equal number of picks, and no pick is
+                                    blocked by the two-cycle rule
+Bearers of one slice (a)            bytes of each backlogged bearer in proportion to its quantum, within
+                                    one quantum and five maximum-length descriptors per bearer
+Slices of one cell (a)              bytes of each backlogged slice in proportion to its
+                                    ``SLICE_QUANTUM``, within one quantum and five maximum-length
+                                    descriptors
+One cell eligible, one bearer       one dequeue every other cycle
+One cell eligible, several bearers  one dequeue a cycle, and the front bearer gets every other pick, so
+                                    bearer quanta of 9:1 give about 1:1
+Cell credit                         never below 1 - 5 x 16,383 = -81,914 bytes
+Bytes of a cell over an interval    at most its credit at the start, plus its grants, plus 5 x 16,383
+==================================  ====================================================================
+
+(a) With two or more cells eligible throughout.
+
+The credit bound follows from the decision cycle, the three dequeue stages and
+the scheduler's input register. Five picks of one cell can be decided on a
+credit of one byte before the first charge arrives.
+
+7 Discard sweep
+===============
+
+7.1 Sweep order
+---------------
+
+The sweep has two bearer pointers, one for each ``head_table`` macro. Pointer
+``p`` visits the 256 bearers of parity ``p`` in increasing bearer number and
+wraps, and it uses only ``head_table`` macro ``p``. The two pointers work
+independently. When both need the timer table's read port or the sweep's bank
+read path in one cycle, they take turns. Disabled bearers are swept like any
+other. A visit goes through the steps in the following table.
+
+======  ======  ==========================================================
+Step    Cycles  Action
+======  ======  ==========================================================
+Scan    1       move on if the bearer's non-empty flag is clear, otherwise
+                look up its head and timer once macro ``p`` is free
+Head    1       head and timer arrive
+Read    1       move on if the timer is 0, otherwise read the head entry's
+                ``arrival`` once the bank is free
+Arrive  1       ``arrival`` arrives
+Test    1       move on if the head is not expired
+Drop    1 or    request a drop of (bearer, entry, timer) until the
+        more    scheduler takes it
+Done    3 or    wait for the drop pass to finish, then look the bearer up
+        more    again
+======  ======  ==========================================================
+
+The head is expired when
+
+    timer != 0  and  ((now - arrival) mod 2^14) >= timer
+
+The sweep registers the age as the arrival comes in, so its age can lag by one
+tick, which only keeps a head a little longer. Dequeue tests expiry again with
+the current ``now`` before it executes a drop.
+
+The lookup waits while dequeue stage 0 or a status read uses macro ``p``, and
+the bank read waits while the bank serves dequeue. A pointer that has waited
+32 cycles for either asserts ``sweep_pick_hold``, so no pass starts in the
+next cycle, and its macro is free one cycle after the hold and its bank one
+cycle later. Each wait therefore lasts at most 34 cycles and costs at most one
+pick slot. The sweep requests no drop while the free places of the discard
+queue are no more than the drops in flight.
+
+The non-empty flags are sampled a cycle early, so a bearer that receives its
+first descriptor just as its pointer passes is visited one round later. After
+a drop pass finishes, whether executed or not, the sweep looks the same bearer
+up again. It moves on when the head is unchanged or the timer is off, and
+otherwise tests the new head. A backlog of expired descriptors therefore leaves
+at one drop per drop loop of ``L`` cycles, about 9 without waits (set at RTL
+freeze), rather than one per sweep round.
+
+7.2 Sweep round
+---------------
+
+A sweep round is the time in which a pointer visits all 256 bearers of its
+parity. The following table gives its length, in core cycles, for the cases
+that bound it.
+
+==============================================  ============================
+Case                                            Round of one pointer
+==============================================  ============================
+No bearer of the parity holds a descriptor      256
+Every bearer holds a descriptor, no waits       256 x 5 = 1,280
+Every bearer holds a descriptor, macro busy     about 256 x (5 + 34) = 9,984
+Bound, both waits of each visit at their limit  256 x (5 + 2 x 34) = 18,688
+Added for each drop of a backlog                ``L``
+==============================================  ============================
+
+The third case arises when every backlogged bearer has the same parity, so
+that dequeue stage 0 addresses macro ``p`` in every cycle. One pick slot is
+then lost in every visit of about 39 cycles, which gives about 0.97 dequeues a
+cycle.
+
+7.3 Tick and age window
+-----------------------
+
+The tick counter ``now`` is 14 bits and advances once every
+``TICK_DIVIDER + 1`` core cycles. The default divider of 814 gives a tick of
+815 cycles, which is 1.0 us at 815 MHz (software writes 849 for 1.0 us at
+850 MHz). A divider written below the running count ends the current tick at
+once. Timers are at most 2^13 - 1 = 8,191 ticks.
+
+Ages are known only modulo 2^14 ticks, so an expired head must be seen before
+its age reaches 2^14. The head becomes expired at an age of at most 8,191
+ticks, which leaves 2^14 - 8,191 - 1 = 8,192 ticks for the sweep to reach it.
+With a round of ``R`` cycles, the shortest safe tick is
+
+    (TICK_DIVIDER + 1)  >=  R / 8,191
+
+For the bound of 18,688 cycles this is 3 cycles. The register stores any value
+below 3 as 3, a tick of 4 cycles, which tolerates rounds up to 32,764 cycles. A
+round that also drops a backlog of ``N`` expired descriptors needs a tick of at
+least (18,688 + N x L) / 8,191 cycles. The default tick tolerates any round the
+block can produce.
+
+Every descriptor whose age reaches its timer is dropped within one round plus
+the drop loops of the expired descriptors ahead of it on its bearer, unless it
+is delivered to RLC first or the discard port stalls. The scheduler does not
+test expiry, and an expired descriptor picked before the sweep reaches it goes
+to RLC. While the discard queue is full the sweep requests no drop. A stall of
+the discard port longer than the age window lets a descriptor's age pass 2^14
+ticks, after which it is taken for fresh and can be delivered to RLC. No
+descriptor is lost or duplicated in either case.
+
+8 Configuration path
+====================
+
+8.1 AHB-Lite slave
+------------------
+
+The AHB-Lite slave runs on ``clk_fabric``. The address phase is decoded
+straight into the data-phase registers (``ahb_hreadyout``, ``ahb_hresp`` and
+the request to the core), so that the first data-phase cycle can already be a
+wait state. The registers ``ID`` and ``CORE_STATUS`` live in the fabric domain
+and answer without wait states. All other addresses belong to the core domain
+and are passed to it by a request and acknowledge handshake. Only aligned word
+accesses are accepted, and any other access ends with ERROR and has no effect.
+
+8.2 Crossing to the core
+------------------------
+
+Each core access crosses as a four-phase handshake. The request and the
+acknowledge pass through two-flop synchronizers, while the address, the write
+data and the response words are held stable in registers and cross without
+synchronizers. For a write, the request is raised one fabric cycle after the
+address phase, once the write data register is loaded. Without this the core
+could sample the request and use the data before the data register was
+loaded. The held words are constrained to three quarters of a period of the
+receiving clock, well below the two cycles that the request or the acknowledge
+needs through its synchronizer.
+
+The slave holds ``ahb_hreadyout`` low from the first data-phase cycle until the
+acknowledge returns. The fabric side raises no new request until it has seen
+the acknowledge of the last one fall. Without that wait the next access could
+be answered with the response of the previous one.
+
+The core side takes no request while its domain is in reset or its tables are
+initializing. The ERROR for a core that is not ready comes from the fabric
+side, from the synchronized core-ready status that ``CORE_STATUS`` also shows.
+An access waiting for its acknowledge ends with ERROR when core-ready is seen
+low, and after that the slave answers core accesses with ERROR until it sees
+core-ready high and the acknowledge low again. An access that arrives in the
+short window between the two waits with ``ahb_hreadyout`` low. An ERROR
+acknowledge from a core that is initializing is not allowed, because a request
+that was acknowledged just before a core reset would then be acknowledged a
+second time, and that acknowledge could complete a later access.
+
+The initialization must keep core-ready low for longer than the fabric side
+takes to react to it plus the fall of a request through the core synchronizer,
+about 20 core cycles. The 128 cycles of the table initialization meet this with
+a wide margin, and core-ready rises only after them.
+
+8.3 Table access
+----------------
+
+A configuration access to a bearer uses the table ports that the pipelines
+leave free, as given in section 3.3. A status read takes both counts, the
+mapping, the quantum and the timer of the bearer in one cycle, so the
+occupancy it returns is consistent. A ``BEARER_CONFIG`` or ``BEARER_QUANTUM``
+write uses the write port of the macro that enqueue stage 2 leaves free, and a
+``BEARER_TIMER`` write uses the timer table's own write port.
+
+An access that has waited ``WAIT_LIMIT`` = 32 cycles for its ports forces a
+free cycle. A write asserts ``enq_hold`` so that no enqueue reaches stage 2 in
+the cycle it needs. A status read first asserts ``table_pick_hold``, so that no
+pass starts in the next cycle, and then ``enq_hold`` if enqueue stage 1 still
+needs its macro. A configuration access therefore completes in the tables
+within 36 core cycles, at the cost of at most one enqueue slot and one pick
+slot. Without the limit, PDCP sending bearers 0 and 3 alternately, which share
+the even macros, would keep a write to bearer 0 waiting and hang the bus.
+
+9 Resets
+========
+
+9.1 Reset synchronization
+-------------------------
+
+Each port reset is synchronized in its own domain by a three-flop synchronizer
+into an active-high synchronous reset, with assertion and release both
+synchronous. No flop of the block has an asynchronous reset, because the kit's
+scan flops have none, and an asynchronously cleared handshake output could
+change inside a neighbour's setup window. The handshake outputs ``pdcp_ready``,
+``rlc_valid`` and ``discard_valid`` are flops cleared by the synchronized core
+reset and change only on a clock edge. In ``test_mode`` the synchronizers
+are bypassed and the internal reset follows the port directly.
+
+The synchronized reset is asserted after the third clock edge that samples the
+port reset low, and all registers of the domain are cleared at the fourth. The
+domain is in reset from that fourth edge until the first edge at which the
+synchronized reset is released again, three edges after the port reset is
+sampled high. Both clocks must run while either reset is asserted.
+
+9.2 Reset of one domain
+-----------------------
+
+The following table gives what a reset of each domain alone does. The state
+seen at each port after a reset is given in the Corridor-TM Interface document,
+section 6.
+
+==================  ================================================  =============================================
+Effect              Core reset alone                                  Fabric reset alone
+==================  ================================================  =============================================
+State cleared       every queue, list, credit, deficit, pipeline and  AHB slave and the fabric side of the crossing
+                    the core side of the crossing
+Descriptors held    lost without a report, including those accepted   kept, traffic continues
+                    in the cycles before the domain entered reset
+Tables              reinitialized to the reset values in 128 cycles   unchanged
+Core registers      ``TICK_DIVIDER``, ``SLICE_QUANTUM`` and every     unchanged
+                    bearer register return to reset values
+PDCP, RLC, discard  ``pdcp_ready`` low until ``init_done``,           unaffected
+                    ``rlc_valid`` and ``discard_valid`` low
+MAC grant           grants while in reset are lost                    unaffected
+AHB access          ERROR while in reset or initializing, an access   abandoned, and the core side still completes
+                    in flight ends with ERROR                         it if it had taken the request
+==================  ================================================  =============================================
+
+Resets of the two domains may start and end in any order and at any cycle of a
+configuration transfer. The handshake returns to idle, and no access is done
+twice or lost without an ERROR response.
+
+9.3 Minimum reset lengths
+-------------------------
+
+Each reset must be long enough for its synchronizer to act, for one clearing
+edge of the registers in its domain, and for the handshake to be cleared on
+both sides. The synchronizer passes each cycle in which the port reset is
+sampled low, so a reset that is sampled low once clears its whole domain.
+
+The handshake sets a longer rule for the fabric reset. A request that the
+fabric side drops in its reset can still be taken by the core, which then
+performs it once and acknowledges it. The synchronized fabric reset must last
+until that acknowledge can no longer arrive after the reset has ended, which
+the handshake model shows to be 3 fabric cycles (it fails at 2). One more cycle
+covers the uncertainty of the first synchronizer flop. The core reset needs no
+such time, because the fabric side sees the core leave the ready state during
+the initialization that follows a core reset. The following table gives the
+rules and the resulting lengths, with both clocks running.
+
+================  =======================================================  ============================
+Reset             Rule                                                     Minimum length
+================  =======================================================  ============================
+``rst_core_n``    one synchronized cycle, plus one cycle for the first     2 core cycles, set at RTL
+                  synchronizer flop                                        freeze
+``rst_fabric_n``  three synchronized cycles, plus one cycle for the first  4 fabric cycles (10 ns), set
+                  synchronizer flop                                        at RTL freeze
+================  =======================================================  ============================
+
+After the core reset is released, ``CORE_STATUS`` bit 0 rises once the tables
+are initialized, at least 128 core cycles later.
+
+10 Throughput and latency
+=========================
+
+10.1 Rates
+----------
+
+With RLC ready and credit in every cell, the block accepts one enqueue and
+issues one dequeue a cycle. The following table lists the conditions that take
+a slot.
+
+===========================================  ========================================
+Condition                                    Cost
+===========================================  ========================================
+One eligible bearer                          one dequeue every other cycle
+Bearer found empty at the front of its list  one pick slot
+Pass of a bearer emptied by an earlier pass  one pick slot
+Sweep pointer waiting 32 cycles              one pick slot (one in about 39 at worst)
+Configuration access waiting 32 cycles       one enqueue slot, one pick slot or both
+Recycle queue at five entries                one pick slot for each cycle of hold
+Store full (3,584 descriptors held)          enqueue stops until an entry is released
+RLC queue full or no credit                  no picks, drops continue
+===========================================  ========================================
+
+10.2 Latency
+------------
+
+An enqueue to an empty bearer of an eligible cell is transferred on the RLC port
+8 cycles after its PDCP transfer without contention, against the limit of 10.
+The following table counts the cycles from the PDCP transfer as cycle 0.
+
+=====  ========================================================================
+Cycle  Step
+=====  ========================================================================
+0      PDCP transfer (``pdcp_valid`` and ``pdcp_ready`` high), enqueue stage 0
+1      enqueue stage 1, tail lookup and allocation from the PDCP register
+2      enqueue stage 2, store write posted, counts written, scheduler notified
+3      scheduler registers the notification and lists the bearer
+4      scheduler decision, registered as the stage-0 bundle
+5      dequeue stage 0, table lookup
+6      dequeue stage 1, bank read addressed at the head
+7      dequeue stage 2, word forwarded from the posted write and pushed to RLC
+8      ``rlc_valid`` high from the output register, transfer with ``rlc_ready``
+=====  ========================================================================
+
+An emitted descriptor is loaded straight into the RLC output register when the
+queue behind it is empty. Counted inclusively, from the PDCP cycle to the RLC
+cycle, the latency is 9 cycles.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a 1.4:1 rectangle at 56% utilization. It is derived in the
+following table from the macro sizes and the expected cell area. The exact
+outline is computed from the first synthesis and frozen at RTL freeze.
+
+=============================  ===========================
+Item                           Value
+=============================  ===========================
+Bank, ``fakeram_256x64``       16.72 x 42.00 um, 702.2 um2
+Table, ``fakeregfile_128x64``  8.36 x 33.60 um, 280.9 um2
+Macros, 16 banks and 8 tables  13,483 um2
+Standard cells (estimate)      7,500 um2
+Core area at 56%               37,470 um2
+Outline at 1.4:1               about 229 x 164 um
+=============================  ===========================
+
+11.2 North band
+---------------
+
+The sixteen banks, whose pins lie on one vertical edge on M4, form a block of
+four quads along the north edge, quad 0 in the west. A quad is two banks high
+and two wide. Its left column is mirrored (MY) so that the pins of both columns
+face a shared vertical channel, and the quad's first-level 4:1 read muxes and
+write drivers sit in that channel and at its south mouth.
+
+Each channel carries the quad's three read paths (90 bits), its write data and
+the addresses of its four banks, about 260 signals. The vertical layers M3, M5
+and M7 give about 64 tracks per um together. At half of them usable the channel
+is about 9 um wide. The final width is set from the first global route's
+congestion map.
+
+The table macros are stacked two high at the ends of the band, 67.2 um of its
+84 um height, in five columns. The two ``tail_table`` macros form one column at
+the west end, mirrored so that their pins face the ``timer_table`` across a
+6 um channel, next to enqueue and the sweep. At the east end, next to dequeue,
+the ``deficit_table`` faces the last quad, and the column of the two
+``head_table`` macros, mirrored, faces the column of the two ``quantum_table``
+macros across a second 6 um channel. The following table gives the widths
+along the north edge.
+
+==================================  ==========
+Item                                Width (um)
+==================================  ==========
+Eight bank columns, 8 x 16.72       133.8
+Five table columns, 5 x 8.36        41.8
+Three table channels, 3 x 6         18.0
+Snapping to the manufacturing grid  1.3
+Four quad channels, 4 x 8.5         34.1
+Total                               229.0
+==================================  ==========
+
+The quad channels take what the rest leaves, about 8.5 um each against the 9 um
+estimated above, and the floorplan stops if less than 5 um would remain. In a
+single row the tables would need three more columns (25 um), which the channels
+cannot spare. Macros are placed R0 or MY only, on the manufacturing grid, with
+halos and soft blockages in the channels.
+
+11.3 South band
+---------------
+
+The south band holds the logic in the order of the data flow. Enqueue and the
+sweep are in the west, the posted-write queue and crossbar under the bank
+block, dequeue in the centre-east and the scheduler in the east, next to the
+grant and RLC ports. The second-level bank mux, the forwarding mux and the head
+register sit centrally below the bank block, so that each bank is within about
+100 um of the loop. The AHB slave and its synchronizers are in the south
+centre.
+
+11.4 Pins
+---------
+
+Pins are placed by edge as in the following table.
+
+=====  ==========================================================
+Edge   Pins
+=====  ==========================================================
+West   ``pdcp_*``, ``discard_*``
+East   ``rlc_*``, ``mac_grant_*``
+South  ``ahb_*``, ``clk_core``, ``clk_fabric``, ``rst_core_n``,
+       ``rst_fabric_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+North  none
+=====  ==========================================================
+
+12 Power and clocks
+===================
+
+12.1 Power grid
+---------------
+
+Signal routing stays on M1 to M7. The grid is built from the layers in the
+following table, with the block's supply pins on M9.
+
+======  =============================================
+Layer   Use
+======  =============================================
+M1, M2  standard-cell rails
+M5, M6  straps over the standard cells
+M5      macro grid joining the macros' M4 supply pins
+M7      sparse straps joining M6 to M8
+M8, M9  block straps, supply pins on M9
+======  =============================================
+
+12.2 IR-drop budget
+-------------------
+
+Static drop is held to 3% of the supply on each rail, which is 21 mV at the
+nominal 0.7 V. The drop of the SoC grid to the block's M9 pins adds to the
+block's own, and the limit is shared. The block is designed for 1.5% (10.5 mV)
+from its M9 pins to any cell or macro pin, and the SoC grid is given the
+other 1.5%. The following table derives the block's current.
+
+==========================================  =================  =======
+Load at 850 MHz                             Power (mW)         Current
+==========================================  =================  =======
+16 banks at 3.5 mW                          56.0               80.0 mA
+8 tables at 2.5 mW                          20.0               28.6 mA
+Standard cells, from the workload activity  set at RTL freeze
+==========================================  =================  =======
+
+The bank block carries 56 mW on about 38% of the die, and the M5 macro grid
+and the M8 and M9 straps over the north band are the densest of the grid. The
+measured drop is recorded with each routed run.
+
+12.3 Clocks
+-----------
+
+The core clock enters in the south centre and is built as one tree, which also
+carries the 32 macro clock pins (one on each bank, two on each table macro).
+The fabric clock has its own small tree around the AHB slave. Clock gates are
+inserted by synthesis on register enables and instantiated through the
+``clock_gate`` wrapper where a whole unit is gated. In ``test_mode`` all clock
+gates are enabled.
+
+13 Timing budgets
+=================
+
+13.1 Dequeue loop
+-----------------
+
+The path from a bank output through the two levels of the bank mux and the
+forwarding mux into the head register must close in one core cycle. The
+following table derives the time left for its wires and muxes at both clock
+frequencies. The macro figures rest on the kit's typical-only SRAM views and
+are estimates.
+
+============================================  =======  =======
+Item (ps)                                     815 MHz  850 MHz
+============================================  =======  =======
+Clock period                                  1,226.9  1,176.4
+Setup uncertainty                             -35.0    -35.0
+Bank clock to output, 218 ps with 10% derate  -239.8   -239.8
+Head register setup (estimate)                -30.0    -30.0
+Skew allowance, macro clock pin to register   -30.0    -30.0
+Left for wires and muxes                      892.1    841.6
+Same, before the 5% derate                    849.6    801.5
+============================================  =======  =======
+
+That time is allotted as in the following table. The allotment is the same at
+both frequencies, so the 850 MHz revision keeps 151.5 ps of margin on this
+path.
+
+==========================================  ======
+Allotment (ps, before derate)               Budget
+==========================================  ======
+Channel wire and first-level 4:1 mux        200
+Buffered route to the centre, up to 100 um  200
+Second-level 4:1 mux                        150
+Forwarding mux, registered selects          100
+Margin at 815 MHz                           199.6
+Margin at 850 MHz                           151.5
+==========================================  ======
+
+Two paths follow the loop closely. The head register drives the bank address
+of a repeated pass, and a ``head_table`` word drives the bank address of a new
+pass in stage 1. Both end at a bank's address pins (50 ps setup, 55 ps with
+derate), and the second starts at a table macro's output. Both get the
+registered-select treatment of the loop.
+
+13.2 ECO headroom
+-----------------
+
+The 850 MHz revision is reached by timing ECO rounds on the routed base
+database. Each round touches at most 4% of the standard-cell instances and
+moves none by more than 5 um, keeping macros, pins, grid and clock tree. The
+base is placed with whitespace along the loop and the port paths, and keeps its
+SLVT share well under the 28% cap. The slack histogram at 1.1764 ns is recorded
+with each routed run.
+
+14 Test
+=======
+
+Full scan uses the kit's scan flops, which have no asynchronous reset, and all
+functional registers therefore have a synchronous reset. Eight chains are
+stitched by location after global placement, with chains 0 to 6 in the core
+domain and chain 7 in the fabric domain, and no chain mixes clocks or ends on a
+synchronizer's first stage. The chains shift at 100 MHz with ``scan_en`` high.
+In ``test_mode`` the reset synchronizers are bypassed, the clock gates are
+enabled and the macros' enables are held low.
+
+15 Protocol models
+==================
+
+15.1 Scope
+----------
+
+Two Murphi models check the block's protocols at the smallest size at which
+requests collide, and ``make model`` runs them, each cut at five minutes.
+
+The handshake model covers the fabric side of the configuration path as a state
+machine, the AHB master with one access at a time, the core side with its
+response registers and initialization, and the three two-flop synchronizers. A
+first synchronizer flop may keep the old value for one extra edge, so each
+crossing takes two or three edges, and the clocks interleave with one to three
+core edges between two fabric edges. Either reset can be asserted at any time,
+synchronously in its own domain. Each level change that crosses a synchronizer
+is a message, and a state that sees a message it does not expect is an error.
+
+The queue model steps the enqueue, dequeue and sweep pipelines one core cycle
+at a time, with two bearers of different parity, two banks of three rows (six
+entries), a recycle queue of one, a posted-write queue of two, a discard queue
+of one and three handles. It has the head, tail and count-copy tables, the
+allocator with its free lists linked through the store, the posted writes with
+forwarding, the registered stage-0 bundle, drops, and the on-list and non-empty
+flags. Its state space does not close within five minutes, so ``make model``
+checks it to 18 cycles from reset, which contains every counterexample found.
+
+15.2 Properties
+---------------
+
+The models check the properties in the following table.
+
+=========  ======================================================================
+Model      Property
+=========  ======================================================================
+Handshake  no access performed twice, or after it was answered
+Handshake  a write performed with the master's data
+Handshake  OKAY only for an access performed once, with its own response
+Handshake  ERROR only for an access not performed, or undone by a core reset
+Handshake  no acknowledge while none is expected
+Handshake  after any reset sequence, every access ends and the handshake is idle
+Queue      every handle leaves exactly once, the oldest of its bearer first
+Queue      no entry handed out that was never written or already released
+Queue      free, queued and tail entries account for every entry exactly once
+Queue      a bearer holding descriptors is listed with its flag set, or in flight
+Queue      no overflow of the posted-write queue or the discard queue
+=========  ======================================================================
+
+15.3 Decisions
+--------------
+
+Writing the models fixed the rules below, which the RTL must follow. Most are
+stated in their own sections, and the others are given here.
+
+* The handshake is four-phase on levels, and no request starts before the last
+  acknowledge has been seen low (section 8.2).
+* A write request rises one fabric cycle after the address phase (section 8.2).
+* The core side takes no request while in reset or initializing, and ERROR for
+  a core that is not ready comes from the fabric side (section 8.2).
+* A core reset during an access ends it with ERROR, or OKAY if its acknowledge
+  had arrived. A write may have been performed just before the reset, which
+  then returns the register to its reset value, so ERROR means that no effect
+  outlives the reset.
+* A fabric reset during an access abandons it, and the core may perform it once
+  but never twice.
+* The fabric reset lasts at least 4 fabric cycles at the port, and the core
+  stays not ready for at least 20 core cycles after a core reset (section 9.3).
+* The emptiness verdict, the two-cycle rule for drops, the drop conditions and
+  the discard room are as in sections 5.4 and 5.5.
+* A repeated pass takes the dequeue count with the head, and a cancelled pass
+  or a refused drop reloads what it was given (section 5.3).
+* A push in the cycle after a pop of the same bank links to the next pointer
+  that arrives in that cycle, and a push in the cycle of a pop links to the
+  popped entry's next pointer.
+* Posted writes to a bank that dequeue reads in every cycle can wait, so the
+  posted-write queue needs a hold. Enqueue waits for ``post_ready``, and the
+  recycle-queue hold stops picks before a release could find no room (section
+  4.1).
+* A bearer emptied by a drop stays flagged non-empty, so the sweep can request
+  a drop of its unwritten tail entry, which dequeue refuses. Such passes are
+  not seen at the ports.
+
+15.4 What the models leave out
+------------------------------
+
+The handshake model reduces the 128-cycle initialization to a short count. The
+queue model, to stay within its time limit, leaves out:
+
+* deficits, quanta, cells, slices and credit amounts (credit is present or
+  absent in each cycle, and a turn ends after each pick),
+* RLC back-pressure, the RLC queue and the skid entry behind ``pdcp_ready``,
+* mapping changes, status reads and configuration writes with their waits,
+* the sweep pointers' order and waits (the sweep takes any non-empty bearer),
+  and the bank spreading of the allocator,
+* arrival stamps, ticks and stamp wrap (expiry is a property that a written
+  word takes on at any time and keeps),
+* table initialization and core reset,
+* the liveness that every handle leaves, which holds only once the state space
+  closes.
+
+These parts are covered by the testbench runs of the Corridor-TM Design Review.
+
+15.5 Counterexamples
+--------------------
+
+With one fix removed, each model fails as in the following table. Each
+counterexample is also a testbench case.
+
+======================================  ==========================================  ================
+Fix removed                             Failure found                               Testbench
+======================================  ==========================================  ================
+write request after the data register   write performed with the old data           ``test=config``
+fabric reset of 3 cycles (2 used)       acknowledge of an orphan access in idle     ``test=resets``
+wait for the acknowledge to fall        next access answered with the last          ``test=config``
+                                        response
+no request taken while initializing     second acknowledge after a core reset       ``test=resets``
+initialization of 20 cycles (16 used)   write performed after its ERROR             ``test=resets``
+enqueue correction of the verdict (R1)  descriptor stranded off its list            ``test=latency``
+two-cycle rule for drops (R3)           handle on both ports, entry freed twice     ``test=drops``
+non-empty check of a drop (R4)          unwritten tail entry handed out             ``test=drops``
+drops in flight against the room (R6)   discard queue overflow                      ``test=drops``
+dequeue count forwarding (R12)          count written one low, entry counted twice  ``test=latency``
+no pop in the cycle after a pop (R13)   one entry allocated twice                   ``test=store``
+======================================  ==========================================  ================
+
+A variant that issued the youngest write of a bank first did not fail within
+100 s. With a posted-write queue of two and its hold, a write never waits long
+enough for its entry to be released, so the write-order rule of R13 is not shown
+by the model at this size and rests on ``test=store``.
+
+15.6 Results
+------------
+
+The runs of ``make model`` gave the results in the following table, with two
+threads. The whole target took 4 min 27 s, and the variant runs 51 s.
+
+=========  ===============================  =========  =====  ==============
+Model      Settings                         States     Time   Result
+=========  ===============================  =========  =====  ==============
+Handshake  full state space, liveness       2,217,280  89 s   no error found
+Queue      bounded to 18 cycles from reset  3,443,325  169 s  no error found
+=========  ===============================  =========  =====  ==============
