@@ -29,9 +29,11 @@ module entry_allocator
   input  logic [ENTRY_BITS-1:0] upkeep_next
 );
 
-  localparam int RECENT    = 4;
-  localparam int PTR_BITS  = $clog2(RECYCLE_DEPTH);
-  localparam int LIST_BITS = ROW_BITS + 1;
+  localparam int RECENT     = 4;
+  localparam int REUSE_WAIT = 4;
+  localparam int WAIT_BITS  = $clog2(REUSE_WAIT + 1);
+  localparam int PTR_BITS   = $clog2(RECYCLE_DEPTH);
+  localparam int LIST_BITS  = ROW_BITS + 1;
 
   // A hold raised at HOLD_LEVEL stops picks two cycles later, and up to three
   // releases are still in flight then, so the queue keeps three places for
@@ -112,6 +114,8 @@ module entry_allocator
   // ==========================================================================
 
   logic [BANKS-1:0] recent_mask;
+  logic [BANKS-1:0] offered_banks;
+  logic [BANKS-1:0] avoid_mask;
   logic             crowded;
 
   // The oldest entry is pushed onto its free list once the queue is crowded,
@@ -134,10 +138,14 @@ module entry_allocator
   logic                     any_reusable;
   logic [PTR_BITS-1:0]      reuse_place;
 
+  // Reuse also keeps out of the banks of the two offers, which would
+  // otherwise be recent by the time they are taken
+  assign avoid_mask = recent_mask | offered_banks;
+
   always_comb begin
     reuse_place = '0;
     for (int i = RECYCLE_DEPTH - 1; i >= 0; i--) begin
-      reusable[i] = recycle_valid[i] && !recent_mask[recycle_entry[i][ENTRY_BITS-1 -: BANK_BITS]]
+      reusable[i] = recycle_valid[i] && !avoid_mask[recycle_entry[i][ENTRY_BITS-1 -: BANK_BITS]]
                  && !(i == 0 && push);
       if (reusable[i]) begin
         reuse_place = PTR_BITS'(i);
@@ -151,17 +159,24 @@ module entry_allocator
   // Reuse
   // ==========================================================================
 
-  // The first released entry outside the recently used banks is reused.
-  // Entries wait in the queue until their bank is no longer recent. With no
-  // bank offer ready, the oldest entry is reused whatever its bank.
+  // The first released entry outside the avoided banks is reused, and the
+  // others wait until their bank is no longer recent. With nothing else to
+  // hand out, the oldest entry is reused whatever its bank, but only after
+  // the allocation register has been empty for REUSE_WAIT cycles. In a full
+  // store the entries just released are the only free ones, and reusing them
+  // at once kept allocation in a few banks. The wait lets releases build up
+  // a choice of banks.
   logic                  refill;
   logic                  reuse;
   logic [PTR_BITS-1:0]   reused_place;
   logic [ENTRY_BITS-1:0] reused_entry;
   logic                  take_offer;
+  logic [WAIT_BITS-1:0]  empty_cycles;
+  logic                  overdue;
 
   assign refill       = !alloc_valid || alloc_take;
-  assign reuse        = refill && (any_reusable || (recycle_valid[0] && !push && !offer_valid[0]));
+  assign overdue      = empty_cycles == WAIT_BITS'(REUSE_WAIT);
+  assign reuse        = refill && (any_reusable || (overdue && recycle_valid[0] && !push && !offer_valid[0]));
   assign reused_place = any_reusable ? reuse_place : '0;
   assign reused_entry = recycle_entry[reused_place];
   assign take_offer   = refill && !reuse && offer_valid[0];
@@ -184,7 +199,6 @@ module entry_allocator
   logic [BANKS-1:0] list_ready;
   logic [BANKS-1:0] fresh_left;
   logic [BANKS-1:0] source_ready;
-  logic [BANKS-1:0] offered_banks;
 
   // Bank that this cycle's push could reach
   always_comb begin
@@ -412,6 +426,16 @@ module entry_allocator
       if (recent_valid[i]) begin
         recent_mask_next[recent_bank[i]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      empty_cycles <= '0;
+    end else if (allocated) begin
+      empty_cycles <= '0;
+    end else if (refill && !overdue) begin
+      empty_cycles <= empty_cycles + 1'b1;
     end
   end
 

@@ -5,7 +5,8 @@
 module store_tb;
   import corridor_tm_pkg::*;
 
-  localparam int CYCLES = 20000;
+  localparam int CYCLES          = 20000;
+  localparam int LONE_WAIT_LIMIT = 16;
 
   localparam byte FREE      = 0;
   localparam byte HELD      = 1;
@@ -96,6 +97,9 @@ module store_tb;
   int  read_percent;
   int  sweep_percent;
   bit  hammer;
+  bit  lone_release;
+  int  lone_wait_max;
+  int  lone_cycles;
   int  errors;
 
   // Expected results of the last cycle's reads
@@ -221,15 +225,19 @@ module store_tb;
     pass_valid[2] = pass_valid[1];
     pass_entry[2] = pass_entry[1];
     pass_valid[1] = 1'b0;
-    if (!hold_seen && held_count > BEARERS && $urandom_range(99) < pass_percent) begin
+    entry = -1;
+    if (lone_release) begin
+      entry = first_held_in_bank(recent_banks[0]);
+      lone_release = 1'b0;
+    end else if (!hold_seen && held_count > BEARERS && $urandom_range(99) < pass_percent) begin
       entry = hammer ? random_held_in_bank(0) : random_held();
-      if (entry >= 0) begin
-        unhold_entry(entry);
-        entry_state[entry] = RELEASING;
-        pass_valid[1] = 1'b1;
-        pass_entry[1] = entry;
-        passes++;
-      end
+    end
+    if (entry >= 0) begin
+      unhold_entry(entry);
+      entry_state[entry] = RELEASING;
+      pass_valid[1] = 1'b1;
+      pass_entry[1] = entry;
+      passes++;
     end
 
     // Dequeue read, often the entry that the last pass will release
@@ -277,6 +285,37 @@ module store_tb;
     post_ready_seen = post_ready;
     if (store_pick_hold) begin
       hold_cycles++;
+    end
+  endtask
+
+  function automatic int first_held_in_bank(int bank);
+    for (int i = 0; i < held_count; i++) begin
+      if (held_list[i] / ROWS == bank) begin
+        return held_list[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Release one entry of the last allocated bank into a full store and wait
+  // for it to be handed out again
+  task automatic release_alone();
+    int taken_before;
+    int waited;
+    taken_before = taken_total;
+    lone_release = 1'b1;
+    waited = 0;
+    while (taken_total == taken_before && waited < LONE_WAIT_LIMIT) begin
+      run_cycles(1);
+      waited++;
+    end
+    if (taken_total == taken_before) begin
+      $error("lone release not handed out within %0d cycles", LONE_WAIT_LIMIT);
+      errors++;
+    end
+    lone_cycles += waited;
+    if (waited > lone_wait_max) begin
+      lone_wait_max = waited;
     end
   endtask
 
@@ -388,6 +427,9 @@ module store_tb;
     hold_cycles     = 0;
     same_bank_takes = 0;
     hammer          = 1'b0;
+    lone_release    = 1'b0;
+    lone_wait_max   = 0;
+    lone_cycles     = 0;
 
     repeat (3) @(negedge clk);
     reset = 1'b0;
@@ -426,6 +468,21 @@ module store_tb;
     enqueue_percent = 70; pass_percent = 70; read_percent = 70; sweep_percent = 60;
     run_cycles(CYCLES / 2);
     report_phase("mixed", CYCLES / 2, 0.05);
+
+    // Full store, then single releases in the last allocated bank
+    enqueue_percent = 100; pass_percent = 0; read_percent = 50; sweep_percent = 30;
+    run_cycles(1000);
+    report_phase("refill", 1000);
+    if (held_count != ENTRIES) begin
+      $error("store not full before single releases: %0d entries held", held_count);
+      errors++;
+    end
+    for (int i = 0; i < 16; i++) begin
+      release_alone();
+    end
+    // Each of these goes back to the bank it came from, so no spread limit
+    report_phase("lone", lone_cycles, 4.0);
+    $display("FIGURE lone_release_wait_max %0d", lone_wait_max);
 
     // Drain back to the tails
     enqueue_percent = 0; pass_percent = 100; read_percent = 50; sweep_percent = 50;
