@@ -1,0 +1,30 @@
+.. ----------------------------------------------------------------------------
+.. index.rst : table of layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+Corridor-TM runs
+================
+
+Every run that decided something is listed below, with the stage it reached.
+Timing is at the slow corner (SS, 0.63 V, 100 C) on the 1226.9 ps core clock,
+with scan flops, clock gates, 5% derates (10% on the SRAM macros) and setup
+uncertainty in. Placed runs use ideal clocks and estimated wires. A dash means
+that the stage was not reached, so the figure does not exist.
+
+====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
+Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Overflow   DRC    Area      Cells
+                                                                   (ps)                        (um2)
+====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
+01    8 slices, first draft       synthesis   -         -          -         -          -      -         89,418
+01    8 slices                    synthesis   -         -          -         -          -      24,065    76,066
+02    8 slices                    placement   -198.4    -87,316    -         -          -      -         76,066
+02    4 slices                    placement   +6.3      0          -         0 (trial)  -      22,185    63,266
+03    4 slices, integration       placement   -186.9    -66,248    -         -          -      -         62,212
+03    timing fixes, queue of 4    placement   -14.2     -14.2      -         -          -      -         62,855
+03    timing fixes, queue of 8    placement   +34.7     0          -         -          -      24,779    67,342
+====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
+
+Area is the synthesized cell and macro area. Overflow is that of a trial global
+route. Each run has a record of its own in this folder: Run 01, first synthesis
+and the slice setting; Run 02, first placements; Run 03, RTL timing closure at
+815 MHz; Run 04, posted-write queue depth.
