@@ -12,11 +12,13 @@ found six more cases. Findings R1 to R15 come from the first review, S1 to S6
 from the second, and rows from L1 on from later work on the design, the
 protocol models included. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
-covers it. A row stays open until its cover exists and passes.
+covers it, with its status. A row stays open until its cover exists and
+passes. The status is that of the testbench runs with seeds 1 to 3 and of the
+protocol model targets (section 2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 31 16 6
+   :widths: 5 31 8 28 22 6
 
    * - ID
      - Failing case
@@ -24,6 +26,7 @@ covers it. A row stays open until its cover exists and passes.
      - Fix
      - Cover
      - Status
+
    * - R1
      - A bearer holding one descriptor is picked. An enqueue to it writes
        its counts in the pick's cycle or the next, the pass's counts miss
@@ -33,8 +36,10 @@ covers it. A row stays open until its cover exists and passes.
      - The emptiness verdict counts enqueues of the bearer in enqueue
        stage 2 in that cycle and the one before, and a notification in
        the verdict's cycle keeps the bearer non-empty.
-     - ``test=latency``, ``make model``
-     - open
+     - ``test=latency`` (pairs, triples and an enqueue at each offset
+       from the emptying pick), queue model variant 1
+     - closed
+
    * - R2
      - With three or more cells backlogged, dequeue reads a single head
        table every cycle. Sweep reads then take every 17th pick, giving
@@ -42,8 +47,10 @@ covers it. A row stays open until its cover exists and passes.
      - high
      - Head table split over two macros by bearer parity, a sweep pointer
        for each, and a pick taken only after 32 cycles of waiting.
-     - ``test=workload``, ``test=parity``
-     - open
+     - ``test=workload`` (dequeue rate 1.000, sweep wait about 630
+       cycles), ``test=parity`` (0.978, about 1,775 cycles)
+     - closed
+
    * - R3
      - A pick and a drop of the same head one cycle apart both read the
        old head. The handle leaves on both ports and the entry is
@@ -51,8 +58,9 @@ covers it. A row stays open until its cover exists and passes.
      - high
      - Drops obey the two-cycle rule and count as picks for it. Dequeue
        executes a drop only while the entry is still the head.
-     - ``test=drops``, ``make model``
-     - open
+     - ``test=drops`` (drops racing picks), queue model variant 2
+     - closed
+
    * - R4
      - The last descriptor of a bearer without credit is dropped. The
        sweep then reads the stale word of the unwritten tail as expired,
@@ -60,8 +68,9 @@ covers it. A row stays open until its cover exists and passes.
      - high
      - A drop executes only if the counts show the bearer non-empty, and
        the sweep skips bearers whose non-empty flag is clear.
-     - ``test=drops``, ``make model``
-     - open
+     - ``test=drops`` (credit-starved backlog), queue model variant 3
+     - closed
+
    * - R5
      - At full rate no count port is free, so a status read cost an
        enqueue and a pick, and counts read ten cycles apart gave an
@@ -70,8 +79,10 @@ covers it. A row stays open until its cover exists and passes.
      - A status read takes both counts in one cycle from the macros the
        pipelines leave free, and forces a free cycle after 32 cycles of
        waiting.
-     - ``test=workload``
-     - open
+     - ``test=workload`` with periodic status reads (enqueue rate
+       1.000)
+     - closed
+
    * - R6
      - With the discard port stalled and one place left, two drops
        already in the pipeline both reach the queue and the second handle
@@ -79,8 +90,10 @@ covers it. A row stays open until its cover exists and passes.
      - high
      - The sweep requests no drop while the free places are no more than
        the drops in flight.
-     - ``test=drops``, ``make model``
-     - open
+     - ``test=drops`` (discard queue one short of full), queue model
+       variant 4
+     - closed
+
    * - R7
      - With a tick of one cycle, a timer of 8,191 ticks and one drop per
        bearer per round, the 17th expired descriptor of a backlog looks
@@ -89,8 +102,9 @@ covers it. A row stays open until its cover exists and passes.
      - After a drop the sweep stays on the bearer while its new head is
        expired. The shortest safe tick and the effect of a long discard
        stall are stated.
-     - ``test=drops``
-     - open
+     - ``test=drops`` (20 expired descriptors while RLC is not ready)
+     - closed
+
    * - R8
      - A status read or mapping write of bearer 511 just after a core
        reset returns uninitialized data with OKAY, or is overwritten by
@@ -99,7 +113,8 @@ covers it. A row stays open until its cover exists and passes.
      - Core accesses end with ERROR until the 128-cycle initialization is
        done.
      - ``test=config``, ``test=resets``
-     - open
+     - closed
+
    * - R9
      - With the AHB address phase in a port register, the first data-
        phase cycle cannot be a wait state, so a read completes with stale
@@ -107,8 +122,9 @@ covers it. A row stays open until its cover exists and passes.
      - high
      - The address phase is decoded straight into the data-phase
        registers.
-     - ``test=config``
-     - open
+     - ``test=config`` with the AHB-Lite protocol checker
+     - closed
+
    * - R10
      - A registered ``rlc_ready`` halves the output rate or takes a word
        twice, and a synchronously cleared ``pdcp_ready`` accepts a
@@ -117,15 +133,19 @@ covers it. A row stays open until its cover exists and passes.
      - The ready inputs pop their queues directly. The reset behaviour is
        replaced by S6.
      - ``test=workload``, ``test=backpressure``, ``test=resets``
-     - open
+     - closed
+
    * - R11
      - Dequeue and the sweep read two banks of one quad in one cycle, but
        a quad had one read path, so the sweep's arrival field had none.
      - medium
      - Three read paths per quad (64, 14 and 12 bits), and channel width
        set from the first global route.
-     - ``test=drops``, run record "first global route, congestion map"
+     - ``test=drops`` and ``test=workload``, Run 02 trial global route.
+       Reads of one quad in one cycle come only from the workload's
+       traffic, and no directed case exists.
      - open
+
    * - R12
      - A bearer picked at cycles 10 and 12 reads its dequeue count and
        deficit while the first pass writes them. It reports one
@@ -133,19 +153,25 @@ covers it. A row stays open until its cover exists and passes.
        half rate.
      - high
      - A repeated pass takes the dequeue count and deficit forwarded from
-       the earlier pass, and a cancelled pass reloads the head register.
-     - ``test=latency``, ``make model``
+       the earlier pass, and a pass behind a cancelled one takes the head
+       that pass was given.
+     - ``test=latency`` (one bearer drained with 1 to 4 descriptors),
+       queue model variant 5. A drop cancelled two cycles before a
+       repeated pick has no directed case.
      - open
+
    * - R13
      - A queued store write to entry T is still waiting when T is
        released and pushed, and the push is issued first. Two pops of one
        bank in consecutive cycles hand out one entry twice.
      - medium
      - Writes issue oldest first within a bank, reads return the youngest
-       match, a popped bank is not popped in the next cycle, and a same-
-       cycle push and pop hands the entry straight out.
-     - ``test=store``, ``make model``
-     - open
+       match, a popped bank is not popped in the next cycle, and no list
+       is popped while a push can reach it.
+     - ``test=store`` (fill and drain), store unit test, queue model
+       variant 6
+     - closed
+
    * - R14
      - Four bearers share a table row, so a masked write and a read of
        the row in one cycle are common and relied on unstated macro
@@ -156,16 +182,19 @@ covers it. A row stays open until its cover exists and passes.
      - The macro models return old data for the unwritten slots,
        forwarding compares bearer numbers, and the fill order, shares and
        mapping rules are stated.
-     - macro model unit tests, ``test=sched``
+     - Bearer-table unit test (masked writes, same-row read),
+       ``test=sched``, which fails on S1 and L7
      - open
+
    * - R15
-     - Three figures of the architecture were wrong: the clock tree carries 32
-       macro clock pins, not 24, the sweep's bank priority is second, and
-       the latency was miscounted.
+     - Three figures of the architecture were wrong: the clock tree
+       carries 32 macro clock pins, not 24, the sweep's bank priority is
+       second, and the latency was miscounted.
      - low
      - Figures corrected in the specification.
-     - ``test=latency``, run record "first clock tree"
+     - ``test=latency``. No clock tree has been recorded in a run yet.
      - open
+
    * - S1
      - Bearer 7 on cell 3, which has no credit, is emptied by a drop but
        stays on cell 3's list. Software moves it to cell 5 and PDCP
@@ -173,12 +202,12 @@ covers it. A row stays open until its cover exists and passes.
        bearer that was disabled while holding descriptors is likewise not
        listed until its next enqueue.
      - high
-     - A mapping or enable write unlinks the bearer from its old list and
-       relists it under the new settings if it is enabled and non-empty,
-       before the write is acknowledged. The current design relists only
-       a bearer that is on no list.
-     - ``test=sched``
+     - Partly fixed. An enabling write relists an unlisted bearer that
+       holds descriptors. Unlinking and relisting a listed bearer on a
+       mapping write is being changed in the scheduler.
+     - ``test=sched``, which fails on this case
      - open
+
    * - S2
      - Only cell 0 is backlogged, with bearer A in slice 0 and bearer B
        in slice 1. In slice 0's turn A is picked every other cycle and
@@ -186,29 +215,31 @@ covers it. A row stays open until its cover exists and passes.
      - medium
      - A blocked choice goes to another cell, then the next bearer of the
        same slice, then another non-empty slice of the cell.
-     - ``test=sched``
-     - open
+     - ``test=sched``, two-slice case (dequeue rate 1.000)
+     - closed
+
    * - S3
      - The AHB request is loaded from the address phase and the write
        data one fabric cycle later, so the core can take the request and
        use the data before the data register is loaded.
      - high
-     - A write's request is raised one fabric cycle later, after the data
-       register is loaded, and the data crossing is constrained below the
-       synchronizer's delay.
-     - ``test=config``, sign-off crossing and timing checks
-     - open
+     - The request is raised one fabric cycle after the held words are
+       loaded in the data phase, and the data crossing is bounded by a
+       maximum delay in the constraints.
+     - ``test=config``, handshake model variant 1
+     - closed
+
    * - S4
      - Bearers 0, 16 and so on to 496 all have their tails in bank 0.
        With reuse of released entries first, about 32 of the 38 entries
        in circulation stay in bank 0 and the block reaches about 0.6
        descriptors a cycle.
      - high
-     - A released entry is reused only if its bank differs from the last
-       four allocations' banks, and is otherwise pushed to its bank's
-       free list.
-     - ``test=store``
-     - open
+     - A released entry is reused only if its bank differs from the banks
+       of the last four allocations and of the two offers (see also L6).
+     - ``test=store``, bank pattern (rates 1.000 and 1.000)
+     - closed
+
    * - S5
      - PDCP alternates bearers 0 and 3, which share the even table
        macros, so the macro is busy every cycle and a write to bearer 0
@@ -216,8 +247,9 @@ covers it. A row stays open until its cover exists and passes.
      - high
      - A configuration write that has waited 32 cycles takes one enqueue
        slot.
-     - ``test=config``
-     - open
+     - ``test=config`` (24 wait states, bound 40)
+     - closed
+
    * - S6
      - An asynchronous reset pulls ``pdcp_ready`` low inside a running
        neighbour's setup window.
@@ -225,18 +257,21 @@ covers it. A row stays open until its cover exists and passes.
      - Reset assertion is synchronized as well as release, every register
        is cleared by that one synchronized reset, and its delay is
        included in the minimum reset length.
-     - ``test=resets``
-     - open
+     - ``test=resets`` (each reset at its minimum length, alone and
+       together, in mid-traffic and in each half cycle of a transfer)
+     - closed
+
    * - L1
      - Registering the scheduler's decision and inputs for timing adds
-       cycles that the architecture's figures did not count. The uncontended
-       latency becomes 8 cycles and a cell's credit overrun five
-       descriptors instead of three.
+       cycles that the architecture's figures did not count. The
+       uncontended latency becomes 8 cycles and a cell's credit overrun
+       five descriptors instead of three.
      - low
      - Both figures restated in the specification, still within the
        latency limit of 10 cycles.
-     - ``test=latency``, ``test=backpressure``
-     - open
+     - ``test=latency`` (8 cycles), credit bound checked in every run
+     - closed
+
    * - L2
      - A read is acknowledged, and the core is reset before the fabric
        sees the acknowledge. With the core answering ERROR while it
@@ -247,9 +282,12 @@ covers it. A row stays open until its cover exists and passes.
      - high
      - The core side takes no request while in reset or initializing, and
        ERROR for a core that is not ready comes from the fabric side. The
-       current design still takes requests during initialization.
-     - ``make model``, ``test=resets``
+       design does not follow this rule, because its core side still
+       takes requests during initialization and the engine answers ERROR.
+     - ``make model``. ``test=config`` and ``test=resets`` pass, but the
+       testbench has not reproduced the double acknowledge.
      - open
+
    * - L3
      - A read request is raised, the core's first synchronizer flop
        captures it, and a fabric reset of two cycles drops it. The core
@@ -258,25 +296,69 @@ covers it. A row stays open until its cover exists and passes.
      - high
      - The synchronized fabric reset lasts at least 3 fabric cycles, and
        the port reset at least 4.
-     - ``make model``, ``test=resets``
-     - open
+     - Handshake model variant 2, ``test=resets`` at 4 fabric cycles
+     - closed
+
    * - L4
      - Dequeue reads one bank in every cycle while enqueue posts writes
        and releases push entries to that bank. The writes cannot issue,
-       and the posted-write queue of four overflows (queue model).
+       and the posted-write queue overflows (queue model).
      - medium
      - Enqueue waits for ``post_ready``, and the recycle-queue hold stops
        picks before a release could find no room.
      - ``make model``, ``test=store``
-     - open
+     - closed
 
+   * - L5
+     - With a posted-write queue of four words, its registered ready fell
+       once three were queued. Under the sustained workload the block
+       refused 60 to 87 of 8,000 PDCP offers (enqueue rate 0.990 to
+       0.993).
+     - medium
+     - The queue holds eight words.
+     - ``test=workload`` (enqueue rate 1.000), Run 04
+     - closed
+
+   * - L6
+     - In a full store the only free entries are those just released, and
+       the allocator reused each one at once whatever its bank. In the
+       store unit test 2,456 of 9,996 allocations fell in a bank of the
+       last four allocations, against a limit of 5%.
+     - medium
+     - Reuse also avoids the banks of the two offers, and an entry is
+       reused whatever its bank only after the allocation register has
+       been empty for four cycles.
+     - Store unit test, ``test=store`` (bank pattern, capacity 3,586)
+     - closed
+
+   * - L7
+     - A ``BEARER_CONFIG`` write disables a backlogged bearer that is on
+       a list. The bearer is still picked until it leaves that list, so
+       the write is not honoured at once.
+     - medium
+     - Being changed in the scheduler together with S1.
+     - ``test=sched``, which fails on this case
+     - open
 
 2 Covers
 ========
 
 A cover named ``test=NAME`` is a run of the top-level testbench with that
-plusarg. ``make model`` runs the two Murphi models of the Corridor-TM
-Specification, section 15, and each of their counterexamples is also a
-testbench case. A layout finding is covered by the run record in ``runs/``
-named in its row. The macro model unit tests check masked writes and reads of a
-row written in the same cycle for both macro models.
+plusarg. ``make model`` runs the two protocol models of the Corridor-TM
+Specification, section 15, and ``make model-variants`` checks that each model
+fails with each of its fixes removed. A numbered variant is one of those runs.
+A unit test is a short test of one unit, and a layout finding is covered by
+the run record named in its row. The covers gave the results in the following
+table.
+
+==============================================  ==========================================
+Cover                                           Result
+==============================================  ==========================================
+``test=workload``, ``latency``, ``drops``       pass, seeds 1 to 3
+``test=store``, ``config``, ``resets``          pass, seeds 1 to 3
+``test=backpressure``, ``parity``               pass, seeds 1 to 3
+``test=sched``                                  fails on S1 and L7, seeds 1 to 3
+``make model``                                  both models pass
+``make model-variants``                         every variant fails, as it must
+Store unit test, bearer-table unit test         pass
+==============================================  ==========================================

@@ -5,13 +5,14 @@ Corridor-TM Integration Notes
 1 Block
 =======
 
-Corridor-TM is delivered as one hardened block, ``corridor_tm``, of about
-229 um by 164 um with 24 SRAM macros inside. The SoC places two instances,
-each serving up to eight cells. The block has two clocks, two resets, four
-core-clock interfaces, one AHB-Lite slave and eight scan chains. Its function,
-ports and registers are given in the Corridor-TM Specification and the
-Corridor-TM Interface document. Two revisions share one floorplan: the base
-revision at 815 MHz and the ECO revision at 850 MHz.
+Corridor-TM is delivered as one hardened block, ``corridor_tm``, with 24 SRAM
+macros inside. Its outline is fixed at RTL freeze and is 240.03 um by 171.45 um
+at present. The SoC places two instances, each serving up to eight cells. The
+block has two clocks, two resets, four core-clock interfaces, one AHB-Lite
+slave and eight scan chains. Its function, ports and registers are given in the
+Corridor-TM Specification and the Corridor-TM Interface document. Two revisions
+share one floorplan, the base revision at 815 MHz and the ECO revision at
+850 MHz.
 
 2 Clocks
 ========
@@ -44,12 +45,12 @@ any time, and a reset of one domain leaves the other domain working.
 The following table gives the minimum length of each reset, counted in cycles
 of its own clock while both clocks run.
 
-================  =================  ======================================
-Reset             Minimum length     Rule
-================  =================  ======================================
-``rst_core_n``    set at RTL freeze  Corridor-TM Specification, section 9.3
-``rst_fabric_n``  set at RTL freeze  Corridor-TM Specification, section 9.3
-================  =================  ======================================
+================  =======================  ======================================
+Reset             Minimum length           Rule
+================  =======================  ======================================
+``rst_core_n``    2 core cycles            Corridor-TM Specification, section 9.3
+``rst_fabric_n``  4 fabric cycles (10 ns)  Corridor-TM Specification, section 9.3
+================  =======================  ======================================
 
 After power-up both resets are asserted together. Software waits until
 ``CORE_STATUS`` bit 0 reads 1, at least 128 core cycles after the core reset

@@ -190,10 +190,10 @@ domain. ``ahb_hreadyout`` is low from the first data-phase cycle until the
 answer returns. The write data is taken in the data phase, one fabric cycle
 after the address phase. The number of wait states depends on the clock ratio
 and on the table access (Corridor-TM Specification, section 8.3). At 815 MHz a
-status read that waits the longest for its tables takes about 28 fabric
-cycles, and a core access that follows another one back to back about 5 more
-(bound set at RTL freeze). A write takes effect in the core before its OKAY
-response.
+status read that waits the longest for its tables takes about 28 wait states,
+and a core access that follows another one back to back about 5 more. A write
+to a bearer whose table macro enqueue keeps busy must complete with at most 40
+wait states. A write takes effect in the core before its OKAY response.
 
 3 Capacity and throughput
 =========================
@@ -345,12 +345,13 @@ seen, and the testbench must accept both.
 6.1 Reset timing
 ----------------
 
-Each reset is synchronized in its domain by three flops. All registers of a
-domain are cleared at the fourth rising edge of its clock that samples its
-reset low, and run again from the fourth edge that samples it high. Both clocks must
-run while either reset is low. The minimum length of each reset is given in
-the Corridor-TM Specification, section 9.3. In ``test_mode`` the synchronizers
-are bypassed.
+Each reset is synchronized in its domain by three flops. Counting the first
+rising edge of its clock that samples the port reset low as the first, a domain
+enters reset at the fourth edge, which clears all of its registers. Counting
+likewise from the first edge that samples the port reset high, the domain runs
+again from the fourth edge. Both clocks must run while either reset is low. The
+minimum length of each reset is given in the Corridor-TM Specification, section
+9.3. In ``test_mode`` the synchronizers are bypassed.
 
 6.2 Ports during and after a reset
 ----------------------------------
@@ -367,12 +368,12 @@ working.
      - Core reset
      - Fabric reset
    * - ``pdcp_ready``
-     - low from the fourth edge that samples ``rst_core_n`` low, until the
+     - low from the edge at which the core domain enters reset, until the
        tables are initialized, at least 128 cycles after the synchronized
        reset is released
      - unaffected
    * - ``rlc_valid``, ``discard_valid``
-     - low from the fourth edge that samples ``rst_core_n`` low, until
+     - low from the edge at which the core domain enters reset, until
        descriptors arrive again
      - unaffected
    * - MAC grant
@@ -389,11 +390,12 @@ working.
        it
      - follows the core without delay
 
-Descriptors transferred on the PDCP port up to and including the fourth edge
-that samples ``rst_core_n`` low are lost with the descriptors held, without a
-report. Transfers on the RLC and discard ports up to that edge are complete. The first transfer after a core reset can complete in the
-cycle in which ``pdcp_ready`` first rises again, and the first core register
-access after a core reset completes with OKAY once ``CORE_STATUS`` reads 1.
+Descriptors transferred on the PDCP port up to and including the edge at which
+the core domain enters reset are lost with the descriptors held, without a
+report. Transfers on the RLC and discard ports up to that edge are complete.
+The first transfer after a core reset can complete in the cycle in which
+``pdcp_ready`` first rises again, and the first core register access after a
+core reset completes with OKAY once ``CORE_STATUS`` reads 1.
 
 6.3 Configuration access across a reset
 ---------------------------------------
@@ -403,6 +405,8 @@ ERROR, unless the core had already answered it. Its effect, if any, is undone
 by the reset, because the reset returns the core registers to their reset
 values. An access in flight when the fabric domain is reset is abandoned, and
 the master sees no response for it. The core still completes it if it had taken
-the request, so an abandoned write may or may not take effect. The first core
-access after the fabric reset waits until the core has finished the abandoned
-one.
+the request, so an abandoned write may or may not take effect. An abandoned
+write that takes effect writes whatever was on ``ahb_hwdata`` in the cycle in
+which the slave loaded it, normally its first data-phase cycle, and that data
+is undefined when the master was already in reset then. The first core access
+after the fabric reset waits until the core has finished the abandoned one.

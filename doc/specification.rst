@@ -52,7 +52,7 @@ Setup uncertainty  35 ps on ``clk_core``, 75 ps on ``clk_fabric``
 Hold uncertainty   8 ps
 Corners            SS (0.63 V, 100 C) for setup and hold, FF for hold
 Derates            5% on cells and nets, 10% on the SRAM macros (typical-only views)
-Size               about 50,000 cells and 24 SRAM macros
+Size               about 50,000 cells (an estimate) and 24 SRAM macros
 Outline            1.4:1 rectangle at 56% utilization, fixed at RTL freeze
 Routing layers     signal on M1 to M7, M8 and M9 for power only
 Vt mix             LVT unrestricted, SLVT at most 28% of cells
@@ -68,29 +68,33 @@ The block contains the units in the following table. Each unit of the core
 domain has a ``clk`` input and an active-high synchronous ``reset``, and the
 fabric units likewise on ``clk_fabric``.
 
-=====================  ==================  ======  =====================================================
-Module                 Instance            Clock   Function
-=====================  ==================  ======  =====================================================
-``enqueue``            ``u_enqueue``       core    PDCP register, tail lookup, whole-word store write
-``desc_store``         ``u_store``         core    16 banks, bank arbitration, posted writes, read paths
-``entry_allocator``    in ``u_store``      core    recycle queue, per-bank free lists, fresh rows
-``bearer_tables``      ``u_tables``        core    eight table macros, port sharing, initialization
-``scheduler``          ``u_scheduler``     core    cell, slice and bearer choice, stage-0 bundle
-``dequeue``            ``u_dequeue``       core    head read, head forwarding, drops, charges
-``output_queue``       in ``u_dequeue``    core    RLC and discard queues with their port registers
-``discard_sweep``      ``u_sweep``         core    timer sweep, drop requests
-``time_base``          ``u_time_base``     core    14-bit tick counter ``now``
-``config_engine``      ``u_config``        core    core register decode, table and scheduler access
-``config_cdc_core``    ``u_cdc_core``      core    core side of the request and acknowledge crossing
-``config_cdc_fabric``  ``u_cdc_fabric``    fabric  fabric side of the request and acknowledge crossing
-``ahb_slave``          ``u_ahb``           fabric  AHB-Lite slave, fabric registers
-``reset_sync``         ``u_core_reset``    core    core reset synchronizer
-``reset_sync``         ``u_fabric_reset``  fabric  fabric reset synchronizer
-=====================  ==================  ======  =====================================================
+=====================  ==================================  ======  =====================================================
+Module                 Instance                            Clock   Function
+=====================  ==================================  ======  =====================================================
+``enqueue``            ``u_enqueue``                       core    PDCP register, tail lookup, whole-word store write
+``desc_store``         ``u_store``                         core    16 banks, bank arbitration, read paths
+``entry_allocator``    ``u_store.u_allocator``             core    recycle queue, per-bank free lists, fresh rows
+``posted_writes``      ``u_store.u_posted``                core    posted-write queue, write issue, read forwarding
+``store_quad``         ``u_store.gen_quad[0..3].u_quad``   core    first-level read muxes of one quad
+``bearer_tables``      ``u_tables``                        core    eight table macros, port sharing, initialization
+``scheduler``          ``u_scheduler``                     core    cell, slice and bearer choice, stage-0 bundle
+``dequeue``            ``u_dequeue``                       core    head read, head forwarding, drops, charges
+``output_queue``       ``u_dequeue.u_rlc_queue``           core    RLC queue and its port register
+``output_queue``       ``u_dequeue.u_discard_queue``       core    discard queue and its port register
+``discard_sweep``      ``u_sweep``                         core    timer sweep, drop requests
+``time_base``          ``u_time_base``                     core    14-bit tick counter ``now``
+``config_engine``      ``u_config``                        core    core register decode, table and scheduler access
+``config_cdc_core``    ``u_cdc_core``                      core    core side of the request and acknowledge crossing
+``config_cdc_fabric``  ``u_cdc_fabric``                    fabric  fabric side of the request and acknowledge crossing
+``ahb_slave``          ``u_ahb``                           fabric  AHB-Lite slave, fabric registers
+``reset_sync``         ``u_core_reset``                    core    core reset synchronizer
+``reset_sync``         ``u_fabric_reset``                  fabric  fabric reset synchronizer
+=====================  ==================================  ======  =====================================================
 
 The SRAMs are used only through the wrappers ``desc_bank_ram`` and
 ``bearer_table_ram``, clock gates through ``clock_gate`` and synchronizers
-through ``bit_sync``. Instance names are paths below the top, ``corridor_tm``.
+through ``bit_sync``. The scheduler's round-robin choices use
+``sched_rr_arbiter``. Instance names are paths below the top, ``corridor_tm``.
 
 3 Memories
 ==========
@@ -191,7 +195,7 @@ given in the following table.
        the macro that enqueue stage 2 leaves free
    * - ``deficit_table``
      - dequeue stage 0
-     - dequeue, one cycle after stage 2
+     - dequeue stage 3
    * - ``timer_table``
      - sweep lookups, and status reads, which win the cycle
      - configuration
@@ -244,14 +248,22 @@ Free entries are kept in three places:
 * a fresh-row counter for each bank, which starts at row 32 and hands out rows
   never used since reset, which spares the store an initialization pass.
 
+An entry is handed to enqueue stage 1 from the allocation register, which
+allows one allocation in each cycle. The register is refilled with a recycled
+entry or with one of two offers. The offers are prepared a cycle or two ahead
+from the free lists and fresh rows, rotating over the banks and preferring
+banks outside the last four allocations and the offers. A free list is popped
+only in a bank that no read or queued write uses in that cycle (section 4.2).
+
 An allocation reuses a recycled entry only if its bank differs from the banks
-of the last four allocations. Otherwise the recycled entry is pushed onto its
-bank's free list, and the allocation takes the free list or fresh row of a bank
-that no other stream uses in that cycle, rotating over the banks. Without this
-rule the bearers 0, 16, 32 and so on to 496, whose tails all start in bank 0,
-keep most of the entries in circulation in bank 0, and the block reaches only
-about 0.6 descriptors a cycle. An entry is handed to enqueue stage 1 from a
-register, which allows one allocation in each cycle.
+of the last four allocations and of the two prepared offers. When nothing else
+can be handed out, the oldest recycled entry is reused whatever its bank, once
+the allocation register has been empty for four cycles, so a lone released
+entry is never stranded. Recycled entries that are not reused wait in the
+queue, and once three are waiting the oldest is pushed onto its bank's free
+list. Without these rules the bearers 0, 16, 32 and so on to 496, whose tails
+all start in bank 0, keep most of the entries in circulation in bank 0, and the
+block reaches only about 0.6 descriptors a cycle.
 
 The recycle queue must never overflow, because the releases of three passes
 can still be in flight when it fills. When five of its eight places are taken,
@@ -267,16 +279,30 @@ Each bank serves one access a cycle. Banks are granted in this order:
 1. the dequeue read, which is always served,
 2. the sweep read, retried in the next cycle when it loses, with a free
    cycle forced after 32 cycles of waiting (section 7.1),
-3. posted writes, up to two a cycle to idle banks, oldest first within a bank,
+3. posted writes, the oldest queued write of each bank,
 4. free-list upkeep, which reads the ``next`` field of a free-list head.
 
-Store writes and free-list pushes wait in a posted-write queue of four words.
-Every read searches the queue, and a hit returns the youngest queued word for
-that entry in place of the bank's output, including a word posted in the cycle
-in which the read is addressed. A bank whose free list was popped in one cycle
-is not popped in the next, because the popped entry's ``next`` field arrives a
-cycle later. An entry pushed and popped in the same cycle is handed straight
-out. Each quad has three read paths: 64 bits for dequeue, 14 bits (``arrival``)
+Store writes and free-list pushes wait in a posted-write queue of eight
+words, which takes up to two words a cycle (the store write and one push). In
+every cycle the oldest queued write of each bank that no read takes is issued.
+The dequeue and sweep reads search the queue, and a hit returns the youngest
+queued word for that entry in place of the bank's output, including a word
+posted in the cycle in which the read is addressed. Free-list reads need no
+search, because they are not made to a bank that holds a queued write.
+
+A bank whose free list was popped in one cycle is neither popped nor pushed
+in the next while the popped entry's ``next`` field is awaited, because that
+field arrives a cycle later. A list is not popped in a cycle in which a push
+can reach it.
+
+``post_ready`` is registered. It promises room for a store write in the next
+cycle without counting the writes that issue in between, and a dequeue that
+reads one bank for several cycles holds back the writes to that bank. With four
+words the queue refused 60 to 87 of 8,000 PDCP offers in the sustained workload
+(enqueue rate 0.990 to 0.993), and with eight the rate is 1.000 (Run 04 of the
+run records).
+
+Each quad has three read paths: 64 bits for dequeue, 14 bits (``arrival``)
 for the sweep and 12 bits (``next``) for the free lists.
 
 At each cycle boundary the free entries, the entries holding queued
@@ -320,9 +346,12 @@ following table gives the stages.
      - The tail word arrives. The store write is posted, tail, count and count
        copy are written, and the scheduler is notified.
      - The bank word passes the bank mux and the forwarding mux into the head
-       register. Head and count are written, the descriptor is pushed
-       to the RLC or discard queue, the entry is released and the scheduler
-       charged.
+       register. Head and count are written, the turn end is decided, the
+       descriptor is pushed to the RLC or discard queue, the entry is
+       released and the scheduler charged.
+   * - 3
+     -
+     - The new bearer deficit is computed and written to ``deficit_table``.
 
 5.2 Enqueue
 -----------
@@ -348,22 +377,24 @@ never in two consecutive cycles. This is the two-cycle rule, and drops count as
 passes for it. A repeated pass addresses the bank from the head register, which
 the earlier pass loads in its stage 2 from the bank output. That makes one
 single-cycle path from the bank output, through the 16:1 bank mux and the
-forwarding mux, into the head register. The forwarding mux selects the bank
-word, a posted enqueue write to the same entry or the word of the drop in
-flight, by compares registered in stage 1.
+forwarding mux, into the head register. The forwarding mux replaces the bank
+word with the youngest posted write to the same entry, selected by a compare
+registered in stage 1.
 
-A repeated pass also takes the dequeue count from the earlier pass, and the
-deficit by a registered forward, since the deficit is needed only in stage 2.
-The deficit is written to its table one cycle after stage 2, off the loop, and
-a pass that reads the table in that cycle takes the written value from a
-register instead. A pass that is cancelled reloads the head register with the
-head it was given, so a later repeated pass sees the true head.
+A repeated pass also takes the dequeue count from the earlier pass, and its
+deficit straight from the earlier pass's stage 3, since the deficit is needed
+only in stage 2. The deficit is written to its table in stage 3, one cycle
+after the head and count, to keep the length off the bank mux path. A pass
+whose stage 0 reads the table in the cycle of that write takes the written
+value from a register in its stage 1. A repeated pass behind a pass that was
+cancelled, or whose drop was refused, takes the head that pass was given, so it
+sees the true head.
 
-The bearer deficit is kept by dequeue. In stage 2 the descriptor's length is
-subtracted. When the result is zero or below, the bearer's turn ends
-(``charge_turn_end``) and the result plus the bearer quantum is stored, limited
-below at -32,768. When the pass leaves the bearer empty, its deficit is set to
-its quantum.
+The bearer deficit is kept by dequeue. In stage 2 the bearer's turn ends
+(``charge_turn_end``) when its deficit is no more than the descriptor's length.
+In stage 3 the length is subtracted, and at a turn end the bearer quantum is
+added, with the result limited below at -32,768. When the pass leaves the
+bearer empty, its deficit is set to its quantum.
 
 5.4 Empty bearers
 -----------------
@@ -386,7 +417,8 @@ its slot is lost too.
 
 The sweep never writes the tables. It asks the dequeue pipeline to drop, and
 the drop passes through the stage-0 bundle like a pick. Dequeue executes a drop
-only if all of the following hold in stage 2:
+only if all of the following hold, the first two tested in stage 1 and the
+last in stage 2:
 
 * the counts show the bearer non-empty,
 * the entry is still the bearer's head,
@@ -410,13 +442,14 @@ bearer, entry or row, and how it is resolved.
 Case                                          Resolution
 ============================================  =========================================================
 Repeated pass of one bearer two cycles apart  head from the head register, count and deficit forwarded
-Pass cancelled before a repeated pass         head register reloaded with the head the pass was given
+Pass cancelled before a repeated pass         repeated pass takes the head the cancelled pass was given
+Deficit table read during its stage-3 write   written deficit taken from a register in stage 1
 Enqueues to one bearer in consecutive cycles  tail and count forwarded from stage 2 to the next enqueue
 Enqueue in stage 2 during a pass's stage 1    emptiness verdict counts it (this and the previous cycle)
 Bank read of an entry with a posted write     youngest posted word replaces the bank output
 Posted write and free-list push of one entry  issued oldest first within a bank
 Pop of a bank in consecutive cycles           not allowed, the next pointer arrives a cycle late
-Push and pop of one entry in a cycle          entry handed straight out
+Push and pop of one bank's free list          no pop while a push can reach it, no push after a pop
 Drop and pick of one bearer                   two-cycle rule, drop rechecks bearer, head and expiry
 Masked table write and read of the same row   read returns old slots, forwarding by bearer number
 ============================================  =========================================================
@@ -429,9 +462,12 @@ Masked table write and read of the same row   read returns old slots, forwarding
 
 Slice and cell state stays in flops, because each cell's selector reads all of
 its slices every cycle. The number of slices per cell is the parameter
-``SLICES_PER_CELL``, planned at 8 and accepted from 4 to 12. Its value is set
-at RTL freeze to bring the block nearest to 50,000 cells. The state is given in
-the following table.
+``SLICES_PER_CELL``, accepted from 4 to 12, and it is set to 4. The first
+synthesis counted 76,066 cells at 8 slices per cell and 63,266 at 4, about
+3,300 cells for each slice per cell, so 4 is the setting in the accepted range
+nearest to the planned 50,000 cells (Run 01 of the run records). With the later
+RTL changes the block has about 67,900 cells after synthesis. Cell counts are
+synthesis estimates. The state is given in the following table.
 
 ============  =======================  ============================================================
 State         Size                     Content
@@ -464,8 +500,12 @@ ends with ``charge_turn_end`` (section 5.3), and it then moves behind the other
 bearers of its slice.
 
 A charge leaves dequeue stage 2 three cycles after its decision and reaches the
-credit one cycle later. A decision therefore sees neither the charges nor the
-turn ends of the passes decided in the four cycles before it.
+credit and the slice deficit one cycle later. A bearer's turn end is registered
+once more before its rotation, which takes one more cycle. A decision therefore
+sees neither the charges nor the slice turn ends of the passes decided in the
+four cycles before it, and not the bearer turn ends of those decided in the
+five cycles before it. Until its rotation the bearer is offered only as the
+last fill (section 6.3).
 
 6.3 Blocked choice
 ------------------
@@ -473,9 +513,11 @@ turn ends of the passes decided in the four cycles before it.
 The scheduler is work-conserving. When its choice is blocked by the two-cycle
 rule, the cycle goes, in this order, to:
 
-1. another eligible cell,
+1. the front bearer of another eligible cell,
 2. the next bearer of the same slice's list,
-3. another non-empty slice of the same cell.
+3. the front bearer of another non-empty slice of the same cell,
+4. the front bearer of the slice whose turn has just ended,
+5. a front bearer whose turn end is still being applied.
 
 Such out-of-turn picks are charged like any other. With two backlogged bearers
 in one cell, whether in one slice or two, the block therefore reaches one
@@ -545,8 +587,9 @@ Step    Cycles  Action
 Scan    1       move on if the bearer's non-empty flag is clear, otherwise
                 look up its head and timer once macro ``p`` is free
 Head    1       head and timer arrive
-Read    1       move on if the timer is 0, otherwise read the head entry's
-                ``arrival`` once the bank is free
+Read    1       move on if the timer is 0, or after a drop if the head is
+                unchanged, otherwise read the head entry's ``arrival``
+                once the bank is free
 Arrive  1       ``arrival`` arrives
 Test    1       move on if the head is not expired
 Drop    1 or    request a drop of (bearer, entry, timer) until the
@@ -559,25 +602,26 @@ The head is expired when
 
     timer != 0  and  ((now - arrival) mod 2^14) >= timer
 
-The sweep registers the age as the arrival comes in, so its age can lag by one
-tick, which only keeps a head a little longer. Dequeue tests expiry again with
-the current ``now`` before it executes a drop.
+The sweep registers its decision to move on in the Head step, so a visit with
+the timer off takes 3 cycles. It registers the age as the arrival comes in, so
+its age can lag by one tick, which only keeps a head a little longer. Dequeue
+tests expiry again with the current ``now`` before it executes a drop.
 
-The lookup waits while dequeue stage 0 or a status read uses macro ``p``, and
-the bank read waits while the bank serves dequeue. A pointer that has waited
-32 cycles for either asserts ``sweep_pick_hold``, so no pass starts in the
-next cycle, and its macro is free one cycle after the hold and its bank one
-cycle later. Each wait therefore lasts at most 34 cycles and costs at most one
-pick slot. The sweep requests no drop while the free places of the discard
-queue are no more than the drops in flight.
+The lookup waits while dequeue stage 0 uses macro ``p`` or a status read takes
+the tables, and the bank read waits while the bank serves dequeue. A pointer
+that has waited 32 cycles for either asserts ``sweep_pick_hold``, so no pass
+starts in the next cycle, and its macro is free one cycle after the hold and
+its bank one cycle later. Each wait therefore lasts at most 34 cycles and costs
+at most one pick slot. The sweep requests no drop while the free places of the
+discard queue are no more than the drops in flight.
 
 The non-empty flags are sampled a cycle early, so a bearer that receives its
 first descriptor just as its pointer passes is visited one round later. After
 a drop pass finishes, whether executed or not, the sweep looks the same bearer
 up again. It moves on when the head is unchanged or the timer is off, and
 otherwise tests the new head. A backlog of expired descriptors therefore leaves
-at one drop per drop loop of ``L`` cycles, about 9 without waits (set at RTL
-freeze), rather than one per sweep round.
+at one drop per drop loop of ``L`` cycles, 9 without waits, rather than one
+per sweep round.
 
 7.2 Sweep round
 ---------------
@@ -590,6 +634,7 @@ that bound it.
 Case                                            Round of one pointer
 ==============================================  ============================
 No bearer of the parity holds a descriptor      256
+Every bearer holds a descriptor, timers off     256 x 3 = 768
 Every bearer holds a descriptor, no waits       256 x 5 = 1,280
 Every bearer holds a descriptor, macro busy     about 256 x (5 + 34) = 9,984
 Bound, both waits of each visit at their limit  256 x (5 + 2 x 34) = 18,688
@@ -599,7 +644,7 @@ Added for each drop of a backlog                ``L``
 The third case arises when every backlogged bearer has the same parity, so
 that dequeue stage 0 addresses macro ``p`` in every cycle. One pick slot is
 then lost in every visit of about 39 cycles, which gives about 0.97 dequeues a
-cycle.
+cycle. The figures measured for both cases are given in section 10.3.
 
 7.3 Tick and age window
 -----------------------
@@ -652,9 +697,10 @@ accesses are accepted, and any other access ends with ERROR and has no effect.
 Each core access crosses as a four-phase handshake. The request and the
 acknowledge pass through two-flop synchronizers, while the address, the write
 data and the response words are held stable in registers and cross without
-synchronizers. For a write, the request is raised one fabric cycle after the
-address phase, once the write data register is loaded. Without this the core
-could sample the request and use the data before the data register was
+synchronizers. The held words are loaded at the end of the first data-phase
+cycle in which the crossing is idle, when the write data is valid, and the
+request rises one fabric cycle later, for reads and writes alike. Without that
+delay the core could sample the request and use the write data before it was
 loaded. The held words are constrained to three quarters of a period of the
 receiving clock, well below the two cycles that the request or the acknowledge
 needs through its synchronizer.
@@ -664,16 +710,21 @@ acknowledge returns. The fabric side raises no new request until it has seen
 the acknowledge of the last one fall. Without that wait the next access could
 be answered with the response of the previous one.
 
-The core side takes no request while its domain is in reset or its tables are
-initializing. The ERROR for a core that is not ready comes from the fabric
-side, from the synchronized core-ready status that ``CORE_STATUS`` also shows.
-An access waiting for its acknowledge ends with ERROR when core-ready is seen
-low, and after that the slave answers core accesses with ERROR until it sees
-core-ready high and the acknowledge low again. An access that arrives in the
-short window between the two waits with ``ahb_hreadyout`` low. An ERROR
-acknowledge from a core that is initializing is not allowed, because a request
-that was acknowledged just before a core reset would then be acknowledged a
-second time, and that acknowledge could complete a later access.
+The ERROR for a core that is not ready comes from the fabric side, from the
+synchronized core-ready status that ``CORE_STATUS`` also shows. An access
+waiting for its acknowledge ends with ERROR when core-ready is seen low, and
+after that the slave answers core accesses with ERROR until it sees core-ready
+high and the acknowledge low again. An access that arrives in the short window
+between the two waits with ``ahb_hreadyout`` low.
+
+The handshake model requires that the core side take no request while its
+domain is in reset or its tables are initializing. Otherwise a request that was
+acknowledged just before a core reset is taken again and acknowledged a second
+time, and that acknowledge can complete a later access. The design does not
+follow this rule. Its core side still takes requests during the
+initialization, and the configuration engine answers them with ERROR. The
+testbench has not reproduced the double acknowledge, and the case stays open
+in the Corridor-TM Design Review (L2).
 
 The initialization must keep core-ready low for longer than the fabric side
 takes to react to it plus the fall of a request through the core synchronizer,
@@ -686,7 +737,9 @@ a wide margin, and core-ready rises only after them.
 A configuration access to a bearer uses the table ports that the pipelines
 leave free, as given in section 3.3. A status read takes both counts, the
 mapping, the quantum and the timer of the bearer in one cycle, so the
-occupancy it returns is consistent. A ``BEARER_CONFIG`` or ``BEARER_QUANTUM``
+occupancy it returns is consistent. The counts are registered before the
+occupancy is formed, and the read completes two cycles after it takes its
+ports. A ``BEARER_CONFIG`` or ``BEARER_QUANTUM``
 write uses the write port of the macro that enqueue stage 2 leaves free, and a
 ``BEARER_TIMER`` write uses the timer table's own write port.
 
@@ -769,14 +822,15 @@ rules and the resulting lengths, with both clocks running.
 ================  =======================================================  ============================
 Reset             Rule                                                     Minimum length
 ================  =======================================================  ============================
-``rst_core_n``    one synchronized cycle, plus one cycle for the first     2 core cycles, set at RTL
-                  synchronizer flop                                        freeze
-``rst_fabric_n``  three synchronized cycles, plus one cycle for the first  4 fabric cycles (10 ns), set
-                  synchronizer flop                                        at RTL freeze
+``rst_core_n``    one synchronized cycle, plus one cycle for the first     2 core cycles
+                  synchronizer flop
+``rst_fabric_n``  three synchronized cycles, plus one cycle for the first  4 fabric cycles (10 ns)
+                  synchronizer flop
 ================  =======================================================  ============================
 
-After the core reset is released, ``CORE_STATUS`` bit 0 rises once the tables
-are initialized, at least 128 core cycles later.
+The testbench applies each reset at exactly its minimum length, alone and
+together with the other. After the core reset is released, ``CORE_STATUS``
+bit 0 rises once the tables are initialized, at least 128 core cycles later.
 
 10 Throughput and latency
 =========================
@@ -788,18 +842,20 @@ With RLC ready and credit in every cell, the block accepts one enqueue and
 issues one dequeue a cycle. The following table lists the conditions that take
 a slot.
 
-===========================================  ========================================
-Condition                                    Cost
-===========================================  ========================================
-One eligible bearer                          one dequeue every other cycle
-Bearer found empty at the front of its list  one pick slot
-Pass of a bearer emptied by an earlier pass  one pick slot
-Sweep pointer waiting 32 cycles              one pick slot (one in about 39 at worst)
-Configuration access waiting 32 cycles       one enqueue slot, one pick slot or both
-Recycle queue at five entries                one pick slot for each cycle of hold
-Store full (3,584 descriptors held)          enqueue stops until an entry is released
-RLC queue full or no credit                  no picks, drops continue
-===========================================  ========================================
+===================================================================  ========================================
+Condition                                                            Cost
+===================================================================  ========================================
+One eligible bearer                                                  one dequeue every other cycle
+Bearer found empty at the front of its list                          one pick slot
+Pass of a bearer emptied by an earlier pass                          one pick slot
+Sweep pointer waiting 32 cycles                                      one pick slot (one in about 39 at worst)
+Configuration access waiting 32 cycles                               one enqueue slot, one pick slot or both
+Recycle queue at five entries                                        one pick slot for each cycle of hold
+Posted-write queue without room (``post_ready`` low)                 one enqueue slot for each cycle
+Store nearly full, every free entry in a recent or offered bank      enqueue waits up to four cycles
+Store full (3,584 descriptors held)                                  enqueue stops until an entry is released
+RLC queue full or no credit                                          no picks, drops continue
+===================================================================  ========================================
 
 10.2 Latency
 ------------
@@ -826,26 +882,64 @@ An emitted descriptor is loaded straight into the RLC output register when the
 queue behind it is empty. Counted inclusively, from the PDCP cycle to the RLC
 cycle, the latency is 9 cycles.
 
+10.3 Measured figures
+---------------------
+
+The top-level testbench prints the figures in the following table. Its runs
+were tried with seeds 1 to 3, and a figure that varies with the seed is given
+as about. The figures are cycle counts of the RTL with the project's own macro
+models, which are functional only and carry no timing.
+
+==============================  ===============================  ==================
+Figure                          Value                            Run
+==============================  ===============================  ==================
+``enqueue_rate``                1.000 a cycle                    ``test=workload``
+``dequeue_rate``                1.000 a cycle                    ``test=workload``
+``sweep_round``                 about 630 cycles                 ``test=workload``
+``empty_bearer_latency``        8 cycles                         ``test=latency``
+``group_latency_max``           10 cycles                        ``test=latency``
+``parity_dequeue_rate``         0.978 a cycle                    ``test=parity``
+``parity_sweep_round``          about 1,775 cycles               ``test=parity``
+``store_capacity``              3,586 descriptors                ``test=store``
+``bank_pattern`` rates          1.000 enqueues, 1.000 dequeues   ``test=store``
+``two_slice_dequeue_rate``      1.000 a cycle                    ``test=sched``
+``busy_write_wait``             24 wait states (fabric cycles)   ``test=config``
+==============================  ===============================  ==================
+
+The two sweep figures are the longest time by which an expired head outlived
+its timer before the sweep dropped it, with 128 bearers backlogged, half of
+each parity, and with 32 bearers of one parity. The grouped latency is the
+longest of the descriptors sent to one bearer in pairs and triples a few cycles
+apart, and it reaches the limit of 10 cycles exactly. The store capacity counts the 3,584 entries of the store
+and the PDCP register and its skid entry. The bank pattern uses bearers 0, 16
+and so on to 496, whose tails all start in bank 0.
+
 11 Floorplan
 ============
 
 11.1 Outline
 ------------
 
-The outline is a 1.4:1 rectangle at 56% utilization. It is derived in the
-following table from the macro sizes and the expected cell area. The exact
-outline is computed from the first synthesis and frozen at RTL freeze.
+The outline is a 1.4:1 rectangle at 56% utilization, computed from a
+synthesized cell area and fixed at RTL freeze. The current outline is derived
+in the following table.
 
-=============================  ===========================
-Item                           Value
-=============================  ===========================
-Bank, ``fakeram_256x64``       16.72 x 42.00 um, 702.2 um2
-Table, ``fakeregfile_128x64``  8.36 x 33.60 um, 280.9 um2
-Macros, 16 banks and 8 tables  13,483 um2
-Standard cells (estimate)      7,500 um2
-Core area at 56%               37,470 um2
-Outline at 1.4:1               about 229 x 164 um
-=============================  ===========================
+=================================  ===========================================
+Item                               Value
+=================================  ===========================================
+Bank, ``fakeram_256x64``           16.72 x 42.00 um, 702.2 um2
+Table, ``fakeregfile_128x64``      8.36 x 33.60 um, 280.9 um2
+Macros, 16 banks and 8 tables      13,483 um2
+Standard cells, sizing synthesis   8,955 um2 (estimate)
+Core area at 56%                   40,067 um2
+Core, on whole rows and sites      237.006 x 169.290 um
+Core margins                       1.512 um (28 sites), 1.080 um (4 rows)
+Die                                240.03 x 171.45 um
+=================================  ===========================================
+
+The RTL has grown since that synthesis to about 67,900 cells, and its
+placement in Run 03 of the run records reached 62.0% utilization of this core.
+Cell counts and areas are synthesis estimates.
 
 11.2 North band
 ---------------
@@ -878,11 +972,11 @@ Eight bank columns, 8 x 16.72       133.8
 Five table columns, 5 x 8.36        41.8
 Three table channels, 3 x 6         18.0
 Snapping to the manufacturing grid  1.3
-Four quad channels, 4 x 8.5         34.1
-Total                               229.0
+Four quad channels, 4 x 10.54       42.2
+Total                               237.0
 ==================================  ==========
 
-The quad channels take what the rest leaves, about 8.5 um each against the 9 um
+The quad channels take what the rest leaves, about 10.5 um each against the 9 um
 estimated above, and the floorplan stops if less than 5 um would remain. In a
 single row the tables would need three more columns (25 um), which the channels
 cannot spare. Macros are placed R0 or MY only, on the manufacturing grid, with
@@ -1087,9 +1181,11 @@ stated in their own sections, and the others are given here.
 
 * The handshake is four-phase on levels, and no request starts before the last
   acknowledge has been seen low (section 8.2).
-* A write request rises one fabric cycle after the address phase (section 8.2).
+* A write request rises no earlier than one fabric cycle after the address
+  phase, once the write data register is loaded (section 8.2).
 * The core side takes no request while in reset or initializing, and ERROR for
-  a core that is not ready comes from the fabric side (section 8.2).
+  a core that is not ready comes from the fabric side. The design does not yet
+  follow the first half of this rule (section 8.2).
 * A core reset during an access ends it with ERROR, or OKAY if its acknowledge
   had arrived. A write may have been performed just before the reset, which
   then returns the register to its reset value, so ERROR means that no effect
@@ -1102,9 +1198,10 @@ stated in their own sections, and the others are given here.
   the discard room are as in sections 5.4 and 5.5.
 * A repeated pass takes the dequeue count with the head, and a cancelled pass
   or a refused drop reloads what it was given (section 5.3).
-* A push in the cycle after a pop of the same bank links to the next pointer
-  that arrives in that cycle, and a push in the cycle of a pop links to the
-  popped entry's next pointer.
+* A push in the cycle after a pop of the same bank must link to the next
+  pointer that arrives in that cycle, and a push in the cycle of a pop to the
+  popped entry's next pointer. The design avoids both cases instead (section
+  4.2).
 * Posted writes to a bank that dequeue reads in every cycle can wait, so the
   posted-write queue needs a hold. Enqueue waits for ``post_ready``, and the
   recycle-queue hold stops picks before a release could find no room (section
@@ -1156,6 +1253,8 @@ dequeue count forwarding (R12)          count written one low, entry counted twi
 no pop in the cycle after a pop (R13)   one entry allocated twice                   ``test=store``
 ======================================  ==========================================  ================
 
+The design still takes requests while it initializes (section 8.2), and
+``test=resets`` has not reproduced the second acknowledge after a core reset.
 A variant that issued the youngest write of a bank first did not fail within
 100 s. With a posted-write queue of two and its hold, a write never waits long
 enough for its entry to be released, so the write-order rule of R13 is not shown
