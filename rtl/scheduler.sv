@@ -112,6 +112,10 @@ module scheduler
     return select;
   endfunction
 
+  function automatic logic [LISTS-1:0] list_onehot(input list_t list);
+    return LISTS'(1) << list;
+  endfunction
+
   function automatic slice_t slice_index(input logic [SLICES_PER_CELL-1:0] onehot);
     slice_t index;
     index = '0;
@@ -139,6 +143,11 @@ module scheduler
   logic [BEARERS-1:0]               on_list;
   logic [BEARERS-1:0]               nonempty;
 
+  // Latest mapping of each bearer, and bearers left on a list they no longer map to
+  list_t                            mapped_list [BEARERS];
+  logic [BEARERS-1:0]               mapped_enable;
+  logic [BEARERS-1:0]               stale;
+
   // Slice lists
   bearer_t                          list_head   [LISTS];
   bearer_t                          list_second [LISTS];
@@ -146,6 +155,9 @@ module scheduler
   logic [LISTS-1:0]                 list_active;
   logic [LISTS-1:0]                 list_multi;
   logic [LISTS-1:0]                 head_ready;
+  logic [LISTS-1:0]                 second_ready;
+  logic [LISTS-1:0]                 head_stale;
+  logic [LISTS-1:0]                 second_stale;
 
   // Slice deficit round-robin
   deficit_t                         slice_deficit  [LISTS];
@@ -169,9 +181,14 @@ module scheduler
   // Head removal planned for this cycle
   logic                             plan_valid;
   logic                             plan_rotate;
-  logic                             plan_relist;
+  logic                             plan_map;
+  logic                             plan_enable;
+  logic                             plan_changed;
+  logic                             plan_target;
   list_t                            plan_list;
   logic [LISTS-1:0]                 plan_select;
+  list_t                            append_list;
+  logic [LISTS-1:0]                 append_select;
   logic [LISTS-1:0]                 plan_busy;
   bearer_t                          plan_bearer;
   bearer_t                          plan_second;
@@ -206,6 +223,9 @@ module scheduler
   slice_t                           charge_slice_q;
   logic [LENGTH_BITS-1:0]           charge_length_q;
   logic                             map_valid_q;
+  logic                             last_append;
+  bearer_t                          last_append_bearer;
+  list_t                            last_append_list;
   bearer_t                          map_bearer_q;
   logic                             map_enable_q;
   cell_t                            map_cell_q;
@@ -310,12 +330,20 @@ module scheduler
   logic    x_active;
   logic    x_multi;
   logic    x_two;
+  logic    x_head_stale;
+  bearer_t y_tail;
+  logic    y_active;
   logic    plan_match;
   logic    plan_flag;
+  logic    plan_departs;
   logic    leave;
+  logic    move;
   logic    rotate;
   logic    cancel;
   logic    removal;
+  logic    mark;
+  logic    mark_head;
+  logic    mark_second;
   logic    second_flag;
   bearer_t refill_bearer;
   logic    second_nonempty;
@@ -323,7 +351,9 @@ module scheduler
   list_t   notify_list;
   list_t   map_list;
   logic    relist;
+  logic    relisted;
   logic    plan_append;
+  logic    rotated_stale;
   logic    append_n;
   logic    notify_hit;
   bearer_t notify_tail;
@@ -342,28 +372,44 @@ module scheduler
     x_head   = '0;
     x_second = '0;
     x_tail   = '0;
+    y_tail   = '0;
     for (int list = 0; list < LISTS; list++) begin
       if (plan_select[list]) begin
         x_head   = x_head | list_head[list];
         x_second = x_second | list_second[list];
         x_tail   = x_tail | list_tail[list];
       end
+      if (append_select[list]) y_tail = y_tail | list_tail[list];
     end
     x_active      = |(plan_select & list_active);
     x_multi       = |(plan_select & list_multi);
     x_two         = x_multi & (x_second == x_tail);
-    plan_match    = plan_valid & ~plan_relist & x_active & (x_head == plan_bearer)
+    x_head_stale  = |(plan_select & head_stale);
+    y_active      = |(append_select & list_active);
+    plan_match    = plan_valid & ~plan_map & x_active & (x_head == plan_bearer)
                   & (~x_multi | (x_second == plan_second));
     plan_flag     = plan_notified | (plan_flag_q & ~plan_cleared);
-    leave         = plan_match & ~plan_flag;
+
+    // A stale head found by a pop leaves its list, and joins the list of its
+    // new mapping if it is enabled and holds descriptors
+    plan_departs  = plan_match & ~plan_rotate & x_head_stale;
+    move          = plan_departs & plan_flag & plan_target;
+    leave         = (plan_match & ~plan_flag) | (plan_departs & ~plan_target);
     rotate        = plan_match & plan_flag & x_multi & plan_rotate;
-    cancel        = plan_match & plan_flag & ~plan_rotate;
-    removal       = leave | rotate;
-    relist        = plan_valid & plan_relist & plan_flag & ~plan_listed
+    cancel        = plan_match & plan_flag & ~plan_rotate & ~plan_departs;
+    removal       = leave | rotate | move;
+    relist        = plan_valid & plan_map & plan_enable & plan_flag & ~plan_listed
                   & ~(append_n & plan_notified);
-    plan_append   = rotate | relist;
+    relisted      = relist | move;
+    plan_append   = rotate | relisted;
+    rotated_stale = rotate & x_head_stale;
     second_flag   = (notify_valid_q & (notify_bearer_q == plan_second))
                   | (second_nonempty & ~(verdict_clears & (verdict_bearer_q == plan_second)));
+
+    // A mapping write that changes a listed bearer marks it stale where it stands
+    mark          = plan_valid & plan_map & plan_listed & plan_changed;
+    mark_head     = mark & x_active & (x_head == plan_bearer);
+    mark_second   = mark & x_multi & (x_second == plan_bearer);
   end
 
   // Lookups at plan_second through its registered one-hot halves, so that no
@@ -388,6 +434,35 @@ module scheduler
     end
   end
 
+  logic             refill_valid;
+  logic             any_stale;
+  logic             check_valid;
+  logic [LISTS-1:0] check_select;
+  bearer_t          check_bearer;
+  logic             check_stale;
+
+  // A bearer that moves up to second is looked up in the stale flags one
+  // cycle later, off the removal path. Until then it is offered only if no
+  // bearer is stale. No removal can follow on the same list in that cycle,
+  // because the plan's second no longer matches.
+  always_comb begin
+    refill_valid = removal & x_multi & ~x_two;
+    any_stale    = |stale;
+    check_stale  = check_valid & stale[check_bearer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_valid  <= 1'b0;
+      check_select <= '0;
+      check_bearer <= '0;
+    end else begin
+      check_valid  <= refill_valid;
+      check_select <= plan_select;
+      check_bearer <= refill_bearer;
+    end
+  end
+
   // Notification appends and head updates
   always_comb begin
     automatic bearer_t notify_head  = '0;
@@ -409,13 +484,14 @@ module scheduler
 
   // Pointer writes, the planned append ahead of the notification
   always_comb begin
-    write_r         = rotate | (relist & x_active);
-    write_r_address = x_tail;
+    write_r         = plan_append & y_active;
+    write_r_address = y_tail;
 
     write_n = append_n
-            & ((|(notify_select & list_active) & ~(leave & ~x_multi & (plan_list == notify_list)))
-               | (plan_append & (plan_list == notify_list)));
-    if (plan_append && plan_list == notify_list) write_n_address = plan_bearer;
+            & ((|(notify_select & list_active)
+                & ~((leave | move) & ~x_multi & (plan_list == notify_list)))
+               | (plan_append & (append_list == notify_list)));
+    if (plan_append && append_list == notify_list) write_n_address = plan_bearer;
     else write_n_address = notify_tail;
   end
 
@@ -426,23 +502,30 @@ module scheduler
   logic [LISTS-1:0] active_next;
   logic [LISTS-1:0] multi_next;
   logic [LISTS-1:0] ready_next;
+  logic [LISTS-1:0] head_stale_next;
+  logic [LISTS-1:0] second_stale_next;
 
   always_comb begin
     for (int list = 0; list < LISTS; list++) begin
       automatic logic    here_removal  = removal & plan_select[list];
-      automatic logic    here_r        = plan_append & plan_select[list];
+      automatic logic    here_r        = plan_append & append_select[list];
       automatic logic    here_n        = append_n & notify_select[list];
-      automatic logic    here_notify   = notify_hit & notify_select[list];
+      automatic logic    here_notify   = notify_hit & notify_select[list] & ~head_stale[list];
       automatic logic    here_verdict  = verdict_hit & pick_select_2[list];
       automatic logic    here_cancel   = cancel & plan_select[list];
+      automatic logic    here_head     = mark_head & plan_select[list];
+      automatic logic    here_second   = (mark_second & plan_select[list]) | (check_stale & check_select[list]);
       automatic logic    kept_active;
       automatic logic    kept_multi;
       automatic bearer_t kept_head;
       automatic bearer_t kept_second;
       automatic logic    kept_ready;
+      automatic logic    kept_head_stale;
+      automatic logic    kept_second_stale;
       automatic bearer_t first_item;
       automatic bearer_t second_item;
       automatic bearer_t last_item;
+      automatic logic    first_stale;
       automatic logic    any_item;
       automatic logic    many_items;
 
@@ -451,30 +534,46 @@ module scheduler
       kept_multi  = here_removal ? (list_multi[list] & ~x_two) : list_multi[list];
       kept_head   = here_removal ? list_second[list] : list_head[list];
       kept_second = here_removal ? refill_bearer : list_second[list];
-      if (here_removal) kept_ready = second_flag;
-      else kept_ready = (head_ready[list] | here_notify | here_cancel) & ~here_verdict;
+      if (here_removal) begin
+        kept_ready        = second_flag & ~second_stale[list];
+        kept_head_stale   = second_stale[list];
+        kept_second_stale = 1'b0;
+      end else begin
+        kept_ready        = (head_ready[list] | here_notify | here_cancel) & ~here_verdict & ~here_head;
+        kept_head_stale   = head_stale[list] | here_head;
+        kept_second_stale = second_stale[list] | here_second;
+      end
 
-      // Appended bearers
+      // Appended bearers. Only a rotated head can arrive stale.
       any_item    = here_r | here_n;
       many_items  = here_r & here_n;
       first_item  = here_r ? plan_bearer : notify_bearer_q;
       second_item = notify_bearer_q;
       last_item   = here_n ? notify_bearer_q : plan_bearer;
+      first_stale = here_r & rotated_stale;
 
       // Combined result
       active_next[list] = kept_active | any_item;
       tail_next[list]   = any_item ? last_item : list_tail[list];
       if (kept_active) begin
-        head_next[list]  = kept_head;
-        ready_next[list] = kept_ready;
-        multi_next[list] = kept_multi | any_item;
-        if (!kept_multi && any_item) second_next[list] = first_item;
-        else second_next[list] = kept_second;
+        head_next[list]       = kept_head;
+        ready_next[list]      = kept_ready;
+        multi_next[list]      = kept_multi | any_item;
+        head_stale_next[list] = kept_head_stale;
+        if (!kept_multi && any_item) begin
+          second_next[list]       = first_item;
+          second_stale_next[list] = first_stale;
+        end else begin
+          second_next[list]       = kept_second;
+          second_stale_next[list] = kept_second_stale;
+        end
       end else begin
-        head_next[list]   = any_item ? first_item : list_head[list];
-        ready_next[list]  = any_item;
-        multi_next[list]  = many_items;
-        second_next[list] = many_items ? second_item : list_second[list];
+        head_next[list]         = any_item ? first_item : list_head[list];
+        ready_next[list]        = any_item;
+        multi_next[list]        = many_items;
+        second_next[list]       = many_items ? second_item : list_second[list];
+        head_stale_next[list]   = 1'b0;
+        second_stale_next[list] = 1'b0;
       end
     end
   end
@@ -489,7 +588,12 @@ module scheduler
   logic             rotation_request;
   logic             rotation_q;
   bearer_t          rotation_bearer;
-  logic             relist_request;
+  logic             map_request;
+  bearer_t          read_bearer;
+  list_t            read_list;
+  logic             read_enable;
+  list_t            map_old_list;
+  logic             map_changed;
   logic             charge_at_head;
   bearer_t          charge_second;
   bearer_t          candidate_second;
@@ -560,7 +664,7 @@ module scheduler
   always_comb begin
     automatic bearer_t charge_head = '0;
     rotation_request = charge_valid & charge_turn_end & (int'(charge_slice) < SLICES_PER_CELL);
-    relist_request   = map_valid_q & map_enable_q & map_in_range;
+    map_request      = map_valid_q;
     pop_first        = pop_denied & candidate_valid;
     charge_second    = '0;
     candidate_second = '0;
@@ -582,11 +686,41 @@ module scheduler
     charge_notified    = notify_valid & (notify_bearer == rotation_bearer);
     charge_cleared     = verdict_valid & verdict_empty & (verdict_bearer == rotation_bearer);
     map_listed         = (append_n & (notify_bearer_q == map_bearer_q))
-                       | (relist & (plan_bearer == map_bearer_q))
+                       | (relisted & (plan_bearer == map_bearer_q))
                        | (on_list[map_bearer_q] & ~(leave & (plan_bearer == map_bearer_q)));
     notify_listed      = (append_n & (notify_bearer_q == notify_bearer))
-                       | (relist & (plan_bearer == notify_bearer))
+                       | (relisted & (plan_bearer == notify_bearer))
                        | (on_list[notify_bearer] & ~(leave & (plan_bearer == notify_bearer)));
+  end
+
+  // One read of the mapping copy a cycle, for the write being planned or
+  // else for the pop candidate
+  always_comb begin
+    read_bearer = map_request ? map_bearer_q : candidate_bearer;
+    read_list   = mapped_list[read_bearer];
+    read_enable = mapped_enable[read_bearer];
+  end
+
+  // The list that a written bearer is on. A notification of the last two
+  // cycles may have listed it under the written mapping before the copy
+  // holds it.
+  always_comb begin
+    if (append_n && notify_bearer_q == map_bearer_q) map_old_list = notify_list;
+    else if (last_append && last_append_bearer == map_bearer_q) map_old_list = last_append_list;
+    else map_old_list = read_list;
+    map_changed = ~map_enable_q | (map_list != map_old_list);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_append        <= 1'b0;
+      last_append_bearer <= '0;
+      last_append_list   <= '0;
+    end else begin
+      last_append        <= append_n;
+      last_append_bearer <= notify_bearer_q;
+      last_append_list   <= notify_list;
+    end
   end
 
   // A mapping write takes the next slot at once. A pop that lost its slot wins
@@ -596,9 +730,14 @@ module scheduler
     if (reset) begin
       plan_valid    <= 1'b0;
       plan_rotate   <= 1'b0;
-      plan_relist   <= 1'b0;
+      plan_map      <= 1'b0;
+      plan_enable   <= 1'b0;
+      plan_changed  <= 1'b0;
+      plan_target   <= 1'b0;
       plan_list     <= '0;
       plan_select   <= '0;
+      append_list   <= '0;
+      append_select <= '0;
       plan_busy     <= '0;
       plan_bearer   <= '0;
       plan_second   <= '0;
@@ -610,14 +749,19 @@ module scheduler
       plan_listed   <= 1'b0;
       pop_denied    <= 1'b0;
     end else begin
-      pop_denied    <= candidate_valid & ~pop_first & (rotation_q | relist_request);
+      pop_denied    <= candidate_valid & ~pop_first & (rotation_q | map_request);
       plan_listed   <= map_listed;
-      if (relist_request) begin
+      if (map_request) begin
         plan_valid    <= 1'b1;
         plan_rotate   <= 1'b0;
-        plan_relist   <= 1'b1;
-        plan_list     <= map_list;
-        plan_select   <= list_decode(map_cell_q, map_slice_q);
+        plan_map      <= 1'b1;
+        plan_enable   <= map_enable_q & map_in_range;
+        plan_changed  <= map_changed;
+        plan_target   <= 1'b0;
+        plan_list     <= map_old_list;
+        plan_select   <= list_onehot(map_old_list);
+        append_list   <= map_list;
+        append_select <= list_decode(map_cell_q, map_slice_q);
         plan_busy     <= '0;
         plan_bearer   <= map_bearer_q;
         plan_flag_q   <= map_flag;
@@ -626,9 +770,12 @@ module scheduler
       end else if (rotation_q && !pop_first) begin
         plan_valid    <= 1'b1;
         plan_rotate   <= 1'b1;
-        plan_relist   <= 1'b0;
+        plan_map      <= 1'b0;
+        plan_target   <= 1'b0;
         plan_list     <= list_of(charge_cell_q, charge_slice_q);
         plan_select   <= charge_select;
+        append_list   <= list_of(charge_cell_q, charge_slice_q);
+        append_select <= charge_select;
         plan_busy     <= charge_select & {LISTS{charge_at_head}};
         plan_bearer   <= rotation_bearer;
         plan_second   <= charge_second;
@@ -640,9 +787,12 @@ module scheduler
       end else if (candidate_valid) begin
         plan_valid    <= 1'b1;
         plan_rotate   <= 1'b0;
-        plan_relist   <= 1'b0;
+        plan_map      <= 1'b0;
+        plan_target   <= read_enable;
         plan_list     <= candidate_list;
         plan_select   <= candidate_select;
+        append_list   <= read_list;
+        append_select <= list_onehot(read_list);
         plan_busy     <= candidate_select;
         plan_bearer   <= candidate_bearer;
         plan_second   <= candidate_second;
@@ -654,8 +804,9 @@ module scheduler
       end else begin
         plan_valid    <= 1'b0;
         plan_rotate   <= 1'b0;
-        plan_relist   <= 1'b0;
+        plan_map      <= 1'b0;
         plan_select   <= '0;
+        append_select <= '0;
         plan_busy     <= '0;
       end
     end
@@ -684,7 +835,7 @@ module scheduler
         nonempty[bearer] <= 1'b0;
       end else begin
         if (append_n && int'(notify_bearer_q) == bearer) on_list[bearer] <= 1'b1;
-        else if (relist && int'(plan_bearer) == bearer) on_list[bearer] <= 1'b1;
+        else if (relisted && int'(plan_bearer) == bearer) on_list[bearer] <= 1'b1;
         else if (leave && int'(plan_bearer) == bearer) on_list[bearer] <= 1'b0;
 
         if (notify_valid_q && int'(notify_bearer_q) == bearer) nonempty[bearer] <= 1'b1;
@@ -693,22 +844,48 @@ module scheduler
     end
   end
 
+  // Mapping copy and stale flags
+  always_ff @(posedge clk) begin
+    for (int bearer = 0; bearer < BEARERS; bearer++) begin
+      if (reset) begin
+        mapped_list[bearer]   <= '0;
+        mapped_enable[bearer] <= 1'b0;
+        stale[bearer]         <= 1'b0;
+      end else begin
+        if (map_request && int'(map_bearer_q) == bearer) begin
+          mapped_list[bearer]   <= map_list;
+          mapped_enable[bearer] <= map_enable_q;
+        end
+
+        if (mark && int'(plan_bearer) == bearer) stale[bearer] <= 1'b1;
+        else if ((leave || move) && int'(plan_bearer) == bearer) stale[bearer] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int list = 0; list < LISTS; list++) begin
       if (reset) begin
-        list_head[list]   <= '0;
-        list_second[list] <= '0;
-        list_tail[list]   <= '0;
-        list_active[list] <= 1'b0;
-        list_multi[list]  <= 1'b0;
-        head_ready[list]  <= 1'b0;
+        list_head[list]    <= '0;
+        list_second[list]  <= '0;
+        list_tail[list]    <= '0;
+        list_active[list]  <= 1'b0;
+        list_multi[list]   <= 1'b0;
+        head_ready[list]   <= 1'b0;
+        second_ready[list] <= 1'b0;
+        head_stale[list]   <= 1'b0;
+        second_stale[list] <= 1'b0;
       end else begin
-        list_head[list]   <= head_next[list];
-        list_second[list] <= second_next[list];
-        list_tail[list]   <= tail_next[list];
-        list_active[list] <= active_next[list];
-        list_multi[list]  <= multi_next[list];
-        head_ready[list]  <= ready_next[list];
+        list_head[list]    <= head_next[list];
+        list_second[list]  <= second_next[list];
+        list_tail[list]    <= tail_next[list];
+        list_active[list]  <= active_next[list];
+        list_multi[list]   <= multi_next[list];
+        head_ready[list]   <= ready_next[list];
+        second_ready[list] <= multi_next[list] & ~second_stale_next[list]
+                            & ~(removal & plan_select[list] & any_stale);
+        head_stale[list]   <= head_stale_next[list];
+        second_stale[list] <= second_stale_next[list];
       end
     end
   end
@@ -990,7 +1167,7 @@ module scheduler
           second      = second | list_second[list];
           head_listed = head_listed | (list_active[list] & head_ready[list]);
           head_busy   = head_busy | busy[list];
-          turn_multi  = turn_multi | list_multi[list];
+          turn_multi  = turn_multi | second_ready[list];
         end
         if (other_select[c][slice]) begin
           other_busy = other_busy | busy[list];
@@ -1124,5 +1301,16 @@ module scheduler
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
     map_valid_q && map_enable_q |-> map_in_range);
+
+  // Stale bearers are listed, and a stale head is never offered
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (stale & ~on_list) == '0);
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (head_stale & head_ready) == '0);
+
+  // The late stale lookup of a new second never meets a removal on its list
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    check_valid && removal |-> (check_select & plan_select) == '0);
 
 endmodule

@@ -78,6 +78,12 @@ module sched_tb;
   int  served       [BEARERS];
   longint served_bytes [BEARERS];
   int  dropped      [BEARERS];
+  int  old_cell     [BEARERS];
+  int  old_slice    [BEARERS];
+  int  written_at   [BEARERS];
+  bit  switched_off [BEARERS];
+  int  late_picks   [BEARERS];
+  int  late_cycles;
 
   int  errors;
   int  cycle;
@@ -88,8 +94,10 @@ module sched_tb;
   int  inject_pointer;
   bit  grants_on;
   bit  one_grant;
+  bit  [CELLS-1:0] granted_cells;
   bit  random_gating;
   int  drop_rate;
+  int  drop_next;
 
   // Passes in stage 1 and stage 2
   bit  pass1_valid, pass1_drop;
@@ -105,6 +113,9 @@ module sched_tb;
   // Recent picks for directed checks
   int  pick_log [$];
 
+  // Cycles after map_valid in which a pick may still use the old mapping
+  localparam int PICK_GRACE = 6;
+
   task automatic clear_model();
     for (int b = 0; b < BEARERS; b++) begin
       backlog[b]      = 0;
@@ -118,6 +129,11 @@ module sched_tb;
       served[b]       = 0;
       served_bytes[b] = 0;
       dropped[b]      = 0;
+      old_cell[b]     = 0;
+      old_slice[b]    = 0;
+      written_at[b]   = -100;
+      switched_off[b] = 1'b0;
+      late_picks[b]   = 0;
     end
     pass1_valid    = 1'b0;
     pass2_charge   = 1'b0;
@@ -156,10 +172,23 @@ module sched_tb;
           $error("pick without rlc_room at cycle %0d", cycle);
           errors++;
         end
-        if (!stage0_drop && (int'(stage0_cell) != mapped_cell[stage0_bearer]
-                             || int'(stage0_slice) != mapped_slice[stage0_bearer])) begin
-          $error("bearer %0d picked from cell %0d slice %0d", stage0_bearer, stage0_cell, stage0_slice);
-          errors++;
+        if (!stage0_drop) begin
+          automatic int  b      = int'(stage0_bearer);
+          automatic bit  recent = cycle <= written_at[b] + PICK_GRACE;
+          automatic bit  now_ok = int'(stage0_cell) == mapped_cell[b] && int'(stage0_slice) == mapped_slice[b];
+          automatic bit  old_ok = int'(stage0_cell) == old_cell[b] && int'(stage0_slice) == old_slice[b];
+          if (!now_ok && !(recent && old_ok)) begin
+            $error("bearer %0d picked from cell %0d slice %0d at cycle %0d", b, stage0_cell, stage0_slice, cycle);
+            errors++;
+          end
+          if (switched_off[b] && !recent) begin
+            $error("bearer %0d picked %0d cycles after it was disabled", b, cycle - written_at[b]);
+            errors++;
+          end
+          if (!now_ok || switched_off[b]) begin
+            late_picks[b]++;
+            if (cycle - written_at[b] > late_cycles) late_cycles = cycle - written_at[b];
+          end
         end
       end
       last_pass_valid  = stage0_valid;
@@ -237,7 +266,7 @@ module sched_tb;
       end
 
       // Grants, rotating over the cells
-      mac_grant_valid = grants_on | one_grant;
+      mac_grant_valid = (grants_on & granted_cells[cycle % CELLS]) | one_grant;
       mac_grant_cell  = one_grant ? '0 : CELL_BITS'(cycle % CELLS);
       mac_grant_bytes = one_grant ? 24'd1 : 24'd1_000_000;
       one_grant       = 1'b0;
@@ -255,6 +284,13 @@ module sched_tb;
 
       // Drop requests are held until taken
       if (drop_req_valid && drop_req_ready) drop_req_valid = 1'b0;
+      if (!drop_req_valid && drop_next >= 0) begin
+        drop_req_valid  = 1'b1;
+        drop_req_bearer = BEARER_BITS'(drop_next);
+        drop_req_entry  = ENTRY_BITS'(drop_next);
+        drop_req_timer  = TIMER_BITS'(1);
+        drop_next       = -1;
+      end
       if (!drop_req_valid && drop_rate > 0 && ($urandom % drop_rate) == 0) begin
         automatic int b = $urandom % BEARERS;
         if (backlog[b] > 0) begin
@@ -280,20 +316,24 @@ module sched_tb;
     clear_model();
     grants_on     = 1'b0;
     one_grant     = 1'b0;
+    granted_cells = '1;
     random_gating = 1'b0;
     drop_rate     = 0;
+    drop_next     = -1;
     wait_cycles(3);
     reset = 1'b0;
     wait_cycles(2);
   endtask
 
+  // A bearer is enabled by a mapping write before its first enqueue, as
+  // software does
   task automatic add_bearer(input int b, input int c, input int s, input int q, input int len, input int count);
-    enabled[b]      = 1'b1;
     mapped_cell[b]  = c;
     mapped_slice[b] = s % SLICES_PER_CELL;
     quantum[b]      = q;
     deficit[b]      = q;
     length[b]       = len;
+    map_write(b, 1'b1);
     inject[b]       = count;
   endtask
 
@@ -318,8 +358,6 @@ module sched_tb;
     result = int'(sched_cfg_rdata);
   endtask
 
-  int switched [$];
-
   task automatic map_write(input int b, input bit enable);
     @(negedge clk);
     enabled[b] = enable;
@@ -331,6 +369,37 @@ module sched_tb;
     @(negedge clk);
     map_valid = 1'b0;
   endtask
+
+  // A mapping write as the tables see it: notifications carry the new
+  // mapping from the cycle before map_valid. Picks decided before the
+  // scheduler applies the write still use the old mapping.
+  task automatic remap(input int b, input bit enable, input int c, input int s);
+    @(negedge clk);
+    old_cell[b]     = mapped_cell[b];
+    old_slice[b]    = mapped_slice[b];
+    written_at[b]   = cycle + PICK_GRACE;
+    enabled[b]      = enable;
+    mapped_cell[b]  = c;
+    mapped_slice[b] = s % SLICES_PER_CELL;
+    @(negedge clk);
+    written_at[b]   = cycle;
+    switched_off[b] = !enable;
+    map_valid       = 1'b1;
+    map_bearer      = BEARER_BITS'(b);
+    map_enable      = enable;
+    map_cell        = CELL_BITS'(mapped_cell[b]);
+    map_slice       = SLICE_BITS'(mapped_slice[b]);
+    @(negedge clk);
+    map_valid = 1'b0;
+  endtask
+
+  function automatic int picks_since(input int b, input int first);
+    int count = 0;
+    for (int i = first; i < pick_log.size(); i++) begin
+      if (pick_log[i] == b) count++;
+    end
+    return count;
+  endfunction
 
   function automatic bit drained();
     for (int b = 0; b < BEARERS; b++) begin
@@ -364,10 +433,14 @@ module sched_tb;
 
   int result;
   real ratio;
+  int first;
+  int held;
+  int remapped_off [$];
 
   initial begin
     errors          = 0;
     cycle           = 0;
+    late_cycles     = 0;
     init_done       = 1'b1;
     mac_grant_valid = 1'b0;
     mac_grant_cell  = '0;
@@ -596,8 +669,9 @@ module sched_tb;
     restart();
     grants_on = 1'b1;
     wait_cycles(10);
-    add_bearer(20, 4, 2, 2048, 100, 3);
-    enabled[20] = 1'b0;
+    add_bearer(20, 4, 2, 2048, 100, 0);
+    map_write(20, 1'b0);
+    inject[20] = 3;
     wait_cycles(30);
     if (served[20] != 0) begin
       $error("disabled bearer was served");
@@ -605,6 +679,96 @@ module sched_tb;
     end
     map_write(20, 1'b1);
     expect_drain("enable with backlog", 100);
+
+    // A disabled bearer keeps its backlog and resumes when enabled
+    restart();
+    grants_on = 1'b1;
+    wait_cycles(10);
+    preload_bearer(40, 3, 0, 2048, 300, 400);
+    preload_bearer(41, 3, 1, 2048, 300, 400);
+    wait_cycles(300);
+    remap(41, 1'b0, 3, 1);
+    first = pick_log.size();
+    wait_cycles(300);
+    held = backlog[41];
+    $display("FIGURE disable_late_picks %0d held %0d", late_picks[41], held);
+    if (held == 0 || picks_since(40, first) < 100) begin
+      $error("disable: bearer 41 holds %0d, bearer 40 served %0d", held, picks_since(40, first));
+      errors++;
+    end
+    remap(41, 1'b1, 3, 1);
+    wait_cycles(100);
+    if (backlog[41] >= held) begin
+      $error("disable: bearer 41 not served after it was enabled again");
+      errors++;
+    end
+
+    // An emptied bearer on a starved cell is remapped to a cell with credit
+    restart();
+    grants_on     = 1'b1;
+    granted_cells = ~(CELLS'(1) << 6);
+    wait_cycles(10);
+    add_bearer(7, 6, 0, 2048, 300, 1);
+    wait_cycles(20);
+    drop_next = 7;
+    wait_cycles(10);
+    if (backlog[7] != 0 || dropped[7] != 1 || !bearer_nonempty[7]) begin
+      $error("starved bearer: drop not done as set up");
+      errors++;
+    end
+    remap(7, 1'b1, 5, 0);
+    inject[7] = 2;
+    expect_drain("remap of an emptied bearer", 300);
+    if (served[7] != 2) begin
+      $error("starved bearer: %0d served after the remap", served[7]);
+      errors++;
+    end
+
+    // Remaps within a backlogged list, at the head and behind it
+    restart();
+    grants_on = 1'b1;
+    wait_cycles(10);
+    for (int b = 50; b < 54; b++) preload_bearer(b, 2, 0, 600, 300, 400);
+    for (int c = 0; c < CELLS; c++) if (c != 2) preload_bearer(200 + c, c, 1, 2048, 300, 400);
+    wait_cycles(200);
+    remap(53, 1'b1, 4, 1);
+    remap(50, 1'b1, 2, 2);
+    remap(51, 1'b0, 2, 0);
+    first = pick_log.size();
+    wait_cycles(600);
+    $display("FIGURE remap_late_picks %0d %0d %0d", late_picks[53], late_picks[50], late_picks[51]);
+    if (picks_since(53, first) == 0 || picks_since(50, first) == 0 || picks_since(52, first) == 0) begin
+      $error("remapped bearers not served: %0d %0d %0d", picks_since(53, first), picks_since(50, first),
+             picks_since(52, first));
+      errors++;
+    end
+    remap(51, 1'b1, 2, 0);
+    remap(53, 1'b1, 2, 0);
+    wait_cycles(300);
+    if (picks_since(51, first) == 0) begin
+      $error("bearer 51 not served after it was enabled again");
+      errors++;
+    end
+
+    // A write that changes nothing costs no pick
+    restart();
+    grants_on = 1'b1;
+    wait_cycles(10);
+    preload_bearer(1, 0, 0, 1000, 300, 100000);
+    preload_bearer(2, 0, 0, 1000, 300, 100000);
+    preload_bearer(3, 0, 0, 1000, 300, 100000);
+    wait_cycles(200);
+    clear_counts();
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(17);
+      remap(1 + round % 3, 1'b1, 0, 0);
+    end
+    wait_cycles(100);
+    $display("FIGURE unchanged_write_rate %0d of %0d", picks, pick_log.size());
+    if (picks != pick_log.size() || late_picks[1] + late_picks[2] + late_picks[3] != 0) begin
+      $error("writes that change nothing cost %0d picks", pick_log.size() - picks);
+      errors++;
+    end
 
     // Random traffic with gating and drops, then drain
     restart();
@@ -622,12 +786,25 @@ module sched_tb;
       automatic int b = $urandom % BEARERS;
       wait_cycles(100);
       if (enabled[b]) begin
-        enabled[b] = 1'b0;
-        switched.push_back(b);
+        remap(b, 1'b0, mapped_cell[b], mapped_slice[b]);
+        remapped_off.push_back(b);
+      end
+      for (int step = 0; step < 4; step++) begin
+        automatic int moved = ($urandom % 128) * 4 + step;
+        if (enabled[moved] && !switched_off[moved]) begin
+          if ($urandom % 4 == 0) begin
+            remap(moved, 1'b0, mapped_cell[moved], mapped_slice[moved]);
+            remapped_off.push_back(moved);
+          end else begin
+            remap(moved, 1'b1, $urandom % CELLS, $urandom % SLICES_PER_CELL);
+          end
+          wait_cycles($urandom % 8);
+        end
       end
     end
-    foreach (switched[i]) begin
-      map_write(switched[i], 1'b1);
+    foreach (remapped_off[i]) begin
+      automatic int b = remapped_off[i];
+      remap(b, 1'b1, mapped_cell[b], mapped_slice[b]);
       wait_cycles(3);
     end
     for (int i = 0; i < 64; i++) begin
@@ -638,6 +815,7 @@ module sched_tb;
     drop_rate     = 0;
     expect_drain("random traffic", 20000);
     $display("FIGURE cancelled_passes %0d", cancelled);
+    $display("FIGURE last_old_mapping_pick %0d cycles after map_valid", late_cycles);
 
     if (errors == 0) $display("PASS sched_tb");
     else $error("FAIL sched_tb with %0d errors", errors);
