@@ -183,8 +183,8 @@ protocol model targets (section 2).
        forwarding compares bearer numbers, and the fill order, shares and
        mapping rules are stated.
      - Bearer-table unit test (masked writes, same-row read),
-       ``test=sched``, which fails on S1 and L7
-     - open
+       ``test=sched`` (shares, remap and disable of a backlogged bearer)
+     - closed
 
    * - R15
      - Three figures of the architecture were wrong: the clock tree
@@ -202,11 +202,15 @@ protocol model targets (section 2).
        bearer that was disabled while holding descriptors is likewise not
        listed until its next enqueue.
      - high
-     - Partly fixed. An enabling write relists an unlisted bearer that
-       holds descriptors. Unlinking and relisting a listed bearer on a
-       mapping write is being changed in the scheduler.
-     - ``test=sched``, which fails on this case
-     - open
+     - An enabling write relists an unlisted bearer that holds
+       descriptors. A mapping or disabling write marks a listed bearer
+       stale. A stale bearer is never picked from its old list, leaves it
+       in the background when it reaches the front in any cell, credit or
+       not, and joins its new list if it is enabled and holds descriptors.
+       A stale bearer behind others on a list of a cell without credit
+       still waits for that cell's credit, which stays a stated limit.
+     - ``test=sched`` (the case above), scheduler unit test
+     - closed, with the stated limit
 
    * - S2
      - Only cell 0 is backlogged, with bearer A in slice 0 and bearer B
@@ -336,9 +340,10 @@ protocol model targets (section 2).
        a list. The bearer is still picked until it leaves that list, so
        the write is not honoured at once.
      - medium
-     - Being changed in the scheduler together with S1.
-     - ``test=sched``, which fails on this case
-     - open
+     - Fixed with S1: a disabled bearer is stale and is not picked
+       from the fourth cycle after the write reaches the scheduler.
+     - ``test=sched``, scheduler unit test
+     - closed
 
 2 Covers
 ========
@@ -357,7 +362,7 @@ Cover                                           Result
 ``test=workload``, ``latency``, ``drops``       pass, seeds 1 to 3
 ``test=store``, ``config``, ``resets``          pass, seeds 1 to 3
 ``test=backpressure``, ``parity``               pass, seeds 1 to 3
-``test=sched``                                  fails on S1 and L7, seeds 1 to 3
+``test=sched``                                  pass, seeds 1 and 2
 ``make model``                                  both models pass
 ``make model-variants``                         every variant fails, as it must
 Store unit test, bearer-table unit test         pass

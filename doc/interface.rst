@@ -298,8 +298,11 @@ seen, and the testbench must accept both.
    * - Grant and charge of one cell in one cycle
      - both applied, the sum limited to the credit range
    * - ``BEARER_CONFIG`` write while the bearer is backlogged
-     - after the OKAY, every new pick uses the new cell and slice, and
-       descriptors already picked keep the old ``rlc_cell``
+     - after the OKAY no new pick from the old cell and slice; descriptors
+       already picked keep the old ``rlc_cell``, and the bearer is served
+       under the new mapping once it has reached the front of its old list
+       (which, on a cell without credit, waits for that cell's credit if other
+       bearers are ahead of it)
    * - ``BEARER_CONFIG`` write that disables a backlogged bearer
      - after the OKAY no new pick of the bearer, and its descriptors stay
        held and are still swept

@@ -466,7 +466,8 @@ its slices every cycle. The number of slices per cell is the parameter
 synthesis counted 76,066 cells at 8 slices per cell and 63,266 at 4, about
 3,300 cells for each slice per cell, so 4 is the setting in the accepted range
 nearest to the planned 50,000 cells (Run 01 of the run records). With the later
-RTL changes the block has about 67,900 cells after synthesis. Cell counts are
+RTL changes, the copy of every bearer's mapping among them (section 6.4), the
+block has about 81,800 cells after synthesis. Cell counts are
 synthesis estimates. The state is given in the following table.
 
 ============  =======================  ============================================================
@@ -475,7 +476,8 @@ State         Size                     Content
 Cell credit   8 x 26 bits              signed byte credit
 Slice state   8 x ``SLICES_PER_CELL``  active-list head, second and tail, list flags, slice deficit
                                        (18 bits), slice quantum (16 bits)
-Bearer lists  512 entries              next-bearer pointer, on-list flag, non-empty flag
+Bearer lists  512 entries              next-bearer pointer, on-list flag, non-empty flag, stale
+                                       flag, copy of the enable, cell and slice
 ============  =======================  ============================================================
 
 6.2 Policy
@@ -530,12 +532,30 @@ An enqueue notification carries the bearer's enable, cell and slice from the
 ``tail_table``. It sets the bearer's non-empty flag and appends an enabled
 bearer that is on no list to the list of its cell and slice.
 
-A ``BEARER_CONFIG`` write is acknowledged only after the scheduler has applied
-it. The bearer is unlinked from its old list, and relisted under the new cell
-and slice if it is enabled and non-empty. A disabled bearer is never listed. It
-keeps accepting and holding descriptors, and is still swept by its timer, so no
-configuration loses or leaks an entry. Passes already decided before the write
-complete under the old mapping, and their charges go to the old cell and slice.
+The scheduler keeps a copy of each bearer's enable, cell and slice, written by
+every ``BEARER_CONFIG`` write. A write that disables a bearer on a list, or
+changes the cell or slice of a bearer on a list, marks that bearer stale. A
+stale bearer is not offered for any pick from its old list, whether primary,
+fill or out of turn. No pass of it from the old list starts later than the
+fourth cycle after the write reaches the scheduler, which is long before the
+AHB-Lite write completes. Passes decided before then complete under the old
+mapping, and their charges go to the old cell and slice.
+
+A stale bearer leaves its old list when it reaches the front. This is done in
+the background, in every cell whether or not the cell has credit, and takes no
+pick from another cell. When it leaves, it is appended to the list of its new
+cell and slice if it is enabled and holds descriptors. A disabled bearer joins
+no list. It keeps accepting and holding descriptors and is still swept by its
+timer, so no configuration loses or leaks an entry. A later write that enables
+it lists it at once if it holds descriptors. The non-empty flag is not changed
+by any of this, and a write that leaves a listed bearer enabled with the same
+cell and slice has no effect.
+
+A stale bearer that is behind other bearers on its old list moves only when it
+reaches the front. On the list of a cell without credit, it therefore waits
+until that cell gets credit and the bearers ahead of it have been served or
+have left. While any bearer is stale, a bearer that moves up to second place on
+a list is offered as a fill one cycle later.
 
 6.5 Shares and bounds
 ---------------------
