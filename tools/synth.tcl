@@ -66,6 +66,12 @@ set_memory_limit 16384
 read_rtl -top corridor_tm -parameter SLICES_PER_CELL=$slices_per_cell {*}$sources
 read_sdc -read_dir /opt/signoff constraints/corridor_tm_func.sdc
 
+# Drop the port resets' delay bound here. gatesyn does not carry the test_mode
+# case analysis through the reset bypass, so the bound reaches every register
+# with a synchronous reset, and an enable under a timing exception gets no
+# clock gate. The ports' input delays still time the synchronizers.
+unset_path_exceptions -setup -from [get_ports {rst_core_n rst_fabric_n}]
+
 # ----------------------------------------------------------------------------
 # Synthesis and reports
 # ----------------------------------------------------------------------------
