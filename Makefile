@@ -18,7 +18,7 @@ include model/model.mk
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
 
 test: bench ci-flow checks
 
