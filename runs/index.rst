@@ -24,10 +24,11 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 03    timing fixes, queue of 8    placement   +34.7     0          -         -          -      24,779    67,342
 05    stale bearers, no gates     placement   +24.4     0          -         -          -      24,923    81,793
 05    stale bearers, gates        placement   +59.6     0          -         -          -      24,091    69,174
+06    outline resized             placement   +10.7     0          -         -          -      24,365    69,174
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Overflow is that of a trial global
 route. Each run has a record of its own in this folder: Run 01, first synthesis
 and the slice setting; Run 02, first placements; Run 03, RTL timing closure at
 815 MHz; Run 04, posted-write queue depth; Run 05, clock gates on registers
-with a synchronous reset.
+with a synchronous reset; Run 06, outline resized to the current netlist.
