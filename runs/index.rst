@@ -24,7 +24,7 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 03    timing fixes, queue of 8    placement   +34.7     0          -         -          -      24,779    67,342
 05    stale bearers, no gates     placement   +24.4     0          -         -          -      24,923    81,793
 05    stale bearers, gates        placement   +59.6     0          -         -          -      24,091    69,174
-06    outline resized             placement   +10.7     0          -         -          -      24,365    69,174
+06    outline resized             placement   +10.7     0          -         -          -      24,091    69,174
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Overflow is that of a trial global
