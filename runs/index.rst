@@ -32,3 +32,6 @@ route. Each run has a record of its own in this folder: Run 01, first synthesis
 and the slice setting; Run 02, first placements; Run 03, RTL timing closure at
 815 MHz; Run 04, posted-write queue depth; Run 05, clock gates on registers
 with a synchronous reset; Run 06, outline resized to the current netlist.
+
+The layout picture in ``images/placed.png`` is drawn by the flow's picture
+stage (``make picture``) from the placement of Run 06 and scaled to 60%.
