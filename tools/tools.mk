@@ -5,6 +5,10 @@
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIZE   := gatesyn $(SYNTH_SCRIPT)
 LAYOUT       := laypnr -exit
+GDS_MERGE    := klayout -zz -r flow/gds_merge.py
+
+# Options of the router's own commands, sourced by the layout stages
+LAYOUT_OPTIONS := tools/layout_options.tcl
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
