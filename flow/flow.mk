@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : synthesis, floorplan and placement stages
+# flow.mk : layout stages from synthesis to the merged GDS
 # ----------------------------------------------------------------------------
 
 # The tool commands come from tools/tools.mk, which this file includes.
@@ -13,6 +13,7 @@ RTL_SOURCES  := rtl/corridor_tm_pkg.sv $(filter-out rtl/corridor_tm_pkg.sv,$(sor
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
 OUTLINE_FILE := flow/corridor_tm_outline.tcl
 FLOW_COMMON  := flow/corridor_tm_settings.tcl flow/libraries.tcl
+FLOW_CORNERS := flow/corridor_tm_settings.tcl flow/corners.tcl
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -26,18 +27,30 @@ content_key = $(shell cat $(wildcard $(1)) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY     := $(call content_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/flow.mk tools/tools.mk)-$(SLICES_PER_CELL)
 FLOORPLAN_KEY := $(call content_key,$(OUTLINE_FILE) $(FLOW_COMMON) $(CONSTRAINTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl)-$(SYNTH_KEY)
 PLACE_KEY     := $(call content_key,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)-$(FLOORPLAN_KEY)
+CTS_KEY       := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/cts.tcl)-$(PLACE_KEY)
+ROUTE_KEY     := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/route.tcl)-$(CTS_KEY)
+FINAL_KEY     := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/final.tcl flow/gds_merge.py)-$(ROUTE_KEY)
 
 SYNTH_STAMP     := $(FLOW_DIR)/synth/done.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(FLOW_DIR)/floorplan/done.$(FLOORPLAN_KEY)
 PLACE_STAMP     := $(FLOW_DIR)/place/done.$(PLACE_KEY)
+CTS_STAMP       := $(FLOW_DIR)/cts/done.$(CTS_KEY)
+ROUTE_STAMP     := $(FLOW_DIR)/route/done.$(ROUTE_KEY)
+FINAL_STAMP     := $(FLOW_DIR)/final/done.$(FINAL_KEY)
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/corridor_tm.v
 FLOORPLAN_DB  := $(FLOW_DIR)/floorplan/floorplan.odb
 PLACE_DB      := $(FLOW_DIR)/place/place.odb
 PLACE_DEF     := $(FLOW_DIR)/place/place.def
 PLACE_NETLIST := $(FLOW_DIR)/place/place.v
+CTS_DB        := $(FLOW_DIR)/cts/cts.odb
+CTS_DEF       := $(FLOW_DIR)/cts/cts.def
+ROUTE_DB      := $(FLOW_DIR)/route/route.odb
+FINAL_DEF     := $(FLOW_DIR)/final/corridor_tm.def
+FINAL_GDS     := $(FLOW_DIR)/final/corridor_tm.gds
 
 .PHONY: synth outline floorplan place congestion picture check-flow check-floorplan check-floorplan-bad early ci-flow
+.PHONY: cts route final congestion-map layout-picture
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -90,6 +103,55 @@ picture: $(FLOW_DIR)/place/place.png
 $(FLOW_DIR)/place/place.png: $(PLACE_STAMP)
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/place/picture.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off views
+# ----------------------------------------------------------------------------
+
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -rf $(FLOW_DIR)/cts
+	mkdir -p $(FLOW_DIR)/cts
+	PLACE_DB=$(PLACE_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/cts \
+	    $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts/cts.log; exit 1)
+	touch $@
+
+route: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	rm -rf $(FLOW_DIR)/route
+	mkdir -p $(FLOW_DIR)/route
+	CTS_DB=$(CTS_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/route \
+	    $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route/route.log; exit 1)
+	touch $@
+
+# The cells of the kit get their drawn layout, and the macros, which have
+# none, stay empty boxes.
+final: $(FINAL_STAMP)
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -rf $(FLOW_DIR)/final
+	mkdir -p $(FLOW_DIR)/final
+	ROUTE_DB=$(ROUTE_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/final \
+	    $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final/final.log; exit 1)
+	GDS_TOP=corridor_tm GDS_DEF=$(FINAL_DEF) GDS_OUT=$(FINAL_GDS) GDS_ALLOW_EMPTY='^fake' \
+	    $(GDS_MERGE) > $(FLOW_DIR)/final/gds_merge.log 2>&1 || (tail -20 $(FLOW_DIR)/final/gds_merge.log; exit 1)
+	touch $@
+
+# Congestion of a global route of the placement with its clock tree
+congestion-map: $(FLOW_DIR)/route/congestion.png
+
+$(FLOW_DIR)/route/congestion.png: $(CTS_STAMP) | $(ROUTE_STAMP)
+	PICTURE_DEF=$(CTS_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads 8 -exit flow/congestion_map.tcl > $(FLOW_DIR)/route/congestion_map.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/route/congestion_map.log; exit 1)
+
+layout-picture: $(FLOW_DIR)/final/corridor_tm.png
+
+$(FLOW_DIR)/final/corridor_tm.png: $(FINAL_STAMP)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/final/picture.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,243 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, macro clock pins and timing repair
+# ----------------------------------------------------------------------------
+
+source flow/corridor_tm_settings.tcl
+set_thread_count $thread_count
+set out $::env(STAGE_DIR)
+
+source flow/corners.tcl
+read_db $::env(PLACE_DB)
+read_sdc constraints/corridor_tm_func.sdc
+source $platform_dir/setRC.tcl
+source $::env(LAYOUT_OPTIONS)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the 32 macro clock pins on a macro tree of their
+# own, which clocks the macros well ahead of the registers and costs hold
+# buffers on every macro path. They are taken off here and hung on the
+# register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$iterm getNet] getName] ne "clk_core"} {
+            error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is on [[$iterm getNet] getName], not clk_core"
+        }
+        $iterm disconnect
+        lappend macro_clock_pins $iterm
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk_core"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um, but the tree is routed on
+# M4 to M7, and M5 has 19.
+set_wire_rc -clock -layer M5
+
+set clock_buffer   BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+
+# clk_core and clk_fabric each get a tree of their own from their port.
+clock_tree_synthesis \
+    -root_buf $clock_buffer \
+    -buf_list $clock_buffer \
+    {*}[clock_tree_options $clock_max_skew]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Nets reached from a root net through buffers and inverters, by name
+proc tree_nets {root} {
+    set found [dict create]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Leaf buffers, which drive register clock pins directly, and the tree net
+# two levels above each. A macro fed from there with one buffer and a long
+# wire lands near the registers' mean arrival, where one fed from the leaf's
+# own input net came 25 to 65 ps late.
+set leaves {}
+dict for {name net} [tree_nets [$block findNet clk_core]] {
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm getSigType] eq "CLOCK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+            incr registers
+        }
+    }
+    if {$driver eq "" || !$registers || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    set feed $parent
+    foreach iterm [$parent getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    lassign [$driver getLocation] x y
+    lappend leaves [list $x $y $feed]
+}
+if {![llength $leaves]} {
+    error "no leaf buffer found on the clk_core tree"
+}
+
+# Each macro gets a buffer of its own beside its clock pins, fed from the
+# feed net of the nearest leaf buffer, so that its 25 fF pins load no
+# register cluster.
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set by_macro [dict create]
+foreach iterm $macro_clock_pins {
+    dict lappend by_macro [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $by_macro {
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf x y feed
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $feed]
+        }
+    }
+    lassign $best distance feed
+    set macro_box [[[lindex $pins 0] getInst] getBBox]
+
+    set stem [regsub -all {[^A-Za-z0-9_]+} $name _]
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$stem]
+    set net [odb::dbNet_create $block macro_clock_$stem]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - round(2.0 * $dbu)}]
+    } else {
+        set x [expr {[$macro_box xMax] + round(1.0 * $dbu)}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "cts: $name clocked from [$feed getName], [format %.1f [expr {double($distance) / $dbu}]] um from its leaf"
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the mean register clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/corridor_tm_func.sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Electrical and timing repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one, both loaded.
+# The hold margin covers the step from estimated to extracted wires.
+set setup_margin 10
+set hold_margin  15
+
+# Case analysis holds scan_en constant, which hides the slew of its buffer
+# tree from the electrical repair, so that repair runs without it. The slew
+# margin covers the step from estimated to extracted wires, which raised the
+# slowest scan_en leaves by 15%.
+set slew_margin 15
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# scan_en reaches every scan flop and clock gate through a buffer tree of its
+# own, built by the electrical repair.
+set scan_nets [tree_nets [$block findNet scan_en]]
+set widest 0
+dict for {name net} $scan_nets {
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+}
+puts "cts: scan_en tree of [dict size $scan_nets] nets, widest fanout $widest"
+
+write_db  $out/cts.odb
+write_def $out/cts.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 2
+report_design_area

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global route, repair, fill and detailed route
+# ----------------------------------------------------------------------------
+
+source flow/corridor_tm_settings.tcl
+set_thread_count $thread_count
+set out $::env(STAGE_DIR)
+
+source flow/corners.tcl
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc constraints/corridor_tm_func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+source $::env(LAYOUT_OPTIONS)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Without -allow_congestion an overflow stops the stage here.
+set_routing_layers -signal $routing_layers -clock M4-M7
+global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+set setup_margin 5
+set hold_margin  10
+
+# As after the clock tree, the scan_en tree is repaired without the case
+# analysis that holds it still.
+set slew_margin 10
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Detailed routing takes most of the run, so it starts only when the global
+# route closes timing to within a small share of the period.
+set worst_setup [sta::worst_slack -max]
+set worst_hold  [sta::worst_slack -min]
+set setup_limit -25
+set hold_limit  -5
+puts "route: at global route setup [format %.1f $worst_setup] ps, hold [format %.1f $worst_hold] ps"
+if {$worst_setup < $setup_limit || $worst_hold < $hold_limit} {
+    write_db $out/global_route.odb
+    error "timing at global route is too far from met for detailed routing"
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit's LEF has no antenna rules, so this finds nothing unless the LEF
+# gains them.
+set antenna_violations [check_antennas]
+if {$antenna_violations > 0} {
+    global_route -start_incremental
+    repair_antennas -jumper_only
+    global_route -end_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decaps placed after detailed routing can break spacing to its wires, so
+# every row is filled before it. A gap takes fill of its neighbours' Vt, so
+# all three flavours are offered.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# Nets that the router left open without a violation lose their wires and
+# are routed once more.
+set open_nets [open_nets]
+puts "route: [llength $open_nets] open nets after detailed routing"
+if {[llength $open_nets]} {
+    foreach name $open_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+    puts "route: [llength [open_nets]] open nets after routing them again"
+}
+global_connect
+
+write_db  $out/route.odb
+write_def $out/route.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+check_antennas
