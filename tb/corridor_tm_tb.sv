@@ -1156,6 +1156,26 @@ module corridor_tm_tb;
       check_status(120);
       wait_core(20);
     end
+
+    // Pairs on every list, the second enqueue landing around the emptying pick
+    grant_cells = 8'hFF;
+    for (int c = 0; c < CELLS; c++) begin
+      for (int slice = 0; slice < model.slices; slice++) configure_bearer(130 + 4 * c + slice, 1, c, slice, 0);
+    end
+    wait_core(200);
+    model.latency_check = 1;
+    model.latency_max = 0;
+    for (int c = 0; c < CELLS; c++) begin
+      for (int slice = 0; slice < model.slices; slice++) begin
+        for (int k = 3; k <= 10; k++) begin
+          offsets = '{0, k};
+          send_group(130 + 4 * c + slice, offsets);
+        end
+      end
+    end
+    $display("FIGURE list_pair_latency_max %0d", model.latency_max);
+    if (model.latency_max > LATENCY_LIMIT) fail($sformatf("a pair on one list took %0d cycles, limit %0d", model.latency_max, LATENCY_LIMIT));
+    model.latency_check = 0;
     drain(2000);
   endtask
 
@@ -1296,6 +1316,25 @@ module corridor_tm_tb;
     if (measured_enqueue_rate < 0.99 || measured_dequeue_rate < 0.99)
       fail($sformatf("bearers sharing bank 0 reached %.3f enqueues and %.3f dequeues a cycle", measured_enqueue_rate, measured_dequeue_rate));
     drain(4000);
+
+    // Free lists popped and pushed together, then the capacity again
+    traffic_bearers.delete();
+    for (int i = 0; i < 64; i++) traffic_bearers.push_back(8 * i + (i % 8));
+    traffic_alternate = 0;
+    traffic_cap = 40;
+    rlc_mode = 2;
+    rlc_percent = 70;
+    traffic_on = 1;
+    wait_core(3000);
+    rlc_percent = 95;
+    wait_core(1000);
+    drain(4000);
+
+    // Every cell has credit now, so the bearers are disabled to keep the store full
+    for (int i = 0; i < 64; i++) configure_bearer(8 * i + (i % 8), 0, i % 4, i % model.slices, 0);
+    fill_store();
+    for (int i = 0; i < 64; i++) configure_bearer(8 * i + (i % 8), 1, i % 4, i % model.slices, 0);
+    drain(12000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1386,6 +1425,18 @@ module corridor_tm_tb;
     read_ok(16'h0400, data);
     read_ok(16'h1000, data);
 
+    // Every slice quantum, written in both orders so that no two registers alias
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < CELLS * (model.slices + 1); i++) begin
+        int index;
+        index = pass ? CELLS * (model.slices + 1) - 1 - i : i;
+        write_ok(slice_quantum_address(index / (model.slices + 1), index % (model.slices + 1)), 32'(1000 + 37 * index + 700 * pass));
+      end
+      for (int c = 0; c < CELLS; c++) begin
+        for (int slice = 0; slice <= model.slices; slice++) read_ok(slice_quantum_address(c, slice), data);
+      end
+    end
+
     // Credit saturates at the largest positive value
     for (int i = 0; i < 3; i++) grant_now(7, 24'hFFFFFF);
     wait_core(10);
@@ -1408,10 +1459,15 @@ module corridor_tm_tb;
     traffic_on = 1;
     wait_core(200);
     for (int i = 0; i < 4; i++) begin
+      longint refused_start;
+      refused_start = pdcp_refused_count;
       ahb_batch.delete();
       ahb_batch.push_back(ahb_item(1, bearer_address(0, OFFSET_QUANTUM), 3000 + i));
       ahb_run();
       $display("FIGURE busy_write_wait %0d", ahb_batch[0].wait_cycles);
+      $display("FIGURE busy_write_lost_slots %0d", pdcp_refused_count - refused_start);
+      if (pdcp_refused_count - refused_start > 1)
+        fail($sformatf("write to a busy bearer cost %0d enqueue slots, expected one", pdcp_refused_count - refused_start));
       if (ahb_batch[0].wait_cycles > CONFIG_WRITE_BOUND)
         fail($sformatf("write to a busy bearer waited %0d fabric cycles, bound %0d", ahb_batch[0].wait_cycles, CONFIG_WRITE_BOUND));
       read_ok(bearer_address(0, OFFSET_QUANTUM), data);
@@ -1715,6 +1771,166 @@ module corridor_tm_tb;
     drain(3000);
     check_status(40);
     check_status(41);
+
+    cell_share_sweep();
+    remap_under_load();
+    list_order();
+    enable_race();
+  endtask
+
+  // Enable writes racing a stream of enqueues to the same bearer
+  task automatic enable_race();
+    grant_cells = 8'hFF;
+    configure_bearer(446, 1, 3, 0, 0);
+    configure_bearer(447, 1, 3, 0, 0);
+    configure_bearer(449, 1, 2, 1, 0);
+    for (int trial = 0; trial < 16; trial++) begin
+      int bearer;
+      bearer = 450 + trial;
+      configure_bearer(bearer, 0, 2, 1, 0);
+      for (int i = 0; i < 3; i++) enqueue_now(bearer, 300);
+      wait_held(bearer, 3, 200, "disabled bearer");
+
+      // Every cycle, or every other cycle between enqueues to the other table macro
+      traffic_bearers.delete();
+      traffic_bearers.push_back(bearer);
+      if (trial % 2 == 1) traffic_bearers.push_back(bearer_parity(bearer) ? 447 : 446);
+      traffic_cap = 4000;
+      traffic_percent = (trial < 8) ? 100 : 75;
+      traffic_alternate = 1;
+      traffic_on = 1;
+      wait_core(trial);
+      configure_bearer(bearer, 1, 2, 1, 0);
+      stop_traffic();
+      traffic_percent = 100;
+      enqueue_now(449, 300);
+      enqueue_now(449, 300);
+      wait_held(bearer, 0, 600, "bearer enabled during its enqueues");
+      wait_held(449, 0, 200, "bearer listed behind an enabled one");
+      drain(1000);
+    end
+  endtask
+
+  // One backlogged bearer in each cell, all on one slice, after a bearer of each list was emptied
+  task automatic cell_share_sweep();
+    longint picks_start[CELLS];
+    longint picks[CELLS];
+    longint total;
+    longint tolerance;
+    grant_cells = 8'hFF;
+    length_min = 500;
+    length_max = 500;
+    for (int slice = 0; slice < model.slices; slice++) begin
+      traffic_bearers.delete();
+      for (int c = 0; c < CELLS; c++) begin
+        configure_bearer(256 + 16 * slice + c, 1, c, slice, 0);
+        configure_bearer(384 + 16 * slice + c, 1, c, slice, 0);
+        traffic_bearers.push_back(256 + 16 * slice + c);
+      end
+
+      // A bearer found empty at the front must leave its list
+      for (int c = 0; c < CELLS; c++) enqueue_now(384 + 16 * slice + c, 200);
+      for (int c = 0; c < CELLS; c++) wait_held(384 + 16 * slice + c, 0, 200, "emptied bearer");
+      wait_core(20);
+
+      rlc_mode = 0;
+      traffic_cap = 30;
+      traffic_on = 1;
+      while (model.held_count() < 8 * 20) @(negedge clk_core);
+      rlc_mode = 1;
+      wait_core(100);
+      for (int c = 0; c < CELLS; c++) picks_start[c] = model.rlc_picks_cell[c];
+      wait_core(1200);
+      total = 0;
+      for (int c = 0; c < CELLS; c++) begin
+        picks[c] = model.rlc_picks_cell[c] - picks_start[c];
+        total += picks[c];
+      end
+      tolerance = 8 + total / 50;
+      $display("slice %0d: %0d picks over %0d cells", slice, total, CELLS);
+      for (int c = 0; c < CELLS; c++) begin
+        if (picks[c] * CELLS - total > CELLS * tolerance || total - picks[c] * CELLS > CELLS * tolerance)
+          fail($sformatf("slice %0d: cell %0d got %0d of %0d picks, expected an equal share", slice, c, picks[c], total));
+      end
+      drain(3000);
+    end
+  endtask
+
+  // Remap of a backlogged bearer onto a list that holds two more backlogged bearers
+  task automatic remap_under_load();
+    int targets[3] = '{194, 214, 405};
+    int old_cell = 1;
+    int new_cell = 3;
+    int new_slice = 2 % model.slices;
+    longint start[3];
+    longint served[3];
+    configure_bearer(500, 1, new_cell, new_slice, 0);
+    configure_bearer(501, 1, new_cell, new_slice, 0);
+    foreach (targets[i]) begin
+      int target;
+      target = targets[i];
+      configure_bearer(target, 1, old_cell, 0, 0);
+      traffic_bearers.delete();
+      traffic_bearers.push_back(target);
+      traffic_bearers.push_back(500);
+      traffic_bearers.push_back(501);
+      rlc_mode = 0;
+      traffic_cap = 16;
+      traffic_on = 1;
+      while (model.occupancy(target) < 12 || model.occupancy(500) < 12 || model.occupancy(501) < 12) @(negedge clk_core);
+
+      // The rewrite of an unchanged mapping just before must not hide the change
+      configure_bearer(501, 1, new_cell, new_slice, 0);
+      configure_bearer(target, 1, new_cell, new_slice, 0);
+      model.strict_cell(target, old_cell, RLC_QUEUE_DEPTH + 1 + PASSES_IN_FLIGHT);
+      start[0] = model.rlc_bearer_count[target];
+      start[1] = model.rlc_bearer_count[500];
+      start[2] = model.rlc_bearer_count[501];
+      rlc_mode = 1;
+      wait_core(1500);
+      served[0] = model.rlc_bearer_count[target] - start[0];
+      served[1] = model.rlc_bearer_count[500] - start[1];
+      served[2] = model.rlc_bearer_count[501] - start[2];
+      $display("remapped bearer %0d: %0d, %0d and %0d deliveries on its new list", target, served[0], served[1], served[2]);
+      if (6 * served[0] < served[0] + served[1] + served[2])
+        fail($sformatf("remapped bearer %0d got %0d of %0d deliveries of its new list", target, served[0], served[0] + served[1] + served[2]));
+      drain(3000);
+    end
+  endtask
+
+  // Lists of three built by enqueue notifications in a set order, then released
+  task automatic list_order();
+    int groups[2][3] = '{'{481, 482, 483}, '{467, 468, 469}};
+    int group_cell[2] = '{4, 5};
+    int group_slice[2] = '{1 % model.slices, 3 % model.slices};
+    configure_bearer(499, 1, 0, 0, 0);
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 0; i < 3; i++) begin
+        configure_bearer(groups[g][i], 1, group_cell[g], group_slice[g], 0);
+        write_ok(bearer_address(groups[g][i], OFFSET_QUANTUM), 500);
+      end
+    end
+    grant_cells = 8'hFF;
+    length_min = 500;
+    length_max = 500;
+
+    // Fill the RLC queue so that no pick interferes with the appends
+    rlc_mode = 0;
+    for (int i = 0; i < 16; i++) enqueue_now(499, 500);
+    wait_core(150);
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 0; i < 3; i++) begin
+        for (int k = 0; k < 30; k++) enqueue_now(groups[g][i], 500);
+      end
+    end
+    while (pdcp_script.size() > 0 || pdcp_valid) @(negedge clk_core);
+    wait_core(50);
+
+    rlc_mode = 1;
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 0; i < 3; i++) wait_held(groups[g][i], 0, 400, "list built by notifications");
+    end
+    drain(2000);
   endtask
 
   // --------------------------------------------------------------------------

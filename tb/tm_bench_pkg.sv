@@ -102,6 +102,8 @@ package tm_bench_pkg;
     int          quantum[BEARERS];
     int          timer[BEARERS];
     bit [7:0]    cell_mask[BEARERS];
+    int          grace_cell[BEARERS];
+    int          grace_count[BEARERS];
     int          tick_divider;
     int          slice_quantum[CELLS][SLICE_FIELD];
     int          slices;
@@ -177,6 +179,8 @@ package tm_bench_pkg;
         quantum[b] = QUANTUM_RESET;
         timer[b] = 0;
         cell_mask[b] = 8'h01;
+        grace_cell[b] = -1;
+        grace_count[b] = 0;
       end
       tick_divider = TICK_DIVIDER_RESET;
       for (int c = 0; c < CELLS; c++) begin
@@ -256,7 +260,9 @@ package tm_bench_pkg;
       else begin
         if (entry.length != length)
           fail($sformatf("cycle %0d: RLC handle %06h length %0d, enqueued with %0d", cycle, handle, length, entry.length));
-        if (!cell_mask[entry.bearer][out_cell])
+        if (!cell_mask[entry.bearer][out_cell] && out_cell == grace_cell[entry.bearer] && grace_count[entry.bearer] > 0)
+          grace_count[entry.bearer]--;
+        else if (!cell_mask[entry.bearer][out_cell])
           fail($sformatf("cycle %0d: RLC handle %06h of bearer %0d on cell %0d, mapped to %0d", cycle, handle, entry.bearer, out_cell, bearer_cell[entry.bearer]));
         if (late_check && entry.timer_low != 0) begin
           latest = longint'(entry.timer_high + 1) * (entry.divider_high + 1) + late_window;
@@ -373,6 +379,13 @@ package tm_bench_pkg;
           default: ;
         endcase
       end
+    endfunction
+
+    // After a remap only the new cell is accepted, except for the passes already decided
+    function void strict_cell(int bearer, int old_cell, int grace);
+      cell_mask[bearer] = 8'(1) << bearer_cell[bearer];
+      grace_cell[bearer] = old_cell;
+      grace_count[bearer] = grace;
     endfunction
 
     // Whether a write must be refused even with the core ready
