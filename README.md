@@ -36,7 +36,7 @@ measured result and the run that gave it (records in `runs/`).
 | SLVT share | at most 28% | 7.0% placed | Run 06, floorplan check |
 | Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Run 06, scan shift check |
 | Coverage | 90% lines and branches | passes | CI |
-| Mutants | 85% all, 70% control | 70% and 25% (open) | CI |
+| Mutants | 85% all, 70% control | 90% all, 55% control (open) | CI |
 | Static IR drop | at most 3% a rail | not run | |
 | Hold at FF | no violation | not run | |
 
@@ -88,8 +88,8 @@ failing on a bad input. Other targets:
 
 ## Open items
 
-- Mutants: 21 of 30 caught over all modules and 5 of 20 in control logic,
-  below the bars of 85% and 70%; the survivors need directed tests
+- Mutants: 27 of 30 caught over all modules (bar 85%), but only 11 of 20 in
+  control logic (bar 70%); the surviving control mutants need directed tests
   (`signoff/pending`).
 - A remapped bearer that sits behind other bearers on the list of a cell
   without credit moves to its new list only when it reaches the front
