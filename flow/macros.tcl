@@ -40,6 +40,19 @@ set bank_height  42.000
 set table_width  8.360
 set table_height 33.600
 
+# The banks' M4 obstructions cover them whole and count as wide metal, so
+# neighbouring banks keep the wide spacing apart, along a row and in a
+# stack. Abutted quads 20 nm apart and stacked banks that touched left the
+# router spacing and corner markers at the seams.
+set tech       [ord::get_db_tech]
+set m4         [$tech findLayer M4]
+set bank_gap   [expr {double([$m4 getSpacing [expr {round($bank_width * $dbu)}] 0]) / $dbu}]
+set bank_gap_y [expr {ceil($bank_gap / $macro_grid_y - 1e-6) * $macro_grid_y}]
+
+# M5 track lattice, in database units
+set m5_tracks [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m5_tracks getGridPatternX 0] track_origin track_count track_pitch
+
 # Origins go up to the next grid step in x and down in y, so that no macro
 # overlaps its west neighbour or leaves the core at the top. Returns the x used.
 proc put {name x y orientation} {
@@ -55,7 +68,10 @@ proc put {name x y orientation} {
 # ----------------------------------------------------------------------------
 
 # The bank quads share what the table groups and their channels leave.
-set fixed_width  [expr {4 * 2 * $bank_width + 5 * $table_width + 3 * $table_channel}]
+# The timer, deficit and quantum columns, which no channel follows, keep one
+# M5 pitch of room east of them for the shift onto the track lattice below.
+set shift_room   [expr {double($track_pitch) / $dbu}]
+set fixed_width  [expr {4 * 2 * $bank_width + 5 * $table_width + 3 * $table_channel + 3 * $bank_gap + 3 * $shift_room}]
 set snap_loss    [expr {12 * $macro_grid_x}]
 set quad_channel [expr {($core_right - $core_left - $fixed_width - $snap_loss) / 4.0}]
 if {$quad_channel < $quad_channel_min} {
@@ -72,23 +88,26 @@ set second_row [expr {$core_top - 2 * $table_height}]
 
 set x [put $table(tail0) $core_left $top_row MY]
 put $table(tail1) $x $second_row MY
-set west_channel_left [expr {$x + $table_width}]
 
 set x [put $table(timer) [expr {$x + $table_width + $table_channel}] $top_row R0]
-set west_channel_right $x
 
 # ----------------------------------------------------------------------------
 # Bank quads, left column mirrored so both columns face the channel
 # ----------------------------------------------------------------------------
 
-set x [expr {$x + $table_width}]
+set upper_bank_y [expr {floor(($core_top - $bank_height) / $macro_grid_y + 1e-6) * $macro_grid_y}]
+set lower_bank_y [expr {$upper_bank_y - $bank_gap_y - $bank_height}]
+set x [expr {$x + $table_width + $shift_room}]
 set quad_channels {}
 for {set quad 0} {$quad < 4} {incr quad} {
+    if {$quad > 0} {
+        set x [expr {$x + $bank_gap}]
+    }
     set index [expr {4 * $quad}]
-    set x [put $bank($index) $x [expr {$core_top - $bank_height}] MY]
-    put $bank([expr {$index + 2}]) $x [expr {$core_top - 2 * $bank_height}] MY
-    set right_x [put $bank([expr {$index + 1}]) [expr {$x + $bank_width + $quad_channel}] [expr {$core_top - $bank_height}] R0]
-    put $bank([expr {$index + 3}]) $right_x [expr {$core_top - 2 * $bank_height}] R0
+    set x [put $bank($index) $x $upper_bank_y MY]
+    put $bank([expr {$index + 2}]) $x $lower_bank_y MY
+    set right_x [put $bank([expr {$index + 1}]) [expr {$x + $bank_width + $quad_channel}] $upper_bank_y R0]
+    put $bank([expr {$index + 3}]) $right_x $lower_bank_y R0
     lappend quad_channels [list [expr {$x + $bank_width}] $right_x]
     set x [expr {$right_x + $bank_width}]
 }
@@ -99,15 +118,88 @@ for {set quad 0} {$quad < 4} {incr quad} {
 
 set east_channel_left $x
 set x [put $table(deficit) [expr {$x + $table_channel}] $top_row R0]
-set east_channel_right $x
 
-set x [put $table(head0) [expr {$x + $table_width}] $top_row MY]
+set x [put $table(head0) [expr {$x + $table_width + $shift_room}] $top_row MY]
 put $table(head1) $x $second_row MY
-set head_channel_left [expr {$x + $table_width}]
 
 set x [put $table(quantum0) [expr {$x + $table_width + $table_channel}] $top_row R0]
 put $table(quantum1) $x $second_row R0
-set head_channel_right $x
+
+# ----------------------------------------------------------------------------
+# Table pins between M5 tracks
+# ----------------------------------------------------------------------------
+
+# The tables' M4 pins are 24 nm squares on the pin edge, their own supply
+# stripes start 48 nm inside it, and their M4 obstruction 100 nm inside.
+# Where an M5 track crossed a pin, or ran just inside the edge, the router
+# dropped a V4 there whose M4 reached a stripe, which gave hundreds of shorts
+# and spacing markers on the R0 tables. Every table is therefore moved east
+# by less than one track pitch, so that its pin column sits midway between
+# two tracks, and V4 is barred between the pins and the obstruction.
+proc inst_of {name} {
+    global block
+    return [$block findInst $name]
+}
+
+set master [[inst_of $table(timer)] getMaster]
+set width  [$master getWidth]
+set pin_boxes {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        lappend pin_boxes [$mterm getBBox]
+    }
+}
+set pin_left   [tcl::mathfunc::min {*}[lmap box $pin_boxes {$box xMin}]]
+set pin_right  [tcl::mathfunc::max {*}[lmap box $pin_boxes {$box xMax}]]
+set pin_centre [expr {($pin_left + $pin_right) / 2}]
+foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+        set obstruction_left [$box xMin]
+    }
+}
+
+set v4 [$tech findLayer V4]
+foreach kind {tail0 tail1 timer deficit head0 head1 quantum0 quantum1} {
+    set inst [inst_of $table($kind)]
+    set orientation [$inst getOrient]
+    set box    [$inst getBBox]
+    set left   [$box xMin]
+    set bottom [$box yMin]
+    set top    [$box yMax]
+    if {$orientation eq "R0"} {
+        set centre [expr {$left + $pin_centre}]
+    } else {
+        set centre [expr {$left + $width - $pin_centre}]
+    }
+    set shift [expr {($track_origin + $track_pitch / 2 - $centre) % $track_pitch}]
+    set left  [expr {$left + $shift}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $table($kind) -location [list [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]] -orientation $orientation -exact
+
+    set centre [expr {$centre + $shift}]
+    set first  [expr {$centre - ($pin_right - $pin_left) / 2 - $track_origin}]
+    set last   [expr {$centre + ($pin_right - $pin_left) / 2 - $track_origin}]
+    if {$first / $track_pitch != $last / $track_pitch || $first % $track_pitch == 0} {
+        error "an M5 track crosses the pins of [$inst getName] at x [expr {double($left) / $dbu}]"
+    }
+
+    if {$orientation eq "R0"} {
+        odb::dbObstruction_create $block $v4 [expr {$left + $pin_right}] $bottom [expr {$left + $obstruction_left}] $top
+    } else {
+        odb::dbObstruction_create $block $v4 [expr {$left + $width - $obstruction_left}] $bottom [expr {$left + $width - $pin_right}] $top
+    }
+    puts "macros: $kind moved [format %.3f [expr {double($shift) / $dbu}]] um east to x [format %.3f [expr {double($left) / $dbu}]]"
+}
+
+proc left_edge {name} {
+    global dbu
+    return [expr {double([[[inst_of $name] getBBox] xMin]) / $dbu}]
+}
+set west_channel_left  [expr {[left_edge $table(tail0)] + $table_width}]
+set west_channel_right [left_edge $table(timer)]
+set east_channel_right [left_edge $table(deficit)]
+set head_channel_left  [expr {[left_edge $table(head0)] + $table_width}]
+set head_channel_right [left_edge $table(quantum0)]
 
 # ----------------------------------------------------------------------------
 # Soft blockages in the channels
@@ -124,7 +216,7 @@ proc soft_blockage {left bottom right top} {
     $blockage setSoft
 }
 
-set bank_bottom  [expr {$core_top - 2 * $bank_height}]
+set bank_bottom  $lower_bank_y
 set table_bottom [expr {$core_top - 2 * $table_height}]
 foreach channel $quad_channels {
     lassign $channel left right
