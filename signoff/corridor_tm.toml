@@ -6,10 +6,14 @@ include = "signoff/corridor_tm.limits.toml"
 design  = "design.json"
 patience = 2
 
+# A trial layout in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/corridor_tm.v"
-def   = "build/flow/final/corridor_tm.def"
-gds   = "build/flow/final/corridor_tm.gds"
+synth = "$layout/synth/corridor_tm.v"
+def   = "$layout/final/corridor_tm.def"
+gds   = "$layout/final/corridor_tm.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -87,20 +91,39 @@ stage  = "layout"
 reason = "scan flops, chains and the scan enable of inferred clock gates are added after synthesis"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, as are IDLE and BUSY, so only htrans[1] is decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register field is wider than 16 bits, so the upper half of the write data is never stored"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The resets are listed for the functional mode only. Test mode bypasses
+# their synchronizers, but sign-off does not search the shift mode, where
+# every flop takes its scan input, so an entry of its own for that mode
+# would match nothing and fail.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_fabric_n"]
+from   = ["rst_core_n"]
 modes  = ["func"]
-reason = "port resets enter three-flop synchronizers of their own domain"
+reason = "the core reset enters the three-flop synchronizer of the core domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_fabric_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers for the whole scan test"
+scheme = "reset"
+from   = ["rst_fabric_n"]
+modes  = ["func"]
+reason = "the fabric reset enters the three-flop synchronizer of the fabric domain"
 
 [[crossing]]
 scheme = "synchroniser"
