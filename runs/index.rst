@@ -26,14 +26,17 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 05    stale bearers, gates        placement   +59.6     0          -         -          -      24,091    69,174
 06    outline resized             placement   +10.7     0          -         -          -      24,091    69,174
 07    first routed database       sign-off    +102.3    0          +12.2     0          767    22,861    67,876
+08    floorplan and grid fixes    sign-off    +37.2     0          +12.7     0          0      24,091    69,174
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Overflow is that of a trial global
-route. Each run has a record of its own in this folder: Run 01, first synthesis
+route, and of the router's global route from Run 07 on. The setup figure of
+Run 08 is the flow's own extraction; its sign-off slack check passed. Each run has a record of its own in this folder: Run 01, first synthesis
 and the slice setting; Run 02, first placements; Run 03, RTL timing closure at
 815 MHz; Run 04, posted-write queue depth; Run 05, clock gates on registers
 with a synchronous reset; Run 06, outline resized to the current netlist; Run 07, first routed
-database and whole sign-off.
+database and whole sign-off; Run 08, floorplan and grid fixes and the second
+whole sign-off.
 
 The layout picture in ``images/placed.png`` is drawn by the flow's picture
 stage (``make picture``) from the placement of Run 06 and scaled to 60%.

@@ -14,9 +14,10 @@ entries, in about 69,000 cells and 24 SRAM macros.
 ![Placed layout of Run 06](runs/images/placed.png)
 
 The block is **not signed off**. The base revision (815 MHz) has been taken
-through placement; the clock tree, routing, GDS, the full sign-off and the
-850 MHz ECO revision are the next work. Open items are listed in
-`signoff/pending` and below.
+to a routed database and GDS and through a whole sign-off run (Run 08), in
+which the rtl check could not be judged and several checks were still
+running. RTL freeze has not been declared, and the 850 MHz ECO revision is
+the next work. Open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -25,9 +26,10 @@ measured result and the run that gave it (records in `runs/`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, base | 815 MHz (1226.9 ps) at SS | worst slack +10.7 ps placed, ideal clocks | Run 06 |
+| Core clock, base | 815 MHz (1226.9 ps) at SS | routed, sign-off slack check passes (setup +37.2 ps by the flow's extraction) | Run 08 |
 | Core clock, ECO | 850 MHz (1176.4 ps) | not run | |
-| Fabric clock | 400 MHz | met at placement | Run 06 |
+| Fabric clock | 400 MHz | routed, sign-off slack check passes | Run 08 |
+| Hold at FF | no violation | +12.7 ps in sign-off | Run 08 |
 | Enqueue rate | 1.0 a cycle | 1.000 | bench `test=workload` |
 | Dequeue rate | 1.0 a cycle | 1.000 | bench `test=workload` |
 | Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | bench `test=latency` |
@@ -37,8 +39,8 @@ measured result and the run that gave it (records in `runs/`).
 | Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Run 06, scan shift check |
 | Coverage | 90% lines and branches | passes | CI |
 | Mutants | 85% all, 70% control | 90% all, 55% control (open) | CI |
-| Static IR drop | at most 3% a rail | not run | |
-| Hold at FF | no violation | not run | |
+| Static IR drop | at most 3% a rail | 0.94% VDD, 1.07% VSS (estimate, typical-only macro views) | Run 08 |
+| Routing | no violation, M1 to M7 | 0 router violations, LVS passes | Run 08 |
 
 ## Use
 
@@ -55,7 +57,7 @@ failing on a bad input. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place` | layout stages up to placement, redone when their inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | layout stages to the merged GDS, each redone when its inputs' content changes |
 | `make signoff` | the whole sign-off run |
 | `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
 | `make checks` | the project's own checks (Vt mix, outline, unknowns after reset, scan shift) |
@@ -78,7 +80,7 @@ failing on a bad input. Other targets:
 | `models/` | the project's own SRAM macro models |
 | `tb/` | the self-checking testbench and its reference model |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan and placement stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS stages |
 | `tools/` | the tool layer: synthesis script, make include, versions |
 | `scripts/`, `tests/` | own checks, unit tests and bad inputs |
 | `model/` | Murphi models of the handshake and the queue pipelines |
@@ -98,5 +100,7 @@ failing on a bad input. Other targets:
   takes no request during table initialization is not followed by the RTL;
   the testbench has not shown the double acknowledge that the model found
   (review row L2).
-- Clock trees, routing, GDS, IR drop, hold at FF and the ECO revision have
-  not been run.
+- The sign-off rtl check has not been judged: its reader was ended for lack
+  of memory, and its second reader does not take the package's parity
+  function (`signoff/pending`).
+- The ECO revision at 850 MHz has not been started.
