@@ -992,12 +992,13 @@ Eight bank columns, 8 x 16.72       133.8
 Five table columns, 5 x 8.36        41.8
 Three table channels, 3 x 6         18.0
 Snapping to the manufacturing grid  1.3
-Four quad channels, 4 x 10.54       42.2
-Total                               237.0
+Four quad channels, about 4 x 12.9  51.6
+Total                               246.8
 ==================================  ==========
 
-The quad channels take what the rest leaves, about 10.5 um each against the 9 um
-estimated above, and the floorplan stops if less than 5 um would remain. In a
+The quad channels take what the rest leaves, about 12.9 um each on the core of
+246.834 um (Run 08) against the 9 um estimated above, less the M4 wide-metal
+spacing kept at quad seams (0.128 um) and between stacked banks (0.096 um), and the floorplan stops if less than 5 um would remain. In a
 single row the tables would need three more columns (25 um), which the channels
 cannot spare. Macros are placed R0 or MY only, on the manufacturing grid, with
 halos and soft blockages in the channels.
@@ -1044,7 +1045,7 @@ Layer   Use
 M1, M2  standard-cell rails
 M5, M6  straps over the standard cells
 M5      macro grid joining the macros' M4 supply pins
-M7      sparse straps joining M6 to M8
+M7      straps joining M6 to M8, a supply pair inside every macro column
 M8, M9  block straps, supply pins on M9
 ======  =============================================
 

@@ -30,7 +30,8 @@ set site_width         0.054
 # ----------------------------------------------------------------------------
 
 # Macro origins sit on the M4 track pitch in y, so that their M4 pins meet
-# tracks, and on whole sites in x.
+# tracks, and on whole sites in x. Table macros are then moved east by less
+# than one M5 pitch in flow/macros.tcl, so that their pins lie between tracks.
 set macro_grid_x       0.108
 set macro_grid_y       0.048
 set table_channel      6.0               ;# between two table columns whose pins face
