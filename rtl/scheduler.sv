@@ -139,19 +139,19 @@ module scheduler
   // --------------------------------------------------------------------------
 
   // Bearer lists
-  bearer_t                          next_bearer [BEARERS];
+  bearer_t [BEARERS-1:0]            next_bearer;
   logic [BEARERS-1:0]               on_list;
   logic [BEARERS-1:0]               nonempty;
 
   // Latest mapping of each bearer, and bearers left on a list they no longer map to
-  list_t                            mapped_list [BEARERS];
+  list_t [BEARERS-1:0]              mapped_list;
   logic [BEARERS-1:0]               mapped_enable;
   logic [BEARERS-1:0]               stale;
 
   // Slice lists
-  bearer_t                          list_head   [LISTS];
-  bearer_t                          list_second [LISTS];
-  bearer_t                          list_tail   [LISTS];
+  bearer_t [LISTS-1:0]              list_head;
+  bearer_t [LISTS-1:0]              list_second;
+  bearer_t [LISTS-1:0]              list_tail;
   logic [LISTS-1:0]                 list_active;
   logic [LISTS-1:0]                 list_multi;
   logic [LISTS-1:0]                 head_ready;
@@ -160,23 +160,23 @@ module scheduler
   logic [LISTS-1:0]                 second_stale;
 
   // Slice deficit round-robin
-  deficit_t                         slice_deficit  [LISTS];
+  deficit_t [LISTS-1:0]             slice_deficit;
   logic [LISTS-1:0]                 slice_positive;
-  logic [SLICE_QUANTUM_BITS-1:0]    slice_quantum  [LISTS];
-  logic [SLICES_PER_CELL-1:0]       turn           [CELLS];
-  logic [SLICES_PER_CELL-1:0]       previous_turn  [CELLS];
-  slice_t                           turn_index     [CELLS];
+  logic [LISTS-1:0][SLICE_QUANTUM_BITS-1:0] slice_quantum;
+  logic [CELLS-1:0][SLICES_PER_CELL-1:0] turn;
+  logic [CELLS-1:0][SLICES_PER_CELL-1:0] previous_turn;
+  slice_t [CELLS-1:0]               turn_index;
   logic [CELLS-1:0]                 turn_started;
 
   // Cell credit
-  credit_t                          credit [CELLS];
+  credit_t [CELLS-1:0]              credit;
   logic [CELLS-1:0]                 credit_positive;
   logic [CELLS-1:0]                 cell_pointer;
 
   // Head of another slice of each cell
   logic [CELLS-1:0]                 other_valid;
-  bearer_t                          other_bearer [CELLS];
-  logic [SLICES_PER_CELL-1:0]       other_select [CELLS];
+  bearer_t [CELLS-1:0]              other_bearer;
+  logic [CELLS-1:0][SLICES_PER_CELL-1:0] other_select;
 
   // Head removal planned for this cycle
   logic                             plan_valid;
