@@ -27,3 +27,12 @@ proc open_nets {} {
     }
     return $names
 }
+
+# Repair on extracted wires after detailed routing. Port delays count from
+# the mean clock arrival, which moves once the clock nets are routed, so a
+# port path can lose hold slack that global routing showed.
+proc repair_after_routing {platform_dir setup_margin hold_margin} {
+    repair_routed_timing -rounds 2 \
+        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules {*}[extraction_options]]
+}
