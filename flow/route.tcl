@@ -33,8 +33,11 @@ report_tns
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# The hold margin covers the step from global-route estimates to extracted
+# wires, which took 15.2 ps from a scan input of the scheduler (+10.4 ps at
+# global route, -4.8 ps extracted).
 set setup_margin 5
-set hold_margin  10
+set hold_margin  20
 
 # As after the clock tree, the scan_en tree is repaired without the case
 # analysis that holds it still.
@@ -114,6 +117,13 @@ if {[llength $open_nets]} {
     detailed_route -output_drc $out/route_drc.rpt -verbose 1
     puts "route: [llength [open_nets]] open nets after routing them again"
 }
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+repair_after_routing $platform_dir 0 5
 global_connect
 
 write_db  $out/route.odb
