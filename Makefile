@@ -29,5 +29,14 @@ test: bench ci-flow checks
 lock:
 	signoff lock
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/corridor_tm
+# Every result is rebuilt from the checkout: the layout to GDS and the
+# hand-off views, the whole sign-off, then the project's own checks on the
+# routed design. The own checks run even when sign-off fails, and the target
+# fails if either does.
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/corridor_tm; \
+	    signoff_status=$$?; \
+	    $(MAKE) checks check-floorplan CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FLOW_DIR)/final/corridor_tm.v; \
+	    checks_status=$$?; \
+	    echo "make signoff: sign-off exit $$signoff_status, own checks exit $$checks_status"; \
+	    test $$signoff_status -eq 0 -a $$checks_status -eq 0

@@ -30,6 +30,7 @@ PLACE_KEY     := $(call content_key,$(FLOW_COMMON) flow/place.tcl flow/scan_stit
 CTS_KEY       := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/cts.tcl)-$(PLACE_KEY)
 ROUTE_KEY     := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/route.tcl)-$(CTS_KEY)
 FINAL_KEY     := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/final.tcl flow/gds_merge.py)-$(ROUTE_KEY)
+VIEWS_KEY     := $(call content_key,flow/corridor_tm_settings.tcl $(CONSTRAINTS) flow/views.tcl)-$(FINAL_KEY)
 
 SYNTH_STAMP     := $(FLOW_DIR)/synth/done.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(FLOW_DIR)/floorplan/done.$(FLOORPLAN_KEY)
@@ -37,6 +38,7 @@ PLACE_STAMP     := $(FLOW_DIR)/place/done.$(PLACE_KEY)
 CTS_STAMP       := $(FLOW_DIR)/cts/done.$(CTS_KEY)
 ROUTE_STAMP     := $(FLOW_DIR)/route/done.$(ROUTE_KEY)
 FINAL_STAMP     := $(FLOW_DIR)/final/done.$(FINAL_KEY)
+VIEWS_STAMP     := $(FLOW_DIR)/views/done.$(VIEWS_KEY)
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/corridor_tm.v
 FLOORPLAN_DB  := $(FLOW_DIR)/floorplan/floorplan.odb
@@ -50,7 +52,7 @@ FINAL_DEF     := $(FLOW_DIR)/final/corridor_tm.def
 FINAL_GDS     := $(FLOW_DIR)/final/corridor_tm.gds
 
 .PHONY: synth outline floorplan place congestion picture check-flow check-floorplan check-floorplan-bad early ci-flow
-.PHONY: cts route final congestion-map layout-picture
+.PHONY: cts route final views congestion-map layout-picture
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -137,6 +139,24 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	    $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final/final.log; exit 1)
 	GDS_TOP=corridor_tm GDS_DEF=$(FINAL_DEF) GDS_OUT=$(FINAL_GDS) GDS_ALLOW_EMPTY='^fake' \
 	    $(GDS_MERGE) > $(FLOW_DIR)/final/gds_merge.log 2>&1 || (tail -20 $(FLOW_DIR)/final/gds_merge.log; exit 1)
+	touch $@
+
+# Abstract, Liberty at each corner and mode SDCs for integration
+views: $(VIEWS_STAMP)
+
+$(VIEWS_STAMP): | $(FINAL_STAMP)
+	rm -rf $(FLOW_DIR)/views
+	mkdir -p $(FLOW_DIR)/views
+	for corner in SS TT FF; do \
+	    FINAL_DB=$(FLOW_DIR)/final/corridor_tm.odb FINAL_SPEF=$(FLOW_DIR)/final/corridor_tm.spef VIEW_CORNER=$$corner \
+	        STAGE_DIR=$(FLOW_DIR)/views $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views/views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/views/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    FINAL_DB=$(FLOW_DIR)/final/corridor_tm.odb FINAL_SPEF=$(FLOW_DIR)/final/corridor_tm.spef VIEW_CORNER=SS VIEW_MODE=$$mode \
+	        STAGE_DIR=$(FLOW_DIR)/views $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views/views_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/views/views_$$mode.log; exit 1; }; \
+	done
 	touch $@
 
 # Congestion of a global route of the placement with its clock tree
