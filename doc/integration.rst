@@ -151,12 +151,19 @@ View     Content                                          Corners
 =======  ===============================================  =====================
 GDS      the whole block, macros merged                   none
 LEF      outline, pins and routing obstructions           none
-Liberty  timing model of the block's ports                SS 0.63 V 100 C, FF
+Liberty  timing model of the block's ports                SS 0.63 V 100 C, TT,
+                                                          FF
 Netlist  routed Verilog netlist with scan                 none
-SPEF     parasitics of the routed block                   max RC for SS, min RC
-                                                          for FF
+SPEF     parasitics of the routed block                   one extraction for
+                                                          every corner
 SDC      constraints of the modes ``func`` and ``shift``  none
 =======  ===============================================  =====================
 
-The Liberty views are written one corner at a time, from constraints without
-the input driving cells, to avoid counting the SoC's drivers twice.
+``make final views`` writes them to ``build/flow/final`` (GDS, DEF, netlist,
+SPEF) and ``build/flow/views`` (LEF, Liberty, SDC). The kit has one set of
+extraction rules, so a single SPEF serves every corner. The Liberty views are
+written one corner at a time, from the clocks, case analysis and crossing
+constraints alone, to avoid counting the SoC's drivers and port budgets into
+the block's arcs. The written SDCs hold the port delays resolved against the
+routed clock tree, with reference pins on the registers at the mean clock
+arrival.
