@@ -1,0 +1,34 @@
+name,figure,value
+corridor_tm,bench_backpressure_delivered,6054
+corridor_tm,bench_backpressure_discarded,1471
+corridor_tm,bench_bank_pattern_dequeue_rate,1
+corridor_tm,bench_bank_pattern_enqueue_rate,1
+corridor_tm,bench_busy_write_lost_slots,1
+corridor_tm,bench_busy_write_wait,24
+corridor_tm,bench_config_transfer_cycles,10
+corridor_tm,bench_dequeue_rate,1
+corridor_tm,bench_empty_bearer_latency,8
+corridor_tm,bench_enqueue_rate,1
+corridor_tm,bench_group_latency_max,10
+corridor_tm,bench_list_pair_latency_max,8
+corridor_tm,bench_parity_dequeue_rate,0.978
+corridor_tm,bench_parity_sweep_round,1773
+corridor_tm,bench_race_drops,18
+corridor_tm,bench_slice_share,0.75
+corridor_tm,bench_slices_per_cell,4
+corridor_tm,bench_store_capacity,3586
+corridor_tm,bench_sweep_round,671
+corridor_tm,bench_two_slice_dequeue_rate,1
+corridor_tm,cell_area_um2,13090.3
+corridor_tm,core_area_um2,43253.1
+corridor_tm,die_area_um2,44322.7
+corridor_tm,excepted_endpoints,33372
+corridor_tm,exceptions,14
+corridor_tm,hold_slack_ns,0.014275
+corridor_tm,max_delays_ns,24.0221
+corridor_tm,period_ns,1.2269
+corridor_tm,power_mw,166.902
+corridor_tm,setup_slack_ns,0.14262
+corridor_tm,synth_cells,67485
+corridor_tm,timed_endpoints,72148
+corridor_tm,wire_length_um,888029
