@@ -134,3 +134,24 @@ reason = "configuration request and its busy, acknowledge and ready levels, each
 scheme = "qualified"
 from   = ["*.cross_write*", "*.cross_addr*", "*.cross_wdata*", "*.cross_error*", "*.cross_rdata*"]
 reason = "held access and response words, loaded before the synchronized request or acknowledge that qualifies them"
+
+# ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+
+# The outline was frozen with the RTL at 56% of the frozen netlist's cell and
+# macro area and 1.4:1. A die of another size fails here.
+[[goal]]
+figure = "die_width_um"
+min    = 249.101
+max    = 249.103
+
+[[goal]]
+figure = "die_height_um"
+min    = 177.929
+max    = 177.931
+
+[[goal]]
+figure = "die_area_um2"
+min    = 44322.2
+max    = 44323.2
