@@ -192,8 +192,9 @@ protocol model targets (section 2).
        second, and the latency was miscounted.
      - low
      - Figures corrected in the specification.
-     - ``test=latency``. No clock tree has been recorded in a run yet.
-     - open
+     - ``test=latency`` (8 cycles), Run 09 (one core tree with the macro
+       clock pins on the register tree, sign-off clocks check passes)
+     - closed
 
    * - S1
      - Bearer 7 on cell 3, which has no credit, is emptied by a drop but

@@ -1063,12 +1063,20 @@ Load at 850 MHz                             Power (mW)         Current
 ==========================================  =================  =======
 16 banks at 3.5 mW                          56.0               80.0 mA
 8 tables at 2.5 mW                          20.0               28.6 mA
-Standard cells, from the workload activity  set at RTL freeze
+Standard cells, from the workload activity  17.4 (at TT)      24.9 mA
 ==========================================  =================  =======
 
-The bank block carries 56 mW on about 38% of the die, and the M5 macro grid
-and the M8 and M9 straps over the north band are the densest of the grid. The
-measured drop is recorded with each routed run.
+The standard-cell figure is sign-off's power of the frozen design on the
+sustained workload (Run 09, 166.9 mW in all, of which the macros' Liberty
+power is 149.5 mW). The bank block carries 56 mW on about 38% of the die, and
+the M5 macro grid and the M8 and M9 straps over the north band are the
+densest of the grid.
+
+The drop is computed with the supply fed at the block's own pins, 12 VDD and
+12 VSS pin shapes on the M9 straps, each taken as an ideal source. The drop of
+the SoC grid up to those pins is the SoC's share of the budget. The measured
+drop is recorded with each routed run (Run 09: 0.97% on VDD and 1.10% on VSS,
+both at the head table macro in the north-east corner).
 
 12.3 Clocks
 -----------
