@@ -18,10 +18,10 @@ MACRO_MODELS  := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CASES         := tests/cases
 
 .PHONY: checks check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad scan-shift scan-shift-bad
+        x-after-reset x-after-reset-bad scan-shift scan-shift-bad check-eco-bad
 
 checks: check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad scan-shift scan-shift-bad
+        x-after-reset x-after-reset-bad scan-shift scan-shift-bad check-eco-bad
 
 # ----------------------------------------------------------------------------
 # Vt mix
@@ -96,3 +96,16 @@ scan-shift-bad: $(CASES)/scan_shift/se_tied_low.v tests/scan_shift_tb.sv
 	    python3 scripts/scan_shift.py judge --log $(SCAN_DIR)/bad/sim.log --status $$? > $(SCAN_DIR)/bad/verdict.log; \
 	    status=$$?; cat $(SCAN_DIR)/bad/verdict.log; \
 	    test $$status -eq 1 && grep -q '^scan_shift: FAIL chain 3 ' $(SCAN_DIR)/bad/verdict.log
+
+# ----------------------------------------------------------------------------
+# Cells touched by the timing ECO
+# ----------------------------------------------------------------------------
+
+# The check itself runs with the revision (eco/eco.mk). One cell resized and
+# one moved by 6 um in twenty must fail on both limits.
+check-eco-bad: tests/cases/check_eco/start.def tests/cases/check_eco/far_move.def
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_eco.py --start tests/cases/check_eco/start.def --eco tests/cases/check_eco/far_move.def \
+	    > $(CHECKS_DIR)/eco_bad.log; \
+	    status=$$?; cat $(CHECKS_DIR)/eco_bad.log; \
+	    test $$status -eq 1 && grep -q '^check_eco: FAIL 10.00% of the standard cells touched, limit 4%; u_and_7 moved 6.000 um' $(CHECKS_DIR)/eco_bad.log

@@ -117,3 +117,27 @@ def read_masters(path):
         return read_def_components(path)
     instances, _, _ = read_verilog(path)
     return {name: master for name, (master, _) in instances.items()}
+
+
+def read_def_places(path):
+    """Component masters and places as {name: (master, x_um, y_um)}."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise NetlistError("%s: no UNITS DISTANCE MICRONS line" % path)
+    scale = float(units.group(1))
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not match:
+        raise NetlistError("%s: no COMPONENTS section" % path)
+    places = {}
+    for statement in match.group(2).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        part = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+        if not part:
+            raise NetlistError("%s: unread or unplaced component: %s" % (path, statement[:80]))
+        places[clean(part.group(1))] = (part.group(2), int(part.group(3)) / scale, int(part.group(4)) / scale)
+    if len(places) != int(match.group(1)):
+        raise NetlistError("%s: %d components read, header says %s" % (path, len(places), match.group(1)))
+    return places
