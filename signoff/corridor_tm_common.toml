@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# corridor_tm_common.toml : sign-off settings shared by both revisions
+# ----------------------------------------------------------------------------
+
+include = "signoff/corridor_tm.limits.toml"
+patience = 2
+
+# ----------------------------------------------------------------------------
+# Port budgets the limits leave to the project
+# ----------------------------------------------------------------------------
+
+# Scan ports, against the clock of their chain (chain 7 on the fabric clock)
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Shift mode keeps the functional budgets of the ports
+[[timing.port]]
+name      = ["pdcp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = ["discard_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["rlc_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name      = ["mac_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.640]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan enable of inferred clock gates are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, as are IDLE and BUSY, so only htrans[1] is decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register field is wider than 16 bits, so the upper half of the write data is never stored"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The resets are listed for the functional mode only. Test mode bypasses
+# their synchronizers, but sign-off does not search the shift mode, where
+# every flop takes its scan input, so an entry of its own for that mode
+# would match nothing and fail.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "the core reset enters the three-flop synchronizer of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+modes  = ["func"]
+reason = "the fabric reset enters the three-flop synchronizer of the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.cross_request*", "*.cross_busy*", "*.cross_ack*", "*.cross_ready*"]
+reason = "configuration request and its busy, acknowledge and ready levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.cross_write*", "*.cross_addr*", "*.cross_wdata*", "*.cross_error*", "*.cross_rdata*"]
+reason = "held access and response words, loaded before the synchronized request or acknowledge that qualifies them"
+
+# ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+
+# The outline was frozen with the RTL at 56% of the frozen netlist's cell and
+# macro area and 1.4:1. A die of another size fails here.
+[[goal]]
+figure = "die_width_um"
+min    = 249.101
+max    = 249.103
+
+[[goal]]
+figure = "die_height_um"
+min    = 177.929
+max    = 177.931
+
+[[goal]]
+figure = "die_area_um2"
+min    = 44322.2
+max    = 44323.2
