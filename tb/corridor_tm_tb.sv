@@ -1281,7 +1281,22 @@ module corridor_tm_tb;
     pdcp_withdraw = 0;
   endtask
 
+  // First descriptors of bearers 0, 16, ..., 496 all sit in bank 0. Released
+  // back to back, they keep bank 0 read in every cycle, so the free-list pushes
+  // wait and the recycle queue fills up to its hold level. Each cell gets
+  // exactly the bytes it sends, so that no credit is left for the fills that
+  // follow, whose capacity check shows any entry lost.
+  task automatic bank_zero_release();
+    for (int b = 0; b < BEARERS; b += 16) configure_bearer(b, 1, (b / 16) % CELLS, (b / 128) % model.slices, 0);
+    for (int b = 0; b < BEARERS; b += 16) enqueue_now(b, 300);
+    for (int b = 0; b < BEARERS; b += 16) wait_held(b, 1, 200, "first descriptor in bank 0");
+    wait_core(20);
+    for (int c = 0; c < CELLS; c++) grant_now(c, 300 * BEARERS / 16 / CELLS);
+    for (int b = 0; b < BEARERS; b += 16) wait_held(b, 0, 400, "bank 0 release");
+  endtask
+
   task automatic run_store();
+    bank_zero_release();
     for (int i = 0; i < 64; i++) configure_bearer(8 * i + (i % 8), 1, i % 4, i % model.slices, 0);
     for (int i = 0; i < 64; i++) traffic_bearers.push_back(8 * i + (i % 8));
     length_min = 64;
@@ -1329,6 +1344,17 @@ module corridor_tm_tb;
     rlc_percent = 95;
     wait_core(1000);
     drain(4000);
+
+    // Store kept full while RLC takes about four offers in five, so that
+    // releases, free-list pushes and pops meet in consecutive cycles
+    rlc_mode = 0;
+    traffic_cap = 300;
+    traffic_on = 1;
+    while (model.held_count() < 3500) @(negedge clk_core);
+    rlc_mode = 2;
+    rlc_percent = 80;
+    wait_core(6000);
+    drain(8000);
 
     // Every cell has credit now, so the bearers are disabled to keep the store full
     for (int i = 0; i < 64; i++) configure_bearer(8 * i + (i % 8), 0, i % 4, i % model.slices, 0);
