@@ -10,6 +10,7 @@ SIGNOFF_OUT    := build/signoff
 include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: test bench signoff lock
 
