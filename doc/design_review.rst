@@ -142,9 +142,15 @@ protocol model targets (section 2).
      - Three read paths per quad (64, 14 and 12 bits), and channel width
        set from the first global route.
      - ``test=drops`` and ``test=workload``, Run 02 trial global route.
-       Reads of one quad in one cycle come only from the workload's
-       traffic, and no directed case exists.
-     - open
+       In ``test=drops`` four disabled bearers with expired backlogs are
+       swept while eight other bearers are dequeued every cycle. The probe
+       of ``make bench-probe`` counts the cycles in which dequeue and the
+       sweep read two banks of one quad, and follows each swept head to
+       the discard port. Seeds 1 to 3 gave 18, 19 and 13 such reads, of
+       which 15, 17 and 10 were expired heads that were dropped with the
+       arrival the sweep had read, and reported. With the probe, the run
+       fails when none is reported.
+     - closed
 
    * - R12
      - A bearer picked at cycles 10 and 12 reads its dequeue count and
@@ -155,10 +161,15 @@ protocol model targets (section 2).
      - A repeated pass takes the dequeue count and deficit forwarded from
        the earlier pass, and a pass behind a cancelled one takes the head
        that pass was given.
-     - ``test=latency`` (one bearer drained with 1 to 4 descriptors),
-       queue model variant 5. A drop cancelled two cycles before a
-       repeated pick has no directed case.
-     - open
+     - ``test=latency`` (one bearer drained with 1 to 4 descriptors, and
+       a lone bearer whose queued heads expire, so that the picks ahead
+       of the sweep's drops cancel them), queue model variant 5. With the
+       probe of ``make bench-probe``, 116 picks followed a cancelled drop
+       of their bearer by two cycles, each taking the head, dequeue count
+       and deficit that the drop was given. Seeds 1 to 3 give this run the
+       same stimulus. With the probe, the run fails when no such pick
+       occurs.
+     - closed
 
    * - R13
      - A queued store write to entry T is still waiting when T is
@@ -350,12 +361,14 @@ protocol model targets (section 2).
 ========
 
 A cover named ``test=NAME`` is a run of the top-level testbench with that
-plusarg. ``make model`` runs the two protocol models of the Corridor-TM
-Specification, section 15, and ``make model-variants`` checks that each model
-fails with each of its fixes removed. A numbered variant is one of those runs.
-A unit test is a short test of one unit, and a layout finding is covered by
-the run record named in its row. The covers gave the results in the following
-table.
+plusarg. ``make bench-probe`` repeats ``test=drops`` and ``test=latency`` on
+the RTL with a probe bound into the design, which counts events that the
+ports do not show. ``make model`` runs the two protocol models of the
+Corridor-TM Specification, section 15, and ``make model-variants`` checks that
+each model fails with each of its fixes removed. A numbered variant is one of
+those runs. A unit test is a short test of one unit, and a layout finding is
+covered by the run record named in its row. The covers gave the results in the
+following table.
 
 ==============================================  ==========================================
 Cover                                           Result
@@ -364,6 +377,7 @@ Cover                                           Result
 ``test=store``, ``config``, ``resets``          pass, seeds 1 to 3
 ``test=backpressure``, ``parity``               pass, seeds 1 to 3
 ``test=sched``                                  pass, seeds 1 and 2
+``make bench-probe``                            pass, events counted (R11, R12)
 ``make model``                                  both models pass
 ``make model-variants``                         every variant fails, as it must
 Store unit test, bearer-table unit test         pass

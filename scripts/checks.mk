@@ -18,10 +18,10 @@ MACRO_MODELS  := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CASES         := tests/cases
 
 .PHONY: checks check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad scan-shift scan-shift-bad check-eco-bad
+        x-after-reset x-after-reset-bad bench-probe scan-shift scan-shift-bad check-eco-bad
 
 checks: check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad scan-shift scan-shift-bad check-eco-bad
+        x-after-reset x-after-reset-bad bench-probe scan-shift scan-shift-bad check-eco-bad
 
 # ----------------------------------------------------------------------------
 # Vt mix
@@ -73,6 +73,31 @@ x-after-reset-bad: design.json tests/x_after_reset_tb.sv $(CASES)/x_after_reset/
 	    python3 scripts/x_after_reset.py judge --log $(X_DIR)/bad/sim.log --status $$? > $(X_DIR)/bad/verdict.log; \
 	    status=$$?; cat $(X_DIR)/bad/verdict.log; \
 	    test $$status -eq 1 && grep -q '^x_after_reset: FAIL .* first: rlc_valid unknown' $(X_DIR)/bad/verdict.log
+
+# ----------------------------------------------------------------------------
+# Internal events of the directed bench cases
+# ----------------------------------------------------------------------------
+
+# The bench runs on RTL with the probe bound into the design, which counts
+# events that no port shows and fails a run whose case no longer occurs.
+# Netlist runs of the bench leave the probe out.
+PROBE_DIR  := $(CHECKS_DIR)/bench_probe
+PROBE_RUNS := drops latency
+
+bench-probe: design.json tb/corridor_tm_probe.sv tb/corridor_tm_tb.sv tb/tm_bench_pkg.sv
+	mkdir -p $(PROBE_DIR)
+	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	    > $(PROBE_DIR)/files.f
+	printf '%s\n' $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/corridor_tm_probe.sv >> $(PROBE_DIR)/files.f
+	for run in $(PROBE_RUNS); do \
+	    $(call SIMULATE_RTL,$(PROBE_DIR)/files.f,corridor_tm_tb) +test=$$run +seed=1 > $(PROBE_DIR)/$$run.log 2>&1; \
+	    counts=$$(grep -h '^shared quad reads [0-9]\|^picks two cycles behind' $(PROBE_DIR)/$$run.log); \
+	    if tail -n 1 $(PROBE_DIR)/$$run.log | grep -q '^BENCH PASS' && test -n "$$counts"; then \
+	        echo "bench_probe: PASS test=$$run, $$counts"; \
+	    else \
+	        echo "bench_probe: FAIL test=$$run, see $(PROBE_DIR)/$$run.log"; exit 1; \
+	    fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

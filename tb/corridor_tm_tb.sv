@@ -976,8 +976,8 @@ module corridor_tm_tb;
   task automatic finish_run();
     int errors;
     string reason;
-    errors = model.errors + u_ahb_checker.errors;
-    reason = model.errors > 0 ? model.first_error : u_ahb_checker.first_error;
+    errors = model.errors + u_ahb_checker.errors + probe_errors;
+    reason = model.errors > 0 ? model.first_error : u_ahb_checker.errors > 0 ? u_ahb_checker.first_error : probe_first_error;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s (%0d errors)", reason, errors);
     $finish;
@@ -1177,6 +1177,54 @@ module corridor_tm_tb;
     if (model.latency_max > LATENCY_LIMIT) fail($sformatf("a pair on one list took %0d cycles, limit %0d", model.latency_max, LATENCY_LIMIT));
     model.latency_check = 0;
     drain(2000);
+    drops_behind_picks();
+  endtask
+
+  // A lone bearer is picked every other cycle and holds about 96 cycles of
+  // backlog against a timer of 40 cycles. The sweep's drop of a head mostly
+  // arrives after a pick has taken that head, so it is cancelled and the
+  // bearer's next pick follows it two cycles later.
+  task automatic drops_behind_picks();
+    int          bearer = 200;
+    int          bearer_cell = 3;
+    longint      cancel_start;
+    longint      refusal_start;
+    logic [31:0] data;
+    write_ok(ADDR_TICK_DIVIDER, TICK_DIVIDER_MIN);
+    configure_bearer(bearer, 1, bearer_cell, 1 % model.slices, 10);
+    grant_cells = 8'hFF;
+    traffic_bearers.delete();
+    traffic_bearers.push_back(bearer);
+    length_min = 64;
+    length_max = 1500;
+    traffic_cap = 48;
+    cancel_start = drop_cancel_repeats;
+    refusal_start = drop_refusal_repeats;
+    traffic_on = 1;
+    wait_core(800);
+
+    // RLC stopped at times, so that some drops find their head
+    for (int i = 0; i < 4; i++) begin
+      rlc_mode = 0;
+      wait_core(100);
+      rlc_mode = 1;
+      wait_core(100);
+    end
+    stop_traffic();
+    wait_held(bearer, 0, 1000, "bearer racing its drops");
+    if (model.discard_bearer_count[bearer] == 0 || model.rlc_bearer_count[bearer] == 0)
+      fail($sformatf("bearer %0d gave %0d discards and %0d deliveries, expected both", bearer, model.discard_bearer_count[bearer], model.rlc_bearer_count[bearer]));
+    $display("bearer %0d racing its drops: %0d discards, %0d deliveries", bearer, model.discard_bearer_count[bearer], model.rlc_bearer_count[bearer]);
+
+    if (probe_bound) begin
+      $display("picks two cycles behind a cancelled drop %0d, behind a refused drop %0d", drop_cancel_repeats - cancel_start, drop_refusal_repeats - refusal_start);
+      if (drop_cancel_repeats == cancel_start)
+        fail("no drop was cancelled two cycles ahead of a repeated pick");
+    end
+    else $display("cancelled drops not counted, no probe bound");
+    check_status(bearer);
+    read_ok(cell_credit_address(bearer_cell), data);
+    wait_core(STATUS_DEFER + 8);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1247,6 +1295,56 @@ module corridor_tm_tb;
     rlc_mode = 1;
     drain(4000);
     for (int b = 310; b < 322; b++) check_status(b);
+    shared_quad_sweep();
+  endtask
+
+  // Expired backlogs of four disabled bearers, two of each parity, are swept
+  // while eight other bearers are dequeued every cycle. Both streams read
+  // entries spread over the banks, so about 3 sweep reads in 16 fall in the
+  // quad of that cycle's dequeue read.
+  task automatic shared_quad_sweep();
+    int     swept[4] = '{340, 341, 342, 343};
+    longint shared_start;
+    longint dropped_start;
+    longint reported_start;
+    traffic_bearers.delete();
+    for (int i = 0; i < 8; i++) begin
+      configure_bearer(330 + i, 1, i % CELLS, i % model.slices, 0);
+      traffic_bearers.push_back(330 + i);
+    end
+    foreach (swept[k]) configure_bearer(swept[k], 0, 0, 0, 10);
+    grant_cells = 8'hFF;
+    length_min = 64;
+    length_max = 1500;
+    rlc_mode = 0;
+    traffic_cap = 16;
+    traffic_on = 1;
+    while (model.held_count() < 96) @(negedge clk_core);
+    rlc_mode = 1;
+    wait_core(50);
+
+    shared_start = quad_shared_reads;
+    dropped_start = quad_expired_dropped;
+    reported_start = quad_expired_reported;
+    for (int i = 0; i < 20; i++) begin
+      foreach (swept[k]) enqueue_now(swept[k], 200);
+    end
+    foreach (swept[k]) wait_held(swept[k], 0, 4000, "expired backlog beside full-rate dequeue");
+    stop_traffic();
+    foreach (swept[k]) begin
+      if (model.discard_bearer_count[swept[k]] != 20)
+        fail($sformatf("bearer %0d reported %0d discards, expected 20", swept[k], model.discard_bearer_count[swept[k]]));
+    end
+
+    if (probe_bound) begin
+      $display("shared quad reads %0d, of expired heads dropped %0d and reported %0d", quad_shared_reads - shared_start, quad_expired_dropped - dropped_start, quad_expired_reported - reported_start);
+      if (quad_expired_reported == reported_start)
+        fail("no expired head read beside a dequeue read of its quad reached the discard port");
+    end
+    else $display("shared quad reads not counted, no probe bound");
+    drain(4000);
+    foreach (swept[k]) check_status(swept[k]);
+    wait_core(STATUS_DEFER + 8);
   endtask
 
   // --------------------------------------------------------------------------

@@ -432,4 +432,26 @@ package tm_bench_pkg;
 
   endclass
 
+  // --------------------------------------------------------------------------
+  // Internal event counts
+  // --------------------------------------------------------------------------
+
+  // The RTL probe is bound into the design only in RTL runs of the project's
+  // own check, since a netlist has none of these signals. Without it the
+  // counts stay at zero and the runs do not judge them.
+  bit     probe_bound           = 0;
+  longint quad_shared_reads     = 0;
+  longint quad_expired_dropped  = 0;
+  longint quad_expired_reported = 0;
+  longint drop_cancel_repeats   = 0;
+  longint drop_refusal_repeats  = 0;
+  int     probe_errors          = 0;
+  string  probe_first_error     = "";
+
+  function automatic void probe_fail(string text);
+    probe_errors++;
+    if (probe_errors == 1) probe_first_error = text;
+    if (probe_errors <= 20) $display("ERROR: %s (at %0.3f ns)", text, $realtime);
+  endfunction
+
 endpackage
