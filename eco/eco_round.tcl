@@ -54,6 +54,7 @@ foreach corner {ss ff} {
 set start_setup [sta::worst_slack -max]
 set start_hold  [sta::worst_slack -min]
 puts "eco: before the round setup [format %.1f $start_setup] ps, hold [format %.1f $start_hold] ps at $core_period ps"
+report_timing_histogram -setup -num_bins 12
 
 # ----------------------------------------------------------------------------
 # Repair
