@@ -46,7 +46,10 @@ module config_cdc_core (
     .sync_out (request_sync)
   );
 
-  assign capture = request_sync && !cross_busy;
+  // No request is taken in reset or while the tables initialize. One taken
+  // there could be a request acknowledged just before a core reset, and its
+  // second acknowledge could complete a later access.
+  assign capture = request_sync && !cross_busy && init_done;
 
   // ---------------------------------------------------------------------------
   // Captured request

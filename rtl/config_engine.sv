@@ -9,7 +9,6 @@ module config_engine
 ) (
   input  logic                         clk,
   input  logic                         reset,
-  input  logic                         init_done,
 
   // Request from the handshake
   input  logic                         cfg_req_valid,
@@ -149,10 +148,7 @@ module config_engine
             tbl_cfg_bearer  <= cfg_req_addr[12:4];
             tbl_cfg_wdata   <= cfg_req_wdata;
 
-            // Core state is not touched until the tables are initialized
-            if (!init_done) begin
-              cfg_error <= 1'b1;
-            end else if (tick_access) begin
+            if (tick_access) begin
               if (!cfg_req_write) begin
                 cfg_rdata <= {16'd0, tick_divider};
               end else if (cfg_req_wdata[15:0] < TICK_DIVIDER_MIN) begin

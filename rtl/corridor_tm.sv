@@ -222,7 +222,6 @@ module corridor_tm
   ) u_config (
     .clk             (clk_core),
     .reset           (reset_core),
-    .init_done       (init_done),
     .cfg_req_valid   (cfg_req_valid),
     .cfg_req_write   (cfg_req_write),
     .cfg_req_addr    (cfg_req_addr),
