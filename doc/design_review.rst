@@ -296,13 +296,24 @@ protocol model targets (section 2).
        after it has gone idle, or completes the next access with a
        response not its own (handshake model).
      - high
-     - The core side takes no request while in reset or initializing, and
-       ERROR for a core that is not ready comes from the fabric side. The
-       design does not follow this rule, because its core side still
-       takes requests during initialization and the engine answers ERROR.
-     - ``make model``. ``test=config`` and ``test=resets`` pass, but the
-       testbench has not reproduced the double acknowledge.
-     - open
+     - The core side takes no request while in reset or initializing,
+       because its capture also needs ``init_done``, and ERROR for a core
+       that is not ready comes from the fabric side. The engine no longer
+       answers ERROR while the tables initialize.
+     - ``make model``, ``test=resets`` (a read, with a core reset of
+       minimum length started in each half core cycle from before the
+       core's acknowledge to two fabric cycles before the response). With
+       the probe of ``make bench-probe``, seeds 1 to 3 held the request
+       high at the core for 49, 46 and 47 cycles of the initialization,
+       after 13 of 17 resets, of which 9, 8 and 8 followed a read answered
+       OKAY, and the core side took none. The probe fails a run in which
+       the core side takes a request while ``init_done`` is low, or in
+       which no acknowledged request is held. ``make bench-probe-bad``
+       removes ``init_done`` from the capture and passes only when the
+       probe fails the run. The core side that took requests during the
+       initialization passed these runs at the ports and failed only on
+       the probe.
+     - closed
 
    * - L3
      - A read request is raised, the core's first synchronizer flop
@@ -361,14 +372,17 @@ protocol model targets (section 2).
 ========
 
 A cover named ``test=NAME`` is a run of the top-level testbench with that
-plusarg. ``make bench-probe`` repeats ``test=drops`` and ``test=latency`` on
-the RTL with a probe bound into the design, which counts events that the
-ports do not show. ``make model`` runs the two protocol models of the
-Corridor-TM Specification, section 15, and ``make model-variants`` checks that
-each model fails with each of its fixes removed. A numbered variant is one of
-those runs. A unit test is a short test of one unit, and a layout finding is
-covered by the run record named in its row. The covers gave the results in the
-following table.
+plusarg. ``make bench-probe`` repeats ``test=drops``, ``test=latency`` and
+``test=resets`` on the RTL with a probe bound into the design, which counts
+events that the ports do not show and checks that the core side of the
+configuration crossing takes no request while ``init_done`` is low.
+``make bench-probe-bad`` repeats ``test=resets`` with the probe on a copy of
+the core side whose capture lacks ``init_done``. ``make model`` runs the two
+protocol models of the Corridor-TM Specification, section 15, and
+``make model-variants`` checks that each model fails with each of its fixes
+removed. A numbered variant is one of those runs. A unit test is a short test
+of one unit, and a layout finding is covered by the run record named in its
+row. The covers gave the results in the following table.
 
 ==============================================  ==========================================
 Cover                                           Result
@@ -376,8 +390,9 @@ Cover                                           Result
 ``test=workload``, ``latency``, ``drops``       pass, seeds 1 to 3
 ``test=store``, ``config``, ``resets``          pass, seeds 1 to 3
 ``test=backpressure``, ``parity``               pass, seeds 1 to 3
-``test=sched``                                  pass, seeds 1 and 2
-``make bench-probe``                            pass, events counted (R11, R12)
+``test=sched``                                  pass, seeds 1 to 3
+``make bench-probe``                            pass, events counted (R11, R12, L2)
+``make bench-probe-bad``                        fails on the probe's check, as it must
 ``make model``                                  both models pass
 ``make model-variants``                         every variant fails, as it must
 Store unit test, bearer-table unit test         pass

@@ -737,14 +737,12 @@ after that the slave answers core accesses with ERROR until it sees core-ready
 high and the acknowledge low again. An access that arrives in the short window
 between the two waits with ``ahb_hreadyout`` low.
 
-The handshake model requires that the core side take no request while its
-domain is in reset or its tables are initializing. Otherwise a request that was
-acknowledged just before a core reset is taken again and acknowledged a second
-time, and that acknowledge can complete a later access. The design does not
-follow this rule. Its core side still takes requests during the
-initialization, and the configuration engine answers them with ERROR. The
-testbench has not reproduced the double acknowledge, and the case stays open
-in the Corridor-TM Design Review (L2).
+The core side takes no request while its domain is in reset or its tables are
+initializing, because its capture of a request also needs ``init_done``. A
+request that the core acknowledged just before a core reset can still be high
+at the core when the reset ends. Taken again, it would be acknowledged a
+second time, and that acknowledge could complete a later access. ERROR for a
+core that is not ready therefore comes from the fabric side alone.
 
 The initialization must keep core-ready low for longer than the fabric side
 takes to react to it plus the fall of a request through the core synchronizer,
@@ -814,7 +812,8 @@ PDCP, RLC, discard  ``pdcp_ready`` low until ``init_done``,           unaffected
                     ``rlc_valid`` and ``discard_valid`` low
 MAC grant           grants while in reset are lost                    unaffected
 AHB access          ERROR while in reset or initializing, an access   abandoned, and the core side still completes
-                    in flight ends with ERROR                         it if it had taken the request
+                    in flight ends with ERROR, or OKAY if the core    it if it had taken the request
+                    acknowledged it before the reset
 ==================  ================================================  =============================================
 
 Resets of the two domains may start and end in any order and at any cycle of a
@@ -1213,8 +1212,7 @@ stated in their own sections, and the others are given here.
 * A write request rises no earlier than one fabric cycle after the address
   phase, once the write data register is loaded (section 8.2).
 * The core side takes no request while in reset or initializing, and ERROR for
-  a core that is not ready comes from the fabric side. The design does not yet
-  follow the first half of this rule (section 8.2).
+  a core that is not ready comes from the fabric side (section 8.2).
 * A core reset during an access ends it with ERROR, or OKAY if its acknowledge
   had arrived. A write may have been performed just before the reset, which
   then returns the register to its reset value, so ERROR means that no effect
@@ -1282,8 +1280,13 @@ dequeue count forwarding (R12)          count written one low, entry counted twi
 no pop in the cycle after a pop (R13)   one entry allocated twice                   ``test=store``
 ======================================  ==========================================  ================
 
-The design still takes requests while it initializes (section 8.2), and
-``test=resets`` has not reproduced the second acknowledge after a core reset.
+In ``test=resets`` core resets of minimum length are placed around the core's
+acknowledge of a read, so that the request is still high at the core while the
+tables initialize. The second acknowledge does not show at the ports, because
+it would fall early in the 128-cycle initialization while the fabric side
+still answers ERROR. The testbench probe of ``make bench-probe`` therefore
+checks the rule inside the design and fails the run if the core side takes a
+request in reset or while initializing.
 A variant that issued the youngest write of a bank first did not fail within
 100 s. With a posted-write queue of two and its hold, a write never waits long
 enough for its entry to be released, so the write-order rule of R13 is not shown

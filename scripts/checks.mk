@@ -18,10 +18,10 @@ MACRO_MODELS  := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CASES         := tests/cases
 
 .PHONY: checks check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad bench-probe scan-shift scan-shift-bad check-eco-bad
+        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad
 
 checks: check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad bench-probe scan-shift scan-shift-bad check-eco-bad
+        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad
 
 # ----------------------------------------------------------------------------
 # Vt mix
@@ -81,23 +81,47 @@ x-after-reset-bad: design.json tests/x_after_reset_tb.sv $(CASES)/x_after_reset/
 # The bench runs on RTL with the probe bound into the design, which counts
 # events that no port shows and fails a run whose case no longer occurs.
 # Netlist runs of the bench leave the probe out.
-PROBE_DIR  := $(CHECKS_DIR)/bench_probe
-PROBE_RUNS := drops latency
+PROBE_DIR   := $(CHECKS_DIR)/bench_probe
+PROBE_RUNS  := drops latency resets
+PROBE_BENCH := tb/corridor_tm_probe.sv tb/corridor_tm_tb.sv tb/tm_bench_pkg.sv
 
-bench-probe: design.json tb/corridor_tm_probe.sv tb/corridor_tm_tb.sv tb/tm_bench_pkg.sv
+$(PROBE_DIR)/files.f: design.json
 	mkdir -p $(PROBE_DIR)
 	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
-	    > $(PROBE_DIR)/files.f
-	printf '%s\n' $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/corridor_tm_probe.sv >> $(PROBE_DIR)/files.f
+	    > $@
+	printf '%s\n' $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/corridor_tm_probe.sv >> $@
+
+bench-probe: $(PROBE_DIR)/files.f $(PROBE_BENCH)
 	for run in $(PROBE_RUNS); do \
 	    $(call SIMULATE_RTL,$(PROBE_DIR)/files.f,corridor_tm_tb) +test=$$run +seed=1 > $(PROBE_DIR)/$$run.log 2>&1; \
-	    counts=$$(grep -h '^shared quad reads [0-9]\|^picks two cycles behind' $(PROBE_DIR)/$$run.log); \
+	    counts=$$(grep -h '^shared quad reads [0-9]\|^picks two cycles behind\|^request held at the core while initializing [0-9]' $(PROBE_DIR)/$$run.log); \
 	    if tail -n 1 $(PROBE_DIR)/$$run.log | grep -q '^BENCH PASS' && test -n "$$counts"; then \
 	        echo "bench_probe: PASS test=$$run, $$counts"; \
 	    else \
 	        echo "bench_probe: FAIL test=$$run, see $(PROBE_DIR)/$$run.log"; exit 1; \
 	    fi; \
 	done
+
+# A core side whose capture lacks the init_done term takes the request that a
+# core reset left high, and the probe must fail test=resets on it.
+PROBE_BAD_DIR := $(PROBE_DIR)/bad
+
+bench-probe-bad: $(PROBE_DIR)/files.f $(PROBE_BENCH) rtl/config_cdc_core.sv
+	mkdir -p $(PROBE_BAD_DIR)
+	sed 's/^\( *assign capture = .*\) && init_done;/\1;/' rtl/config_cdc_core.sv > $(PROBE_BAD_DIR)/config_cdc_core.sv
+	if cmp -s rtl/config_cdc_core.sv $(PROBE_BAD_DIR)/config_cdc_core.sv; then \
+	    echo "bench_probe_bad: FAIL no init_done term found in the capture of rtl/config_cdc_core.sv"; exit 1; \
+	fi
+	sed 's#^rtl/config_cdc_core.sv$$#$(PROBE_BAD_DIR)/config_cdc_core.sv#' $(PROBE_DIR)/files.f > $(PROBE_BAD_DIR)/files.f
+	$(call SIMULATE_RTL,$(PROBE_BAD_DIR)/files.f,corridor_tm_tb) +test=resets +seed=1 > $(PROBE_BAD_DIR)/resets.log 2>&1; \
+	    grep -m 1 '^ERROR: core side took a configuration request' $(PROBE_BAD_DIR)/resets.log; \
+	    tail -n 1 $(PROBE_BAD_DIR)/resets.log; \
+	    if tail -n 1 $(PROBE_BAD_DIR)/resets.log | grep -q '^BENCH FAIL' && \
+	       grep -q '^ERROR: core side took a configuration request' $(PROBE_BAD_DIR)/resets.log; then \
+	        echo "bench_probe_bad: PASS test=resets fails on a capture without init_done"; \
+	    else \
+	        echo "bench_probe_bad: FAIL test=resets did not fail on the probe's check, see $(PROBE_BAD_DIR)/resets.log"; exit 1; \
+	    fi
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

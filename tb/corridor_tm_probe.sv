@@ -43,7 +43,13 @@ module corridor_tm_probe
   // Discard port
   input  logic        discard_valid,
   input  logic        discard_ready,
-  input  logic [23:0] discard_handle
+  input  logic [23:0] discard_handle,
+
+  // Core side of the configuration crossing
+  input  logic        init_done,
+  input  logic        request_sync,
+  input  logic        capture,
+  input  logic        cross_busy
 );
 
   localparam int PENDING_CYCLES = 1024;
@@ -170,6 +176,30 @@ module corridor_tm_probe
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Configuration requests in reset and initialization
+  // --------------------------------------------------------------------------
+
+  // init_done falls at the edge where the domain enters reset, so a low
+  // init_done covers reset and initialization alike. In the cycle before
+  // that edge capture can still be high, but busy is held clear.
+  bit busy_last = 0;
+  bit down_last = 0;
+  bit took_last = 0;
+
+  always @(posedge clk) begin
+    bit took;
+    took = capture === 1'b1 && init_done !== 1'b1;
+    if (took)
+      probe_fail($sformatf("core side took a configuration request %s", reset === 1'b1 ? "in reset" : "while the tables initialize"));
+    else if (cross_busy === 1'b1 && !busy_last && down_last && !took_last)
+      probe_fail("core side raised busy for a request seen in reset or while the tables initialize");
+    if (reset === 1'b0 && init_done === 1'b0 && request_sync === 1'b1) request_init_cycles++;
+    busy_last = cross_busy === 1'b1;
+    down_last = reset !== 1'b0 || init_done !== 1'b1;
+    took_last = took;
+  end
+
 endmodule
 
 bind corridor_tm corridor_tm_probe u_probe (
@@ -201,5 +231,9 @@ bind corridor_tm corridor_tm_probe u_probe (
   .release_entry      (release_entry),
   .discard_valid      (discard_valid),
   .discard_ready      (discard_ready),
-  .discard_handle     (discard_handle)
+  .discard_handle     (discard_handle),
+  .init_done          (init_done),
+  .request_sync       (u_cdc_core.request_sync),
+  .capture            (u_cdc_core.capture),
+  .cross_busy         (cross_busy)
 );

@@ -1782,6 +1782,109 @@ module corridor_tm_tb;
       write_ok(bearer_address(510, OFFSET_QUANTUM), 32'(4000 + k));
       read_ok(bearer_address(510, OFFSET_QUANTUM), data);
     end
+
+    reset_behind_acknowledge();
+  endtask
+
+  // A core reset of minimum length that starts around the core's acknowledge
+  // of a read leaves the request high at the core while the tables
+  // initialize. The core must not take it a second time, because that
+  // acknowledge could complete a later access. The reset start is stepped by
+  // half a core cycle, from before the acknowledge to two fabric cycles
+  // before the response.
+  task automatic reset_behind_acknowledge();
+    logic [31:0] data;
+    bit          error;
+    bit          read_okay;
+    bit          seen_low;
+    int          polls;
+    realtime     address_time;
+    realtime     read_time;
+    realtime     offset;
+    int          resets;
+    int          okay_count;
+    int          held_resets;
+    int          held_after_okay;
+    longint      held_start;
+    longint      held_before;
+
+    // Undisturbed read, from its address phase to its response
+    write_ok(ADDR_TICK_DIVIDER, 50);
+    fork
+      read_ok(ADDR_TICK_DIVIDER, data);
+      begin
+        do @(posedge clk_fabric); while (!(ahb_htrans == 2'b10 && ahb_hready === 1'b1));
+        address_time = $realtime;
+        do @(posedge clk_fabric); while (ahb_hreadyout !== 1'b1);
+        read_time = $realtime - address_time;
+      end
+    join
+    $display("read of TICK_DIVIDER answered %0.3f ns after its address phase", read_time);
+
+    resets = 0;
+    okay_count = 0;
+    held_resets = 0;
+    held_after_okay = 0;
+    held_start = request_init_cycles;
+    for (offset = read_time - 6.0 * FABRIC_PERIOD_NS; offset < read_time - 2.0 * FABRIC_PERIOD_NS; offset += period_ns / 2.0) begin
+      write_ok(ADDR_TICK_DIVIDER, 32'(100 + resets));
+      held_before = request_init_cycles;
+      fork
+        ahb_read(ADDR_TICK_DIVIDER, data, error);
+        begin
+          do @(posedge clk_fabric); while (!(ahb_htrans == 2'b10 && ahb_hready === 1'b1));
+          #(offset);
+          core_reset_pulse(CORE_RESET_MIN);
+        end
+      join
+      read_okay = !error;
+      if (read_okay && data !== 32'(100 + resets))
+        fail($sformatf("read across a core reset at %0.3f ns answered OKAY with %0d, expected %0d", offset, data, 100 + resets));
+      if (read_okay) okay_count++;
+
+      // Next accesses, back to back
+      ahb_batch.delete();
+      ahb_batch.push_back(ahb_item(0, ADDR_ID, 0));
+      ahb_batch.push_back(ahb_item(0, ADDR_TICK_DIVIDER, 0));
+      ahb_batch.push_back(ahb_item(1, ADDR_TICK_DIVIDER, 200));
+      ahb_run();
+
+      // Core ready falls, then rises once the tables are initialized
+      seen_low = 0;
+      polls = 0;
+      do begin
+        ahb_read(ADDR_CORE_STATUS, data, error);
+        if (!error && data[0] === 1'b0) seen_low = 1;
+        polls++;
+        if (polls > 200) begin
+          fail($sformatf("CORE_STATUS did not return to ready after a core reset at %0.3f ns", offset));
+          finish_run();
+        end
+      end while (error || data[0] !== 1'b1 || !seen_low);
+      if (cycle - core_release_cycle < INIT_CYCLES)
+        fail($sformatf("CORE_STATUS showed ready %0d core cycles after the reset", cycle - core_release_cycle));
+      while (!core_up_now) @(negedge clk_core);
+      read_ok(ADDR_TICK_DIVIDER, data);
+      write_ok(ADDR_TICK_DIVIDER, 32'(300 + resets));
+      read_ok(ADDR_TICK_DIVIDER, data);
+
+      resets++;
+      if (request_init_cycles != held_before) begin
+        held_resets++;
+        if (read_okay) held_after_okay++;
+      end
+    end
+
+    $display("reads across a core reset: %0d resets, %0d answered OKAY", resets, okay_count);
+    if (okay_count == 0 || okay_count == resets)
+      fail("core resets around the acknowledge did not give both responses");
+    if (probe_bound) begin
+      $display("request held at the core while initializing %0d cycles, after %0d of %0d resets, %0d of them behind an OKAY read",
+               request_init_cycles - held_start, held_resets, resets, held_after_okay);
+      if (held_after_okay == 0)
+        fail("no acknowledged request was held at the core while the tables initialized");
+    end
+    else $display("held requests not counted, no probe bound");
   endtask
 
   // --------------------------------------------------------------------------

@@ -445,6 +445,7 @@ package tm_bench_pkg;
   longint quad_expired_reported = 0;
   longint drop_cancel_repeats   = 0;
   longint drop_refusal_repeats  = 0;
+  longint request_init_cycles   = 0;
   int     probe_errors          = 0;
   string  probe_first_error     = "";
 
