@@ -6,13 +6,13 @@ Corridor-TM Integration Notes
 =======
 
 Corridor-TM is delivered as one hardened block, ``corridor_tm``, with 24 SRAM
-macros inside. Its outline is fixed at RTL freeze and is 240.03 um by 171.45 um
-at present. The SoC places two instances, each serving up to eight cells. The
-block has two clocks, two resets, four core-clock interfaces, one AHB-Lite
-slave and eight scan chains. Its function, ports and registers are given in the
-Corridor-TM Specification and the Corridor-TM Interface document. Two revisions
-share one floorplan, the base revision at 815 MHz and the ECO revision at
-850 MHz.
+macros inside. Its outline was fixed at RTL freeze at 249.102 um by 177.930
+um. The SoC places two instances, each serving up to eight cells. The block
+has two clocks, two resets, four core-clock interfaces, one AHB-Lite slave and
+eight scan chains. Its function, ports and registers are given in the
+Corridor-TM Specification and the Corridor-TM Interface document. Two
+revisions share one floorplan, the base revision at 815 MHz and the ECO
+revision at 850 MHz.
 
 2 Clocks
 ========
@@ -159,8 +159,11 @@ SPEF     parasitics of the routed block                   one extraction for
 SDC      constraints of the modes ``func`` and ``shift``  none
 =======  ===============================================  =====================
 
-``make final views`` writes them to ``build/flow/final`` (GDS, DEF, netlist,
-SPEF) and ``build/flow/views`` (LEF, Liberty, SDC). The kit has one set of
+``make final views`` writes the base revision's views to ``build/flow/final``
+(GDS, DEF, netlist, SPEF) and ``build/flow/views`` (LEF, Liberty, SDC).
+``make eco eco-views`` writes those of the ECO revision to
+``build/eco/round1`` and ``build/eco/views``, from the same script, with the
+core clock at 1.1764 ns. The kit has one set of
 extraction rules, so a single SPEF serves every corner. The Liberty views are
 written one corner at a time, from the clocks, case analysis and crossing
 constraints alone, to avoid counting the SoC's drivers and port budgets into

@@ -14,7 +14,7 @@ ECO_STAMP        := $(ECO_DIR)/done.$(ECO_KEY)
 ECO_DEF          := $(ECO_DIR)/round$(ECO_ROUNDS)/corridor_tm.def
 ECO_GDS          := $(ECO_DIR)/round$(ECO_ROUNDS)/corridor_tm.gds
 
-.PHONY: eco eco-design check-eco eco-signoff
+.PHONY: eco eco-design eco-views check-eco eco-signoff
 
 eco: $(ECO_STAMP) eco-design
 
@@ -35,6 +35,15 @@ $(ECO_STAMP): | $(FINAL_STAMP)
 	    $(GDS_MERGE) > $(ECO_DIR)/gds_merge.log 2>&1 || (tail -20 $(ECO_DIR)/gds_merge.log; exit 1)
 	touch $@
 
+# Hand-off views of the revision, as for the base
+ECO_VIEWS_STAMP := $(ECO_DIR)/views/done.$(call content_key,flow/views.tcl $(CONSTRAINTS))-$(ECO_KEY)
+
+eco-views: $(ECO_VIEWS_STAMP)
+
+$(ECO_VIEWS_STAMP): | $(ECO_STAMP)
+	$(call write_views,$(ECO_DIR)/round$(ECO_ROUNDS)/eco.odb,$(ECO_DIR)/round$(ECO_ROUNDS)/corridor_tm.spef,$(ECO_DIR)/views,$(ECO_CORE_PERIOD))
+	touch $@
+
 # The revision's design description differs from the base only in the core
 # clock's period and target.
 eco-design: $(ECO_DIR)/design.json
@@ -52,7 +61,7 @@ check-eco: $(ECO_STAMP)
 
 # Whole sign-off of the revision, then its own checks on the revision's DEF:
 # cells touched and moved, Vt mix, and the floorplan with its pin edges
-eco-signoff: eco
+eco-signoff: eco eco-views
 	signoff run signoff/corridor_tm_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_eco; \
 	    signoff_status=$$?; \
 	    $(MAKE) check-eco check-vt-mix CHECK_DEF=$(ECO_DEF); \

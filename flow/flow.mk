@@ -144,19 +144,25 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # Abstract, Liberty at each corner and mode SDCs for integration
 views: $(VIEWS_STAMP)
 
-$(VIEWS_STAMP): | $(FINAL_STAMP)
-	rm -rf $(FLOW_DIR)/views
-	mkdir -p $(FLOW_DIR)/views
+# Views of one routed database: $(1) database, $(2) its SPEF, $(3) folder,
+# $(4) core clock period in ps
+define write_views
+	rm -rf $(3)
+	mkdir -p $(3)
 	for corner in SS TT FF; do \
-	    FINAL_DB=$(FLOW_DIR)/final/corridor_tm.odb FINAL_SPEF=$(FLOW_DIR)/final/corridor_tm.spef VIEW_CORNER=$$corner \
-	        STAGE_DIR=$(FLOW_DIR)/views $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views/views_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_DIR)/views/views_$$corner.log; exit 1; }; \
+	    FINAL_DB=$(1) FINAL_SPEF=$(2) CORE_PERIOD=$(4) VIEW_CORNER=$$corner \
+	        STAGE_DIR=$(3) $(LAYOUT) flow/views.tcl > $(3)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(3)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	    FINAL_DB=$(FLOW_DIR)/final/corridor_tm.odb FINAL_SPEF=$(FLOW_DIR)/final/corridor_tm.spef VIEW_CORNER=SS VIEW_MODE=$$mode \
-	        STAGE_DIR=$(FLOW_DIR)/views $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/views/views_$$mode.log 2>&1 \
-	        || { tail -20 $(FLOW_DIR)/views/views_$$mode.log; exit 1; }; \
+	    FINAL_DB=$(1) FINAL_SPEF=$(2) CORE_PERIOD=$(4) VIEW_CORNER=SS VIEW_MODE=$$mode \
+	        STAGE_DIR=$(3) $(LAYOUT) flow/views.tcl > $(3)/views_$$mode.log 2>&1 \
+	        || { tail -20 $(3)/views_$$mode.log; exit 1; }; \
 	done
+endef
+
+$(VIEWS_STAMP): | $(FINAL_STAMP)
+	$(call write_views,$(FLOW_DIR)/final/corridor_tm.odb,$(FLOW_DIR)/final/corridor_tm.spef,$(FLOW_DIR)/views,1226.9)
 	touch $@
 
 # Congestion of a global route of the placement with its clock tree

@@ -38,6 +38,7 @@ read_spef $::env(FINAL_SPEF)
 # resolved against the routed clock tree, and the functional one also writes
 # the abstract. Otherwise the session writes the corner's timing model.
 set ::clock_tree_built 1
+set core_period $::env(CORE_PERIOD)
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
     read_sdc constraints/corridor_tm_$mode.sdc
