@@ -19,16 +19,49 @@ corridor_tm,bench_slices_per_cell,4
 corridor_tm,bench_store_capacity,3586
 corridor_tm,bench_sweep_round,671
 corridor_tm,bench_two_slice_dequeue_rate,1
-corridor_tm,cell_area_um2,13090.3
+corridor_tm,cell_area_um2,13138
 corridor_tm,core_area_um2,43253.1
 corridor_tm,die_area_um2,44322.7
 corridor_tm,excepted_endpoints,33372
 corridor_tm,exceptions,14
-corridor_tm,hold_slack_ns,0.014275
+corridor_tm,hold_slack_ns,0.012451
 corridor_tm,max_delays_ns,24.0221
 corridor_tm,period_ns,1.2269
-corridor_tm,power_mw,166.902
-corridor_tm,setup_slack_ns,0.14262
-corridor_tm,synth_cells,67485
+corridor_tm,power_mw,167.419
+corridor_tm,setup_slack_ns,0.040487
+corridor_tm,synth_cells,67310
 corridor_tm,timed_endpoints,72148
-corridor_tm,wire_length_um,888029
+corridor_tm,wire_length_um,891866
+corridor_tm-eco,bench_backpressure_delivered,5754
+corridor_tm-eco,bench_backpressure_discarded,1433
+corridor_tm-eco,bench_bank_pattern_dequeue_rate,1
+corridor_tm-eco,bench_bank_pattern_enqueue_rate,1
+corridor_tm-eco,bench_busy_write_lost_slots,1
+corridor_tm-eco,bench_busy_write_wait,23
+corridor_tm-eco,bench_config_transfer_cycles,9
+corridor_tm-eco,bench_dequeue_rate,1
+corridor_tm-eco,bench_empty_bearer_latency,8
+corridor_tm-eco,bench_enqueue_rate,1
+corridor_tm-eco,bench_group_latency_max,10
+corridor_tm-eco,bench_list_pair_latency_max,8
+corridor_tm-eco,bench_parity_dequeue_rate,0.978
+corridor_tm-eco,bench_parity_sweep_round,1810
+corridor_tm-eco,bench_race_drops,18
+corridor_tm-eco,bench_slice_share,0.749
+corridor_tm-eco,bench_slices_per_cell,4
+corridor_tm-eco,bench_store_capacity,3586
+corridor_tm-eco,bench_sweep_round,623
+corridor_tm-eco,bench_two_slice_dequeue_rate,1
+corridor_tm-eco,cell_area_um2,13139.6
+corridor_tm-eco,core_area_um2,43253.1
+corridor_tm-eco,die_area_um2,44322.7
+corridor_tm-eco,excepted_endpoints,33372
+corridor_tm-eco,exceptions,14
+corridor_tm-eco,hold_slack_ns,0.014167
+corridor_tm-eco,max_delays_ns,23.9337
+corridor_tm-eco,period_ns,1.1764
+corridor_tm-eco,power_mw,171.101
+corridor_tm-eco,setup_slack_ns,0.018591
+corridor_tm-eco,synth_cells,67310
+corridor_tm-eco,timed_endpoints,72148
+corridor_tm-eco,wire_length_um,891881
