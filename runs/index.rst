@@ -28,20 +28,27 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 07    first routed database       sign-off    +102.3    0          +12.2     0          767    22,861    67,876
 08    floorplan and grid fixes    sign-off    +37.2     0          +12.7     0          0      24,091    69,174
 09    frozen RTL and outline      sign-off    +142.6    0          +14.3     0          0      23,969    67,509
+10    clean checkout, both revs   sign-off    +142.6    0          +14.3     0          0      23,969    67,509
+10    ECO at 850 MHz, no change   sign-off    +92.1     0          +14.3     0          0      23,969    67,509
+11    initialization fix (L2)     sign-off    +40.5     0          +12.5     1          0      23,964    67,334
+11    ECO at 850 MHz, 37 cells    sign-off    +18.6     0          +14.2     1          0      23,964    67,334
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Overflow is that of a trial global
 route, and of the router's global route from Run 07 on. The setup figure of
 Run 08 is the flow's own extraction; its sign-off slack check passed. From
-Run 09 on, setup and hold are sign-off's. Each run has a record of its own in this folder: Run 01, first synthesis
+Run 09 on, setup and hold are sign-off's. The ECO rows are timed on the
+1176.4 ps clock of the 850 MHz revision. Each run has a record of its own in this folder: Run 01, first synthesis
 and the slice setting; Run 02, first placements; Run 03, RTL timing closure at
 815 MHz; Run 04, posted-write queue depth; Run 05, clock gates on registers
 with a synchronous reset; Run 06, outline resized to the current netlist; Run 07, first routed
 database and whole sign-off; Run 08, floorplan and grid fixes and the second
-whole sign-off; Run 09, frozen RTL and outline and the third whole sign-off,
+whole sign-off; Run 09, frozen RTL and outline and the third whole sign-off;
+Run 10, both revisions from a clean checkout; Run 11, the crossing's
+initialization fix, the first sign-off of the base and the first ECO round,
 whose figures are recorded in ``signoff.csv``.
 
 The layout picture in ``images/placed.png`` is drawn by the flow's picture
 stage (``make picture``) from the placement of Run 06 and scaled to 60%, and
-``images/routed_09.png`` by the layout-picture stage from the routed database
-of Run 09.
+``images/routed_09.png`` and ``images/routed_11.png`` by the layout-picture
+stage from the routed databases of Runs 09 and 11.
