@@ -36,7 +36,8 @@ Resets                  ``rst_core_n``, ``rst_fabric_n``  active low, one for ea
 Functional mode         ``func``                          both clocks at speed
 Scan shift mode         ``shift``                         both clocks at 10 ns, ``scan_en`` = 1,
                                                           ``test_mode`` = 1
-Sign-off configuration  ``corridor_tm``                   base revision and variant ``eco``
+Sign-off configuration  ``corridor_tm``                   base revision
+                        ``corridor_tm-eco``               ECO revision
 ======================  ================================  ========================================
 
 1.2 Targets
@@ -1140,7 +1141,9 @@ database. Each round touches at most 4% of the standard-cell instances and
 moves none by more than 5 um, keeping macros, pins, grid and clock tree. The
 base is placed with whitespace along the loop and the port paths, and keeps its
 SLVT share well under the 28% cap. The slack histogram at 1.1764 ns is recorded
-with each routed run.
+with each routed run, in the log of the ECO round that starts from it. A round
+repairs only where setup or hold at the revision's clock is under 5 ps, on the
+base's own extraction, and holds the clock tree's nets and cells.
 
 14 Test
 =======
