@@ -32,6 +32,8 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 10    ECO at 850 MHz, no change   sign-off    +92.1     0          +14.3     0          0      23,969    67,509
 11    initialization fix (L2)     sign-off    +40.5     0          +12.5     1          0      23,964    67,334
 11    ECO at 850 MHz, 37 cells    sign-off    +18.6     0          +14.2     1          0      23,964    67,334
+12    both revisions, record      sign-off    +40.5     0          +12.5     1          0      23,964    67,334
+12    ECO at 850 MHz, record      sign-off    +18.6     0          +14.2     1          0      23,964    67,334
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Overflow is that of a trial global
@@ -46,7 +48,8 @@ database and whole sign-off; Run 08, floorplan and grid fixes and the second
 whole sign-off; Run 09, frozen RTL and outline and the third whole sign-off;
 Run 10, both revisions from a clean checkout; Run 11, the crossing's
 initialization fix, the first sign-off of the base and the first ECO round,
-whose figures are recorded in ``signoff.csv``.
+whose figures are recorded in ``signoff.csv``; Run 12, both revisions signed
+off again from a clean checkout with the record checked.
 
 The layout picture in ``images/placed.png`` is drawn by the flow's picture
 stage (``make picture``) from the placement of Run 06 and scaled to 60%, and
