@@ -27,25 +27,25 @@ power and drop figures are sign-off's.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, base | 815 MHz (1226.9 ps) at SS | setup +40.5 ps (func, SS) | Run 11 |
-| Core clock, ECO | 850 MHz (1176.4 ps) at SS | setup +18.6 ps (func, SS) | Run 11 |
-| Fabric clock | 400 MHz | passes in the same slack check | Run 11 |
-| Hold at FF | no violation | +12.5 ps base, +14.2 ps ECO (func and shift) | Run 11 |
-| ECO budget | at most 4% of cells touched, moves at most 5 um | 37 cells (0.05%), none moved | Run 11, ECO check |
-| Enqueue rate | 1.0 a cycle | 1.000 | Run 11, bench `test=workload` |
-| Dequeue rate | 1.0 a cycle | 1.000 | Run 11, bench `test=workload` |
-| Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 11, bench `test=latency` |
-| Cells | about 50,000 (estimate) | 67,334 after synthesis, 81,199 routed | Run 11 |
-| Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Run 11, outline check |
-| Pin edges | as specified | passes | Run 11, floorplan check |
-| SLVT share | at most 28% | 5.8% routed, base and ECO | Run 11, Vt-mix check |
-| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric | Run 11 |
-| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Run 11, scan shift check |
-| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches | Run 11 |
-| Mutants | 85% all, 70% control | 93.3% all, 75% control | Run 11 |
-| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO (estimate, typical-only macro views) | Run 11 |
-| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass | Run 11 |
-| Power | none | 167.4 mW base, 171.1 mW ECO, workload at TT | Run 11 |
+| Core clock, base | 815 MHz (1226.9 ps) at SS | setup +40.5 ps (func, SS) | Runs 11, 12 |
+| Core clock, ECO | 850 MHz (1176.4 ps) at SS | setup +18.6 ps (func, SS) | Runs 11, 12 |
+| Fabric clock | 400 MHz | passes in the same slack check | Runs 11, 12 |
+| Hold at FF | no violation | +12.5 ps base, +14.2 ps ECO (func and shift) | Runs 11, 12 |
+| ECO budget | at most 4% of cells touched, moves at most 5 um | 37 cells (0.05%), none moved | Runs 11, 12, ECO check |
+| Enqueue rate | 1.0 a cycle | 1.000 | Runs 11, 12, bench `test=workload` |
+| Dequeue rate | 1.0 a cycle | 1.000 | Runs 11, 12, bench `test=workload` |
+| Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Runs 11, 12, bench `test=latency` |
+| Cells | about 50,000 (estimate) | 67,334 after synthesis, 81,199 routed | Runs 11, 12 |
+| Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Runs 11, 12, outline check |
+| Pin edges | as specified | passes | Runs 11, 12, floorplan check |
+| SLVT share | at most 28% | 5.8% routed, base and ECO | Runs 11, 12, Vt-mix check |
+| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric | Runs 11, 12 |
+| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Runs 11, 12, scan shift check |
+| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches | Runs 11, 12 |
+| Mutants | 85% all, 70% control | 93.3% all, 75% control | Runs 11, 12 |
+| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO (estimate, typical-only macro views) | Runs 11, 12 |
+| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass | Runs 11, 12 |
+| Power | none | 167.4 mW base, 171.1 mW ECO, workload at TT | Runs 11, 12 |
 
 The block is flat, so the sign-off timing above is already the flat timing of
 the whole design.
