@@ -109,3 +109,13 @@ min    = 1.0
 [[goal]]
 figure = "bench_empty_bearer_latency"   # cycles, PDCP to RLC, no contention
 max    = 10
+
+# ----------------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ----------------------------------------------------------------------------
+
+# 1.4:1 at 56% of the frozen netlist's cell and macro area: 249.102 x 177.930 um
+[[goal]]
+figure = "die_area_um2"
+min    = 44322.2
+max    = 44323.2
