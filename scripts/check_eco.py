@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_eco.py : cells touched and moved by a timing ECO
+# check_eco.py : ECO cell budget, macros and power grid
 # ----------------------------------------------------------------------------
 
 import argparse
 import math
 import sys
 
-from netlist_reader import NetlistError, cell_kind, read_def_places
+from collections import Counter
+
+from netlist_reader import NetlistError, cell_kind, read_def_macros, read_def_places, read_def_special_nets
 
 TOUCHED_SHARE = 0.04
 MOVE_LIMIT_UM = 5.0
@@ -26,6 +28,10 @@ def main():
     try:
         start_all = read_def_places(args.start)
         eco_all = read_def_places(args.eco)
+        start_macros = read_def_macros(args.start)
+        eco_macros = read_def_macros(args.eco)
+        start_special = read_def_special_nets(args.start)
+        eco_special = read_def_special_nets(args.eco)
     except (NetlistError, OSError) as error:
         print("check_eco: FAIL cannot check: %s" % error)
         return 1
@@ -40,9 +46,32 @@ def main():
         print("check_eco: FAIL cannot check: no standard cells in %s" % args.start)
         return 1
 
-    # Macros keep their places exactly
-    macros_moved = [name for name, value in start_all.items()
-                    if cell_kind(value[0]) == "macro" and eco_all.get(name) != value]
+    if not start_macros:
+        print("check_eco: FAIL cannot check: no macros in %s" % args.start)
+        return 1
+    if not start_special:
+        print("check_eco: FAIL cannot check: no power or ground wiring in %s" % args.start)
+        return 1
+
+    # Macros keep master, status, place and orientation exactly
+    macros_changed = sorted(name for name in set(start_macros) | set(eco_macros)
+                            if start_macros.get(name) != eco_macros.get(name))
+
+    # Power and ground wiring stays shape for shape
+    grid_changes = []
+    for net in sorted(set(start_special) | set(eco_special)):
+        if net not in eco_special or net not in start_special:
+            grid_changes.append("%s %s" % (net, "removed" if net not in eco_special else "added"))
+            continue
+        start_header, start_shapes = start_special[net]
+        eco_header, eco_shapes = eco_special[net]
+        if start_header != eco_header:
+            grid_changes.append("%s connections or use changed" % net)
+        lost = Counter(start_shapes) - Counter(eco_shapes)
+        gained = Counter(eco_shapes) - Counter(start_shapes)
+        if lost or gained:
+            grid_changes.append("%s %d shapes removed, %d added, first '%s'"
+                                % (net, sum(lost.values()), sum(gained.values()), next(iter(lost or gained))))
 
     added = sorted(set(eco) - set(start))
     removed = sorted(set(start) - set(eco))
@@ -68,18 +97,25 @@ def main():
     print("resized or swapped           %7d" % len(resized))
     print("moved                        %7d  (largest %.3f um, %s)" % (len(moved), worst_move[0], worst_move[1]))
     print("touched                      %7d  (%.2f%%)" % (len(touched), 100 * share))
+    print("macros unchanged             %7d of %d" % (len(start_macros) - len(macros_changed), len(start_macros)))
+    for net in sorted(start_special):
+        print("%-28s %7d shapes at the start, %s" % ("special net " + net, len(start_special[net][1]),
+              "changed" if any(change.startswith(net + " ") for change in grid_changes) else "unchanged"))
 
     faults = []
     if share > TOUCHED_SHARE:
         faults.append("%.2f%% of the standard cells touched, limit %d%%" % (100 * share, round(100 * TOUCHED_SHARE)))
     if worst_move[0] > MOVE_LIMIT_UM:
         faults.append("%s moved %.3f um, limit %.0f um" % (worst_move[1], worst_move[0], MOVE_LIMIT_UM))
-    if macros_moved:
-        faults.append("macro %s moved or changed" % macros_moved[0])
+    if macros_changed:
+        faults.append("%d macros moved or changed, first %s" % (len(macros_changed), macros_changed[0]))
+    if grid_changes:
+        faults.append("power grid changed: " + ", ".join(grid_changes))
     if faults:
         print("check_eco: FAIL " + "; ".join(faults))
         return 1
-    print("check_eco: PASS %.2f%% touched, largest move %.3f um" % (100 * share, worst_move[0]))
+    print("check_eco: PASS %.2f%% touched, largest move %.3f um, %d macros and %d special nets unchanged"
+          % (100 * share, worst_move[0], len(start_macros), len(start_special)))
     return 0
 
 

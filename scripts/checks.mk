@@ -18,10 +18,10 @@ MACRO_MODELS  := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CASES         := tests/cases
 
 .PHONY: checks check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad
+        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad
 
 checks: check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad
+        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad
 
 # ----------------------------------------------------------------------------
 # Vt mix
@@ -147,7 +147,7 @@ scan-shift-bad: $(CASES)/scan_shift/se_tied_low.v tests/scan_shift_tb.sv
 	    test $$status -eq 1 && grep -q '^scan_shift: FAIL chain 3 ' $(SCAN_DIR)/bad/verdict.log
 
 # ----------------------------------------------------------------------------
-# Cells touched by the timing ECO
+# Timing ECO against the frozen design
 # ----------------------------------------------------------------------------
 
 # The check itself runs with the revision (eco/eco.mk). One cell resized and
@@ -158,3 +158,11 @@ check-eco-bad: tests/cases/check_eco/start.def tests/cases/check_eco/far_move.de
 	    > $(CHECKS_DIR)/eco_bad.log; \
 	    status=$$?; cat $(CHECKS_DIR)/eco_bad.log; \
 	    test $$status -eq 1 && grep -q '^check_eco: FAIL 10.00% of the standard cells touched, limit 4%; u_and_7 moved 6.000 um' $(CHECKS_DIR)/eco_bad.log
+
+# A moved strap, a lost via and a flipped macro must each show.
+check-eco-grid-bad: tests/cases/check_eco/start.def tests/cases/check_eco/grid_changed.def
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_eco.py --start tests/cases/check_eco/start.def --eco tests/cases/check_eco/grid_changed.def \
+	    > $(CHECKS_DIR)/eco_grid_bad.log; \
+	    status=$$?; cat $(CHECKS_DIR)/eco_grid_bad.log; \
+	    test $$status -eq 1 && grep -q '^check_eco: FAIL 1 macros moved or changed, first u_bank; power grid changed: VDD 1 shapes removed, 1 added, .*VSS 1 shapes removed, 0 added' $(CHECKS_DIR)/eco_grid_bad.log

@@ -141,3 +141,46 @@ def read_def_places(path):
     if len(places) != int(match.group(1)):
         raise NetlistError("%s: %d components read, header says %s" % (path, len(places), match.group(1)))
     return places
+
+
+def read_def_macros(path):
+    """Macro places as {name: (master, status, x, y, orientation)}, in DEF units."""
+    text = Path(path).read_text()
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not match:
+        raise NetlistError("%s: no COMPONENTS section" % path)
+    macros = {}
+    for statement in match.group(2).split(";"):
+        part = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+        if not part or cell_kind(part.group(2)) != "macro":
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+        if not place:
+            raise NetlistError("%s: unplaced macro: %s" % (path, statement.strip()[:80]))
+        macros[clean(part.group(1))] = (part.group(2), place.group(1), int(place.group(2)), int(place.group(3)), place.group(4))
+    return macros
+
+
+def read_def_special_nets(path):
+    """Special nets as {name: (connections and attributes, sorted wiring segments)}."""
+    text = Path(path).read_text()
+    match = re.search(r"^SPECIALNETS\s+(\d+)\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not match:
+        raise NetlistError("%s: no SPECIALNETS section" % path)
+    nets = {}
+    for statement in match.group(2).split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        part = re.match(r"-\s+(\S+)\s+(.*)$", statement)
+        if not part:
+            raise NetlistError("%s: unread special net: %s" % (path, statement[:80]))
+        body = part.group(2)
+        routed = re.search(r"\+\s+(?:ROUTED|FIXED|COVER|SHIELD)\b", body)
+        header = body[:routed.start()] if routed else body
+        wiring = body[routed.start():] if routed else ""
+        segments = sorted(segment.strip() for segment in re.split(r"\bNEW\b|\+\s+(?:ROUTED|FIXED|COVER)\b", wiring) if segment.strip())
+        nets[clean(part.group(1))] = (header.strip(), segments)
+    if len(nets) != int(match.group(1)):
+        raise NetlistError("%s: %d special nets read, header says %s" % (path, len(nets), match.group(1)))
+    return nets

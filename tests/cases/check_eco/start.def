@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# start.def : frozen placement of twenty cells
+# start.def : frozen placement and grid of twenty cells
 # ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -31,4 +31,16 @@ COMPONENTS 22 ;
     - u_and_18 AND2x2_ASAP7_75t_R + PLACED ( 6000 1350 ) N ;
     - u_and_19 AND2x2_ASAP7_75t_R + PLACED ( 6500 1350 ) N ;
 END COMPONENTS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M1 72 + SHAPE FOLLOWPIN ( 0 1080 ) ( 40000 1080 )
+      NEW M1 72 + SHAPE FOLLOWPIN ( 0 2160 ) ( 40000 2160 )
+      NEW M8 1600 + SHAPE STRIPE ( 10000 0 ) ( 10000 30000 )
+      NEW M8 0 + SHAPE STRIPE ( 10000 1080 ) via1_2 ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M1 72 + SHAPE FOLLOWPIN ( 0 0 ) ( 40000 0 )
+      NEW M1 72 + SHAPE FOLLOWPIN ( 0 1620 ) ( 40000 1620 )
+      NEW M8 1600 + SHAPE STRIPE ( 14000 0 ) ( 14000 30000 )
+      NEW M8 0 + SHAPE STRIPE ( 14000 1620 ) via1_2 ;
+END SPECIALNETS
 END DESIGN
