@@ -12,8 +12,13 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# The supply grid and fill hide the rest, and the picture is kept under 1 MB.
-save_image -resolution 0.4 \
+# Wires, straps and fill are left out, so the picture shows the macros, the
+# placed cells and the pins on the edges. Cells thinner than a pixel are not
+# drawn, which sets the resolution.
+save_image -resolution 0.25 \
+    -display_option {{Shape Types/Routing/Segments} false} \
+    -display_option {{Shape Types/Routing/Vias} false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
     $::env(PICTURE_FILE)
