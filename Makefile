@@ -32,16 +32,42 @@ lock:
 	signoff lock
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# the figures, and SIGNOFF_FLAGS=--release applies the release bars.
 #
-# Every result is rebuilt from the checkout: the layout to GDS and the
-# hand-off views, the whole sign-off, then the project's own checks on the
-# routed design. The own checks run even when sign-off fails, and the target
-# fails if either does.
-signoff: final views
+# Every result is rebuilt from the checkout: the base layout to GDS and its
+# hand-off views, the ECO rounds on the routed base and the revision's views,
+# then the whole sign-off and the own checks of each revision. The two
+# sign-offs run side by side, each with 4 jobs, except with --record, which
+# renews one file from both and so runs them one after the other. A revision's
+# own checks run even when its sign-off fails, and the target fails if either
+# revision does.
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
+
+.PHONY: base-signoff
+
+signoff: final views eco eco-views
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
+	    $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1; base_status=$$?; \
+	    $(MAKE) eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
+	else \
+	    $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1 & base_pid=$$!; \
+	    $(MAKE) eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
+	    wait $$base_pid; base_status=$$?; \
+	fi; \
+	for revision in base eco; do \
+	    echo "== $$revision revision, $(SIGNOFF_LOGS)/$$revision.log"; \
+	    grep -h '^SIGNOFF \|^check_[a-z_]*: \|^make [a-z-]*signoff: ' $(SIGNOFF_LOGS)/$$revision.log; \
+	done; \
+	echo "make signoff: base exit $$base_status, ECO revision exit $$eco_status"; \
+	test $$base_status -eq 0 -a $$eco_status -eq 0
+
+# Whole sign-off of the base revision, then its own checks on the routed design
+base-signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm; \
 	    signoff_status=$$?; \
 	    $(MAKE) checks check-floorplan CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FLOW_DIR)/final/corridor_tm.v; \
 	    checks_status=$$?; \
-	    echo "make signoff: sign-off exit $$signoff_status, own checks exit $$checks_status"; \
+	    echo "make base-signoff: sign-off exit $$signoff_status, own checks exit $$checks_status"; \
 	    test $$signoff_status -eq 0 -a $$checks_status -eq 0

@@ -88,9 +88,9 @@ failing on a bad input. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | layout stages to the merged GDS, each redone when its inputs' content changes |
 | `make views` | hand-off views: abstract LEF, Liberty at SS, TT and FF, mode SDCs |
-| `make signoff` | from a clean checkout: the layout to GDS and the views, the whole sign-off, then the own checks on the routed design (outside CI, about an hour) |
+| `make signoff` | from a clean checkout, both revisions: the base to GDS and its views, the ECO round and the revision's views, then the whole sign-off and the own checks of each revision side by side; prints both verdicts and fails if either revision fails (outside CI, about 75 minutes) |
+| `make base-signoff`, `eco-signoff` | the same for one revision (`SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off command) |
 | `make eco`, `eco-views` | the 850 MHz ECO round on the routed base database, and the revision's views |
-| `make eco-signoff` | the whole sign-off of the ECO revision, then its ECO, Vt-mix and floorplan checks (outside CI, about an hour) |
 | `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
 | `make checks` | the project's own checks (Vt mix, outline, unknowns after reset, probe of the directed bench cases, scan shift, ECO budget), each with its bad input |
 
@@ -110,7 +110,7 @@ following table.
 | SLVT share of cells | at most 28% | `scripts/check_vt_mix.py` |
 | Utilization of the frozen core | 56% | `scripts/check_outline.py` |
 | Outline, aspect, macros and pin edges | 1.4:1, edges as specified | `scripts/check_floorplan.py` |
-| Cells touched and moved by the ECO | at most 4%, at most 5 um | `scripts/check_eco.py` |
+| Cells touched and moved by the ECO, macro places and the power and ground wiring against the base | at most 4%, at most 5 um, macros and grid unchanged | `scripts/check_eco.py` |
 | Internal events of the directed bench cases (review rows R11, R12, L2) | the cases occur, and the crossing takes no request while initializing | `tb/corridor_tm_probe.sv`, `make bench-probe` |
 
 Skew at the port registers and the clock insertion delay of both clocks are
