@@ -139,34 +139,105 @@ shared. The block is designed for 1.5% from its M9 pins to any cell or macro
 pin, and the SoC grid must deliver the supply to those pins within the other
 1.5%.
 
-8 Hand-off views
-================
+8 Revisions
+===========
 
-The Makefile builds the views in the following table from a clean checkout,
-once for each revision. Figures that depend on the SRAM macros rest on the
-kit's typical-only models and are estimates.
+The two revisions have one outline, one pin placement, one power grid and one
+clock tree, and differ in the core clock and in 37 cells that the ECO round
+resized or added. Each revision is integrated with its own constraints and
+views, as in the following table. The figures come from the sign-off runs of
+Run 12 (both revisions).
 
-=======  ===============================================  =====================
-View     Content                                          Corners
-=======  ===============================================  =====================
-GDS      the whole block, macros merged                   none
-LEF      outline, pins and routing obstructions           none
-Liberty  timing model of the block's ports                SS 0.63 V 100 C, TT,
-                                                          FF
-Netlist  routed Verilog netlist with scan                 none
-SPEF     parasitics of the routed block                   one extraction for
-                                                          every corner
-SDC      constraints of the modes ``func`` and ``shift``  none
-=======  ===============================================  =====================
+========================  ==========================================  ==========================================
+Item                      Base, 815 MHz                               ECO revision, 850 MHz
+========================  ==========================================  ==========================================
+Core clock period         1.2269 ns                                   1.1764 ns
+Source SDC, ``func``      ``constraints/corridor_tm_func.sdc``        ``eco/corridor_tm_eco_func.sdc``
+Source SDC, ``shift``     ``constraints/corridor_tm_shift.sdc``       ``constraints/corridor_tm_shift.sdc``
+Setup corner              SS 0.63 V 100 C, ``corridor_tm_ss.lib``     SS 0.63 V 100 C, ``corridor_tm_ss.lib``
+Hold corners              SS, TT 0.70 V 25 C and FF 0.77 V 0 C        SS, TT and FF
+Worst setup, SS           +40.5 ps                                    +18.6 ps
+Worst hold, FF            +12.5 ps                                    +14.2 ps
+Sign-off configuration    ``signoff/corridor_tm.toml``                ``signoff/corridor_tm_eco.toml``
+========================  ==========================================  ==========================================
 
-``make final views`` writes the base revision's views to ``build/flow/final``
-(GDS, DEF, netlist, SPEF) and ``build/flow/views`` (LEF, Liberty, SDC).
-``make eco eco-views`` writes those of the ECO revision to
-``build/eco/round1`` and ``build/eco/views``, from the same script, with the
-core clock at 1.1764 ns. The kit has one set of
-extraction rules, so a single SPEF serves every corner. The Liberty views are
-written one corner at a time, from the clocks, case analysis and crossing
-constraints alone, to avoid counting the SoC's drivers and port budgets into
-the block's arcs. The written SDCs hold the port delays resolved against the
-routed clock tree, with reference pins on the registers at the mean clock
-arrival.
+Setup is closed at SS and hold at all three corners. The SoC must time the
+block with the SS view for setup and with each of the three views for hold,
+in the same mode as the block's SDC.
+
+8.1 Hand-off views
+------------------
+
+The Makefile builds the views from a clean checkout. ``make final views``
+writes the base revision's, and ``make eco eco-views`` writes the ECO
+revision's from the same script with the core clock at 1.1764 ns. ``make
+signoff`` builds both. The following table gives each view's folder and files.
+
+=======  ================================  ====================  ====================  ===================================================
+View     Content                           Base                  ECO revision          Files
+=======  ================================  ====================  ====================  ===================================================
+GDS      the whole block, macros merged    ``build/flow/final``  ``build/eco/round1``  ``corridor_tm.gds``
+LEF      outline, pins and obstructions    ``build/flow/views``  ``build/eco/views``   ``corridor_tm.lef``
+Liberty  port timing at SS, TT and FF      ``build/flow/views``  ``build/eco/views``   ``corridor_tm_ss.lib``, ``_tt.lib``, ``_ff.lib``
+Netlist  routed Verilog netlist with scan  ``build/flow/final``  ``build/eco/round1``  ``corridor_tm.v``
+SPEF     parasitics of the routed block    ``build/flow/final``  ``build/eco/round1``  ``corridor_tm.spef``
+SDC      modes ``func`` and ``shift``      ``build/flow/views``  ``build/eco/views``   ``corridor_tm_func.sdc``, ``corridor_tm_shift.sdc``
+DEF      routed database                   ``build/flow/final``  ``build/eco/round1``  ``corridor_tm.def``
+=======  ================================  ====================  ====================  ===================================================
+
+The kit has one set of extraction rules, so a single SPEF serves every
+corner. The Liberty views are written one corner to a session, from the
+clocks, case analysis and crossing constraints alone, to avoid counting the
+SoC's drivers and port budgets into the block's arcs. The written SDCs hold
+the port delays resolved against the routed clock tree, with reference pins
+on the registers at the mean clock arrival.
+
+8.2 Clock insertion delay
+-------------------------
+
+The SoC must balance its clock tree against the mean arrival at the block's
+port registers, which is given in the following table for both revisions. The
+ECO round held every clock net and clock cell, so the figures are the same in
+both. They are the sign-off clocks check's means over the port registers
+(244 on the core clock and 68 on the fabric clock), with their spread.
+
+==============  ========  ========  ========  ==================
+Clock           SS        TT        FF        Spread at SS
+==============  ========  ========  ========  ==================
+``clk_core``    253.2 ps  189.1 ps  153.4 ps  26.9 ps
+``clk_fabric``  115.0 ps  84.3 ps   67.0 ps   2.7 ps
+==============  ========  ========  ========  ==================
+
+8.3 IR drop and feed points
+---------------------------
+
+The supply enters the block on 12 pin shapes of ``VDD`` and 12 of ``VSS`` on
+M9. The static drop was computed from those pins as ideal sources, with the
+macros at 3.5 mW for each bank and 2.5 mW for each table macro. The following
+table gives the worst drop on each rail against the block's share of 1.5% of
+the 3% limit (section 7). Both worst points lie at the north-east table macro
+``u_tables.u_head_table0``.
+
+==============  ============  ============  ===========
+Revision        VDD           VSS           Block share
+==============  ============  ============  ===========
+Base            0.97%         1.10%         1.5%
+ECO revision    1.00%         1.13%         1.5%
+==============  ============  ============  ===========
+
+The SoC grid must hold its own drop to the block's M9 pins within the other
+1.5%.
+
+9 Caveats
+=========
+
+- The SRAM macros have typical timing views only. Sign-off derates them by
+  10%, and every figure that depends on them (their paths, the macro power and
+  the IR drop) is an estimate.
+- The kit has no sign-off DRC deck. Sign-off runs the flow's KLayout deck on
+  90 of the die's 450 windows of 10 um, and does not judge the markers of the
+  12 rules that stock blocks also break. No deck has been run on the whole
+  die.
+- LVS holds each cell to its library layout and traces metal and vias to
+  every pin, but extracts no devices.
+- The IR drop is static, from ideal sources on the block's pins.
