@@ -1063,7 +1063,7 @@ Load at 850 MHz                             Power (mW)         Current
 ==========================================  =================  =======
 16 banks at 3.5 mW                          56.0               80.0 mA
 8 tables at 2.5 mW                          20.0               28.6 mA
-Standard cells, from the workload activity  17.4 (at TT)      24.9 mA
+Standard cells, from the workload activity  17.4 (at TT)       24.9 mA
 ==========================================  =================  =======
 
 The standard-cell figure is sign-off's power of the frozen design on the
@@ -1144,6 +1144,26 @@ SLVT share well under the 28% cap. The slack histogram at 1.1764 ns is recorded
 with each routed run, in the log of the ECO round that starts from it. A round
 repairs only where setup or hold at the revision's clock is under 5 ps, on the
 base's own extraction, and holds the clock tree's nets and cells.
+
+Each round is proved equal to the frozen netlist by the checks in the
+following table, which run on the round's routed DEF. The revision has one
+round, so its sign-off covers every round. A second round would start from the
+first round's database and need its own run of these checks.
+
+=====================================  ===========================================================
+Check                                  What it holds to the frozen design
+=====================================  ===========================================================
+Sign-off ``equiv``                     ports, outputs, register next states, clocks, resets and
+                                       macro inputs of the routed netlist against the frozen
+                                       synthesized netlist, with ``scan_en`` at 0
+Sign-off ``rtl``                       the frozen synthesized netlist against the RTL
+Sign-off ``frozen``                    ports, logic, clock tree, placement, pins, pin order and
+                                       outline against the base DEF
+``scripts/check_eco.py``               cells touched (at most 4%) and moved (at most 5 um), each
+                                       macro's master, place and orientation, and the ``VDD`` and
+                                       ``VSS`` wiring shape for shape, against the base DEF
+``scripts/check_vt_mix.py``            SLVT share of the revision's cells (at most 28%)
+=====================================  ===========================================================
 
 14 Test
 =======
