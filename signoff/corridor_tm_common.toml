@@ -118,7 +118,7 @@ reason = "held access and response words, loaded before the synchronized request
 # ----------------------------------------------------------------------------
 
 # The outline was frozen with the RTL at 56% of the frozen netlist's cell and
-# macro area and 1.4:1. A die of another size fails here.
+# macro area and 1.4:1. The limits hold its area, and these goals its sides.
 [[goal]]
 figure = "die_width_um"
 min    = 249.101
@@ -128,8 +128,3 @@ max    = 249.103
 figure = "die_height_um"
 min    = 177.929
 max    = 177.931
-
-[[goal]]
-figure = "die_area_um2"
-min    = 44322.2
-max    = 44323.2
