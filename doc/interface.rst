@@ -180,6 +180,11 @@ OKAY. The responses are given in the following table.
        of section 4.2
    * - Any address while the fabric domain is in reset
      - two-cycle ERROR
+   * - Address phase with ``ahb_hready`` high in a wait state or in the
+       first cycle of an ERROR, which AHB-Lite does not allow
+     - ignored, with no access and no response of its own and
+       ``ahb_hrdata`` not loaded for it, and the access in progress completes
+       with its own address, write data and response
 
 A two-cycle ERROR drives ``ahb_hresp`` high with ``ahb_hreadyout`` low in its
 first cycle and high in its second. ``ahb_hrdata`` is loaded only when a read
