@@ -1598,6 +1598,110 @@ module corridor_tm_tb;
       check_status(0);
     end
     drain(2000);
+    address_phase_in_wait();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Address phases outside AHB-Lite
+  // --------------------------------------------------------------------------
+
+  task automatic drive_address(logic [15:0] address, bit write, logic [2:0] size);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  task automatic drive_idle();
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // Runs from a falling edge to the falling edge ahead of the rising edge that completes the data phase
+  task automatic wait_ready(output bit error, output logic [31:0] read_data);
+    int waits;
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge clk_fabric);
+      waits++;
+      if (waits > 2000) begin
+        fail("AHB access never completed");
+        finish_run();
+      end
+    end
+    error = ahb_hresp === 1'b1;
+    read_data = ahb_hrdata;
+  endtask
+
+  // A transfer presented with ahb_hready forced high for one cycle
+  task automatic present_ignored(logic [15:0] address, bit write, string where);
+    if (ahb_hreadyout !== 1'b0) fail($sformatf("no wait state %s", where));
+    drive_address(address, write, 3'd2);
+    force ahb_hready = 1'b1;
+    @(negedge clk_fabric);
+    release ahb_hready;
+    drive_idle();
+  endtask
+
+  // Each address phase below is presented with ahb_hready high while the
+  // slave holds ahb_hreadyout low, which AHB-Lite does not allow. The slave
+  // must ignore it and finish the access in progress unchanged.
+  task automatic address_phase_in_wait();
+    logic [15:0] target;
+    logic [15:0] ignored;
+    logic [31:0] data;
+    bit          error;
+    target = bearer_address(20, OFFSET_QUANTUM);
+    ignored = bearer_address(21, OFFSET_QUANTUM);
+    write_ok(ignored, 700);
+
+    // Core write behind a core read, which waits for the crossing to be idle
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [31:0] value;
+      value = 32'(1100 + trial);
+      @(negedge clk_fabric);
+      drive_address(ADDR_TICK_DIVIDER, 0, 3'd2);
+      @(negedge clk_fabric);
+      drive_address(target, 1, 3'd2);
+      wait_ready(error, data);
+      if (error || data !== 32'(model.tick_divider))
+        fail($sformatf("TICK_DIVIDER read ahead of a write answered %s with %0d", error ? "ERROR" : "OKAY", data));
+      @(negedge clk_fabric);
+      ahb_hwdata = value;
+      present_ignored(trial ? ADDR_ID : ignored, 1, "in a core write behind a core read");
+      wait_ready(error, data);
+      if (error) fail("core write with an ignored address phase answered ERROR");
+      @(negedge clk_fabric);
+      model.write_done(target, value);
+      read_ok(target, data);
+      read_ok(ignored, data);
+    end
+
+    // Single core read, with a fabric read and a core write ignored in its wait states
+    @(negedge clk_fabric);
+    drive_address(ADDR_TICK_DIVIDER, 0, 3'd2);
+    @(negedge clk_fabric);
+    ahb_hwdata = 32'd900;
+    present_ignored(ADDR_ID, 0, "in a core read");
+    present_ignored(ignored, 1, "in a core read");
+    wait_ready(error, data);
+    if (error || data !== 32'(model.tick_divider))
+      fail($sformatf("TICK_DIVIDER read with ignored address phases answered %s with %08h", error ? "ERROR" : "OKAY", data));
+    @(negedge clk_fabric);
+
+    // Core write ignored in the first cycle of an ERROR
+    @(negedge clk_fabric);
+    drive_address(target, 1, 3'd1);
+    @(negedge clk_fabric);
+    ahb_hwdata = 32'd901;
+    present_ignored(ignored, 1, "in an ERROR response");
+    wait_ready(error, data);
+    if (!error) fail("halfword write answered OKAY");
+    @(negedge clk_fabric);
+    read_ok(target, data);
+    read_ok(ignored, data);
+    read_ok(ADDR_ID, data);
   endtask
 
   // Core reset alone or with the fabric reset, with accesses in the first cycle after it
