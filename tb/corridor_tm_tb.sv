@@ -2002,6 +2002,7 @@ module corridor_tm_tb;
     longint cell_picks[2];
     real    share;
     longint disabled_delivered;
+    longint delivered_start[4];
     longint tolerance;
     longint total;
 
@@ -2049,15 +2050,35 @@ module corridor_tm_tb;
     wait_core(200);
     for (int s = 0; s < 2; s++) bytes_start[s] = model.rlc_bytes_slice[0][s];
     for (int c = 0; c < 2; c++) picks_start[c] = model.rlc_picks_cell[c];
+    for (int b = 10; b < 14; b++) delivered_start[b - 10] = model.rlc_bearer_count[b];
     wait_core(4000);
     for (int s = 0; s < 2; s++) slice_bytes[s] = model.rlc_bytes_slice[0][s] - bytes_start[s];
     for (int c = 0; c < 2; c++) cell_picks[c] = model.rlc_picks_cell[c] - picks_start[c];
     total = slice_bytes[0] + slice_bytes[1];
     share = real'(slice_bytes[0]) / real'(total);
-    tolerance = 2 * (3000 + (CREDIT_OVERRUN + 1) * 500);
     $display("FIGURE slice_share %.3f", share);
-    if (slice_bytes[0] * 4 - 3 * total > 4 * tolerance || 3 * total - slice_bytes[0] * 4 > 4 * tolerance)
-      fail($sformatf("slice bytes %0d and %0d, expected 3:1 within %0d bytes", slice_bytes[0], slice_bytes[1], tolerance));
+
+    // Each slice's bytes against its exact share, within its quantum and five of the run's descriptors
+    for (int s = 0; s < 2; s++) begin
+      longint quantum;
+      longint expected;
+      quantum = (s == 0) ? 3000 : 1000;
+      expected = total * quantum / 4000;
+      tolerance = quantum + CREDIT_OVERRUN * 500;
+      if (slice_bytes[s] - expected > tolerance || expected - slice_bytes[s] > tolerance)
+        fail($sformatf("slice %0d sent %0d of %0d bytes, expected %0d within %0d", s, slice_bytes[s], total, expected, tolerance));
+    end
+
+    // The two bearers of each slice have equal quanta
+    for (int s = 0; s < 2; s++) begin
+      longint sent[2];
+      for (int k = 0; k < 2; k++) sent[k] = 500 * (model.rlc_bearer_count[10 + 2 * s + k] - delivered_start[2 * s + k]);
+      tolerance = QUANTUM_RESET + CREDIT_OVERRUN * 500;
+      for (int k = 0; k < 2; k++) begin
+        if (2 * sent[k] - slice_bytes[s] > 2 * tolerance || slice_bytes[s] - 2 * sent[k] > 2 * tolerance)
+          fail($sformatf("bearer %0d sent %0d of its slice's %0d bytes, expected half within %0d", 10 + 2 * s + k, sent[k], slice_bytes[s], tolerance));
+      end
+    end
     if (cell_picks[0] - cell_picks[1] > 8 + (cell_picks[0] + cell_picks[1]) / 50 || cell_picks[1] - cell_picks[0] > 8 + (cell_picks[0] + cell_picks[1]) / 50)
       fail($sformatf("cells 0 and 1 got %0d and %0d picks, expected equal", cell_picks[0], cell_picks[1]));
     drain(4000);
