@@ -1012,6 +1012,7 @@ module corridor_tm_tb;
       "sched":        run_sched();
       "backpressure": run_backpressure();
       "parity":       run_parity();
+      "turns":        run_turns();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2360,6 +2361,172 @@ module corridor_tm_tb;
     if (probe_samples < 8) fail($sformatf("only %0d sweep samples", probe_samples));
     if (probe_excess_max > SWEEP_ROUND_LIMIT) fail($sformatf("expired head waited %0d cycles for the sweep", probe_excess_max));
     drain(8000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: turns of the sweep pointers and of bearers
+  // --------------------------------------------------------------------------
+
+  task automatic run_turns();
+    sweep_read_turns();
+    bearer_turns_after_enable();
+  endtask
+
+  // With every bearer empty, both sweep pointers visit one index a cycle from
+  // the cycle in which the tables finish their initialization, and keep in
+  // step. In one round bearer 501 (index 250 of pointer 1) holds an
+  // unexpired descriptor, so pointer 1 reads last and falls a few cycles
+  // behind. In the next round bearer 10 (index 5 of pointer 0) and bearer 7
+  // (index 3 of pointer 1) hold expired first descriptors, and four picks of
+  // first descriptors in bank 10, where bearer 10's lies, keep pointer 0
+  // waiting for the bank until pointer 1 reaches its own read. The read path
+  // must then go to pointer 0 first. The parities of the four picked bearers
+  // keep each pointer's head-table macro free in the cycle of its lookup, so
+  // that pointer 0 looks up first.
+  task automatic sweep_read_turns();
+    int     first_even = 10;
+    int     first_odd = 7;
+    int     reader = 501;
+    int     bank_readers[4] = '{26, 58, 42, 90};
+    longint round_start;
+    longint left_at[2];
+    write_ok(ADDR_TICK_DIVIDER, TICK_DIVIDER_MIN);
+    configure_bearer(first_even, 0, 0, 0, 10);
+    configure_bearer(first_odd, 0, 0, 0, 10);
+    configure_bearer(reader, 0, 0, 0, 4000);
+    foreach (bank_readers[k]) configure_bearer(bank_readers[k], 1, k, 0, 0);
+
+    // Each descriptor is enqueued just behind the pointer that visits it
+    round_start = core_release_cycle + READY_DELAY;
+    while (round_start < cycle + 40) round_start += BEARERS / 2;
+    begin
+      pdcp_item_t item;
+      item.length = 300;
+      item.bearer = first_odd;
+      item.at_cycle = round_start + 9;
+      pdcp_script.push_back(item);
+      item.bearer = first_even;
+      item.at_cycle = round_start + 11;
+      pdcp_script.push_back(item);
+      item.bearer = reader;
+      item.at_cycle = round_start + 14;
+      pdcp_script.push_back(item);
+      foreach (bank_readers[k]) begin
+        item.bearer = bank_readers[k];
+        item.at_cycle = round_start + 40 + 8 * k;
+        pdcp_script.push_back(item);
+      end
+    end
+
+    // A grant reaches the choice of cell two cycles after the port, so
+    // grants from the cycle after the round start place the four picks in
+    // stage 0 from its fifth cycle, around pointer 0's lookup of bearer 10
+    round_start += BEARERS / 2;
+    while (cycle <= round_start) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end
+    foreach (bank_readers[k]) grant_now(k, 300);
+    left_at[0] = -1;
+    left_at[1] = -1;
+    while ((left_at[0] < 0 || left_at[1] < 0) && cycle < round_start + BEARERS) begin
+      @(negedge clk_core);
+      if (left_at[0] < 0 && model.discard_bearer_count[first_even] > 0) left_at[0] = cycle;
+      if (left_at[1] < 0 && model.discard_bearer_count[first_odd] > 0) left_at[1] = cycle;
+    end
+    $display("first descriptors of bearers %0d and %0d discarded at cycles %0d and %0d of a round from %0d",
+             first_even, first_odd, left_at[0], left_at[1], round_start);
+    if (left_at[0] < 0 || left_at[1] < 0)
+      fail($sformatf("expired first descriptors of bearers %0d and %0d not discarded", first_even, first_odd));
+    else if (left_at[0] > left_at[1])
+      fail($sformatf("sweep read path went to pointer 1 twice in a row: bearer %0d discarded before bearer %0d", first_odd, first_even));
+
+    // The unexpired descriptor leaves on the RLC port, and every cell is left without credit
+    configure_bearer(reader, 1, 0, 0, 0);
+    grant_now(0, 300);
+    wait_held(reader, 0, 400, "last reader of the sweep");
+    foreach (bank_readers[k]) wait_held(bank_readers[k], 0, 100, "first descriptor in bank 10");
+  endtask
+
+  // A bearer enabled while its enqueues arrive every fourth cycle can be
+  // listed both by the write and by the notification of an enqueue that
+  // reaches the scheduler in the same cycle. It must still be listed once,
+  // so that the bearer behind it gets the next turn. The enqueues start one
+  // cycle later in each trial, to meet the write in every phase.
+  task automatic bearer_turns_after_enable();
+    int     enabled = 470;
+    int     behind = 471;
+    int     other = 472;
+    int     turn_cell = 5;
+    int     other_cell = 6;
+    int     slice = 1 % model.slices;
+    int     quantum = 4000;
+    int     length = 500;
+    int     backlog = 40;
+    longint tolerance;
+    longint lead_max;
+
+    // Share bound of the specification, with the run's length
+    tolerance = quantum + CREDIT_OVERRUN * length;
+    configure_bearer(enabled, 1, turn_cell, slice, 0);
+    configure_bearer(behind, 1, turn_cell, slice, 0);
+    configure_bearer(other, 1, other_cell, 0, 0);
+    write_ok(bearer_address(enabled, OFFSET_QUANTUM), quantum);
+    write_ok(bearer_address(behind, OFFSET_QUANTUM), quantum);
+
+    // One descriptor each, so that both deficits start the trials at one quantum
+    enqueue_now(enabled, length);
+    enqueue_now(behind, length);
+    grant_now(turn_cell, 2 * length);
+    wait_held(enabled, 0, 200, "first descriptor");
+    wait_held(behind, 0, 200, "first descriptor");
+    configure_bearer(enabled, 0, turn_cell, slice, 0);
+
+    lead_max = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      longint base;
+      longint start[2];
+      longint lead;
+      int     waited;
+
+      // Enqueues every fourth cycle, the enabling write among them, no credit
+      base = cycle + 10 + trial;
+      for (int i = 0; i < backlog; i++) begin
+        pdcp_item_t item;
+        item.bearer = enabled;
+        item.length = length;
+        item.at_cycle = base + 4 * i;
+        pdcp_script.push_back(item);
+      end
+      while (cycle < base + 20) @(negedge clk_core);
+      configure_bearer(enabled, 1, turn_cell, slice, 0);
+      wait_held(enabled, backlog, 4 * backlog + 100, "bearer enabled among its enqueues");
+      for (int i = 0; i < backlog; i++) enqueue_now(behind, length);
+      for (int i = 0; i < 2 * backlog; i++) enqueue_now(other, length);
+      wait_held(other, 2 * backlog, 400, "bearer of the second cell");
+
+      // Byte lead of either bearer while both are backlogged
+      start[0] = model.rlc_bearer_count[enabled];
+      start[1] = model.rlc_bearer_count[behind];
+      grant_now(turn_cell, 2 * backlog * length);
+      grant_now(other_cell, 2 * backlog * length);
+      waited = 0;
+      while (model.occupancy(enabled) > 0 && model.occupancy(behind) > 0 && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+        lead = longint'(length) * ((model.rlc_bearer_count[enabled] - start[0]) - (model.rlc_bearer_count[behind] - start[1]));
+        if (lead < 0) lead = -lead;
+        if (lead > lead_max) lead_max = lead;
+      end
+      wait_held(enabled, 0, 1000, "bearer enabled among its enqueues");
+      wait_held(behind, 0, 1000, "bearer listed behind");
+      wait_held(other, 0, 1000, "bearer of the second cell");
+      configure_bearer(enabled, 0, turn_cell, slice, 0);
+    end
+    $display("bearers of one slice with quanta of %0d bytes: largest byte lead %0d, bound %0d", quantum, lead_max, tolerance);
+    if (lead_max > tolerance)
+      fail($sformatf("one of two backlogged bearers with equal quanta led by %0d bytes, bound %0d", lead_max, tolerance));
+    drain(2000);
   endtask
 
 endmodule
