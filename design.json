@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=sched",
       "+test=backpressure",
-      "+test=parity"
+      "+test=parity",
+      "+test=turns"
     ],
     "timescale": "1ns/1ps"
   },
