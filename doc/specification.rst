@@ -597,10 +597,13 @@ credit of one byte before the first charge arrives.
 
 The sweep has two bearer pointers, one for each ``head_table`` macro. Pointer
 ``p`` visits the 256 bearers of parity ``p`` in increasing bearer number and
-wraps, and it uses only ``head_table`` macro ``p``. The two pointers work
-independently. When both need the timer table's read port or the sweep's bank
-read path in one cycle, they take turns. Disabled bearers are swept like any
-other. A visit goes through the steps in the following table.
+wraps, and it uses only ``head_table`` macro ``p``. Both pointers start at
+their lowest bearer in the cycle in which ``init_done`` rises (section 3.5),
+and then work independently. When both need the timer table's read port or the
+sweep's bank read path in one cycle, a pointer that has waited 32 cycles
+(below) goes first, pointer 0 if both have, and otherwise the pointer that did
+not use it last. Disabled bearers are swept like any other. A visit goes
+through the steps in the following table.
 
 ======  ======  ==========================================================
 Step    Cycles  Action
@@ -1307,3 +1310,86 @@ Model      Settings                         States     Time   Result
 Handshake  full state space, liveness       2,217,280  89 s   no error found
 Queue      bounded to 18 cycles from reset  3,443,325  169 s  no error found
 =========  ===============================  =========  =====  ==============
+
+16 Verification
+===============
+
+16.1 Testbench
+--------------
+
+The top-level testbench drives and observes only the ports. Its reference
+model judges every transfer, register access and response, and its runs are
+the covers of the Corridor-TM Design Review. ``test=sched`` measures the
+bytes of two slices with quanta of 3,000 and 1,000 bytes, and of the two
+bearers of equal quantum in each, and holds each to its exact share within
+its quantum and five of the run's descriptors (section 6.5). Two runs also
+check orders and answers that the ports show only in a case set up for them.
+
+``test=config`` presents address phases with ``ahb_hready`` held high while the
+slave holds ``ahb_hreadyout`` low, in a core write that waits behind a core
+read, in a core read and in the first cycle of an ERROR. It checks the answer
+given in the Corridor-TM Interface, section 2.6, and that neither register
+involved changes other than by the access in progress.
+
+``test=turns`` starts from the core reset at the beginning of the run, while
+every bearer is empty and both sweep pointers still keep in step. Bearer 501
+makes pointer 1 the last to read, and four picks of descriptors in bank 10 then
+hold pointer 0 at its read of bearer 10 until pointer 1 reaches its read of
+bearer 7. The run checks that the read path goes to pointer 0 first (section
+7.1). It then enables a bearer eight times while its enqueues arrive every
+fourth cycle, so that the write and an enqueue notification can reach the
+scheduler together. The bearer must be listed once, so a second bearer of
+the same slice and quantum, backlogged behind it, must get the next turn, and
+neither may lead the other by more than one quantum and five of the run's
+descriptors (section 6.5).
+
+16.2 Mutants that no run catches
+--------------------------------
+
+The sign-off mutant check changes one bit of an operator, condition, constant
+or register of the RTL and repeats every run on each mutant. The mutants in
+the following table survive every run. Each changes only an order that this
+specification leaves free, or moves an internal step by one cycle that no port
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Place
+     - Change
+     - Reason
+   * - ``rtl/scheduler.sv``, line 850, ``u_scheduler.mapped_list`` of bearer
+       405
+     - After a core reset the mapping copy of bearer 405 holds list 4 (cell 1,
+       slice 0) in place of list 0.
+     - The copy is read with its reset value only by the first
+       ``BEARER_CONFIG`` write of the bearer after the reset, and the bearer
+       is then on no list, because no earlier write enabled it (section 6.4).
+       That write keeps pops off the bearer's old list for one cycle. The
+       mutant holds back a pop of list 4 in place of list 0 in that cycle,
+       which can move the removal of an empty or stale head from one of those
+       lists, and so the order of removals from different lists. Sections
+       5.4 and 6.4 give neither the cycle of a removal nor that order, and
+       the ports show them only through the timing of later picks.
+   * - ``rtl/entry_allocator.sv``, line 73, ``u_store.u_allocator.first_candidate``
+     - The search for the next bank after the last candidate skips bank 3
+       unless it wraps.
+     - The bank of an entry never shows at the ports. The rotation of
+       section 4.1 serves the rates of section 10.1 and the capacity of
+       section 4, and with the mutant every run still measures them, with
+       enqueue and dequeue rates of 1.000 in ``test=workload`` and in the bank
+       pattern of ``test=store``.
+   * - ``rtl/discard_sweep.sv``, line 204, ``u_sweep.read_turn``
+     - A core reset leaves the read turn of the sweep as it was.
+     - Which pointer the read path serves first after a core reset is left
+       free. From the first sweep read on the turn follows the rule of
+       section 7.1 again.
+   * - ``rtl/discard_sweep.sv``, line 217, ``u_sweep.drop_owner_last``
+     - After a drop request is taken, pointer 0 has the next one in place of
+       the other pointer.
+     - The order in which the scheduler takes drop requests that both
+       pointers raise in the same cycle is left free. A request that waits is
+       never passed over, and a pointer whose request was taken raises none
+       until its drop pass has finished, so the mutant changes only that
+       order.
