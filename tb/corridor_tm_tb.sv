@@ -2451,14 +2451,18 @@ module corridor_tm_tb;
   // A bearer enabled while its enqueues arrive every fourth cycle can be
   // listed both by the write and by the notification of an enqueue that
   // reaches the scheduler in the same cycle. It must still be listed once,
-  // so that the bearer behind it gets the next turn. The enqueues start one
-  // cycle later in each trial, to meet the write in every phase.
+  // so that the bearer behind it gets the next turn. Enqueues to two more
+  // bearers of the same parity fill two of the other three cycles, so that
+  // the write finds its table port free only in the cycle that leads to
+  // that meeting.
   task automatic bearer_turns_after_enable();
     int     enabled = 470;
     int     behind = 471;
     int     other = 472;
+    int     fillers[2] = '{474, 473};
     int     turn_cell = 5;
     int     other_cell = 6;
+    int     filler_cell = 7;
     int     slice = 1 % model.slices;
     int     quantum = 4000;
     int     length = 500;
@@ -2471,6 +2475,7 @@ module corridor_tm_tb;
     configure_bearer(enabled, 1, turn_cell, slice, 0);
     configure_bearer(behind, 1, turn_cell, slice, 0);
     configure_bearer(other, 1, other_cell, 0, 0);
+    foreach (fillers[k]) configure_bearer(fillers[k], 1, filler_cell, 0, 0);
     write_ok(bearer_address(enabled, OFFSET_QUANTUM), quantum);
     write_ok(bearer_address(behind, OFFSET_QUANTUM), quantum);
 
@@ -2483,20 +2488,25 @@ module corridor_tm_tb;
     configure_bearer(enabled, 0, turn_cell, slice, 0);
 
     lead_max = 0;
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       longint base;
       longint start[2];
       longint lead;
       int     waited;
 
       // Enqueues every fourth cycle, the enabling write among them, no credit
-      base = cycle + 10 + trial;
+      base = cycle + 10;
       for (int i = 0; i < backlog; i++) begin
         pdcp_item_t item;
-        item.bearer = enabled;
         item.length = length;
+        item.bearer = enabled;
         item.at_cycle = base + 4 * i;
         pdcp_script.push_back(item);
+        foreach (fillers[k]) begin
+          item.bearer = fillers[k];
+          item.at_cycle = base + 4 * i + 2 + k;
+          pdcp_script.push_back(item);
+        end
       end
       while (cycle < base + 20) @(negedge clk_core);
       configure_bearer(enabled, 1, turn_cell, slice, 0);
@@ -2510,6 +2520,7 @@ module corridor_tm_tb;
       start[1] = model.rlc_bearer_count[behind];
       grant_now(turn_cell, 2 * backlog * length);
       grant_now(other_cell, 2 * backlog * length);
+      grant_now(filler_cell, 2 * backlog * length);
       waited = 0;
       while (model.occupancy(enabled) > 0 && model.occupancy(behind) > 0 && waited < 2000) begin
         @(negedge clk_core);
@@ -2521,6 +2532,7 @@ module corridor_tm_tb;
       wait_held(enabled, 0, 1000, "bearer enabled among its enqueues");
       wait_held(behind, 0, 1000, "bearer listed behind");
       wait_held(other, 0, 1000, "bearer of the second cell");
+      foreach (fillers[k]) wait_held(fillers[k], 0, 1000, "bearer of the same parity");
       configure_bearer(enabled, 0, turn_cell, slice, 0);
     end
     $display("bearers of one slice with quanta of %0d bytes: largest byte lead %0d, bound %0d", quantum, lead_max, tolerance);
