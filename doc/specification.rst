@@ -1336,9 +1336,11 @@ every bearer is empty and both sweep pointers still keep in step. Bearer 501
 makes pointer 1 the last to read, and four picks of descriptors in bank 10 then
 hold pointer 0 at its read of bearer 10 until pointer 1 reaches its read of
 bearer 7. The run checks that the read path goes to pointer 0 first (section
-7.1). It then enables a bearer eight times while its enqueues arrive every
-fourth cycle, so that the write and an enqueue notification can reach the
-scheduler together. The bearer must be listed once, so a second bearer of
+7.1). It then enables a bearer four times while its enqueues arrive every
+fourth cycle and those of two bearers of the same parity fill two of the
+other cycles. The write then finds its table port free only in the cycle that
+brings it to the scheduler together with an enqueue notification of the
+bearer (section 8.3). The bearer must be listed once, so a second bearer of
 the same slice and quantum, backlogged behind it, must get the next turn, and
 neither may lead the other by more than one quantum and five of the run's
 descriptors (section 6.5).
