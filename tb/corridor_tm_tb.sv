@@ -1012,6 +1012,7 @@ module corridor_tm_tb;
       "sched":        run_sched();
       "backpressure": run_backpressure();
       "parity":       run_parity();
+      "turns":        run_turns();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1598,6 +1599,110 @@ module corridor_tm_tb;
       check_status(0);
     end
     drain(2000);
+    address_phase_in_wait();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Address phases outside AHB-Lite
+  // --------------------------------------------------------------------------
+
+  task automatic drive_address(logic [15:0] address, bit write, logic [2:0] size);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  task automatic drive_idle();
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // Runs from a falling edge to the falling edge ahead of the rising edge that completes the data phase
+  task automatic wait_ready(output bit error, output logic [31:0] read_data);
+    int waits;
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge clk_fabric);
+      waits++;
+      if (waits > 2000) begin
+        fail("AHB access never completed");
+        finish_run();
+      end
+    end
+    error = ahb_hresp === 1'b1;
+    read_data = ahb_hrdata;
+  endtask
+
+  // A transfer presented with ahb_hready forced high for one cycle
+  task automatic present_ignored(logic [15:0] address, bit write, string where);
+    if (ahb_hreadyout !== 1'b0) fail($sformatf("no wait state %s", where));
+    drive_address(address, write, 3'd2);
+    force ahb_hready = 1'b1;
+    @(negedge clk_fabric);
+    release ahb_hready;
+    drive_idle();
+  endtask
+
+  // Each address phase below is presented with ahb_hready high while the
+  // slave holds ahb_hreadyout low, which AHB-Lite does not allow. The slave
+  // must ignore it and finish the access in progress unchanged.
+  task automatic address_phase_in_wait();
+    logic [15:0] target;
+    logic [15:0] ignored;
+    logic [31:0] data;
+    bit          error;
+    target = bearer_address(20, OFFSET_QUANTUM);
+    ignored = bearer_address(21, OFFSET_QUANTUM);
+    write_ok(ignored, 700);
+
+    // Core write behind a core read, which waits for the crossing to be idle
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [31:0] value;
+      value = 32'(1100 + trial);
+      @(negedge clk_fabric);
+      drive_address(ADDR_TICK_DIVIDER, 0, 3'd2);
+      @(negedge clk_fabric);
+      drive_address(target, 1, 3'd2);
+      wait_ready(error, data);
+      if (error || data !== 32'(model.tick_divider))
+        fail($sformatf("TICK_DIVIDER read ahead of a write answered %s with %0d", error ? "ERROR" : "OKAY", data));
+      @(negedge clk_fabric);
+      ahb_hwdata = value;
+      present_ignored(trial ? ADDR_ID : ignored, 1, "in a core write behind a core read");
+      wait_ready(error, data);
+      if (error) fail("core write with an ignored address phase answered ERROR");
+      @(negedge clk_fabric);
+      model.write_done(target, value);
+      read_ok(target, data);
+      read_ok(ignored, data);
+    end
+
+    // Single core read, with a fabric read and a core write ignored in its wait states
+    @(negedge clk_fabric);
+    drive_address(ADDR_TICK_DIVIDER, 0, 3'd2);
+    @(negedge clk_fabric);
+    ahb_hwdata = 32'd900;
+    present_ignored(ADDR_ID, 0, "in a core read");
+    present_ignored(ignored, 1, "in a core read");
+    wait_ready(error, data);
+    if (error || data !== 32'(model.tick_divider))
+      fail($sformatf("TICK_DIVIDER read with ignored address phases answered %s with %08h", error ? "ERROR" : "OKAY", data));
+    @(negedge clk_fabric);
+
+    // Core write ignored in the first cycle of an ERROR
+    @(negedge clk_fabric);
+    drive_address(target, 1, 3'd1);
+    @(negedge clk_fabric);
+    ahb_hwdata = 32'd901;
+    present_ignored(ignored, 1, "in an ERROR response");
+    wait_ready(error, data);
+    if (!error) fail("halfword write answered OKAY");
+    @(negedge clk_fabric);
+    read_ok(target, data);
+    read_ok(ignored, data);
+    read_ok(ADDR_ID, data);
   endtask
 
   // Core reset alone or with the fabric reset, with accesses in the first cycle after it
@@ -1898,6 +2003,7 @@ module corridor_tm_tb;
     longint cell_picks[2];
     real    share;
     longint disabled_delivered;
+    longint delivered_start[4];
     longint tolerance;
     longint total;
 
@@ -1945,15 +2051,35 @@ module corridor_tm_tb;
     wait_core(200);
     for (int s = 0; s < 2; s++) bytes_start[s] = model.rlc_bytes_slice[0][s];
     for (int c = 0; c < 2; c++) picks_start[c] = model.rlc_picks_cell[c];
+    for (int b = 10; b < 14; b++) delivered_start[b - 10] = model.rlc_bearer_count[b];
     wait_core(4000);
     for (int s = 0; s < 2; s++) slice_bytes[s] = model.rlc_bytes_slice[0][s] - bytes_start[s];
     for (int c = 0; c < 2; c++) cell_picks[c] = model.rlc_picks_cell[c] - picks_start[c];
     total = slice_bytes[0] + slice_bytes[1];
     share = real'(slice_bytes[0]) / real'(total);
-    tolerance = 2 * (3000 + (CREDIT_OVERRUN + 1) * 500);
     $display("FIGURE slice_share %.3f", share);
-    if (slice_bytes[0] * 4 - 3 * total > 4 * tolerance || 3 * total - slice_bytes[0] * 4 > 4 * tolerance)
-      fail($sformatf("slice bytes %0d and %0d, expected 3:1 within %0d bytes", slice_bytes[0], slice_bytes[1], tolerance));
+
+    // Each slice's bytes against its exact share, within its quantum and five of the run's descriptors
+    for (int s = 0; s < 2; s++) begin
+      longint quantum;
+      longint expected;
+      quantum = (s == 0) ? 3000 : 1000;
+      expected = total * quantum / 4000;
+      tolerance = quantum + CREDIT_OVERRUN * 500;
+      if (slice_bytes[s] - expected > tolerance || expected - slice_bytes[s] > tolerance)
+        fail($sformatf("slice %0d sent %0d of %0d bytes, expected %0d within %0d", s, slice_bytes[s], total, expected, tolerance));
+    end
+
+    // The two bearers of each slice have equal quanta
+    for (int s = 0; s < 2; s++) begin
+      longint sent[2];
+      for (int k = 0; k < 2; k++) sent[k] = 500 * (model.rlc_bearer_count[10 + 2 * s + k] - delivered_start[2 * s + k]);
+      tolerance = QUANTUM_RESET + CREDIT_OVERRUN * 500;
+      for (int k = 0; k < 2; k++) begin
+        if (2 * sent[k] - slice_bytes[s] > 2 * tolerance || slice_bytes[s] - 2 * sent[k] > 2 * tolerance)
+          fail($sformatf("bearer %0d sent %0d of its slice's %0d bytes, expected half within %0d", 10 + 2 * s + k, sent[k], slice_bytes[s], tolerance));
+      end
+    end
     if (cell_picks[0] - cell_picks[1] > 8 + (cell_picks[0] + cell_picks[1]) / 50 || cell_picks[1] - cell_picks[0] > 8 + (cell_picks[0] + cell_picks[1]) / 50)
       fail($sformatf("cells 0 and 1 got %0d and %0d picks, expected equal", cell_picks[0], cell_picks[1]));
     drain(4000);
@@ -2235,6 +2361,184 @@ module corridor_tm_tb;
     if (probe_samples < 8) fail($sformatf("only %0d sweep samples", probe_samples));
     if (probe_excess_max > SWEEP_ROUND_LIMIT) fail($sformatf("expired head waited %0d cycles for the sweep", probe_excess_max));
     drain(8000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: turns of the sweep pointers and of bearers
+  // --------------------------------------------------------------------------
+
+  task automatic run_turns();
+    sweep_read_turns();
+    bearer_turns_after_enable();
+  endtask
+
+  // With every bearer empty, both sweep pointers visit one index a cycle from
+  // the cycle in which the tables finish their initialization, and keep in
+  // step. In one round bearer 501 (index 250 of pointer 1) holds an
+  // unexpired descriptor, so pointer 1 reads last and falls a few cycles
+  // behind. In the next round bearer 10 (index 5 of pointer 0) and bearer 7
+  // (index 3 of pointer 1) hold expired first descriptors, and four picks of
+  // first descriptors in bank 10, where bearer 10's lies, keep pointer 0
+  // waiting for the bank until pointer 1 reaches its own read. The read path
+  // must then go to pointer 0 first. The parities of the four picked bearers
+  // keep each pointer's head-table macro free in the cycle of its lookup, so
+  // that pointer 0 looks up first.
+  task automatic sweep_read_turns();
+    int     first_even = 10;
+    int     first_odd = 7;
+    int     reader = 501;
+    int     bank_readers[4] = '{26, 58, 42, 90};
+    longint round_start;
+    longint left_at[2];
+    write_ok(ADDR_TICK_DIVIDER, TICK_DIVIDER_MIN);
+    configure_bearer(first_even, 0, 0, 0, 10);
+    configure_bearer(first_odd, 0, 0, 0, 10);
+    configure_bearer(reader, 0, 0, 0, 4000);
+    foreach (bank_readers[k]) configure_bearer(bank_readers[k], 1, k, 0, 0);
+
+    // Each descriptor is enqueued just behind the pointer that visits it
+    round_start = core_release_cycle + READY_DELAY;
+    while (round_start < cycle + 40) round_start += BEARERS / 2;
+    begin
+      pdcp_item_t item;
+      item.length = 300;
+      item.bearer = first_odd;
+      item.at_cycle = round_start + 9;
+      pdcp_script.push_back(item);
+      item.bearer = first_even;
+      item.at_cycle = round_start + 11;
+      pdcp_script.push_back(item);
+      item.bearer = reader;
+      item.at_cycle = round_start + 14;
+      pdcp_script.push_back(item);
+      foreach (bank_readers[k]) begin
+        item.bearer = bank_readers[k];
+        item.at_cycle = round_start + 40 + 8 * k;
+        pdcp_script.push_back(item);
+      end
+    end
+
+    // A grant reaches the choice of cell two cycles after the port, so
+    // grants from the cycle after the round start place the four picks in
+    // stage 0 from its fifth cycle, around pointer 0's lookup of bearer 10
+    round_start += BEARERS / 2;
+    while (cycle <= round_start) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end
+    foreach (bank_readers[k]) grant_now(k, 300);
+    left_at[0] = -1;
+    left_at[1] = -1;
+    while ((left_at[0] < 0 || left_at[1] < 0) && cycle < round_start + BEARERS) begin
+      @(negedge clk_core);
+      if (left_at[0] < 0 && model.discard_bearer_count[first_even] > 0) left_at[0] = cycle;
+      if (left_at[1] < 0 && model.discard_bearer_count[first_odd] > 0) left_at[1] = cycle;
+    end
+    $display("first descriptors of bearers %0d and %0d discarded at cycles %0d and %0d of a round from %0d",
+             first_even, first_odd, left_at[0], left_at[1], round_start);
+    if (left_at[0] < 0 || left_at[1] < 0)
+      fail($sformatf("expired first descriptors of bearers %0d and %0d not discarded", first_even, first_odd));
+    else if (left_at[0] > left_at[1])
+      fail($sformatf("sweep read path went to pointer 1 twice in a row: bearer %0d discarded before bearer %0d", first_odd, first_even));
+
+    // The unexpired descriptor leaves on the RLC port, and every cell is left without credit
+    configure_bearer(reader, 1, 0, 0, 0);
+    grant_now(0, 300);
+    wait_held(reader, 0, 400, "last reader of the sweep");
+    foreach (bank_readers[k]) wait_held(bank_readers[k], 0, 100, "first descriptor in bank 10");
+  endtask
+
+  // A bearer enabled while its enqueues arrive every fourth cycle can be
+  // listed both by the write and by the notification of an enqueue that
+  // reaches the scheduler in the same cycle. It must still be listed once,
+  // so that the bearer behind it gets the next turn. Enqueues to two more
+  // bearers of the same parity fill two of the other three cycles, so that
+  // the write finds its table port free only in the cycle that leads to
+  // that meeting.
+  task automatic bearer_turns_after_enable();
+    int     enabled = 470;
+    int     behind = 471;
+    int     other = 472;
+    int     fillers[2] = '{474, 473};
+    int     turn_cell = 5;
+    int     other_cell = 6;
+    int     filler_cell = 7;
+    int     slice = 1 % model.slices;
+    int     quantum = 4000;
+    int     length = 500;
+    int     backlog = 40;
+    longint tolerance;
+    longint lead_max;
+
+    // Share bound of the specification, with the run's length
+    tolerance = quantum + CREDIT_OVERRUN * length;
+    configure_bearer(enabled, 1, turn_cell, slice, 0);
+    configure_bearer(behind, 1, turn_cell, slice, 0);
+    configure_bearer(other, 1, other_cell, 0, 0);
+    foreach (fillers[k]) configure_bearer(fillers[k], 1, filler_cell, 0, 0);
+    write_ok(bearer_address(enabled, OFFSET_QUANTUM), quantum);
+    write_ok(bearer_address(behind, OFFSET_QUANTUM), quantum);
+
+    // One descriptor each, so that both deficits start the trials at one quantum
+    enqueue_now(enabled, length);
+    enqueue_now(behind, length);
+    grant_now(turn_cell, 2 * length);
+    wait_held(enabled, 0, 200, "first descriptor");
+    wait_held(behind, 0, 200, "first descriptor");
+    configure_bearer(enabled, 0, turn_cell, slice, 0);
+
+    lead_max = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      longint base;
+      longint start[2];
+      longint lead;
+      int     waited;
+
+      // Enqueues every fourth cycle, the enabling write among them, no credit
+      base = cycle + 10;
+      for (int i = 0; i < backlog; i++) begin
+        pdcp_item_t item;
+        item.length = length;
+        item.bearer = enabled;
+        item.at_cycle = base + 4 * i;
+        pdcp_script.push_back(item);
+        foreach (fillers[k]) begin
+          item.bearer = fillers[k];
+          item.at_cycle = base + 4 * i + 2 + k;
+          pdcp_script.push_back(item);
+        end
+      end
+      while (cycle < base + 20) @(negedge clk_core);
+      configure_bearer(enabled, 1, turn_cell, slice, 0);
+      wait_held(enabled, backlog, 4 * backlog + 100, "bearer enabled among its enqueues");
+      for (int i = 0; i < backlog; i++) enqueue_now(behind, length);
+      for (int i = 0; i < 2 * backlog; i++) enqueue_now(other, length);
+      wait_held(other, 2 * backlog, 400, "bearer of the second cell");
+
+      // Byte lead of either bearer while both are backlogged
+      start[0] = model.rlc_bearer_count[enabled];
+      start[1] = model.rlc_bearer_count[behind];
+      grant_now(turn_cell, 2 * backlog * length);
+      grant_now(other_cell, 2 * backlog * length);
+      grant_now(filler_cell, 2 * backlog * length);
+      waited = 0;
+      while (model.occupancy(enabled) > 0 && model.occupancy(behind) > 0 && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+        lead = longint'(length) * ((model.rlc_bearer_count[enabled] - start[0]) - (model.rlc_bearer_count[behind] - start[1]));
+        if (lead < 0) lead = -lead;
+        if (lead > lead_max) lead_max = lead;
+      end
+      wait_held(enabled, 0, 1000, "bearer enabled among its enqueues");
+      wait_held(behind, 0, 1000, "bearer listed behind");
+      wait_held(other, 0, 1000, "bearer of the second cell");
+      foreach (fillers[k]) wait_held(fillers[k], 0, 1000, "bearer of the same parity");
+      configure_bearer(enabled, 0, turn_cell, slice, 0);
+    end
+    $display("bearers of one slice with quanta of %0d bytes: largest byte lead %0d, bound %0d", quantum, lead_max, tolerance);
+    if (lead_max > tolerance)
+      fail($sformatf("one of two backlogged bearers with equal quanta led by %0d bytes, bound %0d", lead_max, tolerance));
+    drain(2000);
   endtask
 
 endmodule
