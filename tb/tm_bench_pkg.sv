@@ -455,4 +455,84 @@ package tm_bench_pkg;
     if (probe_errors <= 20) $display("ERROR: %s (at %0.3f ns)", text, $realtime);
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Stimulus streams
+  // --------------------------------------------------------------------------
+
+  // A stream is drawn by one process only, because the order in which two
+  // processes draw within one time step is up to the simulator.
+  typedef enum int {
+    STREAM_PDCP,
+    STREAM_RLC,
+    STREAM_DISCARD,
+    STREAM_GRANT,
+    STREAM_AHB,
+    STREAM_CORE_RESET,
+    STREAM_FABRIC_RESET,
+    STREAM_SWEEP,
+    STREAMS
+  } stream_t;
+
+  bit [63:0]   stream_state[STREAMS];
+  bit [63:0]   stream_digest[STREAMS];
+  int unsigned stream_draws[STREAMS];
+
+  function automatic bit [63:0] splitmix64(bit [63:0] value);
+    value = value + 64'h9E37_79B9_7F4A_7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic void seed_streams(int unsigned seed);
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_state[s] = splitmix64({32'(seed), 32'h5EED_0000 + 32'(s)});
+      if (stream_state[s] == 0) stream_state[s] = 64'h1;
+      stream_digest[s] = 64'hCBF2_9CE4_8422_2325;
+      stream_draws[s] = 0;
+    end
+  endfunction
+
+  // Xorshift64* step, then a value below range; the digest is FNV-1a over the values
+  function automatic int unsigned draw(stream_t stream, int unsigned range);
+    bit [63:0]   state;
+    int unsigned value;
+    state = stream_state[stream];
+    state = state ^ (state >> 12);
+    state = state ^ (state << 25);
+    state = state ^ (state >> 27);
+    stream_state[stream] = state;
+    state = state * 64'h2545_F491_4F6C_DD1D;
+    value = state[63:32] % range;
+    stream_digest[stream] = (stream_digest[stream] ^ 64'(value)) * 64'h0000_0100_0000_01B3;
+    stream_draws[stream]++;
+    return value;
+  endfunction
+
+  function automatic bit draw_percent(stream_t stream, int percent);
+    return int'(draw(stream, 100)) < percent;
+  endfunction
+
+  function automatic string stream_name(int stream);
+    case (stream)
+      STREAM_PDCP:         return "pdcp";
+      STREAM_RLC:          return "rlc";
+      STREAM_DISCARD:      return "discard";
+      STREAM_GRANT:        return "grant";
+      STREAM_AHB:          return "ahb";
+      STREAM_CORE_RESET:   return "core_reset";
+      STREAM_FABRIC_RESET: return "fabric_reset";
+      default:             return "sweep";
+    endcase
+  endfunction
+
+  function automatic string stream_report();
+    string text;
+    text = "";
+    for (int s = 0; s < STREAMS; s++) begin
+      text = {text, $sformatf(" %s=%08h/%0d", stream_name(s), stream_digest[s][63:32] ^ stream_digest[s][31:0], stream_draws[s])};
+    end
+    return text;
+  endfunction
+
 endpackage
