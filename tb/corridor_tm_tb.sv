@@ -150,6 +150,7 @@ module corridor_tm_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.2269;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_streams(seed);
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
@@ -312,7 +313,7 @@ module corridor_tm_tb;
   int          traffic_alternate = 0;
 
   function automatic int random_length();
-    return length_min + int'($urandom % (length_max - length_min + 1));
+    return length_min + int'(draw(STREAM_PDCP, length_max - length_min + 1));
   endfunction
 
   function automatic int traffic_pick();
@@ -324,7 +325,7 @@ module corridor_tm_tb;
       return best;
     end
     for (int i = 0; i < 4; i++) begin
-      candidate = traffic_bearers[$urandom % traffic_bearers.size()];
+      candidate = traffic_bearers[draw(STREAM_PDCP, traffic_bearers.size())];
       if (best < 0 || model.occupancy(candidate) < model.occupancy(best)) best = candidate;
     end
     if (model.occupancy(best) >= traffic_cap) return -1;
@@ -350,7 +351,7 @@ module corridor_tm_tb;
         bearer = item.bearer;
         pdcp_length = 14'(item.length);
       end
-      else if (traffic_on && traffic_bearers.size() > 0 && int'($urandom % 100) < traffic_percent) begin
+      else if (traffic_on && traffic_bearers.size() > 0 && draw_percent(STREAM_PDCP, traffic_percent)) begin
         bearer = traffic_pick();
         pdcp_length = 14'(random_length());
       end
@@ -376,12 +377,12 @@ module corridor_tm_tb;
     case (rlc_mode)
       0:       rlc_ready <= 0;
       1:       rlc_ready <= 1;
-      default: rlc_ready <= int'($urandom % 100) < rlc_percent;
+      default: rlc_ready <= draw_percent(STREAM_RLC, rlc_percent);
     endcase
     case (discard_mode)
       0:       discard_ready <= 0;
       1:       discard_ready <= 1;
-      default: discard_ready <= int'($urandom % 100) < discard_percent;
+      default: discard_ready <= draw_percent(STREAM_DISCARD, discard_percent);
     endcase
   end
 
@@ -412,7 +413,7 @@ module corridor_tm_tb;
     end
     else if (rst_core_n && !quiet_window && grant_cells != 0) begin
       grant_turn = (grant_turn + 1) % CELLS;
-      if (grant_cells[grant_turn] && (grant_random == 0 || int'($urandom % 100) < grant_random)) begin
+      if (grant_cells[grant_turn] && (grant_random == 0 || draw_percent(STREAM_GRANT, grant_random))) begin
         longint room;
         room = grant_target - model.credit[grant_turn];
         if (room > 4096) begin
@@ -753,18 +754,18 @@ module corridor_tm_tb;
 
   // Assert at a random point inside the cycle
   task automatic core_reset_pulse(int cycles);
-    #(period_ns * real'($urandom % 1000) / 1000.0);
+    #(period_ns * real'(draw(STREAM_CORE_RESET, 1000)) / 1000.0);
     rst_core_n = 0;
     repeat (cycles) @(posedge clk_core);
-    #(period_ns * real'($urandom % 1000) / 1000.0);
+    #(period_ns * real'(draw(STREAM_CORE_RESET, 1000)) / 1000.0);
     rst_core_n = 1;
   endtask
 
   task automatic fabric_reset_pulse(int cycles);
-    #(FABRIC_PERIOD_NS * real'($urandom % 1000) / 1000.0);
+    #(FABRIC_PERIOD_NS * real'(draw(STREAM_FABRIC_RESET, 1000)) / 1000.0);
     rst_fabric_n = 0;
     repeat (cycles) @(posedge clk_fabric);
-    #(FABRIC_PERIOD_NS * real'($urandom % 1000) / 1000.0);
+    #(FABRIC_PERIOD_NS * real'(draw(STREAM_FABRIC_RESET, 1000)) / 1000.0);
     rst_fabric_n = 1;
   endtask
 
@@ -921,7 +922,7 @@ module corridor_tm_tb;
           last_count[bearer] = int'(model.discard_bearer_count[bearer]);
           enqueued_at[bearer] = -1;
         end
-        if (model.occupancy(bearer) == 0 && enqueued_at[bearer] < 0 && pdcp_script.size() == 0 && ($urandom % 8) == 0) begin
+        if (model.occupancy(bearer) == 0 && enqueued_at[bearer] < 0 && pdcp_script.size() == 0 && draw(STREAM_SWEEP, 8) == 0) begin
           enqueue_now(bearer, 100);
           enqueued_at[bearer] = cycle + 2;
         end
@@ -978,6 +979,7 @@ module corridor_tm_tb;
     string reason;
     errors = model.errors + u_ahb_checker.errors + probe_errors;
     reason = model.errors > 0 ? model.first_error : u_ahb_checker.errors > 0 ? u_ahb_checker.first_error : probe_first_error;
+    $display("stimulus digest seed=%0d%s", seed, stream_report());
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s (%0d errors)", reason, errors);
     $finish;
@@ -1000,7 +1002,6 @@ module corridor_tm_tb;
   initial begin
     #0.001;
     model = new();
-    void'($urandom(seed));
     start_run();
     case (test_name)
       "workload":     run_workload();
@@ -1027,10 +1028,10 @@ module corridor_tm_tb;
   task automatic periodic_reads(int spacing);
     logic [31:0] data;
     while (measuring) begin
-      wait_core(spacing / 2 + int'($urandom % spacing));
+      wait_core(spacing / 2 + int'(draw(STREAM_AHB, spacing)));
       if (!measuring) break;
-      check_status(traffic_bearers[$urandom % traffic_bearers.size()]);
-      read_ok(cell_credit_address(int'($urandom % CELLS)), data);
+      check_status(traffic_bearers[draw(STREAM_AHB, traffic_bearers.size())]);
+      read_ok(cell_credit_address(int'(draw(STREAM_AHB, CELLS))), data);
     end
   endtask
 
@@ -1694,7 +1695,7 @@ module corridor_tm_tb;
         end
       end
       begin
-        wait_fabric(7 + int'($urandom % 5));
+        wait_fabric(7 + int'(draw(STREAM_FABRIC_RESET, 5)));
         fabric_reset_pulse(FABRIC_RESET_MIN);
       end
       begin
