@@ -69,7 +69,10 @@
       "+test=resets",
       "+test=sched",
       "+test=backpressure",
-      "+test=parity"
+      "+test=parity",
+      "+test=workload +seed=2",
+      "+test=resets +seed=2",
+      "+test=backpressure +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
