@@ -905,10 +905,17 @@ cycle, the latency is 9 cycles.
 10.3 Measured figures
 ---------------------
 
-The top-level testbench prints the figures in the following table. Its runs
-were tried with seeds 1 to 3, and a figure that varies with the seed is given
-as about. The figures are cycle counts of the RTL with the project's own macro
-models, which are functional only and carry no timing.
+The top-level testbench prints the figures in the following table. Every
+random choice of its stimulus is drawn from a stream of its own: PDCP traffic,
+RLC ready, discard ready, random grants, periodic register reads, core reset
+offsets, fabric reset offsets and the sweep probes. Each stream is a xorshift
+generator seeded from the run's ``+seed`` and the stream's number, so the seed
+changes every stream and no draw depends on the simulator's own random
+generators. A run ends with a line that gives the digest and the number of
+draws of each stream. The runs were tried with seeds 1 to 8, and a figure that
+varies with the seed is given as about. The figures are cycle counts of the RTL
+with the project's own macro models, which are functional only and carry no
+timing.
 
 ==============================  ===============================  ==================
 Figure                          Value                            Run
@@ -919,7 +926,7 @@ Figure                          Value                            Run
 ``empty_bearer_latency``        8 cycles                         ``test=latency``
 ``group_latency_max``           10 cycles                        ``test=latency``
 ``parity_dequeue_rate``         0.978 a cycle                    ``test=parity``
-``parity_sweep_round``          about 1,775 cycles               ``test=parity``
+``parity_sweep_round``          about 1,810 cycles               ``test=parity``
 ``store_capacity``              3,586 descriptors                ``test=store``
 ``bank_pattern`` rates          1.000 enqueues, 1.000 dequeues   ``test=store``
 ``two_slice_dequeue_rate``      1.000 a cycle                    ``test=sched``
