@@ -155,9 +155,18 @@ that no sign-off check is repeated.
   while the tables initialize (review row L2) does not show at the ports. It
   is checked only by the RTL probe of `make bench-probe`, which the sign-off
   bench and its netlist runs do not include.
-- The testbench's PDCP, RLC and grant drivers draw the same values for every
-  seed, so a seed changes little of the stimulus (`test=latency` is the same
-  run on every seed).
+- Every random draw of the testbench comes from a stream of its own, seeded
+  from `+seed` (specification section 10.3), and each run prints a digest of
+  every stream. The sign-off bench takes at most twelve runs, so only
+  `test=workload`, `test=resets` and `test=backpressure` run there with a
+  second seed. All nine tests passed with seeds 1 to 8 in the four-state
+  simulator of `tools/`. Most of `test=latency`, `test=drops` and
+  `test=config` is scripted, and a seed changes only their traffic phases and
+  reset offsets.
+- In `test=backpressure` the test switches the drivers off at the falling
+  edge at which they draw, and Verilator and the four-state simulator order
+  those processes differently. Their streams agree up to that edge and then
+  differ by one draw, so the run's figures differ slightly between them.
 - Seven mutants of the sign-off draw survive, 2 of 30 over all modules and 5
   of 20 in control logic. The five in control logic were read against the
   specification. They change the order of banks or of the sweep's read
