@@ -70,7 +70,9 @@
       "+test=sched",
       "+test=backpressure",
       "+test=parity",
-      "+test=turns"
+      "+test=turns",
+      "+test=resets +seed=2",
+      "+test=backpressure +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
