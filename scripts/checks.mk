@@ -18,10 +18,12 @@ MACRO_MODELS  := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CASES         := tests/cases
 
 .PHONY: checks check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad
+        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad \
+        bench-seeds bench-seeds-bad
 
 checks: check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
-        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad
+        x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad \
+        bench-seeds bench-seeds-bad
 
 # ----------------------------------------------------------------------------
 # Vt mix
@@ -166,3 +168,60 @@ check-eco-grid-bad: tests/cases/check_eco/start.def tests/cases/check_eco/grid_c
 	    > $(CHECKS_DIR)/eco_grid_bad.log; \
 	    status=$$?; cat $(CHECKS_DIR)/eco_grid_bad.log; \
 	    test $$status -eq 1 && grep -q '^check_eco: FAIL 1 macros moved or changed, first u_bank; power grid changed: VDD 1 shapes removed, 1 added, .*VSS 1 shapes removed, 0 added' $(CHECKS_DIR)/eco_grid_bad.log
+
+# ----------------------------------------------------------------------------
+# Every test over several seeds
+# ----------------------------------------------------------------------------
+
+# The sign-off bench takes twelve runs, so every test also runs here with
+# seeds 1 to 3. Each run must pass, and the stimulus digests of two seeds of
+# the workload must differ, which shows that the seed reaches the drivers.
+SEEDS_DIR  := $(CHECKS_DIR)/bench_seeds
+SEED_TESTS := workload latency drops store config resets sched backpressure parity turns
+SEEDS      := 1 2 3
+
+$(SEEDS_DIR)/files.f: design.json
+	mkdir -p $(SEEDS_DIR)
+	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	    > $@
+	printf '%s\n' $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@
+
+# Arguments: label, test, seed. Prints the run's digest line.
+define seeded_run
+	$(call SIMULATE_RTL,$(SEEDS_DIR)/files.f,corridor_tm_tb) +test=$(2) +seed=$(3) > $(SEEDS_DIR)/$(1).log 2>&1; \
+	    if tail -n 1 $(SEEDS_DIR)/$(1).log | grep -q '^BENCH PASS' && grep -q "^stimulus digest seed=$(3) " $(SEEDS_DIR)/$(1).log; then \
+	        echo "bench_seeds: PASS $(1) $$(grep -h -m 1 '^stimulus digest' $(SEEDS_DIR)/$(1).log | cut -d' ' -f3-)"; \
+	    else \
+	        echo "bench_seeds: FAIL $(1), see $(SEEDS_DIR)/$(1).log"; status=1; \
+	    fi
+endef
+
+# Arguments: two labels of workload runs. Fails when their streams match.
+define digests_differ
+	first=$$(grep -h -m 1 '^stimulus digest' $(SEEDS_DIR)/$(1).log | cut -d' ' -f4-); \
+	    second=$$(grep -h -m 1 '^stimulus digest' $(SEEDS_DIR)/$(2).log | cut -d' ' -f4-); \
+	    if test -n "$$first" -a "$$first" != "$$second"; then \
+	        echo "bench_seeds: PASS $(1) and $(2) drew different stimulus"; \
+	    else \
+	        echo "bench_seeds: FAIL $(1) and $(2) drew the same stimulus"; status=1; \
+	    fi
+endef
+
+bench-seeds: $(SEEDS_DIR)/files.f $(PROBE_BENCH)
+	status=0; \
+	for test in $(SEED_TESTS); do \
+	    for seed in $(SEEDS); do \
+	        $(call seeded_run,$$test.$$seed,$$test,$$seed); \
+	    done; \
+	done; \
+	$(call digests_differ,workload.1,workload.2); \
+	exit $$status
+
+# Two runs of one seed must be seen as the same stimulus.
+bench-seeds-bad: $(SEEDS_DIR)/files.f $(PROBE_BENCH)
+	status=0; \
+	$(call seeded_run,same.a,workload,1); \
+	$(call seeded_run,same.b,workload,1); \
+	$(call digests_differ,same.a,same.b) > $(SEEDS_DIR)/bad.log; \
+	cat $(SEEDS_DIR)/bad.log; \
+	grep -q '^bench_seeds: FAIL same.a and same.b drew the same stimulus' $(SEEDS_DIR)/bad.log
