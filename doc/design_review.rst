@@ -13,7 +13,8 @@ from the second, and rows from L1 on from later work on the design, the
 protocol models included. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
-passes. The status is that of the testbench runs with seeds 1 to 3 and of the
+passes. The status is that of the testbench runs with seeds 1 to 3 (``make
+bench-seeds``, in which every stimulus stream follows the seed) and of the
 protocol model targets (section 2).
 
 .. list-table::
@@ -146,8 +147,8 @@ protocol model targets (section 2).
        swept while eight other bearers are dequeued every cycle. The probe
        of ``make bench-probe`` counts the cycles in which dequeue and the
        sweep read two banks of one quad, and follows each swept head to
-       the discard port. Seeds 1 to 3 gave 18, 19 and 13 such reads, of
-       which 15, 17 and 10 were expired heads that were dropped with the
+       the discard port. Seeds 1 to 3 gave 12, 14 and 18 such reads, of
+       which 10, 12 and 18 were expired heads that were dropped with the
        arrival the sweep had read, and reported. With the probe, the run
        fails when none is reported.
      - closed
@@ -166,8 +167,8 @@ protocol model targets (section 2).
        of the sweep's drops cancel them), queue model variant 5. With the
        probe of ``make bench-probe``, 116 picks followed a cancelled drop
        of their bearer by two cycles, each taking the head, dequeue count
-       and deficit that the drop was given. Seeds 1 to 3 give this run the
-       same stimulus. With the probe, the run fails when no such pick
+       and deficit that the drop was given. Seeds 1 to 3 each gave 116
+       such picks. With the probe, the run fails when no such pick
        occurs.
      - closed
 
@@ -304,9 +305,9 @@ protocol model targets (section 2).
        minimum length started in each half core cycle from before the
        core's acknowledge to two fabric cycles before the response). With
        the probe of ``make bench-probe``, seeds 1 to 3 held the request
-       high at the core for 49, 46 and 47 cycles of the initialization,
-       after 13 of 17 resets, of which 9, 8 and 8 followed a read answered
-       OKAY, and the core side took none. The probe fails a run in which
+       high at the core for 42, 47 and 45 cycles of the initialization,
+       after 12, 13 and 11 of 17 resets, of which 7, 8 and 6 followed a
+       read answered OKAY, and the core side took none. The probe fails a run in which
        the core side takes a request while ``init_done`` is low, or in
        which no acknowledged request is held. ``make bench-probe-bad``
        removes ``init_done`` from the capture and passes only when the
@@ -390,7 +391,12 @@ Cover                                           Result
 ``test=workload``, ``latency``, ``drops``       pass, seeds 1 to 3
 ``test=store``, ``config``, ``resets``          pass, seeds 1 to 3
 ``test=backpressure``, ``parity``               pass, seeds 1 to 3
-``test=sched``                                  pass, seeds 1 to 3
+``test=sched``, ``turns``                       pass, seeds 1 to 3
+``make bench-seeds``                            every test passes with seeds 1 to 3, and
+                                                seeds 1 and 2 of the workload draw
+                                                different stimulus
+``make bench-seeds-bad``                        one seed twice is seen as the same
+                                                stimulus, as it must
 ``make bench-probe``                            pass, events counted (R11, R12, L2)
 ``make bench-probe-bad``                        fails on the probe's check, as it must
 ``make model``                                  both models pass
