@@ -1,6 +1,6 @@
 name,figure,value
-corridor_tm,bench_backpressure_delivered,6054
-corridor_tm,bench_backpressure_discarded,1471
+corridor_tm,bench_backpressure_delivered,6045
+corridor_tm,bench_backpressure_discarded,1460
 corridor_tm,bench_bank_pattern_dequeue_rate,1
 corridor_tm,bench_bank_pattern_enqueue_rate,1
 corridor_tm,bench_busy_write_lost_slots,1
@@ -12,12 +12,12 @@ corridor_tm,bench_enqueue_rate,1
 corridor_tm,bench_group_latency_max,10
 corridor_tm,bench_list_pair_latency_max,8
 corridor_tm,bench_parity_dequeue_rate,0.978
-corridor_tm,bench_parity_sweep_round,1773
+corridor_tm,bench_parity_sweep_round,1813
 corridor_tm,bench_race_drops,18
 corridor_tm,bench_slice_share,0.75
 corridor_tm,bench_slices_per_cell,4
 corridor_tm,bench_store_capacity,3586
-corridor_tm,bench_sweep_round,671
+corridor_tm,bench_sweep_round,641
 corridor_tm,bench_two_slice_dequeue_rate,1
 corridor_tm,cell_area_um2,13138
 corridor_tm,core_area_um2,43253.1
@@ -27,13 +27,13 @@ corridor_tm,exceptions,14
 corridor_tm,hold_slack_ns,0.012451
 corridor_tm,max_delays_ns,24.0221
 corridor_tm,period_ns,1.2269
-corridor_tm,power_mw,167.419
+corridor_tm,power_mw,167.389
 corridor_tm,setup_slack_ns,0.040487
 corridor_tm,synth_cells,67310
 corridor_tm,timed_endpoints,72148
 corridor_tm,wire_length_um,891866
-corridor_tm-eco,bench_backpressure_delivered,5754
-corridor_tm-eco,bench_backpressure_discarded,1433
+corridor_tm-eco,bench_backpressure_delivered,6037
+corridor_tm-eco,bench_backpressure_discarded,1467
 corridor_tm-eco,bench_bank_pattern_dequeue_rate,1
 corridor_tm-eco,bench_bank_pattern_enqueue_rate,1
 corridor_tm-eco,bench_busy_write_lost_slots,1
@@ -45,12 +45,12 @@ corridor_tm-eco,bench_enqueue_rate,1
 corridor_tm-eco,bench_group_latency_max,10
 corridor_tm-eco,bench_list_pair_latency_max,8
 corridor_tm-eco,bench_parity_dequeue_rate,0.978
-corridor_tm-eco,bench_parity_sweep_round,1810
+corridor_tm-eco,bench_parity_sweep_round,1807
 corridor_tm-eco,bench_race_drops,18
-corridor_tm-eco,bench_slice_share,0.749
+corridor_tm-eco,bench_slice_share,0.75
 corridor_tm-eco,bench_slices_per_cell,4
 corridor_tm-eco,bench_store_capacity,3586
-corridor_tm-eco,bench_sweep_round,623
+corridor_tm-eco,bench_sweep_round,615
 corridor_tm-eco,bench_two_slice_dequeue_rate,1
 corridor_tm-eco,cell_area_um2,13139.6
 corridor_tm-eco,core_area_um2,43253.1
@@ -60,7 +60,7 @@ corridor_tm-eco,exceptions,14
 corridor_tm-eco,hold_slack_ns,0.014167
 corridor_tm-eco,max_delays_ns,23.9337
 corridor_tm-eco,period_ns,1.1764
-corridor_tm-eco,power_mw,171.101
+corridor_tm-eco,power_mw,171.112
 corridor_tm-eco,setup_slack_ns,0.018591
 corridor_tm-eco,synth_cells,67310
 corridor_tm-eco,timed_endpoints,72148
