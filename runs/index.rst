@@ -34,6 +34,8 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 11    ECO at 850 MHz, 37 cells    sign-off    +18.6     0          +14.2     1          0      23,964    67,334
 12    both revisions, record      sign-off    +40.5     0          +12.5     1          0      23,964    67,334
 12    ECO at 850 MHz, record      sign-off    +18.6     0          +14.2     1          0      23,964    67,334
+13    release 1.0, base           sign-off    +40.5     0          +12.5     1          0      23,964    67,334
+13    release 1.0, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,334
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Overflow is that of a trial global
@@ -49,9 +51,12 @@ whole sign-off; Run 09, frozen RTL and outline and the third whole sign-off;
 Run 10, both revisions from a clean checkout; Run 11, the crossing's
 initialization fix, the first sign-off of the base and the first ECO round,
 whose figures are recorded in ``signoff.csv``; Run 12, both revisions signed
-off again from a clean checkout with the record checked.
+off again from a clean checkout with the record checked; Run 13, Release 1.0,
+both revisions from one ``make signoff`` and with the release bars.
 
 The layout picture in ``images/placed.png`` is drawn by the flow's picture
 stage (``make picture``) from the placement of Run 06 and scaled to 60%, and
 ``images/routed_09.png`` and ``images/routed_11.png`` by the layout-picture
-stage from the routed databases of Runs 09 and 11.
+stage from the routed databases of Runs 09 and 11. From Run 13 on that stage
+leaves out wires, straps and fill, and ``images/layout_13.png`` shows the
+macros, the placed cells and the pins of the routed base of Run 13.

@@ -11,13 +11,24 @@ Software configures the block over AHB-Lite on a 400 MHz fabric clock. The
 block holds 512 bearers, 8 cells, 4 slices per cell and 4,096 descriptor
 entries, in about 67,000 cells and 24 SRAM macros.
 
-![Routed layout of Run 11](runs/images/routed_11.png)
+![Routed layout of Run 13, wires and fill hidden](runs/images/layout_13.png)
 
-Both revisions are signed off. The base revision (815 MHz) and the ECO
-revision (850 MHz, one timing ECO round of 37 cells on the routed base) each
-passed the whole sign-off from a clean checkout (Run 12, records in
-`runs/`), with the project's own checks. Open items and known weaknesses are
-listed at the end. `signoff/pending` is empty.
+The picture shows the routed base revision of Run 13 with its wires, straps
+and fill left out. The sixteen descriptor banks stand in four quads along the
+north edge, each quad of two bank columns that face a shared routing channel,
+and the eight bearer-table macros stand at the two ends of that band, in
+narrower columns. The placed standard cells fill the
+south band. The PDCP and discard pins are on the west edge, the RLC and grant
+pins on the east edge, and the AHB, clock, reset and scan pins on the south
+edge.
+
+Both revisions are signed off and released as Release 1.0 (section below).
+The base revision (815 MHz) and the ECO revision (850 MHz, one timing ECO
+round of 37 cells on the routed base) each passed the whole sign-off and its
+release bars from a clean checkout (Run 13, records in `runs/`), with the
+project's own checks. The base revision's runs under `make signoff` were
+ended by a crash of the sign-off command's RTL reader. Open items and known
+weaknesses are listed at the end. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -27,25 +38,25 @@ power and drop figures are sign-off's.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, base | 815 MHz (1226.9 ps) at SS | setup +40.5 ps (func, SS) | Runs 11, 12 |
-| Core clock, ECO | 850 MHz (1176.4 ps) at SS | setup +18.6 ps (func, SS) | Runs 11, 12 |
-| Fabric clock | 400 MHz | passes in the same slack check | Runs 11, 12 |
-| Hold at FF | no violation | +12.5 ps base, +14.2 ps ECO (func and shift) | Runs 11, 12 |
-| ECO budget | at most 4% of cells touched, moves at most 5 um | 37 cells (0.05%), none moved | Runs 11, 12, ECO check |
-| Enqueue rate | 1.0 a cycle | 1.000 | Runs 11, 12, bench `test=workload` |
-| Dequeue rate | 1.0 a cycle | 1.000 | Runs 11, 12, bench `test=workload` |
-| Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Runs 11, 12, bench `test=latency` |
-| Cells | about 50,000 (estimate) | 67,334 after synthesis, 81,199 routed | Runs 11, 12 |
-| Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Runs 11, 12, outline check |
-| Pin edges | as specified | passes | Runs 11, 12, floorplan check |
-| SLVT share | at most 28% | 5.8% routed, base and ECO | Runs 11, 12, Vt-mix check |
-| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric | Runs 11, 12 |
-| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Runs 11, 12, scan shift check |
-| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches | Runs 11, 12 |
-| Mutants | 85% all, 70% control | 93.3% all, 75% control | Runs 11, 12 |
-| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO (estimate, typical-only macro views) | Runs 11, 12 |
-| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass | Runs 11, 12 |
-| Power | none | 167.4 mW base, 171.1 mW ECO, workload at TT | Runs 11, 12 |
+| Core clock, base | 815 MHz (1226.9 ps) at SS | setup +40.5 ps (func, SS) | Run 13 |
+| Core clock, ECO | 850 MHz (1176.4 ps) at SS | setup +18.6 ps (func, SS) | Run 13 |
+| Fabric clock | 400 MHz | passes in the same slack check | Run 13 |
+| Hold at FF | no violation | +12.5 ps base, +14.2 ps ECO (func and shift) | Run 13 |
+| ECO budget | at most 4% of cells touched, moves at most 5 um | 37 cells (0.05%), none moved | Run 13, ECO check |
+| Enqueue rate | 1.0 a cycle | 1.000 | Run 13, bench `test=workload` |
+| Dequeue rate | 1.0 a cycle | 1.000 | Run 13, bench `test=workload` |
+| Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 13, bench `test=latency` |
+| Cells | about 50,000 (estimate) | 67,334 after synthesis, 81,199 routed | Run 13 |
+| Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Run 13, outline check |
+| Pin edges | as specified | passes | Run 13, floorplan check |
+| SLVT share | at most 28% | 5.8% routed, base and ECO | Run 13, Vt-mix check |
+| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric | Run 13 |
+| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Run 13, scan shift check |
+| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches | Run 13 |
+| Mutants | 85% all, 70% control | 96.7% all, 85% control | Run 13 |
+| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO (estimate, typical-only macro views) | Run 13 |
+| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass | Run 13 |
+| Power | none | 167.4 mW base, 171.1 mW ECO, workload at TT | Run 13 |
 
 The block is flat, so the sign-off timing above is already the flat timing of
 the whole design.
@@ -92,7 +103,7 @@ failing on a bad input. Other targets:
 | `make base-signoff`, `eco-signoff` | the same for one revision (`SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off command) |
 | `make eco`, `eco-views` | the 850 MHz ECO round on the routed base database, and the revision's views |
 | `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
-| `make checks` | the project's own checks (Vt mix, outline, unknowns after reset, probe of the directed bench cases, scan shift, ECO budget), each with its bad input |
+| `make checks` | the project's own checks (Vt mix, outline, unknowns after reset, probe of the directed bench cases, every test over seeds 1 to 3, scan shift, ECO budget, macros and grid), each with its bad input |
 
 ## Own checks
 
@@ -112,10 +123,11 @@ following table.
 | Outline, aspect, macros and pin edges | 1.4:1, edges as specified | `scripts/check_floorplan.py` |
 | Cells touched and moved by the ECO, macro places and the power and ground wiring against the base | at most 4%, at most 5 um, macros and grid unchanged | `scripts/check_eco.py` |
 | Internal events of the directed bench cases (review rows R11, R12, L2) | the cases occur, and the crossing takes no request while initializing | `tb/corridor_tm_probe.sv`, `make bench-probe` |
+| Every test with seeds 1 to 3, the workload's stimulus different for two seeds | the review table's seed statement | `make bench-seeds` |
 
 Skew at the port registers and the clock insertion delay of both clocks are
 judged by the sign-off clocks check and recorded as `port_skew_ns` and
-`clock_latency_ns` (26.9 ps and 253.2 ps at SS for the core clock in Run 11).
+`clock_latency_ns` (26.9 ps and 253.2 ps at SS for the core clock in Run 13).
 The uncontended latency is the bench figure `empty_bearer_latency`, judged by
 the sign-off goal `bench_empty_bearer_latency`. Neither has an own script, so
 that no sign-off check is repeated.
@@ -146,6 +158,53 @@ that no sign-off check is repeated.
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of runs, their records and report excerpts, `signoff.csv` written by `signoff run --record` |
 
+## Release 1.0
+
+Release 1.0 is commit `d6cdb2e`. Every figure of this README comes from
+Run 13, whose record is `runs/13_release_1_0.rst`. Both revisions passed the
+whole sign-off with its release bars (`signoff run --release`) on a clean
+checkout of that commit, and the project's own checks passed on each
+revision's layout:
+
+- ECO revision, 850 MHz: SIGNOFF PASS from one `make signoff` and SIGNOFF
+  PASS from one `make signoff SIGNOFF_FLAGS=--release`, each from an empty
+  build folder and an empty home folder.
+- Base revision, 815 MHz: SIGNOFF PASS from `signoff run --release` on the
+  release clone. Its two sign-offs under `make signoff` did not pass, because
+  the sign-off command's RTL reader crashed, once in the mutants check (every
+  other check passed, the record included) and once in the rtl check (the run
+  was stopped). That miss is a fault of the reader (see the open items), and
+  no pending row is kept for it, since no check fails on a repeat.
+
+Closed at this release:
+
+- The locked limits hold the frozen outline's area, and `signoff lock`
+  passes.
+- One `make signoff` builds and signs off both revisions, ECO round included,
+  and prints both verdicts.
+- Every stimulus stream of the testbench follows `+seed`, and every test
+  passes with seeds 1 to 3 (`make bench-seeds`).
+- Three of the seven surviving mutants are caught by better tests (the AHB
+  slave on address phases that AHB-Lite does not allow, the sweep's read
+  select, and a bearer listed twice), the slice and bearer shares of
+  `test=sched` are held to their exact figures, and the four that survive are
+  explained in specification section 16.2.
+- The ECO check holds the power and ground wiring and every macro's place to
+  the base, and specification section 13.2 lists the checks that prove each
+  round equal to the frozen design.
+- The integration notes cover both revisions' constraints, corners, views,
+  clock insertion delay and IR drop.
+
+The hand-off views are written by make, from a clean checkout, into the
+following folders.
+
+| Revision | GDS, DEF, netlist, SPEF | LEF, Liberty (SS, TT, FF), SDC (`func`, `shift`) |
+|---|---|---|
+| Base, 815 MHz | `build/flow/final/` | `build/flow/views/` |
+| ECO, 850 MHz | `build/eco/round1/` | `build/eco/views/` |
+
+What stays open is listed in the next section.
+
 ## Open items
 
 - A remapped bearer that sits behind other bearers on the list of a cell
@@ -158,25 +217,36 @@ that no sign-off check is repeated.
 - Every random draw of the testbench comes from a stream of its own, seeded
   from `+seed` (specification section 10.3), and each run prints a digest of
   every stream. The sign-off bench takes at most twelve runs, so only
-  `test=workload`, `test=resets` and `test=backpressure` run there with a
-  second seed. All nine tests passed with seeds 1 to 8 in the four-state
-  simulator of `tools/`. Most of `test=latency`, `test=drops` and
-  `test=config` is scripted, and a seed changes only their traffic phases and
-  reset offsets.
+  `test=resets` and `test=backpressure` run there with a second seed, and
+  `make bench-seeds` runs every test with seeds 1 to 3 on the RTL. Most of
+  `test=latency`, `test=drops` and `test=config` is scripted, and a seed
+  changes only their traffic phases and reset offsets. `test=turns` has no
+  random stimulus.
 - In `test=backpressure` the test switches the drivers off at the falling
   edge at which they draw, and Verilator and the four-state simulator order
   those processes differently. Their streams agree up to that edge and then
-  differ by one draw, so the run's figures differ slightly between them.
-- Seven mutants of the sign-off draw survive, 2 of 30 over all modules and 5
-  of 20 in control logic. The five in control logic were read against the
-  specification. They change the order of banks or of the sweep's read
-  turns, which it leaves free, a slice's share within its stated bound, or
-  the AHB slave only on accesses that the protocol does not allow, or they
-  are equivalent at the ports. The two over all modules (the sweep's read
-  select and a reset value of the scheduler's list map) were not analysed.
-- The sign-off command's RTL reader crashed in two of seven whole runs
-  (Runs 11 and 12), in the rtl and mutants checks, and read the same RTL
-  without fault when repeated. Each revision has a whole run that passed.
+  differ by one draw, so the run's figures differ slightly between them
+  (6,045 and 6,046 delivered with seed 1).
+- `test=turns` catches two mutants (the sweep's read select and a repeated
+  listing of an enabled bearer) only with its exact scripted timing, within a
+  window of three grant cycles. A change of the bench's drivers that adds
+  idle cycles to that run can make it miss them.
+- Four mutants of the sign-off draw survive, 1 of 30 over all modules and 3
+  of 20 in control logic. Each changes an order that the specification
+  leaves free (bank choice, the sweep's first read turn after a reset, the
+  order of two drop requests of one cycle) or moves one internal removal by a
+  cycle that no rule fixes (the reset value of the list map of bearer 405).
+  The reasoning for each, with its place, is in specification section 16.2.
+- The sweep arbiters' arms for a pointer that has waited 32 cycles
+  (`rtl/discard_sweep.sv`, lines 116 and 142) are reached by no run.
+- The sign-off command's RTL reader (Yosys with its SystemVerilog front end)
+  crashes now and then on the unchanged RTL: in the rtl or mutants check of
+  the base revision in Runs 11, 12 and 13, each time while the other
+  revision's sign-off ran beside it. Repeated by hand on a loaded machine,
+  its rtl-check command crashed in 4 of 6 runs and passed in the others, and
+  it passed 10 of 10 runs under a debugger and one run under a memory
+  checker that found no error (Run 13). Each revision has a whole run that
+  passed, and `make base-signoff` alone is the surer way to repeat the base.
 - The sign-off DRC deck runs on 90 of the die's 450 windows, and the markers
   of 12 rules that stock blocks also break are not judged.
 - Figures that depend on the SRAM macros (their paths, power and the drop)
