@@ -102,7 +102,30 @@ the base revision passed the release sign-off from the release clone, while
 both of its runs under ``make signoff`` were ended by the reader's crash with
 every check that ran passing.
 
-3 Figures
+3 Seeds
+-------
+
+``make bench-seeds``, part of the base revision's own checks in the release
+clone, ran the ten tests with seeds 1 to 3 on the RTL, and all 30 runs
+passed. Each run prints, for each stimulus stream, a digest of the values
+drawn and their count. Seeds 1 and 2 give different stimulus, as the
+following lines of the workload and back-pressure runs show (a stream with no
+draws keeps the digest ``4fd0bfc1``)::
+
+  workload     seed=1 pdcp=dd4b1b4b/84156 ahb=7b59d6be/55 sweep=9763dd0b/434
+  workload     seed=2 pdcp=bb6bbd5d/83298 ahb=7d7fa3e3/52 sweep=7ea600d4/512
+  backpressure seed=1 pdcp=15674447/47018 rlc=cb6a3372/9468
+               discard=a6c32567/9468 grant=14cba9c0/9468 ahb=2d4c0f03/46
+  backpressure seed=2 pdcp=88acbfdc/46106 rlc=89e56cf0/9266
+               discard=d891835c/9266 grant=29c0c1df/9266 ahb=e65db573/46
+
+The other streams of these runs drew nothing. The reset streams draw in
+``test=resets`` and ``test=config`` (82 and 49 draws, and 6 and 2, for each
+seed), and their digests also differ between seeds. Coverage and mutants
+were run again in every sign-off of this run (99.5% of lines, 97.3% of
+branches, 29 of 30 and 17 of 20 mutants caught).
+
+4 Figures
 ---------
 
 The following table compares the figures of Run 13 with those of Run 12.
@@ -128,8 +151,8 @@ Mutants caught, all and control    28 of 30, 15 of 20      29 of 30, 17 of 20
 Bench runs                         9                       12
 =================================  ======================  ======================
 
-4 Not checked
--------------
+5 Not checked
+--------------
 
 The items that sign-off does not judge are those of Run 12: the DRC deck's
 90 of 450 windows and the 12 rules that stock blocks also break, the
