@@ -8,6 +8,18 @@ SIGNOFF_FLAGS  :=
 
 .DEFAULT_GOAL := test
 
+# ----------------------------------------------------------------------------
+# Sign-off environment
+# ----------------------------------------------------------------------------
+
+# The sign-off command reads the RTL with Yosys, whose passes start about 14
+# worker threads by default. With several readers running at once, those
+# multi-threaded runs crash at random (segmentation fault or heap corruption);
+# pinned to one thread they did not crash in the probe of Run 14. The setting
+# changes no check, bar or input of the sign-off, only the thread count of its
+# Yosys runs, and it holds for every target that calls the command.
+export YOSYS_MAX_THREADS := 1
+
 include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
