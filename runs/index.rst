@@ -30,29 +30,37 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 09    frozen RTL and outline      sign-off    +142.6    0          +14.3     0          0      23,969    67,509
 10    clean checkout, both revs   sign-off    +142.6    0          +14.3     0          0      23,969    67,509
 10    ECO at 850 MHz, no change   sign-off    +92.1     0          +14.3     0          0      23,969    67,509
-11    initialization fix (L2)     sign-off    +40.5     0          +12.5     1          0      23,964    67,334
-11    ECO at 850 MHz, 37 cells    sign-off    +18.6     0          +14.2     1          0      23,964    67,334
-12    both revisions, record      sign-off    +40.5     0          +12.5     1          0      23,964    67,334
-12    ECO at 850 MHz, record      sign-off    +18.6     0          +14.2     1          0      23,964    67,334
-13    release 1.0, base           sign-off    +40.5     0          +12.5     1          0      23,964    67,334
-13    release 1.0, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,334
+11    initialization fix (L2)     sign-off    +40.5     0          +12.5     1          0      23,964    67,310
+11    ECO at 850 MHz, 37 cells    sign-off    +18.6     0          +14.2     1          0      23,964    67,310
+12    both revisions, record      sign-off    +40.5     0          +12.5     1          0      23,964    67,310
+12    ECO at 850 MHz, record      sign-off    +18.6     0          +14.2     1          0      23,964    67,310
+13    release 1.0, base           sign-off    +40.5     0          +12.5     1          0      23,964    67,310
+13    release 1.0, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,310
+14    release 1.0.1, base         sign-off    +40.5     0          +12.5     1          0      23,964    67,310
+14    release 1.0.1, ECO          sign-off    +18.6     0          +14.2     1          0      23,964    67,310
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
-Area is the synthesized cell and macro area. Overflow is that of a trial global
-route, and of the router's global route from Run 07 on. The setup figure of
-Run 08 is the flow's own extraction; its sign-off slack check passed. From
-Run 09 on, setup and hold are sign-off's. The ECO rows are timed on the
-1176.4 ps clock of the 850 MHz revision. Each run has a record of its own in this folder: Run 01, first synthesis
-and the slice setting; Run 02, first placements; Run 03, RTL timing closure at
-815 MHz; Run 04, posted-write queue depth; Run 05, clock gates on registers
-with a synchronous reset; Run 06, outline resized to the current netlist; Run 07, first routed
-database and whole sign-off; Run 08, floorplan and grid fixes and the second
-whole sign-off; Run 09, frozen RTL and outline and the third whole sign-off;
-Run 10, both revisions from a clean checkout; Run 11, the crossing's
-initialization fix, the first sign-off of the base and the first ECO round,
-whose figures are recorded in ``signoff.csv``; Run 12, both revisions signed
-off again from a clean checkout with the record checked; Run 13, Release 1.0,
-both revisions from one ``make signoff`` and with the release bars.
+Area is the synthesized cell and macro area. Cells is the count after
+synthesis: up to Run 10 the synthesis log's count, which includes the 24 SRAM
+macros, and from Run 11 on sign-off's ``synth_cells``, the standard cells alone
+(67,310, where the synthesis log counts 67,334 with the macros). Overflow is
+that of a trial global route, and of the router's global route from Run 07 on.
+The setup figure of Run 08 is the flow's own extraction; its sign-off slack
+check passed. From Run 09 on, setup and hold are sign-off's. The ECO rows are
+timed on the 1176.4 ps clock of the 850 MHz revision. Each run has a record of
+its own in this folder: Run 01, first synthesis and the slice setting; Run 02,
+first placements; Run 03, RTL timing closure at 815 MHz; Run 04, posted-write
+queue depth; Run 05, clock gates on registers with a synchronous reset; Run 06,
+outline resized to the current netlist; Run 07, first routed database and whole
+sign-off; Run 08, floorplan and grid fixes and the second whole sign-off; Run
+09, frozen RTL and outline and the third whole sign-off; Run 10, both revisions
+from a clean checkout; Run 11, the crossing's initialization fix, the first
+sign-off of the base and the first ECO round, whose figures are recorded in
+``signoff.csv``; Run 12, both revisions signed off again from a clean checkout
+with the record checked; Run 13, Release 1.0, both revisions with the release
+bars, the base revision only outside ``make signoff``; Run 14, Release 1.0.1,
+both revisions passing in one clean ``make signoff`` with the release bars,
+with the sign-off command's RTL reader on one thread.
 
 The layout picture in ``images/placed.png`` is drawn by the flow's picture
 stage (``make picture``) from the placement of Run 06 and scaled to 60%, and
@@ -60,3 +68,6 @@ stage (``make picture``) from the placement of Run 06 and scaled to 60%, and
 stage from the routed databases of Runs 09 and 11. From Run 13 on that stage
 leaves out wires, straps and fill, and ``images/layout_13.png`` shows the
 macros, the placed cells and the pins of the routed base of Run 13.
+``images/layout_14_small.png``, the README's copy, holds the same picture drawn
+from Run 14's routed base (byte-equal to Run 13's) and reduced to 32 colours
+by ``make layout-picture-small``.
