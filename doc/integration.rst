@@ -9,8 +9,12 @@ Corridor-TM is delivered as one hardened block, ``corridor_tm``, with 24 SRAM
 macros inside. Its outline was fixed at RTL freeze at 249.102 um by 177.930
 um. The SoC places two instances, each serving up to eight cells. The block
 has two clocks, two resets, four core-clock interfaces, one AHB-Lite slave and
-eight scan chains. Its function, ports and registers are given in the
-Corridor-TM Specification and the Corridor-TM Interface document. Two
+eight scan chains. It has 67,310 standard cells after synthesis (sign-off's
+``synth_cells``, macros not counted), and 81,199 placed standard cells in the
+routed base revision and 81,214 in the ECO revision (sign-off's
+``placed_cells``), all from Run 14. Its function, ports and registers are
+given in the Corridor-TM Specification and the Corridor-TM Interface
+document. Two
 revisions share one floorplan, the base revision at 815 MHz and the ECO
 revision at 850 MHz.
 
@@ -145,8 +149,8 @@ pin, and the SoC grid must deliver the supply to those pins within the other
 The two revisions have one outline, one pin placement, one power grid and one
 clock tree, and differ in the core clock and in 37 cells that the ECO round
 resized or added. Each revision is integrated with its own constraints and
-views, as in the following table. The figures come from the sign-off runs of
-Run 12 (both revisions).
+views, as in the following table. The figures in this section come from the
+sign-off runs of Run 14 (both revisions), and equal those of Runs 12 and 13.
 
 ========================  ==========================================  ==========================================
 Item                      Base, 815 MHz                               ECO revision, 850 MHz
@@ -190,7 +194,10 @@ corner. The Liberty views are written one corner to a session, from the
 clocks, case analysis and crossing constraints alone, to avoid counting the
 SoC's drivers and port budgets into the block's arcs. The written SDCs hold
 the port delays resolved against the routed clock tree, with reference pins
-on the registers at the mean clock arrival.
+on the registers at the mean clock arrival. Each view thus carries its own
+corner's delays: the clock-to-output arc of ``rlc_valid``, for instance,
+starts at 501.6 ps in the SS view, 356.3 ps in the TT view and 275.1 ps in
+the FF view (smallest slew and load, base revision, Run 14).
 
 8.2 Clock insertion delay
 -------------------------

@@ -467,9 +467,11 @@ its slices every cycle. The number of slices per cell is the parameter
 synthesis counted 76,066 cells at 8 slices per cell and 63,266 at 4, about
 3,300 cells for each slice per cell, so 4 is the setting in the accepted range
 nearest to the planned 50,000 cells (Run 01 of the run records). With the later
-RTL changes, the copy of every bearer's mapping among them (section 6.4), the
-block has about 81,800 cells after synthesis. Cell counts are
-synthesis estimates. The state is given in the following table.
+RTL changes, the copy of every bearer's mapping among them (section 6.4), and
+the clock gating that Run 05 added, the frozen RTL has 67,310 standard cells
+after synthesis: sign-off's figure ``synth_cells`` in Runs 13 and 14, which
+leaves out the 24 SRAM macros that the synthesis log's count of 67,334
+includes. Cell counts are synthesis estimates. The state is given in the following table.
 
 ============  =======================  ============================================================
 State         Size                     Content
@@ -951,25 +953,28 @@ and so on to 496, whose tails all start in bank 0.
 ------------
 
 The outline is a 1.4:1 rectangle at 56% utilization, computed from a
-synthesized cell area and fixed at RTL freeze. The current outline is derived
-in the following table.
+synthesized cell area and fixed at RTL freeze. The frozen outline was written
+by ``make outline`` from the netlist of the frozen RTL (README, section RTL
+freeze), and it is derived in the following table.
 
 =================================  ===========================================
 Item                               Value
 =================================  ===========================================
 Bank, ``fakeram_256x64``           16.72 x 42.00 um, 702.2 um2
 Table, ``fakeregfile_128x64``      8.36 x 33.60 um, 280.9 um2
-Macros, 16 banks and 8 tables      13,483 um2
-Standard cells, sizing synthesis   8,955 um2 (estimate)
-Core area at 56%                   40,067 um2
-Core, on whole rows and sites      237.006 x 169.290 um
+Macros, 16 banks and 8 tables      13,483.0 um2
+Standard cells, frozen netlist     10,760.1 um2 (estimate)
+Core at 56%, on whole rows/sites   246.078 x 175.770 um (43,253.1 um2)
 Core margins                       1.512 um (28 sites), 1.080 um (4 rows)
-Die                                240.03 x 171.45 um
+Die                                249.102 x 177.930 um (44,322.7 um2)
 =================================  ===========================================
 
-The RTL has grown since that synthesis to about 67,900 cells, and its
-placement in Run 03 of the run records reached 62.0% utilization of this core.
-Cell counts and areas are synthesis estimates.
+The first outline, from the first synthesis at four slices per cell (8,955
+um2 of standard cells, a die of 240.03 x 171.45 um), was used up to Run 05 of
+the run records, and its placement in Run 03 reached 62.0% utilization. The
+frozen RTL has 67,310 standard cells after synthesis (sign-off's
+``synth_cells``, Runs 13 and 14). Cell counts and areas are synthesis
+estimates.
 
 11.2 North band
 ---------------
