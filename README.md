@@ -9,12 +9,14 @@ and bearer by deficit round-robin within the slice. A background sweep drops
 descriptors whose bearer timer has expired and reports their handles.
 Software configures the block over AHB-Lite on a 400 MHz fabric clock. The
 block holds 512 bearers, 8 cells, 4 slices per cell and 4,096 descriptor
-entries, in about 67,000 cells and 24 SRAM macros.
+entries, in 67,310 standard cells after synthesis and 24 SRAM macros.
 
-![Routed layout of Run 13, wires and fill hidden](runs/images/layout_13.png)
+![Routed layout of Run 14, wires and fill hidden](runs/images/layout_14_small.png)
 
-The picture shows the routed base revision of Run 13 with its wires, straps
-and fill left out. The sixteen descriptor banks stand in four quads along the
+The picture shows the routed base revision of Run 14 with its wires, straps
+and fill left out (`make layout-picture-small`, 32 colours; the full-colour
+picture of the same layout, from Run 13, is `runs/images/layout_13.png`).
+The sixteen descriptor banks stand in four quads along the
 north edge, each quad of two bank columns that face a shared routing channel,
 and the eight bearer-table macros stand at the two ends of that band, in
 narrower columns. The placed standard cells fill the
@@ -22,13 +24,12 @@ south band. The PDCP and discard pins are on the west edge, the RLC and grant
 pins on the east edge, and the AHB, clock, reset and scan pins on the south
 edge.
 
-Both revisions are signed off and released as Release 1.0 (section below).
+Both revisions are signed off and released as Release 1.0.1 (section below).
 The base revision (815 MHz) and the ECO revision (850 MHz, one timing ECO
-round of 37 cells on the routed base) each passed the whole sign-off and its
-release bars from a clean checkout (Run 13, records in `runs/`), with the
-project's own checks. The base revision's runs under `make signoff` were
-ended by a crash of the sign-off command's RTL reader. Open items and known
-weaknesses are listed at the end. `signoff/pending` is empty.
+round of 37 cells on the routed base) both passed the whole sign-off with its
+release bars in one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout, with the project's own checks (Run 14, records in `runs/`). Open
+items and known weaknesses are listed at the end. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -38,25 +39,25 @@ power and drop figures are sign-off's.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, base | 815 MHz (1226.9 ps) at SS | setup +40.5 ps (func, SS) | Run 13 |
-| Core clock, ECO | 850 MHz (1176.4 ps) at SS | setup +18.6 ps (func, SS) | Run 13 |
-| Fabric clock | 400 MHz | passes in the same slack check | Run 13 |
-| Hold at FF | no violation | +12.5 ps base, +14.2 ps ECO (func and shift) | Run 13 |
-| ECO budget | at most 4% of cells touched, moves at most 5 um | 37 cells (0.05%), none moved | Run 13, ECO check |
-| Enqueue rate | 1.0 a cycle | 1.000 | Run 13, bench `test=workload` |
-| Dequeue rate | 1.0 a cycle | 1.000 | Run 13, bench `test=workload` |
-| Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 13, bench `test=latency` |
-| Cells | about 50,000 (estimate) | 67,334 after synthesis, 81,199 routed | Run 13 |
-| Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Run 13, outline check |
-| Pin edges | as specified | passes | Run 13, floorplan check |
-| SLVT share | at most 28% | 5.8% routed, base and ECO | Run 13, Vt-mix check |
-| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric | Run 13 |
-| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Run 13, scan shift check |
-| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches | Run 13 |
-| Mutants | 85% all, 70% control | 96.7% all, 85% control | Run 13 |
-| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO (estimate, typical-only macro views) | Run 13 |
-| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass | Run 13 |
-| Power | none | 167.4 mW base, 171.1 mW ECO, workload at TT | Run 13 |
+| Core clock, base | 815 MHz (1226.9 ps) at SS | setup +40.5 ps (func, SS) | Run 14 |
+| Core clock, ECO | 850 MHz (1176.4 ps) at SS | setup +18.6 ps (func, SS) | Run 14 |
+| Fabric clock | 400 MHz | passes in the same slack check | Run 14 |
+| Hold at FF | no violation | +12.5 ps base, +14.2 ps ECO (func and shift) | Run 14 |
+| ECO budget | at most 4% of cells touched, moves at most 5 um | 37 cells (0.05%), none moved | Run 14, ECO check |
+| Enqueue rate | 1.0 a cycle | 1.000 | Run 14, bench `test=workload` |
+| Dequeue rate | 1.0 a cycle | 1.000 | Run 14, bench `test=workload` |
+| Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 14, bench `test=latency` |
+| Cells | about 50,000 (estimate) | 67,310 standard cells after synthesis (sign-off's `synth_cells`; the synthesis log's 67,334 counts the 24 macros too), 81,199 placed in the routed base, 81,214 in the ECO revision (`placed_cells`) | Run 14 |
+| Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Run 14, outline check |
+| Pin edges | as specified | passes | Run 14, floorplan check |
+| SLVT share | at most 28% | 5.8% routed, base and ECO | Run 14, Vt-mix check |
+| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric | Run 14 |
+| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Run 14, scan shift check |
+| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches | Run 14 |
+| Mutants | 85% all, 70% control | 96.7% all, 85% control | Run 14 |
+| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO (estimate, typical-only macro views) | Run 14 |
+| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass | Run 14 |
+| Power | none | 167.4 mW base, 171.1 mW ECO, workload at TT | Run 14 |
 
 The block is flat, so the sign-off timing above is already the flat timing of
 the whole design.
@@ -93,13 +94,14 @@ through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, open supplies), the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
 and scan check, and the project's own checks, each of which is also shown
-failing on a bad input. Other targets:
+failing on a bad input. From a clean checkout it took 19 minutes in Run 14.
+Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | layout stages to the merged GDS, each redone when its inputs' content changes |
 | `make views` | hand-off views: abstract LEF, Liberty at SS, TT and FF, mode SDCs |
-| `make signoff` | from a clean checkout, both revisions: the base to GDS and its views, the ECO round and the revision's views, then the whole sign-off and the own checks of each revision side by side; prints both verdicts and fails if either revision fails (outside CI, about 75 minutes) |
+| `make signoff` | from a clean checkout, both revisions: the base to GDS and its views, the ECO round and the revision's views, then the whole sign-off and the own checks of each revision side by side; prints both verdicts and fails if either revision fails (outside CI, about 65 minutes) |
 | `make base-signoff`, `eco-signoff` | the same for one revision (`SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off command) |
 | `make eco`, `eco-views` | the 850 MHz ECO round on the routed base database, and the revision's views |
 | `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
@@ -127,7 +129,7 @@ following table.
 
 Skew at the port registers and the clock insertion delay of both clocks are
 judged by the sign-off clocks check and recorded as `port_skew_ns` and
-`clock_latency_ns` (26.9 ps and 253.2 ps at SS for the core clock in Run 13).
+`clock_latency_ns` (26.9 ps and 253.2 ps at SS for the core clock in Run 14).
 The uncontended latency is the bench figure `empty_bearer_latency`, judged by
 the sign-off goal `bench_empty_bearer_latency`. Neither has an own script, so
 that no sign-off check is repeated.
@@ -139,7 +141,8 @@ that no sign-off check is repeated.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step each one runs. Every
   file that names them is in `tools/`.
-- OpenROAD for layout pictures, Verilator (used by the sign-off command for
+- OpenROAD for layout pictures, ImageMagick (`convert`) for the README's
+  copy of the layout picture, Verilator (used by the sign-off command for
   the bench) and Python 3.
 
 ## Repository
@@ -158,25 +161,39 @@ that no sign-off check is repeated.
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of runs, their records and report excerpts, `signoff.csv` written by `signoff run --record` |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `d6cdb2e`. Every figure of this README comes from
-Run 13, whose record is `runs/13_release_1_0.rst`. Both revisions passed the
-whole sign-off with its release bars (`signoff run --release`) on a clean
-checkout of that commit, and the project's own checks passed on each
-revision's layout:
+Release 1.0.1 is commit `dc8dd0a`. Every figure of this README comes from
+Run 14, whose record is `runs/14_release_1_0_1.rst`, and equals that of
+Run 13. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that
+commit, with an empty build folder and an empty home folder, rebuilt both
+revisions from the RTL and gave, in 62 minutes:
 
-- ECO revision, 850 MHz: SIGNOFF PASS from one `make signoff` and SIGNOFF
-  PASS from one `make signoff SIGNOFF_FLAGS=--release`, each from an empty
-  build folder and an empty home folder.
-- Base revision, 815 MHz: SIGNOFF PASS from `signoff run --release` on the
-  release clone. Its two sign-offs under `make signoff` did not pass, because
-  the sign-off command's RTL reader crashed, once in the mutants check (every
-  other check passed, the record included) and once in the rtl check (the run
-  was stopped). That miss is a fault of the reader (see the open items), and
-  no pending row is kept for it, since no check fails on a repeat.
+- base revision, 815 MHz: SIGNOFF PASS with the release bars, and the own
+  checks passed;
+- ECO revision, 850 MHz: SIGNOFF PASS with the release bars, and the own
+  checks passed, the ECO check included.
 
-Closed at this release:
+The change since Release 1.0 is the sign-off environment: the Makefile runs
+every sign-off command with `YOSYS_MAX_THREADS=1`, so that the Yosys runs
+that read the RTL inside the sign-off command use one thread. In Release 1.0
+the multi-threaded reader had crashed in runs under `make signoff`; with one
+thread it crashed in none of the probe's 160 runs, against 12 of 160 at the
+default thread count (open items). No check, bar,
+input, constraint or layout changed. Later commits change only documents, the
+run records, the README's picture target and the tool table.
+
+What stays open is listed in the open items below; apart from the reader
+item, the list is that of Release 1.0.
+
+### Release 1.0
+
+Release 1.0 was commit `d6cdb2e` (Run 13, `runs/13_release_1_0.rst`). Both
+revisions passed the whole sign-off with its release bars from clean
+checkouts of that commit, but the base revision's two runs under
+`make signoff` were ended by the sign-off command's RTL reader crash, and it
+passed only in `signoff run --release` on the release clone. Closed at that
+release:
 
 - The locked limits hold the frozen outline's area, and `signoff lock`
   passes.
@@ -195,6 +212,8 @@ Closed at this release:
 - The integration notes cover both revisions' constraints, corners, views,
   clock insertion delay and IR drop.
 
+### Hand-off views
+
 The hand-off views are written by make, from a clean checkout, into the
 following folders.
 
@@ -202,8 +221,6 @@ following folders.
 |---|---|---|
 | Base, 815 MHz | `build/flow/final/` | `build/flow/views/` |
 | ECO, 850 MHz | `build/eco/round1/` | `build/eco/views/` |
-
-What stays open is listed in the next section.
 
 ## Open items
 
@@ -239,14 +256,24 @@ What stays open is listed in the next section.
   The reasoning for each, with its place, is in specification section 16.2.
 - The sweep arbiters' arms for a pointer that has waited 32 cycles
   (`rtl/discard_sweep.sv`, lines 116 and 142) are reached by no run.
-- The sign-off command's RTL reader (Yosys with its SystemVerilog front end)
-  crashes now and then on the unchanged RTL: in the rtl or mutants check of
-  the base revision in Runs 11, 12 and 13, each time while the other
-  revision's sign-off ran beside it. Repeated by hand on a loaded machine,
-  its rtl-check command crashed in 4 of 6 runs and passed in the others, and
-  it passed 10 of 10 runs under a debugger and one run under a memory
-  checker that found no error (Run 13). Each revision has a whole run that
-  passed, and `make base-signoff` alone is the surer way to repeat the base.
+- tool: the sign-off command's RTL reader (Yosys 0.69 with its
+  SystemVerilog front end) crashes at random when its passes run on several
+  threads, on RTL that it reads without fault at other times. It ended the
+  mutants or rtl check of a sign-off in Runs 11, 12 and 13 and in a clean
+  `make signoff` of Release 1.0, each time beside another sign-off, with a
+  segmentation fault or heap corruption in a clean-up pass (OPT_CLEAN) or
+  the front end. The probe of Run 14 (`scripts/reader_probe.py`) repeated
+  the two reader scripts that the sign-off command wrote, 40 runs a setting,
+  8 and then 12 at a time: at the default thread count 12 of 160 runs
+  crashed (signal 11, in OPT_CLEAN); with `YOSYS_MAX_THREADS=1` none of 160
+  did. The Makefile therefore
+  sets `YOSYS_MAX_THREADS=1` for every target that calls the sign-off
+  command, and with it Run 14 passed both revisions in one `make signoff`.
+  The fault itself is in the installed tool and is not fixed: the setting
+  only avoids the multi-threaded passes, a run of the sign-off command
+  outside make does not get it, and a crash, with or without the setting,
+  still fails its check, as every crash does. No check has crashed with the
+  setting, so `signoff/pending` holds no row for it.
 - The sign-off DRC deck runs on 90 of the die's 450 windows, and the markers
   of 12 rules that stock blocks also break are not judged.
 - Figures that depend on the SRAM macros (their paths, power and the drop)
