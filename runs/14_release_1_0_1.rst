@@ -120,8 +120,8 @@ CI (``.ci/run``, which calls ``make test``) ran on another clean clone of
 ``dc8dd0a`` with an empty home folder, while the release run's flow and
 first checks ran beside it, and passed in 19 minutes 9 s (15 to 21 minutes
 before the setting). It passed again on a clean clone of the commit that
-adds this record and the README's Release 1.0.1 section, alone on the
-machine, in 20 minutes 24 s; there the mutants check's reader, started by
+adds this record and the README's Release 1.0.1 section, beside a bench
+run on the same machine, in 20 minutes 24 s; there the mutants check's reader, started by
 ``.ci/run`` through ``make test``, also carried ``YOSYS_MAX_THREADS=1`` and
 ran on one thread.
 
