@@ -72,7 +72,7 @@ domains.
 ================  ===  =====  =====  ===================================================
 Name              Dir  Width  Edge   Description
 ================  ===  =====  =====  ===================================================
-``clk_core``      in   1      south  core clock, 815 MHz (850 MHz in the ECO revision)
+``clk_core``      in   1      south  core clock, 815 MHz (850 MHz in the ECO and remap revisions)
 ``clk_fabric``    in   1      south  fabric clock, 400 MHz, asynchronous to the core
 ``rst_core_n``    in   1      south  core-domain reset, active low, asynchronous input
 ``rst_fabric_n``  in   1      south  fabric-domain reset, active low, asynchronous input
@@ -305,12 +305,16 @@ seen, and the testbench must accept both.
    * - ``BEARER_CONFIG`` write while the bearer is backlogged
      - after the OKAY no new pick from the old cell and slice; descriptors
        already picked keep the old ``rlc_cell``, and the bearer is served
-       under the new mapping once it has reached the front of its old list
-       (which, on a cell without credit, waits for that cell's credit if other
-       bearers are ahead of it)
+       under the new mapping once it has reached the front of its old list.
+       Base and ECO revisions: on a cell without credit that waits for that
+       cell's credit if other bearers are ahead of it. Remap revision: it
+       comes within the bound of the specification, section 6.4.2, whatever
+       the old cell's credit, and its descriptors then leave on ``rlc_cell``
+       of the new cell
    * - ``BEARER_CONFIG`` write that disables a backlogged bearer
      - after the OKAY no new pick of the bearer, and its descriptors stay
-       held and are still swept
+       held and are still swept. Remap revision: the bearer also leaves its
+       old list within the same bound
    * - ``BEARER_CONFIG`` write that enables a bearer holding descriptors
      - the bearer is listed and served without waiting for an enqueue
    * - ``BEARER_CONFIG`` write and an enqueue of the same bearer in the same

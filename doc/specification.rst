@@ -38,6 +38,7 @@ Scan shift mode         ``shift``                         both clocks at 10 ns, 
                                                           ``test_mode`` = 1
 Sign-off configuration  ``corridor_tm``                   base revision
                         ``corridor_tm-eco``               ECO revision
+                        ``corridor_tm-remap``             remap revision (850 MHz)
 ======================  ================================  ========================================
 
 1.2 Targets
@@ -552,13 +553,94 @@ no list. It keeps accepting and holding descriptors and is still swept by its
 timer, so no configuration loses or leaks an entry. A later write that enables
 it lists it at once if it holds descriptors. The non-empty flag is not changed
 by any of this, and a write that leaves a listed bearer enabled with the same
-cell and slice has no effect.
+cell and slice has no effect. While any bearer is stale, a bearer that moves up
+to second place on a list is offered as a fill one cycle later.
 
-A stale bearer that is behind other bearers on its old list moves only when it
-reaches the front. On the list of a cell without credit, it therefore waits
+How a stale bearer that is behind other bearers reaches the front differs
+between the revisions, as the two following sections give. Everything else in
+this section holds for all three.
+
+6.4.1 Base and ECO revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base (815 MHz) and ECO (850 MHz) revisions, a stale bearer that is
+behind other bearers on its old list moves only when the bearers ahead of it
+are served or leave. On the list of a cell without credit, it therefore waits
 until that cell gets credit and the bearers ahead of it have been served or
-have left. While any bearer is stale, a bearer that moves up to second place on
-a list is offered as a fill one cycle later.
+have left. When software takes a cell out of service and remaps its bearers,
+every remapped bearer that is not at the front stays on the dead cell's list
+with its descriptors, and the sweep drops them when their timers expire. This
+is the released behaviour of both revisions and stays so.
+
+6.4.2 Remap revision
+~~~~~~~~~~~~~~~~~~~~
+
+The remap revision (850 MHz, Release 1.1) rotates, in the background, every
+list that may hold a stale bearer, until the stale bearers have left.
+
+* A list is flagged when a write marks a bearer stale on it. The flags are
+  cleared together in the cycle after the last stale bearer has left, so a
+  list that held a stale bearer stays flagged while any bearer is stale. A
+  write to a bearer that is already stale flags the list of that bearer's
+  previous mapping, which may not be the list it stands on. Such a list is
+  only rotated for longer than it needs.
+* A flagged list of two or more bearers asks for a pop at every chance,
+  whatever its head. The pop rotates a head that is not stale to the tail of
+  the same list (a head without descriptors leaves, as on any pop), and a
+  stale head leaves as in the rule above. A pop whose head has been marked
+  stale since it was chosen, or is marked in the cycle in which it is
+  planned, is planned as a plain pop, so that the stale head leaves and is
+  never carried to another list. The list pipeline's existing pop, rotation
+  and append operations do this work. No pick is taken, and no credit,
+  grant or deficit is charged or changed.
+* While any bearer is stale, a pop candidate that loses its slot to a mapping
+  write or to a turn-end rotation is chosen again in the next cycle, and a
+  list under a mapping write is not kept out of the choice. Each requesting
+  list is then chosen once in every round of the requesting lists.
+* From the fourth cycle after the last stale bearer has left, the remap
+  revision behaves cycle for cycle as the released revisions do. The pop
+  path sees the stale flags one cycle late, and pops already chosen finish.
+
+The bound on the move counts core cycles from cycle 0, the cycle in which the
+``BEARER_CONFIG`` write reaches the scheduler (``map_valid`` at the
+scheduler's input). Let n be the number of bearers on the old list in cycle 0
+(at most 512), M the number of further writes that mark a bearer of the same
+list stale, and W the number of other mapping writes that reach the
+scheduler before the bearer leaves. Then by the end of cycle
+
+    B = 66 x (n + 12 + M) + 2 x W
+
+the bearer is off its old list, and on the list of its new cell and slice if
+it is enabled and holds descriptors (it is appended in the cycle it leaves).
+With n = 512 and no further writes, B is 34,584 cycles, 40.7 us at 850 MHz.
+The bound holds whatever the credit and grants of the old cell, and whatever
+the enqueues, the traffic of every cell and the mapping writes to bearers of
+other lists:
+
+* each pop of the old list, from its flag or from a head that is not ready,
+  removes or rotates the bearer at its front, so the stale bearer moves up one
+  place. It stands behind at most n - 1 others, plus at most 12 bearers that
+  can come in front of it in its first cycles: those ahead of it when a pick
+  decided before the write ends its turn, and those appended before that
+  turn-end rotation;
+* a requesting list is chosen by the round-robin pop arbiter at least once in
+  every 31 choices of the others, a choice is planned within two cycles (one
+  lost slot to a turn-end rotation, then it goes first), and the list's own
+  candidate and plan take two more cycles, so the old list gets a pop at least
+  once in 66 cycles;
+* a write that marks a bearer of the old list in the cycle in which that
+  list's pop is planned turns the pop into a plain pop, which can cost the
+  list one round, and any other mapping write takes one planning slot and
+  can cost a waiting candidate one more lost slot, so two cycles a write.
+
+RLC backpressure does not delay the move: background pops take no pick, and
+backpressure only stops picks and so the turn-end rotations, which can only
+delay a pop. A core reset empties every list and clears every stale bearer and
+flag, as it does in the released revisions.
+
+The remap revision's bench measures the move (``test=remap``); the list model
+of section 15 checks the same rule at two lists and three bearers, with the
+bound counted in that model's own terms.
 
 6.5 Shares and bounds
 ---------------------
@@ -590,6 +672,25 @@ Bytes of a cell over an interval    at most its credit at the start, plus its gr
 The credit bound follows from the decision cycle, the three dequeue stages and
 the scheduler's input register. Five picks of one cell can be decided on a
 credit of one byte before the first charge arrives.
+
+In the remap revision (section 6.4.2) the table holds while no bearer is
+stale. While a bearer is stale, the flagged lists are rotated in the
+background, at most once every three cycles each, so that the order of the
+bearers of a flagged list no longer follows their turn ends:
+
+* the rows on bearers of one slice and on the front bearer's share of picks do
+  not hold for a flagged list. Each bearer keeps its deficit when it is
+  rotated, and its next turn starts only when that deficit is spent, so the
+  quantum shares hold again, within the bound of the table, once the list is
+  no longer flagged;
+* the rows on cells, slices, credit and bytes of a cell hold unchanged,
+  because background pops take no pick and charge nothing;
+* a flagged list's head under a pop is offered only as the last fill in the
+  pop's cycle, as for any removal (section 6.3), and after each pop the new
+  second bearer is offered one cycle late (section 6.4). A cell whose only
+  backlogged list is flagged can therefore lose up to one pick in three while
+  the list stays flagged. Cells whose lists are not flagged keep one dequeue
+  a cycle.
 
 7 Discard sweep
 ===============
