@@ -17,6 +17,10 @@ KIT_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS  := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CASES         := tests/cases
 
+# Design description and bench of the RTL-level checks
+CHECK_DESIGN    ?= design.json
+CHECK_BENCH_DIR ?= tb
+
 .PHONY: checks check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
         x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad \
         bench-seeds bench-seeds-bad
@@ -58,9 +62,9 @@ check-outline-bad: $(CASES)/check_outline/one_bank.v $(CASES)/check_outline/tigh
 
 X_DIR := $(CHECKS_DIR)/x_after_reset
 
-x-after-reset: design.json tests/x_after_reset_tb.sv
+x-after-reset: $(CHECK_DESIGN) tests/x_after_reset_tb.sv
 	mkdir -p $(X_DIR)
-	python3 scripts/x_after_reset.py files --design design.json --kit $(KIT_MODELS) --models $(MACRO_MODELS) \
+	python3 scripts/x_after_reset.py files --design $(CHECK_DESIGN) --kit $(KIT_MODELS) --models $(MACRO_MODELS) \
 	    --bench tests/x_after_reset_tb.sv --out $(X_DIR)/files.f
 	$(call SIMULATE_RTL,$(X_DIR)/files.f,x_after_reset_tb) > $(X_DIR)/sim.log 2>&1; \
 	    python3 scripts/x_after_reset.py judge --log $(X_DIR)/sim.log --status $$?
@@ -85,13 +89,13 @@ x-after-reset-bad: design.json tests/x_after_reset_tb.sv $(CASES)/x_after_reset/
 # Netlist runs of the bench leave the probe out.
 PROBE_DIR   := $(CHECKS_DIR)/bench_probe
 PROBE_RUNS  := drops latency resets
-PROBE_BENCH := tb/corridor_tm_probe.sv tb/corridor_tm_tb.sv tb/tm_bench_pkg.sv
+PROBE_BENCH := $(addprefix $(CHECK_BENCH_DIR)/,corridor_tm_probe.sv corridor_tm_tb.sv tm_bench_pkg.sv)
 
-$(PROBE_DIR)/files.f: design.json
+$(PROBE_DIR)/files.f: $(CHECK_DESIGN)
 	mkdir -p $(PROBE_DIR)
-	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	python3 -c 'import json; design = json.load(open("$(CHECK_DESIGN)")); print("\n".join(design["files"] + design["bench"]["files"]))' \
 	    > $@
-	printf '%s\n' $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/corridor_tm_probe.sv >> $@
+	printf '%s\n' $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_BENCH_DIR)/corridor_tm_probe.sv >> $@
 
 bench-probe: $(PROBE_DIR)/files.f $(PROBE_BENCH)
 	for run in $(PROBE_RUNS); do \
@@ -180,9 +184,9 @@ SEEDS_DIR  := $(CHECKS_DIR)/bench_seeds
 SEED_TESTS := workload latency drops store config resets sched backpressure parity turns
 SEEDS      := 1 2 3
 
-$(SEEDS_DIR)/files.f: design.json
+$(SEEDS_DIR)/files.f: $(CHECK_DESIGN)
 	mkdir -p $(SEEDS_DIR)
-	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	python3 -c 'import json; design = json.load(open("$(CHECK_DESIGN)")); print("\n".join(design["files"] + design["bench"]["files"]))' \
 	    > $@
 	printf '%s\n' $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@
 
