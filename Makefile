@@ -24,8 +24,11 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
 include eco/eco.mk
+include eco/remap.mk
+include eco/remap_checks.mk
+include eco/remap_unit.mk
 
-.PHONY: test bench signoff lock
+.PHONY: test bench ci-bench signoff lock
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -34,7 +37,19 @@ include eco/eco.mk
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
 
-test: bench ci-flow checks
+# The remap revision's bench runs beside the base's mutants, which take most
+# of the base's time, and its scheduler unit bench follows.
+ci-bench: remap-design
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) remap-bench-ci > $(SIGNOFF_OUT)/remap_bench_ci.log 2>&1 & remap_pid=$$!; \
+	    $(MAKE) bench; bench_status=$$?; \
+	    wait $$remap_pid; remap_status=$$?; \
+	    cat $(SIGNOFF_OUT)/remap_bench_ci.log; \
+	    echo "make ci-bench: base bench exit $$bench_status, remap bench exit $$remap_status"; \
+	    test $$bench_status -eq 0 -a $$remap_status -eq 0
+	$(MAKE) remap-unit
+
+test: ci-bench ci-flow checks
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -47,33 +62,37 @@ lock:
 # the figures, and SIGNOFF_FLAGS=--release applies the release bars.
 #
 # Every result is rebuilt from the checkout: the base layout to GDS and its
-# hand-off views, the ECO rounds on the routed base and the revision's views,
-# then the whole sign-off and the own checks of each revision. The two
-# sign-offs run side by side, each with 4 jobs, except with --record, which
-# renews one file from both and so runs them one after the other. A revision's
-# own checks run even when its sign-off fails, and the target fails if either
+# hand-off views, the ECO round on the routed base and the revision's views,
+# the remap revision's functional ECO on the routed ECO revision and its
+# views, then the whole sign-off and the own checks of each revision. The
+# base runs beside the two others, which run one after the other, so that no
+# more than two sign-offs of 4 jobs each run at once. With --record, which
+# renews one file from all three, they run one after the other. A revision's
+# own checks run even when its sign-off fails, and the target fails if any
 # revision does.
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
 .PHONY: base-signoff
 
-signoff: final views eco eco-views
+signoff: final views eco eco-views remap remap-views
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
 	    $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1; base_status=$$?; \
 	    $(MAKE) eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
+	    $(MAKE) remap-signoff > $(SIGNOFF_LOGS)/remap.log 2>&1; remap_status=$$?; \
 	else \
 	    $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1 & base_pid=$$!; \
 	    $(MAKE) eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
+	    $(MAKE) remap-signoff > $(SIGNOFF_LOGS)/remap.log 2>&1; remap_status=$$?; \
 	    wait $$base_pid; base_status=$$?; \
 	fi; \
-	for revision in base eco; do \
+	for revision in base eco remap; do \
 	    echo "== $$revision revision, $(SIGNOFF_LOGS)/$$revision.log"; \
-	    grep -h '^SIGNOFF \|^check_[a-z_]*: \|^make [a-z-]*signoff: ' $(SIGNOFF_LOGS)/$$revision.log; \
+	    grep -h '^SIGNOFF \|^check_[a-z_]*: \|^scan_shift: \|^x_after_reset: \|^bench_[a-z_]*: \|^make [a-z-]*signoff: ' $(SIGNOFF_LOGS)/$$revision.log; \
 	done; \
-	echo "make signoff: base exit $$base_status, ECO revision exit $$eco_status"; \
-	test $$base_status -eq 0 -a $$eco_status -eq 0
+	echo "make signoff: base exit $$base_status, ECO revision exit $$eco_status, remap revision exit $$remap_status"; \
+	test $$base_status -eq 0 -a $$eco_status -eq 0 -a $$remap_status -eq 0
 
 # Whole sign-off of the base revision, then its own checks on the routed design
 base-signoff: final views
