@@ -2,18 +2,6 @@
 # ----------------------------------------------------------------------------
 # reader_probe.py : repeat a sign-off RTL reader script and count its crashes
 # ----------------------------------------------------------------------------
-#
-# The sign-off command writes each RTL reader script it runs (a Yosys script,
-# <name>.ys, with the command line in <name>.log.cmd) into its check folder.
-# This probe runs copies of one such script many times, several at once, with
-# the Yosys thread count left at its default or pinned by YOSYS_MAX_THREADS,
-# and prints how each run ended. It is a measurement, not a check: it exits 0
-# when every run was started and its end was seen, whatever that end was, and
-# 1 when the script cannot be read or a run could not be started or timed out.
-#
-# Each copy writes its outputs (write_json, write_verilog, tee) into a folder
-# of its own, so that concurrent runs share no file. The script's own command
-# line (<name>.log.cmd) gives the folder to run in.
 
 import argparse
 import concurrent.futures
@@ -24,9 +12,13 @@ import subprocess
 import sys
 import time
 
+# Each copy writes these outputs into a folder of its own, so that runs at
+# the same time share no file.
 OUTPUT_COMMANDS = ("write_json", "write_verilog", "write_rtlil", "write_blif", "tee")
 
 
+# The command line that the sign-off command saved beside the script gives
+# the folder to run in.
 def read_command_folder(cmd_file):
     """Folder that the sign-off command ran the reader in (cd DIR && ...)."""
     text = open(cmd_file).read().strip()
@@ -71,8 +63,11 @@ def one_run(index, script_text, work_root, folder, threads, timeout):
     return index, code, time.time() - start
 
 
+# A measurement, not a check: the exit is 0 once every run has ended,
+# however it ended, and 1 when the script cannot be read or a run could not
+# start or timed out.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("script", help="reader script written by the sign-off command (.ys)")
     parser.add_argument("--runs", type=int, default=40)
     parser.add_argument("--parallel", type=int, default=8)
