@@ -10,7 +10,12 @@ statement of work and the first architecture description alone, by working
 concrete cases through it. A second review of the architecture, by reading,
 found six more cases. Findings R1 to R15 come from the first review, S1 to S6
 from the second, and rows from L1 on from later work on the design, the
-protocol models included. Each finding is listed in the following table with
+protocol models included. Rows M1 to M8 belong to the remap revision
+(Corridor-TM Specification, section 6.4.2). M1 is the defect that the
+revision removes. M2 to M7 come from a review of its scheduler change that
+was given only the specification, the interface and the change, and worked
+concrete cases through the list pipeline cycle by cycle, and M8 from the list
+model. The list model also found M2 on the first draft of the change. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
 passes. The status is that of the testbench runs with seeds 1 to 3 (``make
@@ -369,6 +374,95 @@ protocol model targets (section 2).
      - ``test=sched``, scheduler unit test
      - closed
 
+   * - M1
+     - Software takes a cell out of service and remaps its bearers. A
+       remapped bearer that is not at the front of its list on the dead
+       cell stays there, with its descriptors, until the sweep drops them.
+     - high
+     - Base and ECO revisions: none, the released rule (specification
+       6.4.1). Remap revision: lists that hold a stale bearer are rotated
+       in the background by the pop operation, and the bearer leaves
+       within the bound of 6.4.2. Designs counted on a trial synthesis
+       against the routed 850 MHz revision: the first form, with the
+       512-input stale reduction in front of the pop arbiter, changed 84
+       points with cones of 1,401 cells; the chosen form (M2, M3, M7)
+       changes 84 points with cones of 1,201 cells and 34 new registers,
+       and leaves 548 start cells without loads; a fix in the plan's
+       execution, which the review proposed for M2, changes 6,688 points
+       with cones of 15,324 cells, far over the ECO budget.
+     - ``test=remap`` (fails on the released RTL), ``make remap-unit``
+       (``remap-unit-bad`` shows the strand on the released scheduler)
+     - closed in the remap revision
+   * - M2
+     - A pop chosen before a write marks its head stale executes as a
+       rotation after the mark. The stale head is appended to its new
+       list still marked stale, on a list that is not flagged, and a
+       disabled bearer is then served.
+     - high
+     - A pop candidate whose head has been marked since it was chosen, or
+       whose list's bearer is marked in the cycle it is planned, is
+       planned as a plain pop. Chosen over a check at execution, which
+       would change the next state of every list register (M1).
+     - ``make remap-unit`` (front case, three offsets),
+       ``remap-unit-bad`` fails without the guard
+     - closed
+   * - M3
+     - Writes timed to land on a flagged list's turn keep the list out of
+       the pop choice each round, and the stale bearer waits for as long
+       as the writes go on (18,259 cycles against a bound of 1,590).
+     - medium
+     - While a bearer is stale, a mapping plan does not keep its list out
+       of the choice, and a denied candidate is chosen again. A write that
+       marks a bearer of the same list can still cost a round, which the
+       bound counts (M in 6.4.2).
+     - ``make remap-unit`` (starve case, writes 40 and 60 cycles apart,
+       and untimed)
+     - closed
+   * - M4
+     - Each background pop offers the new second bearer one cycle late, so
+       a cell whose only backlogged list is flagged loses up to one pick
+       in three, against the first draft of 6.5.
+     - medium
+     - None in the RTL. Specification 6.5 states the loss.
+     - ``make remap-unit`` (rate case, 539 of 600 picks while flagged)
+     - closed
+   * - M5
+     - A second write to a bearer that is already stale flags the list of
+       its previous mapping, which may not hold it, so a list of a cell in
+       service is rotated until every stale bearer has left.
+     - low
+     - None. Knowing the list a stale bearer stands on needs a read of the
+       512 stale flags or a new table. Specification 6.4.2 states it.
+     - ``make remap-unit`` (misc case)
+     - closed, as stated
+   * - M6
+     - Background pops already chosen still rotate heads up to three cycles
+       after the last stale bearer has left, against "cycle for cycle as
+       the released revisions while no bearer is stale".
+     - low
+     - None. Specification 6.4.2 says from the fourth cycle.
+     - ``make remap-unit`` (every case checks for a late rotation)
+     - closed, as stated
+   * - M7
+     - The first form put the 512-input reduction of the stale flags in
+       front of the pop arbiter, about 30 logic levels; placed in the
+       routed 850 MHz database, its path missed the clock by 585 ps.
+     - medium
+     - The pop path reads a registered copy of the reduction, and the
+       rotation request needs only the list's flag.
+     - Run 15 (timing of the revision)
+     - closed
+   * - M8
+     - The list model: a pop chosen for a stale bearer that stands alone
+       on its list is dropped when a bearer is appended behind it before
+       the plan, since the plan's second no longer matches, so 8 cycles
+       pass between removals against the 6 of the model's bound.
+     - low
+     - None in the RTL, the pop is chosen again. The bound of 6.4.2
+       counts one pop more (n + 13).
+     - ``make model`` (list model), ``make remap-unit``
+     - closed
+
 2 Covers
 ========
 
@@ -399,7 +493,13 @@ Cover                                           Result
                                                 stimulus, as it must
 ``make bench-probe``                            pass, events counted (R11, R12, L2)
 ``make bench-probe-bad``                        fails on the probe's check, as it must
-``make model``                                  both models pass
+``make model``                                  the three models pass
 ``make model-variants``                         every variant fails, as it must
+``test=remap``                                  pass on the remap revision, seeds 1 to 3;
+                                                fails on the released RTL
+``make remap-unit``                             14 runs pass on the remap revision's
+                                                scheduler
+``make remap-unit-bad``                         fails on the released scheduler (the
+                                                strand) and without the planning guard
 Store unit test, bearer-table unit test         pass
 ==============================================  ==========================================

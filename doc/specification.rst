@@ -608,11 +608,11 @@ scheduler's input). Let n be the number of bearers on the old list in cycle 0
 list stale, and W the number of other mapping writes that reach the
 scheduler before the bearer leaves. Then by the end of cycle
 
-    B = 66 x (n + 12 + M) + 2 x W
+    B = 66 x (n + 13 + M) + 2 x W
 
 the bearer is off its old list, and on the list of its new cell and slice if
 it is enabled and holds descriptors (it is appended in the cycle it leaves).
-With n = 512 and no further writes, B is 34,584 cycles, 40.7 us at 850 MHz.
+With n = 512 and no further writes, B is 34,650 cycles, 40.8 us at 850 MHz.
 The bound holds whatever the credit and grants of the old cell, and whatever
 the enqueues, the traffic of every cell and the mapping writes to bearers of
 other lists:
@@ -627,7 +627,9 @@ other lists:
   every 31 choices of the others, a choice is planned within two cycles (one
   lost slot to a turn-end rotation, then it goes first), and the list's own
   candidate and plan take two more cycles, so the old list gets a pop at least
-  once in 66 cycles;
+  once in 66 cycles. One pop more is counted for a pop that is dropped because
+  a bearer was appended behind the stale bearer while it stood alone on the
+  list, so that the plan's second no longer matches;
 * a write that marks a bearer of the old list in the cycle in which that
   list's pop is planned turns the pop into a plain pop, which can cost the
   list one round, and any other mapping write takes one planning slot and
@@ -1298,7 +1300,7 @@ enabled and the macros' enables are held low.
 15.1 Scope
 ----------
 
-Two Murphi models check the block's protocols at the smallest size at which
+Three Murphi models check the block's protocols at the smallest size at which
 requests collide, and ``make model`` runs them, each cut at five minutes.
 
 The handshake model covers the fabric side of the configuration path as a state
@@ -1319,6 +1321,23 @@ forwarding, the registered stage-0 bundle, drops, and the on-list and non-empty
 flags. Its state space does not close within five minutes, so ``make model``
 checks it to 18 cycles from reset, which contains every counterexample found.
 
+The list model steps the scheduler's list pipeline of the remap revision
+(section 6.4.2) one core cycle at a time, with three bearers and two lists,
+list 0 in a cell with credit and list 1 in a cell without. It has the
+next-bearer pointers, the on-list, non-empty and stale flags, the mapping copy,
+each list's head, second, tail and flags, the round-robin pop arbiter and its
+candidate, the plan registers with the ``plan_match`` test, the registered turn
+end, the late stale lookup of a new second, the registered inputs, and the
+remap revision's list flags, background rotation and second grant of a denied
+candidate with its planning guard (a pop planned as a plain pop when its
+head was marked since it was chosen), and the registered copy of the stale
+reduction. Picks of list 0 take the head, or the second as a fill, and each
+pass gives a verdict and a turn end of either value. A run starts from idle
+lists, with every bearer enabled, holding descriptors and on either list, and
+has at most two mapping writes, two enqueue notifications and two picks.
+Mapping writes reach the scheduler at least two cycles apart. The run is not
+bounded in depth and ends at the first error.
+
 15.2 Properties
 ---------------
 
@@ -1338,6 +1357,18 @@ Queue      no entry handed out that was never written or already released
 Queue      free, queued and tail entries account for every entry exactly once
 Queue      a bearer holding descriptors is listed with its flag set, or in flight
 Queue      no overflow of the posted-write queue or the discard queue
+List       each list runs from its head through its second and the pointers to
+           its tail, its flags match its bearers, and no bearer is on two lists
+List       a listed bearer that is not stale stands on its mapped list
+List       an enabled bearer holding descriptors is listed, or its mapping write
+           is registered or planned at the scheduler
+List       no stale bearer picked, and no removal on a list whose new second is
+           still being looked up
+List       while a stale bearer is on its old list, a head of that list is
+           removed or rotated at least once in 6 cycles, with one period of
+           twice that, 6 more for each further mark on that list and 2 more
+           for each other mapping write, and the bearer leaves after at most
+           4 such removals more than the bearers ahead of it at its mark
 =========  ======================================================================
 
 15.3 Decisions
@@ -1394,6 +1425,15 @@ queue model, to stay within its time limit, leaves out:
 * the liveness that every handle leaves, which holds only once the state space
   closes.
 
+The list model leaves out:
+
+* core reset, slice turns, deficits, credit amounts and cell arbitration (one
+  slice per cell, and a pick of list 0 can come in any cycle),
+* drops, which change the lists only through the two-cycle rule,
+* mapping writes that disable a bearer and change its cell or slice at once,
+* the old bearer that a plan's second register holds after a list of one
+  bearer was chosen, which is taken never to match.
+
 These parts are covered by the testbench runs of the Corridor-TM Design Review.
 
 15.5 Counterexamples
@@ -1417,7 +1457,39 @@ non-empty check of a drop (R4)          unwritten tail entry handed out         
 drops in flight against the room (R6)   discard queue overflow                      ``test=drops``
 dequeue count forwarding (R12)          count written one low, entry counted twice  ``test=latency``
 no pop in the cycle after a pop (R13)   one entry allocated twice                   ``test=store``
+remap fix (flags, rotation, re-grant)   stale bearer left behind a ready head       ``test=remap``
 ======================================  ==========================================  ================
+
+Without the remap fix and without picks, a bearer marked stale behind a ready
+head is never popped, and the list model stops when its list has gone 6
+cycles without a removal: list 0 holds bearers A and B, a write disables B,
+B is marked stale as second in cycle 2, and no pop is requested from then on.
+
+The first draft of the remap revision failed the list model in the two
+cases of the following table. The first is the fault that the design review
+found as row M2, whose guard the revision now has. The second is a pop lost
+in any revision, which the bound of section 6.4.2 now counts as one more pop.
+With both, the model closes without an error. ``make model-variants`` runs
+the variant without the guard, which fails as in the first case.
+
+======================================  ============================================  ====================
+Case                                    Failure found                                 Test
+======================================  ============================================  ====================
+head marked stale between the choice    background rotation appends the head to the   ``make remap-unit``
+of a background rotation and its plan   list of its new mapping, where it stands      (front, three
+                                        ready, not flagged stale, and can be picked   offsets)
+stale bearer alone on its list, a       pop chosen for the list of one bearer is not  ``make remap-unit``
+bearer appended behind it               carried out, so 8 cycles pass between         (misc, random)
+                                        removals against 6
+======================================  ============================================  ====================
+
+In the first case, list 0 holds A, B and C and every bearer is enabled. A
+write disables B, which is marked stale as second in cycle 2 and flags list 0.
+A write that remaps A to list 1 reaches the scheduler in cycle 2. List 0 is
+granted a background rotation with A not yet stale in cycle 3, A is marked in
+cycle 4 while the candidate is planned with A's new list as its append list,
+and in cycle 5 A is rotated onto the empty list 1 as a ready head whose list
+flag says it is not stale.
 
 In ``test=resets`` core resets of minimum length are placed around the core's
 acknowledge of a read, so that the request is still high at the core while the
@@ -1435,13 +1507,20 @@ by the model at this size and rests on ``test=store``.
 ------------
 
 The runs of ``make model`` gave the results in the following table, with two
-threads. The whole target took 4 min 27 s, and the variant runs 51 s.
+threads for the handshake and queue models and four for the list model. The
+handshake and queue models took 4 min 27 s together, and their variant runs
+51 s. Each model runs alone within the five-minute cut.
 
 =========  ===============================  =========  =====  ==============
 Model      Settings                         States     Time   Result
 =========  ===============================  =========  =====  ==============
 Handshake  full state space, liveness       2,217,280  89 s   no error found
 Queue      bounded to 18 cycles from reset  3,443,325  169 s  no error found
+List       remap revision, no bound,        3,498,809  182 s  no error found
+           4 threads
+List       without the fix, no picks        45,854     4 s    error found
+List       without the planning guard,      12,326     0 s    error found
+           no picks
 =========  ===============================  =========  =====  ==============
 
 16 Verification

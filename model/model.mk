@@ -19,6 +19,7 @@ QUEUE_BOUND    ?= 18
 
 HANDSHAKE_VARIANTS := 1 2 3
 QUEUE_VARIANTS     := 1 2 3 4 5 6
+LIST_VARIANTS      := 1 2
 
 # ============================================================================
 # Targets
@@ -26,11 +27,13 @@ QUEUE_VARIANTS     := 1 2 3 4 5 6
 
 .PHONY: model model-variants model-clean
 
-model: $(MODEL_BUILD)/config_handshake.pass $(MODEL_BUILD)/queue_pipeline.pass
+model: $(MODEL_BUILD)/config_handshake.pass $(MODEL_BUILD)/queue_pipeline.pass \
+	$(MODEL_BUILD)/list_upkeep.pass
 
 model-variants: \
 	$(foreach v,$(HANDSHAKE_VARIANTS),$(MODEL_BUILD)/config_handshake_v$(v).fail) \
-	$(foreach v,$(QUEUE_VARIANTS),$(MODEL_BUILD)/queue_pipeline_v$(v).fail)
+	$(foreach v,$(QUEUE_VARIANTS),$(MODEL_BUILD)/queue_pipeline_v$(v).fail) \
+	$(foreach v,$(LIST_VARIANTS),$(MODEL_BUILD)/list_upkeep_v$(v).fail)
 
 model-clean:
 	rm -rf $(MODEL_BUILD)
@@ -46,6 +49,14 @@ $(MODEL_BUILD)/config_handshake.c: $(MODEL_DIR)/config_handshake.m
 $(MODEL_BUILD)/queue_pipeline.c: $(MODEL_DIR)/queue_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --bound $(QUEUE_BOUND) --deadlock-detection off --output $@ $<
+
+# The list model explores about 3.5 million states, which takes about three
+# minutes on four threads and more than five on two.
+LIST_THREADS ?= 4
+
+$(MODEL_BUILD)/list_upkeep.c: $(MODEL_DIR)/list_upkeep.m
+	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --quiet --threads $(LIST_THREADS) --deadlock-detection off --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -67,6 +78,12 @@ $(MODEL_BUILD)/config_handshake_v%.m: $(MODEL_DIR)/config_handshake.m
 $(MODEL_BUILD)/queue_pipeline_v%.m: $(MODEL_DIR)/queue_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed 's/^  VARIANT *: 0;/  VARIANT : $*;/' $< > $@
+
+# Without picks no list is popped for a turn end, so the first error is the
+# stale bearer left behind a ready head.
+$(MODEL_BUILD)/list_upkeep_v%.m: $(MODEL_DIR)/list_upkeep.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  VARIANT *: 0;/  VARIANT : $*;/' -e 's/^  PICKS *: 2;/  PICKS : 0;/' $< > $@
 
 $(MODEL_BUILD)/%_variant.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
