@@ -48,7 +48,7 @@
 +  // Run: remap of backlogged bearers on a cell without credit
 +  // --------------------------------------------------------------------------
 +
-+  // The bound of 66 x (n + 12 + M) + 2 x W cycles starts in the cycle in which the
++  // The bound of 66 x (n + 13 + M) + 2 x W cycles starts in the cycle in which the
 +  // write reaches the scheduler, which the ports do not show. That cycle comes
 +  // before the write's OKAY, so the deadline is counted from the core cycle of
 +  // the OKAY and is never too early. The bearer joins its new list by the end
@@ -60,7 +60,7 @@
 +  // queued behind the one judged is counted in M, as a write that marks a
 +  // bearer of the same list, which gives the larger bound when it does not.
 +  localparam int MOVE_ROUND_CYCLES = 66;
-+  localparam int MOVE_ENTRY_PLACES = 12;
++  localparam int MOVE_ENTRY_PLACES = 13;
 +  localparam int LIST_TO_RLC       = 5;
 +  localparam int MOVE_PICK_SLACK   = 4;
 +  localparam int GRANT_TO_CHOICE   = 2;

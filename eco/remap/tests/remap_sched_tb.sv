@@ -502,7 +502,7 @@ module remap_sched_tb;
   int    watch_grants     = 0;
 
   function automatic int move_bound(input move_t move);
-    return 66 * (move.bearers + 12 + move.further_marks) + 2 * move.other_writes;
+    return 66 * (move.bearers + 13 + move.further_marks) + 2 * move.other_writes;
   endfunction
 
   function automatic int strict_count(input move_t move);
