@@ -19,8 +19,14 @@ source $platform_dir/setRC.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# The database keeps the brackets of a register's name escaped, as the
+# netlist reader gave them, and new registers are named the same way.
+proc db_name {name} {
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [db_name $name]]
     if {$inst eq "NULL"} {
         error "remap: no instance $name"
     }
@@ -99,7 +105,7 @@ while {[gets $patch line] >= 0} {
         }
         register {
             lassign $words - name master
-            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
             if {$inst eq "NULL"} {
                 error "remap: cannot create $name ($master)"
             }

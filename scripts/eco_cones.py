@@ -282,7 +282,13 @@ def command_patch(args):
         if kind == "port":
             if start.ports.get(name) != "input":
                 fail("cone reaches the port %s, which is no input of the start" % name)
-            connections[net] = ("start", name, "")
+            # A port with an input buffer in the start is read behind it, so
+            # that the port still meets a buffer alone.
+            buffers = [load for load, _ in start.loads.get(name, []) if start.instances[load][0].startswith("BUF")]
+            if len(buffers) == 1:
+                connections[net] = ("start", start.instances[buffers[0]][1]["Y"], "")
+            else:
+                connections[net] = ("start", name, "")
             continue
         if name in new_registers:
             connections[net] = ("new", name, pin)
