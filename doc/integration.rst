@@ -12,11 +12,12 @@ has two clocks, two resets, four core-clock interfaces, one AHB-Lite slave and
 eight scan chains. It has 67,310 standard cells after synthesis (sign-off's
 ``synth_cells``, macros not counted), and 81,199 placed standard cells in the
 routed base revision and 81,214 in the ECO revision (sign-off's
-``placed_cells``), all from Run 14. Its function, ports and registers are
+``placed_cells``), all from Run 14. The remap revision has 68,104 standard
+cells after synthesis and 82,226 placed (Run 15). Its function, ports and registers are
 given in the Corridor-TM Specification and the Corridor-TM Interface
-document. Two
-revisions share one floorplan, the base revision at 815 MHz and the ECO
-revision at 850 MHz.
+document. Three revisions share one floorplan: the base revision at 815 MHz,
+the ECO revision at 850 MHz, and the remap revision at 850 MHz, a functional
+ECO of the ECO revision's routed database (section 8.4).
 
 2 Clocks
 ========
@@ -146,24 +147,28 @@ pin, and the SoC grid must deliver the supply to those pins within the other
 8 Revisions
 ===========
 
-The two revisions have one outline, one pin placement, one power grid and one
-clock tree, and differ in the core clock and in 37 cells that the ECO round
-resized or added. Each revision is integrated with its own constraints and
-views, as in the following table. The figures in this section come from the
-sign-off runs of Run 14 (both revisions), and equal those of Runs 12 and 13.
+The three revisions have one outline, one pin placement, one power grid and
+one clock tree. The ECO revision differs from the base in the core clock and
+in 37 cells that the ECO round resized or added. The remap revision is the ECO
+revision with the scheduler change of the Corridor-TM Specification, section
+6.4.2: 1,560 cells added, 548 removed, 34 new registers on existing leaf
+clock nets, and the nets routed again. Each revision is integrated with its
+own constraints and views, as in the following table. The base and ECO
+figures in this section come from the sign-off runs of Run 14, and equal
+those of Runs 12 and 13; the remap revision's come from Run 15.
 
-========================  ==========================================  ==========================================
-Item                      Base, 815 MHz                               ECO revision, 850 MHz
-========================  ==========================================  ==========================================
-Core clock period         1.2269 ns                                   1.1764 ns
-Source SDC, ``func``      ``constraints/corridor_tm_func.sdc``        ``eco/corridor_tm_eco_func.sdc``
-Source SDC, ``shift``     ``constraints/corridor_tm_shift.sdc``       ``constraints/corridor_tm_shift.sdc``
-Setup corner              SS 0.63 V 100 C, ``corridor_tm_ss.lib``     SS 0.63 V 100 C, ``corridor_tm_ss.lib``
-Hold corners              SS, TT 0.70 V 25 C and FF 0.77 V 0 C        SS, TT and FF
-Worst setup, SS           +40.5 ps                                    +18.6 ps
-Worst hold, FF            +12.5 ps                                    +14.2 ps
-Sign-off configuration    ``signoff/corridor_tm.toml``                ``signoff/corridor_tm_eco.toml``
-========================  ==========================================  ==========================================
+======================  =======================================  =====================================  =====================================
+Item                    Base, 815 MHz                            ECO revision, 850 MHz                  Remap revision, 850 MHz
+======================  =======================================  =====================================  =====================================
+Core clock period       1.2269 ns                                1.1764 ns                              1.1764 ns
+Source SDC, ``func``    ``constraints/corridor_tm_func.sdc``     ``eco/corridor_tm_eco_func.sdc``       ``eco/corridor_tm_eco_func.sdc``
+Source SDC, ``shift``   ``constraints/corridor_tm_shift.sdc``    ``constraints/corridor_tm_shift.sdc``  ``constraints/corridor_tm_shift.sdc``
+Setup corner            SS 0.63 V 100 C, ``corridor_tm_ss.lib``  SS, ``corridor_tm_ss.lib``             SS, ``corridor_tm_ss.lib``
+Hold corners            SS, TT 0.70 V 25 C and FF 0.77 V 0 C     SS, TT and FF                          SS, TT and FF
+Worst setup, SS         +40.5 ps                                 +18.6 ps                               +49.3 ps
+Worst hold              +12.5 ps                                 +14.2 ps                               +13.8 ps
+Sign-off configuration  ``signoff/corridor_tm.toml``             ``signoff/corridor_tm_eco.toml``       ``signoff/corridor_tm_remap.toml``
+======================  =======================================  =====================================  =====================================
 
 Setup is closed at SS and hold at all three corners. The SoC must time the
 block with the SS view for setup and with each of the three views for hold,
@@ -173,21 +178,22 @@ in the same mode as the block's SDC.
 ------------------
 
 The Makefile builds the views from a clean checkout. ``make final views``
-writes the base revision's, and ``make eco eco-views`` writes the ECO
-revision's from the same script with the core clock at 1.1764 ns. ``make
-signoff`` builds both. The following table gives each view's folder and files.
+writes the base revision's, ``make eco eco-views`` writes the ECO
+revision's from the same script with the core clock at 1.1764 ns, and ``make
+remap remap-views`` the remap revision's. ``make signoff`` builds all three.
+The following table gives each view's folder and files.
 
-=======  ================================  ====================  ====================  ===================================================
-View     Content                           Base                  ECO revision          Files
-=======  ================================  ====================  ====================  ===================================================
-GDS      the whole block, macros merged    ``build/flow/final``  ``build/eco/round1``  ``corridor_tm.gds``
-LEF      outline, pins and obstructions    ``build/flow/views``  ``build/eco/views``   ``corridor_tm.lef``
-Liberty  port timing at SS, TT and FF      ``build/flow/views``  ``build/eco/views``   ``corridor_tm_ss.lib``, ``_tt.lib``, ``_ff.lib``
-Netlist  routed Verilog netlist with scan  ``build/flow/final``  ``build/eco/round1``  ``corridor_tm.v``
-SPEF     parasitics of the routed block    ``build/flow/final``  ``build/eco/round1``  ``corridor_tm.spef``
-SDC      modes ``func`` and ``shift``      ``build/flow/views``  ``build/eco/views``   ``corridor_tm_func.sdc``, ``corridor_tm_shift.sdc``
-DEF      routed database                   ``build/flow/final``  ``build/eco/round1``  ``corridor_tm.def``
-=======  ================================  ====================  ====================  ===================================================
+=======  ================================  ====================  ====================  =======================  ===================================================
+View     Content                           Base                  ECO revision          Remap revision           Files
+=======  ================================  ====================  ====================  =======================  ===================================================
+GDS      the whole block, macros merged    ``build/flow/final``  ``build/eco/round1``  ``build/remap/eco``      ``corridor_tm.gds``
+LEF      outline, pins and obstructions    ``build/flow/views``  ``build/eco/views``   ``build/remap/views``    ``corridor_tm.lef``
+Liberty  port timing at SS, TT and FF      ``build/flow/views``  ``build/eco/views``   ``build/remap/views``    ``corridor_tm_ss.lib``, ``_tt.lib``, ``_ff.lib``
+Netlist  routed Verilog netlist with scan  ``build/flow/final``  ``build/eco/round1``  ``build/remap/eco``      ``corridor_tm.v``
+SPEF     parasitics of the routed block    ``build/flow/final``  ``build/eco/round1``  ``build/remap/eco``      ``corridor_tm.spef``
+SDC      modes ``func`` and ``shift``      ``build/flow/views``  ``build/eco/views``   ``build/remap/views``    ``corridor_tm_func.sdc``, ``corridor_tm_shift.sdc``
+DEF      routed database                   ``build/flow/final``  ``build/eco/round1``  ``build/remap/eco``      ``corridor_tm.def``
+=======  ================================  ====================  ====================  =======================  ===================================================
 
 The kit has one set of extraction rules, so a single SPEF serves every
 corner. The Liberty views are written one corner to a session, from the
@@ -203,9 +209,11 @@ the FF view (smallest slew and load, base revision, Run 14).
 -------------------------
 
 The SoC must balance its clock tree against the mean arrival at the block's
-port registers, which is given in the following table for both revisions. The
+port registers, which is given in the following table for all revisions. The
 ECO round held every clock net and clock cell, so the figures are the same in
-both. They are the sign-off clocks check's means over the port registers
+the base and ECO revisions. The remap revision also held them and added 34
+registers to leaf nets; its mean core-clock arrival at SS is 253.3 ps with a
+spread of 26.3 ps (Run 15). They are the sign-off clocks check's means over the port registers
 (244 on the core clock and 68 on the fabric clock), with their spread.
 
 ==============  ========  ========  ========  ==================
@@ -230,10 +238,40 @@ Revision        VDD           VSS           Block share
 ==============  ============  ============  ===========
 Base            0.97%         1.10%         1.5%
 ECO revision    1.00%         1.13%         1.5%
+Remap revision  1.00%         1.13%         1.5%
 ==============  ============  ============  ===========
 
 The SoC grid must hold its own drop to the block's M9 pins within the other
 1.5%.
+
+8.4 Remapped and disabled bearers
+---------------------------------
+
+Software that takes a cell out of service, or moves bearers between cells,
+sees the revisions differ as in the following table. The rules are those of
+the Corridor-TM Specification, section 6.4, and the interface document's
+table of same-cycle outcomes.
+
+===================================  ==========================================  ==========================================
+Case                                 Base and ECO revisions                      Remap revision
+===================================  ==========================================  ==========================================
+Picks of the bearer from its old     none from the fourth cycle after the write  the same
+cell and slice                       reaches the scheduler
+Bearer at the front of its old list  leaves in the background, in any cell       the same
+Bearer behind others on the list of  waits until that cell gets credit and the   leaves within 66 x (n + 13 + M) + 2 x W
+a cell without credit                bearers ahead of it are served or leave     core cycles, 40.8 us at most at 850 MHz
+                                                                                 with no further writes
+Other bearers of a flagged list      served in turn-end order                    rotated in the background while any
+                                                                                 bearer is stale (specification 6.5)
+===================================  ==========================================  ==========================================
+
+On the base and ECO revisions software can avoid the wait by remapping or
+disabling every listed bearer of the cell it takes out of service, since a
+stale bearer at the front leaves without credit and the next stale bearer
+then stands at the front, or by granting that cell credit until its lists
+have drained. The first follows from the rules of section 6.4 of the
+specification; no test of the project runs that sequence on the released
+revisions.
 
 9 Caveats
 =========

@@ -1283,6 +1283,15 @@ Sign-off ``frozen``                    ports, logic, clock tree, placement, pins
 ``scripts/check_vt_mix.py``            SLVT share of the revision's cells (at most 28%)
 =====================================  ===========================================================
 
+The remap revision is a functional ECO of the ECO revision's routed
+database, so its function differs by design and ``frozen`` does not keep
+``logic``. Its patch is proved by sign-off's ``equiv`` against the
+revision's own synthesized netlist and by ``rtl`` against the patched RTL.
+``frozen`` keeps ports, clock tree, placement, pins, pin order and outline
+against the ECO revision's DEF, with the removed cells and the new registers'
+clock pins as its exceptions, and ``scripts/check_eco.py`` bounds the cells
+touched and moved against the same DEF.
+
 14 Test
 =======
 
