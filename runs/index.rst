@@ -38,6 +38,9 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 13    release 1.0, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,310
 14    release 1.0.1, base         sign-off    +40.5     0          +12.5     1          0      23,964    67,310
 14    release 1.0.1, ECO          sign-off    +18.6     0          +14.2     1          0      23,964    67,310
+15    release 1.1, base           sign-off    +40.5     0          +12.5     1          0      23,964    67,310
+15    release 1.1, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,310
+15    remap at 850 MHz, 2,108     sign-off    +49.3     0          +13.8     1          0      24,027    68,104
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -46,7 +49,7 @@ macros, and from Run 11 on sign-off's ``synth_cells``, the standard cells alone
 (67,310, where the synthesis log counts 67,334 with the macros). Overflow is
 that of a trial global route, and of the router's global route from Run 07 on.
 The setup figure of Run 08 is the flow's own extraction; its sign-off slack
-check passed. From Run 09 on, setup and hold are sign-off's. The ECO rows are
+check passed. From Run 09 on, setup and hold are sign-off's. The ECO and remap rows are
 timed on the 1176.4 ps clock of the 850 MHz revision. Each run has a record of
 its own in this folder: Run 01, first synthesis and the slice setting; Run 02,
 first placements; Run 03, RTL timing closure at 815 MHz; Run 04, posted-write
@@ -60,7 +63,9 @@ sign-off of the base and the first ECO round, whose figures are recorded in
 with the record checked; Run 13, Release 1.0, both revisions with the release
 bars, the base revision only outside ``make signoff``; Run 14, Release 1.0.1,
 both revisions passing in one clean ``make signoff`` with the release bars,
-with the sign-off command's RTL reader on one thread.
+with the sign-off command's RTL reader on one thread; Run 15, Release 1.1,
+the remap revision built as a functional ECO of the routed ECO revision, and
+all three revisions in one clean ``make signoff`` with the release bars.
 
 The layout picture in ``images/placed.png`` is drawn by the flow's picture
 stage (``make picture``) from the placement of Run 06 and scaled to 60%, and
@@ -70,4 +75,7 @@ leaves out wires, straps and fill, and ``images/layout_13.png`` shows the
 macros, the placed cells and the pins of the routed base of Run 13.
 ``images/layout_14_small.png``, the README's copy, holds the same picture drawn
 from Run 14's routed base (byte-equal to Run 13's) and reduced to 32 colours
-by ``make layout-picture-small``.
+by ``make layout-picture-small``. ``images/remap_patch_15.png`` and
+``images/remap_die_15.png`` mark the cells that the remap revision added and
+removed, in the patch's region and over the whole die (``make
+remap-picture``, Run 15).

@@ -24,12 +24,14 @@ south band. The PDCP and discard pins are on the west edge, the RLC and grant
 pins on the east edge, and the AHB, clock, reset and scan pins on the south
 edge.
 
-Both revisions are signed off and released as Release 1.0.1 (section below).
-The base revision (815 MHz) and the ECO revision (850 MHz, one timing ECO
-round of 37 cells on the routed base) both passed the whole sign-off with its
-release bars in one `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout, with the project's own checks (Run 14, records in `runs/`). Open
-items and known weaknesses are listed at the end. `signoff/pending` is empty.
+Three revisions are released as Release 1.1 (section below): the base
+revision (815 MHz), the ECO revision (850 MHz, one timing ECO round of 37
+cells on the routed base), and the remap revision (850 MHz, a functional ECO
+of 2,108 cells on the routed ECO revision, in which a remapped or disabled
+bearer leaves its old list within a stated bound). All three passed the whole sign-off with its release bars in one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with the
+project's own checks (Run 15, records in `runs/`). Open items
+and known weaknesses are listed at the end. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -41,23 +43,28 @@ power and drop figures are sign-off's.
 |---|---|---|---|
 | Core clock, base | 815 MHz (1226.9 ps) at SS | setup +40.5 ps (func, SS) | Run 14 |
 | Core clock, ECO | 850 MHz (1176.4 ps) at SS | setup +18.6 ps (func, SS) | Run 14 |
+| Core clock, remap | 850 MHz (1176.4 ps) at SS | setup +49.3 ps (func, SS) | Run 15 |
 | Fabric clock | 400 MHz | passes in the same slack check | Run 14 |
 | Hold at FF | no violation | +12.5 ps base, +14.2 ps ECO (func and shift) | Run 14 |
+| Hold, remap | no violation | +13.8 ps (func and shift) | Run 15 |
 | ECO budget | at most 4% of cells touched, moves at most 5 um | 37 cells (0.05%), none moved | Run 14, ECO check |
+| ECO budget, remap | at most 4% of the ECO revision's cells touched, moves at most 5 um | 2,108 cells (2.60%): 1,560 added, 548 removed, none resized or moved | Run 15, ECO check |
+| Move of a remapped or disabled bearer, remap revision | within B = 66 x (n + 13 + M) + 2 x W cycles (specification 6.4.2) | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`); at most 0.686 of B in the scheduler unit bench | Run 15 |
 | Enqueue rate | 1.0 a cycle | 1.000 | Run 14, bench `test=workload` |
 | Dequeue rate | 1.0 a cycle | 1.000 | Run 14, bench `test=workload` |
 | Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 14, bench `test=latency` |
 | Cells | about 50,000 (estimate) | 67,310 standard cells after synthesis (sign-off's `synth_cells`; the synthesis log's 67,334 counts the 24 macros too), 81,199 placed in the routed base, 81,214 in the ECO revision (`placed_cells`) | Run 14 |
+| Cells, remap | about 50,000 (estimate) | 68,104 after synthesis, 82,226 placed | Run 15 |
 | Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Run 14, outline check |
 | Pin edges | as specified | passes | Run 14, floorplan check |
-| SLVT share | at most 28% | 5.8% routed, base and ECO | Run 14, Vt-mix check |
-| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric | Run 14 |
-| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric | Run 14, scan shift check |
-| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches | Run 14 |
-| Mutants | 85% all, 70% control | 96.7% all, 85% control | Run 14 |
-| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO (estimate, typical-only macro views) | Run 14 |
-| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass | Run 14 |
-| Power | none | 167.4 mW base, 171.1 mW ECO, workload at TT | Run 14 |
+| SLVT share | at most 28% | 5.8% routed, base and ECO; 6.3% remap | Runs 14 and 15, Vt-mix check |
+| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric; 26.3 ps core remap | Runs 14 and 15 |
+| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric; remap: chain 3 holds 2,258 | Runs 14 and 15, scan shift check |
+| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches; remap 99.5% and 97.4% | Runs 14 and 15 |
+| Mutants | 85% all, 70% control | 96.7% all, 85% control, in each revision | Runs 14 and 15 |
+| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO and remap (estimate, typical-only macro views) | Runs 14 and 15 |
+| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass, each revision | Runs 14 and 15 |
+| Power | none | 167.4 mW base, 171.1 mW ECO, 171.2 mW remap, workload at TT | Runs 14 and 15 |
 
 The block is flat, so the sign-off timing above is already the flat timing of
 the whole design.
@@ -81,7 +88,9 @@ outline was frozen with it (`flow/corridor_tm_outline.tcl`, written by
 | Cell and macro area of the frozen netlist | 10,760.1 + 13,483.0 um2 |
 | Utilization of the core, aspect | 56.0%, 1.4:1 |
 
-The sign-off configuration holds these die figures as goals.
+The sign-off configuration holds these die figures as goals. The remap
+revision's RTL change is a patch in `eco/remap/` that make applies to a copy
+under `build/`, so `rtl/` stays as frozen.
 
 ## Use
 
@@ -89,22 +98,26 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the lock, design and bench checks of the sign-off command, the flow
+It runs the lock, design and bench checks of the sign-off command for the base
+and the remap revision and the remap revision's scheduler unit bench, the flow
 through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, open supplies), the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
 and scan check, and the project's own checks, each of which is also shown
-failing on a bad input. From a clean checkout it took 19 minutes in Run 14.
+failing on a bad input. From a clean checkout it took 20 minutes in Run 15.
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | layout stages to the merged GDS, each redone when its inputs' content changes |
 | `make views` | hand-off views: abstract LEF, Liberty at SS, TT and FF, mode SDCs |
-| `make signoff` | from a clean checkout, both revisions: the base to GDS and its views, the ECO round and the revision's views, then the whole sign-off and the own checks of each revision side by side; prints both verdicts and fails if either revision fails (outside CI, about 65 minutes) |
-| `make base-signoff`, `eco-signoff` | the same for one revision (`SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off command) |
+| `make signoff` | from a clean checkout, all three revisions: the base to GDS and its views, the ECO round and its views, the remap revision's functional ECO and its views, then the whole sign-off and the own checks of each revision, the base beside the two others; prints the three verdicts and fails if any revision fails (outside CI, about 130 minutes) |
+| `make base-signoff`, `eco-signoff`, `remap-signoff` | the same for one revision (`SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off command) |
 | `make eco`, `eco-views` | the 850 MHz ECO round on the routed base database, and the revision's views |
-| `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
+| `make remap`, `remap-views` | the remap revision: patched sources, synthesis, comparison with the released netlist, patch of the changed cones, and the functional ECO on the routed ECO revision; then its views |
+| `make remap-bench`, `remap-checks`, `remap-unit` | the remap revision's bench, coverage and mutants, its own RTL checks (unknowns after reset, probe, seeds 1 to 3), and its scheduler unit bench (`remap-unit-bad` shows it failing) |
+| `make remap-picture`, `remap-except` | pictures of the cells the patch added and removed; the `[frozen]` exceptions of its sign-off, rewritten from the ECO's record |
+| `make model` | the three protocol models (outside CI; needs the Debian package `rumur`) |
 | `make checks` | the project's own checks (Vt mix, outline, unknowns after reset, probe of the directed bench cases, every test over seeds 1 to 3, scan shift, ECO budget, macros and grid), each with its bad input |
 
 ## Own checks
@@ -123,7 +136,8 @@ following table.
 | SLVT share of cells | at most 28% | `scripts/check_vt_mix.py` |
 | Utilization of the frozen core | 56% | `scripts/check_outline.py` |
 | Outline, aspect, macros and pin edges | 1.4:1, edges as specified | `scripts/check_floorplan.py` |
-| Cells touched and moved by the ECO, macro places and the power and ground wiring against the base | at most 4%, at most 5 um, macros and grid unchanged | `scripts/check_eco.py` |
+| Cells touched and moved by the ECO, macro places and the power and ground wiring against the base (ECO revision) or the ECO revision (remap revision) | at most 4%, at most 5 um, macros and grid unchanged | `scripts/check_eco.py` |
+| Move bound of the remap revision on the scheduler alone, list invariants | specification 6.4.2 | `eco/remap/tests/`, `make remap-unit` |
 | Internal events of the directed bench cases (review rows R11, R12, L2) | the cases occur, and the crossing takes no request while initializing | `tb/corridor_tm_probe.sv`, `make bench-probe` |
 | Every test with seeds 1 to 3, the workload's stimulus different for two seeds | the review table's seed statement | `make bench-seeds` |
 
@@ -156,16 +170,53 @@ that no sign-off check is repeated.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS stages |
 | `tools/` | the tool layer: synthesis script, make include, versions |
 | `scripts/`, `tests/` | own checks, unit tests and bad inputs |
-| `model/` | Murphi models of the handshake and the queue pipelines |
+| `model/` | Murphi models of the handshake, the queue pipelines and the scheduler's list upkeep |
+| `eco/` | the 850 MHz timing ECO round, and the remap revision: its RTL and bench patches, unit bench, and functional ECO flow |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of runs, their records and report excerpts, `signoff.csv` written by `signoff run --record` |
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit `dc8dd0a`. Every figure of this README comes from
-Run 14, whose record is `runs/14_release_1_0_1.rst`, and equals that of
-Run 13. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that
+Release 1.1 is commit `b2a07de`. It adds the remap revision and keeps the
+two released revisions as they were: the base and ECO layouts come out
+byte-equal to Run 14's. One `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of that commit, with an empty build folder and an empty home
+folder, rebuilt the three revisions from the RTL and gave, in 126 minutes,
+SIGNOFF PASS with the release bars for the base (29 checks passed), the ECO
+revision (30) and the remap revision (30), and every own check of each
+passed: for the remap revision the ECO check (2.60% touched, none moved),
+Vt mix, floorplan and pin edges, scan shift through all eight chains,
+unknowns after reset, the probe and every test over seeds 1 to 3.
+
+The remap revision changes the scheduler's list upkeep (specification
+section 6.4.2). A list on which a `BEARER_CONFIG` write marks a bearer stale
+is rotated in the background by the list pipeline's own pop, in every cell,
+until its stale bearers have left, so a remapped or disabled bearer leaves its
+old list within B = 66 x (n + 13 + M) + 2 x W core cycles, whatever the old
+cell's credit. It was built as a block owner builds a functional ECO (Run 15,
+`runs/15_release_1_1.rst`): the patched RTL was synthesized with the team's
+script, the 84 registers and clock-gate enables whose next state changed were
+found by a register-by-register comparison with the released netlist, their
+fan-in cones (1,201 cells) and 34 new scan registers were copied into the
+routed 850 MHz database, and the 548 cells they left without loads were
+removed. Placement, clock tree, pins and outline are those of the ECO
+revision; the change was routed as a whole, since incremental routing did
+not converge. The review of the change and the new list model are rows M1 to
+M8 of the design review.
+
+Software can rely on each revision as follows:
+
+| Revision | Remapped or disabled bearer behind others on a cell without credit |
+|---|---|
+| Base, 815 MHz (first stepping) and ECO, 850 MHz (second stepping) | waits on its old list until that cell gets credit (specification 6.4.1) |
+| Remap, 850 MHz | leaves its old list within the bound of specification 6.4.2, and joins its new list if enabled and holding descriptors |
+
+### Release 1.0.1
+
+Release 1.0.1 was commit `dc8dd0a`, and the base and ECO revisions' figures
+of this README come from its Run 14, whose record is
+`runs/14_release_1_0_1.rst`, and equal those of Run 13. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that
 commit, with an empty build folder and an empty home folder, rebuilt both
 revisions from the RTL and gave, in 62 minutes:
 
@@ -221,12 +272,31 @@ following folders.
 |---|---|---|
 | Base, 815 MHz | `build/flow/final/` | `build/flow/views/` |
 | ECO, 850 MHz | `build/eco/round1/` | `build/eco/views/` |
+| Remap, 850 MHz | `build/remap/eco/` | `build/remap/views/` |
 
 ## Open items
 
-- A remapped bearer that sits behind other bearers on the list of a cell
-  without credit moves to its new list only when it reaches the front
-  (specification section 6.4).
+- Base and ECO revisions: a remapped bearer that sits behind other bearers on
+  the list of a cell without credit moves to its new list only when it
+  reaches the front (specification section 6.4.1). This stays the released
+  revisions' behaviour; the remap revision removes it (section 6.4.2).
+- Remap revision: a list stays flagged, and is rotated in the background,
+  until no bearer anywhere is stale, and a second write to a bearer that is
+  already stale flags the list of its previous mapping (review row M5).
+  While a list is flagged its bearers' order no longer follows their turn
+  ends, and a cell whose only backlogged list is flagged can lose up to one
+  pick in three (specification 6.5, row M4).
+- Remap revision: the change was routed as a whole, not incrementally, since
+  incremental routing of about 3,000 changed nets left 316 to 405 router
+  violations in trial runs (Run 15); 4,526 nets differ in their wires from
+  the ECO revision. Placement, clock tree, pins and outline are held.
+- Remap revision: the sign-off mutants draw placed no mutant in the new
+  scheduler lines; that logic rests on `test=remap`, the scheduler unit bench
+  and the list model. The revision's bench has twelve runs, so `test=remap`
+  took the place of the second seed of `test=resets` there.
+- The list model covers three bearers and two lists, without core reset,
+  turns, deficits or drops, and needs four threads to stay within five
+  minutes (specification section 15).
 - The rule that the core side of the configuration crossing takes no request
   while the tables initialize (review row L2) does not show at the ports. It
   is checked only by the RTL probe of `make bench-probe`, which the sign-off
@@ -278,3 +348,6 @@ following folders.
   of 12 rules that stock blocks also break are not judged.
 - Figures that depend on the SRAM macros (their paths, power and the drop)
   rest on typical-only views and are estimates.
+- The remap revision's chain 3 holds the 34 new registers (2,258 flops
+  against 2,224 in the other core chains), so a scan load takes 34 more
+  cycles.
