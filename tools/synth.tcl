@@ -64,6 +64,10 @@ set_memory_limit 16384
 # ----------------------------------------------------------------------------
 
 read_rtl -top corridor_tm -parameter SLICES_PER_CELL=$slices_per_cell {*}$sources
+# A revision at another core clock passes its period (ps) to the constraints.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 read_sdc -read_dir /opt/signoff constraints/corridor_tm_func.sdc
 
 # Drop the port resets' delay bound here. gatesyn does not carry the test_mode
