@@ -5,6 +5,12 @@
 set platform_dir       $::env(FLOW_HOME)/platforms/asap7
 set thread_count       8
 
+# Core clock period (ps) of the revision being built, which the functional
+# constraints read. Without it they keep the base revision's.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 # Small and hold-buffer cells crowd the pins, and flops without a scan twin
 # or with a reset stay out, as in synthesis.
 set dont_use_cells {

@@ -23,7 +23,14 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # own, which clocks the macros well ahead of the registers and costs hold
 # buffers on every macro path. They are taken off here and hung on the
 # register tree once it is built.
+#
+# In a revision whose macro clocks are gated, each macro clock pin is driven
+# by a clock gate of its own, and the gate's clock pin is taken off instead:
+# the gate then sits between the macro's buffer and its clock pin. Each entry
+# of macro_clock_pins is the macro's name, the pin that joins the macro's
+# buffer net, and the macro clock pin that sets the buffer's place.
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -32,14 +39,31 @@ foreach inst [$block getInsts] {
         if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        if {[[$iterm getNet] getName] ne "clk_core"} {
-            error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is on [[$iterm getNet] getName], not clk_core"
+        set net [$iterm getNet]
+        if {[$net getName] eq "clk_core"} {
+            $iterm disconnect
+            lappend macro_clock_pins [list [$inst getName] $iterm $iterm]
+            continue
         }
-        $iterm disconnect
-        lappend macro_clock_pins $iterm
+        set gate ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^ICGx} [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "" || [llength [$net getITerms]] != 2} {
+            error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], neither clk_core nor a clock gate of its own"
+        }
+        set gate_clock [$gate findITerm CLK]
+        if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "clk_core"} {
+            error "clock gate [$gate getName] of [$inst getName] is not clocked from clk_core"
+        }
+        $gate_clock disconnect
+        lappend macro_clock_pins [list [$inst getName] $gate_clock $iterm]
+        lappend macro_gates [list $gate $iterm]
     }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk_core"
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk_core, [llength $macro_gates] of them through a clock gate"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -51,6 +75,7 @@ set_wire_rc -clock -layer M5
 
 set clock_buffer   BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
+set macro_gate_cell ICGx3_ASAP7_75t_L
 
 # clk_core and clk_fabric each get a tree of their own from their port.
 clock_tree_synthesis \
@@ -91,7 +116,9 @@ proc tree_nets {root} {
 # Leaf buffers, which drive register clock pins directly, and the tree net
 # two levels above each. A macro fed from there with one buffer and a long
 # wire lands near the registers' mean arrival, where one fed from the leaf's
-# own input net came 25 to 65 ps late.
+# own input net came 25 to 65 ps late. A gated macro clock also passes its
+# clock gate, about one tree level's delay, so it is fed one level higher.
+set feed_steps [expr {[llength $macro_gates] ? 2 : 1}]
 set leaves {}
 dict for {name net} [tree_nets [$block findNet clk_core]] {
     set driver ""
@@ -107,12 +134,15 @@ dict for {name net} [tree_nets [$block findNet clk_core]] {
     if {$driver eq "" || !$registers || ![regexp {^BUF} [[$driver getMaster] getName]]} {
         continue
     }
-    set parent [[$driver findITerm A] getNet]
-    set feed $parent
-    foreach iterm [$parent getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            set feed [[[$iterm getInst] findITerm A] getNet]
+    set feed [[$driver findITerm A] getNet]
+    for {set step 0} {$step < $feed_steps} {incr step} {
+        set above $feed
+        foreach iterm [$feed getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set above [[[$iterm getInst] findITerm A] getNet]
+            }
         }
+        set feed $above
     }
     lassign [$driver getLocation] x y
     lappend leaves [list $x $y $feed]
@@ -123,14 +153,16 @@ if {![llength $leaves]} {
 
 # Each macro gets a buffer of its own beside its clock pins, fed from the
 # feed net of the nearest leaf buffer, so that its 25 fF pins load no
-# register cluster.
+# register cluster. A macro clock gate stands between the buffer and its pin,
+# beside the pin, so that the gated net is a stub.
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set by_macro [dict create]
-foreach iterm $macro_clock_pins {
-    dict lappend by_macro [[$iterm getInst] getName] $iterm
+foreach entry $macro_clock_pins {
+    lassign $entry name join pin
+    dict lappend by_macro $name [list $join $pin]
 }
 dict for {name pins} $by_macro {
-    set box [[lindex $pins 0] getBBox]
+    set box [[lindex $pins 0 1] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
@@ -143,7 +175,7 @@ dict for {name pins} $by_macro {
         }
     }
     lassign $best distance feed
-    set macro_box [[[lindex $pins 0] getInst] getBBox]
+    set macro_box [[[lindex $pins 0 1] getInst] getBBox]
 
     set stem [regsub -all {[^A-Za-z0-9_]+} $name _]
     set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$stem]
@@ -151,10 +183,11 @@ dict for {name pins} $by_macro {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
+    foreach pair $pins {
+        [lindex $pair 0] connect $net
     }
-    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set west [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2}]
+    if {$west} {
         set x [expr {[$macro_box xMin] - round(2.0 * $dbu)}]
     } else {
         set x [expr {[$macro_box xMax] + round(1.0 * $dbu)}]
@@ -162,6 +195,29 @@ dict for {name pins} $by_macro {
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     puts "cts: $name clocked from [$feed getName], [format %.1f [expr {double($distance) / $dbu}]] um from its leaf"
+}
+
+# Macro clock gates beside their pins, at the pin's height, the buffer beside
+# them. The gate's master is the kit's gate of the tree's Vt, sized for the
+# macro pin's load.
+if {[llength $macro_gates]} {
+    set gate_master [[ord::get_db] findMaster $macro_gate_cell]
+    foreach pair $macro_gates {
+        lassign $pair gate pin
+        $gate swapMaster $gate_master
+        set box [$pin getBBox]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set macro_box [[$pin getInst] getBBox]
+        set width [[$gate getMaster] getWidth]
+        if {[$box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+            set x [expr {[$macro_box xMin] - round(1.2 * $dbu) - $width}]
+        } else {
+            set x [expr {[$macro_box xMax] + round(1.2 * $dbu)}]
+        }
+        $gate setLocation $x $pin_y
+        $gate setPlacementStatus PLACED
+    }
+    puts "cts: [llength $macro_gates] macro clock gates placed beside their pins as $macro_gate_cell"
 }
 global_connect
 detailed_placement

@@ -15,6 +15,11 @@ OUTLINE_FILE := flow/corridor_tm_outline.tcl
 FLOW_COMMON  := flow/corridor_tm_settings.tcl flow/libraries.tcl
 FLOW_CORNERS := flow/corridor_tm_settings.tcl flow/corners.tcl
 
+# Core clock period (ps) that synthesis, the layout stages and the views give
+# the functional constraints. A revision at the second clock builds its own
+# folder with its own period (lp/lp.mk).
+CORE_PERIOD_PS ?= 1226.9
+
 # ----------------------------------------------------------------------------
 # Content keys
 # ----------------------------------------------------------------------------
@@ -24,7 +29,7 @@ FLOW_CORNERS := flow/corridor_tm_settings.tcl flow/corners.tcl
 # and names the stamp file that marks the stage as done.
 content_key = $(shell cat $(wildcard $(1)) /dev/null | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/flow.mk tools/tools.mk)-$(SLICES_PER_CELL)
+SYNTH_KEY     := $(call content_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/flow.mk tools/tools.mk)-$(SLICES_PER_CELL)-$(CORE_PERIOD_PS)
 FLOORPLAN_KEY := $(call content_key,$(OUTLINE_FILE) $(FLOW_COMMON) $(CONSTRAINTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl)-$(SYNTH_KEY)
 PLACE_KEY     := $(call content_key,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)-$(FLOORPLAN_KEY)
 CTS_KEY       := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/cts.tcl)-$(PLACE_KEY)
@@ -62,13 +67,13 @@ synth: $(SYNTH_STAMP)
 
 # Synthesis reads a copy of the RTL, which the equivalence check reads too,
 # so that both see the same text while the sources are being edited.
-SYNTH_RTL := $(addprefix $(FLOW_DIR)/synth/,$(RTL_SOURCES))
+SYNTH_RTL := $(addprefix $(FLOW_DIR)/synth/rtl/,$(notdir $(RTL_SOURCES)))
 
 $(SYNTH_STAMP):
 	rm -rf $(FLOW_DIR)/synth
 	mkdir -p $(FLOW_DIR)/synth/rtl
 	cp $(RTL_SOURCES) $(FLOW_DIR)/synth/rtl/
-	$(SYNTHESIZE) $(FLOW_DIR)/synth $(SLICES_PER_CELL) $(SYNTH_RTL) > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; exit 1)
+	CORE_PERIOD=$(CORE_PERIOD_PS) $(SYNTHESIZE) $(FLOW_DIR)/synth $(SLICES_PER_CELL) $(SYNTH_RTL) > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; exit 1)
 	touch $@
 
 # The outline is frozen with the RTL, so it is written only on request.
@@ -81,7 +86,7 @@ floorplan: $(FLOORPLAN_STAMP)
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	rm -rf $(FLOW_DIR)/floorplan
 	mkdir -p $(FLOW_DIR)/floorplan
-	SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE) STAGE_DIR=$(FLOW_DIR)/floorplan \
+	CORE_PERIOD=$(CORE_PERIOD_PS) SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE) STAGE_DIR=$(FLOW_DIR)/floorplan \
 	    $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan/floorplan.log; exit 1)
 	touch $@
 
@@ -90,7 +95,7 @@ place: $(PLACE_STAMP)
 $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	rm -rf $(FLOW_DIR)/place
 	mkdir -p $(FLOW_DIR)/place
-	FLOORPLAN_DB=$(FLOORPLAN_DB) STAGE_DIR=$(FLOW_DIR)/place \
+	CORE_PERIOD=$(CORE_PERIOD_PS) FLOORPLAN_DB=$(FLOORPLAN_DB) STAGE_DIR=$(FLOW_DIR)/place \
 	    $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place/place.log; exit 1)
 	touch $@
 
@@ -115,7 +120,7 @@ cts: $(CTS_STAMP)
 $(CTS_STAMP): | $(PLACE_STAMP)
 	rm -rf $(FLOW_DIR)/cts
 	mkdir -p $(FLOW_DIR)/cts
-	PLACE_DB=$(PLACE_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/cts \
+	CORE_PERIOD=$(CORE_PERIOD_PS) PLACE_DB=$(PLACE_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/cts \
 	    $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts/cts.log; exit 1)
 	touch $@
 
@@ -124,7 +129,7 @@ route: $(ROUTE_STAMP)
 $(ROUTE_STAMP): | $(CTS_STAMP)
 	rm -rf $(FLOW_DIR)/route
 	mkdir -p $(FLOW_DIR)/route
-	CTS_DB=$(CTS_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/route \
+	CORE_PERIOD=$(CORE_PERIOD_PS) CTS_DB=$(CTS_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/route \
 	    $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route/route.log; exit 1)
 	touch $@
 
@@ -135,7 +140,7 @@ final: $(FINAL_STAMP)
 $(FINAL_STAMP): | $(ROUTE_STAMP)
 	rm -rf $(FLOW_DIR)/final
 	mkdir -p $(FLOW_DIR)/final
-	ROUTE_DB=$(ROUTE_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/final \
+	CORE_PERIOD=$(CORE_PERIOD_PS) ROUTE_DB=$(ROUTE_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/final \
 	    $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final/final.log; exit 1)
 	GDS_TOP=corridor_tm GDS_DEF=$(FINAL_DEF) GDS_OUT=$(FINAL_GDS) GDS_ALLOW_EMPTY='^fake' \
 	    $(GDS_MERGE) > $(FLOW_DIR)/final/gds_merge.log 2>&1 || (tail -20 $(FLOW_DIR)/final/gds_merge.log; exit 1)
@@ -162,7 +167,7 @@ define write_views
 endef
 
 $(VIEWS_STAMP): | $(FINAL_STAMP)
-	$(call write_views,$(FLOW_DIR)/final/corridor_tm.odb,$(FLOW_DIR)/final/corridor_tm.spef,$(FLOW_DIR)/views,1226.9)
+	$(call write_views,$(FLOW_DIR)/final/corridor_tm.odb,$(FLOW_DIR)/final/corridor_tm.spef,$(FLOW_DIR)/views,$(CORE_PERIOD_PS))
 	touch $@
 
 # Congestion of a global route of the placement with its clock tree
