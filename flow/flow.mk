@@ -20,6 +20,10 @@ FLOW_CORNERS := flow/corridor_tm_settings.tcl flow/corners.tcl
 # folder with its own period (lp/lp.mk).
 CORE_PERIOD_PS ?= 1226.9
 
+# Released floorplan whose pin places a new implementation keeps. The base
+# revision places its own pins.
+PIN_PLACES_DEF ?=
+
 # ----------------------------------------------------------------------------
 # Content keys
 # ----------------------------------------------------------------------------
@@ -30,7 +34,7 @@ CORE_PERIOD_PS ?= 1226.9
 content_key = $(shell cat $(wildcard $(1)) /dev/null | sha256sum | cut -c1-16)
 
 SYNTH_KEY     := $(call content_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/flow.mk tools/tools.mk)-$(SLICES_PER_CELL)-$(CORE_PERIOD_PS)
-FLOORPLAN_KEY := $(call content_key,$(OUTLINE_FILE) $(FLOW_COMMON) $(CONSTRAINTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl)-$(SYNTH_KEY)
+FLOORPLAN_KEY := $(call content_key,$(OUTLINE_FILE) $(FLOW_COMMON) $(CONSTRAINTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl $(PIN_PLACES_DEF))-$(SYNTH_KEY)
 PLACE_KEY     := $(call content_key,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)-$(FLOORPLAN_KEY)
 CTS_KEY       := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/cts.tcl)-$(PLACE_KEY)
 ROUTE_KEY     := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/route.tcl)-$(CTS_KEY)
@@ -86,7 +90,8 @@ floorplan: $(FLOORPLAN_STAMP)
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	rm -rf $(FLOW_DIR)/floorplan
 	mkdir -p $(FLOW_DIR)/floorplan
-	CORE_PERIOD=$(CORE_PERIOD_PS) SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE) STAGE_DIR=$(FLOW_DIR)/floorplan \
+	CORE_PERIOD=$(CORE_PERIOD_PS) $(if $(PIN_PLACES_DEF),PIN_PLACES_DEF=$(PIN_PLACES_DEF)) \
+	    SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_FILE=$(OUTLINE_FILE) STAGE_DIR=$(FLOW_DIR)/floorplan \
 	    $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan/floorplan.log; exit 1)
 	touch $@
 
