@@ -632,3 +632,24 @@ except = [
     "rebuffer8880",
 ]
 # end: written by make remap-except
+
+# ----------------------------------------------------------------------------
+# Faults of the scheduler's remap lines
+# ----------------------------------------------------------------------------
+
+# The bench passes every run with each of these, so the scheduler's own
+# tests catch them.
+[[fault]]
+patch   = "tests/faults/remap_no_guard.patch"
+command = "make remap-unit"
+says    = "remap_unit: FAIL +case=front "
+
+[[fault]]
+patch   = "tests/faults/remap_no_regrant.patch"
+command = "make remap-regrant"
+says    = "remap_regrant: FAIL +busy=0, BOUND bearer 65 left list 21"
+
+[[fault]]
+patch   = "tests/faults/remap_map_blocks.patch"
+command = "make remap-unit"
+says    = "remap_unit: FAIL +case=starve +writes=300 +busy=1 +spacing=40"
