@@ -184,3 +184,113 @@ def read_def_special_nets(path):
     if len(nets) != int(match.group(1)):
         raise NetlistError("%s: %d special nets read, header says %s" % (path, len(nets), match.group(1)))
     return nets
+
+
+def read_def_die_area(path):
+    """Die outline as (DEF units per micron, corner points in DEF units)."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise NetlistError("%s: no UNITS DISTANCE MICRONS line" % path)
+    die = re.search(r"^DIEAREA\s+([^;]*);", text, re.M)
+    if not die:
+        raise NetlistError("%s: no DIEAREA line" % path)
+    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))
+    if len(points) < 2 or re.sub(r"\(\s*-?\d+\s+-?\d+\s*\)", "", die.group(1)).strip():
+        raise NetlistError("%s: unread DIEAREA: %s" % (path, die.group(1).strip()[:80]))
+    return int(units.group(1)), tuple((int(x), int(y)) for x, y in points)
+
+
+def def_points(words, path, statement):
+    """Points of ( x y ) groups, where * repeats the previous coordinate."""
+    points = []
+    index = 0
+    while index < len(words):
+        if words[index] != "(" or index + 3 >= len(words) or words[index + 3] != ")":
+            raise NetlistError("%s: unread point in pin: %s" % (path, statement[:80]))
+        point = []
+        for axis, value in enumerate(words[index + 1:index + 3]):
+            if value == "*" and points:
+                point.append(points[-1][axis])
+            elif re.fullmatch(r"-?\d+", value):
+                point.append(int(value))
+            else:
+                raise NetlistError("%s: unread point in pin: %s" % (path, statement[:80]))
+        points.append(tuple(point))
+        index += 4
+    return tuple(points)
+
+
+def read_def_pins(path):
+    """Top-level pins as {name: (net, special, direction, use, ports)}, in DEF units.
+
+    Each port is (sorted shapes, place), a shape is (kind, layer or via, options, points)
+    and a place is (status, x, y, orientation), or None for a port without one.
+    """
+    text = Path(path).read_text()
+    match = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.S | re.M)
+    if not match:
+        raise NetlistError("%s: no PINS section" % path)
+    pins = {}
+    for statement in match.group(2).split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        words = re.findall(r"[()]|[^\s()]+", statement)
+        if len(words) < 2 or words[0] != "-":
+            raise NetlistError("%s: unread pin: %s" % (path, statement[:80]))
+        groups = [[]]
+        for word in words[2:]:
+            if word == "+":
+                groups.append([])
+            else:
+                groups[-1].append(word)
+        if groups[0]:
+            raise NetlistError("%s: unread pin: %s" % (path, statement[:80]))
+        net, special, direction, use = None, False, None, None
+        ports = []
+        for group in groups[1:]:
+            keyword = group[0] if group else ""
+            if keyword == "NET" and len(group) == 2:
+                net = clean(group[1])
+            elif keyword == "SPECIAL" and len(group) == 1:
+                special = True
+            elif keyword == "DIRECTION" and len(group) == 2:
+                direction = group[1]
+            elif keyword == "USE" and len(group) == 2:
+                use = group[1]
+            elif keyword in ("NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY") or keyword.startswith("ANTENNA"):
+                continue
+            elif keyword == "PORT" and len(group) == 1:
+                ports.append(([], None))
+            elif keyword in ("LAYER", "POLYGON", "VIA") and len(group) >= 2:
+                if not ports:
+                    ports.append(([], None))
+                start = group.index("(") if "(" in group else len(group)
+                points = def_points(group[start:], path, statement)
+                if keyword == "LAYER":
+                    if len(points) != 2:
+                        raise NetlistError("%s: pin rectangle without two corners: %s" % (path, statement[:80]))
+                    (x1, y1), (x2, y2) = points
+                    points = ((min(x1, x2), min(y1, y2)), (max(x1, x2), max(y1, y2)))
+                shape = (keyword, group[1], tuple(group[2:start]), points)
+                ports[-1][0].append(shape)
+            elif keyword in ("PLACED", "FIXED", "COVER") and len(group) == 6:
+                if not ports:
+                    ports.append(([], None))
+                if ports[-1][1] is not None:
+                    raise NetlistError("%s: port placed twice: %s" % (path, statement[:80]))
+                (x, y), = def_points(group[1:5], path, statement)
+                ports[-1] = (ports[-1][0], (keyword, x, y, group[5]))
+            else:
+                raise NetlistError("%s: unread pin: %s" % (path, statement[:80]))
+        if net is None:
+            raise NetlistError("%s: pin without NET: %s" % (path, statement[:80]))
+        name = clean(words[1])
+        if name in pins:
+            raise NetlistError("%s: pin %s listed twice" % (path, name))
+        pins[name] = (net, special, direction, use,
+                      tuple(sorted(((tuple(sorted(shapes)), place) for shapes, place in ports), key=repr)))
+    if len(pins) != int(match.group(1)):
+        raise NetlistError("%s: %d pins read, header says %s" % (path, len(pins), match.group(1)))
+    return pins
