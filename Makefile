@@ -27,6 +27,9 @@ include eco/eco.mk
 include eco/remap.mk
 include eco/remap_checks.mk
 include eco/remap_unit.mk
+include eco/remap_regrant.mk
+include lp/lp.mk
+include lp/lp_checks.mk
 
 .PHONY: test bench ci-bench signoff lock
 
@@ -37,19 +40,22 @@ include eco/remap_unit.mk
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
 
-# The remap revision's bench runs beside the base's mutants, which take most
-# of the base's time, and its scheduler unit bench follows.
-ci-bench: remap-design
+# The remap and low-power revisions' benches run beside the base's mutants,
+# which take most of the base's time, and the remap revision's scheduler
+# unit bench follows.
+ci-bench: remap-design lp-design
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) remap-bench-ci > $(SIGNOFF_OUT)/remap_bench_ci.log 2>&1 & remap_pid=$$!; \
+	    $(MAKE) lp-bench-ci > $(SIGNOFF_OUT)/lp_bench_ci.log 2>&1 & lp_pid=$$!; \
 	    $(MAKE) bench; bench_status=$$?; \
 	    wait $$remap_pid; remap_status=$$?; \
-	    cat $(SIGNOFF_OUT)/remap_bench_ci.log; \
-	    echo "make ci-bench: base bench exit $$bench_status, remap bench exit $$remap_status"; \
-	    test $$bench_status -eq 0 -a $$remap_status -eq 0
-	$(MAKE) remap-unit
+	    wait $$lp_pid; lp_status=$$?; \
+	    cat $(SIGNOFF_OUT)/remap_bench_ci.log $(SIGNOFF_OUT)/lp_bench_ci.log; \
+	    echo "make ci-bench: base bench exit $$bench_status, remap bench exit $$remap_status, low-power bench exit $$lp_status"; \
+	    test $$bench_status -eq 0 -a $$remap_status -eq 0 -a $$lp_status -eq 0
+	$(MAKE) remap-unit remap-regrant remap-regrant-bad
 
-test: ci-bench ci-flow checks
+test: ci-bench ci-flow checks check-lp-frame-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -64,35 +70,40 @@ lock:
 # Every result is rebuilt from the checkout: the base layout to GDS and its
 # hand-off views, the ECO round on the routed base and the revision's views,
 # the remap revision's functional ECO on the routed ECO revision and its
-# views, then the whole sign-off and the own checks of each revision. The
-# base runs beside the two others, which run one after the other, so that no
-# more than two sign-offs of 4 jobs each run at once. With --record, which
-# renews one file from all three, they run one after the other. A revision's
-# own checks run even when its sign-off fails, and the target fails if any
-# revision does.
+# views, the low-power revision from synthesis and its views, then the whole
+# sign-off and the own checks of each revision. Two chains of two revisions
+# run side by side, the base then the low-power revision beside the ECO then
+# the remap revision, so that no more than two sign-offs of 4 jobs each run
+# at once. With --record, which renews one file from all four, they run one
+# after the other. A revision's own checks run even when its sign-off fails,
+# and the target fails if any revision does.
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
 .PHONY: base-signoff
 
-signoff: final views eco eco-views remap remap-views
+signoff: final views eco eco-views remap remap-views lp lp-views
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
 	    $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1; base_status=$$?; \
 	    $(MAKE) eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
 	    $(MAKE) remap-signoff > $(SIGNOFF_LOGS)/remap.log 2>&1; remap_status=$$?; \
+	    $(MAKE) lp-signoff > $(SIGNOFF_LOGS)/lp.log 2>&1; lp_status=$$?; \
 	else \
-	    $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1 & base_pid=$$!; \
+	    { $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/base.status; \
+	      $(MAKE) lp-signoff > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; } & chain_pid=$$!; \
 	    $(MAKE) eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
 	    $(MAKE) remap-signoff > $(SIGNOFF_LOGS)/remap.log 2>&1; remap_status=$$?; \
-	    wait $$base_pid; base_status=$$?; \
+	    wait $$chain_pid; \
+	    base_status=$$(cat $(SIGNOFF_LOGS)/base.status 2>/dev/null || echo 1); \
+	    lp_status=$$(cat $(SIGNOFF_LOGS)/lp.status 2>/dev/null || echo 1); \
 	fi; \
-	for revision in base eco remap; do \
+	for revision in base eco remap lp; do \
 	    echo "== $$revision revision, $(SIGNOFF_LOGS)/$$revision.log"; \
 	    grep -h '^SIGNOFF \|^check_[a-z_]*: \|^scan_shift: \|^x_after_reset: \|^bench_[a-z_]*: \|^make [a-z-]*signoff: ' $(SIGNOFF_LOGS)/$$revision.log; \
 	done; \
-	echo "make signoff: base exit $$base_status, ECO revision exit $$eco_status, remap revision exit $$remap_status"; \
-	test $$base_status -eq 0 -a $$eco_status -eq 0 -a $$remap_status -eq 0
+	echo "make signoff: base exit $$base_status, ECO revision exit $$eco_status, remap revision exit $$remap_status, low-power revision exit $$lp_status"; \
+	test $$base_status -eq 0 -a $$eco_status -eq 0 -a $$remap_status -eq 0 -a $$lp_status -eq 0
 
 # Whole sign-off of the base revision, then its own checks on the routed design
 base-signoff: final views

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# corridor_tm_lp.toml : sign-off configuration of the low-power revision
+# ----------------------------------------------------------------------------
+
+# The revision's limits come first, so that its 850 MHz core clock binds
+# ahead of the base revision's, and the shared settings follow.
+include = ["signoff/corridor_tm_lp.limits.toml", "signoff/corridor_tm_common.toml"]
+name    = "corridor_tm-lp"
+design  = "build/lp/design.json"
+
+# make lp builds the revision from synthesis with the base revision's
+# stages, in a folder of its own. A trial layout in another folder is judged
+# with -D layout=FOLDER.
+[vars]
+layout = "build/lp/flow"
+
+[files]
+synth = "$layout/synth/corridor_tm.v"
+def   = "$layout/final/corridor_tm.def"
+gds   = "$layout/final/corridor_tm.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["eco/corridor_tm_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/corridor_tm_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Faults of the scheduler's remap lines
+# ----------------------------------------------------------------------------
+
+# The revision reads the remap revision's scheduler, so the faults and tests
+# are the remap revision's.
+[[fault]]
+patch   = "tests/faults/remap_no_guard.patch"
+command = "make remap-unit"
+says    = "remap_unit: FAIL +case=front "
+
+[[fault]]
+patch   = "tests/faults/remap_no_regrant.patch"
+command = "make remap-regrant"
+says    = "remap_regrant: FAIL +busy=0, BOUND bearer 65 left list 21"
+
+[[fault]]
+patch   = "tests/faults/remap_map_blocks.patch"
+command = "make remap-unit"
+says    = "remap_unit: FAIL +case=starve +writes=300 +busy=1 +spacing=40"
