@@ -75,7 +75,7 @@ set_wire_rc -clock -layer M5
 
 set clock_buffer   BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
-set macro_gate_cell ICGx3_ASAP7_75t_L
+set macro_gate_cell ICGx5_ASAP7_75t_SL
 
 # clk_core and clk_fabric each get a tree of their own from their port.
 clock_tree_synthesis \
@@ -135,17 +135,21 @@ dict for {name net} [tree_nets [$block findNet clk_core]] {
         continue
     }
     set feed [[$driver findITerm A] getNet]
-    for {set step 0} {$step < $feed_steps} {incr step} {
-        set above $feed
-        foreach iterm [$feed getITerms] {
+    set chain [list $feed]
+    for {set step 0} {$step < 4} {incr step} {
+        set above [lindex $chain end]
+        foreach iterm [$above getITerms] {
             if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
                 set above [[[$iterm getInst] findITerm A] getNet]
             }
         }
-        set feed $above
+        if {$above ne [lindex $chain end]} {
+            lappend chain $above
+        }
     }
+    set feed [lindex $chain [expr {min($feed_steps, [llength $chain] - 1)}]]
     lassign [$driver getLocation] x y
-    lappend leaves [list $x $y $feed]
+    lappend leaves [list $x $y $feed [lrange $chain 1 end]]
 }
 if {![llength $leaves]} {
     error "no leaf buffer found on the clk_core tree"
@@ -156,6 +160,7 @@ if {![llength $leaves]} {
 # register cluster. A macro clock gate stands between the buffer and its pin,
 # beside the pin, so that the gated net is a stub.
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set gated_feeds [dict create]
 set by_macro [dict create]
 foreach entry $macro_clock_pins {
     lassign $entry name join pin
@@ -168,13 +173,13 @@ dict for {name pins} $by_macro {
 
     set best ""
     foreach leaf $leaves {
-        lassign $leaf x y feed
+        lassign $leaf x y feed chain
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $feed]
+            set best [list $distance $feed $chain]
         }
     }
-    lassign $best distance feed
+    lassign $best distance feed chain
     set macro_box [[[lindex $pins 0 1] getInst] getBBox]
 
     set stem [regsub -all {[^A-Za-z0-9_]+} $name _]
@@ -185,6 +190,9 @@ dict for {name pins} $by_macro {
     [$buffer findITerm Y] connect $net
     foreach pair $pins {
         [lindex $pair 0] connect $net
+    }
+    if {[llength $macro_gates]} {
+        dict set gated_feeds $name [list $buffer $chain [lmap pair $pins {lindex $pair 1}]]
     }
     set west [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2}]
     if {$west} {
@@ -232,6 +240,58 @@ read_sdc constraints/corridor_tm_func.sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Feeds of the gated macro clocks
+# ----------------------------------------------------------------------------
+
+# The gate's delay and the feed's wire vary from macro to macro, so each gated
+# macro's buffer is fed from the tree net, one to four levels above its leaf,
+# that brings its clock pins nearest the registers' mean arrival at the slow
+# corner on estimated wires.
+proc rise_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+if {[dict size $gated_feeds]} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock==1"] {
+        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+        if {![regexp {^(SDF|DFF)} $master]} {
+            continue
+        }
+        set total [expr {$total + [rise_arrival $pin]}]
+        incr count
+    }
+    set register_mean [expr {$total / $count}]
+    puts [format "cts: mean register clock arrival %.1f ps over %d registers" $register_mean $count]
+
+    dict for {name entry} $gated_feeds {
+        lassign $entry buffer chain pins
+        set input [$buffer findITerm A]
+        set best ""
+        foreach candidate $chain {
+            $input disconnect
+            $input connect $candidate
+            estimate_parasitics -placement
+            set sum 0.0
+            foreach iterm $pins {
+                set sum [expr {$sum + [rise_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]}]
+            }
+            set offset [expr {$sum / [llength $pins] - $register_mean}]
+            if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+                set best [list $candidate $offset]
+            }
+        }
+        lassign $best candidate offset
+        $input disconnect
+        $input connect $candidate
+        puts [format "cts: %s fed from %s, %+.1f ps from the registers' mean" $name [$candidate getName] $offset]
+    }
+    estimate_parasitics -placement
+}
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
