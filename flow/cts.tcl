@@ -246,9 +246,16 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The gate's delay and the feed's wire vary from macro to macro, so each gated
-# macro's buffer is fed from the tree net, one to four levels above its leaf,
-# that brings its clock pins nearest the registers' mean arrival at the slow
-# corner on estimated wires.
+# macro's buffer is fed from the tree net that brings its clock pins nearest
+# the registers' mean arrival at the slow corner on estimated wires. The
+# candidates are the nets one to four levels above the macro's leaf, which lie
+# 30 to 90 ps apart, and the tree nets whose driver stands near the macro's
+# buffer. A net whose wire slows the buffer's input past the slowest of the
+# released revisions' macro buffers (163 ps extracted) is passed over, except
+# the released level.
+set feed_slew_limit 150
+set feed_radius     60               ;# um from the macro's buffer
+set feed_nearby     24
 proc rise_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
@@ -267,11 +274,38 @@ if {[dict size $gated_feeds]} {
     set register_mean [expr {$total / $count}]
     puts [format "cts: mean register clock arrival %.1f ps over %d registers" $register_mean $count]
 
+    # Tree nets driven by a buffer, by the place of their driver
+    set tree_drivers {}
+    dict for {net_name net} [tree_nets [$block findNet clk_core]] {
+        if {[string match "macro_clock_*" $net_name]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend tree_drivers [list $net $x $y]
+            }
+        }
+    }
+
     dict for {name entry} $gated_feeds {
         lassign $entry buffer chain pins
         set input [$buffer findITerm A]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set nearby {}
+        foreach driver $tree_drivers {
+            lassign $driver net x y
+            set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$distance <= $feed_radius * $dbu && $net ni $chain} {
+                lappend nearby [list $distance $net]
+            }
+        }
+        set candidates $chain
+        foreach near [lrange [lsort -integer -index 0 $nearby] 0 [expr {$feed_nearby - 1}]] {
+            lappend candidates [lindex $near 1]
+        }
         set best ""
-        foreach candidate $chain {
+        foreach candidate $candidates {
             $input disconnect
             $input connect $candidate
             estimate_parasitics -placement
@@ -280,6 +314,10 @@ if {[dict size $gated_feeds]} {
                 set sum [expr {$sum + [rise_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]}]
             }
             set offset [expr {$sum / [llength $pins] - $register_mean}]
+            set slew [get_property [get_pins "[$buffer getName]/A"] slew_max]
+            if {$candidate ne [lindex $chain 0] && $slew > $feed_slew_limit} {
+                continue
+            }
             if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
                 set best [list $candidate $offset]
             }
@@ -310,10 +348,21 @@ set hold_margin  15
 # tree from the electrical repair, so that repair runs without it. The slew
 # margin covers the step from estimated to extracted wires, which raised the
 # slowest scan_en leaves by 15%.
+# The macro clock gates of a revision that has them take test_mode at their
+# test enable, along the whole macro band, and that net is repaired without
+# its case analysis too.
 set slew_margin 15
-unset_case_analysis [get_ports scan_en]
+set held_ports [list scan_en]
+if {[llength $macro_gates]} {
+    lappend held_ports test_mode
+}
+foreach port $held_ports {
+    unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+foreach port $held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -43,10 +43,33 @@ set hold_margin  20
 # analysis that holds it still.
 set slew_margin 10
 
+# Macro clock gates, where the revision has them, take test_mode at their
+# test enable, so that net is repaired in the same way.
+set held_ports [list scan_en]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^ICGx} [[[$driver getInst] getMaster] getName]]} {
+                set held_ports [list scan_en test_mode]
+            }
+        }
+    }
+}
+
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+foreach port $held_ports {
+    unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+foreach port $held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -77,7 +77,8 @@ lp-checks: lp-design
 
 # Whole sign-off of the revision, then its own checks: Vt mix, floorplan and
 # pin edges, the frame against the released revisions, scan shift through
-# every chain of the routed netlist, and the RTL checks
+# every chain of the routed netlist, and the RTL checks, and the report of
+# the macro clock arrivals
 lp-signoff: lp lp-views
 	signoff run $(LP_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_lp; \
 	    signoff_status=$$?; \
@@ -87,5 +88,26 @@ lp-signoff: lp lp-views
 	        || checks_status=1; \
 	    $(MAKE) check-lp-frame || checks_status=1; \
 	    $(MAKE) lp-checks || checks_status=1; \
+	    $(MAKE) lp-macro-clocks || checks_status=1; \
 	    echo "make lp-signoff: sign-off exit $$signoff_status, own checks exit $$checks_status"; \
 	    test $$signoff_status -eq 0 -a $$checks_status -eq 0
+
+# ----------------------------------------------------------------------------
+# Macro clock arrivals
+# ----------------------------------------------------------------------------
+
+# Arrivals at the 32 macro clock pins against the registers' mean, at SS and
+# FF, for the revision and for the remap revision, one session a corner
+.PHONY: lp-macro-clocks
+
+lp-macro-clocks: lp remap
+	mkdir -p $(LP_DIR)/macro_clocks
+	for corner in SS FF; do \
+	    REPORT_DB=$(LP_FLOW_DIR)/final/corridor_tm.odb REPORT_SPEF=$(LP_FLOW_DIR)/final/corridor_tm.spef \
+	        REPORT_CORNER=$$corner CORE_PERIOD=$(ECO_CORE_PERIOD) $(LAYOUT) flow/macro_clocks.tcl \
+	        > $(LP_DIR)/macro_clocks/lp_$$corner.log 2>&1 || { tail -20 $(LP_DIR)/macro_clocks/lp_$$corner.log; exit 1; }; \
+	    REPORT_DB=$(REMAP_ECO_DIR)/eco.odb REPORT_SPEF=$(REMAP_ECO_DIR)/corridor_tm.spef \
+	        REPORT_CORNER=$$corner CORE_PERIOD=$(ECO_CORE_PERIOD) $(LAYOUT) flow/macro_clocks.tcl \
+	        > $(LP_DIR)/macro_clocks/remap_$$corner.log 2>&1 || { tail -20 $(LP_DIR)/macro_clocks/remap_$$corner.log; exit 1; }; \
+	done
+	grep -h "^macro_clocks: .* \(registers\|macro clock\)" $(LP_DIR)/macro_clocks/*.log
