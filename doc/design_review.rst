@@ -15,7 +15,14 @@ protocol models included. Rows M1 to M8 belong to the remap revision
 revision removes. M2 to M7 come from a review of its scheduler change that
 was given only the specification, the interface and the change, and worked
 concrete cases through the list pipeline cycle by cycle, and M8 from the list
-model. The list model also found M2 on the first draft of the change. Each finding is listed in the following table with
+model. The list model also found M2 on the first draft of the change. Rows P1
+to P11 belong to the low-power revision (Corridor-TM Specification, section
+12.4). They come from a review of its macro clock gating that was given only
+the specification, the interface and the change (the two wrappers, the clock
+gate and the clock-tree and pin scripts), and worked cases cycle by cycle
+through the enable timing, the first read after a stopped cycle or a reset,
+held read data, scan and test mode, and hold at the macro pins. The review
+ran no tool, so its figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
 passes. The status is that of the testbench runs with seeds 1 to 3 (``make
@@ -462,6 +469,123 @@ protocol model targets (section 2).
        counts one pop more (n + 13).
      - ``make model`` (list model), ``make remap-unit``
      - closed
+   * - P1
+     - The bank enables reach the gates about one gate delay earlier than the
+       macros' ``ce_in``. A rising enable that misses the gate's setup stops
+       the clock in the cycle of a dequeue read, the bank keeps its last
+       word, and stage 2 loads that word into the head register.
+     - medium
+     - The gate's setup is timed as a clock-gating check. The faster
+       ``ICGx5_ASAP7_75t_SL`` takes the gap from about 60 to about 30 ps
+       (specification 12.4.2). A superset enable formed a cycle earlier was
+       not needed.
+     - Run 16: sign-off ``slack`` in ``func`` at SS, and the worst paths to
+       the 32 gate enables (``make lp-macro-clocks``)
+     - open
+   * - P2
+     - The documents did not say whether a table write enable depends on a
+       bank output, for instance a drop refused in stage 2. Such an enable
+       would start at the bank and pass the dequeue loop's muxes.
+     - medium
+     - None in the RTL. The worst paths to the 16 table gate enables start
+       at registers and table outputs, none at a bank output, and their
+       slacks are listed with the run.
+     - Run 16 (worst paths to the gate enables)
+     - open
+   * - P3
+     - The feed walk of the clock-tree stage might stop at the root or climb
+       onto the output of a unit clock gate, and clock a macro from a gated
+       net.
+     - medium
+     - None needed. The leaves and the walk follow only buffers and inverters
+       from ``clk_core``, so no net behind a unit clock gate is a leaf or a
+       feed. The stage logs the feed of each gated macro.
+     - Run 16 (clock-tree log: 24 feeds, each an ungated tree net)
+     - open
+   * - P4
+     - The gate and the feed one or more levels higher move the macro clock
+       pins against the registers by an amount known only after routing,
+       and a later macro pin takes hold margin from every short path into a
+       macro at FF.
+     - medium
+     - The feed of each gated macro is chosen by its estimated arrival
+       against the registers' mean (specification 12.4), and the hold
+       repair of the flow covers the macro pins.
+     - Run 16: sign-off ``slack`` hold at FF in ``func`` and ``shift``, and
+       the macro clock arrivals at SS and FF against the remap revision's
+     - open
+   * - P5
+     - The read and write clocks of a table macro are gated apart, so they
+       can reach the macro at different times. A ``BEARER_STATUS`` read in
+       the cycle of both counts' writes could then take one new and one old
+       count.
+     - medium
+     - The two gates of a table sit side by side on one buffer net. Their
+       arrivals are compared at SS and FF. The macro views have no check
+       between the two clocks, so the difference is bounded by the layout
+       alone, and this stays a stated limit.
+     - Run 16 (read and write clock arrivals of each table)
+     - open
+   * - P6
+     - With SE tied to ``test_mode`` the gates' own faults cannot be tested
+       by scan, and the specification did not say when ``test_mode`` may
+       change.
+     - low
+     - Specification 12.4.4 now states both: the gates' faults are untested,
+       and ``test_mode`` changes only with the core domain held in reset.
+     - Specification 12.4.4
+     - closed
+   * - P7
+     - The wrapper instantiates ``ICGx1_ASAP7_75t_R``, and the layout swaps
+       the gate's master without the specification saying so.
+     - low
+     - Specification 12.4 names the swap to ``ICGx5_ASAP7_75t_SL``, and
+       sign-off's ``equiv`` compares the routed netlist with the
+       synthesized one across it.
+     - Run 16: sign-off ``equiv`` and ``rtl``
+     - open
+   * - P8
+     - The gates and buffers are placed at the pins' height, off the rows,
+       and may be moved by legalization, and the gated nets keep the signal
+       net type.
+     - low
+     - Legalization moves them to the nearest rows. The gated nets stay of
+       the signal type, and are routed as such. Their length shows in the
+       gates' delays.
+     - Run 16 (gate delays at SS and FF, which differ by about 2 ps across
+       the 32 gates)
+     - open
+   * - P9
+     - The copy of the released pins reads only the first shape of each
+       pin, does not compare the units and die area of the released DEF, and
+       places the pins as PLACED, not FIXED.
+     - low
+     - Every released signal pin has one shape. The frame check compares
+       every pin's layer, shape and place, and the die area, with the base
+       and remap revisions.
+     - Run 16: ``make check-lp-frame``, and ``make check-lp-frame-bad`` for
+       its bad inputs
+     - open
+   * - P10
+     - The specification says that the revision is the remap revision in
+       every other respect, but names no check of it.
+     - low
+     - The RTL differs from the remap revision's in the two wrapper files
+       alone (the run record shows the whole difference), sign-off's
+       ``rtl`` proves the synthesized netlist equal to that RTL, and the
+       locked bench runs on it unchanged.
+     - Run 16: sign-off ``rtl``, ``bench``, ``make lp-checks``
+     - open
+   * - P11
+     - Specification 12.4.3 argued from how the logic uses read data rather
+       than from the enable itself, and the power check must take the gated
+       nets' activity from the workload.
+     - low
+     - Specification 12.4.3 now starts from the gate's enable being the
+       macro's enable. Sign-off's power check annotates every pin from the
+       workload's activity (no pin left unannotated).
+     - Run 16: sign-off ``power``
+     - open
 
 2 Covers
 ========

@@ -15,9 +15,11 @@ routed base revision and 81,214 in the ECO revision (sign-off's
 ``placed_cells``), all from Run 14. The remap revision has 68,104 standard
 cells after synthesis and 82,226 placed (Run 15). Its function, ports and registers are
 given in the Corridor-TM Specification and the Corridor-TM Interface
-document. Three revisions share one floorplan: the base revision at 815 MHz,
-the ECO revision at 850 MHz, and the remap revision at 850 MHz, a functional
-ECO of the ECO revision's routed database (section 8.4).
+document. Four revisions share one floorplan: the base revision at 815 MHz,
+the ECO revision at 850 MHz, the remap revision at 850 MHz, a functional ECO
+of the ECO revision's routed database (section 8.4), and the low-power
+revision at 850 MHz, built from the RTL with the remap revision's function
+and a clock gate on every macro clock pin (section 8.5).
 
 2 Clocks
 ========
@@ -36,8 +38,9 @@ Clock           Functional period     Shift period  Setup unc.  Hold unc.
 ==============  ====================  ============  ==========  =========
 
 Both clocks enter in the south centre. Each drives its own tree inside the
-block, and the core tree also drives the 32 clock pins of the macros. No clock
-is divided or forwarded.
+block, and the core tree also drives the 32 clock pins of the macros, in the
+low-power revision each through a clock gate beside the pin. No clock is
+divided or forwarded.
 
 3 Resets
 ========
@@ -133,10 +136,12 @@ low.
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9. It has no
-power domains or retention. The power of the macros is taken as 3.5 mW for
-each bank and 2.5 mW for each table macro at 850 MHz, which is 76 mW for the
-block's 24 macros. The power of the standard cells, from the sustained
-workload's activity, is set at RTL freeze.
+power domains or retention. Sign-off counts each macro's Liberty power on the
+sustained workload, which is mostly the energy of its clock pins, and adds
+3.5 mW for each bank and 2.5 mW for each table macro, 76 mW for the block's 24
+macros. The remap revision takes 171.2 mW in all at 850 MHz on that workload
+at TT (Run 15). The figures of each revision, and how each part follows the
+activity, are given in the Corridor-TM Specification, section 12.2.
 
 The static IR-drop limit is 3% of the supply on each rail. The drop of the SoC
 grid to the block's M9 pins and the drop inside the block add, and the limit is
@@ -147,15 +152,17 @@ pin, and the SoC grid must deliver the supply to those pins within the other
 8 Revisions
 ===========
 
-The three revisions have one outline, one pin placement, one power grid and
-one clock tree. The ECO revision differs from the base in the core clock and
-in 37 cells that the ECO round resized or added. The remap revision is the ECO
-revision with the scheduler change of the Corridor-TM Specification, section
-6.4.2: 1,560 cells added, 548 removed, 34 new registers on existing leaf
-clock nets, and the nets routed again. Each revision is integrated with its
-own constraints and views, as in the following table. The base and ECO
-figures in this section come from the sign-off runs of Run 14, and equal
-those of Runs 12 and 13; the remap revision's come from Run 15.
+The base, ECO and remap revisions have one outline, one pin placement, one
+power grid and one clock tree. The ECO revision differs from the base in the
+core clock and in 37 cells that the ECO round resized or added. The remap
+revision is the ECO revision with the scheduler change of the Corridor-TM
+Specification, section 6.4.2: 1,560 cells added, 548 removed, 34 new registers
+on existing leaf clock nets, and the nets routed again. Each revision is
+integrated with its own constraints and views, as in the following table. The
+base and ECO figures in this section come from the sign-off runs of Run 14, and
+equal those of Runs 12 and 13; the remap revision's come from Run 15. The
+low-power revision has its own placement and clock tree on the same floorplan,
+and is given in section 8.5.
 
 ======================  =======================================  =====================================  =====================================
 Item                    Base, 815 MHz                            ECO revision, 850 MHz                  Remap revision, 850 MHz
@@ -227,8 +234,9 @@ Clock           SS        TT        FF        Spread at SS
 ---------------------------
 
 The supply enters the block on 12 pin shapes of ``VDD`` and 12 of ``VSS`` on
-M9. The static drop was computed from those pins as ideal sources, with the
-macros at 3.5 mW for each bank and 2.5 mW for each table macro. The following
+M9. The static drop was computed from those pins as ideal sources, with each
+macro at its Liberty power on the workload plus 3.5 mW for each bank and 2.5 mW
+for each table macro (Corridor-TM Specification, section 12.2). The following
 table gives the worst drop on each rail against the block's share of 1.5% of
 the 3% limit (section 7). Both worst points lie at the north-east table macro
 ``u_tables.u_head_table0``.
@@ -248,9 +256,10 @@ The SoC grid must hold its own drop to the block's M9 pins within the other
 ---------------------------------
 
 Software that takes a cell out of service, or moves bearers between cells,
-sees the revisions differ as in the following table. The rules are those of
-the Corridor-TM Specification, section 6.4, and the interface document's
-table of same-cycle outcomes.
+sees the revisions differ as in the following table, in which the low-power
+revision behaves as the remap revision. The rules are those of the
+Corridor-TM Specification, section 6.4, and the interface document's table of
+same-cycle outcomes.
 
 ===================================  ==========================================  ==========================================
 Case                                 Base and ECO revisions                      Remap revision
@@ -272,6 +281,44 @@ then stands at the front, or by granting that cell credit until its lists
 have drained. The first follows from the rules of section 6.4 of the
 specification; no test of the project runs that sequence on the released
 revisions.
+
+8.5 Low-power revision
+----------------------
+
+The low-power revision, ``corridor_tm-lp`` at 850 MHz, is built from the RTL
+through synthesis, placement, clock tree and routing to GDS, with the remap
+revision's function. For the SoC nothing changes at the pins. The revision
+keeps the released outline, pin placement, macro places and power grid, and it
+has the remap revision's ports, registers and function (Corridor-TM Interface,
+section 1) with the same clocks, resets, port budgets and test modes. Inside,
+the design differs only in its clock structure: each of the 32 macro clock pins
+is driven by a clock gate of its own, placed beside the pin, which passes the
+clock only in the cycles in which that macro port is accessed (Corridor-TM
+Specification, section 12.4). The macros' clock pins then draw no energy in the
+cycles in which their ports are idle.
+
+The revision is integrated as the others are, with its own constraints and
+views, as in the following table. Its corners are those of section 8, and its
+views have the file names of section 8.1.
+
+=======================  =====================================================
+Item                     Low-power revision, 850 MHz
+=======================  =====================================================
+Core clock period        1.1764 ns
+Source SDC, ``func``     ``eco/corridor_tm_eco_func.sdc``
+Source SDC, ``shift``    ``constraints/corridor_tm_shift.sdc``
+Sign-off configuration   ``signoff/corridor_tm_lp.toml``
+GDS, netlist, SPEF, DEF  ``build/lp/flow/final``, written by ``make lp``
+LEF, Liberty, SDC        ``build/lp/flow/views``, written by ``make lp-views``
+=======================  =====================================================
+
+The macro clock gates and the insertion delay of the macro clocks lie inside
+the block, and the block's timing views include them. The SoC balances its
+tree against the mean arrival at the port registers, as for the other
+revisions (section 8.2). Because the revision has its own placement and
+clock tree, its cell counts, worst setup and hold, clock arrival, power and
+drop are recorded with its sign-off run. In ``test_mode`` the gates pass the
+clock and the macros are held disabled, as in every revision (section 6).
 
 9 Caveats
 =========

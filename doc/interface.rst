@@ -13,6 +13,11 @@ inputs that act in the cycle in which they arrive are ``rlc_ready`` and
 ``discard_ready``, which pop their output queues, and the AHB-Lite address
 phase, which is decoded straight into the data-phase registers.
 
+Every revision of the Corridor-TM Specification, section 1.1, has the ports,
+handshakes and registers of this document. The ECO revision behaves at them as
+the base revision does, and the low-power revision as the remap revision does.
+Where the revisions differ, section 5 gives each outcome.
+
 1.1 Core-clock ports
 --------------------
 
@@ -69,10 +74,10 @@ Name               Dir  Width  Edge   Description
 The ports in the following table have no clock of their own or serve both
 domains.
 
-================  ===  =====  =====  ===================================================
+================  ===  =====  =====  =======================================================================
 Name              Dir  Width  Edge   Description
-================  ===  =====  =====  ===================================================
-``clk_core``      in   1      south  core clock, 815 MHz (850 MHz in the ECO and remap revisions)
+================  ===  =====  =====  =======================================================================
+``clk_core``      in   1      south  core clock, 815 MHz (850 MHz in the ECO, remap and low-power revisions)
 ``clk_fabric``    in   1      south  fabric clock, 400 MHz, asynchronous to the core
 ``rst_core_n``    in   1      south  core-domain reset, active low, asynchronous input
 ``rst_fabric_n``  in   1      south  fabric-domain reset, active low, asynchronous input
@@ -80,7 +85,7 @@ Name              Dir  Width  Edge   Description
 ``test_mode``     in   1      south  test mode, low in functional operation
 ``scan_in``       in   8      south  scan chain inputs, chain 7 in the fabric domain
 ``scan_out``      out  8      south  scan chain outputs
-================  ===  =====  =====  ===================================================
+================  ===  =====  =====  =======================================================================
 
 In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` must be held
 low. ``scan_out`` is driven low until the chains are stitched in the layout.
@@ -307,14 +312,14 @@ seen, and the testbench must accept both.
        already picked keep the old ``rlc_cell``, and the bearer is served
        under the new mapping once it has reached the front of its old list.
        Base and ECO revisions: on a cell without credit that waits for that
-       cell's credit if other bearers are ahead of it. Remap revision: it
-       comes within the bound of the specification, section 6.4.2, whatever
-       the old cell's credit, and its descriptors then leave on ``rlc_cell``
-       of the new cell
+       cell's credit if other bearers are ahead of it. Remap and low-power
+       revisions: it comes within the bound of the specification, section
+       6.4.2, whatever the old cell's credit, and its descriptors then leave
+       on ``rlc_cell`` of the new cell
    * - ``BEARER_CONFIG`` write that disables a backlogged bearer
      - after the OKAY no new pick of the bearer, and its descriptors stay
-       held and are still swept. Remap revision: the bearer also leaves its
-       old list within the same bound
+       held and are still swept. Remap and low-power revisions: the bearer
+       also leaves its old list within the same bound
    * - ``BEARER_CONFIG`` write that enables a bearer holding descriptors
      - the bearer is listed and served without waiting for an enqueue
    * - ``BEARER_CONFIG`` write and an enqueue of the same bearer in the same

@@ -39,6 +39,7 @@ Scan shift mode         ``shift``                         both clocks at 10 ns, 
 Sign-off configuration  ``corridor_tm``                   base revision
                         ``corridor_tm-eco``               ECO revision
                         ``corridor_tm-remap``             remap revision (850 MHz)
+                        ``corridor_tm-lp``                low-power revision (850 MHz)
 ======================  ================================  ========================================
 
 1.2 Targets
@@ -558,7 +559,7 @@ to second place on a list is offered as a fill one cycle later.
 
 How a stale bearer that is behind other bearers reaches the front differs
 between the revisions, as the two following sections give. Everything else in
-this section holds for all three.
+this section holds for every revision.
 
 6.4.1 Base and ECO revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,7 +577,9 @@ is the released behaviour of both revisions and stays so.
 ~~~~~~~~~~~~~~~~~~~~
 
 The remap revision (850 MHz, Release 1.1) rotates, in the background, every
-list that may hold a stale bearer, until the stale bearers have left.
+list that may hold a stale bearer, until the stale bearers have left. The
+low-power revision has the remap revision's function (section 12.4), and this
+section holds for it unchanged.
 
 * A list is flagged when a write marks a bearer stale on it. The flags are
   cleared together in the cycle after the last stale bearer has left, so a
@@ -1167,44 +1170,276 @@ M7      straps joining M6 to M8, a supply pair inside every macro column
 M8, M9  block straps, supply pins on M9
 ======  =============================================
 
-12.2 IR-drop budget
--------------------
+12.2 Power and IR-drop budget
+-----------------------------
+
+Sign-off computes the block's power from the final netlist and its parasitics,
+on the sustained workload (``test=workload``) in mode ``func`` at TT. A macro's
+figure has two parts. Its Liberty power is almost all the energy of its clock
+pins, 2.69 pJ a cycle on each of the 32, with the macro's leakage. Sign-off
+then adds to each macro instance the fixed figure that the block's limits give
+with the IR-drop target, 3.5 mW for a bank and 2.5 mW for a table macro at 850
+MHz, 76.0 mW for the 24 macros. The following table gives the figures of the
+released revisions from their sign-off runs of Run 15. The standard-cell rows
+are sign-off's clock, sequential and combinational figures, and the Liberty row
+is the sum of the 24 macros in the power check's instance table, which is the
+check's macro figure less the added 76.0 mW. The macro figures rest on
+typical-only views and are estimates.
+
+=============================  =====  =====  =====
+Power (mW, workload at TT)     Base   ECO    Remap
+=============================  =====  =====  =====
+Core clock (MHz)               815    850    850
+Macros, Liberty                73.5   76.5   76.5
+Macros, added by sign-off      76.0   76.0   76.0
+Standard cells, clock          7.8    8.1    8.1
+Standard cells, sequential     4.8    4.9    5.0
+Standard cells, combinational  5.4    5.6    5.6
+Standard cells in all          17.9   18.6   18.7
+Block                          167.4  171.1  171.2
+=============================  =====  =====  =====
+
+The three parts move with activity in different ways:
+
+* The macros' Liberty power follows the clock edges that reach their clock
+  pins. In the base, ECO and remap revisions every macro clock runs in every
+  cycle, and the wrappers stop only the enable pins, so this part is fixed per
+  cycle whatever the traffic: 32 x 2.69 pJ a cycle is 70.2 mW at 815 MHz and
+  73.2 mW at 850 MHz, and leakage adds 3.1 mW and the other pins about
+  0.2 mW. In the low-power revision a clock pin is charged only in the cycles
+  in which its port is enabled (section 12.4), so this part follows each
+  port's access rate. On the remap revision's workload in Run 15 a bank's
+  enable is high 10% to 13% of the time, and a table port's from 1% (the
+  timer table's write port) to 65% (both ports of the deficit table).
+* The added figure is fixed per instance. It does not change with the clock,
+  the activity or the revision.
+* The standard cells' power follows their activity and the clock frequency.
+
+The low-power revision's figures are recorded with its sign-off run.
 
 Static drop is held to 3% of the supply on each rail, which is 21 mV at the
 nominal 0.7 V. The drop of the SoC grid to the block's M9 pins adds to the
 block's own, and the limit is shared. The block is designed for 1.5% (10.5 mV)
 from its M9 pins to any cell or macro pin, and the SoC grid is given the
-other 1.5%. The following table derives the block's current.
+other 1.5%. The drop is computed from each instance's whole figure, its
+Liberty power on the workload and, for a macro, the added figure on top. The
+3.5 and 2.5 mW that the target names for each macro therefore enter the drop
+in addition to the macros' Liberty power, which is more macro power than the
+target states. The following table derives the block's current at 0.7 V from the
+remap revision's figures, the highest of the released revisions.
 
-==========================================  =================  =======
-Load at 850 MHz                             Power (mW)         Current
-==========================================  =================  =======
-16 banks at 3.5 mW                          56.0               80.0 mA
-8 tables at 2.5 mW                          20.0               28.6 mA
-Standard cells, from the workload activity  17.4 (at TT)       24.9 mA
-==========================================  =================  =======
+=================  ============  ==========  ==========  ========
+Load at 850 MHz    Liberty (mW)  Added (mW)  Power (mW)  Current
+=================  ============  ==========  ==========  ========
+16 banks           38.8          56.0        94.8        135.4 mA
+8 tables           37.7          20.0        57.7        82.5 mA
+Standard cells     18.7          0.0         18.7        26.7 mA
+Block              95.2          76.0        171.2       244.6 mA
+=================  ============  ==========  ==========  ========
 
-The standard-cell figure is sign-off's power of the frozen design on the
-sustained workload (Run 09, 166.9 mW in all, of which the macros' Liberty
-power is 149.5 mW). The bank block carries 56 mW on about 38% of the die, and
-the M5 macro grid and the M8 and M9 straps over the north band are the
-densest of the grid.
+The bank block carries 94.8 mW on about 38% of the die, and the M5 macro grid
+and the M8 and M9 straps over the north band are the densest of the grid.
 
 The drop is computed with the supply fed at the block's own pins, 12 VDD and
 12 VSS pin shapes on the M9 straps, each taken as an ideal source. The drop of
 the SoC grid up to those pins is the SoC's share of the budget. The measured
-drop is recorded with each routed run (Run 09: 0.97% on VDD and 1.10% on VSS,
-both at the head table macro in the north-east corner).
+drop is recorded with each routed run. In Run 15 it was 0.97% on VDD and 1.10%
+on VSS in the base revision and 1.00% and 1.13% in the ECO and remap
+revisions, all at the head table macro in the north-east corner. The
+low-power revision's drop is computed in the same way from its own figures
+and recorded with its sign-off run.
 
 12.3 Clocks
 -----------
 
 The core clock enters in the south centre and is built as one tree, which also
 carries the 32 macro clock pins (one on each bank, two on each table macro).
-The fabric clock has its own small tree around the AHB slave. Clock gates are
-inserted by synthesis on register enables and instantiated through the
-``clock_gate`` wrapper where a whole unit is gated. In ``test_mode`` all clock
-gates are enabled.
+Each macro is fed by a buffer of its own beside its clock pins, from a tree net
+chosen so that the pins land near the registers' mean arrival. In the base, ECO
+and remap revisions the macro clock pins hang on that buffer's net and are
+clocked in every cycle. In the low-power revision each pin is driven by a
+clock gate of its own between the buffer and the pin (section 12.4). The
+fabric clock has its own small tree around the AHB slave. Clock gates are
+inserted by synthesis on register enables, and instantiated through the
+``clock_gate`` wrapper where a whole unit or a macro clock pin is gated. In
+``test_mode`` all clock gates are enabled.
+
+12.4 Macro clock gating
+-----------------------
+
+In the low-power revision every macro clock pin is driven by a clock gate of
+its own, so that a macro's clock-pin energy (section 12.2) is spent only in
+the cycles in which its port is used. Each gate is a ``clock_gate``, the kit's
+integrated clock gate, with ENA on the port's enable and SE on ``test_mode``.
+The revision's copies of the macro wrappers hold the gates, one in
+``desc_bank_ram`` (``u_clock_gate`` on ``clk``) and two in
+``bearer_table_ram`` (``u_read_gate`` on ``rclk``, ``u_write_gate`` on
+``wclk``), and drive the macros' enable pins as the released wrappers do. The
+layout swaps the wrapper's ``ICGx1_ASAP7_75t_R`` for ``ICGx5_ASAP7_75t_SL``,
+which drives the macro pin in about 45 ps at SS against about 65 ps for
+``ICGx3_ASAP7_75t_L``, and places each gate beside its macro's clock pin. The
+tree feeds the gates of one macro through one buffer. Its feed is the tree net,
+one to four levels above the macro's nearest leaf buffer, that brings the
+macro's clock pins nearest the mean clock arrival of the registers at the slow
+corner on the clock-tree stage's estimated wires, so that each gated macro is
+balanced against the registers as the ungated macros of the released revisions
+are. The levels are coarse steps of about 30 ps of buffer and wire, and the
+arrivals reached are recorded with the revision's sign-off run. The revision
+keeps the released outline, macro places, pins and power grid, and in
+everything else it is the remap
+revision.
+
+12.4.1 Enables
+~~~~~~~~~~~~~~
+
+A gate takes the enable that its macro port takes, before the ``test_mode``
+qualifier. The enable is formed in the cycle of the access from that cycle's
+stage registers, and the gate passes the clock edge that ends the cycle, at
+which the macro samples the access. A bank's enable is the OR of the four
+accesses of section 4.2, and it is high in the cycles in which the bank is read
+or written. A bank that holds a queued write is enabled in every cycle until
+the write issues, for the write or for the read that takes the bank. The
+following table gives the accesses that enable each of the 32 pins and the
+cycle in which each enable is high, in the terms of sections 3.3, 4, 5, 7
+and 8.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Pins (gate)
+     - Accesses
+     - Cycle
+   * - ``clk`` of banks 0 to 15 (``u_clock_gate``), 16 pins
+     - dequeue read, sweep read, queued write (issued, or waiting behind a
+       read of the bank), free-list upkeep read
+     - dequeue stage 1, sweep Read step when granted, every cycle from the one
+       after the post (enqueue stage 2) or push until the write issues, the
+       allocator's pop of the bank's free list (section 4.1)
+   * - ``rclk`` of ``head_table`` 0 and 1 (``u_read_gate``)
+     - dequeue lookup, status read and sweep lookup of a bearer of the macro's
+       parity
+     - dequeue stage 0, the status read's grant, sweep Scan step when the
+       lookup is taken
+   * - ``wclk`` of ``head_table`` 0 and 1 (``u_write_gate``)
+     - head and count write of every pass not cancelled, pick or drop,
+       initialization
+     - dequeue stage 2, initialization (section 12.4.4)
+   * - ``rclk`` of ``tail_table`` 0 and 1
+     - tail lookup of an enqueue, status read
+     - enqueue stage 1, the status read's grant
+   * - ``wclk`` of ``tail_table`` 0 and 1
+     - tail and count write of an enqueue, ``BEARER_CONFIG`` write in the
+       macro that enqueue stage 2 leaves free, initialization
+     - enqueue stage 2, the write's grant, initialization
+   * - ``rclk`` of ``quantum_table`` 0 and 1
+     - dequeue lookup, status read
+     - dequeue stage 0, the status read's grant
+   * - ``wclk`` of ``quantum_table`` 0 and 1
+     - count copy write of an enqueue, ``BEARER_QUANTUM`` write in the macro
+       that enqueue stage 2 leaves free, initialization
+     - enqueue stage 2, the write's grant, initialization
+   * - ``rclk`` of ``deficit_table``
+     - dequeue lookup of every pass, pick or drop
+     - dequeue stage 0
+   * - ``wclk`` of ``deficit_table``
+     - deficit write of every pick, initialization
+     - dequeue stage 3, initialization
+   * - ``rclk`` of ``timer_table``
+     - sweep lookup, status read
+     - sweep Scan step when the lookup is taken, the status read's grant
+   * - ``wclk`` of ``timer_table``
+     - ``BEARER_TIMER`` write, initialization
+     - the write's grant, initialization
+
+12.4.2 Enable timing
+~~~~~~~~~~~~~~~~~~~~
+
+The gate's latch is open while its clock is low and closed while it is high.
+Its enable may therefore change while the clock is high, and must be settled
+before the rising edge at the gate's own clock pin. That pin lies earlier in
+the tree than the macro pin, by the gate's delay, so the enable has less time
+than the macro's own enable pin had in the released revisions. With T the
+core period, U the setup uncertainty of 35 ps, C_gate and C_macro the clock
+arrivals at the gate's clock pin and at the macro's clock pin, D_gate =
+C_macro - C_gate, and S_gate and S_macro the setup of the gate and of the
+macro's enable pin, the two rules are
+
+    enable at the gate's ENA    <=  C_gate + T - U - S_gate
+
+    enable at the macro's pin   <=  C_macro + T - U - S_macro
+
+The gate's enable thus has D_gate + S_gate - S_macro less time than the
+macro's enable. The kit's slow-corner Liberty (SS, 0.63 V, 100 C) gives the
+values in the following table for ``ICGx5_ASAP7_75t_SL`` and the macros, before
+derates, with the transitions of both pins as given.
+
+====================================================  ==========================
+Item                                                  Value (ps)
+====================================================  ==========================
+S_gate, enable rising, transitions 10, 20, 40 ps      39.3, 39.9, 42.3
+S_gate, enable falling, transitions 10, 20, 40 ps     32.4, 31.0, 37.5
+D_gate, rising, 20 and 40 ps clock, 23 fF load        40.5, 43.5
+S_macro, ``ce_in``, ``ren_in``, ``wen_in``            50.0
+====================================================  ==========================
+
+At 20 ps transitions the gate's enable has about 30 ps less than the macro's
+enable. The bank enables are the tightest, because the dequeue read's bank
+comes from the ``head_table`` word in dequeue stage 1 (the second path of
+section 13.1), and the sweep read's grant and the allocator's choice of the
+bank to pop both wait for the compare against that bank. Every other enable
+is formed from stage registers, grants and bearer parities, with no macro
+output in its path. The hold check at the gate gains the gate's delay, because
+the registers that launch the enable are clocked near the macro pin's
+arrival. The measured slacks are recorded with the revision's sign-off run.
+
+12.4.3 Stopped clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+Each gate's enable is the net that drives its macro's enable pin before the
+``test_mode`` qualifier. In a cycle in which its gate holds the clock low, a
+port therefore behaves as a port with its enable low in the released
+revisions: nothing is written, and the
+read port's output holds the word of its last read (section 3.4). In a cycle
+whose enable it took, the gate passes a whole clock pulse with the same delay
+whatever the cycles before it, so the first access after a reset or after any
+number of stopped cycles sees a normal clock edge. The two gates of a table
+macro are of one cell on one buffer net, so its read and write clocks keep one
+edge, as on the single net of the released revisions, and a read of a row
+written in the same cycle still returns the old word.
+
+The logic uses a macro's output only in the cycle after the read that produced
+it (section 5.1). Where a later cycle needs an earlier word, as the repeated
+pass and the forwarding of sections 5.3 and 5.6 do, it takes the word from its
+own registers. Head forwarding and the rules of sections 3.4 and 5.6
+therefore hold unchanged.
+
+12.4.4 Test modes and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SE is tied to ``test_mode``. In ``shift`` mode, and in any cycle with
+``test_mode`` high whatever ``scan_en``, every gate passes the clock in every
+cycle, and the wrappers hold the macros' enables low (section 3.4). The
+macros therefore stay idle and keep their contents, as in the released
+revisions (section 14). In functional operation ``test_mode`` is low and the
+gates follow their enables. The gates' own faults (enable, test enable and latch)
+cannot be tested by scan, because SE is high in every test pattern. ``test_mode``
+must change only while the core domain is held in reset, and a core reset must
+follow test mode before functional operation, so that no access starts from the
+register values that the chains left.
+
+The gates have no reset and need none, because each latch takes its enable in
+every low phase of the clock. Their enables come from registers with a
+synchronous reset (section 9.1). After the edge at which the core domain enters
+reset, the bank enables and all table read enables are low, so no bank clock
+and no table read clock reaches a macro while the domain is in reset, or
+after it until the first access. The table write clocks are the exception.
+The initialization strobe of section 3.5 is a register that the reset sets, so
+the eight write clocks run in every cycle of the reset, writing row 0 with its
+reset value, and in the 128 cycles of the initialization that follows. They
+stop when ``init_done`` rises, until the first table write. Before the edge at
+which the domain enters reset, the enables act as in operation. A fabric reset
+does not reach the gates.
 
 13 Timing budgets
 =================
