@@ -111,3 +111,9 @@ lp-macro-clocks: lp remap
 	        > $(LP_DIR)/macro_clocks/remap_$$corner.log 2>&1 || { tail -20 $(LP_DIR)/macro_clocks/remap_$$corner.log; exit 1; }; \
 	done
 	grep -h "^macro_clocks: .* \(registers\|macro clock\)" $(LP_DIR)/macro_clocks/*.log
+
+# Picture of the routed revision, as for the base
+.PHONY: lp-picture
+
+lp-picture: lp
+	$(MAKE) layout-picture $(LP_FLOW_ARGS)
