@@ -114,3 +114,29 @@ if {[llength $gate_delays]} {
     puts [format "macro_clocks: %s macro clock gates %d, delay min %.1f mean %.1f max %.1f ps" \
         $corner [llength $gate_delays] $first $mean $last]
 }
+
+# ----------------------------------------------------------------------------
+# Enables of the macro clock gates
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, each gate's worst path
+set enables {}
+foreach gate [get_cells -hierarchical *u_macro] {
+    set clock_pins [get_pins -of_objects $gate -filter "direction==input"]
+    foreach pin $clock_pins {
+        if {![regexp {/(clk|rclk|wclk)$} [get_full_name $pin]]} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set cell [get_cells -of_objects $driver]
+        if {[string match "ICG*" [get_property [get_lib_cells -of_objects $cell] name]]} {
+            lappend enables [get_pins -of_objects $cell -filter "name==ENA"]
+        }
+    }
+}
+if {[llength $enables]} {
+    set check [expr {$corner eq "FF" ? "min" : "max"}]
+    report_checks -path_delay $check -to $enables -group_path_count [llength $enables] -endpoint_path_count 1 \
+        -format end -digits 1
+    report_checks -path_delay $check -to $enables -format full_clock_expanded -digits 1
+}
