@@ -51,3 +51,17 @@ says    = "remap_regrant: FAIL +busy=0, BOUND bearer 65 left list 21"
 patch   = "tests/faults/remap_map_blocks.patch"
 command = "make remap-unit"
 says    = "remap_unit: FAIL +case=starve +writes=300 +busy=1 +spacing=40"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# The mutants' copy of the design is Yosys's netlist of it, in which the 32
+# macro clocks come from the clock gates' latch and AND. Built from one such
+# netlist, the simulator evaluated a gated clock after the registers had
+# taken their new values, so the macros sampled the next cycle's addresses
+# and every run failed with no mutant on; another netlist of the same RTL
+# passed. The gates are therefore simulated as written, as in the bench.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "a gated clock built from Yosys's netlist of the latch and AND raced the registers it gates in the simulator; the gate carries no logic of its own"
