@@ -30,6 +30,7 @@ include eco/remap_unit.mk
 include eco/remap_regrant.mk
 include lp/lp.mk
 include lp/lp_checks.mk
+include lp/lp_unit.mk
 
 .PHONY: test bench ci-bench signoff lock
 
@@ -55,7 +56,7 @@ ci-bench: remap-design lp-design
 	    test $$bench_status -eq 0 -a $$remap_status -eq 0 -a $$lp_status -eq 0
 	$(MAKE) remap-unit remap-regrant remap-regrant-bad
 
-test: ci-bench ci-flow checks check-lp-frame-bad
+test: ci-bench ci-flow checks check-lp-frame-bad lp-gate-unit lp-gate-unit-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
