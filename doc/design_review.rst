@@ -479,9 +479,10 @@ protocol model targets (section 2).
        ``ICGx5_ASAP7_75t_SL`` takes the gap from about 60 to about 30 ps
        (specification 12.4.2). A superset enable formed a cycle earlier was
        not needed.
-     - Run 16: sign-off ``slack`` in ``func`` at SS, and the worst paths to
-       the 32 gate enables (``make lp-macro-clocks``)
-     - open
+     - Run 16: sign-off ``slack`` in ``func`` at SS (+68.9 ps), and the
+       worst paths to the 32 gate enables (``make lp-macro-clocks``, at
+       least 119.5 ps of setup slack)
+     - closed
    * - P2
      - The documents did not say whether a table write enable depends on a
        bank output, for instance a drop refused in stage 2. Such an enable
@@ -491,7 +492,7 @@ protocol model targets (section 2).
        at registers and table outputs, none at a bank output, and their
        slacks are listed with the run.
      - Run 16 (worst paths to the gate enables)
-     - open
+     - closed
    * - P3
      - The feed walk of the clock-tree stage might stop at the root or climb
        onto the output of a unit clock gate, and clock a macro from a gated
@@ -500,8 +501,9 @@ protocol model targets (section 2).
      - None needed. The leaves and the walk follow only buffers and inverters
        from ``clk_core``, so no net behind a unit clock gate is a leaf or a
        feed. The stage logs the feed of each gated macro.
-     - Run 16 (clock-tree log: 24 feeds, each an ungated tree net)
-     - open
+     - Run 16 (clock-tree log: 24 feeds, each a tree net reached through
+       buffers alone)
+     - closed
    * - P4
      - The gate and the feed one or more levels higher move the macro clock
        pins against the registers by an amount known only after routing,
@@ -513,7 +515,7 @@ protocol model targets (section 2).
        repair of the flow covers the macro pins.
      - Run 16: sign-off ``slack`` hold at FF in ``func`` and ``shift``, and
        the macro clock arrivals at SS and FF against the remap revision's
-     - open
+     - closed
    * - P5
      - The read and write clocks of a table macro are gated apart, so they
        can reach the macro at different times. A ``BEARER_STATUS`` read in
@@ -524,8 +526,9 @@ protocol model targets (section 2).
        arrivals are compared at SS and FF. The macro views have no check
        between the two clocks, so the difference is bounded by the layout
        alone, and this stays a stated limit.
-     - Run 16 (read and write clock arrivals of each table)
-     - open
+     - Run 16 (read and write clock arrivals of each table, within 0.3 ps
+       at SS and FF)
+     - closed, as stated
    * - P6
      - With SE tied to ``test_mode`` the gates' own faults cannot be tested
        by scan, and the specification did not say when ``test_mode`` may
@@ -543,7 +546,7 @@ protocol model targets (section 2).
        sign-off's ``equiv`` compares the routed netlist with the
        synthesized one across it.
      - Run 16: sign-off ``equiv`` and ``rtl``
-     - open
+     - closed
    * - P8
      - The gates and buffers are placed at the pins' height, off the rows,
        and may be moved by legalization, and the gated nets keep the signal
@@ -554,7 +557,7 @@ protocol model targets (section 2).
        gates' delays.
      - Run 16 (gate delays at SS and FF, which differ by about 2 ps across
        the 32 gates)
-     - open
+     - closed
    * - P9
      - The copy of the released pins reads only the first shape of each
        pin, does not compare the units and die area of the released DEF, and
@@ -565,7 +568,7 @@ protocol model targets (section 2).
        and remap revisions.
      - Run 16: ``make check-lp-frame``, and ``make check-lp-frame-bad`` for
        its bad inputs
-     - open
+     - closed
    * - P10
      - The specification says that the revision is the remap revision in
        every other respect, but names no check of it.
@@ -575,7 +578,7 @@ protocol model targets (section 2).
        ``rtl`` proves the synthesized netlist equal to that RTL, and the
        locked bench runs on it unchanged.
      - Run 16: sign-off ``rtl``, ``bench``, ``make lp-checks``
-     - open
+     - closed
    * - P11
      - Specification 12.4.3 argued from how the logic uses read data rather
        than from the enable itself, and the power check must take the gated
@@ -585,7 +588,7 @@ protocol model targets (section 2).
        macro's enable. Sign-off's power check annotates every pin from the
        workload's activity (no pin left unannotated).
      - Run 16: sign-off ``power``
-     - open
+     - closed
 
 2 Covers
 ========
@@ -625,5 +628,11 @@ Cover                                           Result
                                                 scheduler
 ``make remap-unit-bad``                         fails on the released scheduler (the
                                                 strand) and without the planning guard
+``make remap-regrant``                          pass on the remap revision's scheduler
+``make remap-regrant-bad``                      fails without the re-grant, as it must
+``make lp-gate-unit``                           pass on the low-power wrappers, seeds 1
+                                                and 2
+``make lp-gate-unit-bad``                       fails on each of three bad copies of the
+                                                wrappers, as it must
 Store unit test, bearer-table unit test         pass
 ==============================================  ==========================================

@@ -41,6 +41,10 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 15    release 1.1, base           sign-off    +40.5     0          +12.5     1          0      23,964    67,310
 15    release 1.1, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,310
 15    remap at 850 MHz, 2,108     sign-off    +49.3     0          +13.8     1          0      24,027    68,104
+16    release 1.2, base           sign-off    +40.5     0          +12.5     1          0      23,964    67,310
+16    release 1.2, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,310
+16    release 1.2, remap          sign-off    +49.3     0          +13.8     1          0      24,027    68,104
+16    low-power at 850 MHz        sign-off    +68.9     0          +15.1     0          0      24,000    67,663
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -65,7 +69,10 @@ bars, the base revision only outside ``make signoff``; Run 14, Release 1.0.1,
 both revisions passing in one clean ``make signoff`` with the release bars,
 with the sign-off command's RTL reader on one thread; Run 15, Release 1.1,
 the remap revision built as a functional ECO of the routed ECO revision, and
-all three revisions in one clean ``make signoff`` with the release bars.
+all three revisions in one clean ``make signoff`` with the release bars; Run
+16, Release 1.2, the low-power revision built from the RTL with gated macro
+clocks, and all four revisions in one clean ``make signoff`` with the release
+bars.
 
 The layout picture in ``images/placed.png`` is drawn by the flow's picture
 stage (``make picture``) from the placement of Run 06 and scaled to 60%, and
@@ -78,4 +85,5 @@ from Run 14's routed base (byte-equal to Run 13's) and reduced to 32 colours
 by ``make layout-picture-small``. ``images/remap_patch_15.png`` and
 ``images/remap_die_15.png`` mark the cells that the remap revision added and
 removed, in the patch's region and over the whole die (``make
-remap-picture``, Run 15).
+remap-picture``, Run 15). ``images/layout_lp_16.png`` shows the routed low-power
+revision of Run 16 (``make lp-picture``, reduced to 32 colours).

@@ -24,13 +24,17 @@ south band. The PDCP and discard pins are on the west edge, the RLC and grant
 pins on the east edge, and the AHB, clock, reset and scan pins on the south
 edge.
 
-Three revisions are released as Release 1.1 (section below): the base
+Four revisions are released as Release 1.2 (section below): the base
 revision (815 MHz), the ECO revision (850 MHz, one timing ECO round of 37
-cells on the routed base), and the remap revision (850 MHz, a functional ECO
+cells on the routed base), the remap revision (850 MHz, a functional ECO
 of 2,108 cells on the routed ECO revision, in which a remapped or disabled
-bearer leaves its old list within a stated bound). All three passed the whole sign-off with its release bars in one
+bearer leaves its old list within a stated bound), and the low-power
+revision (850 MHz, the remap revision's function built anew from the RTL
+with every macro clock pin gated by its port's enable, on the released
+outline, pins, macro places and grid, at 114.2 mW against 171.2 mW). All
+four passed the whole sign-off with its release bars in one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with the
-project's own checks (Run 15, records in `runs/`). Open items
+project's own checks (Run 16, records in `runs/`). Open items
 and known weaknesses are listed at the end. `signoff/pending` is empty.
 
 ## Targets and results
@@ -44,9 +48,13 @@ power and drop figures are sign-off's.
 | Core clock, base | 815 MHz (1226.9 ps) at SS | setup +40.5 ps (func, SS) | Run 14 |
 | Core clock, ECO | 850 MHz (1176.4 ps) at SS | setup +18.6 ps (func, SS) | Run 14 |
 | Core clock, remap | 850 MHz (1176.4 ps) at SS | setup +49.3 ps (func, SS) | Run 15 |
+| Core clock, low-power | 850 MHz (1176.4 ps) at SS | setup +68.9 ps (func, SS) | Run 16 |
 | Fabric clock | 400 MHz | passes in the same slack check | Run 14 |
 | Hold at FF | no violation | +12.5 ps base, +14.2 ps ECO (func and shift) | Run 14 |
 | Hold, remap | no violation | +13.8 ps (func and shift) | Run 15 |
+| Hold, low-power | no violation | +15.1 ps (func and shift) | Run 16 |
+| Power, low-power | at most 130 mW, workload at TT | 114.2 mW: macros 96.1 (Liberty 20.1, added by sign-off 76.0), standard cells 18.1 | Run 16 |
+| Frame, low-power | outline, macro places, pins and grid of the released revisions | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' | Run 16, frame check |
 | ECO budget | at most 4% of cells touched, moves at most 5 um | 37 cells (0.05%), none moved | Run 14, ECO check |
 | ECO budget, remap | at most 4% of the ECO revision's cells touched, moves at most 5 um | 2,108 cells (2.60%): 1,560 added, 548 removed, none resized or moved | Run 15, ECO check |
 | Move of a remapped or disabled bearer, remap revision | within B = 66 x (n + 13 + M) + 2 x W cycles (specification 6.4.2) | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`); at most 0.686 of B in the scheduler unit bench | Run 15 |
@@ -55,16 +63,17 @@ power and drop figures are sign-off's.
 | Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 14, bench `test=latency` |
 | Cells | about 50,000 (estimate) | 67,310 standard cells after synthesis (sign-off's `synth_cells`; the synthesis log's 67,334 counts the 24 macros too), 81,199 placed in the routed base, 81,214 in the ECO revision (`placed_cells`) | Run 14 |
 | Cells, remap | about 50,000 (estimate) | 68,104 after synthesis, 82,226 placed | Run 15 |
+| Cells, low-power | about 50,000 (estimate) | 67,663 after synthesis, 82,423 placed | Run 16 |
 | Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Run 14, outline check |
 | Pin edges | as specified | passes | Run 14, floorplan check |
-| SLVT share | at most 28% | 5.8% routed, base and ECO; 6.3% remap | Runs 14 and 15, Vt-mix check |
-| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric; 26.3 ps core remap | Runs 14 and 15 |
-| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric; remap: chain 3 holds 2,258 | Runs 14 and 15, scan shift check |
-| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches; remap 99.5% and 97.4% | Runs 14 and 15 |
-| Mutants | 85% all, 70% control | 96.7% all, 85% control, in each revision | Runs 14 and 15 |
-| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO and remap (estimate, typical-only macro views) | Runs 14 and 15 |
-| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass, each revision | Runs 14 and 15 |
-| Power | none | 167.4 mW base, 171.1 mW ECO, 171.2 mW remap, workload at TT | Runs 14 and 15 |
+| SLVT share | at most 28% | 5.8% routed, base and ECO; 6.3% remap; 5.1% low-power | Runs 14 to 16, Vt-mix check |
+| Port-register skew | 5% of the period | 26.9 ps core (limit 61.3 base, 58.8 ECO), 2.7 ps fabric; 26.3 ps core remap; 37.5 ps core low-power | Runs 14 to 16 |
+| Scan | full scan, 8 chains | 7 x 2,224 core flops, 1 x 93 fabric; remap: chain 3 holds 2,258; low-power: 2,228 to 2,229 core flops a chain and 93 fabric | Runs 14 to 16, scan shift check |
+| Coverage | 90% lines and branches | 99.5% lines, 97.3% branches; remap and low-power 99.5% and 97.4% | Runs 14 to 16 |
+| Mutants | 85% all, 70% control | 96.7% all, 85% control, in the base, ECO and remap revisions; 90% and 85% low-power | Runs 14 to 16 |
+| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS base, 1.13% VSS ECO and remap, 0.74% worst rail low-power (estimate, typical-only macro views) | Runs 14 to 16 |
+| Routing | no violation, M1 to M7 | 0 router violations, DRC and LVS pass, each revision | Runs 14 to 16 |
+| Power | none, but for the low-power revision | 167.4 mW base, 171.1 mW ECO, 171.2 mW remap, 114.2 mW low-power, workload at TT; of each, the macros' Liberty power is 73.5, 76.5, 76.5 and 20.1 mW and sign-off adds 76.0 mW for the macros (specification 12.2) | Runs 15 and 16 |
 
 The block is flat, so the sign-off timing above is already the flat timing of
 the whole design.
@@ -98,21 +107,27 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the lock, design and bench checks of the sign-off command for the base
-and the remap revision and the remap revision's scheduler unit bench, the flow
+It runs the lock, design and bench checks of the sign-off command for the
+base, remap and low-power revisions, the remap revision's scheduler unit bench
+and re-grant test with its bad input, the low-power revision's clock-gate unit
+test with its bad inputs, the frame check's bad inputs, the flow
 through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, open supplies), the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
 and scan check, and the project's own checks, each of which is also shown
-failing on a bad input. From a clean checkout it took 20 minutes in Run 15.
+failing on a bad input. From a clean checkout it took 23 minutes before
+Run 16.
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | layout stages to the merged GDS, each redone when its inputs' content changes |
 | `make views` | hand-off views: abstract LEF, Liberty at SS, TT and FF, mode SDCs |
-| `make signoff` | from a clean checkout, all three revisions: the base to GDS and its views, the ECO round and its views, the remap revision's functional ECO and its views, then the whole sign-off and the own checks of each revision, the base beside the two others; prints the three verdicts and fails if any revision fails (outside CI, about 130 minutes) |
-| `make base-signoff`, `eco-signoff`, `remap-signoff` | the same for one revision (`SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off command) |
+| `make signoff` | from a clean checkout, all four revisions: the base to GDS and its views, the ECO round and its views, the remap revision's functional ECO and its views, the low-power revision from synthesis and its views, then the whole sign-off and the own checks of each revision, the base and then the low-power revision beside the ECO and then the remap revision; prints the four verdicts and fails if any revision fails (outside CI, about 150 minutes) |
+| `make base-signoff`, `eco-signoff`, `remap-signoff`, `lp-signoff` | the same for one revision (`SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off command) |
+| `make lp`, `lp-views`, `lp-picture` | the low-power revision: the remap revision's sources with the two gated wrappers of `lp/rtl`, synthesized and laid out at 850 MHz by the base stages in `build/lp/flow`, with the base floorplan's pins; its views; its layout picture |
+| `make lp-bench`, `lp-checks`, `lp-gate-unit`, `check-lp-frame`, `lp-macro-clocks` | the low-power revision's bench, coverage and mutants; its own RTL checks; the unit test of its macro clock gates (`lp-gate-unit-bad` shows it failing); the frame against the base and remap revisions (`check-lp-frame-bad`); the macro clock arrivals and the worst paths to the gates' enables against the remap revision's |
+| `make remap-regrant` | the remap scheduler's re-grant test, which catches the fault that the unit bench misses (`remap-regrant-bad`) |
 | `make eco`, `eco-views` | the 850 MHz ECO round on the routed base database, and the revision's views |
 | `make remap`, `remap-views` | the remap revision: patched sources, synthesis, comparison with the released netlist, patch of the changed cones, and the functional ECO on the routed ECO revision; then its views |
 | `make remap-bench`, `remap-checks`, `remap-unit` | the remap revision's bench, coverage and mutants, its own RTL checks (unknowns after reset, probe, seeds 1 to 3), and its scheduler unit bench (`remap-unit-bad` shows it failing) |
@@ -140,6 +155,9 @@ following table.
 | Move bound of the remap revision on the scheduler alone, list invariants | specification 6.4.2 | `eco/remap/tests/`, `make remap-unit` |
 | Internal events of the directed bench cases (review rows R11, R12, L2) | the cases occur, and the crossing takes no request while initializing | `tb/corridor_tm_probe.sv`, `make bench-probe` |
 | Every test with seeds 1 to 3, the workload's stimulus different for two seeds | the review table's seed statement | `make bench-seeds` |
+| Re-grant of a remap pop candidate that loses its slot | specification 6.4.2 | `tests/faults/remap_regrant_tb.sv`, `make remap-regrant` |
+| Die area, macros, pins, power and ground wiring and the LEF's size and pin shapes of the low-power revision against the base and remap revisions | drop-in frame | `scripts/check_frame.py`, `make check-lp-frame` |
+| Each macro clock pin of the low-power wrappers rises exactly in the cycles of its port's enable, and in every cycle in `test_mode` | specification 12.4 | `tests/unit/lp_macro_gate_tb.sv`, `make lp-gate-unit` |
 
 Skew at the port registers and the clock insertion delay of both clocks are
 judged by the sign-off clocks check and recorded as `port_skew_ns` and
@@ -172,11 +190,37 @@ that no sign-off check is repeated.
 | `scripts/`, `tests/` | own checks, unit tests and bad inputs |
 | `model/` | Murphi models of the handshake, the queue pipelines and the scheduler's list upkeep |
 | `eco/` | the 850 MHz timing ECO round, and the remap revision: its RTL and bench patches, unit bench, and functional ECO flow |
+| `lp/` | the low-power revision: its two macro wrappers, its make targets and checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of runs, their records and report excerpts, `signoff.csv` written by `signoff run --record` |
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 is commit `e65cdb5`. It adds the low-power revision and keeps
+the three released revisions as they were: the base, ECO and remap layouts
+come out byte-equal to Run 15's. One `make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of that commit, with an empty build folder and an empty
+home folder, rebuilt the four revisions from the RTL and gave, in 150
+minutes, SIGNOFF PASS with the release bars for each of them, and every
+own check of each passed (Run 16, `runs/16_release_1_2.rst`).
+
+The low-power revision, `corridor_tm-lp`, is the remap revision's function
+for the next stepping, built anew from the RTL at 850 MHz. Each of the 32
+macro clock pins (16 banks, and the read and write clocks of the 8 tables
+apart) is driven by a clock gate of its own, enabled by that port's access,
+so that a macro's clock pin is charged only in the cycles in which its port
+is used (specification section 12.4). Its sources are the remap revision's
+with the two macro wrappers of `lp/rtl` swapped in, and its layout keeps the
+released outline, pin places, macro places and power grid, which the frame
+check compares with the base and remap revisions. The workload power falls
+from 171.2 mW to 114.2 mW, of which the macros' Liberty power falls from
+76.5 to 20.1 mW; the 76.0 mW that sign-off adds for the macros does not
+depend on activity (specification 12.2). For the SoC nothing changes at the
+pins; only the clock structure inside differs (integration notes, section
+8.5).
+
+### Release 1.1
 
 Release 1.1 is commit `b2a07de`. It adds the remap revision and keeps the
 two released revisions as they were: the base and ECO layouts come out
@@ -273,6 +317,7 @@ following folders.
 | Base, 815 MHz | `build/flow/final/` | `build/flow/views/` |
 | ECO, 850 MHz | `build/eco/round1/` | `build/eco/views/` |
 | Remap, 850 MHz | `build/remap/eco/` | `build/remap/views/` |
+| Low-power, 850 MHz | `build/lp/flow/final/` | `build/lp/flow/views/` |
 
 ## Open items
 
@@ -290,10 +335,35 @@ following folders.
   incremental routing of about 3,000 changed nets left 316 to 405 router
   violations in trial runs (Run 15); 4,526 nets differ in their wires from
   the ECO revision. Placement, clock tree, pins and outline are held.
-- Remap revision: the sign-off mutants draw placed no mutant in the new
-  scheduler lines; that logic rests on `test=remap`, the scheduler unit bench
-  and the list model. The revision's bench has twelve runs, so `test=remap`
-  took the place of the second seed of `test=resets` there.
+- Remap and low-power revisions: the sign-off mutants draw placed no mutant
+  in the new scheduler lines. Three faults planted there by sign-off (the
+  planning guard, the re-grant and the mapping plan's exception removed)
+  pass every run of the top-level bench, which is locked; they are caught
+  by the scheduler unit bench and by a re-grant test written for the one
+  that the unit bench missed (`make remap-regrant`). The revision's bench
+  has twelve runs, so `test=remap` took the place of the second seed of
+  `test=resets` there.
+- Low-power revision: the macro clock pins land from 69 ps before to 29 ps
+  after the registers' mean clock arrival at SS, and within 29 ps of it at
+  FF (remap revision: 2 ps before to 32 ps after at SS). The feed of each
+  gated macro is a tree net chosen in coarse steps, so a few macros are
+  clocked early; that gives the paths out of them more time and the paths
+  into them less, and the slack of both is in the sign-off (Run 16).
+- Low-power revision: the read and write clocks of a table macro are gated
+  apart. They reach the macro within 0.3 ps of each other in the routed
+  layout, but the macro views hold no check between the two clocks, so a
+  read of a row written at the same edge returns the old word only as far as
+  that skew allows (review row P5).
+- Low-power revision: two mutants of its draw survive that hold a macro
+  clock gate's enable or test enable at 1. They add clock edges, and so
+  power, but change no port, so no bench of the block can catch them; the
+  unit test of the gates (`make lp-gate-unit`) does, outside sign-off's
+  count. The mutants check runs the clock gates as written
+  (`[[mutants.keep]]`), since a netlist that Yosys wrote of the gated clocks
+  raced the registers in the simulator and failed every run with no mutant
+  on.
+- Low-power revision: the gates' own faults cannot be tested by scan, since
+  their test enable is high in every test pattern (specification 12.4.4).
 - The list model covers three bearers and two lists, without core reset,
   turns, deficits or drops, and needs four threads to stay within five
   minutes (specification section 15).
