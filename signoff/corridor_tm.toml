@@ -2,7 +2,7 @@
 # corridor_tm.toml : sign-off configuration of the base revision
 # ----------------------------------------------------------------------------
 
-include = "signoff/corridor_tm_common.toml"
+include = ["signoff/corridor_tm.limits.toml", "signoff/corridor_tm_common.toml"]
 design  = "design.json"
 
 # A trial layout in another folder is judged with -D layout=FOLDER.

@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------------------
-# corridor_tm_common.toml : sign-off settings shared by both revisions
+# corridor_tm_common.toml : sign-off settings shared by every revision
 # ----------------------------------------------------------------------------
 
-include = "signoff/corridor_tm.limits.toml"
+# Each configuration includes its own limits first and this file after them.
+# It includes no limits file itself, since included files cannot override
+# one another and the 950 MHz revision's limits stand alone.
 patience = 2
 
 # ----------------------------------------------------------------------------

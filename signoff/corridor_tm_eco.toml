@@ -2,7 +2,7 @@
 # corridor_tm_eco.toml : sign-off configuration of the 850 MHz revision
 # ----------------------------------------------------------------------------
 
-include = "signoff/corridor_tm_common.toml"
+include = ["signoff/corridor_tm.limits.toml", "signoff/corridor_tm_common.toml"]
 name    = "corridor_tm-eco"
 design  = "build/eco/design.json"
 

@@ -3,8 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # The revision's limits come first, so that its 850 MHz core clock binds
-# ahead of the base revision's, and the shared settings follow.
-include = ["signoff/corridor_tm_lp.limits.toml", "signoff/corridor_tm_common.toml"]
+# ahead of the base revision's, then the base revision's limits, which hold
+# for it too, and the shared settings.
+include = [
+    "signoff/corridor_tm_lp.limits.toml",
+    "signoff/corridor_tm.limits.toml",
+    "signoff/corridor_tm_common.toml",
+]
 name    = "corridor_tm-lp"
 design  = "build/lp/design.json"
 

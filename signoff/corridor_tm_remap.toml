@@ -2,7 +2,7 @@
 # corridor_tm_remap.toml : sign-off configuration of the remap revision
 # ----------------------------------------------------------------------------
 
-include = "signoff/corridor_tm_common.toml"
+include = ["signoff/corridor_tm.limits.toml", "signoff/corridor_tm_common.toml"]
 name    = "corridor_tm-remap"
 design  = "build/remap/design.json"
 
