@@ -304,6 +304,7 @@ if {[dict size $gated_feeds]} {
         foreach near [lrange [lsort -integer -index 0 $nearby] 0 [expr {$feed_nearby - 1}]] {
             lappend candidates [lindex $near 1]
         }
+        dict set feed_candidates $name $candidates
         set best ""
         foreach candidate $candidates {
             $input disconnect
@@ -328,6 +329,21 @@ if {[dict size $gated_feeds]} {
         puts [format "cts: %s fed from %s, %+.1f ps from the registers' mean" $name [$candidate getName] $offset]
     }
     estimate_parasitics -placement
+
+    # A revision with a macro clock plan gives each gated macro a target
+    # arrival from its worst paths in and out, and lands it there by its feed
+    # and its buffer's size and Vt.
+    if {[info exists ::env(MACRO_CLOCK_PLAN)]} {
+        source flow/macro_clock_plan.tcl
+        set plan_macros [plan_macros]
+        set targets [plan_targets $plan_macros $register_mean $out/macro_clock_targets.tsv]
+        dict for {name entry} $plan_macros {
+            lassign $entry buffer pins
+            plan_land $name $buffer $pins [dict get $feed_candidates $name] $plan_masters \
+                [dict get $targets $name] $register_mean $plan_slew_limit 1
+        }
+        estimate_parasitics -placement
+    }
 }
 
 report_clock_skew

@@ -24,6 +24,12 @@ CORE_PERIOD_PS ?= 1226.9
 # revision places its own pins.
 PIN_PLACES_DEF ?=
 
+# A revision with a macro clock plan (flow/macro_clock_plan.tcl) sets this to
+# 1, so that the clock tree and routing stages land each gated macro clock on
+# a target arrival.
+MACRO_CLOCK_PLAN ?=
+PLAN_SCRIPT      := $(if $(MACRO_CLOCK_PLAN),flow/macro_clock_plan.tcl)
+
 # ----------------------------------------------------------------------------
 # Content keys
 # ----------------------------------------------------------------------------
@@ -36,8 +42,8 @@ content_key = $(shell cat $(wildcard $(1)) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY     := $(call content_key,$(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/flow.mk tools/tools.mk)-$(SLICES_PER_CELL)-$(CORE_PERIOD_PS)
 FLOORPLAN_KEY := $(call content_key,$(OUTLINE_FILE) $(FLOW_COMMON) $(CONSTRAINTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl $(PIN_PLACES_DEF))-$(SYNTH_KEY)
 PLACE_KEY     := $(call content_key,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)-$(FLOORPLAN_KEY)
-CTS_KEY       := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/cts.tcl)-$(PLACE_KEY)
-ROUTE_KEY     := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/route.tcl)-$(CTS_KEY)
+CTS_KEY       := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/cts.tcl $(PLAN_SCRIPT))-$(PLACE_KEY)$(if $(MACRO_CLOCK_PLAN),-plan)
+ROUTE_KEY     := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/route.tcl $(PLAN_SCRIPT))-$(CTS_KEY)
 FINAL_KEY     := $(call content_key,$(FLOW_CORNERS) $(CONSTRAINTS) $(LAYOUT_OPTIONS) flow/final.tcl flow/gds_merge.py)-$(ROUTE_KEY)
 VIEWS_KEY     := $(call content_key,flow/corridor_tm_settings.tcl $(CONSTRAINTS) flow/views.tcl)-$(FINAL_KEY)
 
@@ -125,7 +131,7 @@ cts: $(CTS_STAMP)
 $(CTS_STAMP): | $(PLACE_STAMP)
 	rm -rf $(FLOW_DIR)/cts
 	mkdir -p $(FLOW_DIR)/cts
-	CORE_PERIOD=$(CORE_PERIOD_PS) PLACE_DB=$(PLACE_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/cts \
+	CORE_PERIOD=$(CORE_PERIOD_PS) PLACE_DB=$(PLACE_DB) $(if $(MACRO_CLOCK_PLAN),MACRO_CLOCK_PLAN=1) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/cts \
 	    $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts/cts.log; exit 1)
 	touch $@
 
@@ -134,7 +140,7 @@ route: $(ROUTE_STAMP)
 $(ROUTE_STAMP): | $(CTS_STAMP)
 	rm -rf $(FLOW_DIR)/route
 	mkdir -p $(FLOW_DIR)/route
-	CORE_PERIOD=$(CORE_PERIOD_PS) CTS_DB=$(CTS_DB) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/route \
+	CORE_PERIOD=$(CORE_PERIOD_PS) CTS_DB=$(CTS_DB) $(if $(MACRO_CLOCK_PLAN),MACRO_CLOCK_PLAN=1) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_DIR=$(FLOW_DIR)/route \
 	    $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route/route.log; exit 1)
 	touch $@
 

@@ -116,6 +116,95 @@ if {[llength $gate_delays]} {
 }
 
 # ----------------------------------------------------------------------------
+# Planned macro clocks
+# ----------------------------------------------------------------------------
+
+# In a revision with a macro clock plan, each macro's clock against its
+# target, with its worst path in and out (setup at SS, hold at FF) and the
+# hold buffers that stand in front of its inputs. A macro that lands more
+# than plan_tolerance from its target at SS fails the report.
+set plan_tolerance 10
+proc worst_slack_ps {args} {
+    set worst ""
+    foreach path_end [find_timing_paths {*}$args -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc hold_buffers {macro} {
+    set count 0
+    foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        while {$net ne ""} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {$driver eq "" || ![regexp {^hold[0-9]+$} [get_full_name [get_cells -of_objects $driver]]]} {
+                break
+            }
+            incr count
+            set net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]]
+        }
+    }
+    return $count
+}
+
+if {[info exists ::env(REPORT_TARGETS)]} {
+    set table [open $::env(REPORT_TARGETS)]
+    set targets [dict create]
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        set fields [split $line "\t"]
+        if {[llength $fields] != 5} {
+            error "cannot read the macro clock targets line '$line'"
+        }
+        dict set targets [lindex $fields 0] [lindex $fields 4]
+    }
+    close $table
+    if {![dict size $targets]} {
+        error "no macro clock target in $::env(REPORT_TARGETS)"
+    }
+    set check [expr {$corner eq "FF" ? "min" : "max"}]
+    set missed 0
+    set worst_miss 0.0
+    dict for {name target} $targets {
+        set macro [get_cells $name]
+        if {$macro eq ""} {
+            error "macro $name of the targets is not in the layout"
+        }
+        set values {}
+        foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+            if {[regexp {/(clk|rclk|wclk)$} [get_full_name $pin]]} {
+                lappend values [arrival $pin]
+            }
+        }
+        lassign [spread $values] first mean last
+        set offset [expr {$mean - $register_mean}]
+        set miss [expr {$offset - $target}]
+        if {$corner eq "SS"} {
+            set worst_miss [expr {max($worst_miss, abs($miss))}]
+            if {abs($miss) > $plan_tolerance} {
+                incr missed
+            }
+        }
+        puts [format "macro_clocks: %s plan %s target %+.1f ps, at %+.1f ps (%+.1f), pins within %.1f ps, %s slack in %+.1f out %+.1f ps, %d hold buffers in front" \
+            $corner $name $target $offset $miss [expr {$last - $first}] $check [worst_slack_ps -to $macro -path_delay $check] \
+            [worst_slack_ps -from $macro -path_delay $check] [hold_buffers $macro]]
+    }
+    if {$corner eq "SS"} {
+        puts [format "macro_clocks: SS plan %d macros, %d more than %d ps from their target, worst %.1f ps" \
+            [dict size $targets] $missed $plan_tolerance $worst_miss]
+        if {$missed} {
+            error "$missed macro clocks more than $plan_tolerance ps from their target at SS"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Enables of the macro clock gates
 # ----------------------------------------------------------------------------
 

@@ -63,6 +63,20 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# In a revision with a macro clock plan, each gated macro is landed on its
+# target again on the global routes, by its buffer's size and Vt.
+if {[info exists ::env(MACRO_CLOCK_PLAN)]} {
+    source flow/macro_clock_plan.tcl
+    set plan_targets [plan_read_targets [file dirname $::env(CTS_DB)]/macro_clock_targets.tsv]
+    set register_mean [plan_register_mean]
+    dict for {name entry} [plan_macros] {
+        lassign $entry buffer pins
+        plan_land $name $buffer $pins [list [[$buffer findITerm A] getNet]] $plan_masters \
+            [dict get $plan_targets $name] $register_mean 0 0
+    }
+}
+
 foreach port $held_ports {
     unset_case_analysis [get_ports $port]
 }
@@ -145,6 +159,18 @@ global_connect
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
+
+# On extracted wires the planned macro clocks get their last step by the Vt
+# of their buffer and gates, which keeps every footprint and wire. It comes
+# ahead of the repair, so that hold is repaired on the landed clocks.
+if {[info exists ::env(MACRO_CLOCK_PLAN)]} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[extraction_options]
+    set register_mean [plan_register_mean]
+    dict for {name entry} [plan_macros] {
+        lassign $entry buffer pins gates
+        plan_trim $name $buffer $pins $gates [dict get $plan_targets $name] $register_mean
+    }
+}
 
 repair_after_routing $platform_dir 0 5
 global_connect
