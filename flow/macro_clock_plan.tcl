@@ -38,12 +38,17 @@ proc plan_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
+# Mean arrival at the clock pins of the core clock's registers
 proc plan_register_mean {} {
     set total 0.0
     set count 0
     foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock==1"] {
         set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
         if {![regexp {^(SDF|DFF)} $master]} {
+            continue
+        }
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {"clk_core" ni $clocks} {
             continue
         }
         set total [expr {$total + [plan_arrival $pin]}]
@@ -211,29 +216,56 @@ proc plan_land {name buffer pins feeds masters target register_mean slew_limit e
 }
 
 # Last step on extracted wires, which must keep every footprint and wire:
-# the Vt of the macro's buffer and of its clock gates, taken together
-proc plan_trim {name buffer pins gates target register_mean} {
-    set buffer_stem [regsub {_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] ""]
-    set best ""
-    foreach buffer_vt {L R SL} {
-        $buffer swapMaster [[ord::get_db] findMaster ${buffer_stem}_ASAP7_75t_$buffer_vt]
-        foreach gate_vt {L R SL} {
-            foreach gate $gates {
-                set gate_stem [regsub {_ASAP7_75t_(L|R|SL)$} [[$gate getMaster] getName] ""]
-                $gate swapMaster [[ord::get_db] findMaster ${gate_stem}_ASAP7_75t_$gate_vt]
-            }
-            set offset [plan_offset $pins $register_mean]
-            if {$best eq "" || abs($offset - $target) < abs([lindex $best 2] - $target)} {
-                set best [list $buffer_vt $gate_vt $offset]
+# the Vt of the macro's buffer and of its clock gates, taken together. It
+# follows the hold repair, so a choice that leaves a path in or out of the
+# macro under plan_hold_floor of hold slack is passed over.
+set plan_hold_floor 2
+
+proc plan_hold_slack {cell} {
+    set worst ""
+    foreach side {-to -from} {
+        foreach path_end [find_timing_paths $side $cell -path_delay min -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
             }
         }
     }
-    lassign $best buffer_vt gate_vt offset
-    $buffer swapMaster [[ord::get_db] findMaster ${buffer_stem}_ASAP7_75t_$buffer_vt]
-    foreach gate $gates {
-        set gate_stem [regsub {_ASAP7_75t_(L|R|SL)$} [[$gate getMaster] getName] ""]
-        $gate swapMaster [[ord::get_db] findMaster ${gate_stem}_ASAP7_75t_$gate_vt]
+    return $worst
+}
+
+proc plan_swap_vt {inst vt} {
+    set stem [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_$vt]
+}
+
+proc plan_trim {name buffer pins gates target register_mean} {
+    global plan_hold_floor
+    set cell [get_cells $name]
+    set kept [list [regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] ""] \
+        [regsub {^.*_ASAP7_75t_} [[[lindex $gates 0] getMaster] getName] ""]]
+    set best ""
+    foreach buffer_vt {L R SL} {
+        plan_swap_vt $buffer $buffer_vt
+        foreach gate_vt {L R SL} {
+            foreach gate $gates {
+                plan_swap_vt $gate $gate_vt
+            }
+            set offset [plan_offset $pins $register_mean]
+            set hold [plan_hold_slack $cell]
+            if {$hold ne "" && $hold < $plan_hold_floor && [list $buffer_vt $gate_vt] ne $kept} {
+                continue
+            }
+            if {$best eq "" || abs($offset - $target) < abs([lindex $best 2] - $target)} {
+                set best [list $buffer_vt $gate_vt $offset $hold]
+            }
+        }
     }
-    puts [format "macro_clock_plan: %s buffer %s, gates %s Vt, %+.1f ps from the registers' mean, %+.1f ps from its target" \
-        $name [[$buffer getMaster] getName] $gate_vt $offset [expr {$offset - $target}]]
+    lassign $best buffer_vt gate_vt offset hold
+    plan_swap_vt $buffer $buffer_vt
+    foreach gate $gates {
+        plan_swap_vt $gate $gate_vt
+    }
+    puts [format "macro_clock_plan: %s buffer %s, gates %s Vt, %+.1f ps from the registers' mean, %+.1f ps from its target, hold %+.1f ps" \
+        $name [[$buffer getMaster] getName] $gate_vt $offset [expr {$offset - $target}] $hold]
 }
