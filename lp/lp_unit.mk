@@ -21,15 +21,15 @@ lp_unit_files = printf '%s\n' $(LP_UNIT_BENCH) $(2) $(3) $(LP_UNIT_SHARED) > $(1
 # ----------------------------------------------------------------------------
 
 # A run passes on a clean exit with the verdict as its last line, so a crash
-# or time-out is a failure.
-lp-gate-unit: $(LP_WRAPPERS) $(LP_UNIT_BENCH) $(LP_UNIT_SHARED)
-	rm -rf $(LP_UNIT_DIR)/revision
-	mkdir -p $(LP_UNIT_DIR)/revision
-	$(call lp_unit_files,$(LP_UNIT_DIR)/revision,$(LP_WRAPPERS))
+# or time-out is a failure. Arguments: folder, bank wrapper, table wrapper
+define lp_gate_unit
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(call lp_unit_files,$(1),$(2),$(3))
 	failed=0; \
 	for seed in $(LP_UNIT_SEEDS); do \
-	    log=$(LP_UNIT_DIR)/revision/seed_$$seed.log; \
-	    $(call lp_unit_run,$(LP_UNIT_DIR)/revision/files.f,$$seed,$$log); \
+	    log=$(1)/seed_$$seed.log; \
+	    $(call lp_unit_run,$(1)/files.f,$$seed,$$log); \
 	    status=$$?; \
 	    if test $$status -eq 0 && test "$$(tail -n 1 $$log)" = "PASS lp_macro_gate_tb"; then \
 	        echo "lp_gate_unit: PASS seed $$seed, $$log"; \
@@ -39,6 +39,10 @@ lp-gate-unit: $(LP_WRAPPERS) $(LP_UNIT_BENCH) $(LP_UNIT_SHARED)
 	    grep -h '^PASS [a-z ]*:\|^FAIL [a-z ]*:' $$log | sed 's/^/    /'; \
 	done; \
 	test $$failed -eq 0
+endef
+
+lp-gate-unit: $(LP_WRAPPERS) $(LP_UNIT_BENCH) $(LP_UNIT_SHARED)
+	$(call lp_gate_unit,$(LP_UNIT_DIR)/revision,$(LP_WRAPPERS))
 
 # ----------------------------------------------------------------------------
 # Bad inputs

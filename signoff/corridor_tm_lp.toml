@@ -69,4 +69,4 @@ says    = "remap_unit: FAIL +case=starve +writes=300 +busy=1 +spacing=40"
 # passed. The gates are therefore simulated as written, as in the bench.
 [[mutants.keep]]
 module = "clock_gate"
-reason = "a gated clock built from Yosys's netlist of the latch and AND raced the registers it gates in the simulator; the gate carries no logic of its own"
+reason = "a gated clock built from Yosys's netlist of the gate's latch and AND raced the registers it gates in the simulator, so every run failed with no mutant on; the latch and AND are left unmutated, and make lp-gate-unit catches a gate held open, held in test mode or opened by the wrong enable"
