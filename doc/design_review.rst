@@ -21,8 +21,14 @@ to P11 belong to the low-power revision (Corridor-TM Specification, section
 the specification, the interface and the change (the two wrappers, the clock
 gate and the clock-tree and pin scripts), and worked cases cycle by cycle
 through the enable timing, the first read after a stopped cycle or a reset,
-held read data, scan and test mode, and hold at the macro pins. The review
-ran no tool, so its figures are requests for runs, which the covers give. Each finding is listed in the following table with
+held read data, scan and test mode, and hold at the macro pins. Rows Q1 to
+Q17 belong to the 950 MHz revision (Corridor-TM Specification, section
+13.3). They come from a review that was given only the specification, the
+interface and the planned changes (no RTL change, the clock plan with its
+macro targets, the Vt plan, power and drop), and worked the dequeue loop at
+1052.6 ps, the macro clock arrivals and their hold cost at FF, the need for
+RTL changes, and scan at 100 MHz. These reviews
+ran no tool, so their figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
 passes. The status is that of the testbench runs with seeds 1 to 3 (``make
@@ -590,6 +596,173 @@ protocol model targets (section 2).
      - Run 16: sign-off ``power``
      - closed
 
+   * - Q1
+     - Dequeue loop at 1,052.6 ps: 1,052.6 - 35.0 - 239.8 - 30.0 - 30.0 =
+       717.8 ps, 683.6 ps before the derate, leaves 33.6 ps of the 650 ps
+       allotment. The bank launches, so an early bank adds margin.
+     - none
+     - The figures hold and give 199.6 and 151.5 ps at 815 and 850 MHz.
+     - Specification 13.1; Run 17: sign-off ``slack``, worst path out of
+       each bank in the macro clock report
+     - closed
+
+   * - Q2
+     - A bank planned late overruns the loop's 30 ps skew allowance: a bank
+       at +60 ps leaves 5.0 ps, at +70 ps (target and landing tolerance)
+       -4.5 ps.
+     - medium
+     - No bank is planned later than +30 ps. The loop's allotment is a
+       planning figure, and its paths are timed as laid out.
+     - Run 17: ``make r950-macro-clocks`` (banks land at -10.7 to +33.0 ps,
+       worst path out of a bank +57.0 ps at SS), sign-off ``slack``
+     - closed
+
+   * - Q3
+     - The loop budget derates the bank and the wires but not the clock
+       paths. With 300 ps of insertion on branches that part at the root,
+       5% late and early cost 30 ps.
+     - medium
+     - Sign-off applies the derates to the clock paths, less the common
+       part, and times the loop's paths as laid out.
+     - Run 17: sign-off ``slack`` (setup at SS)
+     - closed
+
+   * - Q4
+     - Targets are set for each macro alone, so both ends of a path between
+       two macros can move against it (a ``head_table`` to bank path at
+       +50 ps ends at -20 ps when both ends move by 35 ps).
+     - medium
+     - None in the plan, which sets each target from one measurement. The
+       repair and sign-off time those paths as landed. Listed as a weakness
+       of the plan.
+     - Run 17: sign-off ``slack``; every macro's worst path in and out in
+       the macro clock report
+     - closed
+
+   * - Q5
+     - A bank's gate enable has 30.4 ps less time than ``ce_in``, and the
+       plan reads only the macro's pins. A bank moved 60 ps by its ``ce_in``
+       path would take the gate check below zero.
+     - medium
+     - Sign-off times every gate enable as laid out, and the macro clock
+       report lists each gate's worst enable path. Banks are bounded to
+       +30 ps.
+     - Run 17: sign-off ``slack``, enable paths in the macro clock report
+     - closed
+
+   * - Q6
+     - Hold at FF with a table at +60 ps and a bank at -44 ps. The table's
+       short input paths need up to 68 ps of delay, and its read addresses
+       pay too, since both pins share a target. A bank's read data keeps
+       about 144 ps.
+     - low
+     - The hold repair adds the delay. The macro clock report gives each
+       macro's hold slack in and out at FF and its hold buffers.
+     - Run 17: ``make r950-macro-clocks`` at FF, sign-off ``slack`` (hold
+       at FF in ``func`` and ``shift``)
+     - closed
+
+   * - Q7
+     - Specification 12.4.2 said the gate's hold check gains the gate's
+       delay, which is false for a macro planned after the mean.
+     - low
+     - Specification 12.4.2 now says so for the low-power revision only,
+       and that the 950 MHz revision's gate checks are timed as they stand.
+     - Specification 12.4.2; Run 17: sign-off ``slack``
+     - closed
+
+   * - Q8
+     - If the last landing step follows the hold repair with its 5 ps
+       margin, a 6 ps step at FF leaves a short path at -1 ps.
+     - medium
+     - The last step follows the repair, because the repair's rerouting
+       moved banks by up to 14 ps, and passes over any choice that leaves
+       a path in or out of the macro under 2 ps of hold slack.
+     - Run 17: route log of the last step, sign-off ``slack`` (hold at FF)
+     - closed
+
+   * - Q9
+     - A table's read and write clocks could differ by a Vt step if each
+       gate were landed alone, against the single edge of 12.4.3.
+     - medium
+     - Both gates of a macro always take one Vt, on one buffer. The report
+       gives the spread of each macro's pins.
+     - Run 17: ``make r950-macro-clocks`` (pins of a table within 0.5 ps)
+     - closed
+
+   * - Q10
+     - Section 12.4.2 gives figures for ``ICGx5_ASAP7_75t_SL`` only, and
+       landing by buffer Vt contradicts a rule that clock buffers are LVT.
+     - low
+     - Specification 12.4.2 and 13.3.5 now say that the macro buffers and
+       gates may take any Vt as a landing step and that the gate checks
+       are timed as they stand.
+     - Specification 12.4.2, 13.3.5; Run 17: sign-off ``slack``
+     - closed
+
+   * - Q11
+     - No RTL change: the loop closes within its allowance, the clock
+       ratio of 2.375 lies inside the crossing's range, the held words get
+       789.5 ps, and latency bounds are in cycles.
+     - none
+     - The plan holds.
+     - Run 17: locked bench, ``make r950-checks``, sign-off ``slack``
+     - closed
+
+   * - Q12
+     - The documents did not name the revision, its clock, its tick (815
+       cycles are 0.858 us at 950 MHz) or its skew rule.
+     - low
+     - Specification 1.1 and 13.3 and the Integration Notes now cover the
+       revision. The tick register is set by software for its clock.
+     - Specification 1.1, 13.3; Integration Notes
+     - closed
+
+   * - Q13
+     - Scan at 10 ns with ``test_mode`` and SE at 1: every gate passes
+       every edge and the macros are clocked and idle in shift and
+       capture.
+     - none
+     - The plan holds.
+     - Run 17: ``make scan-shift`` on the routed netlist, sign-off
+       ``slack`` in ``shift``
+     - closed
+
+   * - Q14
+     - Hold is repaired in ``func``, where ``scan_en`` is held at 0, so a
+       short Q to SI path of a chain is not repaired for ``shift``.
+     - low
+     - Sign-off checks hold in ``shift`` at FF. The flow repairs with the
+       functional constraints, in which the scan paths are held, and
+       ``shift`` has passed in every revision so far. Listed as a weakness.
+     - Run 17: sign-off ``slack`` (hold in ``shift`` at FF)
+     - closed
+
+   * - Q15
+     - Port budgets at 950 MHz leave 487.6, 547.6, 427.6, 377.6 and
+       1,175 ps inside. No budget exceeds the period less clock to output
+       and setup.
+     - none
+     - The budgets are the specification's and hold at 950 MHz.
+     - Specification 13.3.2; Run 17: sign-off ``slack`` (port paths)
+     - closed
+
+   * - Q16
+     - Power: 85.1 mW added for the macros, 22.5 mW of macro Liberty power
+       and 20.2 mW of standard cells scaled, 127.8 mW against 140 mW.
+     - none
+     - Holds. The new synthesis may change the standard-cell share.
+     - Run 17: sign-off ``power``
+     - closed
+
+   * - Q17
+     - Drop scaled from 0.74% to 0.83%. The block's share is 1.5% of the 3%
+       limit (section 12.2).
+     - low
+     - Specification 13.3.6 states the share.
+     - Run 17: sign-off ``ir``
+     - closed
+
 2 Covers
 ========
 
@@ -634,5 +807,11 @@ Cover                                           Result
                                                 and 2
 ``make lp-gate-unit-bad``                       fails on each of three bad copies of the
                                                 wrappers, as it must
+``make r950-gate-unit``                         pass on the 950 MHz revision's wrappers,
+                                                seeds 1 and 2
+``make r950-macro-clocks``                      every macro within 10 ps of its target at
+                                                SS (Run 17)
+``make r950-macro-clocks-bad``                  fails on targets moved by 25 ps, as it
+                                                must
 Store unit test, bearer-table unit test         pass
 ==============================================  ==========================================

@@ -15,11 +15,13 @@ routed base revision and 81,214 in the ECO revision (sign-off's
 ``placed_cells``), all from Run 14. The remap revision has 68,104 standard
 cells after synthesis and 82,226 placed (Run 15). Its function, ports and registers are
 given in the Corridor-TM Specification and the Corridor-TM Interface
-document. Four revisions share one floorplan: the base revision at 815 MHz,
+document. Five revisions share one floorplan: the base revision at 815 MHz,
 the ECO revision at 850 MHz, the remap revision at 850 MHz, a functional ECO
-of the ECO revision's routed database (section 8.4), and the low-power
+of the ECO revision's routed database (section 8.4), the low-power
 revision at 850 MHz, built from the RTL with the remap revision's function
-and a clock gate on every macro clock pin (section 8.5).
+and a clock gate on every macro clock pin (section 8.5), and the 950 MHz
+revision, the low-power revision's RTL built anew for a faster clock
+(section 8.6).
 
 2 Clocks
 ========
@@ -33,13 +35,14 @@ either reset is asserted.
 Clock           Functional period     Shift period  Setup unc.  Hold unc.
 ==============  ====================  ============  ==========  =========
 ``clk_core``    1.2269 ns (815 MHz),  10 ns         35 ps       8 ps
-                1.1764 ns (850 MHz)
+                1.1764 ns (850 MHz),
+                1.0526 ns (950 MHz)
 ``clk_fabric``  2.5 ns (400 MHz)      10 ns         75 ps       8 ps
 ==============  ====================  ============  ==========  =========
 
 Both clocks enter in the south centre. Each drives its own tree inside the
 block, and the core tree also drives the 32 clock pins of the macros, in the
-low-power revision each through a clock gate beside the pin. No clock is
+low-power and 950 MHz revisions each through a clock gate beside the pin. No clock is
 divided or forwarded.
 
 3 Resets
@@ -75,19 +78,19 @@ block held when it reset the core domain. A fabric reset loses no descriptor.
 
 Each interface has the external budget in the following table, as input and
 output delays counted from the mean clock arrival at the block's port
-registers. The minimum delays are 0. The budgets are the same at both clock
-frequencies, and the block's share shrinks in the ECO revision. The share is
+registers. The minimum delays are 0. The budgets are the same at every clock
+frequency, and the block's share shrinks at 850 and 950 MHz. The share is
 the period less the external delay and the setup uncertainty.
 
-==============  =========  ==========  ==============  ==============
-Interface       Direction  Delay (ps)  Share, 815 MHz  Share, 850 MHz
-==============  =========  ==========  ==============  ==============
-PDCP enqueue    both       530         661.9           611.4
-Discard report  both       470         721.9           671.4
-RLC dequeue     both       590         601.9           551.4
-MAC grant       in         640         551.9           501.4
-AHB-Lite        both       1,250       1,175.0         1,175.0
-==============  =========  ==========  ==============  ==============
+==============  =========  ==========  ==============  ==============  ==============
+Interface       Direction  Delay (ps)  Share, 815 MHz  Share, 850 MHz  Share, 950 MHz
+==============  =========  ==========  ==============  ==============  ==============
+PDCP enqueue    both       530         661.9           611.4           487.6
+Discard report  both       470         721.9           671.4           547.6
+RLC dequeue     both       590         601.9           551.4           427.6
+MAC grant       in         640         551.9           501.4           377.6
+AHB-Lite        both       1,250       1,175.0         1,175.0         1,175.0
+==============  =========  ==========  ==============  ==============  ==============
 
 Each input is modelled as driven by a ``BUFx2_ASAP7_75t_R`` and each output as
 loaded with 5 fF. The SoC's wiring to the block must fit inside these delays.
@@ -319,6 +322,47 @@ revisions (section 8.2). Because the revision has its own placement and
 clock tree, its cell counts, worst setup and hold, clock arrival, power and
 drop are recorded with its sign-off run. In ``test_mode`` the gates pass the
 clock and the macros are held disabled, as in every revision (section 6).
+
+8.6 950 MHz revision
+--------------------
+
+The 950 MHz revision, ``corridor_tm-950``, is the low-power revision's RTL
+built anew from synthesis at a core clock of 1.0526 ns, for a faster SKU.
+For the SoC only the clock frequency and the timing views differ. The pins,
+the LEF, the outline, the power grid and the port budgets of section 4 are
+those of the other revisions, and the frame check holds the revision's DEF
+and LEF to the base and remap revisions'. Its function, registers, clock
+gates and test modes are the low-power revision's (section 8.5).
+
+Inside, each macro clock is placed at a planned arrival, up to 60 ps before
+or after the registers' mean, where its worst paths in and out have the most
+slack (Corridor-TM Specification, section 13.3.4). That skew lies inside the
+block and its views include it. The SoC balances its tree against the mean
+arrival at the port registers, as for the other revisions (section 8.2).
+
+The revision is integrated with its own constraints and views, as in the
+following table. Its corners are those of section 8, and its views have the
+file names of section 8.1. The figures come from its sign-off run of Run 17.
+
+=======================  =====================================================
+Item                     950 MHz revision
+=======================  =====================================================
+Core clock period        1.0526 ns
+Source SDC, ``func``     ``r950/corridor_tm_950_func.sdc``
+Source SDC, ``shift``    ``constraints/corridor_tm_shift.sdc``
+Sign-off configuration   ``signoff/corridor_tm_950.toml``
+GDS, netlist, SPEF, DEF  ``build/r950/flow/final``, written by ``make r950``
+LEF, Liberty, SDC        ``build/r950/flow/views``, written by ``make r950-views``
+Worst setup, SS          (Run 17)
+Worst hold               (Run 17)
+Mean core clock arrival  (Run 17)
+Power, workload at TT    (Run 17)
+Static drop, worst rail  (Run 17)
+=======================  =====================================================
+
+The tick's default of 815 core cycles gives 0.858 us at 950 MHz.
+Software sets the divider to 949 for a tick of 1.0 us (Corridor-TM
+Specification, section 7.3).
 
 9 Caveats
 =========

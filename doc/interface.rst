@@ -77,7 +77,7 @@ domains.
 ================  ===  =====  =====  =======================================================================
 Name              Dir  Width  Edge   Description
 ================  ===  =====  =====  =======================================================================
-``clk_core``      in   1      south  core clock, 815 MHz (850 MHz in the ECO, remap and low-power revisions)
+``clk_core``      in   1      south  core clock, 815 MHz (850 MHz in the ECO, remap and low-power revisions, 950 MHz in the 950 MHz revision)
 ``clk_fabric``    in   1      south  fabric clock, 400 MHz, asynchronous to the core
 ``rst_core_n``    in   1      south  core-domain reset, active low, asynchronous input
 ``rst_fabric_n``  in   1      south  fabric-domain reset, active low, asynchronous input

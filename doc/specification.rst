@@ -30,7 +30,8 @@ following table are used by the sign-off limits and must be kept.
 ======================  ================================  ========================================
 Item                    Name                              Value
 ======================  ================================  ========================================
-Core clock              ``clk_core``                      1.2269 ns (815 MHz), 1.1764 ns (850 MHz)
+Core clock              ``clk_core``                      1.2269 ns (815 MHz), 1.1764 ns (850 MHz),
+                                                          1.0526 ns (950 MHz)
 Fabric clock            ``clk_fabric``                    2.5 ns, asynchronous to ``clk_core``
 Resets                  ``rst_core_n``, ``rst_fabric_n``  active low, one for each domain
 Functional mode         ``func``                          both clocks at speed
@@ -40,6 +41,7 @@ Sign-off configuration  ``corridor_tm``                   base revision
                         ``corridor_tm-eco``               ECO revision
                         ``corridor_tm-remap``             remap revision (850 MHz)
                         ``corridor_tm-lp``                low-power revision (850 MHz)
+                        ``corridor_tm-950``               950 MHz revision
 ======================  ================================  ========================================
 
 1.2 Targets
@@ -784,7 +786,7 @@ cycle. The figures measured for both cases are given in section 10.3.
 The tick counter ``now`` is 14 bits and advances once every
 ``TICK_DIVIDER + 1`` core cycles. The default divider of 814 gives a tick of
 815 cycles, which is 1.0 us at 815 MHz (software writes 849 for 1.0 us at
-850 MHz). A divider written below the running count ends the current tick at
+850 MHz and 949 at 950 MHz). A divider written below the running count ends the current tick at
 once. Timers are at most 2^13 - 1 = 8,191 ticks.
 
 Ages are known only modulo 2^14 ticks, so an expired head must be seen before
@@ -1060,8 +1062,8 @@ and so on to 496, whose tails all start in bank 0.
 
 The outline is a 1.4:1 rectangle at 56% utilization, computed from a
 synthesized cell area and fixed at RTL freeze. The frozen outline was written
-by ``make outline`` from the netlist of the frozen RTL (README, section RTL
-freeze), and it is derived in the following table.
+by ``make outline`` from the netlist of the frozen RTL (Corridor-TM Releases,
+section 7), and it is derived in the following table.
 
 =================================  ===========================================
 Item                               Value
@@ -1389,9 +1391,15 @@ comes from the ``head_table`` word in dequeue stage 1 (the second path of
 section 13.1), and the sweep read's grant and the allocator's choice of the
 bank to pop both wait for the compare against that bank. Every other enable
 is formed from stage registers, grants and bearer parities, with no macro
-output in its path. The hold check at the gate gains the gate's delay, because
-the registers that launch the enable are clocked near the macro pin's
-arrival. The measured slacks are recorded with the revision's sign-off run.
+output in its path. In the low-power revision the hold check at the gate gains
+the gate's delay, because the registers that launch the enable are clocked
+near the macro pin's arrival. In the 950 MHz revision a macro may be clocked
+up to 60 ps after the registers' mean (section 13.3.4), which puts its gates'
+clock pins after the registers too, and the gates may take the L or R Vt of
+``ICGx5``, whose delay is longer than the SL cell's above. The enable checks
+at every gate are then timed as they stand by sign-off, and the macro clock
+report lists each gate's worst enable path. The measured slacks are recorded
+with each revision's sign-off run.
 
 12.4.3 Stopped clocks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1449,25 +1457,25 @@ does not reach the gates.
 
 The path from a bank output through the two levels of the bank mux and the
 forwarding mux into the head register must close in one core cycle. The
-following table derives the time left for its wires and muxes at both clock
-frequencies. The macro figures rest on the kit's typical-only SRAM views and
-are estimates.
+following table derives the time left for its wires and muxes at the three
+clock frequencies. The macro figures rest on the kit's typical-only SRAM views
+and are estimates.
 
-============================================  =======  =======
-Item (ps)                                     815 MHz  850 MHz
-============================================  =======  =======
-Clock period                                  1,226.9  1,176.4
-Setup uncertainty                             -35.0    -35.0
-Bank clock to output, 218 ps with 10% derate  -239.8   -239.8
-Head register setup (estimate)                -30.0    -30.0
-Skew allowance, macro clock pin to register   -30.0    -30.0
-Left for wires and muxes                      892.1    841.6
-Same, before the 5% derate                    849.6    801.5
-============================================  =======  =======
+============================================  =======  =======  =======
+Item (ps)                                     815 MHz  850 MHz  950 MHz
+============================================  =======  =======  =======
+Clock period                                  1,226.9  1,176.4  1,052.6
+Setup uncertainty                             -35.0    -35.0    -35.0
+Bank clock to output, 218 ps with 10% derate  -239.8   -239.8   -239.8
+Head register setup (estimate)                -30.0    -30.0    -30.0
+Skew allowance, macro clock pin to register   -30.0    -30.0    -30.0
+Left for wires and muxes                      892.1    841.6    717.8
+Same, before the 5% derate                    849.6    801.5    683.6
+============================================  =======  =======  =======
 
 That time is allotted as in the following table. The allotment is the same at
-both frequencies, so the 850 MHz revision keeps 151.5 ps of margin on this
-path.
+every frequency, so the 850 MHz revisions keep 151.5 ps of margin on this
+path and the 950 MHz revision 33.6 ps.
 
 ==========================================  ======
 Allotment (ps, before derate)               Budget
@@ -1478,7 +1486,14 @@ Second-level 4:1 mux                        150
 Forwarding mux, registered selects          100
 Margin at 815 MHz                           199.6
 Margin at 850 MHz                           151.5
+Margin at 950 MHz                           33.6
 ==========================================  ======
+
+The bank launches this path, so a bank clocked early adds to the margin and a
+bank clocked late spends it. The skew allowance covers a bank clock up to
+30 ps after the head register's, and the 950 MHz revision's clock plan
+(section 13.3.4) therefore places no bank later than 30 ps after the
+registers' mean.
 
 Two paths follow the loop closely. The head register drives the bank address
 of a repeated pass, and a ``head_table`` word drives the bank address of a new
@@ -1526,6 +1541,150 @@ revision's own synthesized netlist and by ``rtl`` against the patched RTL.
 against the ECO revision's DEF, with the removed cells and the new registers'
 clock pins as its exceptions, and ``scripts/check_eco.py`` bounds the cells
 touched and moved against the same DEF.
+
+13.3 950 MHz revision
+---------------------
+
+The 950 MHz revision (``corridor_tm-950``) is the low-power revision's RTL
+built anew from synthesis at a core clock of 1052.6 ps, on the released
+outline, pins, macro places and power grid. The fabric clock, scan shift at
+100 MHz, the port budgets and the uncertainties and derates are those of the
+other revisions. For the SoC only the clock frequency and the timing views
+differ.
+
+13.3.1 Timing at 1052.6 ps and the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed low-power database of Run 16, timed by sign-off at 1052.6 ps at SS
+on its own extraction, misses on 148 of 36,069 setup endpoints, by
+-54.9 ps at worst. The following table gives the classes of those endpoints,
+with the port paths (Run 17, first look).
+
+==============================================  =========  ========
+Endpoints at 1052.6 ps, low-power layout        Endpoints  Worst ps
+==============================================  =========  ========
+``deficit_table`` write data                    35         -54.9
+``rlc_queue`` output data, from ``rlc_ready``   38         -45.9
+``head_table0`` write data                      18         -29.9
+``rlc_queue`` stored flags                      3          -25.0
+``head_table0`` read enable                     1          -24.1
+scheduler ``candidate_bearer``                  7          -20.5
+allocator ``crowded``                           1          -20.4
+scheduler ``slice_positive``                    11         -20.2
+13 other classes                                34         -18.3
+==============================================  =========  ========
+
+The layout was placed, clocked and repaired for 1176.4 ps. Synthesized,
+placed and repaired for 1052.6 ps, the same RTL meets the period: the first
+trial of Run 17, with the low-power clock tree, ended at +29.8 ps at SS with
+no failing endpoint, its worst classes the scheduler's ``credit_positive``
+(+29.8 ps) and ``slice_positive`` (+35.7 ps), and every port path above
++65 ps. The revision therefore changes no RTL. Its registers, pipelines and
+cycle behaviour at every port are the low-power revision's, its sources are
+a copy of that revision's, and the equivalence tool proves its placed netlist
+equal to that RTL (``make r950-equivalence``).
+
+13.3.2 Port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets keep their absolute values (Corridor-TM Integration Notes,
+section 4), counted from the mean clock arrival at the core registers, so the
+time left inside the block shrinks with the period. The following table gives
+it at 950 MHz, the period less the setup uncertainty and the budget.
+
+============================  ===========  ================
+Ports                         Budget (ps)  Left inside (ps)
+============================  ===========  ================
+``pdcp_*``, in and out        530          487.6
+``discard_*``, in and out     470          547.6
+``rlc_*``, in and out         590          427.6
+``mac_*``, in                 640          377.6
+``ahb_*`` (fabric clock)      1,250        1,175.0
+============================  ===========  ================
+
+``rlc_ready`` acts on the RLC output queue in its own cycle and has the
+least time of the inputs that reach a register through logic. The registers
+at the ports must lie within 5% of the period (52.6 ps) of the mean arrival.
+
+13.3.3 Dequeue loop
+~~~~~~~~~~~~~~~~~~~
+
+The loop of section 13.1 keeps 33.6 ps of its allotment at 950 MHz. The
+allotment is a planning figure. Sign-off times the loop's paths as laid out,
+with the clock paths' derates and the banks' planned arrivals, and the macro
+clock report gives the worst path out of each bank.
+
+13.3.4 Clock plan
+~~~~~~~~~~~~~~~~~
+
+The core clock is one tree from the south-centre pin, of ``BUFx12f_ASAP7_75t_L``
+buffers, built with a skew bound of 30 ps and its wires estimated on M5. The
+plan is an insertion delay of about 300 ps at SS to the registers, skew at the
+port registers within the 52.6 ps of section 13.3.2, and a clock slew at
+every register within sign-off's limit. The 32 macro clock pins are taken off
+the tree before it is built, and each macro gets a buffer of its own beside
+its clock pins, with a clock gate between the buffer and each pin, as in the
+low-power revision. A table macro's read and write clock pins share the
+buffer and so share the target below.
+
+Each gated macro gets a target arrival, an offset from the registers' mean at
+SS, from its worst setup path in and its worst path out, measured once the
+tree is built, on estimated wires, before timing repair:
+
+* a macro whose worst paths in and out both keep 60 ps of slack stays at the
+  mean,
+* any other macro is moved to where its worst path in and its worst path out
+  have equal slack, by at most 60 ps either way,
+* no bank is planned more than 30 ps after the mean, the skew allowance of
+  section 13.1, because a bank launches the dequeue loop.
+
+The macro is then landed on its target in three steps: by the tree net that
+feeds its buffer and the buffer's size and Vt once the tree is built, by the
+buffer's size and Vt on the global routes, and, after detailed routing and
+its repair, by the Vt of its buffer and gates on extracted wires. The last
+step keeps every footprint and wire, gives a table's two gates one Vt, and
+passes over a choice that leaves any path in or out of the macro under 2 ps
+of hold slack. At SS on the final extraction each macro must lie within
+10 ps of its target, which the macro clock report checks
+(``make r950-macro-clocks``).
+
+Every useful skew is paid for at FF. A macro clocked after the mean takes
+hold slack from its input paths (addresses, data, masks and enables launched
+by registers) and one clocked before the mean from its read data into
+registers, which starts with the macro's 218 ps of clock to output. The hold
+repair at FF adds delay where that slack runs out. The following table gives
+each macro's measured paths, its target and where it landed, the worst hold
+slack at FF of its paths in, and the hold buffers in front of its inputs,
+from the revision's macro clock report of Run 17.
+
+.. include:: ../runs/excerpts/17_macro_clock_plan.rst
+
+The plan sets each target from one measurement, so the two ends of a path
+between two macros can both move against it. The measured slacks of those
+paths are in the table above.
+
+13.3.5 Vt plan
+~~~~~~~~~~~~~~
+
+Synthesis maps to the LVT, RVT and SLVT cells at SS, and the repairs size and
+swap among the three. Flops and the tree's buffers are LVT. The macro clock
+buffers and gates may take any of the three flavours, since their Vt is a
+landing step. SLVT is held to 28% of the standard cells by sign-off's limit
+and by ``scripts/check_vt_mix.py``. The low-power revision used 5.1%, and the
+shorter period is expected to add SLVT cells on the few paths of section
+13.3.1 only.
+
+13.3.6 Power and drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The limits scale the fixed macro figures that sign-off adds to 950 MHz,
+3.92 mW a bank and 2.80 mW a table macro, 85.1 mW for the 24 macros, and
+hold the block's workload power at TT to 140 mW. Scaled by 950/850 from the
+low-power revision's Run 16 figures, the estimate is 22.5 mW of macro
+Liberty power and 20.2 mW of standard cells, 127.8 mW in all. The drop scales
+with the power, from 0.74% to about 0.83%, well inside the block's 1.5% share
+of the 3% limit (section 12.2). The measured figures are given by the
+revision's sign-off run.
 
 14 Test
 =======

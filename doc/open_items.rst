@@ -1,0 +1,213 @@
+======================
+Corridor-TM Open Items
+======================
+
+1 Status
+========
+
+The four released revisions of Corridor-TM (base at 815 MHz, and ECO, remap
+and low-power at 850 MHz) passed the whole sign-off with its release bars in
+one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, with the
+project's own checks (Run 16). ``signoff/pending`` is empty. The items below
+stay open as known limits and weaknesses, each with its reason. The 950 MHz
+revision of Release 1.3 has no results yet (Run 17), so no item of its own is
+listed.
+
+2 Function of the revisions
+===========================
+
+2.1 Remapped bearer on a cell without credit
+--------------------------------------------
+
+In the base and ECO revisions, a remapped bearer that sits behind other
+bearers on the list of a cell without credit moves to its new list only when
+it reaches the front (Corridor-TM Specification, section 6.4.1). This stays
+the released revisions' behaviour. The remap revision removes it
+(Corridor-TM Specification, section 6.4.2).
+
+2.2 Flagged lists of the remap revision
+---------------------------------------
+
+In the remap revision a list stays flagged, and is rotated in the background,
+until no bearer anywhere is stale. A second write to a bearer that is already
+stale flags the list of its previous mapping (Corridor-TM Design Review, row
+M5). While a list is flagged its bearers' order no longer follows their turn
+ends, and a cell whose only backlogged list is flagged can lose up to one
+pick in three (Corridor-TM Specification, section 6.5, and Corridor-TM Design
+Review, row M4).
+
+3 Layout and clocking
+=====================
+
+3.1 Remap revision routed as a whole
+------------------------------------
+
+The remap revision's change was routed as a whole, not incrementally. In
+trial runs, incremental routing of about 3,000 changed nets left 316 to 405
+router violations (Run 15). As a result 4,526 nets differ in their wires from
+the ECO revision. Placement, clock tree, pins and outline are held.
+
+3.2 Macro clock arrival in the low-power revision
+-------------------------------------------------
+
+In the low-power revision the macro clock pins land from 69 ps before to
+29 ps after the registers' mean clock arrival at SS, and within 29 ps of it
+at FF. In the remap revision they land from 2 ps before to 32 ps after at
+SS. The feed of each gated macro is a tree net chosen in coarse steps, so a
+few macros are clocked early. That gives the paths out of them more time and
+the paths into them less, and the slack of both is in the sign-off
+(Run 16).
+
+3.3 Read and write clocks of a table macro
+------------------------------------------
+
+In the low-power revision the read and write clocks of a table macro are
+gated apart. They reach the macro within 0.3 ps of each other in the routed
+layout, but the macro views hold no check between the two clocks. A read of
+a row written at the same edge therefore returns the old word only as far as
+that skew allows (Corridor-TM Design Review, row P5).
+
+3.4 Scan chain 3 of the remap revision
+--------------------------------------
+
+The remap revision's chain 3 holds the 34 new registers (2,258 flops against
+2,224 in the other core chains), so a scan load takes 34 more cycles.
+
+4 Verification
+==============
+
+4.1 Mutants in the new scheduler lines
+--------------------------------------
+
+In the remap and low-power revisions, the sign-off mutants draw placed no
+mutant in the new scheduler lines. Three faults planted there by sign-off
+(the planning guard, the re-grant and the mapping plan's exception removed)
+pass every run of the top-level bench, which is locked. They are caught by
+the scheduler unit bench, and by a re-grant test written for the one that the
+unit bench missed (``make remap-regrant``). The revision's bench has twelve
+runs, so ``test=remap`` took the place of the second seed of ``test=resets``
+there.
+
+4.2 Clock-gate mutants of the low-power revision
+------------------------------------------------
+
+Two mutants of the low-power revision's draw survive that hold a macro clock
+gate's enable or test enable at 1. They add clock edges, and so power, but
+change no port, so no bench of the block can catch them. The unit test of
+the gates (``make lp-gate-unit``) does, outside sign-off's count. The
+mutants check runs the clock gates as written (``[[mutants.keep]]``),
+because a netlist that Yosys wrote of the gated clocks raced the registers in
+the simulator and failed every run with no mutant on.
+
+4.3 Scan test of the clock gates
+--------------------------------
+
+In the low-power revision the gates' own faults cannot be tested by scan,
+since their test enable is high in every test pattern (Corridor-TM
+Specification, section 12.4.4).
+
+4.4 List model
+--------------
+
+The list model covers three bearers and two lists, without core reset,
+turns, deficits or drops. It needs four threads to stay within five minutes
+(Corridor-TM Specification, section 15).
+
+4.5 Initialization rule of the configuration crossing
+-----------------------------------------------------
+
+The rule that the core side of the configuration crossing takes no request
+while the tables initialize (Corridor-TM Design Review, row L2) does not show
+at the ports. It is checked only by the RTL probe of ``make bench-probe``,
+which the sign-off bench and its netlist runs do not include.
+
+4.6 Seeds of the testbench
+--------------------------
+
+Every random draw of the testbench comes from a stream of its own, seeded
+from ``+seed`` (Corridor-TM Specification, section 10.3), and each run
+prints a digest of every stream. The sign-off bench takes at most twelve
+runs, so only ``test=resets`` and ``test=backpressure`` run there with a
+second seed, and ``make bench-seeds`` runs every test with seeds 1 to 3 on
+the RTL. Most of ``test=latency``, ``test=drops`` and ``test=config`` is
+scripted, and a seed changes only their traffic phases and reset offsets.
+``test=turns`` has no random stimulus.
+
+4.7 Order of draws in test=backpressure
+---------------------------------------
+
+In ``test=backpressure`` the test switches the drivers off at the falling
+edge at which they draw, and Verilator and the four-state simulator order
+those processes differently. Their streams agree up to that edge and then
+differ by one draw, so the run's figures differ slightly between them (6,045
+and 6,046 delivered with seed 1).
+
+4.8 Timing of test=turns
+------------------------
+
+``test=turns`` catches two mutants (the sweep's read select and a repeated
+listing of an enabled bearer) only with its exact scripted timing, within a
+window of three grant cycles. A change of the bench's drivers that adds idle
+cycles to that run can make it miss them.
+
+4.9 Surviving mutants of the sign-off draw
+------------------------------------------
+
+Four mutants of the sign-off draw survive, 1 of 30 over all modules and 3 of
+20 in control logic. Each changes an order that the specification leaves
+free (bank choice, the sweep's first read turn after a reset, the order of
+two drop requests of one cycle), or moves one internal removal by a cycle
+that no rule fixes (the reset value of the list map of bearer 405). The
+reasoning for each, with its place, is in Corridor-TM Specification,
+section 16.2.
+
+4.10 Unreached sweep arbiter arms
+---------------------------------
+
+The sweep arbiters' arms for a pointer that has waited 32 cycles
+(``rtl/discard_sweep.sv``, lines 116 and 142) are reached by no run.
+
+5 Tools and sign-off
+====================
+
+5.1 RTL reader of the sign-off command
+--------------------------------------
+
+The sign-off command's RTL reader (Yosys 0.69 with its SystemVerilog front
+end) crashes at random when its passes run on several threads, on RTL that
+it reads without fault at other times. It ended the mutants or rtl check of a
+sign-off in Runs 11, 12 and 13 and in a clean ``make signoff`` of Release
+1.0. Each time it ran beside another sign-off, and ended with a segmentation
+fault or heap corruption in a clean-up pass (OPT_CLEAN) or the front end.
+
+The probe of Run 14 (``scripts/reader_probe.py``) repeated the two reader
+scripts that the sign-off command wrote, 40 runs a setting, 8 and then 12 at
+a time. The results are given in the following table.
+
+==============================  ==============  =================
+Setting                         Runs crashed    Crash
+==============================  ==============  =================
+Default thread count            12 of 160       signal 11, in
+                                                OPT_CLEAN
+``YOSYS_MAX_THREADS=1``         0 of 160        none
+==============================  ==============  =================
+
+The Makefile therefore sets ``YOSYS_MAX_THREADS=1`` for every target that
+calls the sign-off command, and with it Run 14 passed both revisions in one
+``make signoff``. The fault itself is in the installed tool and is not fixed.
+The setting only avoids the multi-threaded passes, and a run of the sign-off
+command outside make does not get it. A crash, with or without the setting,
+still fails its check, as every crash does. No check has crashed with the
+setting, so ``signoff/pending`` holds no row for it.
+
+5.2 DRC windows and rules
+-------------------------
+
+The sign-off DRC deck runs on 90 of the die's 450 windows, and the markers of
+12 rules that stock blocks also break are not judged.
+
+5.3 SRAM macro views
+--------------------
+
+Figures that depend on the SRAM macros (their paths, power and the drop) rest
+on typical-only views and are estimates.
