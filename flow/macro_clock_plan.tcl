@@ -217,14 +217,31 @@ proc plan_land {name buffer pins feeds masters target register_mean slew_limit e
 
 # Last step on extracted wires, which must keep every footprint and wire:
 # the Vt of the macro's buffer and of its clock gates, taken together. It
-# follows the hold repair, so a choice that leaves a path in or out of the
-# macro under plan_hold_floor of hold slack is passed over.
-set plan_hold_floor 2
+# follows the repair, so a choice that leaves a path in or out of the macro
+# under plan_hold_floor of hold slack, or a path in, out or into its gates'
+# enables under plan_setup_floor of setup slack, is passed over. A slower
+# gate takes time from its own enable, which no other step sees.
+set plan_hold_floor  2
+set plan_setup_floor 20
 
 proc plan_hold_slack {cell} {
     set worst ""
     foreach side {-to -from} {
         foreach path_end [find_timing_paths $side $cell -path_delay min -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc plan_setup_slack {cell gates} {
+    set enables [lmap gate $gates {get_pins "[$gate getName]/ENA"}]
+    set worst ""
+    foreach side [list [list -to $cell] [list -from $cell] [list -to $enables]] {
+        foreach path_end [find_timing_paths {*}$side -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
             set slack [sta::time_sta_ui [$path_end slack]]
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
@@ -240,7 +257,7 @@ proc plan_swap_vt {inst vt} {
 }
 
 proc plan_trim {name buffer pins gates target register_mean} {
-    global plan_hold_floor
+    global plan_hold_floor plan_setup_floor
     set cell [get_cells $name]
     set kept [list [regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] ""] \
         [regsub {^.*_ASAP7_75t_} [[[lindex $gates 0] getMaster] getName] ""]]
@@ -253,19 +270,21 @@ proc plan_trim {name buffer pins gates target register_mean} {
             }
             set offset [plan_offset $pins $register_mean]
             set hold [plan_hold_slack $cell]
-            if {$hold ne "" && $hold < $plan_hold_floor && [list $buffer_vt $gate_vt] ne $kept} {
+            set setup [plan_setup_slack $cell $gates]
+            if {[list $buffer_vt $gate_vt] ne $kept && (($hold ne "" && $hold < $plan_hold_floor)
+                    || ($setup ne "" && $setup < $plan_setup_floor))} {
                 continue
             }
             if {$best eq "" || abs($offset - $target) < abs([lindex $best 2] - $target)} {
-                set best [list $buffer_vt $gate_vt $offset $hold]
+                set best [list $buffer_vt $gate_vt $offset $hold $setup]
             }
         }
     }
-    lassign $best buffer_vt gate_vt offset hold
+    lassign $best buffer_vt gate_vt offset hold setup
     plan_swap_vt $buffer $buffer_vt
     foreach gate $gates {
         plan_swap_vt $gate $gate_vt
     }
-    puts [format "macro_clock_plan: %s buffer %s, gates %s Vt, %+.1f ps from the registers' mean, %+.1f ps from its target, hold %+.1f ps" \
-        $name [[$buffer getMaster] getName] $gate_vt $offset [expr {$offset - $target}] $hold]
+    puts [format "macro_clock_plan: %s buffer %s, gates %s Vt, %+.1f ps from the registers' mean, %+.1f ps from its target, setup %+.1f ps, hold %+.1f ps" \
+        $name [[$buffer getMaster] getName] $gate_vt $offset [expr {$offset - $target}] $setup $hold]
 }
