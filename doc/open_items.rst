@@ -58,7 +58,30 @@ few macros are clocked early. That gives the paths out of them more time and
 the paths into them less, and the slack of both is in the sign-off
 (Run 16).
 
-3.3 Read and write clocks of a table macro
+3.3 Macro clock plan of the 950 MHz revision
+--------------------------------------------
+
+The 950 MHz revision lands every gated macro within 10 ps of a planned
+arrival (Corridor-TM Specification, section 13.3.4), and four weaknesses of
+the plan stay:
+
+* Each target is set from one measurement of the macro's worst paths in and
+  out, before timing repair, so both ends of a path between two macros can
+  move against it, and a macro whose paths both keep more than the repair
+  needs can still be moved (the tail table ``tail_table1`` is planned 44 ps
+  early with 108 and 58 ps of slack in and out). Sign-off times every such
+  path as laid out.
+* Hold is repaired with the functional constraints only, in which the scan
+  paths are held. Sign-off checks hold in ``shift``, and it has passed, but
+  the flow does not aim at it.
+* The last landing step picks among nine Vt pairs of buffer and gates, and
+  keeps the pre-step pair when no other keeps setup and hold. A macro that
+  the global route lands far off can then end outside the 10 ps, which the
+  macro clock report fails.
+* A table macro's read and write clocks share one buffer and one target. The
+  plan cannot give them different arrivals.
+
+3.4 Read and write clocks of a table macro
 ------------------------------------------
 
 In the low-power revision the read and write clocks of a table macro are
@@ -67,7 +90,7 @@ layout, but the macro views hold no check between the two clocks. A read of
 a row written at the same edge therefore returns the old word only as far as
 that skew allows (Corridor-TM Design Review, row P5).
 
-3.4 Scan chain 3 of the remap revision
+3.5 Scan chain 3 of the remap revision
 --------------------------------------
 
 The remap revision's chain 3 holds the 34 new registers (2,258 flops against

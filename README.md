@@ -145,8 +145,9 @@ with its reason, in the section named.
 | 2.2 | Remap: a list stays flagged until no bearer anywhere is stale, and meanwhile its order ignores turn ends. |
 | 3.1 | Remap: the change was routed as a whole, since incremental routing did not converge. |
 | 3.2 | Low-power: the macro clock pins land from 69 ps before to 29 ps after the registers at SS. |
-| 3.3 | Low-power: no check holds the skew between a table macro's read and write clocks. |
-| 3.4 | Remap: scan chain 3 holds the 34 new registers, so a scan load takes 34 more cycles. |
+| 3.3 | 950 MHz: macro targets come from one measurement before repair, and hold is repaired in `func` only. |
+| 3.4 | Low-power: no check holds the skew between a table macro's read and write clocks. |
+| 3.5 | Remap: scan chain 3 holds the 34 new registers, so a scan load takes 34 more cycles. |
 | 4.1 | Remap and low-power: the mutants draw placed no mutant in the new scheduler lines. |
 | 4.2 | Low-power: two clock-gate enable mutants survive, and only the gates' unit test catches them. |
 | 4.3 | Low-power: the clock gates' own faults cannot be tested by scan. |
