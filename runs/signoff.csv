@@ -32,6 +32,39 @@ corridor_tm,setup_slack_ns,0.040487
 corridor_tm,synth_cells,67310
 corridor_tm,timed_endpoints,72148
 corridor_tm,wire_length_um,891866
+corridor_tm-950,bench_backpressure_delivered,6079
+corridor_tm-950,bench_backpressure_discarded,1469
+corridor_tm-950,bench_bank_pattern_dequeue_rate,1
+corridor_tm-950,bench_bank_pattern_enqueue_rate,1
+corridor_tm-950,bench_busy_write_lost_slots,1
+corridor_tm-950,bench_busy_write_wait,21
+corridor_tm-950,bench_config_transfer_cycles,9
+corridor_tm-950,bench_dequeue_rate,1
+corridor_tm-950,bench_empty_bearer_latency,8
+corridor_tm-950,bench_enqueue_rate,1
+corridor_tm-950,bench_group_latency_max,10
+corridor_tm-950,bench_list_pair_latency_max,8
+corridor_tm-950,bench_parity_dequeue_rate,0.978
+corridor_tm-950,bench_parity_sweep_round,1812
+corridor_tm-950,bench_race_drops,17
+corridor_tm-950,bench_slice_share,0.75
+corridor_tm-950,bench_slices_per_cell,4
+corridor_tm-950,bench_store_capacity,3586
+corridor_tm-950,bench_sweep_round,669
+corridor_tm-950,bench_two_slice_dequeue_rate,1
+corridor_tm-950,cell_area_um2,13241.2
+corridor_tm-950,core_area_um2,43253.1
+corridor_tm-950,die_area_um2,44322.7
+corridor_tm-950,excepted_endpoints,33436
+corridor_tm-950,exceptions,14
+corridor_tm-950,hold_slack_ns,0.00249
+corridor_tm-950,max_delays_ns,23.7171
+corridor_tm-950,period_ns,1.0526
+corridor_tm-950,power_mw,127.302
+corridor_tm-950,setup_slack_ns,0.03474
+corridor_tm-950,synth_cells,69103
+corridor_tm-950,timed_endpoints,72344
+corridor_tm-950,wire_length_um,899410
 corridor_tm-eco,bench_backpressure_delivered,6037
 corridor_tm-eco,bench_backpressure_discarded,1467
 corridor_tm-eco,bench_bank_pattern_dequeue_rate,1
