@@ -613,7 +613,7 @@ protocol model targets (section 2).
      - medium
      - No bank is planned later than +30 ps. The loop's allotment is a
        planning figure, and its paths are timed as laid out.
-     - Run 17: ``make r950-macro-clocks`` (banks land at -10.7 to +33.0 ps,
+     - Run 17: ``make r950-macro-clocks`` (banks land at -10.9 to +33.0 ps,
        worst path out of a bank +57.0 ps at SS), sign-off ``slack``
      - closed
 

@@ -353,11 +353,12 @@ Source SDC, ``shift``    ``constraints/corridor_tm_shift.sdc``
 Sign-off configuration   ``signoff/corridor_tm_950.toml``
 GDS, netlist, SPEF, DEF  ``build/r950/flow/final``, written by ``make r950``
 LEF, Liberty, SDC        ``build/r950/flow/views``, written by ``make r950-views``
-Worst setup, SS          (Run 17)
-Worst hold               (Run 17)
-Mean core clock arrival  (Run 17)
-Power, workload at TT    (Run 17)
-Static drop, worst rail  (Run 17)
+Worst setup, SS          +34.7 ps
+Worst hold               +2.5 ps at FF, ``scan_in[4]`` into its chain
+Mean core clock arrival  272.2 ps SS, 201.7 ps TT, 163.0 ps FF, spread
+                         25.0 ps at SS over the 244 port registers
+Power, workload at TT    127.3 mW (limit 140 mW)
+Static drop, worst rail  0.82% (VSS), 0.68% (VDD)
 =======================  =====================================================
 
 The tick's default of 815 core cycles gives 0.858 us at 950 MHz.

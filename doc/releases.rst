@@ -16,7 +16,7 @@ newest first.
 =======  ===========  ========================================  ======
 Release  Commit       Revisions                                 Record
 =======  ===========  ========================================  ======
-1.3      none yet     950 MHz speed grade, in progress          Run 17
+1.3      ``c03342c``  base, ECO, remap, low-power and 950 MHz    Run 17
 1.2      ``e65cdb5``  base, ECO, remap and low-power            Run 16
 1.1      ``b2a07de``  base, ECO and remap                       Run 15
 1.0.1    ``dc8dd0a``  base and ECO                              Run 14
@@ -28,7 +28,7 @@ Every record is in ``runs/``, beside the table of runs.
 2 Release 1.3
 =============
 
-Release 1.3 is in progress. It adds the 950 MHz revision,
+Release 1.3 (commit ``c03342c``) adds the 950 MHz revision,
 ``corridor_tm-950``, a speed grade with a core clock of 1052.6 ps. The
 revision is built from the low-power revision on the released outline and
 pins. Its sources are a copy of the low-power revision's in
@@ -49,7 +49,12 @@ Sign-off configuration      ``signoff/corridor_tm_950.toml``
 Run record                  Run 17
 ==========================  ==========================================
 
-Its results are not known yet. They will come from Run 17.
+All five revisions passed the whole sign-off with the release bars and their
+own checks in one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone, in 156 minutes, three chains side by side (Run 17). The four
+released revisions' final DEFs are byte-equal to Run 16's, and their
+verdicts and figures are unchanged after each configuration came to include
+its own limits.
 
 3 Release 1.2
 =============
@@ -234,21 +239,25 @@ folders of the following table.
    * - Low-power, 850 MHz
      - ``build/lp/flow/final/``
      - ``build/lp/flow/views/``
+   * - 950 MHz
+     - ``build/r950/flow/final/``
+     - ``build/r950/flow/views/``
 
 9 Make targets
 ==============
 
 The test command, which CI runs through ``.ci/run``, is ``make test``. It
 runs the lock, design and bench checks of the sign-off command for the base,
-remap and low-power revisions, the remap revision's scheduler unit bench and
-re-grant test with its bad input, the low-power revision's clock-gate unit
-test with its bad inputs, and the frame check's bad inputs. It also runs the
+remap, low-power and 950 MHz revisions, the remap revision's scheduler unit
+bench and re-grant test with its bad input, the clock-gate unit test on the
+low-power revision's wrappers with its bad inputs and on the 950 MHz
+revision's, and the frame check's bad inputs. It also runs the
 flow through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, open supplies), the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
 and scan check, and the project's own checks, each of which is also shown
 failing on a bad input. From a clean checkout it took 23 minutes before
-Run 16.
+Run 16 and 21.5 minutes before Run 17.
 
 The other targets are given in the following table.
 
@@ -265,15 +274,16 @@ The other targets are given in the following table.
    * - ``make views``
      - hand-off views: abstract LEF, Liberty at SS, TT and FF, mode SDCs
    * - ``make signoff``
-     - from a clean checkout, all four released revisions: the base to GDS
-       and its views, the ECO round and its views, the remap revision's
-       functional ECO and its views, the low-power revision from synthesis
-       and its views. Then the whole sign-off and the own checks of each
-       revision run, the base and then the low-power revision beside the ECO
-       and then the remap revision. It prints the four verdicts and fails if
-       any revision fails (outside CI, about 150 minutes).
+     - from a clean checkout, all five revisions: the base to GDS and its
+       views, the ECO round and its views, the remap revision's functional
+       ECO and its views, the low-power and 950 MHz revisions from synthesis
+       and their views. Then the whole sign-off and the own checks of each
+       revision run in three chains side by side: the base and then the
+       low-power revision, the ECO and then the remap revision, and the
+       950 MHz revision. It prints the five verdicts and fails if any
+       revision fails (outside CI, 156 minutes in Run 17).
    * - ``make base-signoff``, ``eco-signoff``, ``remap-signoff``,
-       ``lp-signoff``
+       ``lp-signoff``, ``r950-signoff``
      - the same for one revision (``SIGNOFF_FLAGS=--record`` or
        ``--release`` passes on to the sign-off command)
    * - ``make lp``, ``lp-views``, ``lp-picture``
@@ -314,7 +324,18 @@ The other targets are given in the following table.
        of the directed bench cases, every test over seeds 1 to 3, scan shift,
        ECO budget, macros and grid), each with its bad input
 
-The targets of the 950 MHz revision are given in section 2.
+   * - ``make r950``, ``r950-views``, ``r950-picture``
+     - the 950 MHz revision: a copy of the low-power sources, synthesized
+       and laid out at 1052.6 ps by the base stages in ``build/r950/flow``,
+       with the base floorplan's pins and the macro clock plan. Then its
+       views, and its layout picture.
+   * - ``make r950-bench``, ``r950-checks``, ``r950-gate-unit``,
+       ``check-r950-frame``, ``r950-macro-clocks``, ``r950-equivalence``
+     - the 950 MHz revision's bench, coverage and mutants, its own RTL
+       checks, the clock-gate unit test on its wrappers, the frame against
+       the base and remap revisions, the macro clocks against their targets
+       (``r950-macro-clocks-bad`` shows it failing), and the equivalence of
+       its placed netlist with its RTL copy
 
 10 Own checks
 =============
@@ -375,7 +396,17 @@ input in ``tests/cases/``, or on a copy of the RTL edited at build time, and
    * - Each macro clock pin of the low-power wrappers rises exactly in the
        cycles of its port's enable, and in every cycle in ``test_mode``
      - Corridor-TM Specification, section 12.4
-     - ``tests/unit/lp_macro_gate_tb.sv``, ``make lp-gate-unit``
+     - ``tests/unit/lp_macro_gate_tb.sv``, ``make lp-gate-unit``, and
+       ``make r950-gate-unit`` on the 950 MHz revision's wrappers
+   * - Each gated macro clock of the 950 MHz revision within 10 ps of its
+       planned arrival at SS, on the final extraction
+     - Corridor-TM Specification, section 13.3.4
+     - ``flow/macro_clocks.tcl``, ``make r950-macro-clocks``, and
+       ``make r950-macro-clocks-bad`` with the targets moved by 25 ps
+   * - The frame of the 950 MHz revision against the base and remap
+       revisions
+     - drop-in frame
+     - ``scripts/check_frame.py``, ``make check-r950-frame``
 
 Skew at the port registers and the clock insertion delay of both clocks are
 judged by the sign-off clocks check and recorded as ``port_skew_ns`` and

@@ -45,6 +45,17 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 16    release 1.2, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,310
 16    release 1.2, remap          sign-off    +49.3     0          +13.8     1          0      24,027    68,104
 16    low-power at 850 MHz        sign-off    +68.9     0          +15.1     0          0      24,000    67,663
+17    low-power layout at 950     timing      -54.9     -2,212     +15.1     -          -      24,000    67,663
+17    950 MHz, trial 0            placement   -33.1     -63.2      -         -          -      24,083    69,103
+17    950 MHz, trial 0            timing      +29.8     0          +14.4     0          -      24,083    69,103
+17    trial 1, macro clock plan   timing      +30.4     0          +11.6     0          -      24,083    69,103
+17    trial 2, wider feed choice  timing      +30.3     0          +6.9      0          -      24,083    69,103
+17    trial 5, record run         sign-off    +34.7     0          +2.5      0          0      24,083    69,103
+17    release 1.3, base           sign-off    +40.5     0          +12.5     1          0      23,964    67,310
+17    release 1.3, ECO            sign-off    +18.6     0          +14.2     1          0      23,964    67,310
+17    release 1.3, remap          sign-off    +49.3     0          +13.8     1          0      24,027    68,104
+17    release 1.3, low-power      sign-off    +68.9     0          +15.1     0          0      24,000    67,663
+17    release 1.3, 950 MHz        sign-off    +34.7     0          +2.5      0          0      24,083    69,103
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -72,7 +83,11 @@ the remap revision built as a functional ECO of the routed ECO revision, and
 all three revisions in one clean ``make signoff`` with the release bars; Run
 16, Release 1.2, the low-power revision built from the RTL with gated macro
 clocks, and all four revisions in one clean ``make signoff`` with the release
-bars.
+bars; Run 17, Release 1.3, the 950 MHz revision built from the low-power RTL
+with a macro clock plan, its trials, and all five revisions in one clean
+``make signoff`` with the release bars. Rows named ``timing`` ran sign-off's
+timing groups alone (``--only timing``); the first of them times Run 16's
+low-power layout at 1052.6 ps, and its TNS sums the failing endpoints.
 
 The layout picture in ``images/placed.png`` is drawn by the flow's picture
 stage (``make picture``) from the placement of Run 06 and scaled to 60%, and
@@ -86,4 +101,5 @@ by ``make layout-picture-small``. ``images/remap_patch_15.png`` and
 ``images/remap_die_15.png`` mark the cells that the remap revision added and
 removed, in the patch's region and over the whole die (``make
 remap-picture``, Run 15). ``images/layout_lp_16.png`` shows the routed low-power
-revision of Run 16 (``make lp-picture``, reduced to 32 colours).
+revision of Run 16 (``make lp-picture``, reduced to 32 colours). ``images/layout_950_17.png`` shows the routed 950 MHz revision of Run 17
+(``make r950-picture``, reduced to 32 colours).

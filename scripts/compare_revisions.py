@@ -4,10 +4,12 @@
 # ----------------------------------------------------------------------------
 
 # Reads each revision's sign-off report, its setup endpoint table at SS, its
-# final DEF and its macro clock report at SS, and prints one RST table. A
-# figure that one of them lacks stops the script.
+# final DEF, its macro clock report at SS and the power check's instance
+# table, and prints one RST table. A figure that one of them lacks stops the
+# script.
 
 import argparse
+import csv
 import json
 import re
 import sys
@@ -19,13 +21,14 @@ HISTOGRAM = [(None, 0), (0, 25), (25, 50), (50, 100), (100, 200), (200, None)]
 
 
 class Revision:
-    def __init__(self, label, report, table, design, clocks, added_mw):
+    def __init__(self, label, report, table, design, clocks, instances, added_mw):
         self.label = label
         with open(report) as source:
             self.figures = json.load(source)["figures"]
         self.slacks = read_slacks(table)
         self.masters = read_masters(design)
         self.clock_lines = open(clocks).read().splitlines()
+        self.macro_mw = read_macro_power(instances)
         self.added_mw = added_mw
 
     def figure(self, name):
@@ -48,6 +51,19 @@ def read_slacks(table):
     if not slacks:
         sys.exit(f"compare_revisions: no setup slack in {table}")
     return slacks
+
+
+def read_macro_power(path):
+    totals = Counter()
+    counts = Counter()
+    with open(path) as source:
+        for row in csv.DictReader(source, delimiter="\t"):
+            if row["cell"].startswith("fake"):
+                totals[row["cell"]] += 1000.0 * float(row["total_w"])
+                counts[row["cell"]] += 1
+    if counts["fakeram_256x64"] != 16 or counts["fakeregfile_128x64"] != 8:
+        sys.exit(f"compare_revisions: {path} does not list the 24 macros")
+    return totals
 
 
 def vt_share(masters):
@@ -86,11 +102,11 @@ def histogram(slacks):
 def main():
     parser = argparse.ArgumentParser()
     for side in ("before", "after"):
-        parser.add_argument(f"--{side}", nargs=6, required=True,
-                            metavar=("LABEL", "REPORT", "STA_TSV", "DEF", "CLOCKS_SS", "ADDED_MW"))
+        parser.add_argument(f"--{side}", nargs=7, required=True,
+                            metavar=("LABEL", "REPORT", "STA_TSV", "DEF", "CLOCKS_SS", "INSTANCES", "ADDED_MW"))
     args = parser.parse_args()
     try:
-        revisions = [Revision(*values[:5], float(values[5])) for values in (args.before, args.after)]
+        revisions = [Revision(*values[:6], float(values[6])) for values in (args.before, args.after)]
     except (NetlistError, OSError, ValueError) as error:
         sys.exit(f"compare_revisions: {error}")
 
@@ -120,6 +136,8 @@ def main():
         lambda r: "{:+.1f} to {:+.1f}".format(*(lambda o: (min(o), max(o)))(macro_offsets(r.clock_lines, r.label))))
     row("Power, workload at TT (mW)", lambda r: f"{r.figure('power_mw'):.1f}")
     row("Macros, Liberty (mW)", lambda r: f"{r.figure('macro_power_mw') - r.added_mw:.1f}")
+    row("Banks, Liberty (mW)", lambda r: f"{r.macro_mw['fakeram_256x64']:.1f}")
+    row("Table macros, Liberty (mW)", lambda r: f"{r.macro_mw['fakeregfile_128x64']:.1f}")
     row("Macros, added by sign-off (mW)", lambda r: f"{r.added_mw:.1f}")
     row("Standard cells, clock (mW)", lambda r: f"{r.figure('clock_power_mw'):.1f}")
     row("Standard cells, sequential (mW)", lambda r: f"{r.figure('sequential_power_mw'):.1f}")

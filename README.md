@@ -23,19 +23,18 @@ The standard cells fill the south band. The PDCP and discard pins are on the
 west edge, the RLC and grant pins on the east, and the AHB, clock, reset and
 scan pins on the south.
 
-Four revisions are released as Release 1.2. The base revision runs at
+Five revisions are released as Release 1.3. The base revision runs at
 815 MHz. The ECO revision reaches 850 MHz in one timing ECO round on the
 routed base. The remap revision is a functional ECO on the routed ECO
 revision, in which a remapped or disabled bearer leaves its old list within
 a stated bound. The low-power revision is the remap revision's function
 built anew from the RTL, with every macro clock pin gated by its port's
-enable, on the released outline, pins, macro places and grid. All four
-passed the whole sign-off with its release bars in one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with the
-project's own checks (Run 16), and `signoff/pending` is empty. A fifth
-revision, the 950 MHz speed grade `corridor_tm-950` (core clock 1052.6 ps),
-is built from the low-power revision on the released outline and pins for
-Release 1.3. It is not signed off yet, and its results will come from Run 17.
+enable, on the released outline, pins, macro places and grid. The 950 MHz
+revision `corridor_tm-950` is the low-power revision's RTL built anew at a
+core clock of 1052.6 ps, with each gated macro clock placed within 10 ps of
+a planned arrival. All five passed the whole sign-off with its release bars
+in one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with
+the project's own checks (Run 17), and `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -46,21 +45,21 @@ target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +40.5 ps (Run 14) | +18.6 ps (Run 14) | +49.3 ps (Run 15) | +68.9 ps (Run 16) | (Run 17) |
-| Fabric clock | 400 MHz | passes in the same slack check (Run 14) | passes in the same slack check (Run 14) | passes in the same slack check (Run 15) | passes in the same slack check (Run 16) | (Run 17) |
-| Hold at FF, `func` and `shift` | no violation | +12.5 ps (Run 14) | +14.2 ps (Run 14) | +13.8 ps (Run 15) | +15.1 ps (Run 16) | (Run 17) |
-| Power, workload at TT | at most 130 mW for the low-power revision, none for the base, ECO and remap revisions | 167.4 mW (Run 15) | 171.1 mW (Run 15) | 171.2 mW (Run 15) | 114.2 mW (Run 16) | (Run 17) |
-| Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | (Run 17) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +40.5 ps (Run 14) | +18.6 ps (Run 14) | +49.3 ps (Run 15) | +68.9 ps (Run 16) | +34.7 ps (Run 17) |
+| Fabric clock | 400 MHz | passes in the same slack check (Run 14) | passes in the same slack check (Run 14) | passes in the same slack check (Run 15) | passes in the same slack check (Run 16) | passes in the same slack check (Run 17) |
+| Hold at FF, `func` and `shift` | no violation | +12.5 ps (Run 14) | +14.2 ps (Run 14) | +13.8 ps (Run 15) | +15.1 ps (Run 16) | +2.5 ps (Run 17) |
+| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 167.4 mW (Run 15) | 171.1 mW (Run 15) | 171.2 mW (Run 15) | 114.2 mW (Run 16) | 127.3 mW (Run 17) |
+| Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
 | ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | 37 cells (0.05%), none moved (Run 14, ECO check) | 2,108 cells (2.60%): 1,560 added, 548 removed, none resized or moved (Run 15, ECO check) | - | - |
-| Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | (Run 17) |
-| Cells after synthesis, placed | about 50,000 (estimate) | 67,310, 81,199 (Run 14) | 81,214 placed (Run 14) | 68,104, 82,226 (Run 15) | 67,663, 82,423 (Run 16) | (Run 17) |
-| SLVT share of routed cells, Vt-mix check | at most 28% | 5.8% (Run 14) | 5.8% (Run 14) | 6.3% (Run 15) | 5.1% (Run 16) | (Run 17) |
-| Port-register skew, core | 5% of the period | 26.9 ps, limit 61.3 (Run 14) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | (Run 17) |
-| Scan, 8 chains, scan shift check | full scan | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | chain 3 holds 2,258 core flops (Run 15) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 16) | (Run 17) |
-| Coverage, lines and branches | 90% each | 99.5%, 97.3% (Run 14) | 99.5%, 97.3% (Run 14) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | (Run 17) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | (Run 17) |
-| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS (Run 14) | 1.13% VSS (Run 14) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | (Run 17) |
-| Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 14) | the same (Run 14) | the same (Run 15) | the same (Run 16) | (Run 17) |
+| Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | `test=remap` passes in the sign-off bench (Run 17) |
+| Cells after synthesis, placed | about 50,000 (estimate) | 67,310, 81,199 (Run 14) | 81,214 placed (Run 14) | 68,104, 82,226 (Run 15) | 67,663, 82,423 (Run 16) | 69,103, 81,872 (Run 17) |
+| SLVT share of routed cells, Vt-mix check | at most 28% | 5.8% (Run 14) | 5.8% (Run 14) | 6.3% (Run 15) | 5.1% (Run 16) | 4.8% (Run 17) |
+| Port-register skew, core | 5% of the period | 26.9 ps, limit 61.3 (Run 14) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
+| Scan, 8 chains, scan shift check | full scan | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | chain 3 holds 2,258 core flops (Run 15) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 16) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 17) |
+| Coverage, lines and branches | 90% each | 99.5%, 97.3% (Run 14) | 99.5%, 97.3% (Run 14) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
+| Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS (Run 14) | 1.13% VSS (Run 14) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
+| Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 14) | the same (Run 14) | the same (Run 15) | the same (Run 16) | the same (Run 17) |
 
 The targets in the following table are set by the RTL and the frozen
 floorplan, and were measured on the base revision.
@@ -90,14 +89,14 @@ sign-off command's lock, design and bench checks, the unit benches, the flow
 through placement with its checks, the equivalence of the placed netlist
 with the RTL, the early sign-off of the placed layout and the project's own
 checks, each of which is also shown failing on a bad input. From a clean
-checkout it took 23 minutes before Run 16. The main other targets are given
+checkout it took 21.5 minutes before Run 17. The main other targets are given
 in the following table.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the base revision's layout stages to the merged GDS, and its hand-off views |
 | `make eco`, `remap`, `lp`, `r950` | the ECO, remap, low-power and 950 MHz revisions (`eco-views` and so on for their views) |
-| `make signoff` | from a clean checkout, the four released revisions built and signed off with their own checks (outside CI, about 150 minutes) |
+| `make signoff` | from a clean checkout, the five revisions built and signed off with their own checks (outside CI, 156 minutes in Run 17) |
 | `make base-signoff`, `eco-signoff`, `remap-signoff`, `lp-signoff`, `r950-signoff` | the same for one revision (`SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off command) |
 | `make checks` | the project's own checks, each with its bad input |
 | `make model` | the three protocol models (outside CI) |
@@ -128,7 +127,7 @@ The releases are given in the following table, with each one's run record in
 
 | Release | Commit | Content | Record | Section |
 |---|---|---|---|---|
-| 1.3 | - | in progress: 950 MHz speed grade, `corridor_tm-950` | Run 17 | 2 |
+| 1.3 | `c03342c` | adds the 950 MHz revision, and five revisions pass in one `make signoff` | Run 17 | 2 |
 | 1.2 | `e65cdb5` | adds the low-power revision, and four revisions pass in one `make signoff` | Run 16 | 3 |
 | 1.1 | `b2a07de` | adds the remap revision, and three revisions pass in one `make signoff` | Run 15 | 4 |
 | 1.0.1 | `dc8dd0a` | sign-off command's RTL reader on one thread, both revisions pass in one `make signoff` | Run 14 | 5 |
