@@ -38,11 +38,38 @@ module ahb_checker (
   int          wait_cycles = 0;
   int          reset_cycles = 0;
   bit          after_reset = 0;
+  bit          reset_open = 0;
+  int          error_due = 0;
 
   function automatic void fail(string text);
     errors++;
     if (errors == 1) first_error = text;
     if (errors <= 20) $display("ERROR: AHB %s at %0t", text, $realtime);
+  endfunction
+
+  // The two cycles of the ERROR that ends a transfer met by the fabric reset
+  function automatic void check_reset_error();
+    if (error_due == 2 && active && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1))
+      fail("transfer open at a fabric reset not ended with the first ERROR cycle");
+    if (error_due == 1 && active && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1))
+      fail("transfer open at a fabric reset not ended with the second ERROR cycle");
+    error_due--;
+    if (rst_n) track_phase();
+  endfunction
+
+  function automatic void track_phase();
+    if (ahb_hready === 1'b1) begin
+      data_phase = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+      data_write = ahb_hwrite;
+      data_address = ahb_haddr;
+      address_waiting = 0;
+    end
+    else begin
+      address_waiting = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+      held_trans = ahb_htrans;
+      held_address = ahb_haddr;
+      held_write = ahb_hwrite;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -52,13 +79,28 @@ module ahb_checker (
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles++;
+
+      // A transfer whose data phase is still open at the edge at which the
+      // domain enters reset ends with the two-cycle ERROR
+      if (reset_cycles == 1) reset_open = data_phase;
+      if (reset_cycles <= RESET_SETTLE && ahb_hready === 1'b1)
+        reset_open = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+
       data_phase = 0;
       address_waiting = 0;
       error_first = 0;
       wait_cycles = 0;
       after_reset = 1;
-      if (active && reset_cycles > RESET_SETTLE && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      if (error_due > 0) check_reset_error();
+      else if (active && reset_cycles > RESET_SETTLE && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail("slave not idle OKAY while the fabric domain is in reset");
+      if (reset_cycles == RESET_SETTLE && reset_open)
+        error_due = (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0) ? 1 : 2;
+    end
+    else if (error_due > 0) begin
+      reset_cycles = 0;
+      after_reset = 0;
+      check_reset_error();
     end
     else begin
       reset_cycles = 0;
@@ -100,19 +142,7 @@ module ahb_checker (
           fail("master changed an address phase during a wait state");
       end
 
-      // Phase tracking
-      if (ahb_hready === 1'b1) begin
-        data_phase = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
-        data_write = ahb_hwrite;
-        data_address = ahb_haddr;
-        address_waiting = 0;
-      end
-      else begin
-        address_waiting = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
-        held_trans = ahb_htrans;
-        held_address = ahb_haddr;
-        held_write = ahb_hwrite;
-      end
+      track_phase();
     end
   end
 
