@@ -29,7 +29,8 @@ revision, the low-power revision's RTL built anew for a faster clock
 The block needs the clocks in the following table. The two functional clocks
 are asynchronous to each other, and all crossings between them are inside the
 block. The SoC must treat them as unrelated. Both clocks must run whenever
-either reset is asserted.
+either reset is asserted. ``clk_fabric`` may stop while no AHB-Lite transfer to
+the block is in progress and neither reset is asserted.
 
 ==============  ====================  ============  ==========  =========
 Clock           Functional period     Shift period  Setup unc.  Hold unc.

@@ -89,6 +89,9 @@ Name              Dir  Width  Edge   Description
 
 In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` must be held
 low. ``scan_out`` is driven low until the chains are stitched in the layout.
+While ``test_mode`` is high the functional ports have no specified behaviour.
+The core reset that must follow test mode (Corridor-TM Specification, section
+12.4.4) restores them.
 
 2 Handshakes
 ============
@@ -147,7 +150,9 @@ where ``now`` is the tick counter, ``arrival`` the value of ``now`` when the
 descriptor was written to the store (two cycles after its PDCP transfer), and
 ``timer`` the bearer's ``BEARER_TIMER`` value read by the sweep. Discards of
 one bearer also leave in enqueue order, and a descriptor is discarded only when
-all earlier descriptors of its bearer have left.
+all earlier descriptors of its bearer have left the store. An earlier
+descriptor can therefore still wait in the RLC queue (section 3.1) when the
+discard is reported.
 
 2.5 MAC grant
 -------------
@@ -156,9 +161,11 @@ The grant port is valid only and has no ready. In each cycle with
 ``mac_grant_valid`` high, ``mac_grant_bytes`` is added to the credit of cell
 ``mac_grant_cell``. A grant can arrive in every cycle. The credit is limited to
 the range -2^25 to 2^25 - 1, and bytes beyond the upper limit are lost. A
-grant is registered at the port and affects the choice of cell two cycles
-later. Grants that arrive while the core domain is in reset are lost, and
-grants during table initialization are kept.
+grant is registered at the port. Counted as in the Corridor-TM Specification,
+section 10.2, a grant on the port in cycle 0 takes part in the choice of cell
+in cycle 2, and a descriptor that waits only for that credit is transferred on
+the RLC port in cycle 6. Grants that arrive while the core domain is in reset
+are lost, and grants during table initialization are kept.
 
 2.6 AHB-Lite
 ------------
@@ -201,9 +208,11 @@ answer returns. The write data is taken in the data phase, one fabric cycle
 after the address phase. The number of wait states depends on the clock ratio
 and on the table access (Corridor-TM Specification, section 8.3). At 815 MHz a
 status read that waits the longest for its tables takes about 28 wait states,
-and a core access that follows another one back to back about 5 more. A write
-to a bearer whose table macro enqueue keeps busy must complete with at most 40
-wait states. A write takes effect in the core before its OKAY response.
+and a core access that follows another one back to back about 5 more. Every core
+access completes within 40 wait states when the core clock runs at 815 MHz or
+more. The exception is the first access after a fabric reset, which also waits
+for the abandoned one (section 6.3). A write takes effect in the core before
+its OKAY response.
 
 3 Capacity and throughput
 =========================
@@ -268,14 +277,15 @@ Register            Bits  Field       Access  Description
 ``CORE_STATUS``     0     core_ready  RO      core domain out of reset and its tables initialized
 ``TICK_DIVIDER``    15:0  divider     RW      one tick is divider + 1 core cycles, writes below 3
                                               are stored as 3
-``SLICE_QUANTUM``   15:0  quantum     RW      slice quantum in bytes, for a slice at or above
-                                              ``SLICES_PER_CELL`` reads 0 and ignores writes
+``SLICE_QUANTUM``   15:0  quantum     RW      slice quantum in bytes, 0 is not allowed. For a
+                                              slice at or above ``SLICES_PER_CELL`` it reads 0
+                                              and ignores writes
 ``CELL_CREDIT``     25:0  credit      RO      signed byte credit, bits 31:26 repeat bit 25
 ``BEARER_CONFIG``   0     enable      RW      the bearer is scheduled
 ``BEARER_CONFIG``   6:4   cell        RW      cell of the bearer
 ``BEARER_CONFIG``   11:8  slice       RW      slice of the bearer, a write of a value at or above
                                               ``SLICES_PER_CELL`` ends with ERROR and has no effect
-``BEARER_QUANTUM``  14:0  quantum     RW      bearer quantum in bytes
+``BEARER_QUANTUM``  14:0  quantum     RW      bearer quantum in bytes, 0 is not allowed
 ``BEARER_TIMER``    12:0  timer       RW      discard timer in ticks, 0 is off
 ``BEARER_STATUS``   11:0  occupancy   RO      descriptors held by the bearer
 ==================  ====  ==========  ======  =====================================================
@@ -385,9 +395,9 @@ working.
      - Core reset
      - Fabric reset
    * - ``pdcp_ready``
-     - low from the edge at which the core domain enters reset, until the
-       tables are initialized, at least 128 cycles after the synchronized
-       reset is released
+     - low from the edge at which the core domain enters reset, and rises
+       with the end of table initialization at the 128th core edge after
+       the edge at which the core domain runs again (section 6.1)
      - unaffected
    * - ``rlc_valid``, ``discard_valid``
      - low from the edge at which the core domain enters reset, until

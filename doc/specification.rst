@@ -496,7 +496,9 @@ its cell's credit and each charge subtracts the descriptor's length. A grant
 and a charge of one cell in the same cycle are both applied, and the sum is
 limited to the range -2^25 to 2^25 - 1. A cell is eligible when its credit is
 above zero and the front bearer of one of its slices holds a descriptor.
-Eligible cells are served round-robin, one step a pick.
+Eligible cells are served round-robin, one step a pick. While the front bearer
+of a cell's turn slice waits for its rotation, that cell takes a pick only when
+no other eligible cell can offer the front bearer of its turn slice.
 
 Within a cell, slices are served by deficit round-robin. At the start of its
 turn a slice's deficit is increased by its ``SLICE_QUANTUM``, each charge
@@ -520,7 +522,8 @@ last fill (section 6.3).
 ------------------
 
 The scheduler is work-conserving. When its choice is blocked by the two-cycle
-rule, the cycle goes, in this order, to:
+rule, or the front bearer of the turn slice waits for its rotation, the cycle
+goes, in this order, to:
 
 1. the front bearer of another eligible cell,
 2. the next bearer of the same slice's list,
@@ -660,8 +663,10 @@ do not hold for it.
 ==================================  ====================================================================
 Case                                Result
 ==================================  ====================================================================
-Two or more cells eligible          each eligible cell gets an equal number of picks, and no pick is
-                                    blocked by the two-cycle rule
+Two or more cells eligible          each eligible cell gets an equal number of picks, except for those
+                                    that a cell passes to other cells while a rotation in its turn slice
+                                    is pending (section 6.2), and no pick is blocked by the two-cycle
+                                    rule
 Bearers of one slice (a)            bytes of each backlogged bearer in proportion to its quantum, within
                                     one quantum and five maximum-length descriptors per bearer
 Slices of one cell (a)              bytes of each backlogged slice in proportion to its
