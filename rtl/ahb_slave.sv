@@ -71,7 +71,10 @@ module ahb_slave (
   //
   // The synchronized reset is released three cycles after the port reset. A
   // transfer started in that window gets the two-cycle ERROR, so that no
-  // access is taken with an OKAY while the link is still held in reset.
+  // access is taken with an OKAY while the link is still held in reset. A
+  // data phase still open when the domain enters reset ends the same way,
+  // since the reset clears the crossing and the read data, and the access
+  // may or may not have reached the core.
   always_ff @(posedge clk) begin
     if (reset) begin
       access_write <= 1'b0;
@@ -79,7 +82,7 @@ module ahb_slave (
       if (phase == PHASE_ERROR) begin
         phase         <= PHASE_IDLE;
         ahb_hreadyout <= 1'b1;
-      end else if (address_phase) begin
+      end else if (address_phase || phase == PHASE_START || phase == PHASE_WAIT) begin
         phase         <= PHASE_ERROR;
         ahb_hreadyout <= 1'b0;
         ahb_hresp     <= 1'b1;

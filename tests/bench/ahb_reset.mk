@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# ahb_reset.mk : configuration access across a fabric reset
+# ----------------------------------------------------------------------------
+
+AHB_RESET_DIR   := build/ahb_reset
+AHB_RESET_TB    := tests/bench/ahb_reset_tb.sv
+AHB_RESET_FAULT ?= tests/faults/ahb_slave_released.patch
+
+.PHONY: ahb-reset ahb-reset-bad
+
+# Arguments: prefix of the RTL paths, output folder
+ahb_reset_files = mkdir -p $(2) && \
+    python3 -c 'import json, sys; files = json.load(open("design.json"))["files"]; \
+        print("\n".join(["$(1)" + name for name in files] + sys.argv[1:]))' \
+        tb/tm_bench_pkg.sv $(AHB_RESET_TB) $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(2)/files.f
+
+# Arguments: output folder
+ahb_reset_run = timeout 300 $(call SIMULATE_RTL,$(1)/files.f,ahb_reset_tb) > $(1)/sim.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Design RTL
+# ----------------------------------------------------------------------------
+
+# A run passes only on its own PASS line with a clean exit, so a crash, a
+# time-out or a missing verdict is a failure.
+ahb-reset: design.json $(AHB_RESET_TB)
+	rm -rf $(AHB_RESET_DIR)/design
+	$(call ahb_reset_files,,$(AHB_RESET_DIR)/design)
+	start=$$(date +%s); \
+	$(call ahb_reset_run,$(AHB_RESET_DIR)/design); \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	log=$(AHB_RESET_DIR)/design/sim.log; \
+	verdict=$$(grep -m 1 '^PASS ahb_reset_tb$$\|^FAIL ahb_reset_tb: ' $$log); \
+	grep '^case .* FAIL ' $$log | head -n 20; \
+	if test $$status -eq 0 && grep -q '^PASS ahb_reset_tb$$' $$log; then \
+	    echo "ahb_reset: PASS $$(grep -c '^case ' $$log) cases ($$seconds s), $$log"; \
+	else \
+	    echo "ahb_reset: FAIL exit $$status, $${verdict:-no verdict} ($$seconds s), see $$log"; \
+	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Bad slave
+# ----------------------------------------------------------------------------
+
+# The fault patch turns the slave back into the one that ends an open data
+# phase with OKAY at the reset. Reads must then return OKAY with the cleared
+# read data, and writes end with OKAY without being performed.
+ahb-reset-bad: design.json $(AHB_RESET_TB)
+	rm -rf $(AHB_RESET_DIR)/bad
+	mkdir -p $(AHB_RESET_DIR)/bad
+	cp -r rtl $(AHB_RESET_DIR)/bad/
+	if ! test -f "$(AHB_RESET_FAULT)"; then \
+	    echo "ahb_reset_bad: FAIL fault patch $(AHB_RESET_FAULT) not found"; exit 1; \
+	fi
+	if ! patch -d $(AHB_RESET_DIR)/bad -p1 --batch --forward --no-backup-if-mismatch < $(AHB_RESET_FAULT) > $(AHB_RESET_DIR)/bad/patch.log 2>&1; then \
+	    cat $(AHB_RESET_DIR)/bad/patch.log; \
+	    echo "ahb_reset_bad: FAIL $(AHB_RESET_FAULT) does not apply to rtl/"; exit 1; \
+	fi
+	$(call ahb_reset_files,$(AHB_RESET_DIR)/bad/,$(AHB_RESET_DIR)/bad)
+	start=$$(date +%s); \
+	$(call ahb_reset_run,$(AHB_RESET_DIR)/bad); \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	log=$(AHB_RESET_DIR)/bad/sim.log; \
+	verdict=$$(grep -m 1 '^FAIL ahb_reset_tb: [0-9]* cases of [0-9]* broke a rule' $$log); \
+	read_line=$$(grep -m 1 '^case offset .* read  response OKAY .* FAIL .*OKAY read returned 00000000, register held ' $$log); \
+	write_line=$$(grep -m 1 '^case offset .* write response OKAY .* FAIL not performed but ended with OKAY' $$log); \
+	if test $$status -ne 0 && test -n "$$verdict" && test -n "$$read_line" && test -n "$$write_line"; then \
+	    echo "ahb_reset_bad: PASS the slave fails ($$seconds s), $$verdict"; \
+	    echo "    $$read_line"; \
+	    echo "    $$write_line"; \
+	else \
+	    echo "ahb_reset_bad: FAIL the slave did not fail on an OKAY read of cleared data and an OKAY write not performed, exit $$status, see $$log"; \
+	    exit 1; \
+	fi
