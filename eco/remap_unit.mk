@@ -60,8 +60,8 @@ remap-unit: $(REMAP_SRC_STAMP) $(REMAP_UNIT_BENCH)
 # bound. Without the planning guard, a rotation chosen before the write
 # carries the stale head to its new list, and every variant of the front
 # case must fail on it.
-REMAP_UNIT_GUARD    := plan_rotate   <= candidate_rotate & ~candidate_marked;
-REMAP_UNIT_NO_GUARD := plan_rotate   <= candidate_rotate;
+REMAP_UNIT_GUARD    := plan_rotate   <= (candidate_rotate | candidate_skip) & ~candidate_marked;
+REMAP_UNIT_NO_GUARD := plan_rotate   <= candidate_rotate | candidate_skip;
 
 remap-unit-bad: $(REMAP_SRC_STAMP) $(REMAP_UNIT_BENCH)
 	rm -rf $(REMAP_UNIT_DIR)/released $(REMAP_UNIT_DIR)/no_guard

@@ -285,6 +285,7 @@ module corridor_tm
   slice_t                  charge_slice;
   logic [LENGTH_BITS-1:0]  charge_length;
   logic                    charge_turn_end;
+  logic [1:0]              charge_owed;
 
   logic                    drop_req_valid;
   bearer_t                 drop_req_bearer;
@@ -324,6 +325,7 @@ module corridor_tm
     .charge_slice    (charge_slice),
     .charge_length   (charge_length),
     .charge_turn_end (charge_turn_end),
+    .charge_owed     (charge_owed),
     .drop_req_valid  (drop_req_valid),
     .drop_req_bearer (drop_req_bearer),
     .drop_req_entry  (drop_req_entry),
@@ -530,6 +532,7 @@ module corridor_tm
     .charge_slice                  (charge_slice),
     .charge_length                 (charge_length),
     .charge_turn_end               (charge_turn_end),
+    .charge_owed                   (charge_owed),
     .rlc_room                      (rlc_room),
     .now                           (now),
     .drop_done_valid               (drop_done_valid),

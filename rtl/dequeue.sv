@@ -53,6 +53,7 @@ module dequeue
   output slice_t                   charge_slice,
   output logic [LENGTH_BITS-1:0]   charge_length,
   output logic                     charge_turn_end,
+  output logic [1:0]               charge_owed,
   output logic                     rlc_room,
 
   // Sweep
@@ -76,7 +77,7 @@ module dequeue
   output bearer_t                  discard_bearer
 );
 
-  localparam int SUM_BITS = DEFICIT_BITS + 2;
+  localparam int SUM_BITS = DEFICIT_BITS + 4;
 
   typedef logic signed [SUM_BITS-1:0] sum_t;
 
@@ -346,7 +347,7 @@ module dequeue
   logic [LENGTH_BITS-1:0]   stage3_length;
   logic [DEFICIT_BITS-1:0]  stage3_deficit;
   logic [QUANTUM_BITS-1:0]  stage3_quantum;
-  sum_t                     stage3_renewed;
+  sum_t                     stage3_credited [5];
   logic                     stage3_left_empty;
   logic                     stage3_turn_end;
 
@@ -358,41 +359,54 @@ module dequeue
     end
   end
 
+  // The deficit with none to four quanta added
   always_ff @(posedge clk) begin
-    stage3_drop       <= stage2_drop;
-    stage3_bearer     <= stage2_bearer;
-    stage3_length     <= word.length;
-    stage3_deficit    <= stage2_deficit;
-    stage3_quantum    <= stage2_quantum;
-    stage3_renewed    <= sum_t'(signed'(stage2_deficit)) + sum_t'(stage2_quantum);
-    stage3_left_empty <= stage2_left_empty;
-    stage3_turn_end   <= turn_end;
+    automatic sum_t deficit_sum = sum_t'(signed'(stage2_deficit));
+    automatic sum_t quantum_sum = sum_t'(stage2_quantum);
+    stage3_drop        <= stage2_drop;
+    stage3_bearer      <= stage2_bearer;
+    stage3_length      <= word.length;
+    stage3_deficit     <= stage2_deficit;
+    stage3_quantum     <= stage2_quantum;
+    stage3_credited[0] <= deficit_sum;
+    stage3_credited[1] <= deficit_sum + quantum_sum;
+    stage3_credited[2] <= deficit_sum + (quantum_sum <<< 1);
+    stage3_credited[3] <= deficit_sum + quantum_sum + (quantum_sum <<< 1);
+    stage3_credited[4] <= deficit_sum + (quantum_sum <<< 2);
+    stage3_left_empty  <= stage2_left_empty;
+    stage3_turn_end    <= turn_end;
   end
 
-  logic [DEFICIT_BITS-1:0]  spent;
-  sum_t                     renewed;
-  logic [DEFICIT_BITS-1:0]  renewed_clamped;
+  sum_t                     left_over [4];
+  sum_t                     credited;
+  logic [1:0]               owed;
   logic [DEFICIT_BITS-1:0]  deficit_next;
 
-  // The next quantum is added as soon as the turn ends. A long run of small
-  // quanta is held at the most negative deficit. The spent deficit is used
-  // only while it is positive, so it is kept to the table width.
-  assign spent   = stage3_deficit - DEFICIT_BITS'(stage3_length);
-  assign renewed = stage3_renewed - sum_t'(stage3_length);
-
-  assign renewed_clamped = (renewed < sum_t'(-(2 ** (DEFICIT_BITS - 1))))
-                         ? DEFICIT_BITS'(1 << (DEFICIT_BITS - 1))
-                         : renewed[DEFICIT_BITS-1:0];
-
+  // The next quantum is added as soon as the turn ends. A deficit that the
+  // charge leaves at or below zero is credited with up to three more quanta
+  // at once, and the scheduler passes the bearer over for one turn for each,
+  // so that a bearer in debt gets no descriptor in its turn. Three quanta
+  // cover any debt when the quantum is at least a quarter of the length.
   always_comb begin
+    for (int extra = 0; extra < 4; extra++) begin
+      left_over[extra] = (stage3_turn_end ? stage3_credited[extra + 1] : stage3_credited[extra])
+                       - sum_t'(stage3_length);
+    end
+    if (left_over[0] > 0) owed = 2'd0;
+    else if (left_over[1] > 0) owed = 2'd1;
+    else if (left_over[2] > 0) owed = 2'd2;
+    else owed = 2'd3;
+    credited = left_over[owed];
     if (stage3_left_empty) begin
       deficit_next = DEFICIT_BITS'(stage3_quantum);
-    end else if (stage3_turn_end) begin
-      deficit_next = renewed_clamped;
+    end else if (credited < sum_t'(-(2 ** (DEFICIT_BITS - 1)))) begin
+      deficit_next = DEFICIT_BITS'(1 << (DEFICIT_BITS - 1));
     end else begin
-      deficit_next = spent;
+      deficit_next = credited[DEFICIT_BITS-1:0];
     end
   end
+
+  assign charge_owed = (stage3_write && !stage3_left_empty) ? owed : 2'd0;
 
   assign forward_deficit = stage3_drop ? stage3_deficit : deficit_next;
 

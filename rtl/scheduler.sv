@@ -34,6 +34,10 @@ module scheduler
   input  logic [LENGTH_BITS-1:0]        charge_length,
   input  logic                          charge_turn_end,
 
+  // Turns owed for the charge of the previous cycle. The default lets a
+  // bench that connects the scheduler by name leave the input out.
+  input  logic [1:0]                    charge_owed = 2'd0,
+
   // Sweep drop requests
   input  logic                          drop_req_valid,
   input  logic [BEARER_BITS-1:0]        drop_req_bearer,
@@ -143,6 +147,9 @@ module scheduler
   logic [BEARERS-1:0]               on_list;
   logic [BEARERS-1:0]               nonempty;
 
+  // Turns that each bearer has been credited for and must be passed over in
+  logic [BEARERS-1:0][2:0]          owed_turns;
+
   // Latest mapping of each bearer, and bearers left on a list they no longer map to
   list_t [BEARERS-1:0]              mapped_list;
   logic [BEARERS-1:0]               mapped_enable;
@@ -158,6 +165,7 @@ module scheduler
   logic [LISTS-1:0]                 second_ready;
   logic [LISTS-1:0]                 head_stale;
   logic [LISTS-1:0]                 second_stale;
+  logic [LISTS-1:0]                 skip_list;
 
   // Slice deficit round-robin
   deficit_t [LISTS-1:0]             slice_deficit;
@@ -166,7 +174,7 @@ module scheduler
   logic [CELLS-1:0][SLICES_PER_CELL-1:0] turn;
   logic [CELLS-1:0][SLICES_PER_CELL-1:0] previous_turn;
   slice_t [CELLS-1:0]               turn_index;
-  logic [CELLS-1:0]                 turn_started;
+  logic [CELLS-1:0]                 turn_open;
 
   // Cell credit
   credit_t [CELLS-1:0]              credit;
@@ -181,6 +189,8 @@ module scheduler
   // Head removal planned for this cycle
   logic                             plan_valid;
   logic                             plan_rotate;
+  logic                             plan_turn;
+  logic                             plan_skip;
   logic                             plan_map;
   logic                             plan_enable;
   logic                             plan_changed;
@@ -201,6 +211,7 @@ module scheduler
   logic                             pop_denied;
   logic [LISTS-1:0]                 pop_pointer;
   logic                             candidate_valid;
+  logic                             candidate_skip;
   logic [LISTS-1:0]                 candidate_select;
   list_t                            candidate_list;
   bearer_t                          candidate_bearer;
@@ -347,6 +358,7 @@ module scheduler
   logic    second_flag;
   bearer_t refill_bearer;
   logic    second_nonempty;
+  logic    second_owes;
 
   list_t   notify_list;
   list_t   map_list;
@@ -417,19 +429,23 @@ module scheduler
   always_comb begin
     automatic bearer_t           group_next [GROUPS];
     automatic logic [GROUPS-1:0] group_nonempty = '0;
+    automatic logic [GROUPS-1:0] group_owes     = '0;
     refill_bearer   = '0;
     second_nonempty = 1'b0;
+    second_owes     = 1'b0;
     for (int group = 0; group < GROUPS; group++) begin
       group_next[group] = '0;
       for (int member = 0; member < GROUP_SIZE; member++) begin
         if (second_member[member]) begin
           group_next[group]     = group_next[group] | next_bearer[group * GROUP_SIZE + member];
           group_nonempty[group] = group_nonempty[group] | nonempty[group * GROUP_SIZE + member];
+          group_owes[group]     = group_owes[group] | (|owed_turns[group * GROUP_SIZE + member]);
         end
       end
       if (second_group[group]) begin
         refill_bearer   = refill_bearer | group_next[group];
         second_nonempty = second_nonempty | group_nonempty[group];
+        second_owes     = second_owes | group_owes[group];
       end
     end
   end
@@ -440,15 +456,27 @@ module scheduler
   logic [LISTS-1:0] check_select;
   bearer_t          check_bearer;
   logic             check_stale;
+  logic [LISTS-1:0] stale_list;
 
-  // A bearer that moves up to second is looked up in the stale flags one
-  // cycle later, off the removal path. Until then it is offered only if no
-  // bearer is stale. No removal can follow on the same list in that cycle,
-  // because the plan's second no longer matches.
+  // A bearer that moves up to second from behind it is looked up in the
+  // stale flags one cycle later, off the removal path. Until then it is
+  // offered only if its list is not flagged. No removal can follow on the
+  // same list in that cycle, because the plan's second no longer matches.
   always_comb begin
     refill_valid = removal & x_multi & ~x_two;
     any_stale    = |stale;
     check_stale  = check_valid & stale[check_bearer];
+  end
+
+  // Lists that have held a stale bearer since the last cycle in which no
+  // bearer was stale. Each stale bearer is marked on the list it stands on,
+  // and stays there until it leaves, so every list that holds one is flagged.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_list <= '0;
+    end else begin
+      stale_list <= (plan_select & {LISTS{mark}}) | (stale_list & {LISTS{any_stale}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -504,6 +532,7 @@ module scheduler
   logic [LISTS-1:0] ready_next;
   logic [LISTS-1:0] head_stale_next;
   logic [LISTS-1:0] second_stale_next;
+  logic [LISTS-1:0] skip_next;
 
   always_comb begin
     for (int list = 0; list < LISTS; list++) begin
@@ -552,6 +581,11 @@ module scheduler
       last_item   = here_n ? notify_bearer_q : plan_bearer;
       first_stale = here_r & rotated_stale;
 
+      // A head that owes a turn is passed over. Only a removal brings up a
+      // new head of a list that stays two or more long.
+      if (here_removal) skip_next[list] = kept_multi & second_owes;
+      else skip_next[list] = skip_list[list] & kept_active;
+
       // Combined result
       active_next[list] = kept_active | any_item;
       tail_next[list]   = any_item ? last_item : list_tail[list];
@@ -582,6 +616,7 @@ module scheduler
   // Removal planning
   // --------------------------------------------------------------------------
 
+  logic [LISTS-1:0] skip_request;
   logic [LISTS-1:0] pop_request;
   logic [LISTS-1:0] pop_grant;
   logic             pop_first;
@@ -608,12 +643,14 @@ module scheduler
   logic             charge_notified;
   logic             charge_cleared;
 
-  // Pops are chosen a cycle before they are planned
+  // Pops are chosen a cycle before they are planned. A head that owes a
+  // turn is rotated by a pop, which takes no pick.
   always_comb begin
     for (int list = 0; list < LISTS; list++) begin
-      pop_request[list] = list_active[list] & ~head_ready[list]
-                        & ~(plan_valid & plan_select[list])
-                        & ~(candidate_valid & candidate_select[list]);
+      skip_request[list] = skip_list[list] & list_multi[list] & ~head_stale[list];
+      pop_request[list]  = list_active[list] & (~head_ready[list] | skip_request[list])
+                         & ~(plan_valid & plan_select[list])
+                         & ~(candidate_valid & candidate_select[list]);
     end
   end
 
@@ -626,6 +663,7 @@ module scheduler
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid  <= 1'b0;
+      candidate_skip   <= 1'b0;
       candidate_select <= '0;
       candidate_list   <= '0;
       candidate_bearer <= '0;
@@ -640,6 +678,7 @@ module scheduler
         end
       end
       candidate_valid  <= |pop_request;
+      candidate_skip   <= |(pop_grant & skip_request);
       candidate_select <= pop_grant;
       candidate_list   <= list_number;
       candidate_bearer <= head;
@@ -730,6 +769,8 @@ module scheduler
     if (reset) begin
       plan_valid    <= 1'b0;
       plan_rotate   <= 1'b0;
+      plan_turn     <= 1'b0;
+      plan_skip     <= 1'b0;
       plan_map      <= 1'b0;
       plan_enable   <= 1'b0;
       plan_changed  <= 1'b0;
@@ -754,6 +795,8 @@ module scheduler
       if (map_request) begin
         plan_valid    <= 1'b1;
         plan_rotate   <= 1'b0;
+        plan_turn     <= 1'b0;
+        plan_skip     <= 1'b0;
         plan_map      <= 1'b1;
         plan_enable   <= map_enable_q & map_in_range;
         plan_changed  <= map_changed;
@@ -770,6 +813,8 @@ module scheduler
       end else if (rotation_q && !pop_first) begin
         plan_valid    <= 1'b1;
         plan_rotate   <= 1'b1;
+        plan_turn     <= 1'b1;
+        plan_skip     <= 1'b0;
         plan_map      <= 1'b0;
         plan_target   <= 1'b0;
         plan_list     <= list_of(charge_cell_q, charge_slice_q);
@@ -786,7 +831,9 @@ module scheduler
         plan_cleared  <= charge_cleared;
       end else if (candidate_valid) begin
         plan_valid    <= 1'b1;
-        plan_rotate   <= 1'b0;
+        plan_rotate   <= candidate_skip;
+        plan_turn     <= 1'b0;
+        plan_skip     <= candidate_skip;
         plan_map      <= 1'b0;
         plan_target   <= read_enable;
         plan_list     <= candidate_list;
@@ -804,6 +851,8 @@ module scheduler
       end else begin
         plan_valid    <= 1'b0;
         plan_rotate   <= 1'b0;
+        plan_turn     <= 1'b0;
+        plan_skip     <= 1'b0;
         plan_map      <= 1'b0;
         plan_select   <= '0;
         append_select <= '0;
@@ -863,6 +912,37 @@ module scheduler
     end
   end
 
+  // Owed turns. Every turn end adds a quantum for the bearer's next turn
+  // and asks for a rotation. A rotation that is dropped, or that no longer
+  // matches the list, leaves the bearer owing that turn instead. Dequeue
+  // also credits a bearer whose deficit a charge leaves at or below zero
+  // with up to three more quanta, and it owes a turn for each. Each pass
+  // over at the front pays one back. A bearer that leaves its list owes
+  // nothing, since its deficit starts again from its quantum.
+  logic    owe_rotation;
+  logic    owe_dropped;
+  logic    skip_done;
+
+  always_comb begin
+    owe_rotation = plan_valid & plan_turn & plan_flag & ~plan_match & on_list[plan_bearer];
+    owe_dropped  = rotation_q & (map_request | pop_first) & on_list[rotation_bearer];
+    skip_done    = plan_match & plan_skip;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bearer = 0; bearer < BEARERS; bearer++) begin
+      automatic logic [3:0] total = 4'(owed_turns[bearer]);
+      if (int'(rotation_bearer) == bearer) total = total + 4'(charge_owed) + 4'(owe_dropped);
+      if (owe_rotation && int'(plan_bearer) == bearer) total = total + 4'd1;
+      if (skip_done && int'(plan_bearer) == bearer && total != '0) total = total - 4'd1;
+      if (reset || (leave && int'(plan_bearer) == bearer)) begin
+        owed_turns[bearer] <= '0;
+      end else begin
+        owed_turns[bearer] <= (total > 4'd7) ? 3'd7 : total[2:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int list = 0; list < LISTS; list++) begin
       if (reset) begin
@@ -875,6 +955,7 @@ module scheduler
         second_ready[list] <= 1'b0;
         head_stale[list]   <= 1'b0;
         second_stale[list] <= 1'b0;
+        skip_list[list]    <= 1'b0;
       end else begin
         list_head[list]    <= head_next[list];
         list_second[list]  <= second_next[list];
@@ -883,9 +964,10 @@ module scheduler
         list_multi[list]   <= multi_next[list];
         head_ready[list]   <= ready_next[list];
         second_ready[list] <= multi_next[list] & ~second_stale_next[list]
-                            & ~(removal & plan_select[list] & any_stale);
+                            & ~(refill_valid & plan_select[list] & stale_list[list]);
         head_stale[list]   <= head_stale_next[list];
         second_stale[list] <= second_stale_next[list];
+        skip_list[list]    <= skip_next[list];
       end
     end
   end
@@ -945,10 +1027,10 @@ module scheduler
 
   deficit_t                   charged_deficit;
   logic [SLICES_PER_CELL-1:0] next_turn     [CELLS];
-  logic [CELLS-1:0]           precredit;
+  logic [SLICES_PER_CELL-1:0] start_target  [CELLS];
+  logic [CELLS-1:0]           start;
   logic [CELLS-1:0]           turn_over;
-  logic [CELLS-1:0]           turn_idle;
-  deficit_t                   precredit_value [CELLS];
+  deficit_t                   start_value   [CELLS];
 
   always_comb begin
     automatic logic [SLICE_DEFICIT_BITS-1:0] charged_before = '0;
@@ -974,21 +1056,24 @@ module scheduler
       .grant   (next_turn[c])
     );
 
-    // Turn start and end. An idle cell turns at once to the slice that a
+    // Turn start and end. A slice gets its quantum in the cycle in which it
+    // takes the turn, so that the first decision of the turn sees the new
+    // deficit. A slice still at or below zero then takes no pick, and the
+    // turn passes on. An idle cell turns at once to the slice that a
     // notification lists, to save a cycle of latency.
     always_comb begin
       automatic logic [SLICE_DEFICIT_BITS-1:0]        turn_deficit  = '0;
-      automatic logic [SLICE_QUANTUM_BITS-1:0]        turn_quantum  = '0;
       automatic logic                                 turn_active   = 1'b0;
       automatic logic                                 turn_positive = 1'b0;
+      automatic logic [SLICE_DEFICIT_BITS-1:0]        start_deficit = '0;
+      automatic logic [SLICE_QUANTUM_BITS-1:0]        start_quantum = '0;
+      automatic logic                                 start_charged = 1'b0;
       automatic logic                                 charge_on_turn;
       automatic logic signed [WIDE_DEFICIT_BITS-1:0]  carried;
-      automatic logic signed [WIDE_DEFICIT_BITS-1:0]  value;
 
       for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
         if (turn[c][slice]) begin
           turn_deficit  = turn_deficit | slice_deficit[c * SLICES_PER_CELL + slice];
-          turn_quantum  = turn_quantum | slice_quantum[c * SLICES_PER_CELL + slice];
           turn_active   = turn_active | list_active[c * SLICES_PER_CELL + slice];
           turn_positive = turn_positive | slice_positive[c * SLICES_PER_CELL + slice];
         end
@@ -997,20 +1082,33 @@ module scheduler
       charge_on_turn = charge_valid_q & charge_in_range & (int'(charge_cell_q) == c)
                      & (charge_slice_q == turn_index[c]);
 
-      // Unused positive deficit is not carried into a new turn
-      carried = $signed(turn_deficit) > 0 ? '0 : WIDE_DEFICIT_BITS'($signed(turn_deficit));
-      value   = carried + $signed({{(WIDE_DEFICIT_BITS - SLICE_QUANTUM_BITS){1'b0}}, turn_quantum});
-      if (charge_on_turn) begin
-        value = value - $signed({{(WIDE_DEFICIT_BITS - LENGTH_BITS){1'b0}}, charge_length_q});
-      end
-      precredit_value[c] = clamp_deficit(value);
-
-      turn_idle[c] = ~turn_active;
-      precredit[c] = ~turn_started[c] & turn_active;
       if (!turn_active) turn_over[c] = 1'b1;
-      else if (!turn_started[c]) turn_over[c] = 1'b0;
       else if (charge_on_turn) turn_over[c] = (charged_deficit <= 0);
       else turn_over[c] = ~turn_positive;
+
+      if (|active_slices) begin
+        start_target[c] = next_turn[c];
+        start[c]        = turn_over[c];
+      end else begin
+        start_target[c] = SLICES_PER_CELL'(1) << notify_slice_q;
+        start[c]        = append_n & (int'(notify_cell_q) == c);
+      end
+
+      // A charge of the starting slice in this cycle is taken first. Unused
+      // positive deficit is not carried into a new turn.
+      for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+        if (start_target[c][slice]) begin
+          start_deficit = start_deficit | slice_deficit[c * SLICES_PER_CELL + slice];
+          start_quantum = start_quantum | slice_quantum[c * SLICES_PER_CELL + slice];
+          start_charged = start_charged | (charge_valid_q & charge_select[c * SLICES_PER_CELL + slice]);
+        end
+      end
+      if (start_charged) start_deficit = charged_deficit;
+      carried = $signed(start_deficit) > 0 ? '0 : WIDE_DEFICIT_BITS'($signed(start_deficit));
+      start_value[c] = clamp_deficit(carried
+                       + $signed({{(WIDE_DEFICIT_BITS - SLICE_QUANTUM_BITS){1'b0}}, start_quantum}));
+
+      turn_open[c] = turn_active & turn_positive;
     end
 
     always_ff @(posedge clk) begin
@@ -1018,19 +1116,10 @@ module scheduler
         turn[c]          <= SLICES_PER_CELL'(1);
         previous_turn[c] <= '0;
         turn_index[c]    <= '0;
-        turn_started[c]  <= 1'b0;
-      end else if (turn_over[c] && (|active_slices)) begin
+      end else if (start[c]) begin
         previous_turn[c] <= turn[c];
-        turn[c]          <= next_turn[c];
-        turn_index[c]    <= slice_index(next_turn[c]);
-        turn_started[c]  <= 1'b0;
-      end else if (turn_idle[c] && append_n && int'(notify_cell_q) == c) begin
-        previous_turn[c] <= turn[c];
-        turn[c]          <= SLICES_PER_CELL'(1) << notify_slice_q;
-        turn_index[c]    <= notify_slice_q;
-        turn_started[c]  <= 1'b0;
-      end else if (precredit[c]) begin
-        turn_started[c]  <= 1'b1;
+        turn[c]          <= start_target[c];
+        turn_index[c]    <= slice_index(start_target[c]);
       end
     end
   end
@@ -1045,9 +1134,9 @@ module scheduler
         slice_positive[list] <= 1'b0;
         slice_quantum[list]  <= DEFAULT_QUANTUM;
       end else begin
-        if (precredit[c] && int'(turn_index[c]) == slice) begin
-          slice_deficit[list]  <= precredit_value[c];
-          slice_positive[list] <= (precredit_value[c] > 0);
+        if (start[c] && start_target[c][slice]) begin
+          slice_deficit[list]  <= start_value[c];
+          slice_positive[list] <= (start_value[c] > 0);
         end else if (charge_valid_q && charge_select[list]) begin
           slice_deficit[list]  <= charged_deficit;
           slice_positive[list] <= (charged_deficit > 0);
@@ -1135,13 +1224,15 @@ module scheduler
   slice_t           pick_slice;
   logic [CELLS-1:0] pick_grant;
 
-  // A head under removal in this cycle is offered only as the last fill. The
-  // head test was made a cycle early, so a miss costs one extra pick of it.
+  // A head under removal in this cycle, or one that owes a turn, is offered
+  // only as the last fill. The head test was made a cycle early, so a miss
+  // costs one extra pick of it.
   always_comb begin
-    busy = (plan_busy | (charge_select & {LISTS{rotation_q}})) & list_multi;
+    busy = (plan_busy | (charge_select & {LISTS{rotation_q}}) | skip_list) & list_multi;
   end
 
-  // Primary is the head of the turn slice. The fill is the bearer behind it,
+  // Primary is the head of the turn slice, while the slice's deficit is
+  // above zero. The fill is the bearer behind it,
   // else the head of another slice, else a head whose turn has just ended.
   // The other slice was chosen against last cycle's turn, so the slice that
   // just lost the turn stands in when the choice has become the turn slice.
@@ -1186,7 +1277,7 @@ module scheduler
       last_free   = last_ready & ~(stage0_valid & (last_head == stage0_bearer));
 
       primary_bearer[c]  = head;
-      primary_request[c] = credit_positive[c] & head_free & ~head_busy;
+      primary_request[c] = credit_positive[c] & turn_open[c] & head_free & ~head_busy;
       fill_request[c]    = credit_positive[c] & (second_free | other_free | last_free | head_free);
       if (second_free) begin
         fill_bearer[c] = second;

@@ -1,14 +1,9 @@
 --- a/rtl/scheduler.sv
 +++ b/rtl/scheduler.sv
-@@ -608,13 +608,56 @@
+@@ -643,15 +643,54 @@
    logic             charge_notified;
    logic             charge_cleared;
  
--  // Pops are chosen a cycle before they are planned
-+  // Lists that have held a stale bearer since the last cycle in which no
-+  // bearer was stale. Each stale bearer is marked on the list it stands on,
-+  // and stays there until it leaves, so every list that holds one is flagged.
-+  logic [LISTS-1:0] stale_list;
 +  logic [LISTS-1:0] list_request;
 +  logic [LISTS-1:0] rotate_request;
 +  logic [LISTS-1:0] pop_choice;
@@ -18,18 +13,19 @@
 +  logic             any_stale_q;
 +
 +  // The pop path reads the stale flags a cycle late, to keep the 512-input
-+  // reduction off the arbiter's inputs.
++  // reduction off the arbiter's inputs. The flagged lists are the same
++  // registers that time the offer of a refilled second.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
-+      stale_list  <= '0;
 +      any_stale_q <= 1'b0;
 +    end else begin
-+      stale_list  <= (plan_select & {LISTS{mark}}) | (stale_list & {LISTS{any_stale}});
 +      any_stale_q <= any_stale;
 +    end
 +  end
 +
-+  // Pops are chosen a cycle before they are planned. While a bearer is stale,
+   // Pops are chosen a cycle before they are planned. A head that owes a
+-  // turn is rotated by a pop, which takes no pick.
++  // turn is rotated by a pop, which takes no pick. While a bearer is stale,
 +  // a flagged list of two or more bearers asks for a pop whatever its head,
 +  // and the pop rotates a head that is not stale to the tail, so that stale
 +  // bearers reach the front in every cell. A stale head leaves as before. A
@@ -40,11 +36,14 @@
    always_comb begin
 +    candidate_denied = candidate_valid & any_stale_q & (map_request | (rotation_q & ~pop_first));
      for (int list = 0; list < LISTS; list++) begin
--      pop_request[list] = list_active[list] & ~head_ready[list]
--                        & ~(plan_valid & plan_select[list])
--                        & ~(candidate_valid & candidate_select[list]);
+-      skip_request[list] = skip_list[list] & list_multi[list] & ~head_stale[list];
+-      pop_request[list]  = list_active[list] & (~head_ready[list] | skip_request[list])
+-                         & ~(plan_valid & plan_select[list])
+-                         & ~(candidate_valid & candidate_select[list]);
++      skip_request[list]   = skip_list[list] & list_multi[list] & ~head_stale[list];
 +      rotate_request[list] = stale_list[list] & list_multi[list];
-+      list_request[list]   = list_active[list] & (~head_ready[list] | rotate_request[list]);
++      list_request[list]   = list_active[list]
++                           & (~head_ready[list] | skip_request[list] | rotate_request[list]);
 +      pop_choice[list]     = list_request[list]
 +                           & ~(plan_valid & plan_select[list] & ~(any_stale_q & plan_map))
 +                           & ~(candidate_valid & candidate_select[list]);
@@ -61,28 +60,31 @@
    end
  
    sched_rr_arbiter #(.WIDTH(LISTS)) u_pop_arbiter (
-@@ -626,6 +669,7 @@
-   always_ff @(posedge clk) begin
+@@ -664,6 +703,7 @@
      if (reset) begin
        candidate_valid  <= 1'b0;
+       candidate_skip   <= 1'b0;
 +      candidate_rotate <= 1'b0;
        candidate_select <= '0;
        candidate_list   <= '0;
        candidate_bearer <= '0;
-@@ -640,6 +684,7 @@
-         end
+@@ -679,6 +719,7 @@
        end
        candidate_valid  <= |pop_request;
+       candidate_skip   <= |(pop_grant & skip_request);
 +      candidate_rotate <= |(pop_grant & rotate_request & ~head_stale);
        candidate_select <= pop_grant;
        candidate_list   <= list_number;
        candidate_bearer <= head;
-@@ -786,7 +831,7 @@
+@@ -831,9 +872,9 @@
          plan_cleared  <= charge_cleared;
        end else if (candidate_valid) begin
          plan_valid    <= 1'b1;
--        plan_rotate   <= 1'b0;
-+        plan_rotate   <= candidate_rotate & ~candidate_marked;
+-        plan_rotate   <= candidate_skip;
++        plan_rotate   <= (candidate_rotate | candidate_skip) & ~candidate_marked;
+         plan_turn     <= 1'b0;
+-        plan_skip     <= candidate_skip;
++        plan_skip     <= candidate_skip & ~candidate_marked;
          plan_map      <= 1'b0;
          plan_target   <= read_enable;
          plan_list     <= candidate_list;

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# bench.mk : scheduler share and pick-rate bench runs
+# ----------------------------------------------------------------------------
+
+OWN_BENCH_DIR   := build/own_bench
+OWN_BENCH_TB    := tests/bench/shares_tb.sv
+OWN_BENCH_FAULT ?= tests/faults/sched_released.patch
+
+# Plusargs after +case= of each run, commas standing for spaces
+OWN_BENCH_CASES := bearers slices stale stale,+third=1
+
+# Listed misses: runs that fail on the design as it stands, for the reason
+# given in the open items of the documents. A listed run that passes fails
+# the target, so that the list is kept true.
+OWN_BENCH_MISSES :=
+
+# Runs of the bad scheduler, each of which must fail on its own rule
+OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1
+
+.PHONY: own-bench own-bench-bad
+
+# Arguments: prefix of the RTL paths, output folder
+own_bench_files = mkdir -p $(2) && \
+    python3 -c 'import json, sys; files = json.load(open("design.json"))["files"]; \
+        print("\n".join(sys.argv[1:] + ["$(1)" + name for name in files] + ["tb/tm_bench_pkg.sv", "$(OWN_BENCH_TB)"]))' \
+        $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(2)/files.f
+
+# Shell function: own_bench_case OUTPUT_FOLDER RUN, which leaves the log name
+# in $log and the exit status in $status
+own_bench_case = own_bench_case() { \
+        plusargs="+case=$$(echo $$2 | tr ',' ' ')"; \
+        log=$$1/$$(echo $$2 | sed 's/,+/_/g; s/=/-/g').log; \
+        start=$$(date +%s); \
+        timeout 300 $(call SIMULATE_RTL,$$1/files.f,shares_tb) $$plusargs > $$log 2>&1; \
+        status=$$?; \
+        seconds=$$(( $$(date +%s) - start )); \
+    }
+
+# ----------------------------------------------------------------------------
+# Repository and remap revision RTL
+# ----------------------------------------------------------------------------
+
+# A run passes only on its own PASS line with a clean exit, so a crash, a
+# time-out or a missing verdict is a failure.
+own-bench: $(OWN_BENCH_TB) $(REMAP_SRC_STAMP)
+	rm -rf $(OWN_BENCH_DIR)/base $(OWN_BENCH_DIR)/remap
+	$(call own_bench_files,,$(OWN_BENCH_DIR)/base)
+	$(call own_bench_files,$(REMAP_SRC)/,$(OWN_BENCH_DIR)/remap)
+	$(own_bench_case); \
+	failed=0; \
+	for revision in base remap; do \
+	    for run in $(OWN_BENCH_CASES); do \
+	        own_bench_case $(OWN_BENCH_DIR)/$$revision $$run; \
+	        verdict=$$(grep -m 1 '^PASS shares_tb \|^FAIL shares_tb ' $$log); \
+	        listed=no; \
+	        for miss in $(OWN_BENCH_MISSES); do test "$$run" = "$$miss" && listed=yes; done; \
+	        if test $$status -eq 0 && grep -q '^PASS shares_tb ' $$log; then \
+	            if test $$listed = yes; then \
+	                echo "own_bench: FAIL $$revision $$plusargs passes but is listed as a miss ($$seconds s)"; \
+	                failed=1; \
+	            else \
+	                echo "own_bench: PASS $$revision $$plusargs ($$seconds s)"; \
+	            fi; \
+	        elif test $$listed = yes && grep -q '^FAIL shares_tb ' $$log; then \
+	            echo "own_bench: MISS (listed) $$revision $$plusargs, $$verdict ($$seconds s)"; \
+	        else \
+	            echo "own_bench: FAIL $$revision $$plusargs, exit $$status, $${verdict:-no verdict} ($$seconds s), see $$log"; \
+	            failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Bad scheduler
+# ----------------------------------------------------------------------------
+
+# The fault patch turns the scheduler back into the released one, and each
+# case must fail on its own rule.
+own-bench-bad: $(OWN_BENCH_TB)
+	rm -rf $(OWN_BENCH_DIR)/bad
+	mkdir -p $(OWN_BENCH_DIR)/bad
+	cp -r rtl $(OWN_BENCH_DIR)/bad/
+	if ! test -f "$(OWN_BENCH_FAULT)"; then \
+	    echo "own_bench_bad: FAIL fault patch $(OWN_BENCH_FAULT) not found"; exit 1; \
+	fi
+	if ! patch -d $(OWN_BENCH_DIR)/bad -p1 --batch --forward --no-backup-if-mismatch < $(OWN_BENCH_FAULT) > $(OWN_BENCH_DIR)/bad/patch.log 2>&1; then \
+	    cat $(OWN_BENCH_DIR)/bad/patch.log; \
+	    echo "own_bench_bad: FAIL $(OWN_BENCH_FAULT) does not apply to rtl/"; exit 1; \
+	fi
+	$(call own_bench_files,$(OWN_BENCH_DIR)/bad/,$(OWN_BENCH_DIR)/bad)
+	$(own_bench_case); \
+	failed=0; \
+	for run in $(OWN_BENCH_BAD_CASES); do \
+	    case $$run in \
+	        bearers) expected='^FAIL shares_tb bearers: bearer [0-9]* received [0-9.]* quanta, bearer [0-9]* [0-9.]*, apart by more than' ;; \
+	        slices)  expected='^FAIL shares_tb slices: slice [0-9]* received [0-9.]* quanta, slice [0-9]* [0-9.]*, apart by more than' ;; \
+	        *)       expected='^FAIL shares_tb stale: cell 3 delivered [0-9.]* descriptors a cycle over [0-9]* cycles with bearer 399 stale' ;; \
+	    esac; \
+	    own_bench_case $(OWN_BENCH_DIR)/bad $$run; \
+	    line=$$(grep -m 1 "$$expected" $$log); \
+	    if test $$status -ne 0 && test -n "$$line"; then \
+	        echo "own_bench_bad: PASS $$plusargs fails ($$seconds s), $$line"; \
+	    else \
+	        echo "own_bench_bad: FAIL $$plusargs did not fail on '$$expected', exit $$status, see $$log"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0

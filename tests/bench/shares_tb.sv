@@ -1,0 +1,569 @@
+// ----------------------------------------------------------------------------
+// shares_tb.sv : deficit shares and stale-bearer pick rate
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module shares_tb;
+
+  import tm_bench_pkg::*;
+
+  localparam real CORE_PERIOD_NS   = 1.2269;
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int  MAX_LENGTH       = 16383;
+  localparam int  BACKLOG_FLOOR    = 12;
+  localparam real RATE_FLOOR       = 0.99;
+  localparam int  STALE_WINDOW     = 1200;
+  localparam int  STALE_MOVES      = 4;
+
+  // --------------------------------------------------------------------------
+  // Block
+  // --------------------------------------------------------------------------
+
+  logic        clk_core = 0;
+  logic        clk_fabric = 0;
+  logic        rst_core_n = 0;
+  logic        rst_fabric_n = 0;
+
+  logic        pdcp_valid = 0;
+  logic        pdcp_ready;
+  logic [23:0] pdcp_handle = '0;
+  logic [13:0] pdcp_length = '0;
+  logic [8:0]  pdcp_bearer = '0;
+
+  logic        discard_valid;
+  logic [23:0] discard_handle;
+  logic [8:0]  discard_bearer;
+
+  logic        rlc_valid;
+  logic        rlc_ready = 1;
+  logic [23:0] rlc_handle;
+  logic [13:0] rlc_length;
+  logic [8:0]  rlc_bearer;
+  logic [2:0]  rlc_cell;
+
+  logic        mac_grant_valid = 0;
+  logic [2:0]  mac_grant_cell = '0;
+  logic [23:0] mac_grant_bytes = '0;
+
+  logic        ahb_hsel = 0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = '0;
+  logic        ahb_hwrite = 0;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [7:0]  scan_out;
+
+  corridor_tm dut (
+    .clk_core        (clk_core),
+    .clk_fabric      (clk_fabric),
+    .rst_core_n      (rst_core_n),
+    .rst_fabric_n    (rst_fabric_n),
+    .pdcp_valid      (pdcp_valid),
+    .pdcp_ready      (pdcp_ready),
+    .pdcp_handle     (pdcp_handle),
+    .pdcp_length     (pdcp_length),
+    .pdcp_bearer     (pdcp_bearer),
+    .discard_valid   (discard_valid),
+    .discard_ready   (1'b1),
+    .discard_handle  (discard_handle),
+    .discard_bearer  (discard_bearer),
+    .rlc_valid       (rlc_valid),
+    .rlc_ready       (rlc_ready),
+    .rlc_handle      (rlc_handle),
+    .rlc_length      (rlc_length),
+    .rlc_bearer      (rlc_bearer),
+    .rlc_cell        (rlc_cell),
+    .mac_grant_valid (mac_grant_valid),
+    .mac_grant_cell  (mac_grant_cell),
+    .mac_grant_bytes (mac_grant_bytes),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (3'd2),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hreadyout),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+
+  initial begin
+    #0.7853981634;
+    forever #(FABRIC_PERIOD_NS / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+
+  string case_name = "bearers";
+  longint cycle = 0;
+
+  task automatic finish(string reason);
+    if (reason == "") begin
+      $display("PASS shares_tb %s", case_name);
+      $finish;
+    end
+    $display("FAIL shares_tb %s: %s", case_name, reason);
+    $fatal(1, "shares_tb %s failed", case_name);
+  endtask
+
+  initial begin
+    wait (cycle >= 200000);
+    finish($sformatf("watchdog expired at cycle %0d", cycle));
+  end
+
+  // --------------------------------------------------------------------------
+  // Port counts
+  // --------------------------------------------------------------------------
+
+  longint enqueued[BEARERS];
+  longint delivered[BEARERS];
+  longint granted[CELLS];
+  longint charged[CELLS];
+  bit     pdcp_fired = 0;
+
+  // Measurement window
+  bit     measuring = 0;
+  longint window_cycles;
+  longint window_idle;
+  longint window_bytes[BEARERS];
+  longint window_picks[CELLS];
+  longint lowest_held[BEARERS];
+  int     watched[$];
+
+  // The lowest level is taken over every window of the run
+  task automatic watch(int bearer);
+    watched.push_back(bearer);
+    lowest_held[bearer] = 64'sd1 << 40;
+  endtask
+
+  function automatic longint held(int bearer);
+    return enqueued[bearer] - delivered[bearer];
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (pdcp_valid && pdcp_ready) begin
+      enqueued[pdcp_bearer]++;
+      pdcp_fired = 1;
+    end
+    if (rlc_valid && rlc_ready) begin
+      delivered[rlc_bearer]++;
+      charged[rlc_cell] += rlc_length;
+    end
+    if (mac_grant_valid) granted[mac_grant_cell] += mac_grant_bytes;
+
+    if (measuring) begin
+      window_cycles++;
+      if (rlc_ready && !rlc_valid) window_idle++;
+      if (rlc_valid && rlc_ready) begin
+        window_bytes[rlc_bearer] += rlc_length;
+        window_picks[rlc_cell]++;
+      end
+      foreach (watched[i]) begin
+        if (held(watched[i]) < lowest_held[watched[i]]) lowest_held[watched[i]] = held(watched[i]);
+      end
+    end
+  end
+
+  task automatic open_window();
+    @(negedge clk_core);
+    window_cycles = 0;
+    window_idle = 0;
+    foreach (window_bytes[b]) window_bytes[b] = 0;
+    foreach (window_picks[c]) window_picks[c] = 0;
+    measuring = 1;
+  endtask
+
+  task automatic close_window();
+    measuring = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // PDCP driver
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int bearer;
+    int length;
+  } descriptor_t;
+
+  descriptor_t script[$];
+  int          level[BEARERS];
+  int          length_low[BEARERS];
+  int          length_high[BEARERS];
+  int          topped[$];
+  int unsigned next_handle = 1;
+
+  // Scripted descriptors go first, then the emptiest bearer below its level
+  always @(negedge clk_core) begin
+    int bearer;
+    if (pdcp_fired) begin
+      pdcp_valid = 0;
+      pdcp_fired = 0;
+    end
+    if (!pdcp_valid) begin
+      bearer = -1;
+      if (script.size() > 0) begin
+        descriptor_t item;
+        item = script.pop_front();
+        bearer = item.bearer;
+        pdcp_length = 14'(item.length);
+      end
+      else begin
+        foreach (topped[i]) begin
+          if (held(topped[i]) < level[topped[i]] && (bearer < 0 || held(topped[i]) < held(bearer))) bearer = topped[i];
+        end
+        if (bearer >= 0)
+          pdcp_length = 14'(length_low[bearer] + int'(draw(STREAM_PDCP, length_high[bearer] - length_low[bearer] + 1)));
+      end
+      if (bearer >= 0) begin
+        pdcp_bearer = 9'(bearer);
+        pdcp_handle = 24'(next_handle);
+        pdcp_valid = 1;
+        next_handle++;
+      end
+    end
+  end
+
+  task automatic keep_backlog(int bearer, int count, int low, int high);
+    level[bearer] = count;
+    length_low[bearer] = low;
+    length_high[bearer] = high;
+    topped.push_back(bearer);
+    watch(bearer);
+  endtask
+
+  task automatic queue_descriptors(int bearer, int count, int length);
+    descriptor_t item;
+    item.bearer = bearer;
+    item.length = length;
+    repeat (count) script.push_back(item);
+  endtask
+
+  task automatic wait_filled();
+    bit filled;
+    do begin
+      @(negedge clk_core);
+      filled = script.size() == 0 && !pdcp_valid;
+      foreach (topped[i]) filled &= held(topped[i]) >= level[topped[i]];
+    end while (!filled);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MAC grants
+  // --------------------------------------------------------------------------
+
+  // Each granted cell is topped up to its target, one cell a cycle
+  longint grant_target[CELLS];
+  int     grant_turn = 0;
+
+  always @(negedge clk_core) begin
+    longint room;
+    mac_grant_valid <= 0;
+    grant_turn = (grant_turn + 1) % CELLS;
+    room = grant_target[grant_turn] - (granted[grant_turn] - charged[grant_turn]);
+    if (grant_target[grant_turn] > 0 && room > 4096) begin
+      mac_grant_valid <= 1;
+      mac_grant_cell <= 3'(grant_turn);
+      mac_grant_bytes <= 24'((room > 24'hFFFFFF) ? 24'hFFFFFF : room);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite master
+  // --------------------------------------------------------------------------
+
+  // Single transfers; hreadyout comes from a register, so it is read at the falling edge
+  task automatic ahb_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data, output bit error);
+    @(negedge clk_fabric);
+    while (ahb_hreadyout !== 1'b1) @(negedge clk_fabric);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    @(negedge clk_fabric);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    while (ahb_hreadyout !== 1'b1) @(negedge clk_fabric);
+    error = ahb_hresp;
+    read_data = ahb_hrdata;
+  endtask
+
+  task automatic write_ok(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    ahb_access(1, address, data, unused, error);
+    if (error) finish($sformatf("configuration write of %08h to %04h ended with ERROR", data, address));
+  endtask
+
+  task automatic configure_bearer(int bearer, int cell_index, int slice);
+    write_ok(bearer_address(bearer, OFFSET_CONFIG), {20'b0, 4'(slice), 1'b0, 3'(cell_index), 3'b0, 1'b1});
+  endtask
+
+  task automatic bearer_quantum(int bearer, int quantum);
+    write_ok(bearer_address(bearer, OFFSET_QUANTUM), 32'(quantum));
+  endtask
+
+  task automatic start_block();
+    logic [31:0] status;
+    bit          error;
+    repeat (4) @(posedge clk_fabric);
+    rst_fabric_n = 1;
+    rst_core_n = 1;
+    repeat (INIT_CYCLES) @(negedge clk_core);
+    do begin
+      ahb_access(0, ADDR_CORE_STATUS, 0, status, error);
+      if (cycle > 5000) finish("CORE_STATUS never read 1");
+    end while (error || status[0] !== 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Judgement
+  // --------------------------------------------------------------------------
+
+  // Shares in proportion to the quanta, each within one quantum and five
+  // maximum-length descriptors, fit one common number of quanta R exactly when
+  // every pair is apart by no more than the sum of its two bounds.
+  function automatic string judge_quanta(string kind, int names[$], longint bytes[$], int quanta[$]);
+    real   received[$];
+    real   bound[$];
+    real   worst;
+    string reason;
+    foreach (names[i]) begin
+      received.push_back(real'(bytes[i]) / real'(quanta[i]));
+      bound.push_back(real'(quanta[i] + 5 * MAX_LENGTH) / real'(quanta[i]));
+      $display("%s %0d: %0d bytes, quantum %0d, %.1f quanta, bound %.1f", kind, names[i], bytes[i], quanta[i], received[i], bound[i]);
+    end
+    worst = 0.0;
+    reason = "";
+    foreach (names[i]) begin
+      foreach (names[j]) begin
+        if (received[i] - received[j] - bound[i] - bound[j] > worst) begin
+          worst = received[i] - received[j] - bound[i] - bound[j];
+          reason = $sformatf("%s %0d received %.1f quanta, %s %0d %.1f, apart by more than %.1f",
+                             kind, names[i], received[i], kind, names[j], received[j], bound[i] + bound[j]);
+        end
+      end
+    end
+    return reason;
+  endfunction
+
+  function automatic string judge_backlog();
+    string reason;
+    reason = "";
+    foreach (watched[i]) begin
+      $display("bearer %0d: at least %0d descriptors held while measured", watched[i], lowest_held[watched[i]]);
+      if (lowest_held[watched[i]] < BACKLOG_FLOOR && reason == "")
+        reason = $sformatf("bearer %0d fell to %0d held descriptors, so it was not kept backlogged", watched[i], lowest_held[watched[i]]);
+    end
+    return reason;
+  endfunction
+
+  function automatic string judge_rate();
+    longint picks;
+    real    rate;
+    picks = 0;
+    foreach (window_picks[c]) picks += window_picks[c];
+    rate = real'(picks) / real'(window_cycles);
+    $display("RLC: %0d descriptors in %0d cycles, %.3f a cycle, %0d idle cycles with rlc_ready high", picks, window_cycles, rate, window_idle);
+    if (rate < RATE_FLOOR)
+      return $sformatf("%.3f descriptors a cycle with every granted cell backlogged, %0d idle cycles", rate, window_idle);
+    return "";
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Bearers of one slice
+  // --------------------------------------------------------------------------
+
+  task automatic run_bearers();
+    int     bearers[$] = '{8, 23, 40};
+    int     quanta[$] = '{1000, 2048, 3000};
+    longint bytes[$];
+    string  reason;
+    string  backlog;
+    string  rate;
+
+    foreach (bearers[i]) begin
+      configure_bearer(bearers[i], 1, 0);
+      bearer_quantum(bearers[i], quanta[i]);
+      keep_backlog(bearers[i], 64, 40, 1500);
+    end
+    configure_bearer(100, 6, 0);
+    configure_bearer(117, 6, 0);
+    keep_backlog(100, 64, 1000, 1000);
+    keep_backlog(117, 64, 1000, 1000);
+    wait_filled();
+
+    grant_target[1] = 30000000;
+    grant_target[6] = 30000000;
+    wait (delivered[8] + delivered[23] + delivered[40] > 0);
+    repeat (16) @(negedge clk_core);
+    open_window();
+    wait (window_picks[1] >= 3000);
+    close_window();
+
+    foreach (bearers[i]) bytes.push_back(window_bytes[bearers[i]]);
+    $display("cell 1: %0d descriptors, cell 6: %0d descriptors", window_picks[1], window_picks[6]);
+    reason = judge_quanta("bearer", bearers, bytes, quanta);
+    backlog = judge_backlog();
+    rate = judge_rate();
+    if (reason == "") reason = backlog;
+    if (reason == "") reason = rate;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slices of one cell
+  // --------------------------------------------------------------------------
+
+  task automatic run_slices();
+    int     slices[$] = '{0, 1};
+    int     quanta[$] = '{4000, 40000};
+    longint bytes[$];
+    string  reason;
+    string  backlog;
+    string  rate;
+
+    write_ok(slice_quantum_address(2, 0), 4000);
+    write_ok(slice_quantum_address(2, 1), 40000);
+    foreach (slices[s]) begin
+      for (int k = 0; k < 2; k++) begin
+        int bearer;
+        bearer = (s == 0 ? 10 : 20) + k;
+        configure_bearer(bearer, 2, s);
+        bearer_quantum(bearer, 32767);
+        queue_descriptors(bearer, 320, 8000);
+        watch(bearer);
+      end
+    end
+    configure_bearer(40, 5, 0);
+    configure_bearer(41, 5, 0);
+    keep_backlog(40, 64, 100, 100);
+    keep_backlog(41, 64, 100, 100);
+    wait_filled();
+
+    grant_target[2] = 30000000;
+    grant_target[5] = 30000000;
+    wait (delivered[10] + delivered[11] + delivered[20] + delivered[21] > 0);
+    repeat (16) @(negedge clk_core);
+    open_window();
+    wait (window_picks[2] >= 600);
+    close_window();
+
+    bytes.push_back(window_bytes[10] + window_bytes[11]);
+    bytes.push_back(window_bytes[20] + window_bytes[21]);
+    $display("cell 2: %0d descriptors, cell 5: %0d descriptors", window_picks[2], window_picks[5]);
+    reason = judge_quanta("slice", slices, bytes, quanta);
+    backlog = judge_backlog();
+    rate = judge_rate();
+    if (reason == "") reason = backlog;
+    if (reason == "") reason = rate;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stale bearer on another cell's list
+  // --------------------------------------------------------------------------
+
+  function automatic real cell_rate(int cell_index);
+    return real'(window_picks[cell_index]) / real'(window_cycles);
+  endfunction
+
+  task automatic run_stale();
+    int     third;
+    real    opening;
+    real    worst;
+    string  reason;
+    string  backlog;
+
+    if (!$value$plusargs("third=%d", third)) third = 0;
+    for (int bearer = 100; bearer <= 399; bearer++) configure_bearer(bearer, 2, 0);
+    for (int bearer = 100; bearer <= 399; bearer++) queue_descriptors(bearer, 1, 500);
+    configure_bearer(8, 3, 0);
+    configure_bearer(23, 3, 0);
+    keep_backlog(8, 40, 1000, 1000);
+    keep_backlog(23, 40, 1000, 1000);
+    if (third) begin
+      configure_bearer(40, 3, 0);
+      keep_backlog(40, 40, 1000, 1000);
+    end
+    wait_filled();
+
+    grant_target[3] = 30000000;
+    grant_target[4] = 1000000;
+    wait (delivered[8] + delivered[23] > 0);
+    repeat (300) @(negedge clk_core);
+    open_window();
+    repeat (500) @(negedge clk_core);
+    close_window();
+    opening = cell_rate(3);
+    $display("cell 3 before the write: %0d descriptors in %0d cycles, %.3f a cycle", window_picks[3], window_cycles, opening);
+    reason = "";
+    if (opening < RATE_FLOOR) reason = $sformatf("cell 3 delivered %.3f descriptors a cycle before the write", opening);
+
+    // The picks lost depend on the cycle in which the write lands against the
+    // rotations of cell 3's list, so bearers 399 to 396 are moved in turn, each
+    // write a few cycles later in that pattern. A window ends when its bearer is
+    // served on the new cell, or after STALE_WINDOW cycles.
+    worst = 1.0;
+    for (int move = 0; move < STALE_MOVES; move++) begin
+      int bearer;
+      bearer = 399 - move;
+      repeat (3 * move) @(negedge clk_core);
+      configure_bearer(bearer, 4, 0);
+      open_window();
+      while (window_cycles < STALE_WINDOW && delivered[bearer] == 0) @(negedge clk_core);
+      close_window();
+      $display("cell 3 while bearer %0d is stale: %0d descriptors in %0d cycles, %.3f a cycle, %0d idle cycles, bearer %0d %s",
+               bearer, window_picks[3], window_cycles, cell_rate(3), window_idle, bearer,
+               delivered[bearer] > 0 ? "served on cell 4" : "not yet served on cell 4");
+      if (cell_rate(3) < worst) begin
+        worst = cell_rate(3);
+        if (worst < RATE_FLOOR)
+          reason = $sformatf("cell 3 delivered %.3f descriptors a cycle over %0d cycles with bearer %0d stale, below %.2f",
+                             worst, window_cycles, bearer, RATE_FLOOR);
+      end
+
+      open_window();
+      repeat (300) @(negedge clk_core);
+      close_window();
+      $display("cell 3 in the 300 cycles after: %.3f a cycle", cell_rate(3));
+    end
+
+    backlog = judge_backlog();
+    if (reason == "") reason = backlog;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    void'($value$plusargs("case=%s", case_name));
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_streams(seed);
+    start_block();
+    case (case_name)
+      "bearers": run_bearers();
+      "slices":  run_slices();
+      "stale":   run_stale();
+      default:   finish("unknown case");
+    endcase
+  end
+
+endmodule
