@@ -32,6 +32,8 @@ include lp/lp.mk
 include lp/lp_checks.mk
 include lp/lp_unit.mk
 include r950/r950.mk
+include tests/bench/bench.mk
+include tests/bench/ahb_reset.mk
 
 .PHONY: test bench ci-bench signoff lock
 
@@ -59,7 +61,8 @@ ci-bench: remap-design lp-design r950-design
 	    test $$bench_status -eq 0 -a $$remap_status -eq 0 -a $$lp_status -eq 0 -a $$r950_status -eq 0
 	$(MAKE) remap-unit remap-regrant remap-regrant-bad
 
-test: ci-bench ci-flow checks check-lp-frame-bad lp-gate-unit lp-gate-unit-bad r950-gate-unit
+test: ci-bench ci-flow checks check-lp-frame-bad lp-gate-unit lp-gate-unit-bad r950-gate-unit \
+      own-bench own-bench-bad ahb-reset ahb-reset-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
