@@ -27,7 +27,9 @@ Q17 belong to the 950 MHz revision (Corridor-TM Specification, section
 interface and the planned changes (no RTL change, the clock plan with its
 macro targets, the Vt plan, power and drop), and worked the dequeue loop at
 1052.6 ps, the macro clock arrivals and their hold cost at FF, the need for
-RTL changes, and scan at 100 MHz. These reviews
+RTL changes, and scan at 100 MHz. Rows F1 to F4 are faults of the RTL of
+every revision found after Release 1.3, each with the input that shows it,
+mended in Release 1.4. These reviews
 ran no tool, so their figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
@@ -763,6 +765,57 @@ protocol model targets (section 2).
      - Run 17: sign-off ``ir``
      - closed
 
+   * - F1
+     - Cell 1 holds bearers 8, 23 and 40 (quanta 1,000, 2,048 and 3,000,
+       lengths 40 to 1,500 bytes), cell 6 two more, both cells in credit.
+       Over 3,000 descriptors the bearers got 591, 350 and 335 of their
+       quanta. A pass decided before its bearer's rotation, or a fill
+       pick behind the front, ended another turn and added a quantum
+       without a rotation, and a turn that started in debt still took a
+       descriptor.
+     - high
+     - Every quantum is paired with one turn: an unrotated turn end and
+       each extra quantum that dequeue credits to a deficit left at or
+       below zero make the bearer owe a turn, and a bearer that owes one
+       is passed over at the front by a pop that takes no pick
+       (specification 6.2, 5.3).
+     - ``make own-bench`` (bearers case, design and remap revision),
+       ``own-bench-bad`` fails on the released scheduler
+     - closed
+   * - F2
+     - Cell 2's slice 0 (quantum 4,000) and slice 1 (40,000) with 8,000-byte
+       descriptors got 200 and 100 of their quanta. The turn slice's head
+       was picked whatever its deficit, which was tested only from the
+       cycle after the turn started, and the debt sat at the 18-bit floor.
+     - high
+     - The quantum is added in the cycle in which the slice takes the
+       turn, and the primary pick needs the turn slice's deficit above
+       zero (specification 6.2).
+     - ``make own-bench`` (slices case), ``own-bench-bad``
+     - closed
+   * - F3
+     - While bearer 399 was stale on a cell without credit, cell 3 with two
+       backlogged bearers delivered 0.887 descriptors a cycle (0.843 with
+       three). A refilled second was withheld for a cycle on every list
+       after every removal while any bearer was stale.
+     - medium
+     - The second is withheld only when it moved up from behind a removed
+       head on a list flagged as one that may hold a stale bearer
+       (specification 6.4).
+     - ``make own-bench`` (stale case with two and three bearers, four
+       writes at shifted cycles), ``own-bench-bad``
+     - closed
+   * - F4
+     - A word read of ``TICK_DIVIDER`` whose data phase was open at the edge
+       at which the fabric domain entered reset ended with OKAY and data 0,
+       and a write at R2 or R3 ended with OKAY but was never performed.
+     - high
+     - Such a data phase ends with the two-cycle ERROR (specification 9.2,
+       interface 6.2 and 6.3).
+     - ``make ahb-reset`` (72 cases), ``ahb-reset-bad``, ``test=resets``
+       with the locked checker
+     - closed
+
 2 Covers
 ========
 
@@ -813,5 +866,12 @@ Cover                                           Result
                                                 SS (Run 17)
 ``make r950-macro-clocks-bad``                  fails on targets moved by 25 ps, as it
                                                 must
+``make own-bench``                              the bearers, slices and stale cases pass
+                                                on the design and the remap revision
+``make own-bench-bad``                          every case fails on the released
+                                                scheduler and dequeue, as it must
+``make ahb-reset``                              72 cases pass
+``make ahb-reset-bad``                          9 of 72 cases fail on the released
+                                                slave, as they must
 Store unit test, bearer-table unit test         pass
 ==============================================  ==========================================

@@ -408,7 +408,9 @@ working.
      - unaffected
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - core accesses end with ERROR until ``CORE_STATUS`` reads 1
-     - high and OKAY while idle, an address phase in reset ends with ERROR
+     - a data phase open at the edge at which the fabric domain enters reset
+       ends with the two-cycle ERROR from that edge, an address phase in
+       reset ends with ERROR, and the slave is high and OKAY while idle
    * - ``ahb_hrdata``
      - unaffected
      - 0 after the reset
@@ -430,10 +432,14 @@ core reset completes with OKAY once ``CORE_STATUS`` reads 1.
 An access in flight when the core domain is reset ends with the two-cycle
 ERROR, unless the core had already answered it. Its effect, if any, is undone
 by the reset, because the reset returns the core registers to their reset
-values. An access in flight when the fabric domain is reset is abandoned, and
-the master sees no response for it. The core still completes it if it had taken
-the request, so an abandoned write may or may not take effect. An abandoned
-write that takes effect writes whatever was on ``ahb_hwdata`` in the cycle in
-which the slave loaded it, normally its first data-phase cycle, and that data
-is undefined when the master was already in reset then. The first core access
-after the fabric reset waits until the core has finished the abandoned one.
+values. An access whose data phase is still open when the fabric domain enters
+reset is abandoned, and it ends with the two-cycle ERROR from that edge. The
+core still completes it if it had taken the request, so an abandoned access may
+or may not take effect. An address phase at that edge, or while the domain is
+in reset, ends with the two-cycle ERROR and no access. One at the edge at which
+the domain runs again is served as usual (Corridor-TM Specification, section
+9.2). An abandoned write that takes effect writes whatever was on
+``ahb_hwdata`` in the cycle in which the slave loaded it, normally its first
+data-phase cycle, and that data is undefined when the master was already in
+reset then. The first core access after the fabric reset waits until the core
+has finished the abandoned one.

@@ -398,8 +398,11 @@ sees the true head.
 The bearer deficit is kept by dequeue. In stage 2 the bearer's turn ends
 (``charge_turn_end``) when its deficit is no more than the descriptor's length.
 In stage 3 the length is subtracted, and at a turn end the bearer quantum is
-added, with the result limited below at -32,768. When the pass leaves the
-bearer empty, its deficit is set to its quantum.
+added. A result at or below zero is credited with up to three quanta more, one
+at a time until it is above zero, and the number credited goes to the scheduler
+as the turns that the bearer owes (``charge_owed``, section 6.2). The result is
+limited below at -32,768. When the pass leaves the bearer empty, its deficit is
+set to its quantum.
 
 5.4 Empty bearers
 -----------------
@@ -484,7 +487,8 @@ Cell credit   8 x 26 bits              signed byte credit
 Slice state   8 x ``SLICES_PER_CELL``  active-list head, second and tail, list flags, slice deficit
                                        (18 bits), slice quantum (16 bits)
 Bearer lists  512 entries              next-bearer pointer, on-list flag, non-empty flag, stale
-                                       flag, copy of the enable, cell and slice
+                                       flag, owed turns (3 bits), copy of the enable, cell and
+                                       slice
 ============  =======================  ============================================================
 
 6.2 Policy
@@ -504,11 +508,31 @@ Within a cell, slices are served by deficit round-robin. At the start of its
 turn a slice's deficit is increased by its ``SLICE_QUANTUM``, each charge
 subtracts the length, and the turn passes to the next non-empty slice when the
 deficit is zero or below. A negative deficit is carried into the next turn, and
-a positive one is dropped when the turn ends.
+a positive one is dropped when the turn ends. The quantum is added in the cycle
+in which the slice takes the turn. A slice whose deficit is still zero or below
+then takes no pick, and the turn passes on in the next cycle.
 
-Within a slice, the bearer at the front of the active list is picked. Its turn
-ends with ``charge_turn_end`` (section 5.3), and it then moves behind the other
-bearers of its slice.
+Within a slice, bearers are served by deficit round-robin too. The bearer at
+the front of the active list is picked. A charge that leaves its deficit at or
+below zero ends its turn with ``charge_turn_end`` (section 5.3), adds its
+``BEARER_QUANTUM`` for the next turn and moves it behind the other bearers of
+its slice. Each quantum added is paired with one turn:
+
+* a turn end whose rotation is dropped, or finds the bearer no longer at the
+  front, leaves the bearer owing a turn. Such turn ends come from passes
+  decided before the rotation of an earlier turn end and from fill picks of a
+  bearer behind the front;
+* a charge that leaves the deficit at or below zero after the turn end's
+  quantum credits up to three quanta more at once, and the bearer owes a turn
+  for each;
+* a bearer that owes a turn is passed over when it next reaches the front. A
+  pop rotates it behind the others and pays one owed turn back, which takes no
+  pick. Until then it is offered only as the last fill.
+
+A bearer owes at most seven turns. One that leaves its list owes none, since
+its deficit starts again from its quantum. With each quantum at least a quarter
+of the bearer's longest descriptor, its deficit is above zero at the start of
+each of its turns, so a bearer in debt gets no descriptor in its turn.
 
 A charge leaves dequeue stage 2 three cycles after its decision and reaches the
 credit and the slice deficit one cycle later. A bearer's turn end is registered
@@ -559,8 +583,15 @@ no list. It keeps accepting and holding descriptors and is still swept by its
 timer, so no configuration loses or leaks an entry. A later write that enables
 it lists it at once if it holds descriptors. The non-empty flag is not changed
 by any of this, and a write that leaves a listed bearer enabled with the same
-cell and slice has no effect. While any bearer is stale, a bearer that moves up
-to second place on a list is offered as a fill one cycle later.
+cell and slice has no effect.
+
+A list is flagged when a write marks a bearer stale on it, and the flags are
+cleared together in the cycle after the last stale bearer has left. A bearer
+that moves up to second place from behind a removed head, on a flagged list, is
+offered as a fill one cycle later, since its stale flag is looked up then. On a
+list that is not flagged, and for the rotated head that becomes second on a
+list of two or a bearer appended as second, the stale flag is known and the
+bearer is offered at once.
 
 How a stale bearer that is behind other bearers reaches the front differs
 between the revisions, as the two following sections give. Everything else in
@@ -571,7 +602,7 @@ this section holds for every revision.
 
 In the base (815 MHz) and ECO (850 MHz) revisions, a stale bearer that is
 behind other bearers on its old list moves only when the bearers ahead of it
-are served or leave. On the list of a cell without credit, it therefore waits
+are served, passed over or leave. On the list of a cell without credit, it therefore waits
 until that cell gets credit and the bearers ahead of it have been served or
 have left. When software takes a cell out of service and remaps its bearers,
 every remapped bearer that is not at the front stays on the dead cell's list
@@ -586,12 +617,10 @@ list that may hold a stale bearer, until the stale bearers have left. The
 low-power revision has the remap revision's function (section 12.4), and this
 section holds for it unchanged.
 
-* A list is flagged when a write marks a bearer stale on it. The flags are
-  cleared together in the cycle after the last stale bearer has left, so a
-  list that held a stale bearer stays flagged while any bearer is stale. A
-  write to a bearer that is already stale flags the list of that bearer's
-  previous mapping, which may not be the list it stands on. Such a list is
-  only rotated for longer than it needs.
+* Lists are flagged as in section 6.4, so a list that held a stale bearer
+  stays flagged while any bearer is stale. A write to a bearer that is already
+  stale flags the list of that bearer's previous mapping, which may not be the
+  list it stands on. Such a list is only rotated for longer than it needs.
 * A flagged list of two or more bearers asks for a pop at every chance,
   whatever its head. The pop rotates a head that is not stale to the tail of
   the same list (a head without descriptors leaves, as on any pop), and a
@@ -668,7 +697,7 @@ Two or more cells eligible          each eligible cell gets an equal number of p
                                     is pending (section 6.2), and no pick is blocked by the two-cycle
                                     rule
 Bearers of one slice (a)            bytes of each backlogged bearer in proportion to its quantum, within
-                                    one quantum and five maximum-length descriptors per bearer
+                                    one quantum and five maximum-length descriptors per bearer (b)
 Slices of one cell (a)              bytes of each backlogged slice in proportion to its
                                     ``SLICE_QUANTUM``, within one quantum and five maximum-length
                                     descriptors
@@ -680,6 +709,9 @@ Bytes of a cell over an interval    at most its credit at the start, plus its gr
 ==================================  ====================================================================
 
 (a) With two or more cells eligible throughout.
+
+(b) With each ``BEARER_QUANTUM`` at least a quarter of the bearer's longest
+descriptor. A quantum of 4,096 or more serves every length.
 
 The credit bound follows from the decision cycle, the three dequeue stages and
 the scheduler's input register. Five picks of one cell can be decided on a
@@ -930,14 +962,29 @@ Core registers      ``TICK_DIVIDER``, ``SLICE_QUANTUM`` and every     unchanged
 PDCP, RLC, discard  ``pdcp_ready`` low until ``init_done``,           unaffected
                     ``rlc_valid`` and ``discard_valid`` low
 MAC grant           grants while in reset are lost                    unaffected
-AHB access          ERROR while in reset or initializing, an access   abandoned, and the core side still completes
-                    in flight ends with ERROR, or OKAY if the core    it if it had taken the request
-                    acknowledged it before the reset
+AHB access          ERROR while in reset or initializing, an access   ERROR for an access whose data phase is open
+                    in flight ends with ERROR, or OKAY if the core    when the domain enters reset, and the core
+                    acknowledged it before the reset                  side still completes it if it had taken the
+                                                                      request
 ==================  ================================================  =============================================
 
 Resets of the two domains may start and end in any order and at any cycle of a
 configuration transfer. The handshake returns to idle, and no access is done
-twice or lost without an ERROR response.
+twice or lost without an ERROR response. Around a fabric reset, the slave
+answers an address phase as the following table gives, with the edges counted
+as in the Corridor-TM Interface document, section 6.1. ERROR there means that
+the access may or may not have taken effect.
+
+================================================  ==========================================
+Address phase                                     Response
+================================================  ==========================================
+before the edge at which the domain enters        as usual if its data phase ends before that
+reset                                             edge, else the two-cycle ERROR from that edge
+at the edge at which the domain enters reset,     two-cycle ERROR, no access
+or at any later edge while it is in reset
+at the edge at which the domain runs again, or    as usual
+later
+================================================  ==========================================
 
 9.3 Minimum reset lengths
 -------------------------
