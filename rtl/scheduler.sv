@@ -929,16 +929,43 @@ module scheduler
     skip_done    = plan_match & plan_skip;
   end
 
+  // Two updates a cycle, each a read-modify-write of one bearer's count: the
+  // charge's bearer and the plan's bearer. When both are one bearer, both
+  // write the combined count.
+  logic [2:0] charge_count;
+  logic [2:0] plan_count;
+  logic       charge_update;
+  logic       plan_update;
+
+  function automatic logic [2:0] owed_limit(input logic signed [4:0] count);
+    if (count < 0) return 3'd0;
+    if (count > 7) return 3'd7;
+    return count[2:0];
+  endfunction
+
+  always_comb begin
+    automatic logic signed [4:0] charge_delta = 5'(charge_owed) + 5'(owe_dropped);
+    automatic logic signed [4:0] plan_delta   = 5'(owe_rotation) - 5'(skip_done);
+    automatic logic              same         = rotation_bearer == plan_bearer;
+    automatic logic signed [4:0] combined;
+    charge_update = (charge_delta != 0) | (same & (owe_rotation | skip_done | leave));
+    plan_update   = owe_rotation | skip_done | leave;
+    combined      = 5'(owed_turns[rotation_bearer]) + charge_delta + (same ? plan_delta : 5'sd0);
+    if (same && leave) charge_count = '0;
+    else charge_count = owed_limit(combined);
+    if (leave) plan_count = '0;
+    else if (same) plan_count = charge_count;
+    else plan_count = owed_limit(5'(owed_turns[plan_bearer]) + plan_delta);
+  end
+
   always_ff @(posedge clk) begin
     for (int bearer = 0; bearer < BEARERS; bearer++) begin
-      automatic logic [3:0] total = 4'(owed_turns[bearer]);
-      if (int'(rotation_bearer) == bearer) total = total + 4'(charge_owed) + 4'(owe_dropped);
-      if (owe_rotation && int'(plan_bearer) == bearer) total = total + 4'd1;
-      if (skip_done && int'(plan_bearer) == bearer && total != '0) total = total - 4'd1;
-      if (reset || (leave && int'(plan_bearer) == bearer)) begin
+      if (reset) begin
         owed_turns[bearer] <= '0;
-      end else begin
-        owed_turns[bearer] <= (total > 4'd7) ? 3'd7 : total[2:0];
+      end else if (plan_update && int'(plan_bearer) == bearer) begin
+        owed_turns[bearer] <= plan_count;
+      end else if (charge_update && int'(rotation_bearer) == bearer) begin
+        owed_turns[bearer] <= charge_count;
       end
     end
   end
