@@ -50,586 +50,659 @@ reason = "functional ECO of the routed 850 MHz database: the scheduler's backgro
 except = [
     "u_scheduler.any_stale_q$_DFF_P_",
     "u_scheduler.candidate_rotate$_DFF_P_",
-    "u_scheduler.stale_list[0]$_DFF_P_",
-    "u_scheduler.stale_list[10]$_DFF_P_",
-    "u_scheduler.stale_list[11]$_DFF_P_",
-    "u_scheduler.stale_list[12]$_DFF_P_",
-    "u_scheduler.stale_list[13]$_DFF_P_",
-    "u_scheduler.stale_list[14]$_DFF_P_",
-    "u_scheduler.stale_list[15]$_DFF_P_",
-    "u_scheduler.stale_list[16]$_DFF_P_",
-    "u_scheduler.stale_list[17]$_DFF_P_",
-    "u_scheduler.stale_list[18]$_DFF_P_",
-    "u_scheduler.stale_list[19]$_DFF_P_",
-    "u_scheduler.stale_list[1]$_DFF_P_",
-    "u_scheduler.stale_list[20]$_DFF_P_",
-    "u_scheduler.stale_list[21]$_DFF_P_",
-    "u_scheduler.stale_list[22]$_DFF_P_",
-    "u_scheduler.stale_list[23]$_DFF_P_",
-    "u_scheduler.stale_list[24]$_DFF_P_",
-    "u_scheduler.stale_list[25]$_DFF_P_",
-    "u_scheduler.stale_list[26]$_DFF_P_",
-    "u_scheduler.stale_list[27]$_DFF_P_",
-    "u_scheduler.stale_list[28]$_DFF_P_",
-    "u_scheduler.stale_list[29]$_DFF_P_",
-    "u_scheduler.stale_list[2]$_DFF_P_",
-    "u_scheduler.stale_list[30]$_DFF_P_",
-    "u_scheduler.stale_list[31]$_DFF_P_",
-    "u_scheduler.stale_list[3]$_DFF_P_",
-    "u_scheduler.stale_list[4]$_DFF_P_",
-    "u_scheduler.stale_list[5]$_DFF_P_",
-    "u_scheduler.stale_list[6]$_DFF_P_",
-    "u_scheduler.stale_list[7]$_DFF_P_",
-    "u_scheduler.stale_list[8]$_DFF_P_",
-    "u_scheduler.stale_list[9]$_DFF_P_",
-    "_072038_",
-    "_072039_",
-    "_072040_",
-    "_072041_",
-    "_072042_",
-    "_072043_",
-    "_072044_",
-    "_072045_",
-    "_072046_",
-    "_072047_",
-    "_072048_",
-    "_072049_",
-    "_072050_",
-    "_072051_",
-    "_072052_",
-    "_072053_",
-    "_072054_",
-    "_072055_",
-    "_072060_",
-    "_072061_",
-    "_072062_",
-    "_072063_",
-    "_072064_",
-    "_072065_",
-    "_072066_",
-    "_072067_",
-    "_072068_",
-    "_072069_",
-    "_072070_",
-    "_072071_",
-    "_072072_",
-    "_072073_",
-    "_072074_",
-    "_072075_",
-    "_072076_",
-    "_072077_",
-    "_077104_",
-    "_077180_",
-    "_077189_",
-    "_077190_",
-    "_077630_",
-    "_077631_",
-    "_077632_",
-    "_077633_",
-    "_077634_",
-    "_077635_",
-    "_077636_",
-    "_077637_",
-    "_077638_",
-    "_077639_",
-    "_077640_",
-    "_077641_",
-    "_077642_",
-    "_077643_",
-    "_077644_",
-    "_077999_",
-    "_078004_",
-    "_078023_",
-    "_078024_",
-    "_078025_",
-    "_078028_",
-    "_078029_",
-    "_078030_",
-    "_078032_",
-    "_078034_",
-    "_078035_",
-    "_078042_",
-    "_078043_",
-    "_078046_",
-    "_078443_",
-    "_078550_",
-    "_078551_",
-    "_078553_",
-    "_078554_",
-    "_078556_",
-    "_078557_",
-    "_078558_",
-    "_078560_",
-    "_078561_",
-    "_078562_",
-    "_079028_",
-    "_079029_",
-    "_079030_",
-    "_079031_",
-    "_079234_",
-    "_079235_",
-    "_079648_",
-    "_079649_",
-    "_079672_",
-    "_079673_",
-    "_085615_",
-    "_085924_",
-    "_086198_",
-    "_086199_",
-    "_086200_",
-    "_086201_",
-    "_086202_",
-    "_086203_",
-    "_086204_",
-    "_086205_",
-    "_086206_",
-    "_086207_",
-    "_086208_",
-    "_086209_",
-    "_086210_",
-    "_086211_",
-    "_086228_",
-    "_086229_",
-    "_086230_",
-    "_086231_",
-    "_086232_",
-    "_086233_",
-    "_086234_",
-    "_086235_",
-    "_086236_",
-    "_086237_",
-    "_086238_",
-    "_086239_",
-    "_086240_",
-    "_086241_",
-    "_086242_",
-    "_086243_",
-    "_086244_",
-    "_086245_",
-    "_086246_",
-    "_086278_",
-    "_086279_",
-    "_086280_",
-    "_086281_",
-    "_086632_",
-    "_086633_",
-    "_086634_",
-    "_086640_",
-    "_086641_",
-    "_086666_",
-    "_086667_",
-    "_086668_",
-    "_086669_",
-    "_086670_",
-    "_086671_",
-    "_086672_",
-    "_086673_",
-    "_086676_",
-    "_086713_",
-    "_086714_",
-    "_086715_",
-    "_086716_",
-    "_086717_",
-    "_086718_",
-    "_086719_",
-    "_086720_",
-    "_086721_",
-    "_086722_",
-    "_086723_",
-    "_086724_",
-    "_086725_",
-    "_086726_",
-    "_086727_",
-    "_086728_",
-    "_086729_",
-    "_086730_",
-    "_086731_",
-    "_086732_",
-    "_086733_",
-    "_086734_",
-    "_086735_",
-    "_086736_",
-    "_086737_",
-    "_086738_",
-    "_086739_",
-    "_086870_",
-    "_086872_",
-    "_086873_",
-    "_086874_",
-    "_086875_",
-    "_086876_",
-    "_087148_",
-    "_087149_",
-    "_087150_",
-    "_087153_",
-    "_087154_",
-    "_087155_",
-    "_087156_",
-    "_087157_",
-    "_087158_",
-    "_087159_",
-    "_092498_",
-    "_092499_",
-    "_093675_",
-    "_094008_",
-    "_094010_",
-    "_094011_",
-    "_094036_",
-    "_094037_",
-    "_094038_",
-    "_094039_",
-    "_094040_",
-    "_094041_",
-    "_094042_",
-    "_094043_",
-    "_094044_",
-    "_094045_",
-    "_094046_",
-    "_094047_",
-    "_094048_",
-    "_094049_",
-    "_094050_",
-    "_094051_",
-    "_094052_",
-    "_094053_",
-    "_094054_",
-    "_094055_",
-    "_094056_",
-    "_094057_",
-    "_094058_",
-    "_094059_",
-    "_094060_",
-    "_094061_",
-    "_094062_",
-    "_094063_",
-    "_094064_",
-    "_094065_",
-    "_094066_",
-    "_094067_",
-    "_094068_",
-    "_094069_",
-    "_094070_",
-    "_094071_",
-    "_094072_",
-    "_094073_",
-    "_094074_",
-    "_094075_",
-    "_094076_",
-    "_094077_",
-    "_094078_",
-    "_094079_",
-    "_094080_",
-    "_094137_",
-    "_100362_",
-    "_100363_",
-    "_100364_",
-    "_100367_",
-    "_100368_",
-    "_100369_",
-    "_100370_",
-    "_100371_",
-    "_100372_",
-    "_100373_",
-    "_100374_",
-    "_100375_",
-    "_100376_",
-    "_100377_",
-    "_100378_",
-    "_100379_",
-    "_100380_",
-    "_100381_",
-    "_100382_",
-    "_100383_",
-    "_100384_",
-    "_100385_",
-    "_100386_",
-    "_100387_",
-    "_100388_",
-    "_100389_",
-    "_100390_",
-    "_100391_",
-    "_100392_",
-    "_100393_",
-    "_100394_",
-    "_100395_",
-    "_100396_",
-    "_100397_",
-    "_100398_",
-    "_100399_",
-    "_100400_",
-    "_100401_",
-    "_100402_",
-    "_100403_",
-    "_100404_",
-    "_100405_",
-    "_100406_",
-    "_100407_",
-    "_100408_",
-    "_100409_",
-    "_100410_",
-    "_100411_",
-    "_100412_",
-    "_100413_",
-    "_100414_",
-    "_100415_",
-    "_100416_",
-    "_100417_",
-    "_100418_",
-    "_100419_",
-    "_100420_",
-    "_100421_",
-    "_100422_",
-    "_100423_",
-    "_100424_",
-    "_100425_",
-    "_100426_",
-    "_100427_",
-    "_100428_",
-    "_100429_",
-    "_100430_",
-    "_100431_",
-    "_100432_",
-    "_100433_",
-    "_100434_",
-    "_100435_",
-    "_100436_",
-    "_100437_",
-    "_100438_",
-    "_100439_",
-    "_100440_",
-    "_100441_",
-    "_100442_",
-    "_100443_",
-    "_100444_",
-    "_100445_",
-    "_100446_",
-    "_100447_",
-    "_100448_",
-    "_100449_",
-    "_100450_",
-    "_100451_",
-    "_100452_",
-    "_100453_",
-    "_100454_",
-    "_100455_",
-    "_100456_",
-    "_100457_",
-    "_100458_",
-    "_100459_",
-    "_100460_",
-    "_100461_",
-    "_100462_",
-    "_100463_",
-    "_100464_",
-    "_100465_",
-    "_100466_",
-    "_100467_",
-    "_100468_",
-    "_100469_",
-    "_100470_",
-    "_100471_",
-    "_100472_",
-    "_100473_",
-    "_100474_",
-    "_100475_",
-    "_100476_",
-    "_100509_",
-    "_100510_",
-    "_100511_",
-    "_100512_",
-    "_100513_",
-    "_100514_",
-    "_100515_",
-    "_100516_",
-    "_100517_",
-    "_100518_",
-    "_100519_",
-    "_100520_",
-    "_100521_",
-    "_100522_",
-    "_100523_",
-    "_100524_",
-    "_100525_",
-    "_100526_",
-    "_100527_",
-    "_100528_",
-    "_100529_",
-    "_100530_",
-    "_100531_",
-    "_100532_",
-    "_100533_",
-    "_100534_",
-    "_100535_",
-    "_100536_",
-    "_100537_",
-    "_100538_",
-    "_100539_",
-    "_100540_",
-    "_100541_",
-    "_100542_",
-    "_100543_",
-    "_100544_",
-    "_100545_",
-    "_100546_",
-    "_100547_",
-    "_100548_",
-    "_100549_",
-    "_100550_",
-    "_100551_",
-    "_100552_",
-    "_100553_",
-    "_100554_",
-    "_100555_",
-    "_100556_",
-    "_100557_",
-    "_100558_",
-    "_100559_",
-    "_100560_",
-    "_100561_",
-    "_100562_",
-    "_100563_",
-    "_100564_",
-    "_100565_",
-    "_100566_",
-    "_100567_",
-    "_100568_",
-    "_100569_",
-    "_100570_",
-    "_100571_",
-    "_100572_",
-    "_100573_",
-    "_100574_",
-    "_100575_",
-    "_100576_",
-    "_100577_",
-    "_100578_",
-    "_100579_",
-    "_100580_",
-    "_100581_",
-    "_100582_",
-    "_100583_",
-    "_100584_",
-    "_100585_",
-    "_100586_",
-    "_100587_",
-    "_100588_",
-    "_100589_",
-    "_100590_",
-    "_100591_",
-    "_100592_",
-    "_100593_",
-    "_100594_",
-    "_100595_",
-    "_100596_",
-    "_100597_",
-    "_100598_",
-    "_100599_",
-    "_100600_",
-    "_100601_",
-    "_100602_",
-    "_100603_",
-    "_100604_",
-    "_100605_",
-    "_100606_",
-    "_100607_",
-    "_100608_",
-    "_100609_",
-    "_100610_",
-    "_100611_",
-    "_100612_",
-    "_100613_",
-    "_100614_",
-    "_100615_",
-    "_100616_",
-    "_100617_",
-    "_100618_",
-    "_100619_",
-    "_100620_",
-    "_100621_",
-    "_100622_",
-    "_100623_",
-    "_100624_",
-    "_100625_",
-    "_100626_",
-    "_100627_",
-    "_100628_",
-    "_100629_",
-    "_100630_",
-    "_100631_",
-    "_100632_",
-    "_100633_",
-    "_100634_",
-    "_100635_",
-    "_100636_",
-    "_100637_",
-    "_100638_",
-    "_100639_",
-    "_100640_",
-    "_100641_",
-    "_100642_",
-    "_100643_",
-    "_100644_",
-    "_100645_",
-    "_100646_",
-    "_100647_",
-    "_100648_",
-    "_100649_",
-    "_100650_",
-    "_100651_",
-    "_100652_",
-    "_100653_",
-    "_100654_",
-    "_100655_",
-    "_100656_",
-    "_100657_",
-    "_100658_",
-    "_100659_",
-    "_100660_",
-    "_100661_",
-    "_100662_",
-    "_100663_",
-    "_100664_",
-    "_100665_",
-    "_100666_",
-    "_100667_",
-    "_100668_",
-    "_100669_",
-    "_100670_",
-    "_100671_",
-    "_100672_",
-    "_100673_",
-    "_100674_",
-    "_100675_",
-    "_104514_",
-    "_104515_",
-    "_104516_",
-    "_104517_",
-    "_104518_",
-    "_104519_",
-    "_104520_",
-    "_104521_",
-    "_104522_",
-    "_104523_",
-    "_104524_",
-    "_104525_",
-    "_104526_",
-    "_104527_",
-    "_104528_",
-    "_104529_",
-    "_104534_",
-    "_104535_",
-    "_104536_",
-    "_104537_",
-    "_104538_",
-    "_104539_",
-    "load_slew12871",
-    "load_slew12874",
-    "rebuffer10715",
-    "rebuffer13393",
-    "rebuffer1455",
-    "rebuffer1554",
-    "rebuffer6181",
-    "rebuffer8880",
+    "_088781_",
+    "_089004_",
+    "_089005_",
+    "_089006_",
+    "_089007_",
+    "_089008_",
+    "_089009_",
+    "_089011_",
+    "_089012_",
+    "_089013_",
+    "_089014_",
+    "_089015_",
+    "_089016_",
+    "_089017_",
+    "_089056_",
+    "_089110_",
+    "_089113_",
+    "_089127_",
+    "_089128_",
+    "_089129_",
+    "_089130_",
+    "_089131_",
+    "_089132_",
+    "_089133_",
+    "_089136_",
+    "_089137_",
+    "_089138_",
+    "_089139_",
+    "_089140_",
+    "_089834_",
+    "_089835_",
+    "_089836_",
+    "_089837_",
+    "_089838_",
+    "_089839_",
+    "_089840_",
+    "_089841_",
+    "_089842_",
+    "_089843_",
+    "_089844_",
+    "_089845_",
+    "_089846_",
+    "_089847_",
+    "_089848_",
+    "_089849_",
+    "_089850_",
+    "_089851_",
+    "_089852_",
+    "_089853_",
+    "_089854_",
+    "_089855_",
+    "_089856_",
+    "_089857_",
+    "_089858_",
+    "_089859_",
+    "_089860_",
+    "_089861_",
+    "_089862_",
+    "_089863_",
+    "_089864_",
+    "_089865_",
+    "_089866_",
+    "_089867_",
+    "_089868_",
+    "_089869_",
+    "_089888_",
+    "_089889_",
+    "_089890_",
+    "_089904_",
+    "_089942_",
+    "_090010_",
+    "_090011_",
+    "_090038_",
+    "_090039_",
+    "_090040_",
+    "_090041_",
+    "_090042_",
+    "_090044_",
+    "_090045_",
+    "_090046_",
+    "_090047_",
+    "_090048_",
+    "_090234_",
+    "_090235_",
+    "_090236_",
+    "_090237_",
+    "_090238_",
+    "_090239_",
+    "_090240_",
+    "_095355_",
+    "_095356_",
+    "_095357_",
+    "_095358_",
+    "_095359_",
+    "_095360_",
+    "_095361_",
+    "_095362_",
+    "_095363_",
+    "_095364_",
+    "_095365_",
+    "_095366_",
+    "_095367_",
+    "_095368_",
+    "_095369_",
+    "_095370_",
+    "_095371_",
+    "_095372_",
+    "_095373_",
+    "_095374_",
+    "_095375_",
+    "_095376_",
+    "_095377_",
+    "_095378_",
+    "_095379_",
+    "_095380_",
+    "_095381_",
+    "_095382_",
+    "_095383_",
+    "_095384_",
+    "_095385_",
+    "_095386_",
+    "_095387_",
+    "_095388_",
+    "_095582_",
+    "_096053_",
+    "_096056_",
+    "_096057_",
+    "_096059_",
+    "_096060_",
+    "_096061_",
+    "_096064_",
+    "_096065_",
+    "_096066_",
+    "_096068_",
+    "_096069_",
+    "_096070_",
+    "_096071_",
+    "_096075_",
+    "_096076_",
+    "_096077_",
+    "_096079_",
+    "_096082_",
+    "_096083_",
+    "_096084_",
+    "_096087_",
+    "_096090_",
+    "_096091_",
+    "_096093_",
+    "_096096_",
+    "_096098_",
+    "_096100_",
+    "_096101_",
+    "_096102_",
+    "_096104_",
+    "_096105_",
+    "_096106_",
+    "_096108_",
+    "_096110_",
+    "_096112_",
+    "_096117_",
+    "_096118_",
+    "_096121_",
+    "_102971_",
+    "_102972_",
+    "_102973_",
+    "_102974_",
+    "_102975_",
+    "_102976_",
+    "_102977_",
+    "_102978_",
+    "_102979_",
+    "_102980_",
+    "_102981_",
+    "_102982_",
+    "_102983_",
+    "_102984_",
+    "_102985_",
+    "_102986_",
+    "_102987_",
+    "_102988_",
+    "_102989_",
+    "_102990_",
+    "_102991_",
+    "_102992_",
+    "_102993_",
+    "_102994_",
+    "_102995_",
+    "_102996_",
+    "_102997_",
+    "_102998_",
+    "_102999_",
+    "_103000_",
+    "_103001_",
+    "_103002_",
+    "_103003_",
+    "_103004_",
+    "_103005_",
+    "_103006_",
+    "_103007_",
+    "_103008_",
+    "_103009_",
+    "_103010_",
+    "_103011_",
+    "_103012_",
+    "_103013_",
+    "_103014_",
+    "_103015_",
+    "_103016_",
+    "_103017_",
+    "_103018_",
+    "_103019_",
+    "_103020_",
+    "_103021_",
+    "_103022_",
+    "_103023_",
+    "_103024_",
+    "_103025_",
+    "_103794_",
+    "_103795_",
+    "_103796_",
+    "_103797_",
+    "_103798_",
+    "_103799_",
+    "_103800_",
+    "_103801_",
+    "_103802_",
+    "_103803_",
+    "_103804_",
+    "_103805_",
+    "_103963_",
+    "_103964_",
+    "_103965_",
+    "_103966_",
+    "_109842_",
+    "_110226_",
+    "_110227_",
+    "_110228_",
+    "_110229_",
+    "_110230_",
+    "_110231_",
+    "_110232_",
+    "_110233_",
+    "_110234_",
+    "_110235_",
+    "_110236_",
+    "_110237_",
+    "_110238_",
+    "_110239_",
+    "_110240_",
+    "_110241_",
+    "_110242_",
+    "_110243_",
+    "_110244_",
+    "_110245_",
+    "_110246_",
+    "_110247_",
+    "_110248_",
+    "_110249_",
+    "_110250_",
+    "_110251_",
+    "_110252_",
+    "_110253_",
+    "_110254_",
+    "_110255_",
+    "_110256_",
+    "_110257_",
+    "_110258_",
+    "_110259_",
+    "_110260_",
+    "_110261_",
+    "_110262_",
+    "_110263_",
+    "_110264_",
+    "_110265_",
+    "_110266_",
+    "_110267_",
+    "_110268_",
+    "_110269_",
+    "_110270_",
+    "_110271_",
+    "_110272_",
+    "_110273_",
+    "_110274_",
+    "_110275_",
+    "_110276_",
+    "_110277_",
+    "_110278_",
+    "_110279_",
+    "_110280_",
+    "_110281_",
+    "_110282_",
+    "_110283_",
+    "_110284_",
+    "_110285_",
+    "_110286_",
+    "_110287_",
+    "_110288_",
+    "_110289_",
+    "_110290_",
+    "_110292_",
+    "_110293_",
+    "_110294_",
+    "_110295_",
+    "_110296_",
+    "_110297_",
+    "_110298_",
+    "_110299_",
+    "_110300_",
+    "_110301_",
+    "_110302_",
+    "_110303_",
+    "_110304_",
+    "_110305_",
+    "_110306_",
+    "_110307_",
+    "_110308_",
+    "_110309_",
+    "_110310_",
+    "_110313_",
+    "_110314_",
+    "_110315_",
+    "_110316_",
+    "_110317_",
+    "_110318_",
+    "_110319_",
+    "_110320_",
+    "_110321_",
+    "_110322_",
+    "_110323_",
+    "_110324_",
+    "_110325_",
+    "_110326_",
+    "_110327_",
+    "_110328_",
+    "_110329_",
+    "_110330_",
+    "_110331_",
+    "_110332_",
+    "_110333_",
+    "_110334_",
+    "_110335_",
+    "_110336_",
+    "_110337_",
+    "_110338_",
+    "_110339_",
+    "_110340_",
+    "_110341_",
+    "_110342_",
+    "_110343_",
+    "_110344_",
+    "_110345_",
+    "_110346_",
+    "_110347_",
+    "_110348_",
+    "_110349_",
+    "_110350_",
+    "_110351_",
+    "_110352_",
+    "_110353_",
+    "_110354_",
+    "_110355_",
+    "_110565_",
+    "_111156_",
+    "_115249_",
+    "_115250_",
+    "_115251_",
+    "_115252_",
+    "_115253_",
+    "_115340_",
+    "_115784_",
+    "_115803_",
+    "_116103_",
+    "_116104_",
+    "_116197_",
+    "_116213_",
+    "_116214_",
+    "_116215_",
+    "_116216_",
+    "_116217_",
+    "_119095_",
+    "_119096_",
+    "_119097_",
+    "_119098_",
+    "_119099_",
+    "_119100_",
+    "_119101_",
+    "_119102_",
+    "_119103_",
+    "_119104_",
+    "_119105_",
+    "_119106_",
+    "_119107_",
+    "_119108_",
+    "_119109_",
+    "_119110_",
+    "_119111_",
+    "_119112_",
+    "_119113_",
+    "_119114_",
+    "_119115_",
+    "_119116_",
+    "_119117_",
+    "_119118_",
+    "_119119_",
+    "_119120_",
+    "_119121_",
+    "_119122_",
+    "_119123_",
+    "_119124_",
+    "_119125_",
+    "_119126_",
+    "_119127_",
+    "_119128_",
+    "_119129_",
+    "_119130_",
+    "_119131_",
+    "_119133_",
+    "_119134_",
+    "_119135_",
+    "_119136_",
+    "_119137_",
+    "_119138_",
+    "_119139_",
+    "_119140_",
+    "_119141_",
+    "_119143_",
+    "_119144_",
+    "_119145_",
+    "_119146_",
+    "_119147_",
+    "_119148_",
+    "_119149_",
+    "_119150_",
+    "_119151_",
+    "_119152_",
+    "_119153_",
+    "_119154_",
+    "_119155_",
+    "_119156_",
+    "_119157_",
+    "_119158_",
+    "_119159_",
+    "_119160_",
+    "_119161_",
+    "_119162_",
+    "_119163_",
+    "_119164_",
+    "_119165_",
+    "_119166_",
+    "_119167_",
+    "_119168_",
+    "_119169_",
+    "_119170_",
+    "_119171_",
+    "_119172_",
+    "_119262_",
+    "_122316_",
+    "_122317_",
+    "_122318_",
+    "_122319_",
+    "_122320_",
+    "_122321_",
+    "_122322_",
+    "_122323_",
+    "_122324_",
+    "_122325_",
+    "_122326_",
+    "_122327_",
+    "_122328_",
+    "_122329_",
+    "_122330_",
+    "_122331_",
+    "_122332_",
+    "_122333_",
+    "_122334_",
+    "_122335_",
+    "_122336_",
+    "_122337_",
+    "_122338_",
+    "_122339_",
+    "_122340_",
+    "_122341_",
+    "_122342_",
+    "_122343_",
+    "_122344_",
+    "_122345_",
+    "_122346_",
+    "_122347_",
+    "_122348_",
+    "_122349_",
+    "_122350_",
+    "_122351_",
+    "_122352_",
+    "_122353_",
+    "_122354_",
+    "_122355_",
+    "_122356_",
+    "_122357_",
+    "_122358_",
+    "_122359_",
+    "_122360_",
+    "_122361_",
+    "_122379_",
+    "_122380_",
+    "_122381_",
+    "_122382_",
+    "_122383_",
+    "_122384_",
+    "_122385_",
+    "_122386_",
+    "_122387_",
+    "_122388_",
+    "_122389_",
+    "_122390_",
+    "_122391_",
+    "_122392_",
+    "_122393_",
+    "_122394_",
+    "_122395_",
+    "_122396_",
+    "_122397_",
+    "_122398_",
+    "_122399_",
+    "_122400_",
+    "_122401_",
+    "_122402_",
+    "_122403_",
+    "_122404_",
+    "_122405_",
+    "_122406_",
+    "_122407_",
+    "_122408_",
+    "_122409_",
+    "_122410_",
+    "_122411_",
+    "_122412_",
+    "_122413_",
+    "_122414_",
+    "_122415_",
+    "_122416_",
+    "_122417_",
+    "_122418_",
+    "_122419_",
+    "_122420_",
+    "_122421_",
+    "_122422_",
+    "_122423_",
+    "_122424_",
+    "_122425_",
+    "_122426_",
+    "_122427_",
+    "_122428_",
+    "_122429_",
+    "_122430_",
+    "_122431_",
+    "_122432_",
+    "_122433_",
+    "_122434_",
+    "_122435_",
+    "_122436_",
+    "_122437_",
+    "_122438_",
+    "_122439_",
+    "_122440_",
+    "_122441_",
+    "_122442_",
+    "_122443_",
+    "_122444_",
+    "_122445_",
+    "_122446_",
+    "_122447_",
+    "_122448_",
+    "_122449_",
+    "_122450_",
+    "_122451_",
+    "_122452_",
+    "_122453_",
+    "_122454_",
+    "_122455_",
+    "_126886_",
+    "_127778_",
+    "_127779_",
+    "_127780_",
+    "_127781_",
+    "_127782_",
+    "_127783_",
+    "_127784_",
+    "_127785_",
+    "_127786_",
+    "_127787_",
+    "_127951_",
+    "_127952_",
+    "_127953_",
+    "_127954_",
+    "_127955_",
+    "_127956_",
+    "_127957_",
+    "_127958_",
+    "_127959_",
+    "_127960_",
+    "_127961_",
+    "_127962_",
+    "_127963_",
+    "_127964_",
+    "_127965_",
+    "_127966_",
+    "_127967_",
+    "_127968_",
+    "_127969_",
+    "_127970_",
+    "_127971_",
+    "_127972_",
+    "_127973_",
+    "_127974_",
+    "_127975_",
+    "_127976_",
+    "_127977_",
+    "_127978_",
+    "_127979_",
+    "_127980_",
+    "_127981_",
+    "_127982_",
+    "_127983_",
+    "_127984_",
+    "_127985_",
+    "_127986_",
+    "_127987_",
+    "_127988_",
+    "_127989_",
+    "_127990_",
+    "_127991_",
+    "_127992_",
+    "_127993_",
+    "_127994_",
+    "_132286_",
+    "_132582_",
+    "_140200_",
+    "rebuffer10290",
+    "rebuffer10300",
+    "rebuffer10306",
+    "rebuffer10307",
+    "rebuffer10326",
+    "rebuffer10327",
+    "rebuffer10329",
+    "rebuffer1465",
+    "rebuffer1466",
+    "rebuffer9148",
+    "rebuffer9149",
+    "rebuffer9156",
+    "rebuffer9172",
+    "remap18070",
+    "remap18456",
+    "remap18457",
 ]
 # end: written by make remap-except
 
