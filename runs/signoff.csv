@@ -14,24 +14,24 @@ corridor_tm,bench_list_pair_latency_max,8
 corridor_tm,bench_parity_dequeue_rate,0.978
 corridor_tm,bench_parity_sweep_round,1813
 corridor_tm,bench_race_drops,18
-corridor_tm,bench_slice_share,0.75
+corridor_tm,bench_slice_share,0.749
 corridor_tm,bench_slices_per_cell,4
 corridor_tm,bench_store_capacity,3586
-corridor_tm,bench_sweep_round,641
+corridor_tm,bench_sweep_round,646
 corridor_tm,bench_two_slice_dequeue_rate,1
-corridor_tm,cell_area_um2,13138
+corridor_tm,cell_area_um2,15110
 corridor_tm,core_area_um2,43253.1
 corridor_tm,die_area_um2,44322.7
-corridor_tm,excepted_endpoints,33372
+corridor_tm,excepted_endpoints,36530
 corridor_tm,exceptions,14
-corridor_tm,hold_slack_ns,0.012451
+corridor_tm,hold_slack_ns,0.014939
 corridor_tm,max_delays_ns,24.0221
 corridor_tm,period_ns,1.2269
-corridor_tm,power_mw,167.389
-corridor_tm,setup_slack_ns,0.040487
-corridor_tm,synth_cells,67310
-corridor_tm,timed_endpoints,72148
-corridor_tm,wire_length_um,891866
+corridor_tm,power_mw,170.327
+corridor_tm,setup_slack_ns,0.038999
+corridor_tm,synth_cells,80713
+corridor_tm,timed_endpoints,78824
+corridor_tm,wire_length_um,1.01763e+06
 corridor_tm-950,bench_backpressure_delivered,6079
 corridor_tm-950,bench_backpressure_discarded,1469
 corridor_tm-950,bench_bank_pattern_dequeue_rate,1
@@ -80,24 +80,24 @@ corridor_tm-eco,bench_list_pair_latency_max,8
 corridor_tm-eco,bench_parity_dequeue_rate,0.978
 corridor_tm-eco,bench_parity_sweep_round,1807
 corridor_tm-eco,bench_race_drops,18
-corridor_tm-eco,bench_slice_share,0.75
+corridor_tm-eco,bench_slice_share,0.749
 corridor_tm-eco,bench_slices_per_cell,4
 corridor_tm-eco,bench_store_capacity,3586
-corridor_tm-eco,bench_sweep_round,615
+corridor_tm-eco,bench_sweep_round,613
 corridor_tm-eco,bench_two_slice_dequeue_rate,1
-corridor_tm-eco,cell_area_um2,13139.6
+corridor_tm-eco,cell_area_um2,15110.6
 corridor_tm-eco,core_area_um2,43253.1
 corridor_tm-eco,die_area_um2,44322.7
-corridor_tm-eco,excepted_endpoints,33372
+corridor_tm-eco,excepted_endpoints,36530
 corridor_tm-eco,exceptions,14
-corridor_tm-eco,hold_slack_ns,0.014167
+corridor_tm-eco,hold_slack_ns,0.014939
 corridor_tm-eco,max_delays_ns,23.9337
 corridor_tm-eco,period_ns,1.1764
-corridor_tm-eco,power_mw,171.112
-corridor_tm-eco,setup_slack_ns,0.018591
-corridor_tm-eco,synth_cells,67310
-corridor_tm-eco,timed_endpoints,72148
-corridor_tm-eco,wire_length_um,891881
+corridor_tm-eco,power_mw,174.163
+corridor_tm-eco,setup_slack_ns,0.015771
+corridor_tm-eco,synth_cells,80713
+corridor_tm-eco,timed_endpoints,78824
+corridor_tm-eco,wire_length_um,1.01763e+06
 corridor_tm-lp,bench_backpressure_delivered,6037
 corridor_tm-lp,bench_backpressure_discarded,1467
 corridor_tm-lp,bench_bank_pattern_dequeue_rate,1
