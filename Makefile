@@ -6,6 +6,11 @@ SIGNOFF_CONFIG := signoff/corridor_tm.toml
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_FLAGS  :=
 
+# Jobs of each sign-off run. Three runs side by side at 4 jobs peaked near the
+# machine's 47 GB with the Release 1.3 netlist, and the larger netlist of
+# Release 1.4 goes over it, so make signoff runs its chains at 2 jobs.
+SIGNOFF_JOBS   := 4
+
 .DEFAULT_GOAL := test
 
 # ----------------------------------------------------------------------------
@@ -93,17 +98,17 @@ signoff: final views eco eco-views remap remap-views lp lp-views r950 r950-views
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
-	    $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1; base_status=$$?; \
-	    $(MAKE) eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
-	    $(MAKE) remap-signoff > $(SIGNOFF_LOGS)/remap.log 2>&1; remap_status=$$?; \
-	    $(MAKE) lp-signoff > $(SIGNOFF_LOGS)/lp.log 2>&1; lp_status=$$?; \
-	    $(MAKE) r950-signoff > $(SIGNOFF_LOGS)/r950.log 2>&1; r950_status=$$?; \
+	    $(MAKE) base-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/base.log 2>&1; base_status=$$?; \
+	    $(MAKE) eco-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
+	    $(MAKE) remap-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/remap.log 2>&1; remap_status=$$?; \
+	    $(MAKE) lp-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/lp.log 2>&1; lp_status=$$?; \
+	    $(MAKE) r950-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/r950.log 2>&1; r950_status=$$?; \
 	else \
-	    { $(MAKE) base-signoff > $(SIGNOFF_LOGS)/base.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/base.status; \
-	      $(MAKE) lp-signoff > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; } & chain_pid=$$!; \
-	    { $(MAKE) r950-signoff > $(SIGNOFF_LOGS)/r950.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/r950.status; } & r950_pid=$$!; \
-	    $(MAKE) eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
-	    $(MAKE) remap-signoff > $(SIGNOFF_LOGS)/remap.log 2>&1; remap_status=$$?; \
+	    { $(MAKE) base-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/base.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/base.status; \
+	      $(MAKE) lp-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; } & chain_pid=$$!; \
+	    { $(MAKE) r950-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/r950.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/r950.status; } & r950_pid=$$!; \
+	    $(MAKE) eco-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/eco.log 2>&1; eco_status=$$?; \
+	    $(MAKE) remap-signoff SIGNOFF_JOBS=2 > $(SIGNOFF_LOGS)/remap.log 2>&1; remap_status=$$?; \
 	    wait $$chain_pid $$r950_pid; \
 	    base_status=$$(cat $(SIGNOFF_LOGS)/base.status 2>/dev/null || echo 1); \
 	    lp_status=$$(cat $(SIGNOFF_LOGS)/lp.status 2>/dev/null || echo 1); \
@@ -118,7 +123,7 @@ signoff: final views eco eco-views remap remap-views lp lp-views r950 r950-views
 
 # Whole sign-off of the base revision, then its own checks on the routed design
 base-signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm; \
 	    signoff_status=$$?; \
 	    $(MAKE) checks check-floorplan CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FLOW_DIR)/final/corridor_tm.v; \
 	    checks_status=$$?; \

@@ -62,7 +62,7 @@ check-eco: $(ECO_STAMP)
 # Whole sign-off of the revision, then its own checks on the revision's DEF:
 # cells touched and moved, Vt mix, and the floorplan with its pin edges
 eco-signoff: eco eco-views
-	signoff run signoff/corridor_tm_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_eco; \
+	signoff run signoff/corridor_tm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_eco; \
 	    signoff_status=$$?; \
 	    $(MAKE) check-eco check-vt-mix CHECK_DEF=$(ECO_DEF); \
 	    checks_status=$$?; \

@@ -146,7 +146,7 @@ check-remap-eco: $(REMAP_ECO_STAMP)
 # mix, floorplan and pin edges, scan shift through every chain of the
 # patched netlist, and the RTL checks on the patched sources
 remap-signoff: remap remap-views
-	signoff run signoff/corridor_tm_remap.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_remap; \
+	signoff run signoff/corridor_tm_remap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_remap; \
 	    signoff_status=$$?; \
 	    $(MAKE) check-remap-eco check-vt-mix scan-shift CHECK_DEF=$(REMAP_DEF) CHECK_NETLIST=$(REMAP_ECO_DIR)/corridor_tm.v; \
 	    checks_status=$$?; \

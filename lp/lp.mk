@@ -80,7 +80,7 @@ lp-checks: lp-design
 # every chain of the routed netlist, and the RTL checks, and the report of
 # the macro clock arrivals
 lp-signoff: lp lp-views
-	signoff run $(LP_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_lp; \
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_lp; \
 	    signoff_status=$$?; \
 	    $(MAKE) check-vt-mix scan-shift CHECK_DEF=$(LP_DEF) CHECK_NETLIST=$(LP_NETLIST) CHECKS_DIR=$(LP_CHECKS_DIR); \
 	    checks_status=$$?; \

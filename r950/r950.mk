@@ -175,7 +175,7 @@ r950-macro-clocks-bad: r950
 # every chain of the routed netlist, the RTL checks, and the macro clocks
 # against their targets with a moved copy of the targets
 r950-signoff: r950 r950-views
-	signoff run $(R950_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_950; \
+	signoff run $(R950_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corridor_tm_950; \
 	    signoff_status=$$?; \
 	    $(MAKE) check-vt-mix scan-shift CHECK_DEF=$(R950_DEF) CHECK_NETLIST=$(R950_NETLIST) CHECKS_DIR=$(R950_CHECKS_DIR); \
 	    checks_status=$$?; \
