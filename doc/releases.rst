@@ -16,6 +16,7 @@ newest first.
 =======  ===========  ========================================  ======
 Release  Commit       Revisions                                 Record
 =======  ===========  ========================================  ======
+1.4      see Run 18   base, ECO, remap, low-power and 950 MHz    Run 18
 1.3      ``c03342c``  base, ECO, remap, low-power and 950 MHz    Run 17
 1.2      ``e65cdb5``  base, ECO, remap and low-power            Run 16
 1.1      ``b2a07de``  base, ECO and remap                       Run 15
@@ -25,7 +26,41 @@ Release  Commit       Revisions                                 Record
 
 Every record is in ``runs/``, beside the table of runs.
 
-2 Release 1.3
+2 Release 1.4
+=============
+
+Release 1.4 mends four faults of the RTL from which every revision is built
+(Corridor-TM Design Review, rows F1 to F4), and rebuilds all five revisions
+from it. The scheduler pairs every bearer quantum with one turn and passes
+over a bearer that owes one, a slice in debt takes no pick in its turn, a
+refilled second is offered late only on a flagged list, and the AHB slave
+ends a data phase that is open when the fabric domain enters reset with the
+two-cycle ERROR. The base revision is laid out anew with the flow of Release
+1.3, the ECO round and the remap revision's functional ECO run again on it
+with their scripts unchanged, and the low-power and 950 MHz revisions are
+built anew. No ECO or metal-change script is left unused. The remap patch is
+rebased on the new scheduler, and its ``[frozen]`` exceptions are rewritten
+by ``make remap-except``. The following table gives the changes by file.
+
+==========================================  ==========================================
+File                                        Change
+==========================================  ==========================================
+``rtl/scheduler.sv``                        owed turns, passes over the front, slice
+                                            turn start, flagged lists in every revision
+``rtl/dequeue.sv``, ``rtl/corridor_tm.sv``  up to three credited quanta and
+                                            ``charge_owed``
+``rtl/ahb_slave.sv``                        ERROR for a data phase open at a fabric
+                                            reset
+``eco/remap/rtl.patch``                     rebased, its stale-list flags now in the RTL
+``tests/bench/``                            share, stale-rate and fabric-reset benches
+                                            (``make own-bench``, ``make ahb-reset``)
+``tests/faults/``                           the released scheduler, dequeue and slave as
+                                            bad inputs, remap fault patches regenerated
+``scripts/check_outline.py``                freeze rule held to the recorded areas, the
+                                            netlist to the placement density
+==========================================  ==========================================
+
+3 Release 1.3
 =============
 
 Release 1.3 (commit ``c03342c``) adds the 950 MHz revision,
@@ -56,7 +91,7 @@ released revisions' final DEFs are byte-equal to Run 16's, and their
 verdicts and figures are unchanged after each configuration came to include
 its own limits.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is commit ``e65cdb5``. It adds the low-power revision and keeps
@@ -83,7 +118,7 @@ the macros does not depend on activity (Corridor-TM Specification, section
 12.2). For the SoC nothing changes at the pins, and only the clock structure
 inside differs (Corridor-TM Integration Notes, section 8.5).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit ``b2a07de``. It adds the remap revision and keeps the
@@ -131,7 +166,7 @@ Software can rely on each revision as given in the following table.
        section 6.4.2, and joins its new list if enabled and holding
        descriptors
 
-5 Release 1.0.1
+6 Release 1.0.1
 ===============
 
 Release 1.0.1 was commit ``dc8dd0a``. The base and ECO revisions' figures in
@@ -157,7 +192,7 @@ run records, the README's picture target and the tool table.
 The items that stay open are given in Corridor-TM Open Items. Apart from the
 reader item, the list at this release was that of Release 1.0.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 was commit ``d6cdb2e`` (Run 13). Both revisions passed the whole
@@ -184,7 +219,7 @@ release:
 - The integration notes cover both revisions' constraints, corners, views,
   clock insertion delay and IR drop.
 
-7 RTL freeze
+8 RTL freeze
 ============
 
 The RTL is frozen from commit ``c6f3de8`` (the scheduler's state held as
@@ -214,7 +249,7 @@ The sign-off configuration holds these die figures as goals. The remap
 revision's RTL change is a patch in ``eco/remap/`` that make applies to a copy
 under ``build/``, so ``rtl/`` stays as frozen.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
 The hand-off views are written by make, from a clean checkout, into the
@@ -243,15 +278,17 @@ folders of the following table.
      - ``build/r950/flow/final/``
      - ``build/r950/flow/views/``
 
-9 Make targets
-==============
+10 Make targets
+===============
 
 The test command, which CI runs through ``.ci/run``, is ``make test``. It
 runs the lock, design and bench checks of the sign-off command for the base,
 remap, low-power and 950 MHz revisions, the remap revision's scheduler unit
 bench and re-grant test with its bad input, the clock-gate unit test on the
 low-power revision's wrappers with its bad inputs and on the 950 MHz
-revision's, and the frame check's bad inputs. It also runs the
+revision's, the frame check's bad inputs, the share and stale-rate bench on
+the base and remap RTL (``make own-bench``) and the fabric-reset bench
+(``make ahb-reset``), each with its bad input. It also runs the
 flow through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, open supplies), the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
@@ -337,7 +374,7 @@ The other targets are given in the following table.
        (``r950-macro-clocks-bad`` shows it failing), and the equivalence of
        its placed netlist with its RTL copy
 
-10 Own checks
+11 Own checks
 =============
 
 The sign-off command measures timing, port-register skew, clock latency,
@@ -362,8 +399,9 @@ input in ``tests/cases/``, or on a copy of the RTL edited at build time, and
    * - SLVT share of cells
      - at most 28%
      - ``scripts/check_vt_mix.py``
-   * - Utilization of the frozen core
-     - 56%
+   * - Utilization of the frozen core, by the areas recorded at RTL freeze
+       and by the current netlist
+     - 56% at freeze, at most the placement density (62%) now
      - ``scripts/check_outline.py``
    * - Outline, aspect, macros and pin edges
      - 1.4:1, edges as specified
@@ -398,6 +436,16 @@ input in ``tests/cases/``, or on a copy of the RTL edited at build time, and
      - Corridor-TM Specification, section 12.4
      - ``tests/unit/lp_macro_gate_tb.sv``, ``make lp-gate-unit``, and
        ``make r950-gate-unit`` on the 950 MHz revision's wrappers
+   * - Bearer and slice shares, and one dequeue a cycle in a cell while a
+       bearer of another cell is stale, on the whole block
+     - Corridor-TM Specification, sections 6.2 to 6.5
+     - ``tests/bench/shares_tb.sv``, ``make own-bench``, and
+       ``make own-bench-bad`` on the released scheduler and dequeue
+   * - Response to a configuration access at every offset of a fabric
+       reset, and that an OKAY access was performed once
+     - Corridor-TM Specification, section 9.2
+     - ``tests/bench/ahb_reset_tb.sv``, ``make ahb-reset``, and
+       ``make ahb-reset-bad`` on the released slave
    * - Each gated macro clock of the 950 MHz revision within 10 ps of its
        planned arrival at SS, on the final extraction
      - Corridor-TM Specification, section 13.3.4
@@ -416,7 +464,7 @@ Run 14). The uncontended latency is the bench figure
 ``bench_empty_bearer_latency``. Neither has a script of the project's own,
 so that no sign-off check is repeated.
 
-11 Repository layout
+12 Repository layout
 ====================
 
 The repository's folders are given in the following table.
@@ -443,7 +491,8 @@ The repository's folders are given in the following table.
    * - ``tools/``
      - the tool layer: synthesis script, make include, versions
    * - ``scripts/``, ``tests/``
-     - own checks, unit tests and bad inputs
+     - own checks, unit tests, whole-block benches of the project's own
+       (``tests/bench/``) and bad inputs
    * - ``model/``
      - Murphi models of the handshake, the queue pipelines and the
        scheduler's list upkeep

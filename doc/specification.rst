@@ -475,10 +475,12 @@ synthesis counted 76,066 cells at 8 slices per cell and 63,266 at 4, about
 3,300 cells for each slice per cell, so 4 is the setting in the accepted range
 nearest to the planned 50,000 cells (Run 01 of the run records). With the later
 RTL changes, the copy of every bearer's mapping among them (section 6.4), and
-the clock gating that Run 05 added, the frozen RTL has 67,310 standard cells
-after synthesis: sign-off's figure ``synth_cells`` in Runs 13 and 14, which
-leaves out the 24 SRAM macros that the synthesis log's count of 67,334
-includes. Cell counts are synthesis estimates. The state is given in the following table.
+the clock gating that Run 05 added, the frozen RTL had 67,310 standard cells
+after synthesis (sign-off's figure ``synth_cells`` in Runs 13 and 14). The
+owed-turn counts of the bearer round-robin (section 6.2) bring the RTL of
+Release 1.4 to 80,713 (Run 18), which leaves out the 24 SRAM macros that the
+synthesis log's count of 80,737 includes. Cell counts are synthesis
+estimates. The state is given in the following table.
 
 ============  =======================  ============================================================
 State         Size                     Content
@@ -1115,7 +1117,7 @@ and so on to 496, whose tails all start in bank 0.
 The outline is a 1.4:1 rectangle at 56% utilization, computed from a
 synthesized cell area and fixed at RTL freeze. The frozen outline was written
 by ``make outline`` from the netlist of the frozen RTL (Corridor-TM Releases,
-section 7), and it is derived in the following table.
+section 8), and it is derived in the following table.
 
 =================================  ===========================================
 Item                               Value
@@ -1132,9 +1134,10 @@ Die                                249.102 x 177.930 um (44,322.7 um2)
 The first outline, from the first synthesis at four slices per cell (8,955
 um2 of standard cells, a die of 240.03 x 171.45 um), was used up to Run 05 of
 the run records, and its placement in Run 03 reached 62.0% utilization. The
-frozen RTL has 67,310 standard cells after synthesis (sign-off's
-``synth_cells``, Runs 13 and 14). Cell counts and areas are synthesis
-estimates.
+frozen RTL had 67,310 standard cells after synthesis (sign-off's
+``synth_cells``, Runs 13 and 14), and the RTL of Release 1.4 has 80,713 on
+the same outline (Run 18), which starts it at 59.9% of the core. Cell counts
+and areas are synthesis estimates.
 
 11.2 North band
 ---------------

@@ -102,7 +102,7 @@ in the following table.
 | `make model` | the three protocol models (outside CI) |
 
 Corridor-TM Releases gives every step of `make test` and every target in
-section 9, and the own checks in section 10.
+section 10, and the own checks in section 11.
 
 ## Required tools and folders
 
@@ -118,7 +118,7 @@ section 9, and the own checks in section 10.
 The RTL is in `rtl/`, the testbench in `tb/`, the layout stages in `flow/`,
 the later revisions in `eco/`, `lp/` and `r950/`, the sign-off configuration
 in `signoff/`, the documents in `doc/` and the run records in `runs/`.
-Corridor-TM Releases, section 11, lists every folder.
+Corridor-TM Releases, section 12, lists every folder.
 
 ## Releases
 
