@@ -158,13 +158,13 @@ pin, and the SoC grid must deliver the supply to those pins within the other
 
 The base, ECO and remap revisions have one outline, one pin placement, one
 power grid and one clock tree. The ECO revision differs from the base in the
-core clock and in 37 cells that the ECO round resized or added. The remap
+core clock and in 21 cells that the ECO round resized or added. The remap
 revision is the ECO revision with the scheduler change of the Corridor-TM
-Specification, section 6.4.2: 1,560 cells added, 548 removed, 34 new registers
+Specification, section 6.4.2: 1,140 cells added, 653 removed, 2 new registers
 on existing leaf clock nets, and the nets routed again. Each revision is
 integrated with its own constraints and views, as in the following table. The
-base and ECO figures in this section come from the sign-off runs of Run 14, and
-equal those of Runs 12 and 13; the remap revision's come from Run 15. The
+figures in this section come from the sign-off runs of Run 18 where they give
+cells, slack or power, and from earlier runs where the section names them. The
 low-power revision has its own placement and clock tree on the same floorplan,
 and is given in section 8.5.
 

@@ -5,13 +5,11 @@ Corridor-TM Open Items
 1 Status
 ========
 
-The four released revisions of Corridor-TM (base at 815 MHz, and ECO, remap
-and low-power at 850 MHz) passed the whole sign-off with its release bars in
-one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, with the
-project's own checks (Run 16). ``signoff/pending`` is empty. The items below
-stay open as known limits and weaknesses, each with its reason. The 950 MHz
-revision of Release 1.3 has no results yet (Run 17), so no item of its own is
-listed.
+The five revisions of Corridor-TM (base at 815 MHz, ECO, remap and
+low-power at 850 MHz, and the 950 MHz revision) are built from the RTL of
+Release 1.4, and their sign-off is recorded in the run records.
+``signoff/pending`` is empty. The items below stay open as known limits and
+weaknesses, each with its reason.
 
 2 Function of the revisions
 ===========================
@@ -35,6 +33,33 @@ M5). While a list is flagged its bearers' order no longer follows their turn
 ends, and a cell whose only backlogged list is flagged can lose up to one
 pick in three (Corridor-TM Specification, section 6.5, and Corridor-TM Design
 Review, row M4).
+
+2.3 Bearer shares and owed turns
+--------------------------------
+
+The bound on the bearer shares needs each ``BEARER_QUANTUM`` to be at least a
+quarter of the bearer's longest descriptor (Corridor-TM Specification, section
+6.5). A charge can credit at most three quanta at once, so with a smaller
+quantum a bearer can start a turn with its deficit still at or below zero and
+take one descriptor in it. A bearer owes at most seven turns, and a further
+owed turn is not kept, which gives that bearer a quantum early. Out-of-turn
+fill picks (Corridor-TM Specification, section 6.3) serve a bearer whatever
+its deficit, which is what keeps one dequeue a cycle with a single cell
+eligible. The owed-turn counts add about 13,400 cells to the synthesized
+netlist (67,334 to 80,737 in the synthesis log of Run 18), most of them in
+the 1,536 count flops and their two update ports.
+
+2.4 Owed-turn pops and the remap bound
+--------------------------------------
+
+The pops that pass over a bearer owing a turn use the same pop arbiter as the
+remap revision's background pops. The bound of Corridor-TM Specification,
+section 6.4.2 counts them as choices of other lists, or as pops of the old
+list, which move the stale bearer forward. The list model of section 15 does
+not model owed turns, and the remap revision's scheduler unit bench leaves
+``charge_owed`` at its default of 0, so owed turns that dequeue credits reach
+the remap scheduler only in the whole-block benches (``make own-bench`` and
+the sign-off bench).
 
 3 Layout and clocking
 =====================
@@ -93,8 +118,17 @@ that skew allows (Corridor-TM Design Review, row P5).
 3.5 Scan chain 3 of the remap revision
 --------------------------------------
 
-The remap revision's chain 3 holds the 34 new registers (2,258 flops against
-2,224 in the other core chains), so a scan load takes 34 more cycles.
+The remap revision's chain 3 holds the 2 new registers of its functional ECO,
+so a scan load takes 2 more cycles than in the base revision.
+
+3.6 Starting utilization above the freeze figure
+------------------------------------------------
+
+The outline was sized at RTL freeze for a starting utilization of 56%. The
+RTL of Release 1.4 starts at 59.9% of the same core (Run 18), because the
+outline, pins and macro places stay frozen. The outline check holds the 56%
+rule to the areas recorded at freeze and the current netlist to the
+placement density of 62% (Corridor-TM Releases, section 11).
 
 4 Verification
 ==============

@@ -9,7 +9,7 @@ and bearer by deficit round-robin within the slice. A background sweep drops
 descriptors whose bearer timer has expired and reports their handles.
 Software configures the block over AHB-Lite on a 400 MHz fabric clock. The
 block holds 512 bearers, 8 cells, 4 slices per cell and 4,096 descriptor
-entries, in 67,310 standard cells after synthesis and 24 SRAM macros.
+entries, in 80,713 standard cells after synthesis and 24 SRAM macros.
 
 ![Routed layout of Run 14, wires and fill hidden](runs/images/layout_14_small.png)
 
@@ -127,11 +127,12 @@ The releases are given in the following table, with each one's run record in
 
 | Release | Commit | Content | Record | Section |
 |---|---|---|---|---|
-| 1.3 | `c03342c` | adds the 950 MHz revision, and five revisions pass in one `make signoff` | Run 17 | 2 |
-| 1.2 | `e65cdb5` | adds the low-power revision, and four revisions pass in one `make signoff` | Run 16 | 3 |
-| 1.1 | `b2a07de` | adds the remap revision, and three revisions pass in one `make signoff` | Run 15 | 4 |
-| 1.0.1 | `dc8dd0a` | sign-off command's RTL reader on one thread, both revisions pass in one `make signoff` | Run 14 | 5 |
-| 1.0 | `d6cdb2e` | base and ECO revisions pass with the release bars, the base only outside `make signoff` | Run 13 | 6 |
+| 1.4 | see Run 18 | mends the bearer and slice round-robin, the offer of refilled seconds and the response at a fabric reset, and rebuilds all five revisions | Run 18 | 2 |
+| 1.3 | `c03342c` | adds the 950 MHz revision, and five revisions pass in one `make signoff` | Run 17 | 3 |
+| 1.2 | `e65cdb5` | adds the low-power revision, and four revisions pass in one `make signoff` | Run 16 | 4 |
+| 1.1 | `b2a07de` | adds the remap revision, and three revisions pass in one `make signoff` | Run 15 | 5 |
+| 1.0.1 | `dc8dd0a` | sign-off command's RTL reader on one thread, both revisions pass in one `make signoff` | Run 14 | 6 |
+| 1.0 | `d6cdb2e` | base and ECO revisions pass with the release bars, the base only outside `make signoff` | Run 13 | 7 |
 
 ## Open items
 
@@ -142,11 +143,14 @@ with its reason, in the section named.
 |---|---|
 | 2.1 | Base and ECO: a remapped bearer behind others on a cell without credit moves only at the front. |
 | 2.2 | Remap: a list stays flagged until no bearer anywhere is stale, and meanwhile its order ignores turn ends. |
+| 2.3 | Bearer shares are bounded for quanta of at least a quarter of the longest descriptor, and a bearer owes at most seven turns; the owed-turn counts add about 13,400 cells. |
+| 2.4 | The list model and the remap unit bench do not exercise owed turns that dequeue credits. |
 | 3.1 | Remap: the change was routed as a whole, since incremental routing did not converge. |
 | 3.2 | Low-power: the macro clock pins land from 69 ps before to 29 ps after the registers at SS. |
 | 3.3 | 950 MHz: macro targets come from one measurement before repair, and hold is repaired in `func` only. |
 | 3.4 | Low-power: no check holds the skew between a table macro's read and write clocks. |
-| 3.5 | Remap: scan chain 3 holds the 34 new registers, so a scan load takes 34 more cycles. |
+| 3.5 | Remap: scan chain 3 holds the 2 new registers, so a scan load takes 2 more cycles. |
+| 3.6 | The netlist of Release 1.4 starts at 59.9% of the frozen core, which was sized for 56% at RTL freeze. |
 | 4.1 | Remap and low-power: the mutants draw placed no mutant in the new scheduler lines. |
 | 4.2 | Low-power: two clock-gate enable mutants survive, and only the gates' unit test catches them. |
 | 4.3 | Low-power: the clock gates' own faults cannot be tested by scan. |
