@@ -56,6 +56,11 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 17    release 1.3, remap          sign-off    +49.3     0          +13.8     1          0      24,027    68,104
 17    release 1.3, low-power      sign-off    +68.9     0          +15.1     0          0      24,000    67,663
 17    release 1.3, 950 MHz        sign-off    +34.7     0          +2.5      0          0      24,083    69,103
+18    release 1.4, base, record   sign-off    +39.0     0          +14.9     -          -      25,632    80,713
+18    ECO, record                 sign-off    +15.8     0          +14.9     -          -      25,632    80,713
+18    remap, record               sign-off    +20.3     0          +15.5     -          -      25,765    80,842
+18    low-power, record           sign-off    +58.8     0          +13.0     -          -      25,636    80,818
+18    950 MHz, flow only          route       +40.2     0          +12.1     -          -      25,874    83,463
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -85,7 +90,11 @@ all three revisions in one clean ``make signoff`` with the release bars; Run
 clocks, and all four revisions in one clean ``make signoff`` with the release
 bars; Run 17, Release 1.3, the 950 MHz revision built from the low-power RTL
 with a macro clock plan, its trials, and all five revisions in one clean
-``make signoff`` with the release bars. Rows named ``timing`` ran sign-off's
+``make signoff`` with the release bars; Run 18, Release 1.4, four RTL faults
+mended, all five revisions laid out anew, their records renewed by runs of
+sign-off's figure checks (``record`` rows, overflow and DRC not judged), and
+the release runs of section 4 of its record. The 950 MHz row gives the
+flow's own extraction. Rows named ``timing`` ran sign-off's
 timing groups alone (``--only timing``); the first of them times Run 16's
 low-power layout at 1052.6 ps, and its TNS sums the failing endpoints.
 
