@@ -60,7 +60,7 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 18    ECO, record                 sign-off    +15.8     0          +14.9     -          -      25,632    80,713
 18    remap, record               sign-off    +20.3     0          +15.5     -          -      25,765    80,842
 18    low-power, record           sign-off    +58.8     0          +13.0     -          -      25,636    80,818
-18    950 MHz, flow only          route       +40.2     0          +12.1     -          -      25,874    83,463
+18    950 MHz, flow only          route       +40.2     0          +12.1     -          -      25,874    83,487
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
