@@ -94,7 +94,8 @@ with a macro clock plan, its trials, and all five revisions in one clean
 mended, all five revisions laid out anew, their records renewed by runs of
 sign-off's figure checks (``record`` rows, overflow and DRC not judged), and
 the release runs of section 4 of its record. The 950 MHz row gives the
-flow's own extraction. Rows named ``timing`` ran sign-off's
+flow's own extraction and the synthesis log's count, macros included. Rows
+named ``timing`` ran sign-off's
 timing groups alone (``--only timing``); the first of them times Run 16's
 low-power layout at 1052.6 ps, and its TNS sums the failing endpoints.
 
@@ -111,4 +112,5 @@ by ``make layout-picture-small``. ``images/remap_patch_15.png`` and
 removed, in the patch's region and over the whole die (``make
 remap-picture``, Run 15). ``images/layout_lp_16.png`` shows the routed low-power
 revision of Run 16 (``make lp-picture``, reduced to 32 colours). ``images/layout_950_17.png`` shows the routed 950 MHz revision of Run 17
-(``make r950-picture``, reduced to 32 colours).
+(``make r950-picture``, reduced to 32 colours). ``images/layout_18_small.png`` shows the routed base
+revision of Run 18 (``make layout-picture-small``).
