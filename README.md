@@ -23,7 +23,10 @@ The standard cells fill the south band. The PDCP and discard pins are on the
 west edge, the RLC and grant pins on the east, and the AHB, clock, reset and
 scan pins on the south.
 
-Five revisions are released as Release 1.3. The base revision runs at
+Release 1.4 mends four faults of the RTL from which every revision is
+built: the bearer and slice deficit round-robin, a pick lost while a bearer
+is stale, and an OKAY for a configuration access lost in a fabric reset
+(Corridor-TM Design Review, rows F1 to F4). The base revision runs at
 815 MHz. The ECO revision reaches 850 MHz in one timing ECO round on the
 routed base. The remap revision is a functional ECO on the routed ECO
 revision, in which a remapped or disabled bearer leaves its old list within
@@ -32,30 +35,37 @@ built anew from the RTL, with every macro clock pin gated by its port's
 enable, on the released outline, pins, macro places and grid. The 950 MHz
 revision `corridor_tm-950` is the low-power revision's RTL built anew at a
 core clock of 1052.6 ps, with each gated macro clock placed within 10 ps of
-a planned arrival. All five passed the whole sign-off with its release bars
-in one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with
-the project's own checks (Run 17), and `signoff/pending` is empty.
+a planned arrival. All five were laid out anew from the RTL of Release 1.4
+with the scripts of Release 1.3, and the sign-off records of the base, ECO,
+remap and low-power revisions were renewed (Run 18). The release runs of the base and ECO revisions were still running when this was written. The remap,
+low-power and 950 MHz revisions have no whole sign-off run on the new RTL
+yet: their release runs ran out of memory or time (Run 18, section 4), so
+their last `SIGNOFF PASS` with the release bars is that of Run 17, on the RTL
+of Release 1.3. `signoff/pending` is empty. Every ECO script runs on the new
+layout, and none is left unused.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result of each revision and the run that gave it (records in
-`runs/`). Timing, power and drop figures are sign-off's. A dash marks a
-target that does not apply to the revision.
+`runs/`). Timing, power and drop figures are sign-off's unless the row says
+otherwise. Run 18 figures are on the RTL of Release 1.4; figures of Runs 14
+to 17 were measured on earlier RTL and have not been measured again on it. A
+dash marks a target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +40.5 ps (Run 14) | +18.6 ps (Run 14) | +49.3 ps (Run 15) | +68.9 ps (Run 16) | +34.7 ps (Run 17) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +39.0 ps (Run 18) | +15.8 ps (Run 18) | +20.3 ps (Run 18) | +58.8 ps (Run 18) | +40.2 ps on the flow's extraction (Run 18), +34.7 ps at sign-off (Run 17) |
 | Fabric clock | 400 MHz | passes in the same slack check (Run 14) | passes in the same slack check (Run 14) | passes in the same slack check (Run 15) | passes in the same slack check (Run 16) | passes in the same slack check (Run 17) |
-| Hold at FF, `func` and `shift` | no violation | +12.5 ps (Run 14) | +14.2 ps (Run 14) | +13.8 ps (Run 15) | +15.1 ps (Run 16) | +2.5 ps (Run 17) |
-| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 167.4 mW (Run 15) | 171.1 mW (Run 15) | 171.2 mW (Run 15) | 114.2 mW (Run 16) | 127.3 mW (Run 17) |
+| Hold at FF, `func` and `shift` | no violation | +14.9 ps (Run 18) | +14.9 ps (Run 18) | +15.5 ps (Run 18) | +13.0 ps (Run 18) | +12.1 ps on the flow's extraction (Run 18), +2.5 ps at sign-off (Run 17) |
+| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 170.3 mW (Run 18) | 174.2 mW (Run 18) | 174.4 mW (Run 18) | 117.0 mW (Run 18) | 127.3 mW (Run 17) |
 | Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
-| ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | 37 cells (0.05%), none moved (Run 14, ECO check) | 2,108 cells (2.60%): 1,560 added, 548 removed, none resized or moved (Run 15, ECO check) | - | - |
+| ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | 21 cells (0.02%), none moved (Run 18, ECO check) | 3.71%: 1,140 added, 653 removed, largest move 0.054 um (Run 18, ECO check) | - | - |
 | Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | `test=remap` passes in the sign-off bench (Run 17) |
-| Cells after synthesis, placed | about 50,000 (estimate) | 67,310, 81,199 (Run 14) | 81,214 placed (Run 14) | 68,104, 82,226 (Run 15) | 67,663, 82,423 (Run 16) | 69,103, 81,872 (Run 17) |
+| Cells after synthesis, placed | about 50,000 (estimate) | 80,713, 95,789 (Run 18) | 95,795 placed (Run 18) | 80,842, 98,031 (Run 18) | 80,818, 94,905 (Run 18) | 83,487 in the synthesis log, macros included (Run 18) |
 | SLVT share of routed cells, Vt-mix check | at most 28% | 5.8% (Run 14) | 5.8% (Run 14) | 6.3% (Run 15) | 5.1% (Run 16) | 4.8% (Run 17) |
 | Port-register skew, core | 5% of the period | 26.9 ps, limit 61.3 (Run 14) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
-| Scan, 8 chains, scan shift check | full scan | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | chain 3 holds 2,258 core flops (Run 15) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 16) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 17) |
+| Scan, 8 chains, scan shift check | full scan | 2,463 to 2,464 core flops a chain, 1 x 93 fabric (Run 18) | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | chain 3 holds 2,258 core flops (Run 15) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 16) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 17) |
 | Coverage, lines and branches | 90% each | 99.5%, 97.3% (Run 14) | 99.5%, 97.3% (Run 14) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
 | Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS (Run 14) | 1.13% VSS (Run 14) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
@@ -69,11 +79,11 @@ floorplan, and were measured on the base revision.
 | Enqueue rate | 1.0 a cycle | 1.000 | Run 14, bench `test=workload` |
 | Dequeue rate | 1.0 a cycle | 1.000 | Run 14, bench `test=workload` |
 | Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 14, bench `test=latency` |
-| Outline | 1.4:1 at 56% | 249.102 x 177.930 um, 56.0% | Run 14, outline check |
+| Outline | 1.4:1 at 56%, fixed at RTL freeze | 249.102 x 177.930 um, 56.0% at freeze, 59.9% with the RTL of Release 1.4 | Run 18, outline check |
 | Pin edges | as specified | passes | Run 14, floorplan check |
 
 Cells after synthesis are sign-off's `synth_cells` (the synthesis log's
-67,334 counts the 24 macros too), and placed cells are `placed_cells`. Of
+80,737 counts the 24 macros too), and placed cells are `placed_cells`. Of
 the four revisions' power, the macros' Liberty power is 73.5, 76.5, 76.5 and
 20.1 mW, and sign-off adds 76.0 mW for the macros (Corridor-TM
 Specification, section 12.2). The low-power revision's 114.2 mW is 96.1 mW
