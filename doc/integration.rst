@@ -9,11 +9,11 @@ Corridor-TM is delivered as one hardened block, ``corridor_tm``, with 24 SRAM
 macros inside. Its outline was fixed at RTL freeze at 249.102 um by 177.930
 um. The SoC places two instances, each serving up to eight cells. The block
 has two clocks, two resets, four core-clock interfaces, one AHB-Lite slave and
-eight scan chains. It has 67,310 standard cells after synthesis (sign-off's
-``synth_cells``, macros not counted), and 81,199 placed standard cells in the
-routed base revision and 81,214 in the ECO revision (sign-off's
-``placed_cells``), all from Run 14. The remap revision has 68,104 standard
-cells after synthesis and 82,226 placed (Run 15). Its function, ports and registers are
+eight scan chains. It has 80,713 standard cells after synthesis (sign-off's
+``synth_cells``, macros not counted), and 95,789 placed standard cells in the
+routed base revision and 95,795 in the ECO revision (sign-off's
+``placed_cells``), all from Run 18. The remap revision has 80,842 standard
+cells after synthesis and 98,031 placed (Run 18). Its function, ports and registers are
 given in the Corridor-TM Specification and the Corridor-TM Interface
 document. Five revisions share one floorplan: the base revision at 815 MHz,
 the ECO revision at 850 MHz, the remap revision at 850 MHz, a functional ECO
@@ -143,8 +143,8 @@ The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9. It has no
 power domains or retention. Sign-off counts each macro's Liberty power on the
 sustained workload, which is mostly the energy of its clock pins, and adds
 3.5 mW for each bank and 2.5 mW for each table macro, 76 mW for the block's 24
-macros. The remap revision takes 171.2 mW in all at 850 MHz on that workload
-at TT (Run 15). The figures of each revision, and how each part follows the
+macros. The remap revision takes 174.4 mW in all at 850 MHz on that workload
+at TT (Run 18). The figures of each revision, and how each part follows the
 activity, are given in the Corridor-TM Specification, section 12.2.
 
 The static IR-drop limit is 3% of the supply on each rail. The drop of the SoC
@@ -176,8 +176,8 @@ Source SDC, ``func``    ``constraints/corridor_tm_func.sdc``     ``eco/corridor_
 Source SDC, ``shift``   ``constraints/corridor_tm_shift.sdc``    ``constraints/corridor_tm_shift.sdc``  ``constraints/corridor_tm_shift.sdc``
 Setup corner            SS 0.63 V 100 C, ``corridor_tm_ss.lib``  SS, ``corridor_tm_ss.lib``             SS, ``corridor_tm_ss.lib``
 Hold corners            SS, TT 0.70 V 25 C and FF 0.77 V 0 C     SS, TT and FF                          SS, TT and FF
-Worst setup, SS         +40.5 ps                                 +18.6 ps                               +49.3 ps
-Worst hold              +12.5 ps                                 +14.2 ps                               +13.8 ps
+Worst setup, SS         +39.0 ps                                 +15.8 ps                               +20.3 ps
+Worst hold              +14.9 ps                                 +14.9 ps                               +15.5 ps
 Sign-off configuration  ``signoff/corridor_tm.toml``             ``signoff/corridor_tm_eco.toml``       ``signoff/corridor_tm_remap.toml``
 ======================  =======================================  =====================================  =====================================
 
@@ -354,13 +354,19 @@ Source SDC, ``shift``    ``constraints/corridor_tm_shift.sdc``
 Sign-off configuration   ``signoff/corridor_tm_950.toml``
 GDS, netlist, SPEF, DEF  ``build/r950/flow/final``, written by ``make r950``
 LEF, Liberty, SDC        ``build/r950/flow/views``, written by ``make r950-views``
-Worst setup, SS          +34.7 ps
-Worst hold               +2.5 ps at FF, ``scan_in[4]`` into its chain
+Worst setup, SS          +34.7 ps (Run 17, RTL of Release 1.3), +40.2 ps on
+                         the flow's extraction (Run 18)
+Worst hold               +2.5 ps at FF, ``scan_in[4]`` into its chain (Run 17),
+                         +12.1 ps on the flow's extraction (Run 18)
 Mean core clock arrival  272.2 ps SS, 201.7 ps TT, 163.0 ps FF, spread
-                         25.0 ps at SS over the 244 port registers
-Power, workload at TT    127.3 mW (limit 140 mW)
-Static drop, worst rail  0.82% (VSS), 0.68% (VDD)
+                         25.0 ps at SS over the 244 port registers (Run 17)
+Power, workload at TT    127.3 mW (limit 140 mW, Run 17)
+Static drop, worst rail  0.82% (VSS), 0.68% (VDD) (Run 17)
 =======================  =====================================================
+
+The 950 MHz revision's sign-off figures above are those of Run 17, on the
+RTL of Release 1.3. Its layout of Release 1.4 has not yet passed a whole
+sign-off run (Run 18).
 
 The tick's default of 815 core cycles gives 0.858 us at 950 MHz.
 Software sets the divider to 949 for a tick of 1.0 us (Corridor-TM
