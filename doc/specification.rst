@@ -1256,6 +1256,9 @@ Standard cells in all          17.9   18.6   18.7
 Block                          167.4  171.1  171.2
 =============================  =====  =====  =====
 
+On the RTL of Release 1.4 the block figures are 170.3, 174.2 and 174.4 mW
+(Run 18). Its breakdown was not taken again.
+
 The three parts move with activity in different ways:
 
 * The macros' Liberty power follows the clock edges that reach their clock
