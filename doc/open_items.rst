@@ -7,7 +7,8 @@ Corridor-TM Open Items
 
 The five revisions of Corridor-TM (base at 815 MHz, ECO, remap and
 low-power at 850 MHz, and the 950 MHz revision) are built from the RTL of
-Release 1.4, and their sign-off is recorded in the run records.
+Release 1.4. None has yet passed the sign-off with its release bars on that
+RTL (section 4.11).
 ``signoff/pending`` is empty. The items below stay open as known limits and
 weaknesses, each with its reason.
 
@@ -223,6 +224,22 @@ section 16.2.
 
 The sweep arbiters' arms for a pointer that has waited 32 cycles
 (``rtl/discard_sweep.sv``, lines 116 and 142) are reached by no run.
+
+4.11 Mutants and sign-off of Release 1.4
+----------------------------------------
+
+On the RTL of Release 1.4 the sign-off mutants check caught 13 of 20 control
+mutants (65%, at least 70% required) in the base and ECO runs of Run 18, so
+neither revision is signed off. Four survivors sit in the new scheduler lines
+(the owed-turn write, ``turn_open`` and the charge on the turn slice), two in
+the discard sweep and one in the allocator. The sign-off runs the locked
+testbench alone, which does not reach them. The project's
+share bench (``make own-bench``) drives those cases but is not yet on the
+sign-off's bench list. Every other check of both runs passed. The remap,
+low-power and 950 MHz revisions had no whole sign-off run on the new RTL:
+one ran out of memory, one was stopped for time, and the 950 MHz run was
+refused with ``--release`` and ``--record`` together. The 950 MHz record is
+not renewed.
 
 5 Tools and sign-off
 ====================

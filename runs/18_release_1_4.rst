@@ -123,8 +123,15 @@ benches.
 
 The release runs gave the following, in the order in which they were started.
 
-* Base revision: still running when this record was first committed.
-* ECO revision: still running when this record was first committed.
+* Base revision: ``SIGNOFF FAIL``, 28 checks passed and one failed, in 3 h
+  35 min. The mutants check caught 13 of 20 control mutants (65%, at least
+  70% needed) and 30 of 30 others. Of the seven control survivors, four are
+  in the new scheduler lines (owed-turn write, ``turn_open``, the charge on
+  the turn slice) and three in the discard sweep and the allocator. The
+  locked bench, which is the sign-off's only bench, does not reach them. The
+  own checks passed (exit 0).
+* ECO revision: the same, 29 checks passed and mutants failed at 65% of the
+  control mutants, own checks passed.
 * 950 MHz revision: failed at once. The sign-off command refuses
   ``--release`` together with ``--record`` (``SIGNOFF ERROR: CI and releases
   compare figures with the record; write it in a run of your own``), and its
@@ -136,6 +143,11 @@ The release runs gave the following, in the order in which they were started.
 * Low-power revision: stopped after its placement, LVS and grid checks, since
   it could not finish within the time left.
 
-The remap, low-power and 950 MHz revisions therefore have no release run on
-the new RTL. Their last ``SIGNOFF PASS`` with the release bars is that of
-Run 17, on the RTL of Release 1.3.
+No revision therefore passed the release bars on the new RTL in this run.
+The base and ECO revisions pass every check but the mutants check; the
+remap, low-power and 950 MHz revisions have no whole run on the new RTL, and
+their last ``SIGNOFF PASS`` with the release bars is that of Run 17, on the
+RTL of Release 1.3. The check lines and survivors are in
+``excerpts/18_signoff.txt``. The mutants of the new lines are caught by the
+project's own share bench, which the sign-off's bench list does not yet run
+(Corridor-TM Open Items, section 4.11).

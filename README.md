@@ -37,7 +37,7 @@ revision `corridor_tm-950` is the low-power revision's RTL built anew at a
 core clock of 1052.6 ps, with each gated macro clock placed within 10 ps of
 a planned arrival. All five were laid out anew from the RTL of Release 1.4
 with the scripts of Release 1.3, and the sign-off records of the base, ECO,
-remap and low-power revisions were renewed (Run 18). The release runs of the base and ECO revisions were still running when this was written. The remap,
+remap and low-power revisions were renewed (Run 18). The base and ECO revisions passed every sign-off check but one with the release bars (Run 18): the mutants check caught 13 of 20 control mutants, against 70% required, since the sign-off bench is the locked testbench alone and four survivors sit in the new scheduler lines. They are therefore not signed off. The remap,
 low-power and 950 MHz revisions have no whole sign-off run on the new RTL
 yet: their release runs ran out of memory or time (Run 18, section 4), so
 their last `SIGNOFF PASS` with the release bars is that of Run 17, on the RTL
@@ -171,6 +171,7 @@ with its reason, in the section named.
 | 4.8 | `test=turns` catches two mutants only with its exact scripted timing. |
 | 4.9 | Four mutants of the sign-off draw survive, each changing an order or a timing that no rule fixes. |
 | 4.10 | The sweep arbiters' arms for a pointer that has waited 32 cycles are reached by no run. |
+| 4.11 | Release 1.4: the sign-off mutants check catches 65% of the control mutants (70% required); base and ECO fail sign-off on it alone, and the other three revisions have no whole run on the new RTL. |
 | 5.1 | Tool: the sign-off command's RTL reader crashes at random on several threads. |
 | 5.2 | The sign-off DRC deck runs on 90 of 450 windows and leaves 12 rules unjudged. |
 | 5.3 | Figures that depend on the SRAM macros rest on typical-only views and are estimates. |
