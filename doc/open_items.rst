@@ -9,7 +9,7 @@ The five revisions of Corridor-TM (base at 815 MHz, ECO, remap and
 low-power at 850 MHz, and the 950 MHz revision) are built from the RTL of
 Release 1.4. None has yet passed the sign-off with its release bars on that
 RTL (section 4.11).
-``signoff/pending`` is empty. The items below stay open as known limits and
+``signoff/pending`` holds one row, for the mutants check of section 4.11. The items below stay open as known limits and
 weaknesses, each with its reason.
 
 2 Function of the revisions

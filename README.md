@@ -41,7 +41,7 @@ remap and low-power revisions were renewed (Run 18). The base and ECO revisions 
 low-power and 950 MHz revisions have no whole sign-off run on the new RTL
 yet: their release runs ran out of memory or time (Run 18, section 4), so
 their last `SIGNOFF PASS` with the release bars is that of Run 17, on the RTL
-of Release 1.3. `signoff/pending` is empty. Every ECO script runs on the new
+of Release 1.3. `signoff/pending` holds one row, the mutants check of every revision on the new RTL. Every ECO script runs on the new
 layout, and none is left unused.
 
 ## Targets and results
