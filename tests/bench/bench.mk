@@ -7,17 +7,21 @@ OWN_BENCH_TB    := tests/bench/shares_tb.sv
 OWN_BENCH_FAULT ?= tests/faults/sched_released.patch
 
 # Plusargs after +case= of each run, commas standing for spaces
-OWN_BENCH_CASES := bearers slices stale stale,+third=1
+OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=16,+cells=2
 
 # Listed misses: runs that fail on the design as it stands, for the reason
 # given in the open items of the documents. A listed run that passes fails
 # the target, so that the list is kept true.
-OWN_BENCH_MISSES :=
+OWN_BENCH_MISSES := owed owed,+bearers=16,+cells=2
 
 # Runs of the bad scheduler, each of which must fail on its own rule
 OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1
 
-.PHONY: own-bench own-bench-bad
+# The slice turns of every cell, against a scheduler whose turns end on the
+# charges of other cells
+OWN_BENCH_TURN_FAULT ?= tests/faults/sched_turn_charge.patch
+
+.PHONY: own-bench own-bench-bad own-bench-turn-bad
 
 # Arguments: prefix of the RTL paths, output folder
 own_bench_files = mkdir -p $(2) && \
@@ -107,3 +111,30 @@ own-bench-bad: $(OWN_BENCH_TB)
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Bad slice turns
+# ----------------------------------------------------------------------------
+
+own-bench-turn-bad: $(OWN_BENCH_TB)
+	rm -rf $(OWN_BENCH_DIR)/turn_bad
+	mkdir -p $(OWN_BENCH_DIR)/turn_bad
+	cp -r rtl $(OWN_BENCH_DIR)/turn_bad/
+	if ! test -f "$(OWN_BENCH_TURN_FAULT)"; then \
+	    echo "own_bench_turn_bad: FAIL fault patch $(OWN_BENCH_TURN_FAULT) not found"; exit 1; \
+	fi
+	if ! patch -d $(OWN_BENCH_DIR)/turn_bad -p1 --batch --forward --no-backup-if-mismatch < $(OWN_BENCH_TURN_FAULT) > $(OWN_BENCH_DIR)/turn_bad/patch.log 2>&1; then \
+	    cat $(OWN_BENCH_DIR)/turn_bad/patch.log; \
+	    echo "own_bench_turn_bad: FAIL $(OWN_BENCH_TURN_FAULT) does not apply to rtl/"; exit 1; \
+	fi
+	$(call own_bench_files,$(OWN_BENCH_DIR)/turn_bad/,$(OWN_BENCH_DIR)/turn_bad)
+	$(own_bench_case); \
+	expected='^FAIL shares_tb cells: cell [0-9]*: slice [0-9]* received [0-9.]* quanta, slice [0-9]* [0-9.]*, apart by more than'; \
+	own_bench_case $(OWN_BENCH_DIR)/turn_bad cells; \
+	line=$$(grep -m 1 "$$expected" $$log); \
+	if test $$status -ne 0 && test -n "$$line"; then \
+	    echo "own_bench_turn_bad: PASS $$plusargs fails ($$seconds s), $$line"; \
+	else \
+	    echo "own_bench_turn_bad: FAIL $$plusargs did not fail on '$$expected', exit $$status, see $$log"; \
+	    exit 1; \
+	fi

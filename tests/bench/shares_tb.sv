@@ -109,13 +109,24 @@ module shares_tb;
   string case_name = "bearers";
   longint cycle = 0;
 
+  // Both verdict lines are printed: the case's own, read by the project's
+  // targets, and the BENCH line, read when the bench runs for the sign-off.
+  // A simulator may run on past $finish to the end of the time step, so the
+  // failing branch is kept apart from the passing one.
+  bit finished = 0;
+
   task automatic finish(string reason);
+    if (finished) return;
+    finished = 1;
     if (reason == "") begin
       $display("PASS shares_tb %s", case_name);
+      $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("FAIL shares_tb %s: %s", case_name, reason);
+      $display("BENCH FAIL");
+      $fatal(1, "shares_tb %s failed", case_name);
     end
-    $display("FAIL shares_tb %s: %s", case_name, reason);
-    $fatal(1, "shares_tb %s failed", case_name);
   endtask
 
   initial begin
@@ -336,16 +347,21 @@ module shares_tb;
 
   // Shares in proportion to the quanta, each within one quantum and five
   // maximum-length descriptors, fit one common number of quanta R exactly when
-  // every pair is apart by no more than the sum of its two bounds.
-  function automatic string judge_quanta(string kind, int names[$], longint bytes[$], int quanta[$]);
+  // every pair is apart by no more than the sum of its two bounds. The
+  // longest descriptor is 16,383 bytes, or that of the run where every
+  // length of the run is set: the deficit of a bearer or slice overshoots
+  // by the descriptors in flight, none longer than the run's longest.
+  function automatic string judge_quanta(string kind, int names[$], longint bytes[$], int quanta[$],
+                                         input int longest = MAX_LENGTH, input bit quiet = 0);
     real   received[$];
     real   bound[$];
     real   worst;
     string reason;
     foreach (names[i]) begin
       received.push_back(real'(bytes[i]) / real'(quanta[i]));
-      bound.push_back(real'(quanta[i] + 5 * MAX_LENGTH) / real'(quanta[i]));
-      $display("%s %0d: %0d bytes, quantum %0d, %.1f quanta, bound %.1f", kind, names[i], bytes[i], quanta[i], received[i], bound[i]);
+      bound.push_back(real'(quanta[i] + 5 * longest) / real'(quanta[i]));
+      if (!quiet)
+        $display("%s %0d: %0d bytes, quantum %0d, %.1f quanta, bound %.1f", kind, names[i], bytes[i], quanta[i], received[i], bound[i]);
     end
     worst = 0.0;
     reason = "";
@@ -361,12 +377,16 @@ module shares_tb;
     return reason;
   endfunction
 
+  int backlog_floor = BACKLOG_FLOOR;
+  bit backlog_quiet = 0;
+
   function automatic string judge_backlog();
     string reason;
     reason = "";
     foreach (watched[i]) begin
-      $display("bearer %0d: at least %0d descriptors held while measured", watched[i], lowest_held[watched[i]]);
-      if (lowest_held[watched[i]] < BACKLOG_FLOOR && reason == "")
+      if (!backlog_quiet)
+        $display("bearer %0d: at least %0d descriptors held while measured", watched[i], lowest_held[watched[i]]);
+      if (lowest_held[watched[i]] < backlog_floor && reason == "")
         reason = $sformatf("bearer %0d fell to %0d held descriptors, so it was not kept backlogged", watched[i], lowest_held[watched[i]]);
     end
     return reason;
@@ -475,6 +495,156 @@ module shares_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Every bearer, with turns owed
+  // --------------------------------------------------------------------------
+
+  // All 512 bearers are backlogged on slice 0 of their cells (bearer b on
+  // cell b mod 8) with the reset quantum of 2,048 bytes. The bearers of each
+  // cell alternate between 6,000-byte descriptors, after each of which the
+  // bearer owes one or two turns, and 2,000-byte descriptors, which never
+  // leave a turn owed. Every bearer's owed-turn count thus takes part, next
+  // to counts unlike its own. Each cell's list is judged on its own.
+  // +bearers=N keeps to bearers 0 to N-1 and +cells=K to cells 0 to K-1, so
+  // that +bearers=16 +cells=2 gives two cells with one list of two bearers
+  // each, a 6,000-byte and a 2,000-byte one.
+  localparam int OWED_LONG    = 6000;
+  localparam int OWED_SHORT   = 2000;
+  localparam int OWED_QUANTUM = 2048;
+  localparam int OWED_LEVEL   = 6;
+  localparam int OWED_FLOOR   = 3;
+  localparam int OWED_PICKS   = 20000;
+
+  function automatic longint window_total();
+    longint total;
+    total = 0;
+    foreach (window_picks[c]) total += window_picks[c];
+    return total;
+  endfunction
+
+  task automatic run_owed();
+    string  reason;
+    string  backlog;
+    string  rate;
+    longint total_delivered;
+    int     bearers;
+    int     cells;
+
+    if (!$value$plusargs("bearers=%d", bearers)) bearers = BEARERS;
+    if (!$value$plusargs("cells=%d", cells)) cells = CELLS;
+    for (int bearer = 0; bearer < bearers; bearer++) begin
+      int length;
+      if (bearer % CELLS >= cells) continue;
+      length = ((bearer / CELLS) % 2 == 0) ? OWED_LONG : OWED_SHORT;
+      configure_bearer(bearer, bearer % CELLS, 0);
+      keep_backlog(bearer, OWED_LEVEL, length, length);
+    end
+    backlog_floor = OWED_FLOOR;
+    backlog_quiet = bearers > 64;
+    wait_filled();
+
+    foreach (grant_target[c]) grant_target[c] = 30000000;
+    do begin
+      @(negedge clk_core);
+      total_delivered = 0;
+      foreach (delivered[b]) total_delivered += delivered[b];
+    end while (total_delivered == 0);
+    repeat (64) @(negedge clk_core);
+    open_window();
+    while (window_total() < OWED_PICKS) @(negedge clk_core);
+    close_window();
+
+    reason = "";
+    for (int c = 0; c < CELLS; c++) begin
+      int     names[$];
+      longint bytes[$];
+      int     quanta[$];
+      real    low;
+      real    high;
+      string  cell_reason;
+      low = 1.0e9;
+      high = 0.0;
+      if (c >= cells) continue;
+      for (int bearer = c; bearer < bearers; bearer += CELLS) begin
+        real received;
+        names.push_back(bearer);
+        bytes.push_back(window_bytes[bearer]);
+        quanta.push_back(OWED_QUANTUM);
+        received = real'(window_bytes[bearer]) / real'(OWED_QUANTUM);
+        if (received < low) low = received;
+        if (received > high) high = received;
+      end
+      cell_reason = judge_quanta("bearer", names, bytes, quanta, OWED_LONG, names.size() > 8);
+      $display("cell %0d: %0d bearers, %0d descriptors, %.1f to %.1f quanta, bound %.1f a bearer",
+               c, names.size(), window_picks[c], low, high, real'(OWED_QUANTUM + 5 * OWED_LONG) / real'(OWED_QUANTUM));
+      if (reason == "" && cell_reason != "") reason = $sformatf("cell %0d: %s", c, cell_reason);
+    end
+    backlog = judge_backlog();
+    rate = judge_rate();
+    if (reason == "") reason = backlog;
+    if (reason == "") reason = rate;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slices of every cell
+  // --------------------------------------------------------------------------
+
+  // The slices case on all eight cells at once: slice 0 with a quantum of
+  // 4,000 bytes, slice 1 with 40,000, two bearers each and 8,000-byte
+  // descriptors. Each cell's turns must end on its own charges while the
+  // charges of the seven other cells pass through the same stage.
+  localparam int CELL_SLICE_PICKS = 4800;
+
+  task automatic run_cell_slices();
+    int     slices[$] = '{0, 1};
+    int     quanta[$] = '{4000, 40000};
+    string  reason;
+    string  backlog;
+    string  rate;
+    longint total_delivered;
+
+    for (int c = 0; c < CELLS; c++) begin
+      write_ok(slice_quantum_address(c, 0), 4000);
+      write_ok(slice_quantum_address(c, 1), 40000);
+      for (int k = 0; k < 4; k++) begin
+        int bearer;
+        bearer = 64 + 4 * c + k;
+        configure_bearer(bearer, c, k / 2);
+        bearer_quantum(bearer, 32767);
+        keep_backlog(bearer, 24, 8000, 8000);
+      end
+    end
+    wait_filled();
+
+    foreach (grant_target[c]) grant_target[c] = 30000000;
+    do begin
+      @(negedge clk_core);
+      total_delivered = 0;
+      foreach (delivered[b]) total_delivered += delivered[b];
+    end while (total_delivered == 0);
+    repeat (64) @(negedge clk_core);
+    open_window();
+    while (window_total() < CELL_SLICE_PICKS) @(negedge clk_core);
+    close_window();
+
+    reason = "";
+    for (int c = 0; c < CELLS; c++) begin
+      longint bytes[$];
+      string  cell_reason;
+      bytes.push_back(window_bytes[64 + 4 * c] + window_bytes[64 + 4 * c + 1]);
+      bytes.push_back(window_bytes[64 + 4 * c + 2] + window_bytes[64 + 4 * c + 3]);
+      $display("cell %0d: %0d descriptors", c, window_picks[c]);
+      cell_reason = judge_quanta("slice", slices, bytes, quanta, 8000);
+      if (reason == "" && cell_reason != "") reason = $sformatf("cell %0d: %s", c, cell_reason);
+    end
+    backlog = judge_backlog();
+    rate = judge_rate();
+    if (reason == "") reason = backlog;
+    if (reason == "") reason = rate;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Stale bearer on another cell's list
   // --------------------------------------------------------------------------
 
@@ -562,6 +732,8 @@ module shares_tb;
       "bearers": run_bearers();
       "slices":  run_slices();
       "stale":   run_stale();
+      "owed":    run_owed();
+      "cells":   run_cell_slices();
       default:   finish("unknown case");
     endcase
   end
