@@ -130,3 +130,16 @@ max    = 249.103
 figure = "die_height_um"
 min    = 177.929
 max    = 177.931
+
+# ----------------------------------------------------------------------------
+# Project bench
+# ----------------------------------------------------------------------------
+
+# Deficit shares, slice turns on every cell and the pick rate while a bearer
+# is stale. These runs count for coverage and mutants, but not at a release,
+# where the top-level testbench stands alone.
+[[extra_bench]]
+top       = "shares_tb"
+files     = ["tb/tm_bench_pkg.sv", "tests/bench/shares_tb.sv"]
+plusargs  = ["+case=bearers", "+case=slices", "+case=stale", "+case=stale +third=1", "+case=cells"]
+timescale = "1ns/1ps"
