@@ -21,7 +21,7 @@ OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1
 # charges of other cells
 OWN_BENCH_TURN_FAULT ?= tests/faults/sched_turn_charge.patch
 
-.PHONY: own-bench own-bench-bad own-bench-turn-bad
+.PHONY: own-bench own-bench-bad own-bench-turn-bad own-bench-survey
 
 # Arguments: prefix of the RTL paths, output folder
 own_bench_files = mkdir -p $(2) && \
@@ -138,3 +138,37 @@ own-bench-turn-bad: $(OWN_BENCH_TB)
 	    echo "own_bench_turn_bad: FAIL $$plusargs did not fail on '$$expected', exit $$status, see $$log"; \
 	    exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Share survey
+# ----------------------------------------------------------------------------
+
+# Runs of the owed case on the design and on the released scheduler, for the
+# table of open items 2.3. Each run's verdict and worst pair are printed; the
+# target reports and judges nothing, and fails only if a run gives no verdict.
+OWN_BENCH_SURVEY := owed owed,+bearers=16,+cells=2 \
+    owed,+bearers=16,+cells=2,+long=6000,+short=6000,+quantum=12000 \
+    owed,+bearers=16,+cells=2,+quantum=6000,+slice_quantum=6000 \
+    owed,+bearers=16,+cells=2,+long=1500,+short=500,+slice_quantum=6000 \
+    owed,+bearers=24,+cells=2,+long=1500,+short=1500 \
+    owed,+quantum=6000,+slice_quantum=6000 \
+    owed,+bearers=64,+quantum=6000,+slice_quantum=6000
+
+own-bench-survey: $(OWN_BENCH_TB)
+	rm -rf $(OWN_BENCH_DIR)/survey
+	mkdir -p $(OWN_BENCH_DIR)/survey/design $(OWN_BENCH_DIR)/survey/released
+	cp -r rtl $(OWN_BENCH_DIR)/survey/released/
+	patch -d $(OWN_BENCH_DIR)/survey/released -p1 --batch --forward --no-backup-if-mismatch < $(OWN_BENCH_FAULT) > $(OWN_BENCH_DIR)/survey/released/patch.log 2>&1
+	$(call own_bench_files,,$(OWN_BENCH_DIR)/survey/design)
+	$(call own_bench_files,$(OWN_BENCH_DIR)/survey/released/,$(OWN_BENCH_DIR)/survey/released)
+	$(own_bench_case); \
+	failed=0; \
+	for run in $(OWN_BENCH_SURVEY); do \
+	    for rtl in design released; do \
+	        own_bench_case $(OWN_BENCH_DIR)/survey/$$rtl $$run; \
+	        verdict=$$(grep -m 1 '^PASS shares_tb \|^FAIL shares_tb ' $$log); \
+	        test -n "$$verdict" || { verdict="no verdict, see $$log"; failed=1; }; \
+	        echo "own_bench_survey: $$rtl $$plusargs: $$verdict"; \
+	    done; \
+	done; \
+	test $$failed -eq 0

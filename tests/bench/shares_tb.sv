@@ -506,7 +506,9 @@ module shares_tb;
   // to counts unlike its own. Each cell's list is judged on its own.
   // +bearers=N keeps to bearers 0 to N-1 and +cells=K to cells 0 to K-1, so
   // that +bearers=16 +cells=2 gives two cells with one list of two bearers
-  // each, a 6,000-byte and a 2,000-byte one.
+  // each, a 6,000-byte and a 2,000-byte one. +quantum=Q writes every
+  // bearer's quantum, +slice_quantum=Q the SLICE_QUANTUM of slice 0 of every
+  // cell, and +long=L and +short=L replace the two lengths.
   localparam int OWED_LONG    = 6000;
   localparam int OWED_SHORT   = 2000;
   localparam int OWED_QUANTUM = 2048;
@@ -528,14 +530,24 @@ module shares_tb;
     longint total_delivered;
     int     bearers;
     int     cells;
+    int     quantum;
+    int     long_length;
+    int     short_length;
+    int     slice_quantum;
 
     if (!$value$plusargs("bearers=%d", bearers)) bearers = BEARERS;
     if (!$value$plusargs("cells=%d", cells)) cells = CELLS;
+    if (!$value$plusargs("quantum=%d", quantum)) quantum = OWED_QUANTUM;
+    if (!$value$plusargs("long=%d", long_length)) long_length = OWED_LONG;
+    if (!$value$plusargs("short=%d", short_length)) short_length = OWED_SHORT;
+    if ($value$plusargs("slice_quantum=%d", slice_quantum))
+      for (int c = 0; c < CELLS; c++) write_ok(slice_quantum_address(c, 0), slice_quantum);
     for (int bearer = 0; bearer < bearers; bearer++) begin
       int length;
       if (bearer % CELLS >= cells) continue;
-      length = ((bearer / CELLS) % 2 == 0) ? OWED_LONG : OWED_SHORT;
+      length = ((bearer / CELLS) % 2 == 0) ? long_length : short_length;
       configure_bearer(bearer, bearer % CELLS, 0);
+      if (quantum != OWED_QUANTUM) bearer_quantum(bearer, quantum);
       keep_backlog(bearer, OWED_LEVEL, length, length);
     end
     backlog_floor = OWED_FLOOR;
@@ -568,14 +580,16 @@ module shares_tb;
         real received;
         names.push_back(bearer);
         bytes.push_back(window_bytes[bearer]);
-        quanta.push_back(OWED_QUANTUM);
-        received = real'(window_bytes[bearer]) / real'(OWED_QUANTUM);
+        quanta.push_back(quantum);
+        received = real'(window_bytes[bearer]) / real'(quantum);
         if (received < low) low = received;
         if (received > high) high = received;
       end
-      cell_reason = judge_quanta("bearer", names, bytes, quanta, OWED_LONG, names.size() > 8);
+      cell_reason = judge_quanta("bearer", names, bytes, quanta, (long_length > short_length) ? long_length : short_length,
+                                 names.size() > 8);
       $display("cell %0d: %0d bearers, %0d descriptors, %.1f to %.1f quanta, bound %.1f a bearer",
-               c, names.size(), window_picks[c], low, high, real'(OWED_QUANTUM + 5 * OWED_LONG) / real'(OWED_QUANTUM));
+               c, names.size(), window_picks[c], low, high,
+               real'(quantum + 5 * ((long_length > short_length) ? long_length : short_length)) / real'(quantum));
       if (reason == "" && cell_reason != "") reason = $sformatf("cell %0d: %s", c, cell_reason);
     end
     backlog = judge_backlog();
