@@ -29,7 +29,8 @@ macro targets, the Vt plan, power and drop), and worked the dequeue loop at
 1052.6 ps, the macro clock arrivals and their hold cost at FF, the need for
 RTL changes, and scan at 100 MHz. Rows F1 to F4 are faults of the RTL of
 every revision found after Release 1.3, each with the input that shows it,
-mended in Release 1.4. These reviews
+mended in Release 1.4. Row F5 is a fault of the Release 1.4 scheduler found
+by the share bench's owed case, and is not mended. These reviews
 ran no tool, so their figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
@@ -816,6 +817,24 @@ protocol model targets (section 2).
        with the locked checker
      - closed
 
+   * - F5
+     - Release 1.4: two cells, each with one list of two bearers of 6,000-byte
+       descriptors at a bearer quantum of 12,000, the reset
+       ``SLICE_QUANTUM`` of 2,048: one bearer of each list got 5,000 quanta
+       and the other none (Release 1.3: 2,500 each). With bearer quanta below
+       the lengths on every cell, one bearer of each list of cells 1, 3, 5
+       and 7 took nearly every pick. A lone slice in debt takes only fill
+       picks, and the fill prefers the bearer behind the front; the pass-over
+       of an owing front bearer is never set on a list of two; a pop that
+       loses the plan slot is not held.
+     - high
+     - None in this release. Open Items 2.3 gives the causes; specification
+       6.2 and 6.5 state the deviations, and interface 4.2 advises quanta of
+       at least the longest descriptor, with which no run starved a bearer.
+     - ``make own-bench`` (owed case, two listed misses),
+       ``make own-bench-survey``
+     - open
+
 2 Covers
 ========
 
@@ -866,8 +885,15 @@ Cover                                           Result
                                                 SS (Run 17)
 ``make r950-macro-clocks-bad``                  fails on targets moved by 25 ps, as it
                                                 must
-``make own-bench``                              the bearers, slices and stale cases pass
-                                                on the design and the remap revision
+``make own-bench``                              the bearers, slices, stale and cells cases
+                                                pass on the design and the remap revision;
+                                                the two owed runs fail, listed as misses
+                                                (row F5)
+``make own-bench-turn-bad``                     the cells case fails on a scheduler whose
+                                                turns end on other cells' charges, as it
+                                                must
+``make own-bench-survey``                       eight owed runs on the design and the
+                                                released scheduler (Open Items 2.3)
 ``make own-bench-bad``                          every case fails on the released
                                                 scheduler and dequeue, as it must
 ``make ahb-reset``                              72 cases pass

@@ -7,10 +7,12 @@ Corridor-TM Open Items
 
 The five revisions of Corridor-TM (base at 815 MHz, ECO, remap and
 low-power at 850 MHz, and the 950 MHz revision) are built from the RTL of
-Release 1.4. None has yet passed the sign-off with its release bars on that
-RTL (section 4.11).
-``signoff/pending`` holds one row, for the mutants check of section 4.11. The items below stay open as known limits and
-weaknesses, each with its reason.
+Release 1.4. Its scheduler can starve a bearer in cases that Release 1.3
+served (section 2.3), so the bearer rows of Corridor-TM Specification,
+section 6.5 do not hold as stated. No revision passes the sign-off with its
+release bars on this RTL, since the top-level testbench alone catches 13 of
+the 20 control mutants (section 4.11). ``signoff/pending`` is empty. The
+items below stay open as known limits and weaknesses, each with its reason.
 
 2 Function of the revisions
 ===========================
@@ -35,20 +37,65 @@ ends, and a cell whose only backlogged list is flagged can lose up to one
 pick in three (Corridor-TM Specification, section 6.5, and Corridor-TM Design
 Review, row M4).
 
-2.3 Bearer shares and owed turns
---------------------------------
+2.3 Bearer shares and starved bearers
+-------------------------------------
 
-The bound on the bearer shares needs each ``BEARER_QUANTUM`` to be at least a
-quarter of the bearer's longest descriptor (Corridor-TM Specification, section
-6.5). A charge can credit at most three quanta at once, so with a smaller
-quantum a bearer can start a turn with its deficit still at or below zero and
-take one descriptor in it. A bearer owes at most seven turns, and a further
-owed turn is not kept, which gives that bearer a quantum early. Out-of-turn
-fill picks (Corridor-TM Specification, section 6.3) serve a bearer whatever
-its deficit, which is what keeps one dequeue a cycle with a single cell
-eligible. The owed-turn counts add about 13,400 cells to the synthesized
-netlist (67,334 to 80,737 in the synthesis log of Run 18), most of them in
-the 1,536 count flops and their two update ports.
+The owed case of the share bench backlogs bearers with descriptors of two
+lengths on slice 0 of each cell, the lengths alternating along each list, and
+judges each list's byte shares against the bound of Corridor-TM
+Specification, section 6.5, with the run's longest descriptor as the
+maximum length. Its two runs in ``make own-bench`` fail and are listed
+misses. ``make own-bench-survey`` repeats eight runs on the design and on the
+released scheduler of Release 1.3, with the results in the following table
+(quanta received by the least and the most served bearer of any list;
+bearer and slice quanta 2,048 unless given).
+
+============================================  =====================  =====================
+Run (cells, bearers a list, lengths, quanta)  Release 1.4            Release 1.3
+============================================  =====================  =====================
+8 cells, 64, 6,000 and 2,000                  0.0 to 6,981.4         38.1 to 117.2
+2 cells, 2, 6,000 and 2,000                   31.2 to 29,203.1       4,907.2 to 14,604.5
+2 cells, 2, 6,000 each, bearer 12,000         0.0 to 5,000.0         2,500.0 each
+2 cells, 2, 6,000 and 2,000, both 6,000       1,818.3 to 5,454.0     1,818.3 to 5,454.0
+2 cells, 2, 1,500 and 500, slice 6,000        1,415.0 to 3,077.6     1,415.0 to 3,077.6
+2 cells, 3, 1,500 each                        2,368.7 to 2,477.8     2,436.8 to 2,446.3
+8 cells, 64, 6,000 and 2,000, both 6,000      19.0 to 20.0 (pass)    19.0 to 21.0 (pass)
+8 cells, 8, 6,000 and 2,000, both 6,000       155.0 to 156.7 (pass)  155.7 to 157.0 (pass)
+============================================  =====================  =====================
+
+Three causes were found in traces of the design. None is mended in this
+release.
+
+* A cell whose only backlogged slice has a ``SLICE_QUANTUM`` below the
+  descriptor length stays in debt, because fill picks keep charging it
+  while the turn passes back to the same slice. Its turn is never open, so
+  the cell takes only fill picks, and the fill prefers the bearer behind the
+  front. The front bearer starves (third row). Release 1.3 took the primary
+  pick whatever the slice's deficit. This is a regression of the slice
+  mend of Release 1.4 (Corridor-TM Design Review, row F2).
+* The pass-over flag of an owing front bearer is set only when a removal
+  leaves the list two or more long before the rotated head is appended
+  again, so it is never set on a list of two. Turns owed there are never
+  paid, and where no slice is in debt the shares on lists of two match
+  those of Release 1.3 (fourth and fifth rows).
+* A pop that loses the plan slot to a rotation is not held: the next
+  candidate takes its place. With a rotation every other cycle, the pops of
+  half the lists never win, so their owing front bearers stay at the front
+  and the bearer behind each takes every fill pick (first row, cells 1, 3, 5
+  and 7).
+
+With every ``BEARER_QUANTUM`` and ``SLICE_QUANTUM`` at least the longest
+descriptor of its bearer or slice, no run starved a bearer and the shares of
+both releases agree. With only two cells eligible the byte shares still
+miss the bound in both releases (fourth and fifth rows): each cell is picked
+every other cycle, so the front bearer is picked again before its turn end
+reaches the scheduler, and with the pass-over unset those picks are never
+paid back. A bearer owes at most seven turns and a further owed turn is
+dropped, and a charge credits at most three quanta at once. The scheduler
+plans one list operation a cycle, so turn ends and owed turns of more than
+one a cycle cannot all be carried out. The owed-turn counts add about 13,400
+cells to the synthesized netlist (67,334 to 80,737 in the synthesis log of
+Run 18).
 
 2.4 Owed-turn pops and the remap bound
 --------------------------------------
@@ -228,18 +275,17 @@ The sweep arbiters' arms for a pointer that has waited 32 cycles
 4.11 Mutants and sign-off of Release 1.4
 ----------------------------------------
 
-On the RTL of Release 1.4 the sign-off mutants check caught 13 of 20 control
-mutants (65%, at least 70% required) in the base and ECO runs of Run 18, so
-neither revision is signed off. Four survivors sit in the new scheduler lines
-(the owed-turn write, ``turn_open`` and the charge on the turn slice), two in
-the discard sweep and one in the allocator. The sign-off runs the locked
-testbench alone, which does not reach them. The project's
-share bench (``make own-bench``) drives those cases but is not yet on the
-sign-off's bench list. Every other check of both runs passed. The remap,
-low-power and 950 MHz revisions had no whole sign-off run on the new RTL:
-one ran out of memory, one was stopped for time, and the 950 MHz run was
-refused with ``--release`` and ``--record`` together. The 950 MHz record is
-not renewed.
+The sign-off counts the share bench (``tests/bench/shares_tb.sv``, runs
+bearers, slices, stale with two and three bearers, and cells) with the
+top-level testbench for the coverage and mutants checks, but not with the
+release bars. Both benches together catch 15 of the 20 control mutants of the
+base revision (bar 14), since the cells case catches the two on the slice
+turn (``turn_open`` and the charge on the turn slice). The top-level
+testbench alone catches 13 (65%, 70% required), so a run with the release
+bars fails the mutants check on this RTL (Run 18, base and ECO revisions).
+The two owed-turn survivors change the count of one bearer, and no run of
+either bench reaches that bearer with turns owed. The two sweep survivors and
+the allocator's are those of section 4.9.
 
 5 Tools and sign-off
 ====================

@@ -40,7 +40,10 @@ two-cycle ERROR. The base revision is laid out anew with the flow of Release
 with their scripts unchanged, and the low-power and 950 MHz revisions are
 built anew. No ECO or metal-change script is left unused. The remap patch is
 rebased on the new scheduler, and its ``[frozen]`` exceptions are rewritten
-by ``make remap-except``. The following table gives the changes by file.
+by ``make remap-except``. The scheduler of this release can starve a bearer
+in cases that Release 1.3 served (Corridor-TM Design Review, row F5, and
+Corridor-TM Open Items, section 2.3), which is not mended here. The
+following table gives the changes by file.
 
 ==========================================  ==========================================
 File                                        Change
@@ -53,7 +56,9 @@ File                                        Change
                                             reset
 ``eco/remap/rtl.patch``                     rebased, its stale-list flags now in the RTL
 ``tests/bench/``                            share, stale-rate and fabric-reset benches
-                                            (``make own-bench``, ``make ahb-reset``)
+                                            (``make own-bench``, ``make ahb-reset``);
+                                            the share bench also runs in the sign-off's
+                                            coverage and mutants checks
 ``tests/faults/``                           the released scheduler, dequeue and slave as
                                             bad inputs, remap fault patches regenerated
 ``scripts/check_outline.py``                freeze rule held to the recorded areas, the
@@ -287,8 +292,10 @@ remap, low-power and 950 MHz revisions, the remap revision's scheduler unit
 bench and re-grant test with its bad input, the clock-gate unit test on the
 low-power revision's wrappers with its bad inputs and on the 950 MHz
 revision's, the frame check's bad inputs, the share and stale-rate bench on
-the base and remap RTL (``make own-bench``) and the fabric-reset bench
-(``make ahb-reset``), each with its bad input. It also runs the
+the base and remap RTL (``make own-bench``, whose owed runs are listed
+misses, Corridor-TM Open Items, section 2.3) and the fabric-reset bench
+(``make ahb-reset``), each with its bad input (``make own-bench-bad`` and
+``make own-bench-turn-bad`` for the share bench). It also runs the
 flow through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, open supplies), the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
@@ -441,6 +448,11 @@ input in ``tests/cases/``, or on a copy of the RTL edited at build time, and
      - Corridor-TM Specification, sections 6.2 to 6.5
      - ``tests/bench/shares_tb.sv``, ``make own-bench``, and
        ``make own-bench-bad`` on the released scheduler and dequeue
+   * - Slice shares with every cell backlogged, each cell's turn ending on
+       its own charges
+     - Corridor-TM Specification, sections 6.2 and 6.5
+     - ``tests/bench/shares_tb.sv`` (cells case), ``make own-bench``, and
+       ``make own-bench-turn-bad`` with the turn's charge test inverted
    * - Response to a configuration access at every offset of a fabric
        reset, and that an OKAY access was performed once
      - Corridor-TM Specification, section 9.2

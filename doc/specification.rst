@@ -532,9 +532,17 @@ its slice. Each quantum added is paired with one turn:
   pick. Until then it is offered only as the last fill.
 
 A bearer owes at most seven turns. One that leaves its list owes none, since
-its deficit starts again from its quantum. With each quantum at least a quarter
-of the bearer's longest descriptor, its deficit is above zero at the start of
-each of its turns, so a bearer in debt gets no descriptor in its turn.
+its deficit starts again from its quantum. Two parts of this do not work as
+written (Corridor-TM Open Items, section 2.3). The pass-over is not set on a
+list of two bearers, so turns owed there are not paid. A pop that loses the
+plan slot to a rotation is not held for the next slot, so with a rotation
+every other cycle the pops of some lists never win, and their owing front
+bearers stay in front.
+
+Fill picks are charged to their slice whatever its deficit. A cell whose only
+backlogged slice has a quantum below the descriptor length therefore stays in
+debt, takes only fill picks, and gives every one to the bearer behind the
+front (Corridor-TM Open Items, section 2.3).
 
 A charge leaves dequeue stage 2 three cycles after its decision and reaches the
 credit and the slice deficit one cycle later. A bearer's turn end is registered
@@ -712,8 +720,14 @@ Bytes of a cell over an interval    at most its credit at the start, plus its gr
 
 (a) With two or more cells eligible throughout.
 
-(b) With each ``BEARER_QUANTUM`` at least a quarter of the bearer's longest
-descriptor. A quantum of 4,096 or more serves every length.
+(b) The design does not meet this row in every case, and can starve a
+bearer whose list shares a cell whose only backlogged slice has a
+``SLICE_QUANTUM`` below the descriptor length, or whose bearers' quanta are
+below their lengths with every cell backlogged (Corridor-TM Open Items,
+section 2.3). The row was met in the share bench's runs with all eight cells
+backlogged and every ``BEARER_QUANTUM`` and ``SLICE_QUANTUM`` at least the
+longest descriptor of its bearer or slice. With two cells eligible the byte
+shares missed it, by up to three times, in Release 1.3 as well.
 
 The credit bound follows from the decision cycle, the three dequeue stages and
 the scheduler's input register. Five picks of one cell can be decided on a
