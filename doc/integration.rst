@@ -343,7 +343,7 @@ arrival at the port registers, as for the other revisions (section 8.2).
 
 The revision is integrated with its own constraints and views, as in the
 following table. Its corners are those of section 8, and its views have the
-file names of section 8.1. The figures come from its sign-off run of Run 17.
+file names of section 8.1. The figures come from its sign-off runs named in the table.
 
 =======================  =====================================================
 Item                     950 MHz revision
@@ -354,19 +354,17 @@ Source SDC, ``shift``    ``constraints/corridor_tm_shift.sdc``
 Sign-off configuration   ``signoff/corridor_tm_950.toml``
 GDS, netlist, SPEF, DEF  ``build/r950/flow/final``, written by ``make r950``
 LEF, Liberty, SDC        ``build/r950/flow/views``, written by ``make r950-views``
-Worst setup, SS          +34.7 ps (Run 17, RTL of Release 1.3), +40.2 ps on
-                         the flow's extraction (Run 18)
-Worst hold               +2.5 ps at FF, ``scan_in[4]`` into its chain (Run 17),
-                         +12.1 ps on the flow's extraction (Run 18)
+Worst setup, SS          +45.8 ps (Run 19)
+Worst hold               +12.1 ps at FF (Run 19)
 Mean core clock arrival  272.2 ps SS, 201.7 ps TT, 163.0 ps FF, spread
                          25.0 ps at SS over the 244 port registers (Run 17)
-Power, workload at TT    127.3 mW (limit 140 mW, Run 17)
+Power, workload at TT    130.9 mW (limit 140 mW, Run 19)
 Static drop, worst rail  0.82% (VSS), 0.68% (VDD) (Run 17)
 =======================  =====================================================
 
-The 950 MHz revision's sign-off figures above are those of Run 17, on the
-RTL of Release 1.3. Its layout of Release 1.4 has not yet passed a whole
-sign-off run (Run 18).
+The setup, hold and power figures above are those of Run 19's record run,
+on the RTL and layout of Release 1.4; the clock arrival and drop figures are
+those of Run 17, on the RTL of Release 1.3.
 
 The tick's default of 815 core cycles gives 0.858 us at 950 MHz.
 Software sets the divider to 949 for a tick of 1.0 us (Corridor-TM

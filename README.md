@@ -59,20 +59,21 @@ ECO script runs on the new layout, and none is left unused.
 The following table gives each target of the specification against the
 measured result of each revision and the run that gave it (records in
 `runs/`). Timing, power and drop figures are sign-off's unless the row says
-otherwise. Run 18 figures are on the RTL of Release 1.4; figures of Runs 14
-to 17 were measured on earlier RTL and have not been measured again on it. A
+otherwise. Run 18 and 19 figures are on the RTL of Release 1.4, the
+layouts of Run 18; figures of Runs 14 to 17 were measured on earlier RTL
+and have not been measured again on it. A
 dash marks a target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +39.0 ps (Run 18) | +15.8 ps (Run 18) | +20.3 ps (Run 18) | +58.8 ps (Run 18) | +40.2 ps on the flow's extraction (Run 18), +34.7 ps at sign-off (Run 17) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +39.0 ps (Run 18) | +15.8 ps (Run 18) | +20.3 ps (Run 18) | +58.8 ps (Run 18) | +45.8 ps (Run 19) |
 | Fabric clock | 400 MHz | passes in the same slack check (Run 14) | passes in the same slack check (Run 14) | passes in the same slack check (Run 15) | passes in the same slack check (Run 16) | passes in the same slack check (Run 17) |
-| Hold at FF, `func` and `shift` | no violation | +14.9 ps (Run 18) | +14.9 ps (Run 18) | +15.5 ps (Run 18) | +13.0 ps (Run 18) | +12.1 ps on the flow's extraction (Run 18), +2.5 ps at sign-off (Run 17) |
-| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 170.3 mW (Run 18) | 174.2 mW (Run 18) | 174.4 mW (Run 18) | 117.0 mW (Run 18) | 127.3 mW (Run 17) |
+| Hold at FF, `func` and `shift` | no violation | +14.9 ps (Run 18) | +14.9 ps (Run 18) | +15.5 ps (Run 18) | +13.0 ps (Run 18) | +12.1 ps (Run 19) |
+| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 170.3 mW (Run 18) | 174.2 mW (Run 18) | 174.4 mW (Run 18) | 117.0 mW (Run 18) | 130.9 mW (Run 19) |
 | Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
 | ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | 21 cells (0.02%), none moved (Run 18, ECO check) | 3.71%: 1,140 added, 653 removed, largest move 0.054 um (Run 18, ECO check) | - | - |
 | Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | `test=remap` passes in the sign-off bench (Run 17) |
-| Cells after synthesis, placed | about 50,000 (estimate) | 80,713, 95,789 (Run 18) | 95,795 placed (Run 18) | 80,842, 98,031 (Run 18) | 80,818, 94,905 (Run 18) | 83,487 in the synthesis log, macros included (Run 18) |
+| Cells after synthesis, placed | about 50,000 (estimate) | 80,713, 95,789 (Run 18) | 95,795 placed (Run 18) | 80,842, 98,031 (Run 18) | 80,818, 94,905 (Run 18) | 83,463 (Run 19) |
 | SLVT share of routed cells, Vt-mix check | at most 28% | 5.8% (Run 14) | 5.8% (Run 14) | 6.3% (Run 15) | 5.1% (Run 16) | 4.8% (Run 17) |
 | Port-register skew, core | 5% of the period | 26.9 ps, limit 61.3 (Run 14) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
 | Scan, 8 chains, scan shift check | full scan | 2,463 to 2,464 core flops a chain, 1 x 93 fabric (Run 18) | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | chain 3 holds 2,258 core flops (Run 15) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 16) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 17) |
