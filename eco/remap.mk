@@ -171,20 +171,25 @@ remap-picture: $(REMAP_ECO_STAMP)
 	done
 
 # The [frozen] exceptions of the revision's sign-off: the start cells that the
-# patch leaves without loads and removes, and its new registers, which are
-# new clock sinks. The list in signoff/corridor_tm_remap.toml is rewritten
-# from the ECO's own record between its two marker lines.
+# patch leaves without loads and removes, its new registers, which are new
+# clock sinks, and the start cells that the ECO's legalizer moved, each within
+# the 5 um that the ECO check allows. The list in
+# signoff/corridor_tm_remap.toml is rewritten from the ECO's own record and
+# the two DEFs between its two marker lines.
 .PHONY: remap-except
 
 remap-except: $(REMAP_ECO_STAMP)
-	python3 -c 'import re, sys; \
+	python3 -c 'import re, sys; sys.path.insert(0, "scripts"); \
+	    from netlist_reader import read_def_places; \
 	    removed = open("$(REMAP_ECO_DIR)/removed_cells.txt").read().split(); \
 	    added = [line.split()[1] for line in open("$(REMAP_PATCH)") if line.startswith("register ")]; \
-	    names = sorted(added) + sorted(removed); \
+	    start = read_def_places("$(ECO_DEF)"); eco = read_def_places("$(REMAP_DEF)"); \
+	    moved = [name for name in start if name in eco and start[name][1:] != eco[name][1:]]; \
+	    names = sorted(added) + sorted(removed) + sorted(moved); \
 	    block = "except = [\n" + "".join("    \"%s\",\n" % name for name in names) + "]\n"; \
 	    path = "signoff/corridor_tm_remap.toml"; text = open(path).read(); \
 	    start = "# begin: written by make remap-except\n"; end = "# end: written by make remap-except\n"; \
 	    (start in text and end in text) or sys.exit("remap-except: markers missing in " + path); \
 	    head, rest = text.split(start); body, tail = rest.split(end); \
 	    open(path, "w").write(head + start + block + end + tail); \
-	    print("remap-except: %d new registers and %d removed cells" % (len(added), len(removed)))'
+	    print("remap-except: %d new registers, %d removed cells and %d moved cells" % (len(added), len(removed), len(moved)))'

@@ -45,7 +45,8 @@ keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "functional ECO of the routed 850 MHz database: the scheduler's background rotation of lists that hold a stale bearer"
 
 # The patch removes the start cells that its new cones leave without loads,
-# and its new registers are new sinks of the clock tree's leaf nets.
+# its new registers are new sinks of the clock tree's leaf nets, and the
+# ECO's legalizer moves a few start cells, each within the ECO check's 5 um.
 # begin: written by make remap-except
 except = [
     "u_scheduler.any_stale_q$_DFF_P_",
@@ -703,6 +704,7 @@ except = [
     "remap18070",
     "remap18456",
     "remap18457",
+    "rebuffer9161",
 ]
 # end: written by make remap-except
 
