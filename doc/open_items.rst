@@ -64,7 +64,9 @@ Run (cells, bearers a list, lengths, quanta)  Release 1.4            Release 1.3
 ============================================  =====================  =====================
 
 Three causes were found in traces of the design. None is mended in this
-release.
+release. A candidate mend of the RTL alone, with its bench results, is on
+the branch ``scheduler-owed-turns`` (Run 19, section 2); it needs the remap
+patch reworked and every revision laid out again.
 
 * A cell whose only backlogged slice has a ``SLICE_QUANTUM`` below the
   descriptor length stays in debt, because fill picks keep charging it
@@ -177,6 +179,18 @@ RTL of Release 1.4 starts at 59.9% of the same core (Run 18), because the
 outline, pins and macro places stay frozen. The outline check holds the 56%
 rule to the areas recorded at freeze and the current netlist to the
 placement density of 62% (Corridor-TM Releases, section 11).
+
+3.7 Unbuffered input port of the low-power layout
+-------------------------------------------------
+
+In the low-power layout of Run 18 the input ``discard_ready`` drives an
+``OR2x2`` gate with no buffer between, and the sign-off's electrical check
+fails on it (``port_buffers``, Run 19). The placement stage's database has
+the port driving a buffer that the placement repair put in place of the
+port buffer (``rebuffer898``). The clock-tree stage's setup repair removed
+that buffer. The base, ECO and remap layouts keep a buffer on every port.
+The layout scripts are unchanged, so a new low-power layout needs its port
+buffers kept through the repairs.
 
 4 Verification
 ==============

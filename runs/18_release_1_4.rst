@@ -125,7 +125,7 @@ The release runs gave the following, in the order in which they were started.
 
 * Base revision: ``SIGNOFF FAIL``, 28 checks passed and one failed, in 3 h
   35 min. The mutants check caught 13 of 20 control mutants (65%, at least
-  70% needed) and 30 of 30 others. Of the seven control survivors, four are
+  70% needed) and 28 of 30 others. Of the seven control survivors, four are
   in the new scheduler lines (owed-turn write, ``turn_open``, the charge on
   the turn slice) and three in the discard sweep and the allocator. The
   locked bench, which is the sign-off's only bench, does not reach them. The
