@@ -61,6 +61,7 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 18    remap, record               sign-off    +20.3     0          +15.5     -          -      25,765    80,842
 18    low-power, record           sign-off    +58.8     0          +13.0     -          -      25,636    80,818
 18    950 MHz, flow only          route       +40.2     0          +12.1     -          -      25,874    83,487
+19    950 MHz, record             sign-off    +45.8     0          +12.1     -          -      25,874    83,463
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -93,7 +94,10 @@ with a macro clock plan, its trials, and all five revisions in one clean
 ``make signoff`` with the release bars; Run 18, Release 1.4, four RTL faults
 mended, all five revisions laid out anew, their records renewed by runs of
 sign-off's figure checks (``record`` rows, overflow and DRC not judged), and
-the release runs of section 4 of its record. The 950 MHz row gives the
+the release runs of section 4 of its record; Run 19, the share bench in the
+sign-off's coverage and mutants checks, a bearer starvation of the Release
+1.4 scheduler that it found, the 950 MHz record renewed, and release runs of
+the remap, low-power and 950 MHz revisions. The Run 18 950 MHz row gives the
 flow's own extraction and the synthesis log's count, macros included. Rows
 named ``timing`` ran sign-off's
 timing groups alone (``--only timing``); the first of them times Run 16's

@@ -36,8 +36,8 @@ enable, on the released outline, pins, macro places and grid. The 950 MHz
 revision `corridor_tm-950` is the low-power revision's RTL built anew at a
 core clock of 1052.6 ps, with each gated macro clock placed within 10 ps of
 a planned arrival. All five were laid out anew from the RTL of Release 1.4
-with the scripts of Release 1.3, and the sign-off records of the base, ECO,
-remap and low-power revisions were renewed (Run 18).
+with the scripts of Release 1.3, and the sign-off records of all five were
+renewed (Runs 18 and 19).
 
 The scheduler of Release 1.4 can starve a bearer in cases that Release 1.3
 served: a cell whose only backlogged slice has a `SLICE_QUANTUM` below the
@@ -51,8 +51,13 @@ The sign-off counts the share bench with the top-level testbench for the
 coverage and mutants checks, which then pass. With the release bars only the
 top-level testbench counts, and it catches 13 of 20 control mutants (70%
 required), so no revision is signed off with the release bars on this RTL
-(Run 18, base and ECO; open items 4.11). `signoff/pending` is empty. Every
-ECO script runs on the new layout, and none is left unused.
+(open items 4.11). The base and ECO revisions' release runs failed on that
+check alone (Run 18). Of the release runs of Run 19, the remap revision's
+failed its frozen check on one cell that the ECO moved by 0.054 um, which the
+exception list now names; the low-power revision's failed its electrical
+check on an unbuffered input (open items 3.7); the 950 MHz revision's was
+ended for memory. `signoff/pending` is empty. Every ECO script runs on the
+new layout, and none is left unused.
 
 ## Targets and results
 
@@ -172,6 +177,7 @@ with its reason, in the section named.
 | 3.4 | Low-power: no check holds the skew between a table macro's read and write clocks. |
 | 3.5 | Remap: scan chain 3 holds the 2 new registers, so a scan load takes 2 more cycles. |
 | 3.6 | The netlist of Release 1.4 starts at 59.9% of the frozen core, which was sized for 56% at RTL freeze. |
+| 3.7 | Low-power: the clock-tree stage's repair removed the buffer on input `discard_ready`, and the sign-off's electrical check fails on it (Run 19). |
 | 4.1 | Remap and low-power: the mutants draw placed no mutant in the new scheduler lines. |
 | 4.2 | Low-power: two clock-gate enable mutants survive, and only the gates' unit test catches them. |
 | 4.3 | Low-power: the clock gates' own faults cannot be tested by scan. |
