@@ -123,15 +123,17 @@ revision's functional ECO ran again in the clone and gave its DEF byte-equal
 far as the runs had come when this record was written, are in
 ``excerpts/19_signoff.txt``.
 
-* Remap revision: the frozen check failed on one start cell
-  (``rebuffer9161``) that the ECO's legalizer had moved by 0.054 um. The ECO
-  check allows moves up to 5 um, but ``make remap-except`` listed only
-  removed cells and new registers. It now lists moved start cells too, and a
-  frozen-only run on the same layout passed with 654 exceptions. Every other
-  check up to coverage and bench passed (lock, size, structure, design,
-  placement, LVS, equivalence, grid, crossings, RTL, power, macros,
-  electrical, parasitics, slack, IR drop, corners, routing, coverage,
-  bench).
+* Remap revision: ``SIGNOFF FAIL`` in 4 h 34 min, 29 checks passed, two
+  failed. The mutants check caught 13 of 20 control mutants with the
+  top-level testbench alone (the survivors of the base revision's draw), and
+  the frozen check failed on one start cell (``rebuffer9161``) that the ECO's
+  legalizer had moved by 0.054 um. The ECO check allows moves up to 5 um, but
+  ``make remap-except`` listed only removed cells and new registers. It now
+  lists moved start cells too, and a frozen-only run on the same layout
+  passed with 654 exceptions. Every other check passed, the record check
+  against ``runs/signoff.csv`` included, and so did the own checks (ECO
+  budget 3.71% touched, SLVT 4.6%, scan chains of 2,463 to 2,466 core flops
+  and 93 fabric flops, floorplan, no unknown output after reset).
 * Low-power revision: the electrical check failed, since the input
   ``discard_ready`` drives an ``OR2x2`` gate with no buffer between
   (Corridor-TM Open Items, section 3.7): the clock-tree stage's setup repair
@@ -154,8 +156,8 @@ none of these runs could have passed on this RTL (section 1).
 
 * No revision was signed off with the release bars on the RTL of Release
   1.4. The base and ECO revisions' release runs are those of Run 18.
-* The remap and low-power release runs were still in their timing audit,
-  gate simulation, DRC and mutants checks when this record was written.
+* The low-power release run was still in its timing audit and mutants
+  checks when this record was written.
 * The 950 MHz release run was not started again.
 * The candidate scheduler mend was neither laid out nor signed off.
 * ``.ci/run`` passed on clean clones of ``e5843db`` (37 minutes) and

@@ -53,8 +53,8 @@ top-level testbench counts, and it catches 13 of 20 control mutants (70%
 required), so no revision is signed off with the release bars on this RTL
 (open items 4.11). The base and ECO revisions' release runs failed on that
 check alone (Run 18). Of the release runs of Run 19, the remap revision's
-failed its frozen check on one cell that the ECO moved by 0.054 um, which the
-exception list now names; the low-power revision's failed its electrical
+failed on it too, and on its frozen check for one cell that the ECO moved by
+0.054 um, which the exception list now names; the low-power revision's failed its electrical
 check on an unbuffered input (open items 3.7); the 950 MHz revision's was
 ended for memory. `signoff/pending` is empty. Every ECO script runs on the
 new layout, and none is left unused.
