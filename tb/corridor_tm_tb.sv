@@ -311,6 +311,7 @@ module corridor_tm_tb;
   int          length_min = 64;
   int          length_max = 1500;
   int          traffic_alternate = 0;
+  int          bearer_length[BEARERS];   // a fixed length for the bearer's traffic, 0 for a random one
 
   function automatic int random_length();
     return length_min + int'(draw(STREAM_PDCP, length_max - length_min + 1));
@@ -353,7 +354,8 @@ module corridor_tm_tb;
       end
       else if (traffic_on && traffic_bearers.size() > 0 && draw_percent(STREAM_PDCP, traffic_percent)) begin
         bearer = traffic_pick();
-        pdcp_length = 14'(random_length());
+        if (bearer >= 0 && bearer_length[bearer] > 0) pdcp_length = 14'(bearer_length[bearer]);
+        else pdcp_length = 14'(random_length());
       end
       if (bearer >= 0) begin
         pdcp_bearer = 9'(bearer);
@@ -2130,6 +2132,151 @@ module corridor_tm_tb;
     remap_under_load();
     list_order();
     enable_race();
+    debt_shares();
+  endtask
+
+  // Bearer shares with a bearer or slice quantum below the descriptor length (specification 6.5, bearers of one
+  // slice with two cells eligible). Each case starts from a core reset, so that no deficit is left from the cases
+  // before, and the other cell is granted a cycle before the cell under test. Case 0: one backlogged slice at the
+  // reset SLICE_QUANTUM of 2,048, two bearers at a quantum of 16,000 with 8,000-byte descriptors. Case 1: a list of
+  // two bearers at the reset quanta with 1,500- and 500-byte descriptors. Case 2: quanta of 1, 32,767 and 32,767
+  // with 16,383-byte descriptors, SLICE_QUANTUM 65,535. Case 3 follows in debt_joiner.
+  task automatic debt_shares();
+    int case_bearers[3][3]    = '{'{210, 211, -1}, '{212, 213, -1}, '{214, 215, 216}};
+    int case_quanta[3][3]     = '{'{16000, 16000, 0}, '{QUANTUM_RESET, QUANTUM_RESET, 0}, '{1, 32767, 32767}};
+    int case_lengths[3][3]    = '{'{8000, 8000, 0}, '{1500, 500, 0}, '{16383, 16383, 16383}};
+    int case_cell[3]          = '{2, 1, 3};
+    int case_filler[3]        = '{5, 6, 4};
+    int case_slice_quantum[3] = '{0, 0, 65535};
+    for (int k = 0; k < 3; k++) begin
+      int     count;
+      int     fillers[2];
+      longint start[3];
+      longint bytes[3];
+      longint fewest;
+      real    low;
+      real    high;
+      string  shares;
+      count = (case_bearers[k][2] < 0) ? 2 : 3;
+      fillers[0] = 230 + 2 * k;
+      fillers[1] = 231 + 2 * k;
+      drain(6000);
+      grant_cells = 8'h00;
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_core_ready();
+      traffic_bearers.delete();
+      for (int i = 0; i < count; i++) begin
+        configure_bearer(case_bearers[k][i], 1, case_cell[k], 0, 0);
+        if (case_quanta[k][i] != QUANTUM_RESET) write_ok(bearer_address(case_bearers[k][i], OFFSET_QUANTUM), 32'(case_quanta[k][i]));
+        bearer_length[case_bearers[k][i]] = case_lengths[k][i];
+        traffic_bearers.push_back(case_bearers[k][i]);
+      end
+      if (case_slice_quantum[k] != 0) write_ok(slice_quantum_address(case_cell[k], 0), 32'(case_slice_quantum[k]));
+      foreach (fillers[i]) begin
+        configure_bearer(fillers[i], 1, case_filler[k], 0, 0);
+        bearer_length[fillers[i]] = 1000;
+        traffic_bearers.push_back(fillers[i]);
+      end
+
+      // Every bearer backlogged before any credit arrives
+      rlc_mode = 1;
+      traffic_cap = 120;
+      traffic_on = 1;
+      while (model.held_count() < 110 * (count + 2)) @(negedge clk_core);
+      grant_target = 30000000;
+      grant_now(case_filler[k], 24'hFFFFFF);
+      grant_now(case_cell[k], 24'hFFFFFF);
+      grant_cells = 8'(1 << case_filler[k]) | 8'(1 << case_cell[k]);
+      wait_core(100);
+      for (int i = 0; i < count; i++) start[i] = model.rlc_bearer_count[case_bearers[k][i]];
+      fewest = traffic_cap;
+      for (int cycle_index = 0; cycle_index < 2000; cycle_index++) begin
+        @(negedge clk_core);
+        for (int i = 0; i < count; i++) if (model.occupancy(case_bearers[k][i]) < fewest) fewest = model.occupancy(case_bearers[k][i]);
+      end
+      for (int i = 0; i < count; i++) bytes[i] = longint'(case_lengths[k][i]) * (model.rlc_bearer_count[case_bearers[k][i]] - start[i]);
+
+      // Each bearer's bytes over its quantum give a count of rounds within its quantum and five maximum-length
+      // descriptors; the counts of all bearers must have one value in common
+      low = -1.0e18;
+      high = 1.0e18;
+      shares = "";
+      for (int i = 0; i < count; i++) begin
+        real slack;
+        slack = real'(case_quanta[k][i]) + 5.0 * 16383.0;
+        if ((real'(bytes[i]) - slack) / real'(case_quanta[k][i]) > low) low = (real'(bytes[i]) - slack) / real'(case_quanta[k][i]);
+        if ((real'(bytes[i]) + slack) / real'(case_quanta[k][i]) < high) high = (real'(bytes[i]) + slack) / real'(case_quanta[k][i]);
+        shares = {shares, $sformatf(" %0d bytes at quantum %0d;", bytes[i], case_quanta[k][i])};
+      end
+      $display("debt case %0d:%s fewest held %0d", k, shares, fewest);
+      if (fewest == 0) fail($sformatf("debt case %0d: a bearer under test ran empty", k));
+      if (low > high) fail($sformatf("debt case %0d, bearers of one slice with two cells eligible:%s no common round count", k, shares));
+      for (int i = 0; i < count; i++) bearer_length[case_bearers[k][i]] = 0;
+      foreach (fillers[i]) bearer_length[fillers[i]] = 0;
+    end
+    debt_joiner();
+  endtask
+
+  // Case 3: every quantum at its reset value, and every slice of cell 2 holds three bearers with 16,383-byte descriptors.
+  // A bearer that then joins slice 0 with one 1,000-byte descriptor is backlogged while it waits, so its bytes and those
+  // of the other bearers of its slice must share a count of rounds within one quantum and five maximum-length descriptors
+  // each (specification 6.5): it must be served before any of the others has had 11 more descriptors.
+  task automatic debt_joiner();
+    int     joiner = 280;
+    int     fillers[2] = '{290, 291};
+    longint start[3];
+    longint most;
+    int     waited;
+    drain(8000);
+    grant_cells = 8'h00;
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    traffic_bearers.delete();
+    for (int slice = 0; slice < model.slices; slice++) begin
+      for (int i = 0; i < 3; i++) begin
+        configure_bearer(240 + 3 * slice + i, 1, 2, slice, 0);
+        bearer_length[240 + 3 * slice + i] = 16383;
+        traffic_bearers.push_back(240 + 3 * slice + i);
+      end
+    end
+    foreach (fillers[i]) begin
+      configure_bearer(fillers[i], 1, 5, 0, 0);
+      bearer_length[fillers[i]] = 1000;
+      traffic_bearers.push_back(fillers[i]);
+    end
+    rlc_mode = 1;
+    traffic_cap = 60;
+    traffic_on = 1;
+    while (model.held_count() < 50 * traffic_bearers.size()) @(negedge clk_core);
+    grant_target = 30000000;
+    grant_now(5, 24'hFFFFFF);
+    grant_now(5, 13222785);
+    grant_now(2, 24'hFFFFFF);
+    grant_now(2, 13222785);
+    grant_cells = 8'h24;
+    wait_core(1000);
+    configure_bearer(joiner, 1, 2, 0, 0);
+    enqueue_now(joiner, 1000);
+    waited = 0;
+    while (model.occupancy(joiner) == 0 && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    for (int i = 0; i < 3; i++) start[i] = model.rlc_bearer_count[240 + i];
+    most = 0;
+    waited = 0;
+    while (model.occupancy(joiner) > 0 && most < 40 && waited < 40000) begin
+      @(negedge clk_core);
+      waited++;
+      for (int i = 0; i < 3; i++) if (model.rlc_bearer_count[240 + i] - start[i] > most) most = model.rlc_bearer_count[240 + i] - start[i];
+    end
+    $display("debt case 3: joiner %0s after %0d cycles, the other bearers of its slice took %0d, %0d and %0d descriptors", model.occupancy(joiner) > 0 ? "waiting" : "served", waited,
+             model.rlc_bearer_count[240] - start[0], model.rlc_bearer_count[241] - start[1], model.rlc_bearer_count[242] - start[2]);
+    if (model.occupancy(joiner) > 0 && most >= 11)
+      fail($sformatf("debt case 3, a bearer joining a list in debt: not served in %0d cycles while another bearer of its slice took %0d descriptors", waited, most));
+    for (int b = 240; b < 240 + 3 * model.slices; b++) bearer_length[b] = 0;
+    foreach (fillers[i]) bearer_length[fillers[i]] = 0;
+    drain(40000);
   endtask
 
   // Enable writes racing a stream of enqueues to the same bearer

@@ -8,7 +8,7 @@
          rlc_fire_count++;
        end
        if (discard_valid === 1'b1 && discard_ready) begin
-@@ -441,6 +442,7 @@
+@@ -443,6 +444,7 @@
      bit          done;
      int          wait_cycles;
      int          fabric_state;
@@ -16,7 +16,7 @@
    } ahb_item_t;
  
    ahb_item_t ahb_batch[$];
-@@ -657,6 +659,7 @@
+@@ -659,6 +661,7 @@
            ahb_batch[data].error = ahb_hresp === 1'b1;
            ahb_batch[data].read_data = ahb_hrdata;
            ahb_batch[data].done = 1;
@@ -24,7 +24,7 @@
            ahb_batch[data].wait_cycles = wait_count;
            if (judging && !ahb_unjudged) data_phase_end(data);
            completed++;
-@@ -689,6 +692,7 @@
+@@ -691,6 +694,7 @@
      item.done = 0;
      item.wait_cycles = 0;
      item.fabric_state = 0;
@@ -32,7 +32,7 @@
      return item;
    endfunction
  
-@@ -1014,6 +1018,7 @@
+@@ -1016,6 +1020,7 @@
        "backpressure": run_backpressure();
        "parity":       run_parity();
        "turns":        run_turns();
@@ -40,7 +40,7 @@
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -2542,4 +2547,297 @@
+@@ -2689,4 +2694,297 @@
      drain(2000);
    endtask
  
