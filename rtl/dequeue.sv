@@ -145,6 +145,7 @@ module dequeue
   logic                     enqueued_now;
   logic                     was_empty;
   logic                     left_empty;
+  logic                     refuse;
   logic                     cancel;
 
   // A repeated pass takes the head register when the earlier pass removed its
@@ -204,13 +205,21 @@ module dequeue
     endcase
   end
 
+  // A pick of a bearer whose deficit is below zero is refused: it takes no
+  // descriptor, and stages 2 and 3 end the bearer's turn as a charge of no
+  // bytes, which adds its quantum. The scheduler marks the picks that must
+  // deliver whatever the deficit (a timer of 1 on a pick), so that a bearer
+  // alone on its list, or a fill of the last resort, is never refused.
+  assign refuse = stage1_valid && !stage1_drop && !was_empty && !stage1_timer[0]
+               && deficit[DEFICIT_BITS-1];
+
   // A drop stands only while the bearer holds descriptors and the entry is
   // still its head
-  assign cancel = was_empty || (stage1_drop && (head != stage1_entry));
+  assign cancel = was_empty || (stage1_drop && (head != stage1_entry)) || refuse;
 
   assign verdict_valid  = stage1_valid && !stage1_drop;
   assign verdict_bearer = stage1_bearer;
-  assign verdict_empty  = left_empty;
+  assign verdict_empty  = left_empty && !refuse;
 
   // Expiry window of a drop. A head stamped inside [oldest, now] is still
   // fresh, so stage 2 needs two compares against registers instead of a
@@ -227,6 +236,7 @@ module dequeue
 
   logic                     stage2_drop;
   logic                     stage2_cancel;
+  logic                     stage2_refused;
   logic                     stage2_left_empty;
   cell_t                    stage2_cell;
   slice_t                   stage2_slice;
@@ -250,7 +260,8 @@ module dequeue
   always_ff @(posedge clk) begin
     stage2_drop         <= stage1_drop;
     stage2_cancel       <= cancel;
-    stage2_left_empty   <= left_empty;
+    stage2_refused      <= refuse;
+    stage2_left_empty   <= left_empty && !refuse;
     stage2_bearer       <= stage1_bearer;
     stage2_cell         <= stage1_cell;
     stage2_slice        <= stage1_slice;
@@ -278,6 +289,7 @@ module dequeue
   logic                     emit_drop;
   logic                     advanced;
   logic                     turn_end;
+  logic                     refused;
   logic [COUNT_BITS-1:0]    count_next;
 
   assign word          = desc_word_t'(deq_read_word);
@@ -291,6 +303,7 @@ module dequeue
   assign emit_pick = active && !stage2_drop;
   assign emit_drop = active && stage2_drop && expired;
   assign advanced  = emit_pick || emit_drop;
+  assign refused   = stage2_valid && stage2_refused;
 
   // The turn ends once the deficit is spent. A compare, not a subtraction,
   // because the length arrives late from the bank mux.
@@ -309,12 +322,13 @@ module dequeue
   assign release_entry = stage2_head;
 
 
-  assign charge_valid    = emit_pick;
+  // A refused pick is reported as a charge of no bytes that ends the turn
+  assign charge_valid    = emit_pick || refused;
   assign charge_bearer   = stage2_bearer;
   assign charge_cell     = stage2_cell;
   assign charge_slice    = stage2_slice;
-  assign charge_length   = word.length;
-  assign charge_turn_end = emit_pick && turn_end;
+  assign charge_length   = stage2_refused ? '0 : word.length;
+  assign charge_turn_end = (emit_pick && turn_end) || refused;
 
   assign drop_done_valid  = stage2_valid && stage2_drop;
   assign drop_done_bearer = stage2_bearer;
@@ -365,7 +379,7 @@ module dequeue
     automatic sum_t quantum_sum = sum_t'(stage2_quantum);
     stage3_drop        <= stage2_drop;
     stage3_bearer      <= stage2_bearer;
-    stage3_length      <= word.length;
+    stage3_length      <= stage2_refused ? '0 : word.length;
     stage3_deficit     <= stage2_deficit;
     stage3_quantum     <= stage2_quantum;
     stage3_credited[0] <= deficit_sum;
@@ -374,7 +388,7 @@ module dequeue
     stage3_credited[3] <= deficit_sum + quantum_sum + (quantum_sum <<< 1);
     stage3_credited[4] <= deficit_sum + (quantum_sum <<< 2);
     stage3_left_empty  <= stage2_left_empty;
-    stage3_turn_end    <= turn_end;
+    stage3_turn_end    <= turn_end || stage2_refused;
   end
 
   sum_t                     left_over [4];
@@ -384,9 +398,9 @@ module dequeue
 
   // The next quantum is added as soon as the turn ends. A deficit that the
   // charge leaves at or below zero is credited with up to three more quanta
-  // at once, and the scheduler passes the bearer over for one turn for each,
-  // so that a bearer in debt gets no descriptor in its turn. Three quanta
-  // cover any debt when the quantum is at least a quarter of the length.
+  // at once, and the scheduler passes the bearer over for one turn for each.
+  // A debt that three quanta do not cover is paid by refused picks (stage 1),
+  // each of which ends a turn and credits up to three more.
   always_comb begin
     for (int extra = 0; extra < 4; extra++) begin
       left_over[extra] = (stage3_turn_end ? stage3_credited[extra + 1] : stage3_credited[extra])

@@ -67,7 +67,10 @@ module scheduler
   // verilator lint_on UNUSEDSIGNAL
   output logic [31:0]                   sched_cfg_rdata,
 
-  // Stage-0 bundle
+  // Stage-0 bundle. A drop carries the sweep's entry and timer. A pick
+  // carries a timer of 1 when dequeue must deliver it even to a bearer in
+  // debt: the bearer is alone on its list, or the pick is a fill of the
+  // last resort (section 6.3 of the specification), and 0 otherwise.
   output logic                          stage0_valid,
   output logic                          stage0_drop,
   output logic [BEARER_BITS-1:0]        stage0_bearer,
@@ -166,6 +169,7 @@ module scheduler
   logic [LISTS-1:0]                 head_stale;
   logic [LISTS-1:0]                 second_stale;
   logic [LISTS-1:0]                 skip_list;
+  logic [LISTS-1:0]                 skip_second;
 
   // Slice deficit round-robin
   deficit_t [LISTS-1:0]             slice_deficit;
@@ -186,6 +190,13 @@ module scheduler
   bearer_t [CELLS-1:0]              other_bearer;
   logic [CELLS-1:0][SLICES_PER_CELL-1:0] other_select;
 
+  // Head and second of the slice of each cell with the highest deficit
+  localparam int RICH_LOW = 8;
+  logic [CELLS-1:0]                 rich_valid;
+  bearer_t [CELLS-1:0]              rich_bearer;
+  bearer_t [CELLS-1:0]              rich_second;
+  logic [CELLS-1:0][SLICES_PER_CELL-1:0] rich_select;
+
   // Head removal planned for this cycle
   logic                             plan_valid;
   logic                             plan_rotate;
@@ -202,6 +213,8 @@ module scheduler
   logic [LISTS-1:0]                 plan_busy;
   bearer_t                          plan_bearer;
   bearer_t                          plan_second;
+  bearer_t                          plan_payer;
+  logic                             plan_pass;
   logic [GROUPS-1:0]                second_group;
   logic [GROUP_SIZE-1:0]            second_member;
   logic                             plan_flag_q;
@@ -342,6 +355,7 @@ module scheduler
   logic    x_multi;
   logic    x_two;
   logic    x_head_stale;
+  logic    x_head_owes;
   bearer_t y_tail;
   logic    y_active;
   logic    plan_match;
@@ -373,6 +387,24 @@ module scheduler
 
   logic    write_r;
   bearer_t write_r_address;
+
+  logic       owe_rotation;
+  logic       owe_dropped;
+  logic       skip_done;
+  logic       pass_over;
+  logic       pass_back;
+  bearer_t    owed_bearer;
+  logic [2:0] charge_count;
+  logic [2:0] plan_count;
+  logic       charge_update;
+  logic       plan_update;
+
+  logic [LISTS-1:0] head_owes_now;
+  logic [LISTS-1:0] second_owes_now;
+  logic             first_owes;
+  logic [2:0]       charge_count_q;
+  logic [2:0]       plan_count_q;
+
   logic    write_n;
   bearer_t write_n_address;
 
@@ -397,6 +429,7 @@ module scheduler
     x_multi       = |(plan_select & list_multi);
     x_two         = x_multi & (x_second == x_tail);
     x_head_stale  = |(plan_select & head_stale);
+    x_head_owes   = |(plan_select & skip_list);
     y_active      = |(append_select & list_active);
     plan_match    = plan_valid & ~plan_map & x_active & (x_head == plan_bearer)
                   & (~x_multi | (x_second == plan_second));
@@ -407,7 +440,7 @@ module scheduler
     plan_departs  = plan_match & ~plan_rotate & x_head_stale;
     move          = plan_departs & plan_flag & plan_target;
     leave         = (plan_match & ~plan_flag) | (plan_departs & ~plan_target);
-    rotate        = plan_match & plan_flag & x_multi & plan_rotate;
+    rotate        = plan_match & plan_flag & x_multi & plan_rotate & ~pass_back;
     cancel        = plan_match & plan_flag & ~plan_rotate & ~plan_departs;
     removal       = leave | rotate | move;
     relist        = plan_valid & plan_map & plan_enable & plan_flag & ~plan_listed
@@ -533,6 +566,7 @@ module scheduler
   logic [LISTS-1:0] head_stale_next;
   logic [LISTS-1:0] second_stale_next;
   logic [LISTS-1:0] skip_next;
+  logic [LISTS-1:0] skip_second_next;
 
   always_comb begin
     for (int list = 0; list < LISTS; list++) begin
@@ -581,10 +615,18 @@ module scheduler
       last_item   = here_n ? notify_bearer_q : plan_bearer;
       first_stale = here_r & rotated_stale;
 
-      // A head that owes a turn is passed over. Only a removal brings up a
-      // new head of a list that stays two or more long.
-      if (here_removal) skip_next[list] = kept_multi & second_owes;
-      else skip_next[list] = skip_list[list] & kept_active;
+      // Owing head and second. A rotated head that becomes second, or a moved
+      // one that becomes head, keeps its count.
+      if (!kept_active) begin
+        skip_next[list]        = here_r & first_owes;
+        skip_second_next[list] = 1'b0;
+      end else if (here_removal) begin
+        skip_next[list]        = second_owes_now[list];
+        skip_second_next[list] = ~kept_multi & here_r & first_owes;
+      end else begin
+        skip_next[list]        = head_owes_now[list];
+        skip_second_next[list] = (~kept_multi & here_r) ? first_owes : second_owes_now[list];
+      end
 
       // Combined result
       active_next[list] = kept_active | any_item;
@@ -620,6 +662,7 @@ module scheduler
   logic [LISTS-1:0] pop_request;
   logic [LISTS-1:0] pop_grant;
   logic             pop_first;
+  logic             pop_held;
   logic             rotation_request;
   logic             rotation_q;
   bearer_t          rotation_bearer;
@@ -630,6 +673,10 @@ module scheduler
   list_t            map_old_list;
   logic             map_changed;
   logic             charge_at_head;
+  bearer_t          charge_head;
+  bearer_t          charge_tail;
+  logic             pass_expected;
+  logic             rotation_kept;
   bearer_t          charge_second;
   bearer_t          candidate_second;
   logic             map_flag;
@@ -683,8 +730,23 @@ module scheduler
       candidate_list   <= list_number;
       candidate_bearer <= head;
       if (|pop_request) pop_pointer <= pop_grant;
+
+      // A candidate that loses its slot keeps it, and goes first next cycle
+      if (pop_held) begin
+        candidate_valid  <= 1'b1;
+        candidate_skip   <= candidate_skip;
+        candidate_select <= candidate_select;
+        candidate_list   <= candidate_list;
+        candidate_bearer <= candidate_bearer;
+        pop_pointer      <= pop_pointer;
+      end
     end
   end
+
+  // The hold is dropped when the candidate's list is being changed, since
+  // its head may no longer be the one chosen
+  assign pop_held = candidate_valid & (map_request | (rotation_q & ~pop_first))
+                  & ~|(candidate_select & (plan_select | charge_select));
 
   // A turn end is registered before its rotation is planned, because it
   // depends on the length in the bank word. Its list is marked busy for the
@@ -701,18 +763,30 @@ module scheduler
 
   // Flags looked up a cycle ahead, from the bearer numbers alone
   always_comb begin
-    automatic bearer_t charge_head = '0;
     rotation_request = charge_valid & charge_turn_end & (int'(charge_slice) < SLICES_PER_CELL);
     map_request      = map_valid_q;
     pop_first        = pop_denied & candidate_valid;
+    charge_head      = '0;
     charge_second    = '0;
+    charge_tail      = '0;
     candidate_second = '0;
     for (int list = 0; list < LISTS; list++) begin
       if (charge_select[list]) charge_head = charge_head | list_head[list];
       if (charge_select[list]) charge_second = charge_second | list_second[list];
+      if (charge_select[list]) charge_tail = charge_tail | list_tail[list];
       if (candidate_select[list]) candidate_second = candidate_second | list_second[list];
     end
     charge_at_head   = charge_head == rotation_bearer;
+
+    // A turn end on a list of two whose other bearer owes is planned as a
+    // pass, which reads that bearer's count instead of its own
+    pass_expected    = |(charge_select & list_multi) & (charge_second == charge_tail)
+                     & (charge_at_head ? |(charge_select & skip_second)
+                                       : (|(charge_select & skip_list) & (charge_second == rotation_bearer)));
+
+    // A turn end of a bearer that is no longer at the front is owed at once,
+    // without a plan, so that the slot goes to a pop
+    rotation_kept    = charge_at_head | pass_expected;
     map_flag         = nonempty_after(map_bearer_q);
     candidate_flag   = nonempty_after(candidate_bearer);
     charge_flag      = nonempty_after(rotation_bearer);
@@ -782,6 +856,8 @@ module scheduler
       plan_busy     <= '0;
       plan_bearer   <= '0;
       plan_second   <= '0;
+      plan_payer    <= '0;
+      plan_pass     <= 1'b0;
       second_group  <= '0;
       second_member <= '0;
       plan_flag_q   <= 1'b0;
@@ -806,11 +882,12 @@ module scheduler
         append_list   <= map_list;
         append_select <= list_decode(map_cell_q, map_slice_q);
         plan_busy     <= '0;
+        plan_pass     <= 1'b0;
         plan_bearer   <= map_bearer_q;
         plan_flag_q   <= map_flag;
         plan_notified <= map_notified;
         plan_cleared  <= map_cleared;
-      end else if (rotation_q && !pop_first) begin
+      end else if (rotation_q && !pop_first && rotation_kept) begin
         plan_valid    <= 1'b1;
         plan_rotate   <= 1'b1;
         plan_turn     <= 1'b1;
@@ -824,6 +901,8 @@ module scheduler
         plan_busy     <= charge_select & {LISTS{charge_at_head}};
         plan_bearer   <= rotation_bearer;
         plan_second   <= charge_second;
+        plan_payer    <= charge_at_head ? charge_second : charge_head;
+        plan_pass     <= pass_expected;
         second_group  <= GROUPS'(1) << charge_second[BEARER_BITS-1:MEMBER_BITS];
         second_member <= GROUP_SIZE'(1) << charge_second[MEMBER_BITS-1:0];
         plan_flag_q   <= charge_flag;
@@ -843,6 +922,8 @@ module scheduler
         plan_busy     <= candidate_select;
         plan_bearer   <= candidate_bearer;
         plan_second   <= candidate_second;
+        plan_payer    <= candidate_second;
+        plan_pass     <= 1'b0;
         second_group  <= GROUPS'(1) << candidate_second[BEARER_BITS-1:MEMBER_BITS];
         second_member <= GROUP_SIZE'(1) << candidate_second[MEMBER_BITS-1:0];
         plan_flag_q   <= candidate_flag;
@@ -854,6 +935,7 @@ module scheduler
         plan_turn     <= 1'b0;
         plan_skip     <= 1'b0;
         plan_map      <= 1'b0;
+        plan_pass     <= 1'b0;
         plan_select   <= '0;
         append_select <= '0;
         plan_busy     <= '0;
@@ -919,24 +1001,25 @@ module scheduler
   // with up to three more quanta, and it owes a turn for each. Each pass
   // over at the front pays one back. A bearer that leaves its list owes
   // nothing, since its deficit starts again from its quantum.
-  logic    owe_rotation;
-  logic    owe_dropped;
-  logic    skip_done;
-
+  //
+  // On a list of two, a turn end while the other bearer owes leaves both in
+  // place and pays one of the other's turns, since a pass over and a
+  // rotation would give the same order. This keeps the pops, which take a
+  // slot each, from falling behind the owed turns.
   always_comb begin
-    owe_rotation = plan_valid & plan_turn & plan_flag & ~plan_match & on_list[plan_bearer];
-    owe_dropped  = rotation_q & (map_request | pop_first) & on_list[rotation_bearer];
+    pass_over    = plan_valid & plan_pass & plan_flag & ~plan_match & x_two & (x_second == plan_bearer)
+                 & (x_head == plan_payer) & x_head_owes;
+    pass_back    = plan_pass & plan_match & plan_flag & x_two & (x_second == plan_payer)
+                 & |(plan_select & skip_second);
+    owe_rotation = plan_valid & plan_turn & ~plan_pass & plan_flag & ~plan_match & on_list[plan_bearer];
+    owe_dropped  = rotation_q & (map_request | pop_first | ~rotation_kept) & on_list[rotation_bearer];
     skip_done    = plan_match & plan_skip;
+    owed_bearer  = (plan_pass & ~leave) ? plan_payer : plan_bearer;
   end
 
   // Two updates a cycle, each a read-modify-write of one bearer's count: the
   // charge's bearer and the plan's bearer. When both are one bearer, both
   // write the combined count.
-  logic [2:0] charge_count;
-  logic [2:0] plan_count;
-  logic       charge_update;
-  logic       plan_update;
-
   function automatic logic [2:0] owed_limit(input logic signed [4:0] count);
     if (count < 0) return 3'd0;
     if (count > 7) return 3'd7;
@@ -945,29 +1028,69 @@ module scheduler
 
   always_comb begin
     automatic logic signed [4:0] charge_delta = 5'(charge_owed) + 5'(owe_dropped);
-    automatic logic signed [4:0] plan_delta   = 5'(owe_rotation) - 5'(skip_done);
-    automatic logic              same         = rotation_bearer == plan_bearer;
+    automatic logic signed [4:0] plan_delta   = 5'(owe_rotation) - 5'(skip_done | pass_over | pass_back);
+    automatic logic              same         = rotation_bearer == owed_bearer;
+    automatic logic [2:0]        count        = plan_count_q;
     automatic logic signed [4:0] combined;
-    charge_update = (charge_delta != 0) | (same & (owe_rotation | skip_done | leave));
-    plan_update   = owe_rotation | skip_done | leave;
-    combined      = 5'(owed_turns[rotation_bearer]) + charge_delta + (same ? plan_delta : 5'sd0);
+    charge_update = (charge_delta != 0) | (same & (owe_rotation | skip_done | pass_over | pass_back | leave));
+    plan_update   = owe_rotation | skip_done | pass_over | pass_back | leave;
+    combined      = 5'(charge_count_q) + charge_delta + (same ? plan_delta : 5'sd0);
     if (same && leave) charge_count = '0;
     else charge_count = owed_limit(combined);
     if (leave) plan_count = '0;
     else if (same) plan_count = charge_count;
-    else plan_count = owed_limit(5'(owed_turns[plan_bearer]) + plan_delta);
+    else plan_count = owed_limit(5'(count) + plan_delta);
   end
 
   always_ff @(posedge clk) begin
     for (int bearer = 0; bearer < BEARERS; bearer++) begin
       if (reset) begin
         owed_turns[bearer] <= '0;
-      end else if (plan_update && int'(plan_bearer) == bearer) begin
+      end else if (plan_update && int'(owed_bearer) == bearer) begin
         owed_turns[bearer] <= plan_count;
       end else if (charge_update && int'(rotation_bearer) == bearer) begin
         owed_turns[bearer] <= charge_count;
       end
     end
+  end
+
+  // The counts of next cycle's charge and plan bearers are read a cycle
+  // early, with this cycle's writes forwarded, to keep the bearer array's
+  // read off the owing flags of the lists. A planned pass reads the count
+  // of the bearer it pays for, and its turn end owes nothing if the pass
+  // no longer applies. A mapping plan only clears a count, so it reads none.
+  function automatic logic [2:0] owed_after(input bearer_t bearer);
+    if (plan_update && owed_bearer == bearer) return plan_count;
+    if (charge_update && rotation_bearer == bearer) return charge_count;
+    return owed_turns[bearer];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    automatic bearer_t next_plan = candidate_bearer;
+    if (rotation_q && !pop_first && rotation_kept) next_plan = pass_expected ? (charge_at_head ? charge_second : charge_head) : rotation_bearer;
+    charge_count_q <= owed_after(charge_bearer);
+    plan_count_q   <= owed_after(next_plan);
+  end
+
+  // Owing head and second of each list after this cycle's count updates. The
+  // plan's list takes its second from the lookup at plan_second while that
+  // is still its second. A second brought up from behind is taken as owing
+  // nothing until it is looked up there.
+  always_comb begin
+    automatic logic plan_head_hit     = skip_done | leave | pass_over | (owe_rotation & x_active & (x_head == plan_bearer));
+    automatic logic plan_second_hit   = pass_back | (owe_rotation & x_multi & (x_second == plan_bearer));
+    automatic logic charge_head_hit   = charge_update & |(charge_select & list_active) & charge_at_head;
+    automatic logic charge_second_hit = charge_update & |(charge_select & list_multi) & (charge_second == rotation_bearer);
+    automatic logic second_looked     = plan_valid & ~plan_map & x_multi & (x_second == plan_second);
+    for (int list = 0; list < LISTS; list++) begin
+      head_owes_now[list]   = skip_list[list];
+      second_owes_now[list] = (plan_select[list] && second_looked) ? second_owes : skip_second[list];
+      if (charge_select[list] && charge_head_hit) head_owes_now[list] = charge_count != 0;
+      if (charge_select[list] && charge_second_hit) second_owes_now[list] = charge_count != 0;
+      if (plan_select[list] && plan_head_hit) head_owes_now[list] = plan_count != 0;
+      if (plan_select[list] && plan_second_hit) second_owes_now[list] = plan_count != 0;
+    end
+    first_owes = ~plan_map & |(plan_select & head_owes_now);
   end
 
   always_ff @(posedge clk) begin
@@ -983,6 +1106,7 @@ module scheduler
         head_stale[list]   <= 1'b0;
         second_stale[list] <= 1'b0;
         skip_list[list]    <= 1'b0;
+        skip_second[list]  <= 1'b0;
       end else begin
         list_head[list]    <= head_next[list];
         list_second[list]  <= second_next[list];
@@ -990,11 +1114,12 @@ module scheduler
         list_active[list]  <= active_next[list];
         list_multi[list]   <= multi_next[list];
         head_ready[list]   <= ready_next[list];
-        second_ready[list] <= multi_next[list] & ~second_stale_next[list]
+        second_ready[list] <= multi_next[list] & ~second_stale_next[list] & ~skip_second_next[list]
                             & ~(refill_valid & plan_select[list] & stale_list[list]);
         head_stale[list]   <= head_stale_next[list];
         second_stale[list] <= second_stale_next[list];
         skip_list[list]    <= skip_next[list];
+        skip_second[list]  <= skip_second_next[list];
       end
     end
   end
@@ -1068,8 +1193,26 @@ module scheduler
                       - $signed({{(WIDE_DEFICIT_BITS - LENGTH_BITS){1'b0}}, charge_length_q}));
   end
 
+  // Deep rounds. When every listed slice of a cell is below half the floor
+  // of its deficit at a turn start, a round of deep turns begins: each turn
+  // start adds sixteen quanta instead of one, until the turn comes back to
+  // the slice that began the round. No slice is served in a round in which
+  // every slice is in debt, so each deep turn stands for sixteen such rounds,
+  // and every listed slice gets the same number of them. The deficits of a
+  // cell whose fill picks take more bytes than its turns add then stay off
+  // the floor, where a clamp would lose the difference between them.
+  localparam int DEEP_SHIFT = 4;
+
+  localparam logic signed [WIDE_DEFICIT_BITS-1:0] DEFICIT_CEILING =
+    (WIDE_DEFICIT_BITS'(1) <<< (SLICE_DEFICIT_BITS - 1)) - WIDE_DEFICIT_BITS'(1);
+
   for (genvar c = 0; c < CELLS; c++) begin : g_turn
     logic [SLICES_PER_CELL-1:0] active_slices;
+    logic                       all_deep;
+    logic                       deep_next;
+    logic                       deep_begin;
+    logic                       deep_round;
+    logic [SLICES_PER_CELL-1:0] deep_first;
 
     always_comb begin
       for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
@@ -1132,8 +1275,24 @@ module scheduler
       end
       if (start_charged) start_deficit = charged_deficit;
       carried = $signed(start_deficit) > 0 ? '0 : WIDE_DEFICIT_BITS'($signed(start_deficit));
-      start_value[c] = clamp_deficit(carried
-                       + $signed({{(WIDE_DEFICIT_BITS - SLICE_QUANTUM_BITS){1'b0}}, start_quantum}));
+
+      // A turn of a deep round adds sixteen quanta
+      all_deep = |active_slices;
+      for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+        if (active_slices[slice]
+            && slice_deficit[c * SLICES_PER_CELL + slice][SLICE_DEFICIT_BITS-1:SLICE_DEFICIT_BITS-2] != 2'b10)
+          all_deep = 1'b0;
+      end
+      deep_next  = (deep_round && start_target[c] != deep_first) || all_deep;
+      deep_begin = !(deep_round && start_target[c] != deep_first) && all_deep;
+      begin
+        automatic logic signed [WIDE_DEFICIT_BITS+DEEP_SHIFT-1:0] added =
+          $signed({{(WIDE_DEFICIT_BITS + DEEP_SHIFT - SLICE_QUANTUM_BITS){1'b0}}, start_quantum});
+        automatic logic signed [WIDE_DEFICIT_BITS+DEEP_SHIFT-1:0] sum =
+          (WIDE_DEFICIT_BITS + DEEP_SHIFT)'(carried) + (deep_next ? (added <<< DEEP_SHIFT) : added);
+        if (sum > (WIDE_DEFICIT_BITS + DEEP_SHIFT)'(DEFICIT_CEILING)) start_value[c] = DEFICIT_CEILING[SLICE_DEFICIT_BITS-1:0];
+        else start_value[c] = clamp_deficit(sum[WIDE_DEFICIT_BITS-1:0]);
+      end
 
       turn_open[c] = turn_active & turn_positive;
     end
@@ -1143,10 +1302,14 @@ module scheduler
         turn[c]          <= SLICES_PER_CELL'(1);
         previous_turn[c] <= '0;
         turn_index[c]    <= '0;
+        deep_round       <= 1'b0;
+        deep_first       <= '0;
       end else if (start[c]) begin
         previous_turn[c] <= turn[c];
         turn[c]          <= start_target[c];
         turn_index[c]    <= slice_index(start_target[c]);
+        deep_round       <= deep_next;
+        if (deep_begin) deep_first <= start_target[c];
       end
     end
   end
@@ -1231,6 +1394,43 @@ module scheduler
     end
   end
 
+  // The listed slice of each cell whose deficit is highest, compared in steps
+  // of 256 bytes, ties to the lower slice, chosen one cycle ahead. While the turn slice is in debt, the cell's
+  // fill goes first to the head of this slice, so that the picks of a cell
+  // whose slices are all in debt follow the slice quanta: the deficits stay
+  // close together while each turn adds one quantum.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CELLS; c++) begin
+      automatic logic     found  = 1'b0;
+      automatic logic [SLICE_DEFICIT_BITS-1:RICH_LOW] best = '0;
+      automatic logic [SLICES_PER_CELL-1:0] chosen = '0;
+      automatic bearer_t  head   = '0;
+      automatic bearer_t  second = '0;
+      for (int slice = 0; slice < SLICES_PER_CELL; slice++) begin
+        automatic list_t list = list_t'(c * SLICES_PER_CELL + slice);
+        if (list_active[list] && head_ready[list]
+            && (!found || $signed(slice_deficit[list][SLICE_DEFICIT_BITS-1:RICH_LOW]) > $signed(best))) begin
+          found  = 1'b1;
+          best   = slice_deficit[list][SLICE_DEFICIT_BITS-1:RICH_LOW];
+          chosen = SLICES_PER_CELL'(1) << slice;
+          head   = list_head[list];
+          second = list_second[list];
+        end
+      end
+      if (reset) begin
+        rich_valid[c]  <= 1'b0;
+        rich_bearer[c] <= '0;
+        rich_second[c] <= '0;
+        rich_select[c] <= '0;
+      end else begin
+        rich_valid[c]  <= found;
+        rich_bearer[c] <= head;
+        rich_second[c] <= second;
+        rich_select[c] <= chosen;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Pick decision
   // --------------------------------------------------------------------------
@@ -1240,6 +1440,9 @@ module scheduler
   logic [CELLS-1:0] primary_request;
   logic [CELLS-1:0] fill_request;
   bearer_t          fill_bearer [CELLS];
+  logic [CELLS-1:0] primary_force;
+  logic [CELLS-1:0] fill_force;
+  logic             pick_force;
   slice_t           fill_slice  [CELLS];
   logic [CELLS-1:0] primary_grant;
   logic [CELLS-1:0] fill_grant;
@@ -1259,8 +1462,13 @@ module scheduler
   end
 
   // Primary is the head of the turn slice, while the slice's deficit is
-  // above zero. The fill is the bearer behind it,
-  // else the head of another slice, else a head whose turn has just ended.
+  // above zero. While it is not, the fill is first the head of the slice
+  // with the highest deficit, else the bearer behind that head unless it
+  // owes a turn, else that head while it waits for its rotation, else that
+  // owing bearer behind it. Then the fill is the bearer behind the head
+  // unless it owes a turn, else the head of another slice, else a head whose
+  // turn has just ended, else the head itself, else the owing bearer behind
+  // it.
   // The other slice was chosen against last cycle's turn, so the slice that
   // just lost the turn stands in when the choice has become the turn slice.
   always_comb begin
@@ -1270,6 +1478,20 @@ module scheduler
       automatic logic    head_listed = 1'b0;
       automatic logic    head_busy   = 1'b0;
       automatic logic    turn_multi  = 1'b0;
+      automatic logic    turn_second = 1'b0;
+      automatic logic    turn_alone  = 1'b0;
+      automatic logic    other_alone = 1'b0;
+      automatic logic    last_alone  = 1'b0;
+      automatic logic    rich_busy   = 1'b0;
+      automatic logic    rich_alone  = 1'b0;
+      automatic logic    rich_head   = 1'b0;
+      automatic logic    rich_ready  = 1'b0;
+      automatic logic    rich_owing  = 1'b0;
+      automatic logic    rich_free;
+      automatic logic    rich_second_free;
+      automatic logic    rich_late_free;
+      automatic logic    rich_owing_free;
+      automatic logic    owing_free;
       automatic logic    other_busy  = 1'b0;
       automatic logic    other_turn  = 1'b0;
       automatic bearer_t last_head   = '0;
@@ -1286,12 +1508,24 @@ module scheduler
           head_listed = head_listed | (list_active[list] & head_ready[list]);
           head_busy   = head_busy | busy[list];
           turn_multi  = turn_multi | second_ready[list];
+          turn_second = turn_second | (skip_second[list] & list_multi[list] & ~second_stale[list]);
+          turn_alone  = turn_alone | ~list_multi[list];
         end
         if (other_select[c][slice]) begin
-          other_busy = other_busy | busy[list];
-          other_turn = other_turn | turn[c][slice];
+          other_busy  = other_busy | busy[list];
+          other_turn  = other_turn | turn[c][slice];
+          other_alone = other_alone | ~list_multi[list];
+        end
+        if (rich_select[c][slice]) begin
+          rich_busy  = rich_busy | busy[list];
+          rich_alone = rich_alone | ~list_multi[list];
+          rich_head  = rich_head | (list_active[list] & head_ready[list] & (list_head[list] == rich_bearer[c]));
+          rich_ready = rich_ready | (second_ready[list] & (list_second[list] == rich_second[c]));
+          rich_owing = rich_owing | (skip_second[list] & list_multi[list] & ~second_stale[list]
+                                     & (list_second[list] == rich_second[c]));
         end
         if (previous_turn[c][slice] && !turn[c][slice]) begin
+          last_alone = last_alone | ~list_multi[list];
           last_head  = last_head | list_head[list];
           last_ready = last_ready | (list_active[list] & head_ready[list] & ~busy[list]);
         end
@@ -1299,25 +1533,60 @@ module scheduler
 
       head_free   = head_listed & ~(stage0_valid & (head == stage0_bearer));
       second_free = turn_multi & ~(stage0_valid & (second == stage0_bearer));
+      owing_free  = turn_second & ~(stage0_valid & (second == stage0_bearer));
+      rich_free   = rich_valid[c] & ~turn_open[c] & rich_head & ~rich_busy
+                  & ~(stage0_valid & (rich_bearer[c] == stage0_bearer));
+      rich_second_free = rich_valid[c] & ~turn_open[c] & rich_ready
+                       & ~(stage0_valid & (rich_second[c] == stage0_bearer));
+      rich_late_free   = rich_valid[c] & ~turn_open[c] & rich_head
+                       & ~(stage0_valid & (rich_bearer[c] == stage0_bearer));
+      rich_owing_free  = rich_valid[c] & ~turn_open[c] & rich_owing
+                       & ~(stage0_valid & (rich_second[c] == stage0_bearer));
       other_free  = other_valid[c] & ~other_busy & ~other_turn
                   & ~(stage0_valid & (other_bearer[c] == stage0_bearer));
       last_free   = last_ready & ~(stage0_valid & (last_head == stage0_bearer));
 
       primary_bearer[c]  = head;
       primary_request[c] = credit_positive[c] & turn_open[c] & head_free & ~head_busy;
-      fill_request[c]    = credit_positive[c] & (second_free | other_free | last_free | head_free);
-      if (second_free) begin
+      fill_request[c]    = credit_positive[c] & (rich_free | rich_second_free | rich_late_free | rich_owing_free
+                                                 | second_free | other_free | last_free | head_free | owing_free);
+      primary_force[c]   = turn_alone;
+      if (rich_free) begin
+        fill_bearer[c] = rich_bearer[c];
+        fill_slice[c]  = slice_index(rich_select[c]);
+        fill_force[c]  = rich_alone;
+      end else if (rich_second_free) begin
+        fill_bearer[c] = rich_second[c];
+        fill_slice[c]  = slice_index(rich_select[c]);
+        fill_force[c]  = 1'b0;
+      end else if (rich_late_free) begin
+        fill_bearer[c] = rich_bearer[c];
+        fill_slice[c]  = slice_index(rich_select[c]);
+        fill_force[c]  = 1'b1;
+      end else if (rich_owing_free) begin
+        fill_bearer[c] = rich_second[c];
+        fill_slice[c]  = slice_index(rich_select[c]);
+        fill_force[c]  = 1'b1;
+      end else if (second_free) begin
         fill_bearer[c] = second;
         fill_slice[c]  = turn_index[c];
+        fill_force[c]  = 1'b0;
       end else if (other_free) begin
         fill_bearer[c] = other_bearer[c];
         fill_slice[c]  = slice_index(other_select[c]);
+        fill_force[c]  = other_alone;
       end else if (last_free) begin
         fill_bearer[c] = last_head;
         fill_slice[c]  = slice_index(previous_turn[c]);
-      end else begin
+        fill_force[c]  = last_alone;
+      end else if (head_free) begin
         fill_bearer[c] = head;
         fill_slice[c]  = turn_index[c];
+        fill_force[c]  = 1'b1;
+      end else begin
+        fill_bearer[c] = second;
+        fill_slice[c]  = turn_index[c];
+        fill_force[c]  = 1'b1;
       end
     end
   end
@@ -1339,14 +1608,17 @@ module scheduler
     pick_grant  = use_primary ? primary_grant : fill_grant;
     pick_bearer = '0;
     pick_slice  = '0;
+    pick_force  = 1'b0;
     for (int c = 0; c < CELLS; c++) begin
       if (use_primary && primary_grant[c]) begin
         pick_bearer = pick_bearer | primary_bearer[c];
         pick_slice  = pick_slice | turn_index[c];
+        pick_force  = pick_force | primary_force[c];
       end
       if (!use_primary && fill_grant[c]) begin
         pick_bearer = pick_bearer | fill_bearer[c];
         pick_slice  = pick_slice | fill_slice[c];
+        pick_force  = pick_force | fill_force[c];
       end
     end
     pick_cell = cell_index(pick_grant);
@@ -1373,7 +1645,7 @@ module scheduler
       stage0_valid <= drop_take | pick_take;
       stage0_drop  <= drop_take;
       stage0_entry <= drop_req_entry;
-      stage0_timer <= drop_req_timer;
+      stage0_timer <= drop_take ? drop_req_timer : TIMER_BITS'(pick_force);
       if (drop_take) begin
         stage0_bearer <= drop_req_bearer;
         stage0_cell   <= '0;

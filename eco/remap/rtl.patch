@@ -1,6 +1,6 @@
 --- a/rtl/scheduler.sv
 +++ b/rtl/scheduler.sv
-@@ -643,15 +643,54 @@
+@@ -690,15 +690,54 @@
    logic             charge_notified;
    logic             charge_cleared;
  
@@ -60,7 +60,7 @@
    end
  
    sched_rr_arbiter #(.WIDTH(LISTS)) u_pop_arbiter (
-@@ -664,6 +703,7 @@
+@@ -711,6 +750,7 @@
      if (reset) begin
        candidate_valid  <= 1'b0;
        candidate_skip   <= 1'b0;
@@ -68,7 +68,7 @@
        candidate_select <= '0;
        candidate_list   <= '0;
        candidate_bearer <= '0;
-@@ -679,6 +719,7 @@
+@@ -726,6 +766,7 @@
        end
        candidate_valid  <= |pop_request;
        candidate_skip   <= |(pop_grant & skip_request);
@@ -76,7 +76,7 @@
        candidate_select <= pop_grant;
        candidate_list   <= list_number;
        candidate_bearer <= head;
-@@ -831,9 +872,9 @@
+@@ -910,9 +951,9 @@
          plan_cleared  <= charge_cleared;
        end else if (candidate_valid) begin
          plan_valid    <= 1'b1;
