@@ -6,13 +6,20 @@ OWN_BENCH_DIR   := build/own_bench
 OWN_BENCH_TB    := tests/bench/shares_tb.sv
 OWN_BENCH_FAULT ?= tests/faults/sched_released.patch
 
+# Slices of two cells in debt whose shares miss their bound on Release 1.4
+OWN_BENCH_SLICE_DEBT := cells,+slice0=2048,+slice1=6000,+cells=2 cells,+slice0=64,+slice1=2048,+cells=2,+length=16383
+
 # Plusargs after +case= of each run, commas standing for spaces
-OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=16,+cells=2
+OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=16,+cells=2 \
+                   debt,+part=front debt,+part=pair debt,+part=small debt,+part=joiner \
+                   $(OWN_BENCH_SLICE_DEBT) cells,+slice0=2048,+slice1=2048,+cells=2,+length=16383 \
+                   cells,+slice0=1,+slice1=2048,+cells=2,+length=16383
+
 
 # Listed misses: runs that fail on the design as it stands, for the reason
 # given in the open items of the documents. A listed run that passes fails
 # the target, so that the list is kept true.
-OWN_BENCH_MISSES := owed owed,+bearers=16,+cells=2
+OWN_BENCH_MISSES := owed
 
 # Runs of the bad scheduler, each of which must fail on its own rule
 OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1
@@ -21,7 +28,11 @@ OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1
 # charges of other cells
 OWN_BENCH_TURN_FAULT ?= tests/faults/sched_turn_charge.patch
 
-.PHONY: own-bench own-bench-bad own-bench-turn-bad own-bench-survey
+# The bearers and slices in debt, against the scheduler and dequeue of Release 1.4
+OWN_BENCH_DEBT_FAULT ?= tests/faults/sched_release_1_4.patch
+OWN_BENCH_DEBT_CASES := debt,+part=front debt,+part=pair debt,+part=small debt,+part=joiner $(OWN_BENCH_SLICE_DEBT)
+
+.PHONY: own-bench own-bench-bad own-bench-turn-bad own-bench-debt-bad own-bench-survey
 
 # Arguments: prefix of the RTL paths, output folder
 own_bench_files = mkdir -p $(2) && \
@@ -107,6 +118,43 @@ own-bench-bad: $(OWN_BENCH_TB)
 	        echo "own_bench_bad: PASS $$plusargs fails ($$seconds s), $$line"; \
 	    else \
 	        echo "own_bench_bad: FAIL $$plusargs did not fail on '$$expected', exit $$status, see $$log"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Release 1.4 scheduler, bearers in debt
+# ----------------------------------------------------------------------------
+
+# Each part of the debt case must fail on its own rule: a share out of its
+# bound, or a joining bearer left waiting.
+own-bench-debt-bad: $(OWN_BENCH_TB)
+	rm -rf $(OWN_BENCH_DIR)/debt_bad
+	mkdir -p $(OWN_BENCH_DIR)/debt_bad
+	cp -r rtl $(OWN_BENCH_DIR)/debt_bad/
+	if ! test -f "$(OWN_BENCH_DEBT_FAULT)"; then \
+	    echo "own_bench_debt_bad: FAIL fault patch $(OWN_BENCH_DEBT_FAULT) not found"; exit 1; \
+	fi
+	if ! patch -d $(OWN_BENCH_DIR)/debt_bad -p1 --batch --forward --no-backup-if-mismatch < $(OWN_BENCH_DEBT_FAULT) > $(OWN_BENCH_DIR)/debt_bad/patch.log 2>&1; then \
+	    cat $(OWN_BENCH_DIR)/debt_bad/patch.log; \
+	    echo "own_bench_debt_bad: FAIL $(OWN_BENCH_DEBT_FAULT) does not apply to rtl/"; exit 1; \
+	fi
+	$(call own_bench_files,$(OWN_BENCH_DIR)/debt_bad/,$(OWN_BENCH_DIR)/debt_bad)
+	$(own_bench_case); \
+	failed=0; \
+	for run in $(OWN_BENCH_DEBT_CASES); do \
+	    case $$run in \
+	        *joiner) expected='^FAIL shares_tb debt: bearer 213 not served in [0-9]* cycles while another bearer of its slice took' ;; \
+	        cells*)  expected='^FAIL shares_tb cells: cell [0-9]*: slice [0-9]* received [0-9.]* quanta, slice [0-9]* [0-9.]*, apart by more than' ;; \
+	        *)       expected='^FAIL shares_tb debt: bearer [0-9]* received [0-9.]* quanta, bearer [0-9]* [0-9.]*, apart by more than' ;; \
+	    esac; \
+	    own_bench_case $(OWN_BENCH_DIR)/debt_bad $$run; \
+	    line=$$(grep -m 1 "$$expected" $$log); \
+	    if test $$status -ne 0 && test -n "$$line"; then \
+	        echo "own_bench_debt_bad: PASS $$plusargs fails ($$seconds s), $$line"; \
+	    else \
+	        echo "own_bench_debt_bad: FAIL $$plusargs did not fail on '$$expected', exit $$status, see $$log"; \
 	        failed=1; \
 	    fi; \
 	done; \

@@ -280,9 +280,18 @@ module shares_tb;
   longint grant_target[CELLS];
   int     grant_turn = 0;
 
+  // Scripted grants (cell, bytes) go first, one a cycle, ahead of the top-ups
+  int     grant_script_cell[$];
+  int     grant_script_bytes[$];
+
   always @(negedge clk_core) begin
     longint room;
     mac_grant_valid <= 0;
+    if (grant_script_cell.size() > 0) begin
+      mac_grant_valid <= 1;
+      mac_grant_cell <= 3'(grant_script_cell.pop_front());
+      mac_grant_bytes <= 24'(grant_script_bytes.pop_front());
+    end else begin
     grant_turn = (grant_turn + 1) % CELLS;
     room = grant_target[grant_turn] - (granted[grant_turn] - charged[grant_turn]);
     if (grant_target[grant_turn] > 0 && room > 4096) begin
@@ -290,7 +299,17 @@ module shares_tb;
       mac_grant_cell <= 3'(grant_turn);
       mac_grant_bytes <= 24'((room > 24'hFFFFFF) ? 24'hFFFFFF : room);
     end
+    end
   end
+
+  // The 30 MB of a cell as two grants in consecutive cycles, counted in its target
+  task automatic script_grant(int cell_index);
+    grant_script_cell.push_back(cell_index);
+    grant_script_bytes.push_back(24'hFFFFFF);
+    grant_script_cell.push_back(cell_index);
+    grant_script_bytes.push_back(13222785);
+    grant_target[cell_index] = 30000000;
+  endtask
 
   // --------------------------------------------------------------------------
   // AHB-Lite master
@@ -606,31 +625,41 @@ module shares_tb;
   // The slices case on all eight cells at once: slice 0 with a quantum of
   // 4,000 bytes, slice 1 with 40,000, two bearers each and 8,000-byte
   // descriptors. Each cell's turns must end on its own charges while the
-  // charges of the seven other cells pass through the same stage.
+  // charges of the seven other cells pass through the same stage. With
+  // +cells=2 and quanta below the length (+slice0=, +slice1=, +length=),
+  // both slices of each cell are in debt most of the time, and the shares
+  // rest on the fill picks (specification 6.2).
   localparam int CELL_SLICE_PICKS = 4800;
 
   task automatic run_cell_slices();
     int     slices[$] = '{0, 1};
     int     quanta[$] = '{4000, 40000};
+    int     cells;
+    int     length;
     string  reason;
     string  backlog;
     string  rate;
     longint total_delivered;
 
-    for (int c = 0; c < CELLS; c++) begin
-      write_ok(slice_quantum_address(c, 0), 4000);
-      write_ok(slice_quantum_address(c, 1), 40000);
+    // The quanta, the number of cells and the length may be set by plusargs
+    void'($value$plusargs("slice0=%d", quanta[0]));
+    void'($value$plusargs("slice1=%d", quanta[1]));
+    if (!$value$plusargs("cells=%d", cells)) cells = CELLS;
+    if (!$value$plusargs("length=%d", length)) length = 8000;
+    for (int c = 0; c < cells; c++) begin
+      write_ok(slice_quantum_address(c, 0), quanta[0]);
+      write_ok(slice_quantum_address(c, 1), quanta[1]);
       for (int k = 0; k < 4; k++) begin
         int bearer;
         bearer = 64 + 4 * c + k;
         configure_bearer(bearer, c, k / 2);
         bearer_quantum(bearer, 32767);
-        keep_backlog(bearer, 24, 8000, 8000);
+        keep_backlog(bearer, 24, length, length);
       end
     end
     wait_filled();
 
-    foreach (grant_target[c]) grant_target[c] = 30000000;
+    for (int c = 0; c < cells; c++) grant_target[c] = 30000000;
     do begin
       @(negedge clk_core);
       total_delivered = 0;
@@ -642,13 +671,13 @@ module shares_tb;
     close_window();
 
     reason = "";
-    for (int c = 0; c < CELLS; c++) begin
+    for (int c = 0; c < cells; c++) begin
       longint bytes[$];
       string  cell_reason;
       bytes.push_back(window_bytes[64 + 4 * c] + window_bytes[64 + 4 * c + 1]);
       bytes.push_back(window_bytes[64 + 4 * c + 2] + window_bytes[64 + 4 * c + 3]);
       $display("cell %0d: %0d descriptors", c, window_picks[c]);
-      cell_reason = judge_quanta("slice", slices, bytes, quanta, 8000);
+      cell_reason = judge_quanta("slice", slices, bytes, quanta, length);
       if (reason == "" && cell_reason != "") reason = $sformatf("cell %0d: %s", c, cell_reason);
     end
     backlog = judge_backlog();
@@ -732,6 +761,138 @@ module shares_tb;
     finish(reason);
   endtask
 
+
+  // --------------------------------------------------------------------------
+  // Bearers in debt
+  // --------------------------------------------------------------------------
+
+  // Bearer shares with a slice or bearer quantum below the descriptor length,
+  // with two cells eligible (specification 6.5), in four parts chosen by
+  // +part=:
+  //   front  cell 2, slice 0 at the reset SLICE_QUANTUM of 2,048 holds bearers
+  //          10 and 11 at a quantum of 16,000 with 8,000-byte descriptors;
+  //   pair   cell 1, slice 0 holds bearers 8 and 23 at the reset quanta, with
+  //          1,500- and 500-byte descriptors;
+  //   small  cell 1, slice 0 holds bearers 8, 23 and 40 at quanta of 1, 32,767
+  //          and 32,767 with 16,383-byte descriptors, SLICE_QUANTUM 65,535;
+  //   joiner each slice of cell 2 holds three bearers (20 to 31) at the reset
+  //          quanta with 16,383-byte descriptors, and bearer 213 joins slice 0
+  //          with one 1,000-byte descriptor; it must be served before another
+  //          bearer of slice 0 has had 11 more descriptors (the bound of 6.5).
+  // The other cell (5 or 6) holds two bearers with 1,000-byte descriptors and
+  // is granted first, and the picks are counted over 1,000 descriptors of the
+  // cell under test (3,000 for pair and small).
+  task automatic run_debt();
+    string  part;
+    int     cell_index;
+    int     filler;
+    int     bearers[$];
+    int     quanta[$];
+    int     lengths[$];
+    int     filler_bearers[$];
+    int     picks;
+    int     longest;
+    longint bytes[$];
+    string  reason;
+    string  backlog;
+
+    if (!$value$plusargs("part=%s", part)) part = "front";
+    case (part)
+      "front": begin
+        cell_index = 2; filler = 5; picks = 1000; filler_bearers = '{40, 41};
+        bearers = '{10, 11}; quanta = '{16000, 16000}; lengths = '{8000, 8000};
+      end
+      "pair": begin
+        cell_index = 1; filler = 6; picks = 3000; filler_bearers = '{100, 117};
+        bearers = '{8, 23}; quanta = '{2048, 2048}; lengths = '{1500, 500};
+      end
+      "small": begin
+        cell_index = 1; filler = 6; picks = 3000; filler_bearers = '{100, 117};
+        bearers = '{8, 23, 40}; quanta = '{1, 32767, 32767}; lengths = '{16383, 16383, 16383};
+        write_ok(slice_quantum_address(1, 0), 65535);
+      end
+      "joiner": begin
+        run_joiner();
+        return;
+      end
+      default: begin
+        finish($sformatf("unknown part %s", part));
+        return;
+      end
+    endcase
+    foreach (bearers[i]) begin
+      configure_bearer(bearers[i], cell_index, 0);
+      if (quanta[i] != 2048) bearer_quantum(bearers[i], quanta[i]);
+      keep_backlog(bearers[i], 60, lengths[i], lengths[i]);
+    end
+    foreach (filler_bearers[i]) begin
+      configure_bearer(filler_bearers[i], filler, 0);
+      keep_backlog(filler_bearers[i], 60, 1000, 1000);
+    end
+    wait_filled();
+
+    script_grant(filler);
+    script_grant(cell_index);
+    wait (delivered[bearers[0]] + delivered[bearers[1]] > 0);
+    open_window();
+    while (window_picks[cell_index] < picks) @(negedge clk_core);
+    close_window();
+
+    longest = 0;
+    foreach (bearers[i]) begin
+      bytes.push_back(window_bytes[bearers[i]]);
+      if (lengths[i] > longest) longest = lengths[i];
+    end
+    $display("debt %s: cell %0d %0d descriptors, cell %0d %0d, %0d cycles, %.3f a cycle", part, cell_index,
+             window_picks[cell_index], filler, window_picks[filler], window_cycles,
+             real'(window_picks[cell_index] + window_picks[filler]) / real'(window_cycles));
+    reason = judge_quanta("bearer", bearers, bytes, quanta);
+    backlog = judge_backlog();
+    if (reason == "") reason = backlog;
+    finish(reason);
+  endtask
+
+  task automatic run_joiner();
+    int     joiner = 213;
+    longint start[3];
+    longint most;
+    int     waited;
+    string  reason;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < 3; i++) begin
+        configure_bearer(20 + 3 * slice + i, 2, slice);
+        keep_backlog(20 + 3 * slice + i, 30, MAX_LENGTH, MAX_LENGTH);
+      end
+    end
+    configure_bearer(40, 5, 0);
+    configure_bearer(41, 5, 0);
+    keep_backlog(40, 30, 1000, 1000);
+    keep_backlog(41, 30, 1000, 1000);
+    wait_filled();
+    script_grant(5);
+    script_grant(2);
+    repeat (1000) @(negedge clk_core);
+    configure_bearer(joiner, 2, 0);
+    queue_descriptors(joiner, 1, 1000);
+    while (enqueued[joiner] == 0) @(negedge clk_core);
+    for (int i = 0; i < 3; i++) start[i] = delivered[20 + i];
+    most = 0;
+    waited = 0;
+    while (delivered[joiner] == 0 && most < 11 && waited < 40000) begin
+      @(negedge clk_core);
+      waited++;
+      for (int i = 0; i < 3; i++) if (delivered[20 + i] - start[i] > most) most = delivered[20 + i] - start[i];
+    end
+    $display("debt joiner: bearer %0d %s after %0d cycles, bearers 20, 21 and 22 took %0d, %0d and %0d descriptors",
+             joiner, delivered[joiner] > 0 ? "served" : "waiting", waited,
+             delivered[20] - start[0], delivered[21] - start[1], delivered[22] - start[2]);
+    reason = "";
+    if (delivered[joiner] == 0)
+      reason = $sformatf("bearer %0d not served in %0d cycles while another bearer of its slice took %0d descriptors",
+                         joiner, waited, most);
+    finish(reason);
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -748,6 +909,7 @@ module shares_tb;
       "stale":   run_stale();
       "owed":    run_owed();
       "cells":   run_cell_slices();
+      "debt":    run_debt();
       default:   finish("unknown case");
     endcase
   end
