@@ -35,6 +35,28 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# The buffer of each port is kept through the later timing repairs, whose
+# buffer removal would otherwise leave a port driving or driven by logic
+# directly. Clock ports have no port buffer.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [lsearch -exact {clk_core clk_fabric} [$bterm getName]] >= 0} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 # ----------------------------------------------------------------------------
 # Whitespace along the critical paths
 # ----------------------------------------------------------------------------
