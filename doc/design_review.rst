@@ -29,8 +29,8 @@ macro targets, the Vt plan, power and drop), and worked the dequeue loop at
 1052.6 ps, the macro clock arrivals and their hold cost at FF, the need for
 RTL changes, and scan at 100 MHz. Rows F1 to F4 are faults of the RTL of
 every revision found after Release 1.3, each with the input that shows it,
-mended in Release 1.4. Row F5 is a fault of the Release 1.4 scheduler found
-by the share bench's owed case, and is not mended. These reviews
+mended in Release 1.4. Rows F5 to F7 are faults of the Release 1.4 scheduler
+and dequeue, each with the input that shows it, mended in Release 1.5. These reviews
 ran no tool, so their figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
@@ -818,22 +818,58 @@ protocol model targets (section 2).
      - closed
 
    * - F5
-     - Release 1.4: two cells, each with one list of two bearers of 6,000-byte
-       descriptors at a bearer quantum of 12,000, the reset
-       ``SLICE_QUANTUM`` of 2,048: one bearer of each list got 5,000 quanta
-       and the other none (Release 1.3: 2,500 each). With bearer quanta below
-       the lengths on every cell, one bearer of each list of cells 1, 3, 5
-       and 7 took nearly every pick. A lone slice in debt takes only fill
-       picks, and the fill prefers the bearer behind the front; the pass-over
-       of an owing front bearer is never set on a list of two; a pop that
-       loses the plan slot is not held.
+     - Release 1.4: cell 2, slice 0 at the reset ``SLICE_QUANTUM`` of 2,048
+       holds bearers 10 and 11 at a quantum of 16,000 with 8,000-byte
+       descriptors, cell 5 is granted first: bearer 10 got 5 of 1,000
+       descriptors (Release 1.3: about half). With every quantum at its
+       reset value and 16,383-byte descriptors on four slices of cell 2, a
+       bearer joining slice 0 waited while another bearer of its slice took
+       11 descriptors. Cell 1's bearers 8 and 23 at the reset quanta with
+       1,500- and 500-byte descriptors got nearly equal picks, not equal
+       bytes. A lone slice in debt took only fill picks and gave them to the
+       bearer behind the front; the pass-over of an owing front bearer was
+       never set on a list of two; a pop that lost the plan slot was not
+       held.
      - high
-     - None in this release. Open Items 2.3 gives the causes; specification
-       6.2 and 6.5 state the deviations, and interface 4.2 advises quanta of
-       at least the longest descriptor, with which no run starved a bearer.
-     - ``make own-bench`` (owed case, two listed misses),
-       ``make own-bench-survey``
-     - open
+     - Owing flags for the head and second of each list; a turn end on a
+       list of two pays the other bearer's owed turn; a pop that loses its
+       slot is held; a turn end away from the front is owed at once; an
+       owing second is only a fill of the last resort (specification 6.2,
+       6.3).
+     - ``make own-bench`` (debt case, parts front, pair and joiner; owed
+       run of two cells), ``make own-bench-debt-bad`` fails on the Release
+       1.4 scheduler and dequeue; ``test=sched`` debt cases 0, 1 and 3
+     - closed
+   * - F6
+     - Release 1.4: cell 1's bearers 8, 23 and 40 at quanta of 1, 32,767
+       and 32,767 with 16,383-byte descriptors (``SLICE_QUANTUM`` 65,535)
+       got 9,846,183, 19,659,600 and 19,643,217 bytes of 3,000 descriptors.
+       A bearer in debt was held back only by the turns it owed, at most
+       three credited by a charge and seven kept.
+     - high
+     - Dequeue refuses a pick of a bearer whose deficit is below zero; the
+       refused pick ends the turn as a charge of no bytes. A bearer alone on
+       its list and a fill of the last resort are delivered whatever the
+       deficit (specification 5.3, 6.2, 10.1).
+     - ``make own-bench`` (debt case, part small), ``make
+       own-bench-debt-bad``; ``test=sched`` debt case 2
+     - closed
+   * - F7
+     - Release 1.4: two cells, each with slices of quanta 2,048 and 6,000
+       and two bearers of 8,000-byte descriptors each: slice quanta of
+       2,449.2 and 2,345.3 (bound 28.2 apart); slices of 64 and 2,048 with
+       16,383-byte descriptors: 16,895.0 and 18,670.9 (bound 1,321.9
+       apart). With both slices in debt the turn passes every cycle and the
+       fill picks, charged to whichever slice the fill took, decided the
+       shares.
+     - medium
+     - While the turn slice is in debt, a cell's fill goes first to the
+       slice with the highest deficit; deep rounds of sixteen quanta a turn
+       keep the deficits of a cell whose slices are all deep in debt off
+       their floor (specification 6.2, 6.3).
+     - ``make own-bench`` (cells case, four runs of two cells in debt),
+       ``make own-bench-debt-bad``
+     - closed
 
 2 Covers
 ========
@@ -885,15 +921,18 @@ Cover                                           Result
                                                 SS (Run 17)
 ``make r950-macro-clocks-bad``                  fails on targets moved by 25 ps, as it
                                                 must
-``make own-bench``                              the bearers, slices, stale and cells cases
-                                                pass on the design and the remap revision;
-                                                the two owed runs fail, listed as misses
-                                                (row F5)
+``make own-bench``                              the bearers, slices, stale, cells and debt
+                                                cases pass on the design and the remap
+                                                revision; the eight-cell owed run fails,
+                                                listed as a miss (Open Items 2.3)
+``make own-bench-debt-bad``                     the four debt parts and two runs of slices
+                                                in debt fail on the Release 1.4 scheduler
+                                                and dequeue, as they must (rows F5 to F7)
 ``make own-bench-turn-bad``                     the cells case fails on a scheduler whose
                                                 turns end on other cells' charges, as it
                                                 must
 ``make own-bench-survey``                       eight owed runs on the design and the
-                                                released scheduler (Open Items 2.3)
+                                                Release 1.3 scheduler (Open Items 2.3)
 ``make own-bench-bad``                          every case fails on the released
                                                 scheduler and dequeue, as it must
 ``make ahb-reset``                              72 cases pass

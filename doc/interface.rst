@@ -277,18 +277,16 @@ Register            Bits  Field       Access  Description
 ``CORE_STATUS``     0     core_ready  RO      core domain out of reset and its tables initialized
 ``TICK_DIVIDER``    15:0  divider     RW      one tick is divider + 1 core cycles, writes below 3
                                               are stored as 3
-``SLICE_QUANTUM``   15:0  quantum     RW      slice quantum in bytes, 0 is not allowed, and at
-                                              least the slice's longest descriptor is advised
-                                              (specification 6.5). For a slice at or above
+``SLICE_QUANTUM``   15:0  quantum     RW      slice quantum in bytes, 1 to 65,535; 0 is not
+                                              allowed. For a slice at or above
                                               ``SLICES_PER_CELL`` it reads 0 and ignores writes
 ``CELL_CREDIT``     25:0  credit      RO      signed byte credit, bits 31:26 repeat bit 25
 ``BEARER_CONFIG``   0     enable      RW      the bearer is scheduled
 ``BEARER_CONFIG``   6:4   cell        RW      cell of the bearer
 ``BEARER_CONFIG``   11:8  slice       RW      slice of the bearer, a write of a value at or above
                                               ``SLICES_PER_CELL`` ends with ERROR and has no effect
-``BEARER_QUANTUM``  14:0  quantum     RW      bearer quantum in bytes, 0 is not allowed, and at
-                                              least the bearer's longest descriptor is advised
-                                              (specification 6.5)
+``BEARER_QUANTUM``  14:0  quantum     RW      bearer quantum in bytes, 1 to 32,767; 0 is not
+                                              allowed
 ``BEARER_TIMER``    12:0  timer       RW      discard timer in ticks, 0 is off
 ``BEARER_STATUS``   11:0  occupancy   RO      descriptors held by the bearer
 ==================  ====  ==========  ======  =====================================================

@@ -37,67 +37,47 @@ ends, and a cell whose only backlogged list is flagged can lose up to one
 pick in three (Corridor-TM Specification, section 6.5, and Corridor-TM Design
 Review, row M4).
 
-2.3 Bearer shares and starved bearers
--------------------------------------
+2.3 Bearer shares with every cell backlogged
+--------------------------------------------
 
 The owed case of the share bench backlogs bearers with descriptors of two
 lengths on slice 0 of each cell, the lengths alternating along each list, and
 judges each list's byte shares against the bound of Corridor-TM
 Specification, section 6.5, with the run's longest descriptor as the
-maximum length. Its two runs in ``make own-bench`` fail and are listed
-misses. ``make own-bench-survey`` repeats eight runs on the design and on the
-released scheduler of Release 1.3, with the results in the following table
-(quanta received by the least and the most served bearer of any list;
-bearer and slice quanta 2,048 unless given).
+maximum length. ``make own-bench-survey`` repeats eight runs on the design
+and on the scheduler of Release 1.3, with the results in the following table
+(quanta received by the least and the most served bearer of any list; bearer
+and slice quanta 2,048 unless given). The Release 1.4 column is from the
+survey of Run 19.
 
-============================================  =====================  =====================
-Run (cells, bearers a list, lengths, quanta)  Release 1.4            Release 1.3
-============================================  =====================  =====================
-8 cells, 64, 6,000 and 2,000                  0.0 to 6,981.4         38.1 to 117.2
-2 cells, 2, 6,000 and 2,000                   31.2 to 29,203.1       4,907.2 to 14,604.5
-2 cells, 2, 6,000 each, bearer 12,000         0.0 to 5,000.0         2,500.0 each
-2 cells, 2, 6,000 and 2,000, both 6,000       1,818.3 to 5,454.0     1,818.3 to 5,454.0
-2 cells, 2, 1,500 and 500, slice 6,000        1,415.0 to 3,077.6     1,415.0 to 3,077.6
-2 cells, 3, 1,500 each                        2,368.7 to 2,477.8     2,436.8 to 2,446.3
-8 cells, 64, 6,000 and 2,000, both 6,000      19.0 to 20.0 (pass)    19.0 to 21.0 (pass)
-8 cells, 8, 6,000 and 2,000, both 6,000       155.0 to 156.7 (pass)  155.7 to 157.0 (pass)
-============================================  =====================  =====================
+============================================  =====================  =====================  =====================
+Run (cells, bearers a list, lengths, quanta)  Release 1.5            Release 1.4            Release 1.3
+============================================  =====================  =====================  =====================
+8 cells, 64, 6,000 and 2,000                  38.1 to 117.2          0.0 to 6,981.4         38.1 to 117.2
+2 cells, 2, 6,000 and 2,000                   7,324.2 each (pass)    31.2 to 29,203.1       4,907.2 to 14,604.5
+2 cells, 2, 6,000 each, bearer 12,000         2,500.0 each (pass)    0.0 to 5,000.0         2,500.0 each (pass)
+2 cells, 2, 6,000 and 2,000, both 6,000       2,500.0 each (pass)    1,818.3 to 5,454.0     1,818.3 to 5,454.0
+2 cells, 2, 1,500 and 500, slice 6,000        1,831.1 each (pass)    1,415.0 to 3,077.6     1,415.0 to 3,077.6
+2 cells, 3, 1,500 each                        2,441.2 to 2,441.9     2,368.7 to 2,477.8     2,436.8 to 2,446.3
+                                              (pass)                                        (pass)
+8 cells, 64, 6,000 and 2,000, both 6,000      19.0 to 20.0 (pass)    19.0 to 20.0 (pass)    19.0 to 21.0 (pass)
+8 cells, 8, 6,000 and 2,000, both 6,000       155.0 to 156.7 (pass)  155.0 to 156.7 (pass)  155.7 to 157.0 (pass)
+============================================  =====================  =====================  =====================
 
-Three causes were found in traces of the design. None is mended in this
-release. A candidate mend of the RTL alone, with its bench results, is on
-the branch ``scheduler-owed-turns`` (Run 19, section 2); it needs the remap
-patch reworked and every revision laid out again.
-
-* A cell whose only backlogged slice has a ``SLICE_QUANTUM`` below the
-  descriptor length stays in debt, because fill picks keep charging it
-  while the turn passes back to the same slice. Its turn is never open, so
-  the cell takes only fill picks, and the fill prefers the bearer behind the
-  front. The front bearer starves (third row). Release 1.3 took the primary
-  pick whatever the slice's deficit. This is a regression of the slice
-  mend of Release 1.4 (Corridor-TM Design Review, row F2).
-* The pass-over flag of an owing front bearer is set only when a removal
-  leaves the list two or more long before the rotated head is appended
-  again, so it is never set on a list of two. Turns owed there are never
-  paid, and where no slice is in debt the shares on lists of two match
-  those of Release 1.3 (fourth and fifth rows).
-* A pop that loses the plan slot to a rotation is not held: the next
-  candidate takes its place. With a rotation every other cycle, the pops of
-  half the lists never win, so their owing front bearers stay at the front
-  and the bearer behind each takes every fill pick (first row, cells 1, 3, 5
-  and 7).
-
-With every ``BEARER_QUANTUM`` and ``SLICE_QUANTUM`` at least the longest
-descriptor of its bearer or slice, no run starved a bearer and the shares of
-both releases agree. With only two cells eligible the byte shares still
-miss the bound in both releases (fourth and fifth rows): each cell is picked
-every other cycle, so the front bearer is picked again before its turn end
-reaches the scheduler, and with the pass-over unset those picks are never
-paid back. A bearer owes at most seven turns and a further owed turn is
-dropped, and a charge credits at most three quanta at once. The scheduler
-plans one list operation a cycle, so turn ends and owed turns of more than
-one a cycle cannot all be carried out. The owed-turn counts add about 13,400
-cells to the synthesized netlist (67,334 to 80,737 in the synthesis log of
-Run 18).
+One run still misses the bound, as in Release 1.3: eight cells backlogged,
+64 bearers a list, and a bearer quantum of 2,048 below the 6,000-byte
+descriptors. It is the listed miss of ``make own-bench``. The cause is the
+list operations: a bearer of 6,000-byte descriptors needs about three turns,
+each a rotation or a pass-over, for every descriptor, and one of 2,000-byte
+descriptors about one, so the lists need about two list operations a pick,
+and the scheduler plans one a cycle (Corridor-TM Specification, section
+6.2). Pass-overs fall behind, owing front bearers wait, and the fills of the
+last resort serve them past their owed turns, of which at most seven are
+kept. With two cells eligible every run of the table passes, as do the debt
+cases of the share bench and of ``test=sched`` for bearer quanta from 1 to
+32,767. Mending the eight-cell case needs a second list operation a cycle or
+a scheduler that skips several rounds at once, neither of which this release
+has.
 
 2.4 Owed-turn pops and the remap bound
 --------------------------------------
@@ -178,7 +158,7 @@ The outline was sized at RTL freeze for a starting utilization of 56%. The
 RTL of Release 1.4 starts at 59.9% of the same core (Run 18), because the
 outline, pins and macro places stay frozen. The outline check holds the 56%
 rule to the areas recorded at freeze and the current netlist to the
-placement density of 62% (Corridor-TM Releases, section 11).
+placement density of 62% (Corridor-TM Releases, section 12).
 
 3.7 Unbuffered input port of the low-power layout
 -------------------------------------------------

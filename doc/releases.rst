@@ -16,7 +16,8 @@ newest first.
 =======  ===========  ========================================  ======
 Release  Commit       Revisions                                 Record
 =======  ===========  ========================================  ======
-1.4      see Run 18   base, ECO, remap, low-power and 950 MHz    Run 18
+1.5      see Run 20   base, ECO, remap, low-power and 950 MHz    Run 20
+1.4      ``ec6e9c0``  base, ECO, remap, low-power and 950 MHz    Run 18
 1.3      ``c03342c``  base, ECO, remap, low-power and 950 MHz    Run 17
 1.2      ``e65cdb5``  base, ECO, remap and low-power            Run 16
 1.1      ``b2a07de``  base, ECO and remap                       Run 15
@@ -26,7 +27,45 @@ Release  Commit       Revisions                                 Record
 
 Every record is in ``runs/``, beside the table of runs.
 
-2 Release 1.4
+2 Release 1.5
+=============
+
+Release 1.5 mends three faults of the Release 1.4 scheduler and dequeue
+(Corridor-TM Design Review, rows F5 to F7), and rebuilds all five revisions
+from the new RTL. A slice in debt no longer starves its front bearer, the
+owed turns of a list of two are paid, a pop that loses its slot is held, a
+pick of a bearer whose deficit is below zero is refused, and while the turn
+slice is in debt the fill goes to the slice with the highest deficit, with
+deep rounds keeping the deficits off their floor. Placement now keeps each
+port's buffer through the later timing repairs, which the low-power layout of
+Release 1.4 lost on one input. The base revision is laid out anew with the
+flow, the ECO round and the remap revision's functional ECO run again on it
+with their scripts unchanged, and the low-power and 950 MHz revisions are
+built anew. No ECO or metal-change script is left unused. The following table
+gives the changes by file.
+
+==========================================  ==========================================
+File                                        Change
+==========================================  ==========================================
+``rtl/scheduler.sv``                        owing flags of head and second, pass on a
+                                            list of two, held pop candidate, turn end
+                                            away from the front owed at once, fills of
+                                            the last resort marked, richest-slice fill,
+                                            deep rounds
+``rtl/dequeue.sv``                          refused picks of bearers in debt
+``eco/remap/rtl.patch``                     regenerated on the new scheduler
+``flow/place.tcl``                          port buffers kept through the repairs
+``tests/bench/``                            debt case and slices of two cells in debt
+                                            (``make own-bench``,
+                                            ``make own-bench-debt-bad``)
+``tests/faults/``                           the Release 1.4 scheduler and dequeue as a
+                                            bad input, the other fault patches
+                                            regenerated
+``tb/``, ``eco/remap/tb.patch``             the locked testbench's debt cases of
+                                            ``test=sched``
+==========================================  ==========================================
+
+3 Release 1.4
 =============
 
 Release 1.4 mends four faults of the RTL from which every revision is built
@@ -65,7 +104,7 @@ File                                        Change
                                             netlist to the placement density
 ==========================================  ==========================================
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 (commit ``c03342c``) adds the 950 MHz revision,
@@ -96,7 +135,7 @@ released revisions' final DEFs are byte-equal to Run 16's, and their
 verdicts and figures are unchanged after each configuration came to include
 its own limits.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit ``e65cdb5``. It adds the low-power revision and keeps
@@ -123,7 +162,7 @@ the macros does not depend on activity (Corridor-TM Specification, section
 12.2). For the SoC nothing changes at the pins, and only the clock structure
 inside differs (Corridor-TM Integration Notes, section 8.5).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit ``b2a07de``. It adds the remap revision and keeps the
@@ -171,7 +210,7 @@ Software can rely on each revision as given in the following table.
        section 6.4.2, and joins its new list if enabled and holding
        descriptors
 
-6 Release 1.0.1
+7 Release 1.0.1
 ===============
 
 Release 1.0.1 was commit ``dc8dd0a``. The base and ECO revisions' figures in
@@ -197,7 +236,7 @@ run records, the README's picture target and the tool table.
 The items that stay open are given in Corridor-TM Open Items. Apart from the
 reader item, the list at this release was that of Release 1.0.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 was commit ``d6cdb2e`` (Run 13). Both revisions passed the whole
@@ -224,7 +263,7 @@ release:
 - The integration notes cover both revisions' constraints, corners, views,
   clock insertion delay and IR drop.
 
-8 RTL freeze
+9 RTL freeze
 ============
 
 The RTL is frozen from commit ``c6f3de8`` (the scheduler's state held as
@@ -254,8 +293,8 @@ The sign-off configuration holds these die figures as goals. The remap
 revision's RTL change is a patch in ``eco/remap/`` that make applies to a copy
 under ``build/``, so ``rtl/`` stays as frozen.
 
-9 Hand-off views
-================
+10 Hand-off views
+=================
 
 The hand-off views are written by make, from a clean checkout, into the
 folders of the following table.
@@ -283,7 +322,7 @@ folders of the following table.
      - ``build/r950/flow/final/``
      - ``build/r950/flow/views/``
 
-10 Make targets
+11 Make targets
 ===============
 
 The test command, which CI runs through ``.ci/run``, is ``make test``. It
@@ -292,10 +331,11 @@ remap, low-power and 950 MHz revisions, the remap revision's scheduler unit
 bench and re-grant test with its bad input, the clock-gate unit test on the
 low-power revision's wrappers with its bad inputs and on the 950 MHz
 revision's, the frame check's bad inputs, the share and stale-rate bench on
-the base and remap RTL (``make own-bench``, whose owed runs are listed
-misses, Corridor-TM Open Items, section 2.3) and the fabric-reset bench
-(``make ahb-reset``), each with its bad input (``make own-bench-bad`` and
-``make own-bench-turn-bad`` for the share bench). It also runs the
+the base and remap RTL (``make own-bench``, whose eight-cell owed run is a
+listed miss, Corridor-TM Open Items, section 2.3) and the fabric-reset bench
+(``make ahb-reset``), each with its bad input (``make own-bench-bad``,
+``make own-bench-turn-bad`` and ``make own-bench-debt-bad`` for the share
+bench). It also runs the
 flow through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, open supplies), the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
@@ -381,7 +421,7 @@ The other targets are given in the following table.
        (``r950-macro-clocks-bad`` shows it failing), and the equivalence of
        its placed netlist with its RTL copy
 
-11 Own checks
+12 Own checks
 =============
 
 The sign-off command measures timing, port-register skew, clock latency,
@@ -453,6 +493,13 @@ input in ``tests/cases/``, or on a copy of the RTL edited at build time, and
      - Corridor-TM Specification, sections 6.2 and 6.5
      - ``tests/bench/shares_tb.sv`` (cells case), ``make own-bench``, and
        ``make own-bench-turn-bad`` with the turn's charge test inverted
+   * - Bearer shares with bearer or slice quanta below the descriptor
+       length, a bearer joining a list in debt, and slice shares of two
+       cells whose slices are in debt
+     - Corridor-TM Specification, sections 5.3, 6.2, 6.3 and 6.5
+     - ``tests/bench/shares_tb.sv`` (debt case, cells case with two cells),
+       ``make own-bench``, and ``make own-bench-debt-bad`` on the Release
+       1.4 scheduler and dequeue
    * - Response to a configuration access at every offset of a fabric
        reset, and that an OKAY access was performed once
      - Corridor-TM Specification, section 9.2
@@ -476,7 +523,7 @@ Run 14). The uncontended latency is the bench figure
 ``bench_empty_bearer_latency``. Neither has a script of the project's own,
 so that no sign-off check is repeated.
 
-12 Repository layout
+13 Repository layout
 ====================
 
 The repository's folders are given in the following table.

@@ -388,7 +388,7 @@ registered in stage 1.
 
 A repeated pass also takes the dequeue count from the earlier pass, and its
 deficit straight from the earlier pass's stage 3, since the deficit is needed
-only in stage 2. The deficit is written to its table in stage 3, one cycle
+only from stage 1 on. The deficit is written to its table in stage 3, one cycle
 after the head and count, to keep the length off the bank mux path. A pass
 whose stage 0 reads the table in the cycle of that write takes the written
 value from a register in its stage 1. A repeated pass behind a pass that was
@@ -403,6 +403,19 @@ at a time until it is above zero, and the number credited goes to the scheduler
 as the turns that the bearer owes (``charge_owed``, section 6.2). The result is
 limited below at -32,768. When the pass leaves the bearer empty, its deficit is
 set to its quantum.
+
+A pick of a bearer whose deficit is below zero is refused in stage 1. It
+takes no descriptor: the pass is cancelled, its verdict says that the bearer
+is not empty, and head, count and store are left as they are. In stage 2 it
+is reported to the scheduler as a charge of no bytes that ends the turn, and
+in stage 3 the quantum is added and up to three more are credited as above,
+so that a refused pick pays one turn of the bearer's debt and the turns it
+owes pay the rest. The scheduler marks a pick that dequeue must deliver
+whatever the deficit with a ``stage0_timer`` of 1 (a pick's timer is
+otherwise 0, and only a drop uses the timer): a pick of a bearer that is
+alone on its list, and a fill of the last resort (section 6.3). A refused
+pick costs its slot, which happens only with a ``BEARER_QUANTUM`` below the
+descriptor length (section 10.1).
 
 5.4 Empty bearers
 -----------------
@@ -479,15 +492,22 @@ the clock gating that Run 05 added, the frozen RTL had 67,310 standard cells
 after synthesis (sign-off's figure ``synth_cells`` in Runs 13 and 14). The
 owed-turn counts of the bearer round-robin (section 6.2) bring the RTL of
 Release 1.4 to 80,713 (Run 18), which leaves out the 24 SRAM macros that the
-synthesis log's count of 80,737 includes. Cell counts are synthesis
-estimates. The state is given in the following table.
+synthesis log's count of 80,737 includes. The owing flags of each list's head
+and second, the refused picks, the richest-slice fill and the deep rounds of
+Release 1.5 (sections 5.3 and 6.2) bring the synthesis log's count to 86,429
+(Run 20). Cell counts are synthesis estimates. The state is given in the
+following table.
 
 ============  =======================  ============================================================
 State         Size                     Content
 ============  =======================  ============================================================
 Cell credit   8 x 26 bits              signed byte credit
-Slice state   8 x ``SLICES_PER_CELL``  active-list head, second and tail, list flags, slice deficit
-                                       (18 bits), slice quantum (16 bits)
+Slice state   8 x ``SLICES_PER_CELL``  active-list head, second and tail, list flags, owing flags
+                                       of head and second, slice deficit (18 bits), slice quantum
+                                       (16 bits)
+Cell turn     8                        turn slice, previous turn slice, deep-round flag and the
+                                       slice that began the round, head and second of the slice
+                                       with the highest deficit
 Bearer lists  512 entries              next-bearer pointer, on-list flag, non-empty flag, stale
                                        flag, owed turns (3 bits), copy of the enable, cell and
                                        slice
@@ -512,7 +532,19 @@ subtracts the length, and the turn passes to the next non-empty slice when the
 deficit is zero or below. A negative deficit is carried into the next turn, and
 a positive one is dropped when the turn ends. The quantum is added in the cycle
 in which the slice takes the turn. A slice whose deficit is still zero or below
-then takes no pick, and the turn passes on in the next cycle.
+then takes no primary pick, and the turn passes on in the next cycle.
+
+Fill picks (section 6.3) are charged to the slice of the bearer picked. While
+the turn slice is in debt, a cell's fill goes first to the listed slice with
+the highest deficit, compared in steps of 256 bytes. When the slices of a cell
+are all in debt, each turn adds one quantum and each fill takes from the
+richest slice, so the deficits stay close together and the bytes of the slices
+follow their quanta. When every listed slice of a cell is below -65,536, half
+the floor of its 18-bit deficit, at a turn start, a deep round begins: each
+turn start adds sixteen quanta instead of one, until the turn comes back to the
+slice that began the round. No slice is served in a round in which every slice
+is in debt, so a deep turn stands for sixteen such rounds, each slice gets as
+many of them, and the deficits stay off their floor of -131,072.
 
 Within a slice, bearers are served by deficit round-robin too. The bearer at
 the front of the active list is picked. A charge that leaves its deficit at or
@@ -523,26 +555,31 @@ its slice. Each quantum added is paired with one turn:
 * a turn end whose rotation is dropped, or finds the bearer no longer at the
   front, leaves the bearer owing a turn. Such turn ends come from passes
   decided before the rotation of an earlier turn end and from fill picks of a
-  bearer behind the front;
+  bearer behind the front. A turn end of a bearer that is no longer at the
+  front is owed at once, without planning a rotation;
 * a charge that leaves the deficit at or below zero after the turn end's
   quantum credits up to three quanta more at once, and the bearer owes a turn
   for each;
+* a pick of a bearer whose deficit is below zero is refused (section 5.3). It
+  takes no descriptor and ends the bearer's turn, which adds the quantum and
+  up to three owed turns as above. A bearer whose debt is more than three
+  quanta cover is so held back until its quanta have paid it;
 * a bearer that owes a turn is passed over when it next reaches the front. A
   pop rotates it behind the others and pays one owed turn back, which takes no
-  pick. Until then it is offered only as the last fill.
+  pick. On a list of two, a turn end of the front bearer while the bearer
+  behind it owes, or of the bearer behind while the front owes, leaves both in
+  place and pays one of the owing bearer's turns, since a pass-over and a
+  rotation would give the same order. A pop candidate that loses the plan slot
+  to a mapping write or a rotation is held and goes first in the next cycle.
+  Until it is passed over, an owing bearer is offered only as a fill of the
+  last resort.
 
-A bearer owes at most seven turns. One that leaves its list owes none, since
-its deficit starts again from its quantum. Two parts of this do not work as
-written (Corridor-TM Open Items, section 2.3). The pass-over is not set on a
-list of two bearers, so turns owed there are not paid. A pop that loses the
-plan slot to a rotation is not held for the next slot, so with a rotation
-every other cycle the pops of some lists never win, and their owing front
-bearers stay in front.
-
-Fill picks are charged to their slice whatever its deficit. A cell whose only
-backlogged slice has a quantum below the descriptor length therefore stays in
-debt, takes only fill picks, and gives every one to the bearer behind the
-front (Corridor-TM Open Items, section 2.3).
+A bearer owes at most seven turns, and a further owed turn is dropped. One
+that leaves its list owes none, since its deficit starts again from its
+quantum. A bearer alone on its list, and a fill of the last resort, is never
+refused, so that the scheduler stays work-conserving. The scheduler plans one
+list operation a cycle, for a rotation, a pass-over, a pop of a head that is
+not ready or a mapping write.
 
 A charge leaves dequeue stage 2 three cycles after its decision and reaches the
 credit and the slice deficit one cycle later. A bearer's turn end is registered
@@ -556,18 +593,29 @@ last fill (section 6.3).
 ------------------
 
 The scheduler is work-conserving. When its choice is blocked by the two-cycle
-rule, or the front bearer of the turn slice waits for its rotation, the cycle
-goes, in this order, to:
+rule, the front bearer of the turn slice waits for its rotation or owes a
+turn, or the turn slice is in debt, the cycle goes first to the front bearer of
+the turn slice of another eligible cell. Failing that, the eligible cells
+offer fills, served round-robin, each cell's fill being the first of:
 
-1. the front bearer of another eligible cell,
-2. the next bearer of the same slice's list,
+1. while its turn slice is in debt, the front bearer of the slice with the
+   highest deficit (section 6.2), else the next bearer of that slice's list
+   unless it owes a turn,
+2. the next bearer of the turn slice's list, unless it owes a turn,
 3. the front bearer of another non-empty slice of the same cell,
 4. the front bearer of the slice whose turn has just ended,
-5. a front bearer whose turn end is still being applied.
+5. while the turn slice is in debt, the front bearer of the slice with the
+   highest deficit although its turn end is still being applied or it owes a
+   turn, else the owing bearer behind it,
+6. the front bearer of the turn slice although its turn end is still being
+   applied or it owes a turn,
+7. the owing bearer behind it.
 
-Such out-of-turn picks are charged like any other. With two backlogged bearers
-in one cell, whether in one slice or two, the block therefore reaches one
-dequeue a cycle.
+Such out-of-turn picks are charged like any other. Fills 5 to 7 are fills of
+the last resort, which dequeue delivers even to a bearer whose deficit is below
+zero, as it does a pick of a bearer alone on its list (section 5.3). With two
+backlogged bearers in one cell, whether in one slice or two, the block
+therefore reaches one dequeue a cycle.
 
 6.4 Mapping changes and disabled bearers
 ----------------------------------------
@@ -720,14 +768,16 @@ Bytes of a cell over an interval    at most its credit at the start, plus its gr
 
 (a) With two or more cells eligible throughout.
 
-(b) The design does not meet this row in every case, and can starve a
-bearer whose list shares a cell whose only backlogged slice has a
-``SLICE_QUANTUM`` below the descriptor length, or whose bearers' quanta are
-below their lengths with every cell backlogged (Corridor-TM Open Items,
-section 2.3). The row was met in the share bench's runs with all eight cells
-backlogged and every ``BEARER_QUANTUM`` and ``SLICE_QUANTUM`` at least the
-longest descriptor of its bearer or slice. With two cells eligible the byte
-shares missed it, by up to three times, in Release 1.3 as well.
+(b) With every cell backlogged and bearer quanta below the descriptor
+lengths, the turns and pass-overs of the lists need more list operations than
+the one a cycle that the scheduler plans (section 6.2), and the byte shares can
+miss this row. The share bench's owed run, with eight cells of 64 bearers each,
+6,000- and 2,000-byte descriptors and quanta of 2,048, gives 38.1 to 117.2
+quanta against at most 31.3 apart, as Release 1.3 did (Corridor-TM Open Items,
+section 2.3). The row was met in the share bench's runs with two cells eligible
+for every bearer quantum tried, from 1 to 32,767, and every slice quantum
+tried, from 1 to 65,535, and with eight cells eligible where the quanta are at
+least the longest descriptor.
 
 The credit bound follows from the decision cycle, the three dequeue stages and
 the scheduler's input register. Five picks of one cell can be decided on a
@@ -1049,6 +1099,8 @@ Condition                                                            Cost
 One eligible bearer                                                  one dequeue every other cycle
 Bearer found empty at the front of its list                          one pick slot
 Pass of a bearer emptied by an earlier pass                          one pick slot
+Pick refused, its bearer's deficit below zero (section 5.3)          one pick slot; only with a
+                                                                     ``BEARER_QUANTUM`` below the length
 Sweep pointer waiting 32 cycles                                      one pick slot (one in about 39 at worst)
 Configuration access waiting 32 cycles                               one enqueue slot, one pick slot or both
 Recycle queue at five entries                                        one pick slot for each cycle of hold

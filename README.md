@@ -144,7 +144,7 @@ section 10, and the own checks in section 11.
 The RTL is in `rtl/`, the testbench in `tb/`, the layout stages in `flow/`,
 the later revisions in `eco/`, `lp/` and `r950/`, the sign-off configuration
 in `signoff/`, the documents in `doc/` and the run records in `runs/`.
-Corridor-TM Releases, section 12, lists every folder.
+Corridor-TM Releases, section 13, lists every folder.
 
 ## Releases
 
