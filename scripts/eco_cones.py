@@ -248,8 +248,11 @@ def command_patch(args):
     for name in new_registers:
         sinks.append((name, "D", name, "D"))
 
-    # Fan-in cones up to registers, macros and ports
+    # Fan-in cones up to registers, macros and ports. A cell with two outputs
+    # (a full adder's CON and SN) can be reached through both, and is taken
+    # once.
     cone = []
+    cone_cells = set()
     seen = set()
     boundary = {}
     stack = [revision.instances[name][1][pin] for name, pin, _, _ in sinks]
@@ -270,6 +273,9 @@ def command_patch(args):
             continue
         if kind == "clock_gate":
             fail("cone reaches the clock gate %s" % driver)
+        if driver in cone_cells:
+            continue
+        cone_cells.add(driver)
         cone.append(driver)
         master, pins = revision.instances[driver]
         for input_pin, input_net in pins.items():
