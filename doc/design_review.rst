@@ -910,7 +910,8 @@ Cover                                           Result
 ``make remap-unit-bad``                         fails on the released scheduler (the
                                                 strand) and without the planning guard
 ``make remap-regrant``                          pass on the remap revision's scheduler
-``make remap-regrant-bad``                      fails without the re-grant, as it must
+``make remap-regrant-bad``                      fails without the hold of a pop candidate
+                                                that lost its slot, as it must
 ``make lp-gate-unit``                           pass on the low-power wrappers, seeds 1
                                                 and 2
 ``make lp-gate-unit-bad``                       fails on each of three bad copies of the

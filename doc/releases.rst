@@ -383,8 +383,9 @@ The other targets are given in the following table.
        (``check-lp-frame-bad``). The macro clock arrivals and the worst paths
        to the gates' enables against the remap revision's.
    * - ``make remap-regrant``
-     - the remap scheduler's re-grant test, which catches the fault that the
-       unit bench misses (``remap-regrant-bad``)
+     - the remap scheduler's test of a pop candidate that loses its slot,
+       which catches the fault that the unit bench misses: without the hold
+       of the candidate (``remap-regrant-bad``)
    * - ``make eco``, ``eco-views``
      - the 850 MHz ECO round on the routed base database, and the revision's
        views
@@ -470,7 +471,7 @@ input in ``tests/cases/``, or on a copy of the RTL edited at build time, and
        two seeds
      - the review table's seed statement
      - ``make bench-seeds``
-   * - Re-grant of a remap pop candidate that loses its slot
+   * - Hold of a pop candidate that loses its slot, for the remap bound
      - Corridor-TM Specification, section 6.4.2
      - ``tests/faults/remap_regrant_tb.sv``, ``make remap-regrant``
    * - Die area, macros, pins, power and ground wiring and the LEF's size and

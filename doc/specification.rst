@@ -688,10 +688,12 @@ section holds for it unchanged.
   never carried to another list. The list pipeline's existing pop, rotation
   and append operations do this work. No pick is taken, and no credit,
   grant or deficit is charged or changed.
-* While any bearer is stale, a pop candidate that loses its slot to a mapping
-  write or to a turn-end rotation is chosen again in the next cycle, and a
-  list under a mapping write is not kept out of the choice. Each requesting
-  list is then chosen once in every round of the requesting lists.
+* A pop candidate that loses its slot to a mapping write or to a turn-end
+  rotation is held and goes first in the next cycle, as in every revision
+  (section 6.2), unless the plan or the charge of that cycle is on its own
+  list, which then moves its head anyway. While any bearer is stale, a list
+  under a mapping write is not kept out of the choice. Each requesting list is
+  then chosen once in every round of the requesting lists.
 * From the fourth cycle after the last stale bearer has left, the remap
   revision behaves cycle for cycle as the released revisions do. The pop
   path sees the stale flags one cycle late, and pops already chosen finish.

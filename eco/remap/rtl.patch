@@ -1,6 +1,6 @@
 --- a/rtl/scheduler.sv
 +++ b/rtl/scheduler.sv
-@@ -690,15 +690,54 @@
+@@ -690,15 +690,52 @@
    logic             charge_notified;
    logic             charge_cleared;
  
@@ -8,7 +8,6 @@
 +  logic [LISTS-1:0] rotate_request;
 +  logic [LISTS-1:0] pop_choice;
 +  logic             candidate_rotate;
-+  logic             candidate_denied;
 +  logic             candidate_marked;
 +  logic             any_stale_q;
 +
@@ -29,12 +28,12 @@
 +  // a flagged list of two or more bearers asks for a pop whatever its head,
 +  // and the pop rotates a head that is not stale to the tail, so that stale
 +  // bearers reach the front in every cell. A stale head leaves as before. A
-+  // candidate that loses its slot to a mapping write or a rotation is chosen
-+  // again, so that no list waits for more than one round of the others.
-+  // While a bearer is stale, a mapping plan does not keep its list out of
-+  // the choice, so that writes cannot keep a list from its turn.
++  // candidate that loses its slot to a mapping write or a rotation is held
++  // for the next slot (pop_held below), so that no list waits for more than
++  // one round of the others. While a bearer is stale, a mapping plan does
++  // not keep its list out of the choice, so that writes cannot keep a list
++  // from its turn.
    always_comb begin
-+    candidate_denied = candidate_valid & any_stale_q & (map_request | (rotation_q & ~pop_first));
      for (int list = 0; list < LISTS; list++) begin
 -      skip_request[list] = skip_list[list] & list_multi[list] & ~head_stale[list];
 -      pop_request[list]  = list_active[list] & (~head_ready[list] | skip_request[list])
@@ -48,8 +47,7 @@
 +                           & ~(plan_valid & plan_select[list] & ~(any_stale_q & plan_map))
 +                           & ~(candidate_valid & candidate_select[list]);
      end
-+    pop_request = (candidate_denied && |(candidate_select & list_request))
-+                ? (candidate_select & list_request) : pop_choice;
++    pop_request = pop_choice;
 +  end
 +
 +  // A rotation chosen before its head was marked stale would carry the stale
@@ -60,7 +58,7 @@
    end
  
    sched_rr_arbiter #(.WIDTH(LISTS)) u_pop_arbiter (
-@@ -711,6 +750,7 @@
+@@ -711,6 +748,7 @@
      if (reset) begin
        candidate_valid  <= 1'b0;
        candidate_skip   <= 1'b0;
@@ -68,7 +66,7 @@
        candidate_select <= '0;
        candidate_list   <= '0;
        candidate_bearer <= '0;
-@@ -726,6 +766,7 @@
+@@ -726,6 +764,7 @@
        end
        candidate_valid  <= |pop_request;
        candidate_skip   <= |(pop_grant & skip_request);
@@ -76,7 +74,7 @@
        candidate_select <= pop_grant;
        candidate_list   <= list_number;
        candidate_bearer <= head;
-@@ -910,9 +951,9 @@
+@@ -910,9 +949,9 @@
          plan_cleared  <= charge_cleared;
        end else if (candidate_valid) begin
          plan_valid    <= 1'b1;
