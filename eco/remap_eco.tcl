@@ -402,7 +402,11 @@ global_placement -incremental -routability_driven -density $remap_density
 detailed_placement
 
 # Repair of the new logic on placed wires. The start's cells are held, so
-# that only new cells are sized and only new buffers are added.
+# that only new cells are sized and only new buffers are added. The setup
+# margin is 5 ps: the repair ends about 18 ps in hand with a margin of 5, 10
+# or 20 ps, and a margin of 20 added 1,989 buffers to the 2,125 cells of the
+# patch of Release 1.5, which took the change over the ECO budget (4.38% of
+# the cells touched); a margin of 5 added 1,356.
 estimate_parasitics -placement
 puts "remap: placed, before repair setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 set start_free {}
@@ -413,7 +417,7 @@ foreach inst $locked {
     }
 }
 repair_design
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 foreach inst $start_free {

@@ -51,660 +51,651 @@ reason = "functional ECO of the routed 850 MHz database: the scheduler's backgro
 except = [
     "u_scheduler.any_stale_q$_DFF_P_",
     "u_scheduler.candidate_rotate$_DFF_P_",
-    "_088781_",
-    "_089004_",
-    "_089005_",
-    "_089006_",
-    "_089007_",
-    "_089008_",
-    "_089009_",
-    "_089011_",
-    "_089012_",
-    "_089013_",
-    "_089014_",
-    "_089015_",
-    "_089016_",
-    "_089017_",
-    "_089056_",
-    "_089110_",
-    "_089113_",
-    "_089127_",
-    "_089128_",
-    "_089129_",
-    "_089130_",
-    "_089131_",
-    "_089132_",
-    "_089133_",
-    "_089136_",
-    "_089137_",
-    "_089138_",
-    "_089139_",
-    "_089140_",
-    "_089834_",
-    "_089835_",
-    "_089836_",
-    "_089837_",
-    "_089838_",
-    "_089839_",
-    "_089840_",
-    "_089841_",
-    "_089842_",
-    "_089843_",
-    "_089844_",
-    "_089845_",
-    "_089846_",
-    "_089847_",
-    "_089848_",
-    "_089849_",
-    "_089850_",
-    "_089851_",
-    "_089852_",
-    "_089853_",
-    "_089854_",
-    "_089855_",
-    "_089856_",
-    "_089857_",
-    "_089858_",
-    "_089859_",
-    "_089860_",
-    "_089861_",
-    "_089862_",
-    "_089863_",
-    "_089864_",
-    "_089865_",
-    "_089866_",
-    "_089867_",
-    "_089868_",
-    "_089869_",
-    "_089888_",
-    "_089889_",
-    "_089890_",
-    "_089904_",
-    "_089942_",
-    "_090010_",
-    "_090011_",
-    "_090038_",
-    "_090039_",
-    "_090040_",
-    "_090041_",
-    "_090042_",
-    "_090044_",
-    "_090045_",
-    "_090046_",
-    "_090047_",
-    "_090048_",
-    "_090234_",
-    "_090235_",
-    "_090236_",
-    "_090237_",
-    "_090238_",
-    "_090239_",
-    "_090240_",
-    "_095355_",
-    "_095356_",
-    "_095357_",
-    "_095358_",
-    "_095359_",
-    "_095360_",
-    "_095361_",
-    "_095362_",
-    "_095363_",
-    "_095364_",
-    "_095365_",
-    "_095366_",
-    "_095367_",
-    "_095368_",
-    "_095369_",
-    "_095370_",
-    "_095371_",
-    "_095372_",
-    "_095373_",
-    "_095374_",
-    "_095375_",
-    "_095376_",
-    "_095377_",
-    "_095378_",
-    "_095379_",
-    "_095380_",
-    "_095381_",
-    "_095382_",
-    "_095383_",
-    "_095384_",
-    "_095385_",
-    "_095386_",
-    "_095387_",
-    "_095388_",
-    "_095582_",
-    "_096053_",
-    "_096056_",
-    "_096057_",
-    "_096059_",
-    "_096060_",
-    "_096061_",
-    "_096064_",
-    "_096065_",
-    "_096066_",
-    "_096068_",
-    "_096069_",
-    "_096070_",
-    "_096071_",
-    "_096075_",
-    "_096076_",
-    "_096077_",
-    "_096079_",
-    "_096082_",
-    "_096083_",
-    "_096084_",
-    "_096087_",
-    "_096090_",
-    "_096091_",
-    "_096093_",
-    "_096096_",
-    "_096098_",
-    "_096100_",
-    "_096101_",
-    "_096102_",
-    "_096104_",
-    "_096105_",
-    "_096106_",
-    "_096108_",
-    "_096110_",
-    "_096112_",
-    "_096117_",
-    "_096118_",
-    "_096121_",
-    "_102971_",
-    "_102972_",
-    "_102973_",
-    "_102974_",
-    "_102975_",
-    "_102976_",
-    "_102977_",
-    "_102978_",
-    "_102979_",
-    "_102980_",
-    "_102981_",
-    "_102982_",
-    "_102983_",
-    "_102984_",
-    "_102985_",
-    "_102986_",
-    "_102987_",
-    "_102988_",
-    "_102989_",
-    "_102990_",
-    "_102991_",
-    "_102992_",
-    "_102993_",
-    "_102994_",
-    "_102995_",
-    "_102996_",
-    "_102997_",
-    "_102998_",
-    "_102999_",
-    "_103000_",
-    "_103001_",
-    "_103002_",
-    "_103003_",
-    "_103004_",
-    "_103005_",
-    "_103006_",
-    "_103007_",
-    "_103008_",
-    "_103009_",
-    "_103010_",
-    "_103011_",
-    "_103012_",
-    "_103013_",
-    "_103014_",
-    "_103015_",
-    "_103016_",
-    "_103017_",
-    "_103018_",
-    "_103019_",
-    "_103020_",
-    "_103021_",
-    "_103022_",
-    "_103023_",
-    "_103024_",
-    "_103025_",
-    "_103794_",
-    "_103795_",
-    "_103796_",
-    "_103797_",
-    "_103798_",
-    "_103799_",
-    "_103800_",
-    "_103801_",
-    "_103802_",
-    "_103803_",
-    "_103804_",
-    "_103805_",
-    "_103963_",
-    "_103964_",
-    "_103965_",
-    "_103966_",
-    "_109842_",
-    "_110226_",
-    "_110227_",
-    "_110228_",
-    "_110229_",
-    "_110230_",
-    "_110231_",
-    "_110232_",
-    "_110233_",
-    "_110234_",
-    "_110235_",
-    "_110236_",
-    "_110237_",
-    "_110238_",
-    "_110239_",
-    "_110240_",
-    "_110241_",
-    "_110242_",
-    "_110243_",
-    "_110244_",
-    "_110245_",
-    "_110246_",
-    "_110247_",
-    "_110248_",
-    "_110249_",
-    "_110250_",
-    "_110251_",
-    "_110252_",
-    "_110253_",
-    "_110254_",
-    "_110255_",
-    "_110256_",
-    "_110257_",
-    "_110258_",
-    "_110259_",
-    "_110260_",
-    "_110261_",
-    "_110262_",
-    "_110263_",
-    "_110264_",
-    "_110265_",
-    "_110266_",
-    "_110267_",
-    "_110268_",
-    "_110269_",
-    "_110270_",
-    "_110271_",
-    "_110272_",
-    "_110273_",
-    "_110274_",
-    "_110275_",
-    "_110276_",
-    "_110277_",
-    "_110278_",
-    "_110279_",
-    "_110280_",
-    "_110281_",
-    "_110282_",
-    "_110283_",
-    "_110284_",
-    "_110285_",
-    "_110286_",
-    "_110287_",
-    "_110288_",
-    "_110289_",
-    "_110290_",
-    "_110292_",
-    "_110293_",
-    "_110294_",
-    "_110295_",
-    "_110296_",
-    "_110297_",
-    "_110298_",
-    "_110299_",
-    "_110300_",
-    "_110301_",
-    "_110302_",
-    "_110303_",
-    "_110304_",
-    "_110305_",
-    "_110306_",
-    "_110307_",
-    "_110308_",
-    "_110309_",
-    "_110310_",
-    "_110313_",
-    "_110314_",
-    "_110315_",
-    "_110316_",
-    "_110317_",
-    "_110318_",
-    "_110319_",
-    "_110320_",
-    "_110321_",
-    "_110322_",
-    "_110323_",
-    "_110324_",
-    "_110325_",
-    "_110326_",
-    "_110327_",
-    "_110328_",
-    "_110329_",
-    "_110330_",
-    "_110331_",
-    "_110332_",
-    "_110333_",
-    "_110334_",
-    "_110335_",
-    "_110336_",
-    "_110337_",
-    "_110338_",
-    "_110339_",
-    "_110340_",
-    "_110341_",
-    "_110342_",
-    "_110343_",
-    "_110344_",
-    "_110345_",
-    "_110346_",
-    "_110347_",
-    "_110348_",
-    "_110349_",
-    "_110350_",
-    "_110351_",
-    "_110352_",
-    "_110353_",
-    "_110354_",
-    "_110355_",
-    "_110565_",
-    "_111156_",
-    "_115249_",
-    "_115250_",
-    "_115251_",
-    "_115252_",
-    "_115253_",
-    "_115340_",
-    "_115784_",
-    "_115803_",
-    "_116103_",
-    "_116104_",
-    "_116197_",
-    "_116213_",
-    "_116214_",
-    "_116215_",
-    "_116216_",
-    "_116217_",
-    "_119095_",
-    "_119096_",
-    "_119097_",
-    "_119098_",
-    "_119099_",
-    "_119100_",
-    "_119101_",
-    "_119102_",
-    "_119103_",
-    "_119104_",
-    "_119105_",
-    "_119106_",
-    "_119107_",
-    "_119108_",
-    "_119109_",
-    "_119110_",
-    "_119111_",
-    "_119112_",
-    "_119113_",
-    "_119114_",
-    "_119115_",
-    "_119116_",
-    "_119117_",
-    "_119118_",
-    "_119119_",
-    "_119120_",
-    "_119121_",
-    "_119122_",
-    "_119123_",
-    "_119124_",
-    "_119125_",
-    "_119126_",
-    "_119127_",
-    "_119128_",
-    "_119129_",
-    "_119130_",
-    "_119131_",
-    "_119133_",
-    "_119134_",
-    "_119135_",
-    "_119136_",
-    "_119137_",
-    "_119138_",
-    "_119139_",
-    "_119140_",
-    "_119141_",
-    "_119143_",
-    "_119144_",
-    "_119145_",
-    "_119146_",
-    "_119147_",
-    "_119148_",
-    "_119149_",
-    "_119150_",
-    "_119151_",
-    "_119152_",
-    "_119153_",
-    "_119154_",
-    "_119155_",
-    "_119156_",
-    "_119157_",
-    "_119158_",
-    "_119159_",
-    "_119160_",
-    "_119161_",
-    "_119162_",
-    "_119163_",
-    "_119164_",
-    "_119165_",
-    "_119166_",
-    "_119167_",
-    "_119168_",
-    "_119169_",
-    "_119170_",
-    "_119171_",
-    "_119172_",
-    "_119262_",
+    "_094168_",
+    "_094170_",
+    "_094171_",
+    "_094341_",
+    "_094410_",
+    "_096261_",
+    "_096375_",
+    "_096539_",
+    "_096540_",
+    "_096542_",
+    "_096543_",
+    "_096544_",
+    "_096545_",
+    "_096546_",
+    "_096547_",
+    "_096548_",
+    "_096549_",
+    "_096550_",
+    "_096551_",
+    "_096552_",
+    "_096553_",
+    "_096554_",
+    "_096555_",
+    "_096556_",
+    "_096557_",
+    "_096558_",
+    "_096559_",
+    "_096560_",
+    "_096561_",
+    "_096842_",
+    "_102190_",
+    "_102191_",
+    "_102192_",
+    "_102193_",
+    "_102620_",
+    "_102622_",
+    "_102625_",
+    "_102626_",
+    "_102629_",
+    "_102631_",
+    "_102632_",
+    "_102639_",
+    "_102643_",
+    "_102644_",
+    "_102645_",
+    "_102647_",
+    "_102648_",
+    "_102649_",
+    "_102651_",
+    "_102652_",
+    "_102654_",
+    "_102655_",
+    "_102656_",
+    "_102657_",
+    "_102882_",
+    "_103251_",
+    "_103252_",
+    "_103253_",
+    "_103254_",
+    "_106054_",
+    "_106055_",
+    "_106056_",
+    "_106058_",
+    "_106059_",
+    "_106060_",
+    "_106061_",
+    "_106063_",
+    "_106064_",
+    "_106065_",
+    "_106066_",
+    "_106067_",
+    "_106078_",
+    "_106080_",
+    "_106082_",
+    "_106083_",
+    "_107001_",
+    "_107002_",
+    "_107003_",
+    "_107004_",
+    "_107005_",
+    "_107006_",
+    "_107007_",
+    "_107008_",
+    "_107009_",
+    "_107322_",
+    "_107323_",
+    "_107324_",
+    "_107325_",
+    "_107326_",
+    "_107327_",
+    "_107354_",
+    "_107355_",
+    "_107366_",
+    "_107367_",
+    "_107368_",
+    "_107481_",
+    "_107513_",
+    "_113856_",
+    "_113857_",
+    "_113930_",
+    "_113931_",
+    "_113932_",
+    "_113933_",
+    "_113934_",
+    "_113935_",
+    "_113936_",
+    "_113937_",
+    "_113938_",
+    "_113939_",
+    "_113940_",
+    "_113941_",
+    "_113942_",
+    "_113943_",
+    "_113944_",
+    "_113945_",
+    "_113946_",
+    "_113947_",
+    "_113948_",
+    "_113949_",
+    "_113950_",
+    "_113951_",
+    "_113952_",
+    "_113953_",
+    "_113954_",
+    "_113955_",
+    "_113956_",
+    "_113957_",
+    "_113958_",
+    "_113959_",
+    "_113960_",
+    "_113961_",
+    "_113962_",
+    "_113963_",
+    "_113964_",
+    "_113976_",
+    "_113977_",
+    "_113978_",
+    "_113979_",
+    "_113980_",
+    "_113981_",
+    "_113982_",
+    "_113983_",
+    "_113984_",
+    "_113985_",
+    "_113986_",
+    "_113987_",
+    "_113988_",
+    "_113989_",
+    "_113990_",
+    "_114002_",
+    "_114003_",
+    "_114004_",
+    "_114005_",
+    "_114006_",
+    "_114007_",
+    "_114008_",
+    "_114009_",
+    "_114010_",
+    "_114011_",
+    "_114012_",
+    "_114013_",
+    "_114014_",
+    "_114015_",
+    "_114028_",
+    "_114029_",
+    "_114061_",
+    "_114062_",
+    "_114063_",
+    "_114064_",
+    "_114065_",
+    "_114066_",
+    "_114067_",
+    "_114068_",
+    "_114069_",
+    "_114070_",
+    "_114071_",
+    "_114072_",
+    "_114073_",
+    "_114074_",
+    "_114075_",
+    "_114137_",
+    "_114138_",
+    "_114139_",
+    "_114140_",
+    "_114148_",
+    "_114149_",
+    "_114150_",
+    "_114151_",
+    "_114154_",
+    "_114155_",
+    "_114156_",
+    "_114157_",
+    "_114158_",
+    "_114159_",
+    "_114160_",
+    "_114161_",
+    "_121893_",
+    "_121894_",
+    "_121895_",
+    "_121896_",
+    "_121897_",
+    "_121898_",
+    "_121899_",
+    "_121900_",
+    "_121901_",
+    "_121902_",
+    "_121903_",
+    "_121904_",
+    "_121905_",
+    "_121907_",
+    "_121908_",
+    "_121909_",
+    "_121910_",
+    "_121911_",
+    "_121912_",
+    "_121913_",
+    "_121914_",
+    "_121915_",
+    "_121916_",
+    "_121917_",
+    "_121918_",
+    "_121919_",
+    "_121920_",
+    "_121921_",
+    "_121922_",
+    "_121923_",
+    "_121930_",
+    "_121931_",
+    "_121932_",
+    "_121933_",
+    "_121934_",
+    "_121937_",
+    "_121938_",
+    "_121939_",
+    "_121940_",
+    "_121941_",
+    "_121942_",
+    "_121943_",
+    "_121944_",
+    "_121945_",
+    "_121946_",
+    "_121947_",
+    "_121948_",
+    "_121949_",
+    "_121950_",
+    "_121951_",
+    "_121952_",
+    "_121953_",
+    "_121954_",
+    "_121955_",
+    "_121956_",
+    "_121957_",
+    "_121958_",
+    "_121959_",
+    "_121960_",
+    "_121961_",
+    "_121962_",
+    "_121963_",
+    "_121964_",
+    "_121965_",
+    "_121966_",
+    "_121967_",
+    "_121968_",
+    "_121969_",
+    "_121970_",
+    "_121971_",
+    "_121972_",
+    "_121973_",
+    "_121974_",
+    "_121975_",
+    "_121976_",
+    "_121977_",
+    "_121978_",
+    "_121979_",
+    "_121980_",
+    "_121981_",
+    "_121982_",
+    "_121983_",
+    "_121984_",
+    "_121985_",
+    "_121986_",
+    "_121987_",
+    "_121988_",
+    "_121989_",
+    "_121990_",
+    "_121991_",
+    "_121992_",
+    "_121993_",
+    "_121994_",
+    "_121995_",
+    "_121996_",
+    "_121997_",
+    "_121998_",
+    "_121999_",
+    "_122000_",
+    "_122047_",
+    "_122048_",
+    "_122049_",
+    "_122050_",
+    "_122051_",
+    "_122052_",
+    "_122053_",
+    "_122054_",
+    "_122055_",
+    "_122056_",
+    "_122058_",
+    "_122059_",
+    "_122060_",
+    "_122061_",
+    "_122062_",
+    "_122063_",
+    "_122064_",
+    "_122065_",
+    "_122066_",
+    "_122067_",
+    "_122068_",
+    "_122069_",
+    "_122070_",
+    "_122071_",
+    "_122072_",
+    "_122073_",
+    "_122074_",
+    "_122075_",
+    "_122079_",
+    "_122080_",
+    "_122081_",
+    "_122089_",
+    "_122090_",
+    "_122091_",
+    "_122092_",
+    "_122093_",
+    "_122094_",
+    "_122095_",
+    "_122096_",
+    "_122097_",
+    "_122098_",
+    "_122099_",
+    "_122100_",
+    "_122101_",
+    "_122102_",
+    "_122103_",
+    "_122104_",
+    "_122105_",
+    "_122106_",
+    "_122107_",
+    "_122108_",
+    "_122109_",
+    "_122110_",
+    "_122111_",
+    "_122112_",
+    "_122113_",
+    "_122114_",
+    "_122115_",
+    "_122116_",
+    "_122117_",
+    "_122118_",
+    "_122119_",
+    "_122120_",
+    "_122121_",
+    "_122122_",
+    "_122126_",
+    "_122127_",
+    "_122128_",
+    "_122129_",
+    "_122130_",
+    "_122131_",
+    "_122132_",
+    "_122133_",
+    "_122134_",
+    "_122135_",
+    "_122136_",
+    "_122137_",
+    "_122138_",
+    "_122139_",
+    "_122140_",
+    "_122141_",
+    "_122142_",
+    "_122143_",
+    "_122145_",
+    "_122146_",
+    "_122147_",
+    "_122148_",
+    "_122149_",
+    "_122150_",
+    "_122151_",
+    "_122152_",
+    "_122153_",
+    "_122154_",
+    "_122155_",
+    "_122156_",
+    "_122157_",
+    "_122158_",
+    "_122159_",
+    "_122160_",
+    "_122161_",
+    "_122162_",
+    "_122163_",
+    "_122164_",
+    "_122165_",
+    "_122166_",
+    "_122167_",
+    "_122168_",
+    "_122169_",
+    "_122170_",
+    "_122171_",
+    "_122172_",
+    "_122173_",
+    "_122174_",
+    "_122175_",
+    "_122176_",
+    "_122177_",
+    "_122178_",
+    "_122179_",
+    "_122180_",
+    "_122181_",
+    "_122182_",
+    "_122183_",
+    "_122184_",
+    "_122185_",
+    "_122186_",
+    "_122187_",
+    "_122188_",
+    "_122189_",
+    "_122190_",
+    "_122191_",
+    "_122192_",
+    "_122193_",
+    "_122194_",
+    "_122195_",
+    "_122196_",
+    "_122197_",
+    "_122198_",
+    "_122199_",
+    "_122200_",
+    "_122201_",
+    "_122202_",
+    "_122203_",
+    "_122204_",
+    "_122205_",
+    "_122206_",
+    "_122207_",
+    "_122208_",
+    "_122209_",
+    "_122210_",
+    "_122211_",
+    "_122212_",
+    "_122213_",
+    "_122214_",
+    "_122215_",
+    "_122216_",
+    "_122217_",
+    "_122218_",
+    "_122219_",
+    "_122220_",
+    "_122221_",
+    "_122222_",
+    "_122223_",
+    "_122224_",
+    "_122225_",
+    "_122226_",
+    "_122227_",
+    "_122228_",
+    "_122229_",
+    "_122230_",
+    "_122231_",
+    "_122232_",
+    "_122233_",
+    "_122234_",
+    "_122235_",
+    "_122236_",
+    "_122237_",
+    "_122238_",
+    "_122239_",
+    "_122240_",
+    "_122241_",
+    "_122242_",
+    "_122243_",
+    "_122244_",
+    "_122245_",
+    "_122246_",
+    "_122247_",
+    "_122248_",
+    "_122249_",
+    "_122250_",
+    "_122251_",
+    "_122252_",
+    "_122253_",
+    "_122254_",
+    "_122255_",
+    "_122256_",
+    "_122257_",
+    "_122258_",
+    "_122259_",
+    "_122260_",
+    "_122261_",
+    "_122262_",
+    "_122263_",
+    "_122264_",
+    "_122265_",
+    "_122266_",
+    "_122267_",
+    "_122268_",
+    "_122269_",
+    "_122270_",
+    "_122271_",
+    "_122272_",
+    "_122273_",
+    "_122274_",
+    "_122275_",
+    "_122276_",
+    "_122277_",
+    "_122278_",
+    "_122279_",
+    "_122280_",
+    "_122281_",
+    "_122282_",
+    "_122283_",
+    "_122284_",
+    "_122285_",
+    "_122286_",
+    "_122287_",
+    "_122288_",
+    "_122289_",
+    "_122290_",
+    "_122291_",
+    "_122292_",
+    "_122293_",
+    "_122294_",
+    "_122295_",
+    "_122296_",
+    "_122297_",
+    "_122298_",
+    "_122299_",
+    "_122300_",
+    "_122301_",
+    "_122302_",
+    "_122303_",
+    "_122304_",
+    "_122305_",
+    "_122306_",
+    "_122307_",
+    "_122308_",
+    "_122309_",
+    "_122310_",
+    "_122311_",
+    "_122312_",
+    "_122313_",
+    "_122314_",
+    "_122315_",
     "_122316_",
     "_122317_",
-    "_122318_",
-    "_122319_",
-    "_122320_",
-    "_122321_",
-    "_122322_",
-    "_122323_",
-    "_122324_",
-    "_122325_",
-    "_122326_",
-    "_122327_",
-    "_122328_",
-    "_122329_",
-    "_122330_",
-    "_122331_",
-    "_122332_",
-    "_122333_",
-    "_122334_",
-    "_122335_",
-    "_122336_",
-    "_122337_",
-    "_122338_",
-    "_122339_",
-    "_122340_",
-    "_122341_",
-    "_122342_",
-    "_122343_",
-    "_122344_",
-    "_122345_",
-    "_122346_",
-    "_122347_",
-    "_122348_",
-    "_122349_",
-    "_122350_",
-    "_122351_",
-    "_122352_",
-    "_122353_",
-    "_122354_",
-    "_122355_",
-    "_122356_",
-    "_122357_",
-    "_122358_",
-    "_122359_",
-    "_122360_",
-    "_122361_",
-    "_122379_",
-    "_122380_",
-    "_122381_",
-    "_122382_",
-    "_122383_",
-    "_122384_",
-    "_122385_",
-    "_122386_",
-    "_122387_",
-    "_122388_",
-    "_122389_",
-    "_122390_",
-    "_122391_",
-    "_122392_",
-    "_122393_",
-    "_122394_",
-    "_122395_",
-    "_122396_",
-    "_122397_",
-    "_122398_",
-    "_122399_",
-    "_122400_",
-    "_122401_",
-    "_122402_",
-    "_122403_",
-    "_122404_",
-    "_122405_",
-    "_122406_",
-    "_122407_",
-    "_122408_",
-    "_122409_",
-    "_122410_",
-    "_122411_",
-    "_122412_",
-    "_122413_",
-    "_122414_",
-    "_122415_",
-    "_122416_",
-    "_122417_",
-    "_122418_",
-    "_122419_",
-    "_122420_",
-    "_122421_",
-    "_122422_",
-    "_122423_",
-    "_122424_",
-    "_122425_",
-    "_122426_",
-    "_122427_",
-    "_122428_",
-    "_122429_",
-    "_122430_",
-    "_122431_",
-    "_122432_",
-    "_122433_",
-    "_122434_",
-    "_122435_",
-    "_122436_",
-    "_122437_",
-    "_122438_",
-    "_122439_",
-    "_122440_",
-    "_122441_",
-    "_122442_",
-    "_122443_",
-    "_122444_",
-    "_122445_",
-    "_122446_",
-    "_122447_",
-    "_122448_",
-    "_122449_",
-    "_122450_",
-    "_122451_",
-    "_122452_",
-    "_122453_",
-    "_122454_",
-    "_122455_",
-    "_126886_",
-    "_127778_",
-    "_127779_",
-    "_127780_",
-    "_127781_",
-    "_127782_",
-    "_127783_",
-    "_127784_",
-    "_127785_",
-    "_127786_",
-    "_127787_",
-    "_127951_",
-    "_127952_",
-    "_127953_",
-    "_127954_",
-    "_127955_",
-    "_127956_",
-    "_127957_",
-    "_127958_",
-    "_127959_",
-    "_127960_",
-    "_127961_",
-    "_127962_",
-    "_127963_",
-    "_127964_",
-    "_127965_",
-    "_127966_",
-    "_127967_",
-    "_127968_",
-    "_127969_",
-    "_127970_",
-    "_127971_",
-    "_127972_",
-    "_127973_",
-    "_127974_",
-    "_127975_",
-    "_127976_",
-    "_127977_",
-    "_127978_",
-    "_127979_",
-    "_127980_",
-    "_127981_",
-    "_127982_",
-    "_127983_",
-    "_127984_",
-    "_127985_",
-    "_127986_",
-    "_127987_",
-    "_127988_",
-    "_127989_",
-    "_127990_",
-    "_127991_",
-    "_127992_",
-    "_127993_",
-    "_127994_",
-    "_132286_",
-    "_132582_",
-    "_140200_",
-    "rebuffer10290",
-    "rebuffer10300",
-    "rebuffer10306",
-    "rebuffer10307",
-    "rebuffer10326",
-    "rebuffer10327",
-    "rebuffer10329",
-    "rebuffer1465",
-    "rebuffer1466",
-    "rebuffer9148",
-    "rebuffer9149",
-    "rebuffer9156",
-    "rebuffer9172",
-    "remap18070",
-    "remap18456",
-    "remap18457",
-    "rebuffer9161",
+    "_127183_",
+    "_128873_",
+    "_128874_",
+    "_128875_",
+    "_128876_",
+    "_128877_",
+    "_128878_",
+    "_128879_",
+    "_128880_",
+    "_128881_",
+    "_128882_",
+    "_128883_",
+    "_128884_",
+    "_128885_",
+    "_128886_",
+    "_128887_",
+    "_128888_",
+    "_128889_",
+    "_128890_",
+    "_128891_",
+    "_128892_",
+    "_128893_",
+    "_128894_",
+    "_128895_",
+    "_128896_",
+    "_128897_",
+    "_128898_",
+    "_128899_",
+    "_128900_",
+    "_128901_",
+    "_128902_",
+    "_128903_",
+    "_128904_",
+    "_128905_",
+    "_128906_",
+    "_128907_",
+    "_128908_",
+    "_128909_",
+    "_128910_",
+    "_128911_",
+    "_128912_",
+    "_128913_",
+    "_128914_",
+    "_128915_",
+    "_128916_",
+    "_128917_",
+    "_128918_",
+    "_128919_",
+    "_128920_",
+    "_128921_",
+    "_128922_",
+    "_128923_",
+    "_128924_",
+    "_128925_",
+    "_128926_",
+    "_128927_",
+    "_128928_",
+    "_128929_",
+    "_128930_",
+    "_128931_",
+    "_128932_",
+    "_128933_",
+    "_128934_",
+    "_128935_",
+    "_128936_",
+    "_128937_",
+    "_128938_",
+    "_128939_",
+    "_128940_",
+    "_128941_",
+    "_128942_",
+    "_128943_",
+    "_128965_",
+    "_128966_",
+    "_128967_",
+    "_128968_",
+    "_128969_",
+    "_128970_",
+    "_128971_",
+    "_128973_",
+    "_128974_",
+    "_128975_",
+    "_134008_",
+    "rebuffer10475",
+    "rebuffer10476",
+    "rebuffer15019",
+    "rebuffer1678",
+    "rebuffer19982",
+    "rebuffer6250",
+    "rebuffer6286",
+    "remap17454",
+    "remap17495",
+    "remap17607",
+    "remap17608",
 ]
 # end: written by make remap-except
 
