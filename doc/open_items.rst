@@ -155,8 +155,10 @@ so a scan load takes 2 more cycles than in the base revision.
 ------------------------------------------------
 
 The outline was sized at RTL freeze for a starting utilization of 56%. The
-RTL of Release 1.4 starts at 59.9% of the same core (Run 18), because the
-outline, pins and macro places stay frozen. The outline check holds the 56%
+RTL of Release 1.4 started at 59.9% of the same core (Run 18), and that of
+Release 1.5 starts at 61.3% (Run 20), because the outline, pins and macro
+places stay frozen; the placement stage reports 67% with its buffers and
+padding. The outline check holds the 56%
 rule to the areas recorded at freeze and the current netlist to the
 placement density of 62% (Corridor-TM Releases, section 12).
 

@@ -128,7 +128,7 @@ in the following table.
 | `make model` | the three protocol models (outside CI) |
 
 Corridor-TM Releases gives every step of `make test` and every target in
-section 10, and the own checks in section 11.
+section 11, and the own checks in section 12.
 
 ## Required tools and folders
 
@@ -153,12 +153,13 @@ The releases are given in the following table, with each one's run record in
 
 | Release | Commit | Content | Record | Section |
 |---|---|---|---|---|
-| 1.4 | see Run 18 | mends the bearer and slice round-robin, the offer of refilled seconds and the response at a fabric reset, and rebuilds all five revisions | Run 18 | 2 |
-| 1.3 | `c03342c` | adds the 950 MHz revision, and five revisions pass in one `make signoff` | Run 17 | 3 |
-| 1.2 | `e65cdb5` | adds the low-power revision, and four revisions pass in one `make signoff` | Run 16 | 4 |
-| 1.1 | `b2a07de` | adds the remap revision, and three revisions pass in one `make signoff` | Run 15 | 5 |
-| 1.0.1 | `dc8dd0a` | sign-off command's RTL reader on one thread, both revisions pass in one `make signoff` | Run 14 | 6 |
-| 1.0 | `d6cdb2e` | base and ECO revisions pass with the release bars, the base only outside `make signoff` | Run 13 | 7 |
+| 1.5 | see Run 20 | mends bearers and slices in debt (starved front bearer, lists of two, small quanta, slices of two cells), keeps port buffers through the repairs, and rebuilds all five revisions | Run 20 | 2 |
+| 1.4 | `ec6e9c0` | mends the bearer and slice round-robin, the offer of refilled seconds and the response at a fabric reset, and rebuilds all five revisions | Run 18 | 3 |
+| 1.3 | `c03342c` | adds the 950 MHz revision, and five revisions pass in one `make signoff` | Run 17 | 4 |
+| 1.2 | `e65cdb5` | adds the low-power revision, and four revisions pass in one `make signoff` | Run 16 | 5 |
+| 1.1 | `b2a07de` | adds the remap revision, and three revisions pass in one `make signoff` | Run 15 | 6 |
+| 1.0.1 | `dc8dd0a` | sign-off command's RTL reader on one thread, both revisions pass in one `make signoff` | Run 14 | 7 |
+| 1.0 | `d6cdb2e` | base and ECO revisions pass with the release bars, the base only outside `make signoff` | Run 13 | 8 |
 
 ## Open items
 
@@ -169,14 +170,14 @@ with its reason, in the section named.
 |---|---|
 | 2.1 | Base and ECO: a remapped bearer behind others on a cell without credit moves only at the front. |
 | 2.2 | Remap: a list stays flagged until no bearer anywhere is stale, and meanwhile its order ignores turn ends. |
-| 2.3 | Release 1.4 can starve a bearer (lone slice in debt, or bearer quanta below the lengths on every cell), and with two cells eligible the byte shares miss the bound of specification 6.5, as in Release 1.3. |
+| 2.3 | With all eight cells backlogged and bearer quanta below the descriptor lengths, the lists need about two list operations a pick against one planned a cycle, and the byte shares miss the bound of specification 6.5, as in Release 1.3. |
 | 2.4 | The list model and the remap unit bench do not exercise owed turns that dequeue credits. |
 | 3.1 | Remap: the change was routed as a whole, since incremental routing did not converge. |
 | 3.2 | Low-power: the macro clock pins land from 69 ps before to 29 ps after the registers at SS. |
 | 3.3 | 950 MHz: macro targets come from one measurement before repair, and hold is repaired in `func` only. |
 | 3.4 | Low-power: no check holds the skew between a table macro's read and write clocks. |
 | 3.5 | Remap: scan chain 3 holds the 2 new registers, so a scan load takes 2 more cycles. |
-| 3.6 | The netlist of Release 1.4 starts at 59.9% of the frozen core, which was sized for 56% at RTL freeze. |
+| 3.6 | The netlist of Release 1.5 starts at 61.3% of the frozen core, which was sized for 56% at RTL freeze. |
 | 3.7 | Low-power: the clock-tree stage's repair removed the buffer on input `discard_ready`, and the sign-off's electrical check fails on it (Run 19). |
 | 4.1 | Remap and low-power: the mutants draw placed no mutant in the new scheduler lines. |
 | 4.2 | Low-power: two clock-gate enable mutants survive, and only the gates' unit test catches them. |
