@@ -1767,7 +1767,12 @@ tree is built, on estimated wires, before timing repair:
 The macro is then landed on its target in three steps: by the tree net that
 feeds its buffer and the buffer's size and Vt once the tree is built, by the
 buffer's size and Vt on the global routes, and, after detailed routing and
-its repair, by the Vt of its buffer and gates on extracted wires. The last
+its repair, by the Vt of its buffer and gates on extracted wires. On the
+global routes, a macro that the buffer alone leaves more than 8 ps from its
+target is fed again from the tree net, among the 12 nearest within 120 um of
+its buffer, that lands it nearest on its own incremental global route, since
+the feed chosen after the tree rests on placement estimates, which misjudged
+one tree net by about 50 ps in Run 20. The last
 step keeps every footprint and wire, gives a table's two gates one Vt, and
 passes over a choice that leaves any path in or out of the macro under 2 ps
 of hold slack. At SS on the final extraction each macro must lie within

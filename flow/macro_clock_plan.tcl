@@ -288,3 +288,93 @@ proc plan_trim {name buffer pins gates target register_mean} {
     puts [format "macro_clock_plan: %s buffer %s, gates %s Vt, %+.1f ps from the registers' mean, %+.1f ps from its target, setup %+.1f ps, hold %+.1f ps" \
         $name [[$buffer getMaster] getName] $gate_vt $offset [expr {$offset - $target}] $setup $hold]
 }
+
+# A macro that its buffer's size and Vt leave more than plan_refeed_limit
+# from its target on the global routes is fed again from a clock tree net
+# near its buffer. Each of the plan_refeed_count nearest tree nets within
+# plan_refeed_radius um is judged on its own incremental global route, and
+# the feed that lands nearest the target is kept. The feeds chosen after the
+# clock tree rest on placement estimates, which can misjudge a long tree net
+# by tens of ps. A bank's buffer stands at its clock pin in the macro band,
+# where no tree buffer lies within 60 um, so the radius is 120 um.
+set plan_refeed_limit  8
+set plan_refeed_radius 120
+set plan_refeed_count  12
+
+proc plan_tree_drivers {} {
+    set drivers {}
+    set queue [list [[ord::get_db_block] findNet clk_core]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                if {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match "macro_clock_*" [$net getName]]} {
+                    lassign [$inst getLocation] x y
+                    lappend drivers [list $net $x $y]
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+proc plan_refeed {name buffer pins masters target register_mean landed} {
+    global plan_refeed_limit plan_refeed_radius plan_refeed_count plan_slew_limit
+    if {abs([lindex $landed 2] - $target) <= $plan_refeed_limit} {
+        return $landed
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set input [$buffer findITerm A]
+    set buffer_pin [get_pins "[$buffer getName]/A"]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set nearby {}
+    foreach driver [plan_tree_drivers] {
+        lassign $driver net x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance <= $plan_refeed_radius * $dbu && $net ne [$input getNet]} {
+            lappend nearby [list $distance $net]
+        }
+    }
+    set best $landed
+    foreach near [lrange [lsort -integer -index 0 $nearby] 0 [expr {$plan_refeed_count - 1}]] {
+        set feed [lindex $near 1]
+        $input disconnect
+        $input connect $feed
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+        if {[get_property $buffer_pin slew_max] > $plan_slew_limit} {
+            continue
+        }
+        set trial [plan_land $name $buffer $pins [list $feed] $masters $target $register_mean 0 0]
+        if {abs([lindex $trial 2] - $target) < abs([lindex $best 2] - $target)} {
+            set best $trial
+        }
+    }
+    lassign $best feed master offset
+    $input disconnect
+    $input connect $feed
+    $buffer swapMaster $master
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    puts [format "macro_clock_plan: %s fed again from %s by %s, %+.1f ps from its target" \
+        $name [$feed getName] [$master getName] [expr {$offset - $target}]]
+    return $best
+}

@@ -65,15 +65,17 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # In a revision with a macro clock plan, each gated macro is landed on its
-# target again on the global routes, by its buffer's size and Vt.
+# target again on the global routes, by its buffer's size and Vt, and fed
+# from another tree net where that is not enough.
 if {[info exists ::env(MACRO_CLOCK_PLAN)]} {
     source flow/macro_clock_plan.tcl
     set plan_targets [plan_read_targets [file dirname $::env(CTS_DB)]/macro_clock_targets.tsv]
     set register_mean [plan_register_mean]
     dict for {name entry} [plan_macros] {
         lassign $entry buffer pins
-        plan_land $name $buffer $pins [list [[$buffer findITerm A] getNet]] $plan_masters \
-            [dict get $plan_targets $name] $register_mean 0 0
+        set landed [plan_land $name $buffer $pins [list [[$buffer findITerm A] getNet]] $plan_masters \
+            [dict get $plan_targets $name] $register_mean 0 0]
+        plan_refeed $name $buffer $pins $plan_masters [dict get $plan_targets $name] $register_mean $landed
     }
 }
 
