@@ -80,24 +80,24 @@ corridor_tm-eco,bench_list_pair_latency_max,8
 corridor_tm-eco,bench_parity_dequeue_rate,0.978
 corridor_tm-eco,bench_parity_sweep_round,1807
 corridor_tm-eco,bench_race_drops,18
-corridor_tm-eco,bench_slice_share,0.749
+corridor_tm-eco,bench_slice_share,0.75
 corridor_tm-eco,bench_slices_per_cell,4
 corridor_tm-eco,bench_store_capacity,3586
-corridor_tm-eco,bench_sweep_round,613
+corridor_tm-eco,bench_sweep_round,623
 corridor_tm-eco,bench_two_slice_dequeue_rate,1
-corridor_tm-eco,cell_area_um2,15110.6
+corridor_tm-eco,cell_area_um2,15677
 corridor_tm-eco,core_area_um2,43253.1
 corridor_tm-eco,die_area_um2,44322.7
-corridor_tm-eco,excepted_endpoints,36530
+corridor_tm-eco,excepted_endpoints,37094
 corridor_tm-eco,exceptions,14
-corridor_tm-eco,hold_slack_ns,0.014939
+corridor_tm-eco,hold_slack_ns,0.016389
 corridor_tm-eco,max_delays_ns,23.9337
 corridor_tm-eco,period_ns,1.1764
-corridor_tm-eco,power_mw,174.163
-corridor_tm-eco,setup_slack_ns,0.015771
-corridor_tm-eco,synth_cells,80713
-corridor_tm-eco,timed_endpoints,78824
-corridor_tm-eco,wire_length_um,1.01763e+06
+corridor_tm-eco,power_mw,174.639
+corridor_tm-eco,setup_slack_ns,0.01571
+corridor_tm-eco,synth_cells,86405
+corridor_tm-eco,timed_endpoints,79948
+corridor_tm-eco,wire_length_um,1.01901e+06
 corridor_tm-lp,bench_backpressure_delivered,6037
 corridor_tm-lp,bench_backpressure_discarded,1467
 corridor_tm-lp,bench_bank_pattern_dequeue_rate,1
