@@ -113,24 +113,24 @@ corridor_tm-lp,bench_list_pair_latency_max,8
 corridor_tm-lp,bench_parity_dequeue_rate,0.978
 corridor_tm-lp,bench_parity_sweep_round,1807
 corridor_tm-lp,bench_race_drops,18
-corridor_tm-lp,bench_slice_share,0.749
+corridor_tm-lp,bench_slice_share,0.75
 corridor_tm-lp,bench_slices_per_cell,4
 corridor_tm-lp,bench_store_capacity,3586
-corridor_tm-lp,bench_sweep_round,613
+corridor_tm-lp,bench_sweep_round,623
 corridor_tm-lp,bench_two_slice_dequeue_rate,1
-corridor_tm-lp,cell_area_um2,14958
+corridor_tm-lp,cell_area_um2,15821.4
 corridor_tm-lp,core_area_um2,43253.1
 corridor_tm-lp,die_area_um2,44322.7
-corridor_tm-lp,excepted_endpoints,36532
+corridor_tm-lp,excepted_endpoints,37094
 corridor_tm-lp,exceptions,14
-corridor_tm-lp,hold_slack_ns,0.012981
+corridor_tm-lp,hold_slack_ns,0.009416
 corridor_tm-lp,max_delays_ns,23.9337
 corridor_tm-lp,period_ns,1.1764
-corridor_tm-lp,power_mw,116.979
-corridor_tm-lp,setup_slack_ns,0.058833
-corridor_tm-lp,synth_cells,80818
-corridor_tm-lp,timed_endpoints,78893
-corridor_tm-lp,wire_length_um,989424
+corridor_tm-lp,power_mw,117.842
+corridor_tm-lp,setup_slack_ns,0.045143
+corridor_tm-lp,synth_cells,86239
+corridor_tm-lp,timed_endpoints,80016
+corridor_tm-lp,wire_length_um,1.02542e+06
 corridor_tm-remap,bench_backpressure_delivered,6037
 corridor_tm-remap,bench_backpressure_discarded,1467
 corridor_tm-remap,bench_bank_pattern_dequeue_rate,1
