@@ -135,11 +135,14 @@ max    = 177.931
 # Project bench
 # ----------------------------------------------------------------------------
 
-# Deficit shares, slice turns on every cell and the pick rate while a bearer
-# is stale. These runs count for coverage and mutants, but not at a release,
-# where the top-level testbench stands alone.
+# Deficit shares, slice turns on every cell, the pick rate while a bearer is
+# stale, bearers in debt and slices of two cells in debt. These runs count
+# for coverage and mutants, but not at a release, where the top-level
+# testbench stands alone.
 [[extra_bench]]
 top       = "shares_tb"
 files     = ["tb/tm_bench_pkg.sv", "tests/bench/shares_tb.sv"]
-plusargs  = ["+case=bearers", "+case=slices", "+case=stale", "+case=stale +third=1", "+case=cells"]
+plusargs  = ["+case=bearers", "+case=slices", "+case=stale", "+case=stale +third=1", "+case=cells",
+             "+case=debt +part=front", "+case=debt +part=pair", "+case=debt +part=small", "+case=debt +part=joiner",
+             "+case=cells +slice0=64 +slice1=2048 +cells=2 +length=16383"]
 timescale = "1ns/1ps"
