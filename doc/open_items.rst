@@ -116,8 +116,16 @@ the paths into them less, and the slack of both is in the sign-off
 3.3 Macro clock plan of the 950 MHz revision
 --------------------------------------------
 
-The 950 MHz revision lands every gated macro within 10 ps of a planned
-arrival (Corridor-TM Specification, section 13.3.4), and four weaknesses of
+The 950 MHz revision is to land every gated macro within 10 ps of a planned
+arrival (Corridor-TM Specification, section 13.3.4). On the Release 1.5
+layout of Run 20 two macros miss it at SS: bank 1 lands 12.4 ps and the
+quantum table ``quantum_table1`` 14.0 ps after its target, so
+``make r950-macro-clocks`` fails. Both were fed again on the global routes
+from a leaf net farther from their buffers, where the global route's
+estimate and the final extraction differ by 4 to 14 ps, and the last step,
+which keeps every footprint and wire, moves them by Vt alone. Before the
+global-route feed was added, banks 12 and 13 missed by 19.5 and 15.7 ps.
+Both have more than 80 ps of slack in and out. Four further weaknesses of
 the plan stay:
 
 * Each target is set from one measurement of the macro's worst paths in and
@@ -165,14 +173,14 @@ placement density of 62% (Corridor-TM Releases, section 12).
 3.7 Unbuffered input port of the low-power layout
 -------------------------------------------------
 
-In the low-power layout of Run 18 the input ``discard_ready`` drives an
+In the low-power layout of Run 18 the input ``discard_ready`` drove an
 ``OR2x2`` gate with no buffer between, and the sign-off's electrical check
-fails on it (``port_buffers``, Run 19). The placement stage's database has
-the port driving a buffer that the placement repair put in place of the
-port buffer (``rebuffer898``). The clock-tree stage's setup repair removed
-that buffer. The base, ECO and remap layouts keep a buffer on every port.
-The layout scripts are unchanged, so a new low-power layout needs its port
-buffers kept through the repairs.
+failed on it (``port_buffers``, Run 19): the clock-tree stage's setup repair
+had removed the buffer that placement put there. From Release 1.5 placement
+marks each port's buffer dont-touch (Run 20, section 3), and in every routed
+DEF of Run 20 each connected port meets a single buffer. The sign-off's
+electrical check has not been run on the low-power layout of Run 20, so the
+item stays open until it passes there.
 
 4 Verification
 ==============
@@ -268,20 +276,26 @@ section 16.2.
 The sweep arbiters' arms for a pointer that has waited 32 cycles
 (``rtl/discard_sweep.sv``, lines 116 and 142) are reached by no run.
 
-4.11 Mutants and sign-off of Release 1.4
+4.11 Mutants and sign-off of Release 1.5
 ----------------------------------------
 
-The sign-off counts the share bench (``tests/bench/shares_tb.sv``, runs
-bearers, slices, stale with two and three bearers, and cells) with the
+The sign-off counts the share bench (``tests/bench/shares_tb.sv``) with the
 top-level testbench for the coverage and mutants checks, but not with the
-release bars. Both benches together catch 15 of the 20 control mutants of the
-base revision (bar 14), since the cells case catches the two on the slice
-turn (``turn_open`` and the charge on the turn slice). The top-level
-testbench alone catches 13 (65%, 70% required), so a run with the release
-bars fails the mutants check on this RTL (Run 18, base and ECO revisions).
-The two owed-turn survivors change the count of one bearer, and no run of
-either bench reaches that bearer with turns owed. The two sweep survivors and
-the allocator's are those of section 4.9.
+release bars. On the base revision of Release 1.5 (Run 20, ``make bench``)
+both benches together catch 15 of the 20 control mutants (75%, bar 70%) and
+28 of 30 in all (93.3%, bar 85%); with the share bench's runs of Release 1.4
+alone (bearers, slices, stale with two and three bearers, cells) they caught
+14 of 20, and the debt case and the run of two cells whose slices are in debt
+added the deep round's end. The top-level testbench alone catches 55% of the
+control mutants, so a run with the release bars fails the mutants check on
+this RTL, as on that of Release 1.4. Lines and branches by the top-level
+testbench alone are 99.5% and 97.5%. The control survivors are two in the new
+scheduler lines (an owed-count write taken for every bearer, and the charge's
+owing flag of a list taken for every list), two of the sweep and one of the
+allocator (section 4.9); the two other survivors are an owing flag inverted
+and the mapping write's plan slot taken never. No run of either bench tells
+the owed-turn survivors apart from the design; why was not traced. They need
+a better test, not a change of the design.
 
 5 Tools and sign-off
 ====================
