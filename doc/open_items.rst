@@ -179,8 +179,9 @@ failed on it (``port_buffers``, Run 19): the clock-tree stage's setup repair
 had removed the buffer that placement put there. From Release 1.5 placement
 marks each port's buffer dont-touch (Run 20, section 3), and in every routed
 DEF of Run 20 each connected port meets a single buffer. The sign-off's
-electrical check has not been run on the low-power layout of Run 20, so the
-item stays open until it passes there.
+electrical check passed on the low-power layout of Run 20 (13 of 13 items,
+``--only electrical``). The item is closed; it stays listed until a release
+run of the low-power revision has passed.
 
 4 Verification
 ==============

@@ -62,6 +62,11 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 18    low-power, record           sign-off    +58.8     0          +13.0     -          -      25,636    80,818
 18    950 MHz, flow only          route       +40.2     0          +12.1     -          -      25,874    83,487
 19    950 MHz, record             sign-off    +45.8     0          +12.1     -          -      25,874    83,463
+20    release 1.5, base, record   sign-off    +47.1     0          +13.1     -          0      26,247    86,405
+20    ECO, record                 sign-off    +15.7     0          +16.4     -          0      26,247    86,405
+20    remap, record               sign-off    +20.6     0          +12.9     -          0      26,427    87,017
+20    low-power, record           sign-off    +45.1     0          +9.4      -          0      26,253    86,239
+20    950 MHz, record             sign-off    +35.9     0          +15.8     -          0      26,282    84,645
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -97,7 +102,11 @@ sign-off's figure checks (``record`` rows, overflow and DRC not judged), and
 the release runs of section 4 of its record; Run 19, the share bench in the
 sign-off's coverage and mutants checks, a bearer starvation of the Release
 1.4 scheduler that it found, the 950 MHz record renewed, and release runs of
-the remap, low-power and 950 MHz revisions. The Run 18 950 MHz row gives the
+the remap, low-power and 950 MHz revisions; Run 20, Release 1.5, three
+faults of the Release 1.4 scheduler and dequeue mended, all five revisions
+laid out anew and their records renewed, the remap and 950 MHz records
+without the constrained and exceptions checks (its DRC column gives the
+router's violations). The Run 18 950 MHz row gives the
 flow's own extraction and the synthesis log's count, macros included. Rows
 named ``timing`` ran sign-off's
 timing groups alone (``--only timing``); the first of them times Run 16's
@@ -117,4 +126,5 @@ removed, in the patch's region and over the whole die (``make
 remap-picture``, Run 15). ``images/layout_lp_16.png`` shows the routed low-power
 revision of Run 16 (``make lp-picture``, reduced to 32 colours). ``images/layout_950_17.png`` shows the routed 950 MHz revision of Run 17
 (``make r950-picture``, reduced to 32 colours). ``images/layout_18_small.png`` shows the routed base
-revision of Run 18 (``make layout-picture-small``).
+revision of Run 18 (``make layout-picture-small``), and ``images/layout_20_small.png``
+that of Run 20.

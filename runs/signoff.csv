@@ -47,24 +47,24 @@ corridor_tm-950,bench_list_pair_latency_max,8
 corridor_tm-950,bench_parity_dequeue_rate,0.978
 corridor_tm-950,bench_parity_sweep_round,1812
 corridor_tm-950,bench_race_drops,17
-corridor_tm-950,bench_slice_share,0.749
+corridor_tm-950,bench_slice_share,0.75
 corridor_tm-950,bench_slices_per_cell,4
 corridor_tm-950,bench_store_capacity,3586
-corridor_tm-950,bench_sweep_round,661
+corridor_tm-950,bench_sweep_round,626
 corridor_tm-950,bench_two_slice_dequeue_rate,1
-corridor_tm-950,cell_area_um2,15323
+corridor_tm-950,cell_area_um2,15912.3
 corridor_tm-950,core_area_um2,43253.1
 corridor_tm-950,die_area_um2,44322.7
 corridor_tm-950,excepted_endpoints,36530
 corridor_tm-950,exceptions,14
-corridor_tm-950,hold_slack_ns,0.012069
+corridor_tm-950,hold_slack_ns,0.015792
 corridor_tm-950,max_delays_ns,23.7171
 corridor_tm-950,period_ns,1.0526
-corridor_tm-950,power_mw,130.889
-corridor_tm-950,setup_slack_ns,0.045775
-corridor_tm-950,synth_cells,83463
+corridor_tm-950,power_mw,132.428
+corridor_tm-950,setup_slack_ns,0.035851
+corridor_tm-950,synth_cells,84645
 corridor_tm-950,timed_endpoints,78892
-corridor_tm-950,wire_length_um,965070
+corridor_tm-950,wire_length_um,990638
 corridor_tm-eco,bench_backpressure_delivered,6037
 corridor_tm-eco,bench_backpressure_discarded,1467
 corridor_tm-eco,bench_bank_pattern_dequeue_rate,1

@@ -9,13 +9,13 @@ and bearer by deficit round-robin within the slice. A background sweep drops
 descriptors whose bearer timer has expired and reports their handles.
 Software configures the block over AHB-Lite on a 400 MHz fabric clock. The
 block holds 512 bearers, 8 cells, 4 slices per cell and 4,096 descriptor
-entries, in 80,713 standard cells after synthesis and 24 SRAM macros.
+entries, in 86,405 standard cells after synthesis and 24 SRAM macros.
 
-![Routed layout of Run 14, wires and fill hidden](runs/images/layout_14_small.png)
+![Routed layout of Run 20, wires and fill hidden](runs/images/layout_20_small.png)
 
-The picture shows the routed base revision of Run 14 without its wires,
+The picture shows the routed base revision of Run 20 without its wires,
 straps and fill (`make layout-picture-small`, 32 colours). The full-colour
-picture of the same layout, from Run 13, is `runs/images/layout_13.png`. The
+picture of the Run 13 layout is `runs/images/layout_13.png`. The
 sixteen descriptor banks stand in four quads along the north edge, each of
 two bank columns that face a shared routing channel, and the eight
 bearer-table macros stand in narrower columns at the two ends of that band.
@@ -23,10 +23,11 @@ The standard cells fill the south band. The PDCP and discard pins are on the
 west edge, the RLC and grant pins on the east, and the AHB, clock, reset and
 scan pins on the south.
 
-Release 1.4 mends four faults of the RTL from which every revision is
-built: the bearer and slice deficit round-robin, a pick lost while a bearer
-is stale, and an OKAY for a configuration access lost in a fabric reset
-(Corridor-TM Design Review, rows F1 to F4). The base revision runs at
+Release 1.5 mends three faults of the Release 1.4 scheduler and dequeue:
+a slice in debt starved its front bearer, the owed turns of a list of two
+were never paid, and a bearer with a small quantum took descriptors in debt;
+with two cells eligible the slice shares of slices in debt also missed their
+bound (Corridor-TM Design Review, rows F5 to F7). The base revision runs at
 815 MHz. The ECO revision reaches 850 MHz in one timing ECO round on the
 routed base. The remap revision is a functional ECO on the routed ECO
 revision, in which a remapped or disabled bearer leaves its old list within
@@ -35,55 +36,57 @@ built anew from the RTL, with every macro clock pin gated by its port's
 enable, on the released outline, pins, macro places and grid. The 950 MHz
 revision `corridor_tm-950` is the low-power revision's RTL built anew at a
 core clock of 1052.6 ps, with each gated macro clock placed within 10 ps of
-a planned arrival. All five were laid out anew from the RTL of Release 1.4
-with the scripts of Release 1.3, and the sign-off records of all five were
-renewed (Runs 18 and 19).
+a planned arrival. All five were laid out anew from the RTL of Release 1.5
+(Run 20), and every ECO script runs on the new layout.
 
-The scheduler of Release 1.4 can starve a bearer in cases that Release 1.3
-served: a cell whose only backlogged slice has a `SLICE_QUANTUM` below the
-descriptor length, and bearer quanta below the lengths with every cell
-backlogged (Corridor-TM Open Items, section 2.3; Corridor-TM Design Review,
-row F5). It is not mended in this release. Set every `SLICE_QUANTUM` and
-`BEARER_QUANTUM` to at least the longest descriptor of its slice or bearer,
-with which no run of the share bench starved a bearer.
+Bearer shares follow `BEARER_QUANTUM` within the bound of Corridor-TM
+Specification, section 6.5, in every run of the share bench and of the
+top-level testbench with two cells eligible, for bearer quanta from 1 to
+32,767. One case still misses it, as Release 1.3 did: all eight cells
+backlogged with bearer quanta below the descriptor lengths, where the lists
+need about two list operations a pick and the scheduler plans one a cycle
+(Corridor-TM Open Items, section 2.3). A pick of a bearer in debt is refused
+and costs its slot, which happens only with a quantum below the descriptor
+length (Corridor-TM Specification, section 10.1).
 
+No revision is signed off with the release bars on the RTL of Release 1.5.
 The sign-off counts the share bench with the top-level testbench for the
-coverage and mutants checks, which then pass. With the release bars only the
-top-level testbench counts, and it catches 13 of 20 control mutants (70%
-required), so no revision is signed off with the release bars on this RTL
-(open items 4.11). The base and ECO revisions' release runs failed on that
-check alone (Run 18). Of the release runs of Run 19, the remap revision's
-failed on it too, and on its frozen check for one cell that the ECO moved by
-0.054 um, which the exception list now names; the low-power revision's failed its electrical
-check on an unbuffered input (open items 3.7); the 950 MHz revision's was
-ended for memory. `signoff/pending` is empty. Every ECO script runs on the
-new layout, and none is left unused.
+coverage and mutants checks, which then pass (15 of 20 control mutants,
+bar 14); with the release bars only the top-level testbench counts, and it
+catches 11 of the 20, so every release run fails that check (open items
+4.11). The sign-off records of all five revisions were renewed on the new
+layouts (Run 20), those of the remap and 950 MHz revisions without the
+constrained and exceptions checks. One own check fails on the new layouts:
+the 950 MHz revision's macro clock report, with two macros 12.4 and 14.0 ps
+from their targets (open items 3.3). The low-power revision's electrical
+check, which failed on an unbuffered input in Run 19, passes on its new
+layout. `signoff/pending` is empty.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result of each revision and the run that gave it (records in
 `runs/`). Timing, power and drop figures are sign-off's unless the row says
-otherwise. Run 18 and 19 figures are on the RTL of Release 1.4, the
-layouts of Run 18; figures of Runs 14 to 17 were measured on earlier RTL
-and have not been measured again on it. A
+otherwise. Run 20 figures are on the RTL and layouts of Release 1.5;
+figures of Runs 14 to 17 were measured on earlier RTL and layouts and have
+not been measured again. A
 dash marks a target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +39.0 ps (Run 18) | +15.8 ps (Run 18) | +20.3 ps (Run 18) | +58.8 ps (Run 18) | +45.8 ps (Run 19) |
-| Fabric clock | 400 MHz | passes in the same slack check (Run 14) | passes in the same slack check (Run 14) | passes in the same slack check (Run 15) | passes in the same slack check (Run 16) | passes in the same slack check (Run 17) |
-| Hold at FF, `func` and `shift` | no violation | +14.9 ps (Run 18) | +14.9 ps (Run 18) | +15.5 ps (Run 18) | +13.0 ps (Run 18) | +12.1 ps (Run 19) |
-| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 170.3 mW (Run 18) | 174.2 mW (Run 18) | 174.4 mW (Run 18) | 117.0 mW (Run 18) | 130.9 mW (Run 19) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +47.1 ps (Run 20) | +15.7 ps (Run 20) | +20.6 ps (Run 20) | +45.1 ps (Run 20) | +35.9 ps (Run 20) |
+| Fabric clock | 400 MHz | passes in the same slack check (Run 20) | passes in the same slack check (Run 20) | passes in the same slack check (Run 20) | passes in the same slack check (Run 20) | passes in the same slack check (Run 20) |
+| Hold at FF, `func` and `shift` | no violation | +13.1 ps (Run 20) | +16.4 ps (Run 20) | +12.9 ps (Run 20) | +9.4 ps (Run 20) | +15.8 ps (Run 20) |
+| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 170.8 mW (Run 20) | 174.6 mW (Run 20) | 174.9 mW (Run 20) | 117.8 mW (Run 20) | 132.4 mW (Run 20) |
 | Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
-| ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | 21 cells (0.02%), none moved (Run 18, ECO check) | 3.71%: 1,140 added, 653 removed, largest move 0.054 um (Run 18, ECO check) | - | - |
+| ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | 119 cells (0.12%), none moved (Run 20, ECO check) | 3.81%: 3,215 added, 645 removed, none moved (Run 20, ECO check) | - | - |
 | Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | `test=remap` passes in the sign-off bench (Run 17) |
-| Cells after synthesis, placed | about 50,000 (estimate) | 80,713, 95,789 (Run 18) | 95,795 placed (Run 18) | 80,842, 98,031 (Run 18) | 80,818, 94,905 (Run 18) | 83,463 (Run 19) |
+| Cells after synthesis, placed | about 50,000 (estimate) | 86,405, 101,199 (Run 20) | 101,253 placed (Run 20) | 87,017, 103,823 (Run 20) | 86,239, 103,332 (Run 20) | 84,645, 103,332 (Run 20) |
 | SLVT share of routed cells, Vt-mix check | at most 28% | 5.8% (Run 14) | 5.8% (Run 14) | 6.3% (Run 15) | 5.1% (Run 16) | 4.8% (Run 17) |
 | Port-register skew, core | 5% of the period | 26.9 ps, limit 61.3 (Run 14) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
-| Scan, 8 chains, scan shift check | full scan | 2,463 to 2,464 core flops a chain, 1 x 93 fabric (Run 18) | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | chain 3 holds 2,258 core flops (Run 15) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 16) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 17) |
-| Coverage, lines and branches | 90% each | 99.5%, 97.3% (Run 14) | 99.5%, 97.3% (Run 14) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
+| Scan, 8 chains, scan shift check | full scan | 2,502 to 2,503 core flops a chain, 1 x 93 fabric (Run 20, floorplan check) | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | chain 3 holds 2,258 core flops (Run 15) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 16) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 17) |
+| Coverage, lines and branches | 90% each | 99.5%, 97.5% by the top-level testbench (Run 20) | 99.5%, 97.3% (Run 14) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 75% with the share bench; 93.3%, 55% by the top-level testbench alone, which binds at a release (Run 20) | 96.7%, 85% (Run 14) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
 | Static IR drop | at most 3% a rail | 0.97% VDD, 1.10% VSS (Run 14) | 1.13% VSS (Run 14) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
 | Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 14) | the same (Run 14) | the same (Run 15) | the same (Run 16) | the same (Run 17) |
 
@@ -95,15 +98,16 @@ floorplan, and were measured on the base revision.
 | Enqueue rate | 1.0 a cycle | 1.000 | Run 14, bench `test=workload` |
 | Dequeue rate | 1.0 a cycle | 1.000 | Run 14, bench `test=workload` |
 | Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 14, bench `test=latency` |
-| Outline | 1.4:1 at 56%, fixed at RTL freeze | 249.102 x 177.930 um, 56.0% at freeze, 59.9% with the RTL of Release 1.4 | Run 18, outline check |
+| Outline | 1.4:1 at 56%, fixed at RTL freeze | 249.102 x 177.930 um, 56.0% at freeze, 61.3% with the RTL of Release 1.5 | Run 20, outline check |
 | Pin edges | as specified | passes | Run 14, floorplan check |
 
-Cells after synthesis are sign-off's `synth_cells` (the synthesis log's
-80,737 counts the 24 macros too), and placed cells are `placed_cells`. Of
-the four revisions' power, the macros' Liberty power is 73.5, 76.5, 76.5 and
-20.1 mW, and sign-off adds 76.0 mW for the macros (Corridor-TM
-Specification, section 12.2). The low-power revision's 114.2 mW is 96.1 mW
-of macros and 18.1 mW of standard cells. The fabric port-register skew is
+Cells after synthesis are sign-off's `synth_cells` (the base's synthesis
+log counts 86,429 with the 24 macros), and placed cells are `placed_cells`.
+Of the four revisions' power in Run 16, the macros' Liberty power was 73.5,
+76.5, 76.5 and 20.1 mW, and sign-off adds 76.0 mW for the macros
+(Corridor-TM Specification, section 12.2); the low-power revision's 114.2 mW
+of Run 16 was 96.1 mW of macros and 18.1 mW of standard cells. The split was
+not measured again. The fabric port-register skew is
 2.7 ps (Run 14). Figures that depend on the SRAM macros, the drop among
 them, are estimates on typical-only macro views. The block is flat, so the
 sign-off timing is already the flat timing of the whole design.
@@ -174,11 +178,11 @@ with its reason, in the section named.
 | 2.4 | The list model and the remap unit bench do not exercise owed turns that dequeue credits. |
 | 3.1 | Remap: the change was routed as a whole, since incremental routing did not converge. |
 | 3.2 | Low-power: the macro clock pins land from 69 ps before to 29 ps after the registers at SS. |
-| 3.3 | 950 MHz: macro targets come from one measurement before repair, and hold is repaired in `func` only. |
+| 3.3 | 950 MHz: two macros land 12.4 and 14.0 ps from their targets (limit 10 ps, Run 20); macro targets come from one measurement before repair, and hold is repaired in `func` only. |
 | 3.4 | Low-power: no check holds the skew between a table macro's read and write clocks. |
 | 3.5 | Remap: scan chain 3 holds the 2 new registers, so a scan load takes 2 more cycles. |
 | 3.6 | The netlist of Release 1.5 starts at 61.3% of the frozen core, which was sized for 56% at RTL freeze. |
-| 3.7 | Low-power: the clock-tree stage's repair removed the buffer on input `discard_ready`, and the sign-off's electrical check fails on it (Run 19). |
+| 3.7 | Low-power: port buffers are now kept through the repairs, and the electrical check passes on the new layout (Run 20); it stays listed until a release run has passed. |
 | 4.1 | Remap and low-power: the mutants draw placed no mutant in the new scheduler lines. |
 | 4.2 | Low-power: two clock-gate enable mutants survive, and only the gates' unit test catches them. |
 | 4.3 | Low-power: the clock gates' own faults cannot be tested by scan. |
@@ -189,7 +193,7 @@ with its reason, in the section named.
 | 4.8 | `test=turns` catches two mutants only with its exact scripted timing. |
 | 4.9 | Four mutants of the sign-off draw survive, each changing an order or a timing that no rule fixes. |
 | 4.10 | The sweep arbiters' arms for a pointer that has waited 32 cycles are reached by no run. |
-| 4.11 | Release 1.4: with the share bench the control mutants are caught 15 of 20 (bar 14); with the release bars only the top-level testbench counts, which catches 13. |
+| 4.11 | Release 1.5: with the share bench the control mutants are caught 15 of 20 (bar 14); with the release bars only the top-level testbench counts, which catches 11. |
 | 5.1 | Tool: the sign-off command's RTL reader crashes at random on several threads. |
 | 5.2 | The sign-off DRC deck runs on 90 of 450 windows and leaves 12 rules unjudged. |
 | 5.3 | Figures that depend on the SRAM macros rest on typical-only views and are estimates. |
