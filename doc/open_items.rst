@@ -298,6 +298,27 @@ and the mapping write's plan slot taken never. No run of either bench tells
 the owed-turn survivors apart from the design; why was not traced. They need
 a better test, not a change of the design.
 
+4.12 Findings of the base revision's release run of Run 20
+----------------------------------------------------------
+
+The run with the release bars of the base revision (Run 20, section 4) was
+still running when this was written; two of its finished checks failed
+besides the mutants check that must fail (section 4.11):
+
+* ``electrical``: 16 pins of the routed base layout have a slew over the
+  0.32 ns limit at SS in both modes, the worst 0.3292 ns at
+  ``rebuffer14210/A``. The record runs of Run 20 left this check out. A
+  repair of slew with a margin on the routed database is the next step.
+* ``gatesim``: the 12 runs of the synthesized netlist started from random
+  register values (seed 2) end with ``AHB slave not ready in the first
+  cycle after reset``, an ERROR response with no transfer, while the 12
+  runs of the routed netlist pass. In ``rtl/ahb_slave.sv`` a fabric reset
+  that finds ``phase`` at ``PHASE_ERROR`` completes that ERROR and leaves
+  ``ahb_hresp`` as it is, so a power-up state that looks like the first
+  cycle of an ERROR can give such a response; this reading of the cause was
+  not traced in the failing runs. It touches the AHB slave of every
+  revision.
+
 5 Tools and sign-off
 ====================
 

@@ -185,11 +185,15 @@ the release bars on this RTL (Corridor-TM Open Items, section 4.11).
 A run with the release bars of the base revision (``make base-signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2``) was started on a fresh clone of
 the commit that holds the base record, with an empty home, after the base
-and ECO layouts had been rebuilt there byte-equal. When this record was
-written it had passed the lock, size, structure, design, placement, grid,
-equiv, lvs, crossings, rtl, power, ir, macros, routing and bench checks,
-and was in its coverage, mutants and timing checks; its verdict can only be
-a fail, on the mutants check. A release run of the ECO revision on the same
+and ECO layouts had been rebuilt there byte-equal. By 19:10 it had
+passed the lock, size, structure, design, placement, grid, equiv, lvs,
+crossings, rtl, power, ir, macros, routing, bench, parasitics, slack,
+corners and coverage checks, and failed two: ``electrical`` (16 pins over
+the 0.32 ns slew limit at SS, worst 0.3292 ns) and ``gatesim`` (the
+synthesized netlist's 12 runs from random register values, seed 2, end
+with an AHB ERROR response after reset; the routed netlist's 12 pass). Both
+are open items 4.12. Its verdict can only be a fail, on the mutants check
+at least. A release run of the ECO revision on the same
 clone was stopped after its lock and placement checks, to leave memory to
 the record runs. The remap, low-power and 950 MHz revisions had no release
 run.

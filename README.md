@@ -194,6 +194,7 @@ with its reason, in the section named.
 | 4.9 | Four mutants of the sign-off draw survive, each changing an order or a timing that no rule fixes. |
 | 4.10 | The sweep arbiters' arms for a pointer that has waited 32 cycles are reached by no run. |
 | 4.11 | Release 1.5: with the share bench the control mutants are caught 15 of 20 (bar 14); with the release bars only the top-level testbench counts, which catches 11. |
+| 4.12 | Base release run of Run 20: 16 pins over the slew limit (worst 0.3292 ns against 0.32), and the synthesized netlist's gate-level runs from random register values end with an AHB ERROR response after reset. |
 | 5.1 | Tool: the sign-off command's RTL reader crashes at random on several threads. |
 | 5.2 | The sign-off DRC deck runs on 90 of 450 windows and leaves 12 rules unjudged. |
 | 5.3 | Figures that depend on the SRAM macros rest on typical-only views and are estimates. |
