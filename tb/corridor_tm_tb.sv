@@ -2140,24 +2140,30 @@ module corridor_tm_tb;
   // before, and the other cell is granted a cycle before the cell under test. Case 0: one backlogged slice at the
   // reset SLICE_QUANTUM of 2,048, two bearers at a quantum of 16,000 with 8,000-byte descriptors. Case 1: a list of
   // two bearers at the reset quanta with 1,500- and 500-byte descriptors. Case 2: quanta of 1, 32,767 and 32,767
-  // with 16,383-byte descriptors, SLICE_QUANTUM 65,535. Case 3 follows in debt_joiner.
+  // with 16,383-byte descriptors, SLICE_QUANTUM 65,535. Case 3 follows in debt_joiner. Case 4: quanta of 2,000,
+  // 20,000, 500 and 27,000 with 8,000-byte descriptors, SLICE_QUANTUM 65,535. Case 5: a list of two bearers at the
+  // reset quanta with 12,000- and 3,000-byte descriptors. Case 6 follows in debt_rate.
   task automatic debt_shares();
-    int case_bearers[3][3]    = '{'{210, 211, -1}, '{212, 213, -1}, '{214, 215, 216}};
-    int case_quanta[3][3]     = '{'{16000, 16000, 0}, '{QUANTUM_RESET, QUANTUM_RESET, 0}, '{1, 32767, 32767}};
-    int case_lengths[3][3]    = '{'{8000, 8000, 0}, '{1500, 500, 0}, '{16383, 16383, 16383}};
-    int case_cell[3]          = '{2, 1, 3};
-    int case_filler[3]        = '{5, 6, 4};
-    int case_slice_quantum[3] = '{0, 0, 65535};
-    for (int k = 0; k < 3; k++) begin
+    int case_number[5]        = '{0, 1, 2, 4, 5};
+    int case_bearers[5][4]    = '{'{210, 211, -1, -1}, '{212, 213, -1, -1}, '{214, 215, 216, -1}, '{217, 218, 219, 220}, '{221, 222, -1, -1}};
+    int case_quanta[5][4]     = '{'{16000, 16000, 0, 0}, '{QUANTUM_RESET, QUANTUM_RESET, 0, 0}, '{1, 32767, 32767, 0},
+                                  '{2000, 20000, 500, 27000}, '{QUANTUM_RESET, QUANTUM_RESET, 0, 0}};
+    int case_lengths[5][4]    = '{'{8000, 8000, 0, 0}, '{1500, 500, 0, 0}, '{16383, 16383, 16383, 0}, '{8000, 8000, 8000, 8000},
+                                  '{12000, 3000, 0, 0}};
+    int case_cell[5]          = '{2, 1, 3, 1, 1};
+    int case_filler[5]        = '{5, 6, 4, 6, 6};
+    int case_slice_quantum[5] = '{0, 0, 65535, 65535, 0};
+    for (int k = 0; k < 5; k++) begin
       int     count;
       int     fillers[2];
-      longint start[3];
-      longint bytes[3];
+      longint start[4];
+      longint bytes[4];
       longint fewest;
       real    low;
       real    high;
       string  shares;
-      count = (case_bearers[k][2] < 0) ? 2 : 3;
+      count = 0;
+      for (int i = 0; i < 4; i++) if (case_bearers[k][i] >= 0) count++;
       fillers[0] = 230 + 2 * k;
       fillers[1] = 231 + 2 * k;
       drain(6000);
@@ -2208,13 +2214,50 @@ module corridor_tm_tb;
         if ((real'(bytes[i]) + slack) / real'(case_quanta[k][i]) < high) high = (real'(bytes[i]) + slack) / real'(case_quanta[k][i]);
         shares = {shares, $sformatf(" %0d bytes at quantum %0d;", bytes[i], case_quanta[k][i])};
       end
-      $display("debt case %0d:%s fewest held %0d", k, shares, fewest);
-      if (fewest == 0) fail($sformatf("debt case %0d: a bearer under test ran empty", k));
-      if (low > high) fail($sformatf("debt case %0d, bearers of one slice with two cells eligible:%s no common round count", k, shares));
+      $display("debt case %0d:%s fewest held %0d", case_number[k], shares, fewest);
+      if (fewest == 0) fail($sformatf("debt case %0d: a bearer under test ran empty", case_number[k]));
+      if (low > high) fail($sformatf("debt case %0d, bearers of one slice with two cells eligible:%s no common round count", case_number[k], shares));
       for (int i = 0; i < count; i++) bearer_length[case_bearers[k][i]] = 0;
       foreach (fillers[i]) bearer_length[fillers[i]] = 0;
     end
     debt_joiner();
+    debt_rate();
+  endtask
+
+  // Case 6: every quantum at its reset value of 2,048 and descriptors of 64 to 16,383 bytes. Sixteen backlogged
+  // bearers in each cell, four on each of four slices, and credit in every cell give one dequeue a cycle
+  // (specification 10.1), whatever the lengths.
+  task automatic debt_rate();
+    int saved_min;
+    int saved_max;
+    drain(40000);
+    grant_cells = 8'h00;
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    traffic_bearers.delete();
+    for (int i = 0; i < 16 * CELLS; i++) begin
+      configure_bearer(300 + i, 1, i % CELLS, (i / CELLS) % 4 % model.slices, 0);
+      traffic_bearers.push_back(300 + i);
+    end
+    saved_min = length_min;
+    saved_max = length_max;
+    length_min = 64;
+    length_max = 16383;
+    rlc_mode = 0;
+    traffic_cap = 20;
+    traffic_on = 1;
+    while (model.held_count() < 16 * traffic_bearers.size()) @(negedge clk_core);
+    grant_target = 4000000;
+    grant_cells = 8'hFF;
+    rlc_mode = 1;
+    wait_core(500);
+    measure_rates(3000);
+    $display("debt case 6: %.4f dequeues a cycle with descriptors of %0d to %0d bytes at the reset quanta", measured_dequeue_rate, length_min, length_max);
+    if (measured_dequeue_rate < 0.995)
+      fail($sformatf("debt case 6, sixteen backlogged bearers in every cell at the reset quanta, descriptors of up to 16,383 bytes: %.4f dequeues a cycle, below one a cycle", measured_dequeue_rate));
+    length_min = saved_min;
+    length_max = saved_max;
+    drain(40000);
   endtask
 
   // Case 3: every quantum at its reset value, and every slice of cell 2 holds three bearers with 16,383-byte descriptors.

@@ -40,7 +40,7 @@
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -2689,4 +2694,297 @@
+@@ -2732,4 +2737,351 @@
      drain(2000);
    endtask
  
@@ -335,6 +335,60 @@
 +    drain(4000);
 +    foreach (old_list[i]) check_status(old_list[i]);
 +    wait_core(STATUS_DEFER + 8);
++    remap_among_owing();
++  endtask
++
++  // The bound holds whatever the traffic of the other cells. Here every list of every other cell but the new one
++  // holds three bearers at a quantum of 1 with 16,383-byte descriptors, 40 each and then kept backlogged, so that
++  // their heads owe turns and ask for pops all the time. The bearer judged is the last of OWING_OLD_BEARERS on the
++  // old list.
++  localparam int OWING_OLD_BEARERS = 100;
++  localparam int OWING_NEW_CELL    = 2;
++
++  task automatic remap_among_owing();
++    int busy[$];
++    int moved;
++    grant_cells = 8'h00;
++    core_reset_pulse(CORE_RESET_MIN);
++    wait_core_ready();
++    grant_cells = 8'hFF & ~(8'h01 << DEAD_CELL);
++    traffic_bearers.delete();
++    for (int i = 0; i < OWING_OLD_BEARERS; i++) begin
++      configure_bearer(100 + i, 1, DEAD_CELL, 1 % model.slices, 0);
++      enqueue_now(100 + i, random_length());
++    end
++    moved = 100 + OWING_OLD_BEARERS - 1;
++    for (int c = 0; c < CELLS; c++) begin
++      if (c == DEAD_CELL || c == OWING_NEW_CELL) continue;
++      for (int slice = 0; slice < model.slices; slice++) begin
++        for (int i = 0; i < 3; i++) begin
++          int bearer;
++          bearer = 200 + busy.size();
++          configure_bearer(bearer, 1, c, slice, 0);
++          write_ok(bearer_address(bearer, OFFSET_QUANTUM), 32'd1);
++          bearer_length[bearer] = 16383;
++          busy.push_back(bearer);
++          traffic_bearers.push_back(bearer);
++        end
++      end
++    end
++    wait_held(moved, 1, 2000, "old list on a cell without credit");
++    rlc_mode = 1;
++    for (int k = 0; k < 40; k++) begin
++      foreach (busy[i]) enqueue_now(busy[i], 16383);
++    end
++    traffic_cap = 40;
++    traffic_on = 1;
++    wait_core(3000);
++    mark_bearer(moved, 8'(1 << OWING_NEW_CELL));
++    add_mapping(moved, 1, OWING_NEW_CELL, 0);
++    run_mappings();
++    expect_move("remap among owing lists", moved, OWING_NEW_CELL, mapping_done[0], list_deadline(mapping_done[0], move_bound(OWING_OLD_BEARERS, 0)));
++    watch_moves();
++    traffic_on = 0;
++    foreach (busy[i]) bearer_length[busy[i]] = 0;
++    drain_cells = 8'hFF;
++    drain(40000);
 +  endtask
 +
  endmodule
