@@ -285,7 +285,7 @@ module corridor_tm
   slice_t                  charge_slice;
   logic [LENGTH_BITS-1:0]  charge_length;
   logic                    charge_turn_end;
-  logic [1:0]              charge_owed;
+  logic [2:0]              charge_owed;
 
   logic                    drop_req_valid;
   bearer_t                 drop_req_bearer;

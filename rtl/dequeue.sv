@@ -53,7 +53,7 @@ module dequeue
   output slice_t                   charge_slice,
   output logic [LENGTH_BITS-1:0]   charge_length,
   output logic                     charge_turn_end,
-  output logic [1:0]               charge_owed,
+  output logic [2:0]               charge_owed,
   output logic                     rlc_room,
 
   // Sweep
@@ -361,7 +361,7 @@ module dequeue
   logic [LENGTH_BITS-1:0]   stage3_length;
   logic [DEFICIT_BITS-1:0]  stage3_deficit;
   logic [QUANTUM_BITS-1:0]  stage3_quantum;
-  sum_t                     stage3_credited [5];
+  sum_t                     stage3_credited [9];
   logic                     stage3_left_empty;
   logic                     stage3_turn_end;
 
@@ -373,7 +373,7 @@ module dequeue
     end
   end
 
-  // The deficit with none to four quanta added
+  // The deficit with none to eight quanta added
   always_ff @(posedge clk) begin
     automatic sum_t deficit_sum = sum_t'(signed'(stage2_deficit));
     automatic sum_t quantum_sum = sum_t'(stage2_quantum);
@@ -387,29 +387,34 @@ module dequeue
     stage3_credited[2] <= deficit_sum + (quantum_sum <<< 1);
     stage3_credited[3] <= deficit_sum + quantum_sum + (quantum_sum <<< 1);
     stage3_credited[4] <= deficit_sum + (quantum_sum <<< 2);
+    stage3_credited[5] <= deficit_sum + quantum_sum + (quantum_sum <<< 2);
+    stage3_credited[6] <= deficit_sum + (quantum_sum <<< 1) + (quantum_sum <<< 2);
+    stage3_credited[7] <= deficit_sum - quantum_sum + (quantum_sum <<< 3);
+    stage3_credited[8] <= deficit_sum + (quantum_sum <<< 3);
     stage3_left_empty  <= stage2_left_empty;
     stage3_turn_end    <= turn_end || stage2_refused;
   end
 
-  sum_t                     left_over [4];
+  sum_t                     left_over [8];
   sum_t                     credited;
-  logic [1:0]               owed;
+  logic [2:0]               owed;
   logic [DEFICIT_BITS-1:0]  deficit_next;
 
   // The next quantum is added as soon as the turn ends. A deficit that the
-  // charge leaves at or below zero is credited with up to three more quanta
-  // at once, and the scheduler passes the bearer over for one turn for each.
-  // A debt that three quanta do not cover is paid by refused picks (stage 1),
-  // each of which ends a turn and credits up to three more.
+  // charge leaves at or below zero is credited with up to seven more quanta
+  // at once, the most owed turns that the scheduler keeps, and the scheduler
+  // passes the bearer over for one turn for each. A debt that seven quanta
+  // do not cover is paid by refused picks (stage 1), each of which ends a
+  // turn and credits up to seven more.
   always_comb begin
-    for (int extra = 0; extra < 4; extra++) begin
+    for (int extra = 0; extra < 8; extra++) begin
       left_over[extra] = (stage3_turn_end ? stage3_credited[extra + 1] : stage3_credited[extra])
                        - sum_t'(stage3_length);
     end
-    if (left_over[0] > 0) owed = 2'd0;
-    else if (left_over[1] > 0) owed = 2'd1;
-    else if (left_over[2] > 0) owed = 2'd2;
-    else owed = 2'd3;
+    owed = 3'd7;
+    for (int extra = 6; extra >= 0; extra--) begin
+      if (left_over[extra] > 0) owed = 3'(extra);
+    end
     credited = left_over[owed];
     if (stage3_left_empty) begin
       deficit_next = DEFICIT_BITS'(stage3_quantum);
@@ -420,7 +425,7 @@ module dequeue
     end
   end
 
-  assign charge_owed = (stage3_write && !stage3_left_empty) ? owed : 2'd0;
+  assign charge_owed = (stage3_write && !stage3_left_empty) ? owed : 3'd0;
 
   assign forward_deficit = stage3_drop ? stage3_deficit : deficit_next;
 

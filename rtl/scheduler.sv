@@ -36,7 +36,7 @@ module scheduler
 
   // Turns owed for the charge of the previous cycle. The default lets a
   // bench that connects the scheduler by name leave the input out.
-  input  logic [1:0]                    charge_owed = 2'd0,
+  input  logic [2:0]                    charge_owed = 3'd0,
 
   // Sweep drop requests
   input  logic                          drop_req_valid,
