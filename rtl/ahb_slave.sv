@@ -75,14 +75,20 @@ module ahb_slave (
   // data phase still open when the domain enters reset ends the same way,
   // since the reset clears the crossing and the read data, and the access
   // may or may not have reached the core.
+  //
+  // The reset decodes the response on the port, not the phase, because the
+  // phase can power up in a state that the port does not show. A data phase
+  // is open only while hreadyout is low, and hresp high with it is the first
+  // ERROR cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       access_write <= 1'b0;
       access_addr  <= '0;
-      if (phase == PHASE_ERROR) begin
+      if (!ahb_hreadyout && ahb_hresp) begin
         phase         <= PHASE_IDLE;
         ahb_hreadyout <= 1'b1;
-      end else if (address_phase || phase == PHASE_START || phase == PHASE_WAIT) begin
+        ahb_hresp     <= 1'b1;
+      end else if (address_phase || !ahb_hreadyout) begin
         phase         <= PHASE_ERROR;
         ahb_hreadyout <= 1'b0;
         ahb_hresp     <= 1'b1;

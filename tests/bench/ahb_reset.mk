@@ -2,11 +2,13 @@
 # ahb_reset.mk : configuration access across a fabric reset
 # ----------------------------------------------------------------------------
 
-AHB_RESET_DIR   := build/ahb_reset
-AHB_RESET_TB    := tests/bench/ahb_reset_tb.sv
-AHB_RESET_FAULT ?= tests/faults/ahb_slave_released.patch
+AHB_RESET_DIR         := build/ahb_reset
+AHB_RESET_TB          := tests/bench/ahb_reset_tb.sv
+AHB_RESET_FAULT       ?= tests/faults/ahb_slave_released.patch
+AHB_RESET_START_TB    := tests/bench/ahb_reset_start_tb.sv
+AHB_RESET_START_FAULT ?= tests/faults/ahb_slave_phase_reset.patch
 
-.PHONY: ahb-reset ahb-reset-bad
+.PHONY: ahb-reset ahb-reset-bad ahb-reset-start ahb-reset-start-bad
 
 # Arguments: prefix of the RTL paths, output folder
 ahb_reset_files = mkdir -p $(2) && \
@@ -23,7 +25,7 @@ ahb_reset_run = timeout 300 $(call SIMULATE_RTL,$(1)/files.f,ahb_reset_tb) > $(1
 
 # A run passes only on its own PASS line with a clean exit, so a crash, a
 # time-out or a missing verdict is a failure.
-ahb-reset: design.json $(AHB_RESET_TB)
+ahb-reset: design.json $(AHB_RESET_TB) ahb-reset-start
 	rm -rf $(AHB_RESET_DIR)/design
 	$(call ahb_reset_files,,$(AHB_RESET_DIR)/design)
 	start=$$(date +%s); \
@@ -47,7 +49,7 @@ ahb-reset: design.json $(AHB_RESET_TB)
 # The fault patch turns the slave back into the one that ends an open data
 # phase with OKAY at the reset. Reads must then return OKAY with the cleared
 # read data, and writes end with OKAY without being performed.
-ahb-reset-bad: design.json $(AHB_RESET_TB)
+ahb-reset-bad: design.json $(AHB_RESET_TB) ahb-reset-start-bad
 	rm -rf $(AHB_RESET_DIR)/bad
 	mkdir -p $(AHB_RESET_DIR)/bad
 	cp -r rtl $(AHB_RESET_DIR)/bad/
@@ -73,5 +75,65 @@ ahb-reset-bad: design.json $(AHB_RESET_TB)
 	    echo "    $$write_line"; \
 	else \
 	    echo "ahb_reset_bad: FAIL the slave did not fail on an OKAY read of cleared data and an OKAY write not performed, exit $$status, see $$log"; \
+	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Slave start states
+# ----------------------------------------------------------------------------
+
+# The slave alone behind its reset synchronizer, with every phase and both
+# values of each output register loaded before the edge at which the domain
+# enters reset. The ahb-reset targets run these first.
+
+# Arguments: prefix of the RTL paths, output folder
+ahb_reset_start_files = mkdir -p $(2) && \
+    printf '%s\n' $(1)rtl/reset_sync.sv $(1)rtl/clock_gate.sv $(1)rtl/ahb_slave.sv \
+        $(AHB_RESET_START_TB) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(2)/files.f
+
+# Arguments: output folder
+ahb_reset_start_run = timeout 120 $(call SIMULATE_RTL,$(1)/files.f,ahb_reset_start_tb) > $(1)/sim.log 2>&1
+
+ahb-reset-start: $(AHB_RESET_START_TB)
+	rm -rf $(AHB_RESET_DIR)/start
+	$(call ahb_reset_start_files,,$(AHB_RESET_DIR)/start)
+	$(call ahb_reset_start_run,$(AHB_RESET_DIR)/start); \
+	status=$$?; \
+	log=$(AHB_RESET_DIR)/start/sim.log; \
+	grep '^case .* FAIL ' $$log | head -n 20; \
+	if test $$status -eq 0 && grep -q '^PASS ahb_reset_start_tb$$' $$log; then \
+	    echo "ahb_reset_start: PASS $$(grep -c '^case ' $$log) start states, $$log"; \
+	else \
+	    echo "ahb_reset_start: FAIL exit $$status, $$(grep -m 1 '^FAIL ahb_reset_start_tb: ' $$log || echo no verdict), see $$log"; \
+	    exit 1; \
+	fi
+
+# The fault patch brings back the reset that decodes the phase. A power-up
+# START with hreadyout high must then show an ERROR with no data phase open,
+# and an ERROR phase with hreadyout high a lone second ERROR cycle.
+ahb-reset-start-bad: $(AHB_RESET_START_TB)
+	rm -rf $(AHB_RESET_DIR)/start_bad
+	mkdir -p $(AHB_RESET_DIR)/start_bad
+	cp -r rtl $(AHB_RESET_DIR)/start_bad/
+	if ! test -f "$(AHB_RESET_START_FAULT)"; then \
+	    echo "ahb_reset_start_bad: FAIL fault patch $(AHB_RESET_START_FAULT) not found"; exit 1; \
+	fi
+	if ! patch -d $(AHB_RESET_DIR)/start_bad -p1 --batch --forward --no-backup-if-mismatch < $(AHB_RESET_START_FAULT) > $(AHB_RESET_DIR)/start_bad/patch.log 2>&1; then \
+	    cat $(AHB_RESET_DIR)/start_bad/patch.log; \
+	    echo "ahb_reset_start_bad: FAIL $(AHB_RESET_START_FAULT) does not apply to rtl/"; exit 1; \
+	fi
+	$(call ahb_reset_start_files,$(AHB_RESET_DIR)/start_bad/,$(AHB_RESET_DIR)/start_bad)
+	$(call ahb_reset_start_run,$(AHB_RESET_DIR)/start_bad); \
+	status=$$?; \
+	log=$(AHB_RESET_DIR)/start_bad/sim.log; \
+	verdict=$$(grep -m 1 '^FAIL ahb_reset_start_tb: [0-9]* cases of 32 broke a rule' $$log); \
+	start_line=$$(grep -m 1 '^case phase START hreadyout 1 hresp 0 .* responses Eeoo FAIL responses Eeoo, expected oooo' $$log); \
+	error_line=$$(grep -m 1 '^case phase ERROR hreadyout 1 hresp 1 .* responses eooo FAIL responses eooo, expected oooo' $$log); \
+	if test $$status -ne 0 && test -n "$$verdict" && test -n "$$start_line" && test -n "$$error_line"; then \
+	    echo "ahb_reset_start_bad: PASS the slave fails, $$verdict"; \
+	    echo "    $$start_line"; \
+	    echo "    $$error_line"; \
+	else \
+	    echo "ahb_reset_start_bad: FAIL the slave did not fail on an ERROR with no data phase open and a lone second ERROR cycle, exit $$status, see $$log"; \
 	    exit 1; \
 	fi
