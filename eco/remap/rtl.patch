@@ -66,7 +66,7 @@
        candidate_select <= '0;
        candidate_list   <= '0;
        candidate_bearer <= '0;
-@@ -726,6 +764,7 @@
+@@ -726,15 +764,18 @@
        end
        candidate_valid  <= |pop_request;
        candidate_skip   <= |(pop_grant & skip_request);
@@ -74,7 +74,19 @@
        candidate_select <= pop_grant;
        candidate_list   <= list_number;
        candidate_bearer <= head;
-@@ -910,9 +949,9 @@
+       if (|pop_request) pop_pointer <= pop_grant;
+ 
+-      // A candidate that loses its slot keeps it, and goes first next cycle
++      // A candidate that loses its slot keeps it, and goes first next cycle.
++      // Its rotation is kept while its list is flagged.
+       if (pop_held) begin
+         candidate_valid  <= 1'b1;
+         candidate_skip   <= candidate_skip;
++        candidate_rotate <= candidate_rotate & |(candidate_select & stale_list);
+         candidate_select <= candidate_select;
+         candidate_list   <= candidate_list;
+         candidate_bearer <= candidate_bearer;
+@@ -910,9 +951,9 @@
          plan_cleared  <= charge_cleared;
        end else if (candidate_valid) begin
          plan_valid    <= 1'b1;
