@@ -67,7 +67,7 @@ ci-bench: remap-design lp-design r950-design
 	$(MAKE) remap-unit remap-regrant remap-regrant-bad
 
 test: ci-bench ci-flow checks check-lp-frame-bad lp-gate-unit lp-gate-unit-bad r950-gate-unit \
-      own-bench own-bench-bad own-bench-turn-bad own-bench-debt-bad ahb-reset ahb-reset-bad
+      own-bench own-bench-bad own-bench-turn-bad own-bench-debt-bad own-bench-rate-bad own-bench-remap-bad ahb-reset ahb-reset-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout

@@ -144,5 +144,5 @@ top       = "shares_tb"
 files     = ["tb/tm_bench_pkg.sv", "tests/bench/shares_tb.sv"]
 plusargs  = ["+case=bearers", "+case=slices", "+case=stale", "+case=stale +third=1", "+case=cells",
              "+case=debt +part=front", "+case=debt +part=pair", "+case=debt +part=small", "+case=debt +part=joiner",
-             "+case=cells +slice0=64 +slice1=2048 +cells=2 +length=16383"]
+             "+case=cells +slice0=64 +slice1=2048 +cells=2 +length=16383", "+case=rate"]
 timescale = "1ns/1ps"

@@ -13,8 +13,11 @@ OWN_BENCH_SLICE_DEBT := cells,+slice0=2048,+slice1=6000,+cells=2 cells,+slice0=6
 OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=16,+cells=2 \
                    debt,+part=front debt,+part=pair debt,+part=small debt,+part=joiner \
                    $(OWN_BENCH_SLICE_DEBT) cells,+slice0=2048,+slice1=2048,+cells=2,+length=16383 \
-                   cells,+slice0=1,+slice1=2048,+cells=2,+length=16383
+                   cells,+slice0=1,+slice1=2048,+cells=2,+length=16383 rate
 
+
+# Runs of the remap revision alone
+OWN_BENCH_REMAP_CASES := remap
 
 # Listed misses: runs that fail on the design as it stands, for the reason
 # given in the open items of the documents. A listed run that passes fails
@@ -32,7 +35,13 @@ OWN_BENCH_TURN_FAULT ?= tests/faults/sched_turn_charge.patch
 OWN_BENCH_DEBT_FAULT ?= tests/faults/sched_release_1_4.patch
 OWN_BENCH_DEBT_CASES := debt,+part=front debt,+part=pair debt,+part=small debt,+part=joiner $(OWN_BENCH_SLICE_DEBT)
 
-.PHONY: own-bench own-bench-bad own-bench-turn-bad own-bench-debt-bad own-bench-survey
+# The pick rate of bearers in debt, against the dequeue of Release 1.5
+OWN_BENCH_RATE_FAULT ?= tests/faults/sched_release_1_5.patch
+
+# The remap move among owing lists, against a hold that drops its rotation
+OWN_BENCH_REMAP_FAULT ?= tests/faults/remap_hold_rotation.patch
+
+.PHONY: own-bench own-bench-bad own-bench-turn-bad own-bench-debt-bad own-bench-rate-bad own-bench-remap-bad own-bench-survey
 
 # Arguments: prefix of the RTL paths, output folder
 own_bench_files = mkdir -p $(2) && \
@@ -64,7 +73,9 @@ own-bench: $(OWN_BENCH_TB) $(REMAP_SRC_STAMP)
 	$(own_bench_case); \
 	failed=0; \
 	for revision in base remap; do \
-	    for run in $(OWN_BENCH_CASES); do \
+	    runs="$(OWN_BENCH_CASES)"; \
+	    test $$revision = remap && runs="$$runs $(OWN_BENCH_REMAP_CASES)"; \
+	    for run in $$runs; do \
 	        own_bench_case $(OWN_BENCH_DIR)/$$revision $$run; \
 	        verdict=$$(grep -m 1 '^PASS shares_tb \|^FAIL shares_tb ' $$log); \
 	        listed=no; \
@@ -159,6 +170,62 @@ own-bench-debt-bad: $(OWN_BENCH_TB)
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Release 1.5 dequeue, pick rate
+# ----------------------------------------------------------------------------
+
+# The rate case must fail on its rate rule: refused picks cost their slots.
+own-bench-rate-bad: $(OWN_BENCH_TB)
+	rm -rf $(OWN_BENCH_DIR)/rate_bad
+	mkdir -p $(OWN_BENCH_DIR)/rate_bad
+	cp -r rtl $(OWN_BENCH_DIR)/rate_bad/
+	if ! test -f "$(OWN_BENCH_RATE_FAULT)"; then \
+	    echo "own_bench_rate_bad: FAIL fault patch $(OWN_BENCH_RATE_FAULT) not found"; exit 1; \
+	fi
+	if ! patch -d $(OWN_BENCH_DIR)/rate_bad -p1 --batch --forward --no-backup-if-mismatch < $(OWN_BENCH_RATE_FAULT) > $(OWN_BENCH_DIR)/rate_bad/patch.log 2>&1; then \
+	    cat $(OWN_BENCH_DIR)/rate_bad/patch.log; \
+	    echo "own_bench_rate_bad: FAIL $(OWN_BENCH_RATE_FAULT) does not apply to rtl/"; exit 1; \
+	fi
+	$(call own_bench_files,$(OWN_BENCH_DIR)/rate_bad/,$(OWN_BENCH_DIR)/rate_bad)
+	$(own_bench_case); \
+	expected='^FAIL shares_tb rate: [0-9.]* descriptors a cycle with every granted cell backlogged'; \
+	own_bench_case $(OWN_BENCH_DIR)/rate_bad rate; \
+	line=$$(grep -m 1 "$$expected" $$log); \
+	if test $$status -ne 0 && test -n "$$line"; then \
+	    echo "own_bench_rate_bad: PASS $$plusargs fails ($$seconds s), $$line"; \
+	else \
+	    echo "own_bench_rate_bad: FAIL $$plusargs did not fail on '$$expected', exit $$status, see $$log"; \
+	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Remap revision, held pop without its rotation
+# ----------------------------------------------------------------------------
+
+# The remap case must fail on the bound of the moved bearer.
+own-bench-remap-bad: $(OWN_BENCH_TB) $(REMAP_SRC_STAMP)
+	rm -rf $(OWN_BENCH_DIR)/remap_bad
+	mkdir -p $(OWN_BENCH_DIR)/remap_bad
+	cp -r $(REMAP_SRC)/rtl $(OWN_BENCH_DIR)/remap_bad/
+	if ! test -f "$(OWN_BENCH_REMAP_FAULT)"; then \
+	    echo "own_bench_remap_bad: FAIL fault patch $(OWN_BENCH_REMAP_FAULT) not found"; exit 1; \
+	fi
+	if ! patch -d $(OWN_BENCH_DIR)/remap_bad -p1 --batch --forward --no-backup-if-mismatch < $(OWN_BENCH_REMAP_FAULT) > $(OWN_BENCH_DIR)/remap_bad/patch.log 2>&1; then \
+	    cat $(OWN_BENCH_DIR)/remap_bad/patch.log; \
+	    echo "own_bench_remap_bad: FAIL $(OWN_BENCH_REMAP_FAULT) does not apply to the remap revision's RTL"; exit 1; \
+	fi
+	$(call own_bench_files,$(OWN_BENCH_DIR)/remap_bad/,$(OWN_BENCH_DIR)/remap_bad)
+	$(own_bench_case); \
+	expected='^FAIL shares_tb remap: bearer 199 \(not served on cell 2 in [0-9]* cycles\|served on cell 2 [0-9]* cycles\) after its write'; \
+	own_bench_case $(OWN_BENCH_DIR)/remap_bad remap; \
+	line=$$(grep -m 1 "$$expected" $$log); \
+	if test $$status -ne 0 && test -n "$$line"; then \
+	    echo "own_bench_remap_bad: PASS $$plusargs fails ($$seconds s), $$line"; \
+	else \
+	    echo "own_bench_remap_bad: FAIL $$plusargs did not fail on '$$expected', exit $$status, see $$log"; \
+	    exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Bad slice turns

@@ -894,6 +894,100 @@ module shares_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Remap move among owing lists
+  // --------------------------------------------------------------------------
+
+  // Remap revision only. Cell 6, slice 1 holds 100 bearers (100 to 199) with
+  // one descriptor each and no credit. Every slice of the six other cells but
+  // cell 2 holds three bearers at a quantum of 1 with 16,383-byte descriptors,
+  // so their heads owe turns and their refused picks end turns nearly every
+  // cycle, and the rotations of those turn ends take the plan slot from the
+  // flagged list's held pop. Bearer 199, the last of its list, is moved to
+  // cell 2 and must be served there within B = 66 x (100 + 13) = 7,458 cycles
+  // of the write (specification 6.4.2) and the 9 cycles from its list to the
+  // RLC port.
+  localparam int REMAP_BOUND = 66 * (100 + 13) + 9;
+
+  longint moved_cycle = -1;
+
+  always @(posedge clk_core) begin
+    if (rlc_valid && rlc_ready && rlc_bearer == 9'd199 && rlc_cell == 3'd2 && moved_cycle < 0) moved_cycle = cycle;
+  end
+
+  task automatic run_remap();
+    int     owing_cells[6] = '{0, 1, 3, 4, 5, 7};
+    longint written;
+
+    for (int c = 0; c < CELLS; c++) if (c != 6) grant_target[c] = 30000000;
+    for (int bearer = 100; bearer <= 199; bearer++) configure_bearer(bearer, 6, 1);
+    for (int bearer = 100; bearer <= 199; bearer++) queue_descriptors(bearer, 1, 64 + 14 * (bearer - 100));
+    for (int index = 0; index < 72; index++) begin
+      configure_bearer(200 + index, owing_cells[index / 12], (index / 3) % 4);
+      bearer_quantum(200 + index, 1);
+    end
+    wait (script.size() == 0 && held(199) == 1);
+
+    // Forty descriptors each in turn, then kept at forty
+    for (int round = 0; round < 40; round++) begin
+      for (int index = 0; index < 72; index++) queue_descriptors(200 + index, 1, MAX_LENGTH);
+    end
+    wait (script.size() == 0);
+    for (int index = 0; index < 72; index++) keep_backlog(200 + index, 40, MAX_LENGTH, MAX_LENGTH);
+    backlog_quiet = 1;
+    repeat (3000) @(negedge clk_core);
+    if (delivered[199] != 0) finish("bearer 199 was served on cell 6, which has no credit");
+
+    configure_bearer(199, 2, 0);
+    written = cycle;
+    while (moved_cycle < 0 && cycle - written <= 2 * REMAP_BOUND) @(negedge clk_core);
+    if (moved_cycle < 0) begin
+      finish($sformatf("bearer 199 not served on cell 2 in %0d cycles after its write, bound %0d", cycle - written, REMAP_BOUND));
+    end else begin
+      $display("bearer 199 served on cell 2 %0d cycles after its write, bound %0d", moved_cycle - written, REMAP_BOUND);
+      if (moved_cycle - written > REMAP_BOUND)
+        finish($sformatf("bearer 199 served on cell 2 %0d cycles after its write, over the bound of %0d", moved_cycle - written, REMAP_BOUND));
+      else
+        finish("");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pick rate with bearers in debt
+  // --------------------------------------------------------------------------
+
+  // Sixteen bearers in every cell, four on each of four slices, every quantum
+  // at its reset value and lengths drawn from 64 to 16,383 bytes. Most
+  // descriptors are longer than the quantum, so most charges leave a bearer
+  // owing turns, and every cell in credit must still give one dequeue a
+  // cycle (specification 10.1).
+  localparam int RATE_BEARERS = 16 * CELLS;
+  localparam int RATE_PICKS   = 6000;
+
+  task automatic run_rate();
+    string reason;
+    string backlog;
+
+    for (int index = 0; index < RATE_BEARERS; index++) begin
+      configure_bearer(300 + index, index % CELLS, (index / CELLS) % 4);
+      keep_backlog(300 + index, 20, 64, MAX_LENGTH);
+    end
+    backlog_quiet = 1;
+    wait_filled();
+
+    foreach (grant_target[c]) grant_target[c] = 30000000;
+    wait (delivered[300] > 0);
+    repeat (500) @(negedge clk_core);
+    open_window();
+    while (window_total() < RATE_PICKS) @(negedge clk_core);
+    close_window();
+
+    reason = judge_rate();
+    backlog = judge_backlog();
+    if (reason == "") reason = backlog;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -910,6 +1004,8 @@ module shares_tb;
       "owed":    run_owed();
       "cells":   run_cell_slices();
       "debt":    run_debt();
+      "rate":    run_rate();
+      "remap":   run_remap();
       default:   finish("unknown case");
     endcase
   end
