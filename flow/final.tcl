@@ -40,8 +40,19 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 2
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Electrical limits
+# ----------------------------------------------------------------------------
+
+# Sign-off checks the slew of nets that case analysis holds still, which
+# the router's timer leaves out, so the test ports are freed for this report.
+foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance

@@ -39,28 +39,11 @@ report_tns
 set setup_margin 5
 set hold_margin  20
 
-# As after the clock tree, the scan_en tree is repaired without the case
-# analysis that holds it still.
+# Case analysis holds scan_en and test_mode still, so the router's timer
+# sees no slew on their buffer trees, while sign-off checks the edge into
+# the held value. Both trees are repaired with the case analysis lifted.
 set slew_margin 10
-
-# Macro clock gates, where the revision has them, take test_mode at their
-# test enable, so that net is repaired in the same way.
-set held_ports [list scan_en]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal] && [regexp {^ICGx} [[[$driver getInst] getMaster] getName]]} {
-                set held_ports [list scan_en test_mode]
-            }
-        }
-    }
-}
+set held_ports [list scan_en test_mode]
 
 global_route -start_incremental
 
@@ -141,6 +124,35 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Electrical repair of the held trees
+# ----------------------------------------------------------------------------
+
+# The timing repair after routing keeps the case analysis, so the held
+# ports' trees get their last electrical repair here, on extracted wires.
+# Fill makes way for new buffers, and the changed nets are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[extraction_options]
+write_spef $out/electrical.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/electrical.spef
+}
+
+foreach port $held_ports {
+    unset_case_analysis [get_ports $port]
+}
+global_route -start_incremental
+remove_fillers
+repair_design -slew_margin $slew_margin
+detailed_placement
+filler_placement $fill_cells
+global_connect
+global_route -end_incremental
+foreach port $held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+file delete $out/electrical.spef
 
 # Nets that the router left open without a violation lose their wires and
 # are routed once more.
