@@ -95,6 +95,7 @@ module dequeue
   logic                  stage1_repeat;
   logic                  stage1_after_write;
   logic                  stage1_enqueued_before;
+  logic [2:0]            owed_room;
 
   logic                  stage2_valid;
   bearer_t               stage2_bearer;
@@ -400,12 +401,18 @@ module dequeue
   logic [2:0]               owed;
   logic [DEFICIT_BITS-1:0]  deficit_next;
 
+  // Turns that the bearer of this stage can still owe, which the scheduler
+  // sends in bits 3 to 1 of the timer of the stage-0 bundle that follows it.
+  // A drop's timer carries none, and the credit is then not limited.
+  assign owed_room = stage0_drop ? 3'd7 : stage0_timer[3:1];
+
   // The next quantum is added as soon as the turn ends. A deficit that the
   // charge leaves at or below zero is credited with up to seven more quanta
-  // at once, the most owed turns that the scheduler keeps, and the scheduler
-  // passes the bearer over for one turn for each. A debt that seven quanta
-  // do not cover is paid by refused picks (stage 1), each of which ends a
-  // turn and credits up to seven more.
+  // at once, and the scheduler passes the bearer over for one turn for each.
+  // The credit stops at the turns that the bearer's count can still hold, so
+  // that no quantum is credited without its turn, and the rest of the debt
+  // stays in the deficit. A debt that the credit does not cover is paid by
+  // refused picks (stage 1), each of which ends a turn and credits more.
   always_comb begin
     for (int extra = 0; extra < 8; extra++) begin
       left_over[extra] = (stage3_turn_end ? stage3_credited[extra + 1] : stage3_credited[extra])
@@ -413,7 +420,7 @@ module dequeue
     end
     owed = 3'd7;
     for (int extra = 6; extra >= 0; extra--) begin
-      if (left_over[extra] > 0) owed = 3'(extra);
+      if (left_over[extra] > 0 || 3'(extra) == owed_room) owed = 3'(extra);
     end
     credited = left_over[owed];
     if (stage3_left_empty) begin

@@ -68,9 +68,11 @@ module scheduler
   output logic [31:0]                   sched_cfg_rdata,
 
   // Stage-0 bundle. A drop carries the sweep's entry and timer. A pick
-  // carries a timer of 1 when dequeue must deliver it even to a bearer in
-  // debt: the bearer is alone on its list, or the pick is a fill of the
-  // last resort (section 6.3 of the specification), and 0 otherwise.
+  // carries a timer whose bit 0 is set when dequeue must deliver it even to
+  // a bearer in debt: the bearer is alone on its list, or the pick is a fill
+  // of the last resort (section 6.3 of the specification). Bits 3 to 1 of a
+  // bundle that is not a drop hold the turns that the bearer of the next
+  // cycle's charge can still owe.
   output logic                          stage0_valid,
   output logic                          stage0_drop,
   output logic [BEARER_BITS-1:0]        stage0_bearer,
@@ -373,6 +375,7 @@ module scheduler
   bearer_t refill_bearer;
   logic    second_nonempty;
   logic    second_owes;
+  logic    refill_owes;
 
   list_t   notify_list;
   list_t   map_list;
@@ -616,13 +619,14 @@ module scheduler
       first_stale = here_r & rotated_stale;
 
       // Owing head and second. A rotated head that becomes second, or a moved
-      // one that becomes head, keeps its count.
+      // one that becomes head, keeps its count, and a bearer that moves up
+      // to second from behind is looked up at once.
       if (!kept_active) begin
         skip_next[list]        = here_r & first_owes;
         skip_second_next[list] = 1'b0;
       end else if (here_removal) begin
         skip_next[list]        = second_owes_now[list];
-        skip_second_next[list] = ~kept_multi & here_r & first_owes;
+        skip_second_next[list] = kept_multi ? refill_owes : (here_r & first_owes);
       end else begin
         skip_next[list]        = head_owes_now[list];
         skip_second_next[list] = (~kept_multi & here_r) ? first_owes : second_owes_now[list];
@@ -1005,11 +1009,14 @@ module scheduler
   // On a list of two, a turn end while the other bearer owes leaves both in
   // place and pays one of the other's turns, since a pass over and a
   // rotation would give the same order. This keeps the pops, which take a
-  // slot each, from falling behind the owed turns.
+  // slot each, from falling behind the owed turns. The pass is taken on the
+  // order that the list has when it is carried out, because a rotation
+  // planned in the cycle before may have swapped the two bearers, and the
+  // turn end would otherwise be lost.
   always_comb begin
     pass_over    = plan_valid & plan_pass & plan_flag & ~plan_match & x_two & (x_second == plan_bearer)
                  & (x_head == plan_payer) & x_head_owes;
-    pass_back    = plan_pass & plan_match & plan_flag & x_two & (x_second == plan_payer)
+    pass_back    = plan_valid & plan_pass & plan_flag & x_two & (x_head == plan_bearer) & (x_second == plan_payer)
                  & |(plan_select & skip_second);
     owe_rotation = plan_valid & plan_turn & ~plan_pass & plan_flag & ~plan_match & on_list[plan_bearer];
     owe_dropped  = rotation_q & (map_request | pop_first | ~rotation_kept) & on_list[rotation_bearer];
@@ -1072,10 +1079,18 @@ module scheduler
     plan_count_q   <= owed_after(next_plan);
   end
 
+  // Whether the bearer that moves up to second from behind a removed head
+  // owes a turn. It would otherwise be offered as an ordinary fill until its
+  // list is next planned, and picked while it owes.
+  always_comb begin
+    if (plan_update && owed_bearer == refill_bearer) refill_owes = plan_count != 0;
+    else if (charge_update && rotation_bearer == refill_bearer) refill_owes = charge_count != 0;
+    else refill_owes = |owed_turns[refill_bearer];
+  end
+
   // Owing head and second of each list after this cycle's count updates. The
   // plan's list takes its second from the lookup at plan_second while that
-  // is still its second. A second brought up from behind is taken as owing
-  // nothing until it is looked up there.
+  // is still its second.
   always_comb begin
     automatic logic plan_head_hit     = skip_done | leave | pass_over | (owe_rotation & x_active & (x_head == plan_bearer));
     automatic logic plan_second_hit   = pass_back | (owe_rotation & x_multi & (x_second == plan_bearer));
@@ -1439,6 +1454,11 @@ module scheduler
   bearer_t          primary_bearer [CELLS];
   logic [CELLS-1:0] primary_request;
   logic [CELLS-1:0] fill_request;
+  logic [CELLS-1:0] fill_plain;
+  logic [CELLS-1:0] fill_owing;
+  logic [CELLS-1:0] plain_grant;
+  logic [CELLS-1:0] free_grant;
+  logic [CELLS-1:0] any_grant;
   bearer_t          fill_bearer [CELLS];
   logic [CELLS-1:0] primary_force;
   logic [CELLS-1:0] fill_force;
@@ -1487,6 +1507,8 @@ module scheduler
       automatic logic    rich_head   = 1'b0;
       automatic logic    rich_ready  = 1'b0;
       automatic logic    rich_owing  = 1'b0;
+      automatic logic    rich_owes   = 1'b0;
+      automatic logic    head_owes   = 1'b0;
       automatic logic    rich_free;
       automatic logic    rich_second_free;
       automatic logic    rich_late_free;
@@ -1510,6 +1532,7 @@ module scheduler
           turn_multi  = turn_multi | second_ready[list];
           turn_second = turn_second | (skip_second[list] & list_multi[list] & ~second_stale[list]);
           turn_alone  = turn_alone | ~list_multi[list];
+          head_owes   = head_owes | (skip_list[list] & list_multi[list]);
         end
         if (other_select[c][slice]) begin
           other_busy  = other_busy | busy[list];
@@ -1519,6 +1542,7 @@ module scheduler
         if (rich_select[c][slice]) begin
           rich_busy  = rich_busy | busy[list];
           rich_alone = rich_alone | ~list_multi[list];
+          rich_owes  = rich_owes | (skip_list[list] & list_multi[list]);
           rich_head  = rich_head | (list_active[list] & head_ready[list] & (list_head[list] == rich_bearer[c]));
           rich_ready = rich_ready | (second_ready[list] & (list_second[list] == rich_second[c]));
           rich_owing = rich_owing | (skip_second[list] & list_multi[list] & ~second_stale[list]
@@ -1551,6 +1575,13 @@ module scheduler
       fill_request[c]    = credit_positive[c] & (rich_free | rich_second_free | rich_late_free | rich_owing_free
                                                  | second_free | other_free | last_free | head_free | owing_free);
       primary_force[c]   = turn_alone;
+
+      // Fill class: a cell offers an ordinary fill when any of its ordinary
+      // fills is free, even where the head of its slice with the highest
+      // deficit goes first, and its fill of the last resort owes no turn
+      // when its bearer is a head that owes none
+      fill_plain[c] = rich_free | rich_second_free | second_free | other_free | last_free;
+      fill_owing[c] = ~fill_plain[c] & (rich_late_free ? rich_owes : (rich_owing_free | ~head_free | head_owes));
       if (rich_free) begin
         fill_bearer[c] = rich_bearer[c];
         fill_slice[c]  = slice_index(rich_select[c]);
@@ -1597,11 +1628,34 @@ module scheduler
     .grant   (primary_grant)
   );
 
+  // A cell whose fill is of the last resort gives way to a cell with an
+  // ordinary fill, and an owing bearer is taken only when no cell offers one
+  // that owes nothing. A bearer in debt is so served out of turn only when
+  // the slot would otherwise be lost. The three classes are arbitrated side
+  // by side, to keep the class test off the arbiter's path.
+  sched_rr_arbiter #(.WIDTH(CELLS)) u_plain_arbiter (
+    .request (fill_request & fill_plain),
+    .last    (cell_pointer),
+    .grant   (plain_grant)
+  );
+
+  sched_rr_arbiter #(.WIDTH(CELLS)) u_free_arbiter (
+    .request (fill_request & ~fill_owing),
+    .last    (cell_pointer),
+    .grant   (free_grant)
+  );
+
   sched_rr_arbiter #(.WIDTH(CELLS)) u_fill_arbiter (
     .request (fill_request),
     .last    (cell_pointer),
-    .grant   (fill_grant)
+    .grant   (any_grant)
   );
+
+  always_comb begin
+    if (|(fill_request & fill_plain)) fill_grant = plain_grant;
+    else if (|(fill_request & ~fill_owing)) fill_grant = free_grant;
+    else fill_grant = any_grant;
+  end
 
   always_comb begin
     use_primary = |primary_request;
@@ -1645,7 +1699,7 @@ module scheduler
       stage0_valid <= drop_take | pick_take;
       stage0_drop  <= drop_take;
       stage0_entry <= drop_req_entry;
-      stage0_timer <= drop_take ? drop_req_timer : TIMER_BITS'(pick_force);
+      stage0_timer <= drop_take ? drop_req_timer : TIMER_BITS'({~owed_after(charge_bearer), pick_force});
       if (drop_take) begin
         stage0_bearer <= drop_req_bearer;
         stage0_cell   <= '0;
