@@ -66,7 +66,25 @@ report_timing_histogram -setup -num_bins 12
 set setup_margin 5
 set hold_margin  5
 if {$start_setup < $setup_margin || $start_hold < $hold_margin} {
+    # Cells of the start database keep their places: they are held firm for
+    # the legalizer, so that new and resized cells go into free sites and no
+    # neighbour is pushed aside.
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held_cells [$inst getName]
+        }
+    }
     repair_after_routing $platform_dir $setup_margin $hold_margin
+
+    # A held cell that the repair removed is gone from the block
+    foreach name $held_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     global_connect
 } else {
     puts "eco: both margins met, no cell is changed in this round"
