@@ -925,13 +925,13 @@ module shares_tb;
       configure_bearer(200 + index, owing_cells[index / 12], (index / 3) % 4);
       bearer_quantum(200 + index, 1);
     end
-    wait (script.size() == 0 && held(199) == 1);
+    while (script.size() != 0 || held(199) != 1) @(negedge clk_core);
 
     // Forty descriptors each in turn, then kept at forty
     for (int round = 0; round < 40; round++) begin
       for (int index = 0; index < 72; index++) queue_descriptors(200 + index, 1, MAX_LENGTH);
     end
-    wait (script.size() == 0);
+    while (script.size() != 0) @(negedge clk_core);
     for (int index = 0; index < 72; index++) keep_backlog(200 + index, 40, MAX_LENGTH, MAX_LENGTH);
     backlog_quiet = 1;
     repeat (3000) @(negedge clk_core);
