@@ -30,7 +30,9 @@ macro targets, the Vt plan, power and drop), and worked the dequeue loop at
 RTL changes, and scan at 100 MHz. Rows F1 to F4 are faults of the RTL of
 every revision found after Release 1.3, each with the input that shows it,
 mended in Release 1.4. Rows F5 to F7 are faults of the Release 1.4 scheduler
-and dequeue, each with the input that shows it, mended in Release 1.5. These reviews
+and dequeue, each with the input that shows it, mended in Release 1.5. Rows
+F8 to F10 are faults of the Release 1.5 scheduler, dequeue and remap patch,
+mended in Release 1.6. These reviews
 ran no tool, so their figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
@@ -853,7 +855,8 @@ protocol model targets (section 2).
        deficit (specification 5.3, 6.2, 10.1).
      - ``make own-bench`` (debt case, part small), ``make
        own-bench-debt-bad``; ``test=sched`` debt case 2
-     - closed
+     - closed; refused picks are left for debts that the owed turns cannot
+       hold (row F9)
    * - F7
      - Release 1.4: two cells, each with slices of quanta 2,048 and 6,000
        and two bearers of 8,000-byte descriptors each: slice quanta of
@@ -869,6 +872,63 @@ protocol model targets (section 2).
        their floor (specification 6.2, 6.3).
      - ``make own-bench`` (cells case, four runs of two cells in debt),
        ``make own-bench-debt-bad``
+     - closed
+   * - F8
+     - Release 1.5: cell 1, slice 0 (``SLICE_QUANTUM`` 65,535) holds bearers
+       at quanta of 2,000, 20,000, 500 and 27,000 with 8,000-byte
+       descriptors, cell 6 is eligible too: 928,000, 2,320,000, 464,000 and
+       3,136,000 bytes in 2,000 cycles, four to eight times the quanta of
+       the first and third bearer. Bearers at the reset quanta with 12,000-
+       and 3,000-byte descriptors: 3,372,000 and 2,061,000 bytes. A second
+       brought up from behind a removed head is offered as an ordinary fill
+       before its owed turns are looked up; a charge of a bearer that
+       already owes turns adds its credited quanta while the count stays at
+       seven; fills of the last resort take bearers in debt, whose deficits
+       meet their floor of -32,768.
+     - high
+     - The new second's owed turns are looked up in the cycle of the
+       removal; a charge credits no more quanta than the bearer's owed count
+       can still hold; the cells' fills are served in three classes, so that
+       a bearer in debt is served out of turn only when the slot would be
+       lost; a pass on a list of two follows the order the list has when it
+       is carried out (specification 5.3, 6.2, 6.3).
+     - ``test=sched`` debt cases 4 and 5, seeds 1 to 3 (256,000, 2,536,000,
+       96,000 and 3,432,000 bytes; 1,296,000 and 1,251,000 bytes with seed
+       1); ``make own-bench-debt-bad`` and ``make own-bench-rate-bad`` fail
+       on the Release 1.4 and 1.5 scheduler and dequeue
+     - closed
+   * - F9
+     - Release 1.5: 16 bearers a cell, four a slice, every quantum at its
+       reset value, lengths of 64 to 16,383 bytes, every cell in credit:
+       0.7417 dequeues a cycle, against one. A charge credited at most three
+       quanta, so a bearer with more debt was picked at its turn and refused,
+       and each refused pick costs its slot.
+     - high
+     - A charge credits up to seven quanta, the most owed turns kept, so
+       that a debt of one descriptor at a quantum of 2,048 or more is paid
+       by owed turns, and the fills of row F8 keep bearers in debt from
+       ordinary fills (Corridor-TM Specification, section 5.3). A pick is
+       still refused for a debt that the owed turns cannot hold.
+     - ``test=sched`` debt case 6 (0.9987 to 1.0000, seeds 1 to 3);
+       ``make own-bench`` (rate run, 1.000); ``make own-bench-rate-bad``
+       fails on the Release 1.5 scheduler and dequeue
+     - open: a refused pick still costs its slot where a ``BEARER_QUANTUM``
+       below 2,048 meets long descriptors (Corridor-TM Specification,
+       section 10.1)
+   * - F10
+     - Release 1.5, remap revision: cell 6, slice 1 holds bearers 100 to 199
+       without credit while every list of six other cells holds three
+       bearers at a quantum of 1 with 16,383-byte descriptors; bearer 199 is
+       moved to cell 2 and was not there 14,916 cycles after the write,
+       against a bound of 7,467. A pop candidate held after losing its plan
+       slot lost the patch's rotation flag and was planned as a plain pop,
+       which leaves a head that is not stale in place.
+     - high
+     - The hold keeps the rotation flag while the candidate's list is
+       flagged (Corridor-TM Specification, section 6.4.2).
+     - ``test=remap`` (4,760 cycles); ``make own-bench`` (remap case on the
+       remap revision, 4,796 cycles); ``make own-bench-remap-bad`` fails
+       on a hold without the flag; ``make remap-unit`` passes
      - closed
 
 2 Covers
@@ -893,7 +953,8 @@ Cover                                           Result
 ``test=workload``, ``latency``, ``drops``       pass, seeds 1 to 3
 ``test=store``, ``config``, ``resets``          pass, seeds 1 to 3
 ``test=backpressure``, ``parity``               pass, seeds 1 to 3
-``test=sched``, ``turns``                       pass, seeds 1 to 3
+``test=turns``                                  pass, seeds 1 to 3
+``test=sched``                                  pass, seeds 1 to 3
 ``make bench-seeds``                            every test passes with seeds 1 to 3, and
                                                 seeds 1 and 2 of the workload draw
                                                 different stimulus
@@ -919,16 +980,23 @@ Cover                                           Result
 ``make r950-gate-unit``                         pass on the 950 MHz revision's wrappers,
                                                 seeds 1 and 2
 ``make r950-macro-clocks``                      every macro within 10 ps of its target at
-                                                SS (Run 17)
+                                                SS in Run 17; two macros 12.4 and 14.0 ps
+                                                off in Run 20 (Open Items 3.3)
 ``make r950-macro-clocks-bad``                  fails on targets moved by 25 ps, as it
                                                 must
-``make own-bench``                              the bearers, slices, stale, cells and debt
-                                                cases pass on the design and the remap
-                                                revision; the eight-cell owed run fails,
-                                                listed as a miss (Open Items 2.3)
+``make own-bench``                              the bearers, slices, stale, cells, debt and
+                                                rate cases pass on the design and the
+                                                remap revision, and the remap case on the
+                                                remap revision; the eight-cell owed run
+                                                fails, listed as a miss (Open Items 2.3)
 ``make own-bench-debt-bad``                     the four debt parts and two runs of slices
                                                 in debt fail on the Release 1.4 scheduler
                                                 and dequeue, as they must (rows F5 to F7)
+``make own-bench-rate-bad``                     the rate run fails on the Release 1.5
+                                                scheduler and dequeue, as it must (row
+                                                F9)
+``make own-bench-remap-bad``                    the remap case fails on a hold that drops
+                                                its rotation, as it must (row F10)
 ``make own-bench-turn-bad``                     the cells case fails on a scheduler whose
                                                 turns end on other cells' charges, as it
                                                 must

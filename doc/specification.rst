@@ -398,24 +398,32 @@ sees the true head.
 The bearer deficit is kept by dequeue. In stage 2 the bearer's turn ends
 (``charge_turn_end``) when its deficit is no more than the descriptor's length.
 In stage 3 the length is subtracted, and at a turn end the bearer quantum is
-added. A result at or below zero is credited with up to three quanta more, one
-at a time until it is above zero, and the number credited goes to the scheduler
-as the turns that the bearer owes (``charge_owed``, section 6.2). The result is
-limited below at -32,768. When the pass leaves the bearer empty, its deficit is
+added. A result at or below zero is credited with more quanta, one at a time
+until it is above zero, and the number credited goes to the scheduler as the
+turns that the bearer owes (``charge_owed``, section 6.2). The credit stops at
+the turns that the bearer's count can still hold, seven less the turns it
+owes already, so that no quantum is credited without its turn, and the rest
+of the debt stays in the deficit. The scheduler sends that room in bits 3 to
+1 of ``stage0_timer`` in the cycle after it sees the charge's bearer in stage
+2 (a drop's timer carries none, and the credit is then not limited). Eight
+quanta of 2,048 bytes cover the debt of any one descriptor taken from a
+deficit above zero. The result is limited below at -32,768. When the pass leaves the bearer empty, its deficit is
 set to its quantum.
 
 A pick of a bearer whose deficit is below zero is refused in stage 1. It
 takes no descriptor: the pass is cancelled, its verdict says that the bearer
 is not empty, and head, count and store are left as they are. In stage 2 it
 is reported to the scheduler as a charge of no bytes that ends the turn, and
-in stage 3 the quantum is added and up to three more are credited as above,
+in stage 3 the quantum is added and up to seven more are credited as above,
 so that a refused pick pays one turn of the bearer's debt and the turns it
 owes pay the rest. The scheduler marks a pick that dequeue must deliver
-whatever the deficit with a ``stage0_timer`` of 1 (a pick's timer is
-otherwise 0, and only a drop uses the timer): a pick of a bearer that is
-alone on its list, and a fill of the last resort (section 6.3). A refused
-pick costs its slot, which happens only with a ``BEARER_QUANTUM`` below the
-descriptor length (section 10.1).
+whatever the deficit with bit 0 of ``stage0_timer`` set (only a drop uses
+the timer as a timer): a pick of a bearer that is alone on its list, and a
+fill of the last resort (section 6.3). A refused
+pick costs its slot (section 10.1). It needs a debt that the credit does
+not cover, which comes from a ``BEARER_QUANTUM`` below 2,048 with
+descriptors of up to 16,383 bytes, or from two charges of a bearer in debt
+before its owed turns are paid.
 
 5.4 Empty bearers
 -----------------
@@ -495,7 +503,9 @@ Release 1.4 to 80,713 (Run 18), which leaves out the 24 SRAM macros that the
 synthesis log's count of 80,737 includes. The owing flags of each list's head
 and second, the refused picks, the richest-slice fill and the deep rounds of
 Release 1.5 (sections 5.3 and 6.2) bring the synthesis log's count to 86,429
-(Run 20). Cell counts are synthesis estimates. The state is given in the
+(Run 20), and the lookup of a refilled second's owed turns and the three
+fill classes of Release 1.6 (sections 6.2 and 6.3) to 88,500 (Run 21).
+Cell counts are synthesis estimates. The state is given in the
 following table.
 
 ============  =======================  ============================================================
@@ -558,24 +568,26 @@ its slice. Each quantum added is paired with one turn:
   bearer behind the front. A turn end of a bearer that is no longer at the
   front is owed at once, without planning a rotation;
 * a charge that leaves the deficit at or below zero after the turn end's
-  quantum credits up to three quanta more at once, and the bearer owes a turn
-  for each;
+  quantum credits more quanta at once, as many as its owed count can still
+  hold, and the bearer owes a turn for each;
 * a pick of a bearer whose deficit is below zero is refused (section 5.3). It
   takes no descriptor and ends the bearer's turn, which adds the quantum and
-  up to three owed turns as above. A bearer whose debt is more than three
-  quanta cover is so held back until its quanta have paid it;
+  owed turns as above. A bearer whose debt is more than its owed turns cover
+  is so held back until its quanta have paid it;
 * a bearer that owes a turn is passed over when it next reaches the front. A
   pop rotates it behind the others and pays one owed turn back, which takes no
   pick. On a list of two, a turn end of the front bearer while the bearer
   behind it owes, or of the bearer behind while the front owes, leaves both in
   place and pays one of the owing bearer's turns, since a pass-over and a
-  rotation would give the same order. A pop candidate that loses the plan slot
+  rotation would give the same order. The pass is taken on the order that
+  the list has when it is carried out, since a rotation planned a cycle
+  before may have swapped the two. A pop candidate that loses the plan slot
   to a mapping write or a rotation is held and goes first in the next cycle.
   Until it is passed over, an owing bearer is offered only as a fill of the
   last resort.
 
-A bearer owes at most seven turns, and a further owed turn is dropped. One
-that leaves its list owes none, since its deficit starts again from its
+A bearer owes at most seven turns. A turn end whose rotation is dropped while
+the bearer owes seven is dropped with it. One that leaves its list owes none, since its deficit starts again from its
 quantum. A bearer alone on its list, and a fill of the last resort, is never
 refused, so that the scheduler stays work-conserving. The scheduler plans one
 list operation a cycle, for a rotation, a pass-over, a pop of a head that is
@@ -596,7 +608,7 @@ The scheduler is work-conserving. When its choice is blocked by the two-cycle
 rule, the front bearer of the turn slice waits for its rotation or owes a
 turn, or the turn slice is in debt, the cycle goes first to the front bearer of
 the turn slice of another eligible cell. Failing that, the eligible cells
-offer fills, served round-robin, each cell's fill being the first of:
+offer fills, each cell's fill being the first of:
 
 1. while its turn slice is in debt, the front bearer of the slice with the
    highest deficit (section 6.2), else the next bearer of that slice's list
@@ -613,9 +625,19 @@ offer fills, served round-robin, each cell's fill being the first of:
 
 Such out-of-turn picks are charged like any other. Fills 5 to 7 are fills of
 the last resort, which dequeue delivers even to a bearer whose deficit is below
-zero, as it does a pick of a bearer alone on its list (section 5.3). With two
-backlogged bearers in one cell, whether in one slice or two, the block
-therefore reaches one dequeue a cycle.
+zero, as it does a pick of a bearer alone on its list (section 5.3). The
+cells' fills are served round-robin in three classes, and a class is served
+only when no cell offers one of the class before it:
+
+1. the cells that have any of fills 1 to 4 free, even where their fill is
+   fill 5 because it comes first,
+2. the cells whose fill of the last resort takes a bearer that owes no turn,
+   which is the front bearer whose turn end is still being applied,
+3. every other cell with a fill.
+
+A bearer in debt is so served out of turn only when the slot would otherwise
+be lost, and the block stays work-conserving. With two backlogged bearers in
+one cell, whether in one slice or two, it reaches one dequeue a cycle.
 
 6.4 Mapping changes and disabled bearers
 ----------------------------------------
@@ -649,7 +671,8 @@ that moves up to second place from behind a removed head, on a flagged list, is
 offered as a fill one cycle later, since its stale flag is looked up then. On a
 list that is not flagged, and for the rotated head that becomes second on a
 list of two or a bearer appended as second, the stale flag is known and the
-bearer is offered at once.
+bearer is offered at once. The owed turns of a bearer that moves up to
+second from behind are looked up in the cycle of the removal, on every list.
 
 How a stale bearer that is behind other bearers reaches the front differs
 between the revisions, as the two following sections give. Everything else in
@@ -689,8 +712,8 @@ section holds for it unchanged.
   and append operations do this work. No pick is taken, and no credit,
   grant or deficit is charged or changed.
 * A pop candidate that loses its slot to a mapping write or to a turn-end
-  rotation is held and goes first in the next cycle, as in every revision
-  (section 6.2), unless the plan or the charge of that cycle is on its own
+  rotation is held, with its rotation, and goes first in the next cycle, as
+  in every revision (section 6.2), unless the plan or the charge of that cycle is on its own
   list, which then moves its head anyway. While any bearer is stale, a list
   under a mapping write is not kept out of the choice. Each requesting list is
   then chosen once in every round of the requesting lists.
@@ -709,6 +732,9 @@ scheduler before the bearer leaves. Then by the end of cycle
 
 the bearer is off its old list, and on the list of its new cell and slice if
 it is enabled and holds descriptors (it is appended in the cycle it leaves).
+The factor 66 is 2 x 32 + 2 for the 32 lists that 4 slices a cell give. With
+L lists, which is 8 x ``SLICES_PER_CELL``, the factor is 2 x L + 2, so 194 at
+12 slices a cell.
 With n = 512 and no further writes, B is 34,650 cycles, 40.8 us at 850 MHz.
 The bound holds whatever the credit and grants of the old cell, and whatever
 the enqueues, the traffic of every cell and the mapping writes to bearers of
@@ -721,10 +747,10 @@ other lists:
   decided before the write ends its turn, and those appended before that
   turn-end rotation;
 * a requesting list is chosen by the round-robin pop arbiter at least once in
-  every 31 choices of the others, a choice is planned within two cycles (one
+  every L - 1 choices of the others (31 at 4 slices a cell), a choice is planned within two cycles (one
   lost slot to a turn-end rotation, then it goes first), and the list's own
   candidate and plan take two more cycles, so the old list gets a pop at least
-  once in 66 cycles. One pop more is counted for a pop that is dropped because
+  once in 2 x L + 2 cycles. One pop more is counted for a pop that is dropped because
   a bearer was appended behind the stale bearer while it stood alone on the
   list, so that the plan's second no longer matches;
 * a write that marks a bearer of the old list in the cycle in which that
@@ -754,8 +780,8 @@ Case                                Result
 ==================================  ====================================================================
 Two or more cells eligible          each eligible cell gets an equal number of picks, except for those
                                     that a cell passes to other cells while a rotation in its turn slice
-                                    is pending (section 6.2), and no pick is blocked by the two-cycle
-                                    rule
+                                    is pending (section 6.2) or while its only fills are of the last
+                                    resort (section 6.3), and no pick is blocked by the two-cycle rule
 Bearers of one slice (a)            bytes of each backlogged bearer in proportion to its quantum, within
                                     one quantum and five maximum-length descriptors per bearer (b)
 Slices of one cell (a)              bytes of each backlogged slice in proportion to its
@@ -1101,8 +1127,8 @@ Condition                                                            Cost
 One eligible bearer                                                  one dequeue every other cycle
 Bearer found empty at the front of its list                          one pick slot
 Pass of a bearer emptied by an earlier pass                          one pick slot
-Pick refused, its bearer's deficit below zero (section 5.3)          one pick slot; only with a
-                                                                     ``BEARER_QUANTUM`` below the length
+Pick refused, its bearer's deficit below zero (section 5.3)          one pick slot; only with a debt that
+                                                                     eight quanta do not cover
 Sweep pointer waiting 32 cycles                                      one pick slot (one in about 39 at worst)
 Configuration access waiting 32 cycles                               one enqueue slot, one pick slot or both
 Recycle queue at five entries                                        one pick slot for each cycle of hold
