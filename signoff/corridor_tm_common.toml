@@ -136,7 +136,8 @@ max    = 177.931
 # ----------------------------------------------------------------------------
 
 # Deficit shares, slice turns on every cell, the pick rate while a bearer is
-# stale, bearers in debt and slices of two cells in debt. These runs count
+# stale, bearers in debt, slices of two cells in debt, the pick rate of
+# bearers in debt, and owed turns on lists of two and three. These runs count
 # for coverage and mutants, but not at a release, where the top-level
 # testbench stands alone.
 [[extra_bench]]
@@ -144,5 +145,6 @@ top       = "shares_tb"
 files     = ["tb/tm_bench_pkg.sv", "tests/bench/shares_tb.sv"]
 plusargs  = ["+case=bearers", "+case=slices", "+case=stale", "+case=stale +third=1", "+case=cells",
              "+case=debt +part=front", "+case=debt +part=pair", "+case=debt +part=small", "+case=debt +part=joiner",
-             "+case=cells +slice0=64 +slice1=2048 +cells=2 +length=16383", "+case=rate"]
+             "+case=cells +slice0=64 +slice1=2048 +cells=2 +length=16383", "+case=rate",
+             "+case=owed +bearers=16 +cells=2", "+case=owed +bearers=24 +cells=2 +long=16383 +short=1000 +quantum=16383"]
 timescale = "1ns/1ps"

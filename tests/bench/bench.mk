@@ -13,7 +13,8 @@ OWN_BENCH_SLICE_DEBT := cells,+slice0=2048,+slice1=6000,+cells=2 cells,+slice0=6
 OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=16,+cells=2 \
                    debt,+part=front debt,+part=pair debt,+part=small debt,+part=joiner \
                    $(OWN_BENCH_SLICE_DEBT) cells,+slice0=2048,+slice1=2048,+cells=2,+length=16383 \
-                   cells,+slice0=1,+slice1=2048,+cells=2,+length=16383 rate
+                   cells,+slice0=1,+slice1=2048,+cells=2,+length=16383 rate \
+                   owed,+bearers=24,+cells=2,+long=16383,+short=1000,+quantum=16383 owed,+bearers=24,+cells=2
 
 
 # Runs of the remap revision alone
@@ -22,7 +23,7 @@ OWN_BENCH_REMAP_CASES := remap
 # Listed misses: runs that fail on the design as it stands, for the reason
 # given in the open items of the documents. A listed run that passes fails
 # the target, so that the list is kept true.
-OWN_BENCH_MISSES := owed
+OWN_BENCH_MISSES := owed owed,+bearers=24,+cells=2
 
 # Runs of the bad scheduler, each of which must fail on its own rule
 OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1
@@ -261,7 +262,7 @@ own-bench-turn-bad: $(OWN_BENCH_TB)
 # Runs of the owed case on the design and on the released scheduler, for the
 # table of open items 2.3. Each run's verdict and worst pair are printed; the
 # target reports and judges nothing, and fails only if a run gives no verdict.
-OWN_BENCH_SURVEY := owed owed,+bearers=16,+cells=2 \
+OWN_BENCH_SURVEY := owed owed,+bearers=16,+cells=2 owed,+bearers=24,+cells=2 \
     owed,+bearers=16,+cells=2,+long=6000,+short=6000,+quantum=12000 \
     owed,+bearers=16,+cells=2,+quantum=6000,+slice_quantum=6000 \
     owed,+bearers=16,+cells=2,+long=1500,+short=500,+slice_quantum=6000 \
