@@ -32,7 +32,8 @@ every revision found after Release 1.3, each with the input that shows it,
 mended in Release 1.4. Rows F5 to F7 are faults of the Release 1.4 scheduler
 and dequeue, each with the input that shows it, mended in Release 1.5. Rows
 F8 to F10 are faults of the Release 1.5 scheduler, dequeue and remap patch,
-mended in Release 1.6. These reviews
+mended in Release 1.6, and row F11 a fault of every release so far that the
+share bench found in Release 1.6. These reviews
 ran no tool, so their figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
@@ -930,6 +931,19 @@ protocol model targets (section 2).
        remap revision, 4,796 cycles); ``make own-bench-remap-bad`` fails
        on a hold without the flag; ``make remap-unit`` passes
      - closed
+   * - F11
+     - Releases 1.3 to 1.6: cells 0 and 1, slice 0, three bearers each at the
+       reset quanta with 6,000-, 2,000- and 6,000-byte descriptors, both
+       cells in credit: 3,263.7 to 9,791.0 quanta over 20,000 descriptors,
+       each bearer about one descriptor a turn, against at most 31.3 apart.
+       The turns and pass-overs need about two list operations a pick, and
+       the scheduler plans one a cycle.
+     - high
+     - None. It needs a second list operation a cycle or a scheduler that
+       skips several rounds at once (Corridor-TM Open Items, section 2.3).
+     - ``make own-bench``, owed run of three bearers a list, listed as a
+       miss
+     - open
 
 2 Covers
 ========

@@ -7,12 +7,9 @@ Corridor-TM Open Items
 
 The five revisions of Corridor-TM (base at 815 MHz, ECO, remap and
 low-power at 850 MHz, and the 950 MHz revision) are built from the RTL of
-Release 1.4. Its scheduler can starve a bearer in cases that Release 1.3
-served (section 2.3), so the bearer rows of Corridor-TM Specification,
-section 6.5 do not hold as stated. No revision passes the sign-off with its
-release bars on this RTL, since the top-level testbench alone catches 13 of
-the 20 control mutants (section 4.11). ``signoff/pending`` is empty. The
-items below stay open as known limits and weaknesses, each with its reason.
+Release 1.6. Each sign-off result is given in the run record of Run 21, and
+``signoff/pending`` is empty. The items below stay open as known limits and
+weaknesses, each with its reason.
 
 2 Function of the revisions
 ===========================
@@ -51,9 +48,10 @@ and slice quanta 2,048 unless given). The Release 1.4 column is from the
 survey of Run 19.
 
 ============================================  =====================  =====================  =====================
-Run (cells, bearers a list, lengths, quanta)  Release 1.5            Release 1.4            Release 1.3
+Run (cells, bearers a list, lengths, quanta)  Releases 1.6 and 1.5   Release 1.4            Release 1.3
 ============================================  =====================  =====================  =====================
 8 cells, 64, 6,000 and 2,000                  38.1 to 117.2          0.0 to 6,981.4         38.1 to 117.2
+2 cells, 3, 6,000 and 2,000                   3,263.7 to 9,791.0     not run                3,280.3 to 9,755.9
 2 cells, 2, 6,000 and 2,000                   7,324.2 each (pass)    31.2 to 29,203.1       4,907.2 to 14,604.5
 2 cells, 2, 6,000 each, bearer 12,000         2,500.0 each (pass)    0.0 to 5,000.0         2,500.0 each (pass)
 2 cells, 2, 6,000 and 2,000, both 6,000       2,500.0 each (pass)    1,818.3 to 5,454.0     1,818.3 to 5,454.0
@@ -64,20 +62,32 @@ Run (cells, bearers a list, lengths, quanta)  Release 1.5            Release 1.4
 8 cells, 8, 6,000 and 2,000, both 6,000       155.0 to 156.7 (pass)  155.0 to 156.7 (pass)  155.7 to 157.0 (pass)
 ============================================  =====================  =====================  =====================
 
-One run still misses the bound, as in Release 1.3: eight cells backlogged,
-64 bearers a list, and a bearer quantum of 2,048 below the 6,000-byte
-descriptors. It is the listed miss of ``make own-bench``. The cause is the
-list operations: a bearer of 6,000-byte descriptors needs about three turns,
+Two runs of the table miss the bound, as in Release 1.3: eight cells
+backlogged with 64 bearers a list, and two cells with three bearers a list,
+each at a bearer quantum of 2,048 below the 6,000-byte descriptors. Both are
+listed misses of ``make own-bench``. In the run of three bearers a list
+every bearer gets about one descriptor a turn, so the shares follow the
+descriptor counts, not the quanta. The cause is the list operations: a bearer of 6,000-byte descriptors needs about three turns,
 each a rotation or a pass-over, for every descriptor, and one of 2,000-byte
 descriptors about one, so the lists need about two list operations a pick,
 and the scheduler plans one a cycle (Corridor-TM Specification, section
 6.2). Pass-overs fall behind, owing front bearers wait, and the fills of the
 last resort serve them past their owed turns, of which at most seven are
-kept. With two cells eligible every run of the table passes, as do the debt
-cases of the share bench and of ``test=sched`` for bearer quanta from 1 to
-32,767. Mending the eight-cell case needs a second list operation a cycle or
-a scheduler that skips several rounds at once, neither of which this release
-has.
+kept. The need grows with the pick rate of the cells whose lists are in
+debt, not with their number, so two cells at one pick every other cycle each
+already need it. With two cells eligible and lists of two, every run of the
+table passes, as do the debt cases of the share bench and debt cases 0 to 5
+of ``test=sched``, and lists of three pass where the quanta are at least
+the longest descriptor. Mending these cases needs a second list operation a
+cycle or a scheduler that skips several rounds at once, neither of which
+this release has.
+
+Repeated ``BEARER_CONFIG`` writes that leave a bearer's mapping as it is
+(about one every 8 core cycles) during the owed run of two cells of two
+bearers gave 7,300.8 to 7,479.5 quanta against the bound of 31.3 apart, and
+0.989 dequeues a cycle, on a copy of the share bench that made such writes.
+Corridor-TM Specification, section 6.4 says such a write has no effect. No
+committed test makes these writes, and the cause was not traced.
 
 2.4 Owed-turn pops and the remap bound
 --------------------------------------
@@ -88,8 +98,23 @@ section 6.4.2 counts them as choices of other lists, or as pops of the old
 list, which move the stale bearer forward. The list model of section 15 does
 not model owed turns, and the remap revision's scheduler unit bench leaves
 ``charge_owed`` at its default of 0, so owed turns that dequeue credits reach
-the remap scheduler only in the whole-block benches (``make own-bench`` and
+the remap scheduler only in the whole-block benches (``make own-bench``, whose
+remap case moves a bearer while the heads of six cells' lists owe turns, and
 the sign-off bench).
+
+2.5 Held pop candidate planned twice
+------------------------------------
+
+A pop candidate is held when a turn-end rotation is registered in its cycle
+(``pop_held`` in ``rtl/scheduler.sv``), also when that rotation is not kept
+and the candidate takes the slot after all. The held copy is then planned in
+the next cycle, no longer matches its list and does nothing, so it costs one
+planning slot. Holding only a candidate that lost its slot gives more slots
+to pops. On a copy of the Release 1.6 RTL it passed every run of the
+top-level testbench, and the remap move of ``test=remap`` took 4,076 cycles
+instead of 4,760, but the share bench's small debt part failed: the bearer
+at a quantum of 1 took seven 16,383-byte descriptors where five are allowed.
+It is left as it is, with that run as the test of any later change.
 
 3 Layout and clocking
 =====================
@@ -117,15 +142,16 @@ the paths into them less, and the slack of both is in the sign-off
 --------------------------------------------
 
 The 950 MHz revision is to land every gated macro within 10 ps of a planned
-arrival (Corridor-TM Specification, section 13.3.4). On the Release 1.5
-layout of Run 20 two macros miss it at SS: bank 1 lands 12.4 ps and the
-quantum table ``quantum_table1`` 14.0 ps after its target, so
-``make r950-macro-clocks`` fails. Both were fed again on the global routes
-from a leaf net farther from their buffers, where the global route's
-estimate and the final extraction differ by 4 to 14 ps, and the last step,
-which keeps every footprint and wire, moves them by Vt alone. Before the
+arrival (Corridor-TM Specification, section 13.3.4). On the Release 1.6
+layout of Run 21 one macro misses it at SS: the quantum table
+``quantum_table1`` lands 12.3 ps after its target, so
+``make r950-macro-clocks`` fails (on the Release 1.5 layout of Run 20, bank
+1 and the same table missed by 12.4 and 14.0 ps). It was fed again on the
+global routes from a leaf net farther from its buffer, where the global
+route's estimate and the final extraction differ by 4 to 14 ps, and the last
+step, which keeps every footprint and wire, moves it by Vt alone. Before the
 global-route feed was added, banks 12 and 13 missed by 19.5 and 15.7 ps.
-Both have more than 80 ps of slack in and out. Four further weaknesses of
+It has 179.5 and 118.3 ps of slack in and out. Four further weaknesses of
 the plan stay:
 
 * Each target is set from one measurement of the macro's worst paths in and
@@ -163,12 +189,16 @@ so a scan load takes 2 more cycles than in the base revision.
 ------------------------------------------------
 
 The outline was sized at RTL freeze for a starting utilization of 56%. The
-RTL of Release 1.4 started at 59.9% of the same core (Run 18), and that of
-Release 1.5 starts at 61.3% (Run 20), because the outline, pins and macro
-places stay frozen; the placement stage reports 67% with its buffers and
-padding. The outline check holds the 56%
-rule to the areas recorded at freeze and the current netlist to the
-placement density of 62% (Corridor-TM Releases, section 12).
+RTL of Release 1.4 started at 59.9% of the same core (Run 18), that of
+Release 1.5 at 61.3% (Run 20) and that of Release 1.6 at 62.0% (Run 21, the
+low-power revision at 62.1%), because the outline, pins and macro places stay
+frozen. The placement stage reports 67% with its buffers and padding. The
+outline check holds the 56% rule to the areas recorded at freeze and the
+current netlist to the placement density of 62% (Corridor-TM Releases,
+section 13). That check runs on the base netlist only; run by hand on the
+low-power netlist of Run 21 it fails at 62.1%, although that netlist was
+placed and routed at the same density. Release 1.6 leaves no room for more
+logic in this core.
 
 3.7 Unbuffered input port of the low-power layout
 -------------------------------------------------
@@ -182,6 +212,19 @@ DEF of Run 20 each connected port meets a single buffer. The sign-off's
 electrical check passed on the low-power layout of Run 20 (13 of 13 items,
 ``--only electrical``). The item is closed; it stays listed until a release
 run of the low-power revision has passed.
+
+3.8 Cells touched by the remap revision's change
+------------------------------------------------
+
+The remap revision's functional ECO on the Release 1.6 ECO revision adds
+3,756 cells, removes 650 and resizes 9, 4.21% of the 105,046 standard cells
+of its start, against the 4% that the project holds each ECO to (Run 21,
+``make check-remap-eco``). The patch's own cones are 2,428 of the added
+cells and the 650 removed ones, and the rest are buffers and hold cells of
+the placement and routing repairs. On the Release 1.5 layout the change
+touched 3.81% (Run 20). A placement repair without setup margin touched
+4.17%. The ECO revision's timing round, to which the requirements' 4% per
+round applies, touches 0.36% (376 buffers added, none moved).
 
 4 Verification
 ==============
@@ -277,47 +320,78 @@ section 16.2.
 The sweep arbiters' arms for a pointer that has waited 32 cycles
 (``rtl/discard_sweep.sv``, lines 116 and 142) are reached by no run.
 
-4.11 Mutants and sign-off of Release 1.5
-----------------------------------------
+4.11 Mutants of Release 1.6
+---------------------------
 
 The sign-off counts the share bench (``tests/bench/shares_tb.sv``) with the
 top-level testbench for the coverage and mutants checks, but not with the
-release bars. On the base revision of Release 1.5 (Run 20, ``make bench``)
-both benches together catch 15 of the 20 control mutants (75%, bar 70%) and
-28 of 30 in all (93.3%, bar 85%); with the share bench's runs of Release 1.4
-alone (bearers, slices, stale with two and three bearers, cells) they caught
-14 of 20, and the debt case and the run of two cells whose slices are in debt
-added the deep round's end. The top-level testbench alone catches 55% of the
-control mutants, so a run with the release bars fails the mutants check on
-this RTL, as on that of Release 1.4. Lines and branches by the top-level
-testbench alone are 99.5% and 97.5%. The control survivors are two in the new
-scheduler lines (an owed-count write taken for every bearer, and the charge's
-owing flag of a list taken for every list), two of the sweep and one of the
-allocator (section 4.9); the two other survivors are an owing flag inverted
-and the mapping write's plan slot taken never. No run of either bench tells
-the owed-turn survivors apart from the design; why was not traced. They need
-a better test, not a change of the design.
+release bars. On the base revision of Release 1.6 (``make bench`` of a clean
+checkout, before the two owed runs joined the share bench's sign-off runs)
+both benches together catch 29 of 30 mutants in all (96.7%, bar 85%) and 15
+of 20 in control logic (75%, bar 70%), with one more proved equivalent. The
+owed runs catch mutants 95 and 100 of the table below on their own; the
+count with them in the sign-off runs was not measured again. The top-level testbench alone catches 96.7% and 55%, so a run
+with the release bars fails the mutants check on this RTL, as on that of
+Releases 1.4 and 1.5. Lines and branches by the top-level testbench alone
+are 99.5% and 97.7%. The control mutants that the top-level testbench does
+not catch are given in the following table, with the input that tells each
+apart.
 
-4.12 Findings of the base revision's release run of Run 20
-----------------------------------------------------------
+======  ============================================  ============================================
+Mutant  Place and change                              Input that tells it apart
+======  ============================================  ============================================
+92      ``rtl/entry_allocator.sv`` line 73, the bank  none: the bank of an entry is free
+        search after the last candidate skips a       (Corridor-TM Specification, section 16.2)
+        bank unless it wraps
+95      ``rtl/scheduler.sv`` line 1059, every         two cells, slice 0, two or three bearers a
+        bearer's owed count written from each         list (owed run of the share bench), for
+        charge                                        example three at a quantum of 16,383 with
+                                                      16,383- and 1,000-byte descriptors: 289.4
+                                                      to 2,891.0 quanta, bound 12.0 apart
+96      ``rtl/scheduler.sv`` line 1322, deep rounds   the share bench's cells case, slices of
+        always on for cell 4                          4,000 and 40,000 on every cell with
+                                                      8,000-byte descriptors
+97      ``rtl/scheduler.sv`` line 1301, a deep round  two cells with slices of 64 and 2,048 and
+        never ends                                    16,383-byte descriptors
+98      ``rtl/discard_sweep.sv`` line 204, the read   none: the first read turn after a core
+        turn kept through a core reset                reset is free (specification 16.2)
+100     ``rtl/scheduler.sv`` line 1103, every list's  the owed run of two cells and two bearers a
+        head owing flag set from each charge          list, 6,000- and 2,000-byte descriptors at
+                                                      the reset quanta: 0.958 dequeues a cycle
+101     ``rtl/scheduler.sv`` line 1260, the turn      the share bench's cells case
+        slice always taken as open
+106     ``rtl/discard_sweep.sv`` line 217, the order  none: the order of two drop requests of
+        of two drop requests of one cycle             one cycle is free (specification 16.2)
+109     ``rtl/scheduler.sv`` line 1267, a slice's     the share bench's cells case
+        turn ended by other cells' charges
+======  ============================================  ============================================
 
-The run with the release bars of the base revision (Run 20, section 4) was
-still running when this was written; two of its finished checks failed
-besides the mutants check that must fail (section 4.11):
+The share bench runs each of these inputs, and the sign-off counts them
+outside a release. Mutant 24 of the draw over all modules (``rtl/scheduler.sv``
+line 875, a mapping plan that leaves ``plan_skip`` as it was) changes a
+register that is read only through ``plan_match``, which a mapping plan
+holds at 0, and every other plan writes both together, so no input tells it
+apart.
 
-* ``electrical``: 16 pins of the routed base layout have a slew over the
-  0.32 ns limit at SS in both modes, the worst 0.3292 ns at
-  ``rebuffer14210/A``. The record runs of Run 20 left this check out. A
-  repair of slew with a margin on the routed database is the next step.
-* ``gatesim``: the 12 runs of the synthesized netlist started from random
-  register values (seed 2) end with ``AHB slave not ready in the first
-  cycle after reset``, an ERROR response with no transfer, while the 12
-  runs of the routed netlist pass. In ``rtl/ahb_slave.sv`` a fabric reset
-  that finds ``phase`` at ``PHASE_ERROR`` completes that ERROR and leaves
-  ``ahb_hresp`` as it is, so a power-up state that looks like the first
-  cycle of an ERROR can give such a response; this reading of the cause was
-  not traced in the failing runs. It touches the AHB slave of every
-  revision.
+4.12 Gate-level runs from random register values
+------------------------------------------------
+
+The base revision's release run of Run 21 fails the gate-level simulation
+of the routed netlist with seed 2 (12 of 24 runs), with ``AHB slave not
+ready in the first cycle after reset`` and an ERROR response with no
+transfer, as the synthesized netlist did in Run 20; the ECO revision's run
+passes all 24. In the failing start the fabric reset synchronizer powers up
+with all three stages high, so the fabric domain runs for three edges with
+the port reset low before it enters reset (Corridor-TM Specification,
+section 9.1), and the AHB slave, from a power-up state that shows an open
+data phase, ends a two-cycle ERROR. The locked testbench's AHB checker
+judges an open data phase from the master's transfers alone, so it expects
+OKAY. The fault of the reset branch that Run 20 suspected was real but is
+not this failure: it is mended in Release 1.6 with its own test
+(``make ahb-reset-start``). A synchronizer whose reset is asserted as soon as
+any of its stages samples the port low would shorten the running start to
+one edge; it changes the reset timing of section 9.1 and is left for a
+later release.
 
 5 Tools and sign-off
 ====================

@@ -16,7 +16,8 @@ newest first.
 =======  ===========  ========================================  ======
 Release  Commit       Revisions                                 Record
 =======  ===========  ========================================  ======
-1.5      see Run 20   base, ECO, remap, low-power and 950 MHz    Run 20
+1.6      see Run 21   base, ECO, remap, low-power and 950 MHz    Run 21
+1.5      ``0d21f30``  base, ECO, remap, low-power and 950 MHz    Run 20
 1.4      ``ec6e9c0``  base, ECO, remap, low-power and 950 MHz    Run 18
 1.3      ``c03342c``  base, ECO, remap, low-power and 950 MHz    Run 17
 1.2      ``e65cdb5``  base, ECO, remap and low-power            Run 16
@@ -27,7 +28,52 @@ Release  Commit       Revisions                                 Record
 
 Every record is in ``runs/``, beside the table of runs.
 
-2 Release 1.5
+2 Release 1.6
+=============
+
+Release 1.6 mends three faults of the Release 1.5 scheduler, dequeue and
+remap patch (Corridor-TM Design Review, rows F8 to F10) and two findings of
+the release run of Run 20, and rebuilds all five revisions from the new RTL.
+Bearer shares follow the quanta with quanta below the descriptor length and
+two cells eligible, a charge credits as many quanta as the bearer's owed
+count can hold, the cells' fills are served in three classes, the remap
+revision's held pop keeps its rotation, the AHB slave takes its response at
+a fabric reset from what its port shows, and the route stage repairs the
+held ``scan_en`` and ``test_mode`` trees on extracted wires. The ECO round
+holds the start database's cells firm, so that it moves none. The base
+revision is laid out anew with the flow, the ECO round and the remap
+revision's functional ECO run again on it, and the low-power and 950 MHz
+revisions are built anew. No ECO or metal-change script is left unused. The
+following table gives the changes by file.
+
+==========================================  ==========================================
+File                                        Change
+==========================================  ==========================================
+``rtl/scheduler.sv``                        owed turns of a refilled second looked up
+                                            at once, room of the owed count sent to
+                                            dequeue, fills in three classes, pass on a
+                                            list of two on the list's present order,
+                                            ``charge_owed`` of three bits
+``rtl/dequeue.sv``                          up to seven quanta credited, no more than
+                                            the owed count can hold
+``rtl/ahb_slave.sv``                        fabric reset response decoded from the
+                                            port
+``eco/remap/rtl.patch``                     the held pop candidate keeps its rotation
+                                            while its list is flagged
+``eco/eco_round.tcl``                       start cells held firm during the repair
+``flow/route.tcl``, ``flow/final.tcl``      held trees repaired after routing and
+                                            reported with the case analysis lifted
+``tests/bench/``                            rate and remap cases of the share bench,
+                                            the AHB slave's start states
+``tests/faults/``                           Release 1.5 scheduler and dequeue, a hold
+                                            without its rotation and the AHB slave's
+                                            phase reset as bad inputs, the other
+                                            fault patches regenerated
+``tb/``, ``eco/remap/tb.patch``             the locked testbench's debt cases 4 to 6
+                                            and remap move among owing lists
+==========================================  ==========================================
+
+3 Release 1.5
 =============
 
 Release 1.5 mends three faults of the Release 1.4 scheduler and dequeue
@@ -65,7 +111,7 @@ File                                        Change
                                             ``test=sched``
 ==========================================  ==========================================
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 mends four faults of the RTL from which every revision is built
@@ -104,7 +150,7 @@ File                                        Change
                                             netlist to the placement density
 ==========================================  ==========================================
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 (commit ``c03342c``) adds the 950 MHz revision,
@@ -135,7 +181,7 @@ released revisions' final DEFs are byte-equal to Run 16's, and their
 verdicts and figures are unchanged after each configuration came to include
 its own limits.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is commit ``e65cdb5``. It adds the low-power revision and keeps
@@ -162,7 +208,7 @@ the macros does not depend on activity (Corridor-TM Specification, section
 12.2). For the SoC nothing changes at the pins, and only the clock structure
 inside differs (Corridor-TM Integration Notes, section 8.5).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit ``b2a07de``. It adds the remap revision and keeps the
@@ -210,7 +256,7 @@ Software can rely on each revision as given in the following table.
        section 6.4.2, and joins its new list if enabled and holding
        descriptors
 
-7 Release 1.0.1
+8 Release 1.0.1
 ===============
 
 Release 1.0.1 was commit ``dc8dd0a``. The base and ECO revisions' figures in
@@ -236,7 +282,7 @@ run records, the README's picture target and the tool table.
 The items that stay open are given in Corridor-TM Open Items. Apart from the
 reader item, the list at this release was that of Release 1.0.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 was commit ``d6cdb2e`` (Run 13). Both revisions passed the whole
@@ -263,8 +309,8 @@ release:
 - The integration notes cover both revisions' constraints, corners, views,
   clock insertion delay and IR drop.
 
-9 RTL freeze
-============
+10 RTL freeze
+=============
 
 The RTL is frozen from commit ``c6f3de8`` (the scheduler's state held as
 packed arrays). From there on an RTL change needs a reason from a report, a
@@ -293,7 +339,7 @@ The sign-off configuration holds these die figures as goals. The remap
 revision's RTL change is a patch in ``eco/remap/`` that make applies to a copy
 under ``build/``, so ``rtl/`` stays as frozen.
 
-10 Hand-off views
+11 Hand-off views
 =================
 
 The hand-off views are written by make, from a clean checkout, into the
@@ -322,7 +368,7 @@ folders of the following table.
      - ``build/r950/flow/final/``
      - ``build/r950/flow/views/``
 
-11 Make targets
+12 Make targets
 ===============
 
 The test command, which CI runs through ``.ci/run``, is ``make test``. It
@@ -422,7 +468,7 @@ The other targets are given in the following table.
        (``r950-macro-clocks-bad`` shows it failing), and the equivalence of
        its placed netlist with its RTL copy
 
-12 Own checks
+13 Own checks
 =============
 
 The sign-off command measures timing, port-register skew, clock latency,
@@ -524,7 +570,7 @@ Run 14). The uncontended latency is the bench figure
 ``bench_empty_bearer_latency``. Neither has a script of the project's own,
 so that no sign-off check is repeated.
 
-13 Repository layout
+14 Repository layout
 ====================
 
 The repository's folders are given in the following table.

@@ -796,16 +796,19 @@ Bytes of a cell over an interval    at most its credit at the start, plus its gr
 
 (a) With two or more cells eligible throughout.
 
-(b) With every cell backlogged and bearer quanta below the descriptor
-lengths, the turns and pass-overs of the lists need more list operations than
-the one a cycle that the scheduler plans (section 6.2), and the byte shares can
-miss this row. The share bench's owed run, with eight cells of 64 bearers each,
-6,000- and 2,000-byte descriptors and quanta of 2,048, gives 38.1 to 117.2
-quanta against at most 31.3 apart, as Release 1.3 did (Corridor-TM Open Items,
-section 2.3). The row was met in the share bench's runs with two cells eligible
-for every bearer quantum tried, from 1 to 32,767, and every slice quantum
-tried, from 1 to 65,535, and with eight cells eligible where the quanta are at
-least the longest descriptor.
+(b) With bearer quanta below the descriptor lengths, the turns and
+pass-overs of the lists can need more list operations than the one a cycle
+that the scheduler plans (section 6.2), and the byte shares then miss this
+row. This happens with every cell backlogged (the share bench's owed run,
+eight cells of 64 bearers with 6,000- and 2,000-byte descriptors at quanta of
+2,048, gives 38.1 to 117.2 quanta against at most 31.3 apart), and already
+with two cells eligible and three bearers a list of such lengths (3,263.7 to
+9,791.0 quanta, each bearer about one descriptor a turn), as in Releases 1.3
+and 1.5 (Corridor-TM Open Items, section 2.3). The row was met in the share
+bench's runs and the top-level testbench's debt cases with two cells
+eligible and lists of two, for every bearer quantum tried, from 1 to 32,767,
+and every slice quantum tried, from 1 to 65,535, and with lists of three or
+more where the quanta are at least the longest descriptor.
 
 The credit bound follows from the decision cycle, the three dequeue stages and
 the scheduler's input register. Five picks of one cell can be decided on a
@@ -1211,7 +1214,7 @@ and so on to 496, whose tails all start in bank 0.
 The outline is a 1.4:1 rectangle at 56% utilization, computed from a
 synthesized cell area and fixed at RTL freeze. The frozen outline was written
 by ``make outline`` from the netlist of the frozen RTL (Corridor-TM Releases,
-section 8), and it is derived in the following table.
+section 10), and it is derived in the following table.
 
 =================================  ===========================================
 Item                               Value
