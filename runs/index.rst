@@ -67,6 +67,11 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 20    remap, record               sign-off    +20.6     0          +12.9     -          0      26,427    87,017
 20    low-power, record           sign-off    +45.1     0          +9.4      -          0      26,253    86,239
 20    950 MHz, record             sign-off    +35.9     0          +15.8     -          0      26,282    84,645
+21    release 1.6, base, release  sign-off    +36.2     0          +13.4     -          0      26,537    88,476
+21    ECO, release                sign-off    +15.3     0          +13.4     -          0      26,537    88,476
+21    remap, flow only            route       +6.3      0          +13.7     -          -      -         -
+21    low-power, flow only        route       +25.2     0          +17.2     -          -      26,603    -
+21    950 MHz, flow only          route       +5.6      0          +9.1      -          -      26,511    -
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -106,7 +111,10 @@ the remap, low-power and 950 MHz revisions; Run 20, Release 1.5, three
 faults of the Release 1.4 scheduler and dequeue mended, all five revisions
 laid out anew and their records renewed, the remap and 950 MHz records
 without the constrained and exceptions checks (its DRC column gives the
-router's violations). The Run 18 950 MHz row gives the
+router's violations); Run 21, Release 1.6, the faults of the Release 1.5
+scheduler, dequeue and remap patch mended, all five revisions laid out
+anew, and release runs of the base and ECO revisions (the rows of the
+other three give the flow's own figures). The Run 18 950 MHz row gives the
 flow's own extraction and the synthesis log's count, macros included. Rows
 named ``timing`` ran sign-off's
 timing groups alone (``--only timing``); the first of them times Run 16's
@@ -126,5 +134,5 @@ removed, in the patch's region and over the whole die (``make
 remap-picture``, Run 15). ``images/layout_lp_16.png`` shows the routed low-power
 revision of Run 16 (``make lp-picture``, reduced to 32 colours). ``images/layout_950_17.png`` shows the routed 950 MHz revision of Run 17
 (``make r950-picture``, reduced to 32 colours). ``images/layout_18_small.png`` shows the routed base
-revision of Run 18 (``make layout-picture-small``), and ``images/layout_20_small.png``
-that of Run 20.
+revision of Run 18 (``make layout-picture-small``), ``images/layout_20_small.png``
+that of Run 20, and ``images/layout_21_small.png`` that of Run 21.
