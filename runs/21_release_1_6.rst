@@ -188,7 +188,9 @@ base-signoff`` and ``make eco-signoff``: own checks exit 0).
 * The share bench's owed runs of eight cells of 64 bearers and of two cells
   of three bearers, with bearer quanta below the descriptor lengths, miss
   the share bound, as in earlier releases (Open Items, section 2.3).
-* A record run of the base revision (``--record --only
-  bench,size,placement,routing,power,slack``) was started to renew
-  ``runs/signoff.csv`` and had not finished when this record was written;
-  ``runs/signoff.csv`` still holds the figures of Run 20.
+* A record run of the base revision after its release run (``--record
+  --only bench,size,placement,routing,power,slack``, six checks passed)
+  renewed its 29 figures in ``runs/signoff.csv`` (setup 36.2 ps, hold 13.4
+  ps, 170.5 mW, 88,476 cells, wire 1,026 mm), without the constrained and
+  exceptions checks. The ECO, remap, low-power and 950 MHz revisions' rows
+  are still those of Run 20, so their record checks fail until renewed.

@@ -19,19 +19,19 @@ corridor_tm,bench_slices_per_cell,4
 corridor_tm,bench_store_capacity,3586
 corridor_tm,bench_sweep_round,650
 corridor_tm,bench_two_slice_dequeue_rate,1
-corridor_tm,cell_area_um2,15673
+corridor_tm,cell_area_um2,16022.1
 corridor_tm,core_area_um2,43253.1
 corridor_tm,die_area_um2,44322.7
 corridor_tm,excepted_endpoints,37094
 corridor_tm,exceptions,14
-corridor_tm,hold_slack_ns,0.013096
+corridor_tm,hold_slack_ns,0.01337
 corridor_tm,max_delays_ns,24.0221
 corridor_tm,period_ns,1.2269
-corridor_tm,power_mw,170.78
-corridor_tm,setup_slack_ns,0.047054
-corridor_tm,synth_cells,86405
+corridor_tm,power_mw,170.472
+corridor_tm,setup_slack_ns,0.036161
+corridor_tm,synth_cells,88476
 corridor_tm,timed_endpoints,79948
-corridor_tm,wire_length_um,1.01894e+06
+corridor_tm,wire_length_um,1.02595e+06
 corridor_tm-950,bench_backpressure_delivered,6079
 corridor_tm-950,bench_backpressure_discarded,1469
 corridor_tm-950,bench_bank_pattern_dequeue_rate,1

@@ -57,8 +57,9 @@ electrical check that failed in Run 20, DRC, LVS, IR drop and coverage, and
 fails three: mutants (the top-level testbench alone catches 11 of the 20
 control mutants against 14, open items 4.11), the gate-level runs of seed 2
 (an AHB ERROR after a power-up with the fabric reset synchronizer running,
-open items 4.12), and the record check, whose synthesis figures were
-recorded on Release 1.5. The ECO revision's release run passes 28 checks, with +15.3 ps of setup at 850 MHz and +13.4 ps of hold, its gate-level runs included, and fails mutants and record for the same reasons. The remap, low-power and 950
+open items 4.12), and the record check, whose figures were recorded on
+Release 1.5; a record run after it renewed the base's figures in
+`runs/signoff.csv`, and the other revisions' are still those of Run 20. The ECO revision's release run passes 28 checks, with +15.3 ps of setup at 850 MHz and +13.4 ps of hold, its gate-level runs included, and fails mutants and record for the same reasons. The remap, low-power and 950
 MHz revisions were laid out on the new RTL and not signed off in Run 21, and
 their sign-off figures in the table below are of Run 20. Two own checks fail
 on the new layouts: the remap revision's change touches 4.21% of the cells
