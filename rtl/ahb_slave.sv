@@ -5,6 +5,7 @@
 module ahb_slave (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_warn,
   input  logic        test_mode,
 
   // AHB-Lite
@@ -52,6 +53,8 @@ module ahb_slave (
   logic        read_load;
   logic [31:0] read_value;
   logic        read_clk;
+  logic        hresp_q;
+  logic        reset_cut;
 
   // ---------------------------------------------------------------------------
   // Address phase decode
@@ -80,6 +83,17 @@ module ahb_slave (
   // phase can power up in a state that the port does not show. A data phase
   // is open only while hreadyout is low, and hresp high with it is the first
   // ERROR cycle.
+  //
+  // A wait state is cut short by a coming reset: from the second edge that
+  // samples the port reset low (reset_warn), a data phase in its wait states
+  // shows the first ERROR cycle at once and the second at the next edge, so
+  // that the two-cycle ERROR is over by the edge at which the domain enters
+  // reset and the slave is idle and OKAY from then on, whatever state it
+  // powered up in. A wait that the link completes in that cycle completes
+  // as the link says. The cut is decoded from the port as well.
+  assign reset_cut = reset_warn && !ahb_hreadyout && !hresp_q && !(phase == PHASE_WAIT && link_done);
+  assign ahb_hresp = hresp_q || reset_cut;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       access_write <= 1'b0;
@@ -87,28 +101,32 @@ module ahb_slave (
       if (!ahb_hreadyout && ahb_hresp) begin
         phase         <= PHASE_IDLE;
         ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b1;
+        hresp_q       <= 1'b1;
       end else if (address_phase || !ahb_hreadyout) begin
         phase         <= PHASE_ERROR;
         ahb_hreadyout <= 1'b0;
-        ahb_hresp     <= 1'b1;
+        hresp_q       <= 1'b1;
       end else begin
         phase         <= PHASE_IDLE;
         ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b0;
+        hresp_q       <= 1'b0;
       end
+    end else if (reset_cut) begin
+      phase         <= PHASE_IDLE;
+      ahb_hreadyout <= 1'b1;
+      hresp_q       <= 1'b1;
     end else begin
       case (phase)
         PHASE_IDLE: begin
           ahb_hreadyout <= 1'b1;
-          ahb_hresp     <= 1'b0;
+          hresp_q       <= 1'b0;
           if (address_phase) begin
             access_write <= ahb_hwrite;
             access_addr  <= ahb_haddr[15:2];
             if (bad_access || (!local_access && !core_ready)) begin
               phase         <= PHASE_ERROR;
               ahb_hreadyout <= 1'b0;
-              ahb_hresp     <= 1'b1;
+              hresp_q       <= 1'b1;
             end else if (!local_access) begin
               phase         <= PHASE_START;
               ahb_hreadyout <= 1'b0;
@@ -119,7 +137,7 @@ module ahb_slave (
         PHASE_START: begin
           if (!core_ready) begin
             phase     <= PHASE_ERROR;
-            ahb_hresp <= 1'b1;
+            hresp_q   <= 1'b1;
           end else if (link_idle) begin
             phase <= PHASE_WAIT;
           end
@@ -128,7 +146,7 @@ module ahb_slave (
         PHASE_WAIT: begin
           if (link_done && link_error) begin
             phase     <= PHASE_ERROR;
-            ahb_hresp <= 1'b1;
+            hresp_q   <= 1'b1;
           end else if (link_done) begin
             phase         <= PHASE_IDLE;
             ahb_hreadyout <= 1'b1;
@@ -148,7 +166,7 @@ module ahb_slave (
   // ---------------------------------------------------------------------------
 
   // Loaded in a data-phase cycle, where the write data is valid and held.
-  assign link_load  = (phase == PHASE_START) && core_ready && link_idle;
+  assign link_load  = (phase == PHASE_START) && core_ready && link_idle && !reset_warn;
   assign link_write = access_write;
   assign link_addr  = access_addr;
   assign link_wdata = ahb_hwdata;

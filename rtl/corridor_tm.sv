@@ -68,19 +68,22 @@ module corridor_tm
 
   logic reset_core;
   logic reset_fabric;
+  logic reset_fabric_warn;
 
   reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .reset     (reset_core)
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .reset      (reset_core),
+    .reset_warn ()
   );
 
-  reset_sync u_fabric_reset (
-    .clk       (clk_fabric),
-    .rst_n     (rst_fabric_n),
-    .test_mode (test_mode),
-    .reset     (reset_fabric)
+  reset_sync #(.WARN(1'b1)) u_fabric_reset (
+    .clk        (clk_fabric),
+    .rst_n      (rst_fabric_n),
+    .test_mode  (test_mode),
+    .reset      (reset_fabric),
+    .reset_warn (reset_fabric_warn)
   );
 
   assign scan_out = '0;
@@ -112,6 +115,7 @@ module corridor_tm
   ahb_slave u_ahb (
     .clk           (clk_fabric),
     .reset         (reset_fabric),
+    .reset_warn    (reset_fabric_warn),
     .test_mode     (test_mode),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
