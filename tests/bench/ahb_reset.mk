@@ -7,8 +7,9 @@ AHB_RESET_TB          := tests/bench/ahb_reset_tb.sv
 AHB_RESET_FAULT       ?= tests/faults/ahb_slave_released.patch
 AHB_RESET_START_TB    := tests/bench/ahb_reset_start_tb.sv
 AHB_RESET_START_FAULT ?= tests/faults/ahb_slave_phase_reset.patch
+AHB_RESET_CUT_FAULT   ?= tests/faults/ahb_slave_no_cut.patch
 
-.PHONY: ahb-reset ahb-reset-bad ahb-reset-start ahb-reset-start-bad
+.PHONY: ahb-reset ahb-reset-bad ahb-reset-start ahb-reset-start-bad ahb-reset-cut-bad
 
 # Arguments: prefix of the RTL paths, output folder
 ahb_reset_files = mkdir -p $(2) && \
@@ -49,7 +50,7 @@ ahb-reset: design.json $(AHB_RESET_TB) ahb-reset-start
 # The fault patch turns the slave back into the one that ends an open data
 # phase with OKAY at the reset. Reads must then return OKAY with the cleared
 # read data, and writes end with OKAY without being performed.
-ahb-reset-bad: design.json $(AHB_RESET_TB) ahb-reset-start-bad
+ahb-reset-bad: design.json $(AHB_RESET_TB) ahb-reset-start-bad ahb-reset-cut-bad
 	rm -rf $(AHB_RESET_DIR)/bad
 	mkdir -p $(AHB_RESET_DIR)/bad
 	cp -r rtl $(AHB_RESET_DIR)/bad/
@@ -126,14 +127,44 @@ ahb-reset-start-bad: $(AHB_RESET_START_TB)
 	$(call ahb_reset_start_run,$(AHB_RESET_DIR)/start_bad); \
 	status=$$?; \
 	log=$(AHB_RESET_DIR)/start_bad/sim.log; \
-	verdict=$$(grep -m 1 '^FAIL ahb_reset_start_tb: [0-9]* cases of 32 broke a rule' $$log); \
-	start_line=$$(grep -m 1 '^case phase START hreadyout 1 hresp 0 .* responses Eeoo FAIL responses Eeoo, expected oooo' $$log); \
-	error_line=$$(grep -m 1 '^case phase ERROR hreadyout 1 hresp 1 .* responses eooo FAIL responses eooo, expected oooo' $$log); \
+	verdict=$$(grep -m 1 '^FAIL ahb_reset_start_tb: [0-9]* cases of 42 broke a rule' $$log); \
+	start_line=$$(grep -m 1 '^case at reset   phase START hreadyout 1 hresp 0 .* responses Eeoo FAIL responses Eeoo, expected oooo' $$log); \
+	error_line=$$(grep -m 1 '^case at reset   phase ERROR hreadyout 1 hresp 1 .* responses eooo FAIL responses eooo, expected oooo' $$log); \
 	if test $$status -ne 0 && test -n "$$verdict" && test -n "$$start_line" && test -n "$$error_line"; then \
 	    echo "ahb_reset_start_bad: PASS the slave fails, $$verdict"; \
 	    echo "    $$start_line"; \
 	    echo "    $$error_line"; \
 	else \
 	    echo "ahb_reset_start_bad: FAIL the slave did not fail on an ERROR with no data phase open and a lone second ERROR cycle, exit $$status, see $$log"; \
+	    exit 1; \
+	fi
+
+# The fault patch takes out the cut of a wait state under the reset warning,
+# as in Release 1.6. A wait state loaded before the third edge must then
+# still show a wait state under the warning and end with the whole two-cycle
+# ERROR from the edge at which the domain enters reset, past the release of
+# the port reset.
+ahb-reset-cut-bad: $(AHB_RESET_START_TB)
+	rm -rf $(AHB_RESET_DIR)/cut_bad
+	mkdir -p $(AHB_RESET_DIR)/cut_bad
+	cp -r rtl $(AHB_RESET_DIR)/cut_bad/
+	if ! test -f "$(AHB_RESET_CUT_FAULT)"; then \
+	    echo "ahb_reset_cut_bad: FAIL fault patch $(AHB_RESET_CUT_FAULT) not found"; exit 1; \
+	fi
+	if ! patch -d $(AHB_RESET_DIR)/cut_bad -p1 --batch --forward --no-backup-if-mismatch < $(AHB_RESET_CUT_FAULT) > $(AHB_RESET_DIR)/cut_bad/patch.log 2>&1; then \
+	    cat $(AHB_RESET_DIR)/cut_bad/patch.log; \
+	    echo "ahb_reset_cut_bad: FAIL $(AHB_RESET_CUT_FAULT) does not apply to rtl/"; exit 1; \
+	fi
+	$(call ahb_reset_start_files,$(AHB_RESET_DIR)/cut_bad/,$(AHB_RESET_DIR)/cut_bad)
+	$(call ahb_reset_start_run,$(AHB_RESET_DIR)/cut_bad); \
+	status=$$?; \
+	log=$(AHB_RESET_DIR)/cut_bad/sim.log; \
+	verdict=$$(grep -m 1 '^FAIL ahb_reset_start_tb: [0-9]* cases of 42 broke a rule' $$log); \
+	wait_line=$$(grep -m 1 '^case at warning phase WAIT  hreadyout 0 hresp 0 .* responses wEeoo FAIL .*wait state under the warning shown as w' $$log); \
+	if test $$status -ne 0 && test -n "$$verdict" && test -n "$$wait_line"; then \
+	    echo "ahb_reset_cut_bad: PASS the slave fails, $$verdict"; \
+	    echo "    $$wait_line"; \
+	else \
+	    echo "ahb_reset_cut_bad: FAIL the slave did not fail on a wait state still open under the reset warning, exit $$status, see $$log"; \
 	    exit 1; \
 	fi

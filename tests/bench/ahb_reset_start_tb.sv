@@ -28,6 +28,7 @@ module ahb_reset_start_tb;
   logic        rst_n = 0;
   logic        test_mode = 0;
   logic        reset;
+  logic        reset_warn;
 
   logic        ahb_hsel = 0;
   logic [15:0] ahb_haddr = '0;
@@ -47,16 +48,18 @@ module ahb_reset_start_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
-  reset_sync u_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+  reset_sync #(.WARN(1'b1)) u_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .reset      (reset),
+    .reset_warn (reset_warn)
   );
 
   ahb_slave dut (
     .clk           (clk),
     .reset         (reset),
+    .reset_warn    (reset_warn),
     .test_mode     (test_mode),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -97,16 +100,18 @@ module ahb_reset_start_tb;
   endfunction
 
   // The rule of the Interface document, section 6.2, taken from what the
-  // master saw before the edge at which the domain enters reset. A data phase
-  // is open only while hreadyout is low. It then ends with the two-cycle
-  // ERROR, or with its second cycle when the first was already shown, and the
-  // slave is high and OKAY from there on.
-  function automatic string expected_responses(logic ready, logic resp);
+  // master saw on the port before the first edge watched. A data phase is
+  // open only while hreadyout is low. From the second edge that samples the
+  // port reset low, a wait state is shown as the first ERROR cycle at once;
+  // the second ERROR cycle follows at the next edge, and the slave is high
+  // and OKAY from there on. A wait state still shown at the edge at which the
+  // domain enters reset (none, with the warning up) would end with both.
+  function automatic string expected_responses(logic ready, logic resp, int cycles);
     string text;
     text = "";
     if (!ready && !resp) text = "Ee";
     else if (!ready && resp) text = "e";
-    while (text.len() < WATCH_CYCLES) text = {text, "o"};
+    while (text.len() < cycles) text = {text, "o"};
     return text;
   endfunction
 
@@ -126,10 +131,16 @@ module ahb_reset_start_tb;
   logic       start_resp;
   logic       start_fill;
 
-  task automatic run_case(logic [1:0] phase_value, logic ready, logic resp, logic fill);
+  // at_warn 0: the start state is loaded before the fourth edge that samples
+  // the port reset low, with the reset asserted. at_warn 1: before the third,
+  // with the warning up and the domain still running; only states that the
+  // slave can reach are loaded there.
+  task automatic run_case(bit at_warn, logic [1:0] phase_value, logic ready, logic resp, logic fill);
     string seen;
     string expected;
     string problems;
+    logic  port_ready;
+    logic  port_resp;
     logic  [31:0] id_data;
     logic  id_ready;
     logic  id_resp;
@@ -141,7 +152,7 @@ module ahb_reset_start_tb;
     // the first. The domain enters reset at the fourth of them.
     @(negedge clk);
     rst_n = 0;
-    repeat (3) @(posedge clk);
+    repeat (at_warn ? 2 : 3) @(posedge clk);
     @(negedge clk);
 
     // Start state before the edge at which the domain enters reset
@@ -156,22 +167,41 @@ module ahb_reset_start_tb;
       default: force dut.phase = dut.PHASE_ERROR;
     endcase
     force dut.ahb_hreadyout = start_ready;
-    force dut.ahb_hresp = start_resp;
+    force dut.hresp_q = start_resp;
     force dut.ahb_hrdata = {32{start_fill}};
     force dut.access_write = start_fill;
     force dut.access_addr = {14{start_fill}};
     #0.1;
     release dut.phase;
     release dut.ahb_hreadyout;
-    release dut.ahb_hresp;
+    release dut.hresp_q;
     release dut.ahb_hrdata;
     release dut.access_write;
     release dut.access_addr;
     #0.1;
-    if (dut.phase !== phase_value || ahb_hreadyout !== ready || ahb_hresp !== resp || ahb_hrdata !== {32{fill}})
+    port_ready = ahb_hreadyout;
+    port_resp  = ahb_hresp;
+    if (dut.phase !== phase_value || ahb_hreadyout !== ready || dut.hresp_q !== resp || ahb_hrdata !== {32{fill}})
       problems = {problems, "; start state not loaded"};
-    if (reset !== 1'b1)
+    if (reset_warn !== 1'b1)
+      problems = {problems, "; warning not up after the second edge"};
+    if (!at_warn && reset !== 1'b1)
       problems = {problems, "; synchronized reset not asserted before the fourth edge"};
+    if (at_warn && reset !== 1'b0)
+      problems = {problems, "; synchronized reset asserted before the third edge"};
+    if (!ready && !resp && !(port_ready === 1'b0 && port_resp === 1'b1))
+      problems = {problems, $sformatf("; wait state under the warning shown as %s, not as the first ERROR cycle", response_code(port_ready, port_resp))};
+
+    // Third edge, the domain's last before the reset
+    if (at_warn) begin
+      @(posedge clk);
+      @(negedge clk);
+      seen = {seen, response_code(ahb_hreadyout, ahb_hresp)};
+      if (reset !== 1'b1)
+        problems = {problems, "; synchronized reset not asserted before the fourth edge"};
+      if (link_load !== 1'b0)
+        problems = {problems, "; link request under the warning"};
+    end
 
     // Fourth edge, then release from the falling edge after it
     @(posedge clk);
@@ -199,7 +229,7 @@ module ahb_reset_start_tb;
         ahb_hsize  = SIZE_WORD;
       end
     end
-    expected = expected_responses(ready, resp);
+    expected = expected_responses(port_ready, port_resp, WATCH_CYCLES + (at_warn ? 1 : 0));
     if (seen != expected)
       problems = {problems, $sformatf("; responses %s, expected %s", seen, expected)};
 
@@ -219,13 +249,13 @@ module ahb_reset_start_tb;
     end
 
     cases++;
-    $display("case phase %s hreadyout %b hresp %b fill %b responses %s%s",
-             phase_names[phase_value], ready, resp, fill, seen,
+    $display("case at %s phase %s hreadyout %b hresp %b fill %b responses %s%s",
+             at_warn ? "warning" : "reset  ", phase_names[phase_value], ready, resp, fill, seen,
              problems.len() == 0 ? "" : {" FAIL", problems.substr(1, problems.len() - 1)});
     if (problems.len() > 0) begin
       failed_cases++;
       if (failed_cases == 1)
-        first_failure = $sformatf("phase %s hreadyout %b hresp %b fill %b:%s", phase_names[phase_value], ready, resp, fill, problems.substr(1, problems.len() - 1));
+        first_failure = $sformatf("at %s phase %s hreadyout %b hresp %b fill %b:%s", at_warn ? "warning" : "reset", phase_names[phase_value], ready, resp, fill, problems.substr(1, problems.len() - 1));
     end
   endtask
 
@@ -251,9 +281,19 @@ module ahb_reset_start_tb;
       for (int ready = 0; ready < 2; ready++)
         for (int resp = 0; resp < 2; resp++)
           for (int fill = 0; fill < 2; fill++)
-            run_case(2'(phase_value), 1'(ready), 1'(resp), 1'(fill));
+            run_case(1'b0, 2'(phase_value), 1'(ready), 1'(resp), 1'(fill));
 
-    if (failed_cases == 0 && cases == 32) begin
+    // States the slave reaches: idle (OKAY or the second ERROR cycle), a
+    // wait state of START or WAIT, the first ERROR cycle
+    for (int fill = 0; fill < 2; fill++) begin
+      run_case(1'b1, 2'd0, 1'b1, 1'b0, 1'(fill));
+      run_case(1'b1, 2'd0, 1'b1, 1'b1, 1'(fill));
+      run_case(1'b1, 2'd1, 1'b0, 1'b0, 1'(fill));
+      run_case(1'b1, 2'd2, 1'b0, 1'b0, 1'(fill));
+      run_case(1'b1, 2'd3, 1'b0, 1'b1, 1'(fill));
+    end
+
+    if (failed_cases == 0 && cases == 42) begin
       $display("PASS ahb_reset_start_tb");
       $finish;
     end
