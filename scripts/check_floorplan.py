@@ -28,6 +28,7 @@ CLOCK_PORTS     = ("clk_core", "clk_fabric", "rst_core_n", "rst_fabric_n")
 FLOP            = re.compile(r"^SDFHx\d_ASAP7_75t_(L|R|SL)$")
 PLAIN_FLOP      = re.compile(r"^(DFF|DHL|DLL)")
 PASS_THROUGH    = {"A": "Y"}
+HOP_NETS        = 4096
 LEF_FILES       = ("lef/asap7sc7p5t_28_R_1x_220121a.lef", "lef/asap7sc7p5t_28_L_1x_220121a.lef",
                    "lef/asap7sc7p5t_28_SL_1x_220121a.lef", "lef/fakeram_256x64.lef",
                    "lef/fakeregfile_128x64.lef")
@@ -309,12 +310,19 @@ def check_chains(design, settings, report):
     domain = {name: clock_port(name) for name in flops}
 
     def next_hop(net, end):
-        # Through repair buffers to the next SI pin or the scan output
+        # Through repair buffers and inverters to the next SI pin or the scan
+        # output. A functional ECO's repair can put a scan link behind a
+        # buffer tree of its flop's loads (over 100 nets in one remap layout),
+        # so the search visits each net once, up to HOP_NETS of them.
         queue = [net]
-        for _ in range(64):
+        visited = set()
+        while len(visited) < HOP_NETS:
             if not queue:
                 return None
             net = queue.pop(0)
+            if net in visited:
+                continue
+            visited.add(net)
             if net == end:
                 return "end"
             step = [instance for instance, pin in loads[net] if pin == "SI" and instance in flops]

@@ -23,11 +23,29 @@ CHECK_BENCH_DIR ?= tb
 
 .PHONY: checks check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
         x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad \
-        bench-seeds bench-seeds-bad
+        bench-seeds bench-seeds-bad check-floorplan-chain-bad
 
 checks: check-vt-mix check-vt-mix-bad check-outline check-outline-bad \
         x-after-reset x-after-reset-bad bench-probe bench-probe-bad scan-shift scan-shift-bad check-eco-bad check-eco-grid-bad \
-        bench-seeds bench-seeds-bad
+        bench-seeds bench-seeds-bad check-floorplan-chain-bad
+
+# ----------------------------------------------------------------------------
+# Scan chain trace of the floorplan check
+# ----------------------------------------------------------------------------
+
+# The chain trace of scripts/check_floorplan.py must fail on a layout with
+# one scan link cut: the first SI connection of the NETS section is taken
+# out of a copy of the checked DEF.
+check-floorplan-chain-bad: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/chain_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, nets = text.split("\nNETS ", 1); \
+	    cut = re.subn(r"\( (\S+) SI \)", "", nets, count=1); \
+	    assert cut[1] == 1, "no SI connection found"; \
+	    open(sys.argv[2], "w").write(head + "\nNETS " + cut[0])' $(CHECK_DEF) $(CHECKS_DIR)/chain_bad/chain_bad.def
+	python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/chain_bad/chain_bad.def \
+	    --outline $(OUTLINE_FILE) --settings flow/corridor_tm_settings.tcl > $(CHECKS_DIR)/chain_bad/check.log; \
+	    status=$$?; grep 'scan chains' $(CHECKS_DIR)/chain_bad/check.log; \
+	    test $$status -eq 1 && grep -q '^8 scan chains, one clock each *FAIL .*does not run from scan_in to scan_out' $(CHECKS_DIR)/chain_bad/check.log
 
 # ----------------------------------------------------------------------------
 # Vt mix
