@@ -14,7 +14,9 @@ OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=
                    debt,+part=front debt,+part=pair debt,+part=small debt,+part=joiner \
                    $(OWN_BENCH_SLICE_DEBT) cells,+slice0=2048,+slice1=2048,+cells=2,+length=16383 \
                    cells,+slice0=1,+slice1=2048,+cells=2,+length=16383 rate \
-                   owed,+bearers=24,+cells=2,+long=16383,+short=1000,+quantum=16383 owed,+bearers=24,+cells=2
+                   owed,+bearers=24,+cells=2,+long=16383,+short=1000,+quantum=16383 owed,+bearers=24,+cells=2 \
+                   owed,+bearers=16,+cells=2,+short=6000 rewrite,+spacing=0 rewrite rewrite,+spacing=1000 \
+                   rewrite,+quantum=16383
 
 
 # Runs of the remap revision alone
@@ -23,7 +25,8 @@ OWN_BENCH_REMAP_CASES := remap
 # Listed misses: runs that fail on the design as it stands, for the reason
 # given in the open items of the documents. A listed run that passes fails
 # the target, so that the list is kept true.
-OWN_BENCH_MISSES := owed owed,+bearers=24,+cells=2
+OWN_BENCH_MISSES := owed owed,+bearers=24,+cells=2 owed,+bearers=16,+cells=2,+short=6000 \
+                    rewrite rewrite,+spacing=1000 rewrite,+quantum=16383
 
 # Runs of the bad scheduler, each of which must fail on its own rule
 OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1

@@ -988,6 +988,138 @@ module shares_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Unchanged mappings written again
+  // --------------------------------------------------------------------------
+
+  // The owed case's setup, by default bearers 0 and 8 on cell 0 and 1 and 9
+  // on cell 1, with the same plusargs. While they are backlogged, software
+  // writes BEARER_CONFIG of every judged bearer with its present mapping and
+  // BEARER_QUANTUM with its present quantum, in rounds that start every
+  // +spacing=N core cycles (default 200, 0 for none), or at once when the
+  // last round took longer. +registers=config or +registers=quantum writes
+  // only the one register. Such writes change nothing (specification 6.4),
+  // so the shares hold the bound of 6.5 and the dequeue rate of a window
+  // with writes stays within REWRITE_RATE_MARGIN of that of a window before
+  // the writes start. The margin covers only the edges of the two windows.
+  localparam int  REWRITE_SPACING     = 200;
+  localparam int  REWRITE_PICKS       = 20000;
+  localparam real REWRITE_RATE_MARGIN = 0.001;
+
+  task automatic rewrite_round(int names[$], int quantum, string registers);
+    foreach (names[i]) begin
+      if (registers != "quantum") configure_bearer(names[i], names[i] % CELLS, 0);
+      if (registers != "config") bearer_quantum(names[i], quantum);
+    end
+  endtask
+
+  task automatic run_rewrite();
+    string  reason;
+    string  backlog;
+    string  rate;
+    longint total_delivered;
+    int     bearers;
+    int     cells;
+    int     quantum;
+    int     long_length;
+    int     short_length;
+    int     longest;
+    int     spacing;
+    string  registers;
+    int     writes;
+    int     names[$];
+    int     rounds;
+    longint next_round;
+    real    reference_rate;
+    longint reference_idle;
+    real    rewrite_rate;
+
+    if (!$value$plusargs("bearers=%d", bearers)) bearers = 16;
+    if (!$value$plusargs("cells=%d", cells)) cells = 2;
+    if (!$value$plusargs("quantum=%d", quantum)) quantum = OWED_QUANTUM;
+    if (!$value$plusargs("long=%d", long_length)) long_length = OWED_LONG;
+    if (!$value$plusargs("short=%d", short_length)) short_length = OWED_SHORT;
+    if (!$value$plusargs("spacing=%d", spacing)) spacing = REWRITE_SPACING;
+    if (!$value$plusargs("registers=%s", registers)) registers = "both";
+    if (registers != "both" && registers != "config" && registers != "quantum") begin
+      finish($sformatf("unknown registers %s", registers));
+      return;
+    end
+    writes = (registers == "both") ? 2 : 1;
+    longest = (long_length > short_length) ? long_length : short_length;
+    for (int bearer = 0; bearer < bearers; bearer++) begin
+      int length;
+      if (bearer % CELLS >= cells) continue;
+      length = ((bearer / CELLS) % 2 == 0) ? long_length : short_length;
+      configure_bearer(bearer, bearer % CELLS, 0);
+      bearer_quantum(bearer, quantum);
+      keep_backlog(bearer, OWED_LEVEL, length, length);
+      names.push_back(bearer);
+    end
+    backlog_floor = OWED_FLOOR;
+    wait_filled();
+
+    foreach (grant_target[c]) grant_target[c] = 30000000;
+    do begin
+      @(negedge clk_core);
+      total_delivered = 0;
+      foreach (delivered[b]) total_delivered += delivered[b];
+    end while (total_delivered == 0);
+    repeat (64) @(negedge clk_core);
+
+    // Reference window without writes
+    open_window();
+    while (window_total() < REWRITE_PICKS) @(negedge clk_core);
+    close_window();
+    reference_rate = real'(window_total()) / real'(window_cycles);
+    reference_idle = window_idle;
+    $display("rewrite reference: %0d descriptors in %0d cycles, %.4f a cycle, %0d idle cycles",
+             window_total(), window_cycles, reference_rate, reference_idle);
+
+    // Window with writes, judged as the owed case
+    open_window();
+    next_round = cycle + spacing;
+    rounds = 0;
+    while (window_total() < REWRITE_PICKS) begin
+      @(negedge clk_core);
+      if (spacing > 0 && cycle >= next_round) begin
+        rewrite_round(names, quantum, registers);
+        rounds++;
+        next_round += spacing;
+        if (next_round < cycle) next_round = cycle;
+      end
+    end
+    close_window();
+    rewrite_rate = real'(window_total()) / real'(window_cycles);
+    $display("rewrite: spacing %0d, %0d rounds of %0d writes (%s), %0d descriptors in %0d cycles, %.4f a cycle, %0d idle cycles",
+             spacing, rounds, writes * names.size(), registers, window_total(), window_cycles, rewrite_rate, window_idle);
+
+    reason = "";
+    for (int c = 0; c < cells; c++) begin
+      int     list[$];
+      longint bytes[$];
+      int     quanta[$];
+      string  cell_reason;
+      foreach (names[i]) begin
+        if (names[i] % CELLS != c) continue;
+        list.push_back(names[i]);
+        bytes.push_back(window_bytes[names[i]]);
+        quanta.push_back(quantum);
+      end
+      $display("cell %0d: %0d bearers, %0d descriptors", c, list.size(), window_picks[c]);
+      cell_reason = judge_quanta("bearer", list, bytes, quanta, longest);
+      if (reason == "" && cell_reason != "") reason = $sformatf("cell %0d: %s", c, cell_reason);
+    end
+    backlog = judge_backlog();
+    rate = judge_rate();
+    if (rate == "" && rewrite_rate < reference_rate - REWRITE_RATE_MARGIN)
+      rate = $sformatf("%.4f descriptors a cycle with the writes against %.4f without, %0d idle cycles against %0d",
+                       rewrite_rate, reference_rate, window_idle, reference_idle);
+    if (reason == "") reason = backlog;
+    if (reason == "") reason = rate;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -1006,6 +1138,7 @@ module shares_tb;
       "debt":    run_debt();
       "rate":    run_rate();
       "remap":   run_remap();
+      "rewrite": run_rewrite();
       default:   finish("unknown case");
     endcase
   end
