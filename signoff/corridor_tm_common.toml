@@ -5,7 +5,9 @@
 # Each configuration includes its own limits first and this file after them.
 # It includes no limits file itself, since included files cannot override
 # one another and the 950 MHz revision's limits stand alone.
-patience = 2
+# The timing audit of the sdc, exceptions, constrained and clocks checks ran
+# past its 120 minutes at patience 2 with two sign-offs side by side (Run 22).
+patience = 3
 
 # ----------------------------------------------------------------------------
 # Port budgets the limits leave to the project
