@@ -19,19 +19,15 @@ corridor_tm,bench_slices_per_cell,4
 corridor_tm,bench_store_capacity,3586
 corridor_tm,bench_sweep_round,650
 corridor_tm,bench_two_slice_dequeue_rate,1
-corridor_tm,cell_area_um2,16022.1
+corridor_tm,cell_area_um2,15994.9
 corridor_tm,core_area_um2,43253.1
 corridor_tm,die_area_um2,44322.7
-corridor_tm,excepted_endpoints,37094
-corridor_tm,exceptions,14
-corridor_tm,hold_slack_ns,0.01337
-corridor_tm,max_delays_ns,24.0221
+corridor_tm,hold_slack_ns,0.015801
 corridor_tm,period_ns,1.2269
-corridor_tm,power_mw,170.472
-corridor_tm,setup_slack_ns,0.036161
-corridor_tm,synth_cells,88476
-corridor_tm,timed_endpoints,79948
-corridor_tm,wire_length_um,1.02595e+06
+corridor_tm,power_mw,170.988
+corridor_tm,setup_slack_ns,0.065589
+corridor_tm,synth_cells,87422
+corridor_tm,wire_length_um,1.04345e+06
 corridor_tm-950,bench_backpressure_delivered,6079
 corridor_tm-950,bench_backpressure_discarded,1469
 corridor_tm-950,bench_bank_pattern_dequeue_rate,1
@@ -85,19 +81,15 @@ corridor_tm-eco,bench_slices_per_cell,4
 corridor_tm-eco,bench_store_capacity,3586
 corridor_tm-eco,bench_sweep_round,623
 corridor_tm-eco,bench_two_slice_dequeue_rate,1
-corridor_tm-eco,cell_area_um2,15677
+corridor_tm-eco,cell_area_um2,15994.9
 corridor_tm-eco,core_area_um2,43253.1
 corridor_tm-eco,die_area_um2,44322.7
-corridor_tm-eco,excepted_endpoints,37094
-corridor_tm-eco,exceptions,14
-corridor_tm-eco,hold_slack_ns,0.016389
-corridor_tm-eco,max_delays_ns,23.9337
+corridor_tm-eco,hold_slack_ns,0.015801
 corridor_tm-eco,period_ns,1.1764
-corridor_tm-eco,power_mw,174.639
-corridor_tm-eco,setup_slack_ns,0.01571
-corridor_tm-eco,synth_cells,86405
-corridor_tm-eco,timed_endpoints,79948
-corridor_tm-eco,wire_length_um,1.01901e+06
+corridor_tm-eco,power_mw,174.851
+corridor_tm-eco,setup_slack_ns,0.015088
+corridor_tm-eco,synth_cells,87422
+corridor_tm-eco,wire_length_um,1.04345e+06
 corridor_tm-lp,bench_backpressure_delivered,6037
 corridor_tm-lp,bench_backpressure_discarded,1467
 corridor_tm-lp,bench_bank_pattern_dequeue_rate,1
