@@ -32,8 +32,12 @@ every revision found after Release 1.3, each with the input that shows it,
 mended in Release 1.4. Rows F5 to F7 are faults of the Release 1.4 scheduler
 and dequeue, each with the input that shows it, mended in Release 1.5. Rows
 F8 to F10 are faults of the Release 1.5 scheduler, dequeue and remap patch,
-mended in Release 1.6, and row F11 a fault of every release so far that the
-share bench found in Release 1.6. These reviews
+mended in Release 1.6, row F11 a fault of every release so far that the
+share bench found in Release 1.6, row F12 a fault of the AHB slave that
+the base revision's release run of Run 21 found, mended in Release 1.7, and
+rows F13 to F15 faults of the scheduler that the share bench's rewrite case
+found in Release 1.7, not mended.
+These reviews
 ran no tool, so their figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
 covers it, with its status. A row stays open until its cover exists and
@@ -944,6 +948,60 @@ protocol model targets (section 2).
      - ``make own-bench``, owed run of three bearers a list, listed as a
        miss
      - open
+   * - F12
+     - Release 1.6, base revision, gate-level run from random register
+       values (sign-off gatesim, seed 2): the AHB slave powers up in a wait
+       state and the fabric synchronizer with all stages high, so the domain
+       runs three edges with the port reset low and the wait is still open
+       at the edge at which it enters reset. Its two-cycle ERROR then runs
+       past the release of a fabric reset of minimum length, and the
+       top-level testbench's AHB checker sees a response with no transfer
+       in its data phase.
+     - high
+     - A two-flop warning of its own in the fabric synchronizer rises after
+       the second edge that samples the port reset low; under it a wait
+       state shows the first ERROR cycle at once and no link request starts,
+       so the ERROR is over by the edge at which the domain enters reset
+       (Corridor-TM Specification, sections 9.1 and 9.2).
+     - ``make ahb-reset-start`` (42 start states, 10 of them under the
+       warning); ``make ahb-reset-cut-bad`` fails on the Release 1.6 slave;
+       ``make ahb-reset``; sign-off gatesim of the base and ECO revisions in
+       Run 22 (24 of 24 runs each)
+     - closed
+   * - F13
+     - Release 1.7 (earlier releases not run): cells 0 and 1, a list of two
+       bearers each at the reset quanta with 6,000- and 2,000-byte descriptors, software writes
+       ``BEARER_CONFIG`` of each bearer with its present mapping every 200
+       cycles: the two bearers of a list end 91.8 and 96.7 quanta apart
+       against 31.2, and 0.9942 dequeues a cycle. Every such write takes the
+       planning slot as a mapping plan and drops that cycle's turn-end
+       rotation and the held pop's next one.
+     - high
+     - None in Release 1.7 (Corridor-TM Open Items, section 2.6).
+     - ``make own-bench``, rewrite case, listed as a miss
+     - open
+   * - F14
+     - Release 1.7 (earlier releases not run): the same lists with 6,000-byte
+       descriptors on both bearers and no writes: 11,718.8 and 17,578.1 quanta. A turn end
+       whose rotation is dropped owes one turn more than dequeue left room
+       for, so the owed count meets its limit of seven early and the turn is
+       lost while its quantum stays.
+     - high
+     - None in Release 1.7 (Corridor-TM Open Items, section 2.6).
+     - ``make own-bench``, owed run with 6,000-byte descriptors on both
+       bearers, listed as a miss
+     - open
+   * - F15
+     - Release 1.7 (earlier releases not run): the rewrite case at a bearer
+       quantum of 16,383:
+       7.3 quanta apart against 5.7. A pass-over planned while a pop of the
+       owing head of the same list is planned finds the list swapped, and
+       its turn end neither rotates nor is owed.
+     - medium
+     - None in Release 1.7 (Corridor-TM Open Items, section 2.6).
+     - ``make own-bench``, rewrite case at a quantum of 16,383, listed as a
+       miss
+     - open
 
 2 Covers
 ========
@@ -1021,5 +1079,11 @@ Cover                                           Result
 ``make ahb-reset``                              72 cases pass
 ``make ahb-reset-bad``                          9 of 72 cases fail on the released
                                                 slave, as they must
+``make ahb-reset-start``                        42 start states pass, 10 of them loaded
+                                                under the reset warning
+``make ahb-reset-start-bad``                    24 of 42 start states fail on a reset
+                                                that decodes the phase, as they must
+``make ahb-reset-cut-bad``                      12 of 42 start states fail on the Release
+                                                1.6 slave, as they must
 Store unit test, bearer-table unit test         pass
 ==============================================  ==========================================

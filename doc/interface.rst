@@ -379,7 +379,9 @@ enters reset at the fourth edge, which clears all of its registers. Counting
 likewise from the first edge that samples the port reset high, the domain runs
 again from the fourth edge. Both clocks must run while either reset is low. The
 minimum length of each reset is given in the Corridor-TM Specification, section
-9.3. In ``test_mode`` the synchronizers are bypassed.
+9.3. In ``test_mode`` the synchronizers are bypassed. The fabric domain has a
+two-flop warning of its own, up from the second edge, that ends the AHB
+slave's wait states before the domain enters reset (section 6.3).
 
 6.2 Ports during and after a reset
 ----------------------------------
@@ -409,9 +411,11 @@ working.
      - unaffected
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - core accesses end with ERROR until ``CORE_STATUS`` reads 1
-     - a data phase open at the edge at which the fabric domain enters reset
-       ends with the two-cycle ERROR from that edge, an address phase in
-       reset ends with ERROR, and the slave is high and OKAY while idle
+     - a data phase still in its wait states after the second edge that
+       samples the port reset low ends with the two-cycle ERROR from that
+       edge, which is over by the edge at which the domain enters reset; an
+       address phase in reset ends with ERROR, and the slave is high and
+       OKAY while idle
    * - ``ahb_hrdata``
      - unaffected
      - 0 after the reset
@@ -433,14 +437,18 @@ core reset completes with OKAY once ``CORE_STATUS`` reads 1.
 An access in flight when the core domain is reset ends with the two-cycle
 ERROR, unless the core had already answered it. Its effect, if any, is undone
 by the reset, because the reset returns the core registers to their reset
-values. An access whose data phase is still open when the fabric domain enters
-reset is abandoned, and it ends with the two-cycle ERROR from that edge. The
-core still completes it if it had taken the request, so an abandoned access may
-or may not take effect. An address phase at that edge, or while the domain is
-in reset, ends with the two-cycle ERROR and no access. One at the edge at which
-the domain runs again is served as usual (Corridor-TM Specification, section
-9.2). An abandoned write that takes effect writes whatever was on
-``ahb_hwdata`` in the cycle in which the slave loaded it, normally its first
-data-phase cycle, and that data is undefined when the master was already in
-reset then. The first core access after the fabric reset waits until the core
-has finished the abandoned one.
+values. An access whose data phase is still in its wait states after the second
+edge that samples the fabric port reset low is abandoned, unless the core's
+answer arrives in the cycle after that edge, and it ends with the two-cycle
+ERROR from that edge; the ERROR is over by the fourth edge, at which the domain
+enters reset. The core still completes an abandoned access if it had taken the
+request, so it may or may not take effect. An address phase at the second or
+third edge that needs the core ends with the two-cycle ERROR and no access. One
+at the edge at which the domain enters reset, or while the domain is in reset,
+ends with the two-cycle ERROR and no access. One at the edge at which the
+domain runs again is served as usual (Corridor-TM Specification, section 9.2).
+An abandoned write that takes effect writes whatever was on ``ahb_hwdata`` in
+the cycle in which the slave loaded it, normally its first data-phase cycle,
+and that data is undefined when the master was already in reset then. The first
+core access after the fabric reset waits until the core has finished the
+abandoned one.

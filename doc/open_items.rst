@@ -7,9 +7,10 @@ Corridor-TM Open Items
 
 The five revisions of Corridor-TM (base at 815 MHz, ECO, remap and
 low-power at 850 MHz, and the 950 MHz revision) are built from the RTL of
-Release 1.6. Each sign-off result is given in the run record of Run 21, and
-``signoff/pending`` is empty. The items below stay open as known limits and
-weaknesses, each with its reason.
+Release 1.7. Each sign-off result is given in the run record of Run 22, and
+``signoff/pending`` holds one row, the ECO revision's frozen check, which
+cannot compare an ECO round that changes no cell (section 5.4). The items
+below stay open as known limits and weaknesses, each with its reason.
 
 2 Function of the revisions
 ===========================
@@ -82,12 +83,6 @@ the longest descriptor. Mending these cases needs a second list operation a
 cycle or a scheduler that skips several rounds at once, neither of which
 this release has.
 
-Repeated ``BEARER_CONFIG`` writes that leave a bearer's mapping as it is
-(about one every 8 core cycles) during the owed run of two cells of two
-bearers gave 7,300.8 to 7,479.5 quanta against the bound of 31.3 apart, and
-0.989 dequeues a cycle, on a copy of the share bench that made such writes.
-Corridor-TM Specification, section 6.4 says such a write has no effect. No
-committed test makes these writes, and the cause was not traced.
 
 2.4 Owed-turn pops and the remap bound
 --------------------------------------
@@ -116,6 +111,63 @@ instead of 4,760, but the share bench's small debt part failed: the bearer
 at a quantum of 1 took seven 16,383-byte descriptors where five are allowed.
 It is left as it is, with that run as the test of any later change.
 
+2.6 Unchanged mappings written again, and owed turns lost
+----------------------------------------------------------
+
+The share bench's rewrite case (``+case=rewrite``) takes the owed case's
+setup of two cells with a list of two bearers each, measures 20,000 picks
+without writes, and then 20,000 picks while software writes
+``BEARER_CONFIG`` of every judged bearer with its present mapping and
+``BEARER_QUANTUM`` with its present value, in rounds every ``+spacing``
+cycles. Corridor-TM Specification, section 6.4 says such a write has no
+effect. The runs of the Release 1.7 RTL are given in the following table
+(how far apart the two bearers of each cell's list are in quanta, cells 0
+and 1, against the bound).
+
+==============================================  ================  ==========================  ==========
+Run (quantum, lengths, writes)                  Writes every      Quanta apart (bound)        Dequeues a
+                                                                                              cycle
+==============================================  ================  ==========================  ==========
+2,048, 6,000 and 2,000, both registers          none              2.9 and 1.0 (31.2)          1.0000
+2,048, 6,000 and 2,000, both registers          200 cycles        96.7 and 91.8 (31.2)        0.9942
+2,048, 6,000 and 2,000, both registers          1,000 cycles      15.6 and 18.6 (31.2)        0.9985
+2,048, 6,000 and 2,000, ``BEARER_QUANTUM``      200 cycles        0.0 and 3.0 (31.2)          1.0000
+only
+16,383, 6,000 and 2,000, both registers         200 cycles        0.1 and 7.3 (5.7)           1.0000
+2,048, 6,000 each, no writes (owed case)        none              5,859.3 and 5,859.3 (31.2)  1.0000
+==============================================  ================  ==========================  ==========
+
+The traces, with prints in a copy of the scheduler, gave three faults:
+
+* every ``BEARER_CONFIG`` write takes the scheduler's planning slot as a
+  mapping plan (``map_request`` in ``rtl/scheduler.sv`` does not look at
+  whether the mapping changed), so the turn-end rotation of that cycle is
+  dropped and owed, and the held pop candidate drops the next cycle's
+  rotation, on any cell;
+* a turn end whose rotation is dropped adds one owed turn on top of the
+  quanta that dequeue credited for the turns the bearer could still owe, so
+  the count meets its limit of seven at counts of five and six already, and
+  the owed turn is lost while its quantum stays (Corridor-TM Specification,
+  section 6.2: each quantum added is paired with one turn). In the run of
+  6,000-byte descriptors on both bearers of a list at the reset quanta this
+  happens without any write, about 4,000 times a bearer, and the two bearers
+  of each list get 11,718.8 and 17,578.1 quanta;
+* a pass-over planned while a pop of the owing head of the same list is
+  planned finds the list already swapped when it is carried out, and its
+  turn end then neither rotates nor is owed (8 turn ends of one bearer in
+  the run at 16,383).
+
+Writes of ``BEARER_QUANTUM`` alone do no harm. Kept off the planning slot in
+a copy of the scheduler, unchanged writes left every run of the table with
+writes within its bound and at 1.0000 dequeues a cycle; writes that change a
+mapping still meet the second and third faults. The run at 1,000 cycles keeps
+the shares but loses 30 cycles to refused picks, against none without writes.
+The rewrite case at 200 and at 1,000 cycles, the case at a
+quantum of 16,383, and the owed case with 6,000-byte descriptors on both
+bearers are listed misses of ``make own-bench``, and the case without writes
+passes. Mending the three faults changes the scheduler, so it needs a new
+layout of every revision, and Release 1.7 does not have it.
+
 3 Layout and clocking
 =====================
 
@@ -142,11 +194,14 @@ the paths into them less, and the slack of both is in the sign-off
 --------------------------------------------
 
 The 950 MHz revision is to land every gated macro within 10 ps of a planned
-arrival (Corridor-TM Specification, section 13.3.4). On the Release 1.6
-layout of Run 21 one macro misses it at SS: the quantum table
-``quantum_table1`` lands 12.3 ps after its target, so
-``make r950-macro-clocks`` fails (on the Release 1.5 layout of Run 20, bank
-1 and the same table missed by 12.4 and 14.0 ps). It was fed again on the
+arrival (Corridor-TM Specification, section 13.3.4). On the Release 1.7
+layout of Run 22 two macros miss it at SS: bank 0 lands 11.7 ps and the tail
+table ``tail_table0`` 11.2 ps after their targets, so ``make
+r950-macro-clocks`` fails. On the Release 1.6 layout of Run 21 the quantum
+table ``quantum_table1`` missed by 12.3 ps, and on the Release 1.5 layout of
+Run 20 bank 1 and the same table by 12.4 and 14.0 ps. ``tail_table0`` is
+fed from the earliest tree net within reach by the fastest buffer, and
+bank 0 sits behind 53 hold buffers on its data pins. The table of Run 21 was fed again on the
 global routes from a leaf net farther from its buffer, where the global
 route's estimate and the final extraction differ by 4 to 14 ps, and the last
 step, which keeps every footprint and wire, moves it by Vt alone. Before the
@@ -179,11 +234,12 @@ layout, but the macro views hold no check between the two clocks. A read of
 a row written at the same edge therefore returns the old word only as far as
 that skew allows (Corridor-TM Design Review, row P5).
 
-3.5 Scan chain 3 of the remap revision
---------------------------------------
+3.5 Scan chains 2 and 3 of the remap revision
+---------------------------------------------
 
-The remap revision's chain 3 holds the 2 new registers of its functional ECO,
-so a scan load takes 2 more cycles than in the base revision.
+The remap revision's chains 2 and 3 hold the 2 new registers of its
+functional ECO on the Release 1.7 layout (2,515 flops against 2,514), so a
+scan load takes 1 more cycle than in the base revision.
 
 3.6 Starting utilization above the freeze figure
 ------------------------------------------------
@@ -195,7 +251,7 @@ low-power revision at 62.1%), because the outline, pins and macro places stay
 frozen. The placement stage reports 67% with its buffers and padding. The
 outline check holds the 56% rule to the areas recorded at freeze and the
 current netlist to the placement density of 62% (Corridor-TM Releases,
-section 13). That check runs on the base netlist only; run by hand on the
+section 14). That check runs on the base netlist only; run by hand on the
 low-power netlist of Run 21 it fails at 62.1%, although that netlist was
 placed and routed at the same density. Release 1.6 leaves no room for more
 logic in this core.
@@ -216,15 +272,19 @@ run of the low-power revision has passed.
 3.8 Cells touched by the remap revision's change
 ------------------------------------------------
 
-The remap revision's functional ECO on the Release 1.6 ECO revision adds
-3,756 cells, removes 650 and resizes 9, 4.21% of the 105,046 standard cells
-of its start, against the 4% that the project holds each ECO to (Run 21,
-``make check-remap-eco``). The patch's own cones are 2,428 of the added
-cells and the 650 removed ones, and the rest are buffers and hold cells of
-the placement and routing repairs. On the Release 1.5 layout the change
-touched 3.81% (Run 20). A placement repair without setup margin touched
-4.17%. The ECO revision's timing round, to which the requirements' 4% per
-round applies, touches 0.36% (376 buffers added, none moved).
+On the Release 1.7 ECO revision the remap revision's functional ECO adds
+2,896 cells, removes 678 and resizes 15, 3.46% of the 103,805 standard cells
+of its start, within the 4% that the project holds each ECO to (Run 22,
+``make check-remap-eco``). On the Release 1.6 ECO revision it added
+3,756 cells, removed 650 and resized 9, 4.21% of the 105,046 standard cells
+of its start (Run 21), over the limit; there the patch's own cones were
+2,428 of the added cells and the 650 removed ones, and the rest buffers and
+hold cells of the placement and routing repairs. On the Release 1.5 layout
+the change touched 3.81% (Run 20), and a placement repair without setup
+margin touched 4.17%. The margin is thin and moves with each layout of the
+start, so the item stays listed. The ECO revision's timing round, to which
+the requirements' 4% per round applies, changes no cell on the Release 1.7
+base (Run 22) and touched 0.36% on that of Release 1.6.
 
 4 Verification
 ==============
@@ -320,22 +380,25 @@ section 16.2.
 The sweep arbiters' arms for a pointer that has waited 32 cycles
 (``rtl/discard_sweep.sv``, lines 116 and 142) are reached by no run.
 
-4.11 Mutants of Release 1.6
----------------------------
+4.11 Mutants of Releases 1.6 and 1.7
+------------------------------------
 
 The sign-off counts the share bench (``tests/bench/shares_tb.sv``) with the
 top-level testbench for the coverage and mutants checks, but not with the
-release bars. On the base revision of Release 1.6 (``make bench`` of a clean
-checkout, before the two owed runs joined the share bench's sign-off runs)
-both benches together catch 29 of 30 mutants in all (96.7%, bar 85%) and 15
-of 20 in control logic (75%, bar 70%), with one more proved equivalent. The
-owed runs catch mutants 95 and 100 of the table below on their own; the
-count with them in the sign-off runs was not measured again. The top-level testbench alone catches 96.7% and 55%, so a run
-with the release bars fails the mutants check on this RTL, as on that of
-Releases 1.4 and 1.5. Lines and branches by the top-level testbench alone
-are 99.5% and 97.7%. The control mutants that the top-level testbench does
-not catch are given in the following table, with the input that tells each
-apart.
+release bars. On the base revision of Release 1.7 (Run 22) both benches
+together catch 29 of 30 mutants in all (96.7%, bar 85%) and 15 of 20 in
+control logic (75%, bar 70%), with one more proved equivalent, and on the
+ECO revision 28 of 30 and 15 of 20. The top-level testbench alone catches
+96.7% and 55% (11 of 20), so a run with the release bars fails the mutants
+check on this RTL, as on that of Releases 1.4 to 1.6. Lines and branches are
+99.5% and 97.7%. The owed runs of the share bench among the sign-off's runs
+do not catch mutants 95 and 100 under the sign-off's simulator (Run 22, each
+run repeated with the mutant on), against what Run 21 recorded for them from
+the project's simulator; no passing run of the share bench was found that
+catches them. The control mutants that the top-level testbench does not
+catch on Release 1.6 are given in the following table, with the input that
+tells each apart; on Release 1.7 the draw is the same but for the
+discard-sweep order, which is mutant 105 there.
 
 ======  ============================================  ============================================
 Mutant  Place and change                              Input that tells it apart
@@ -366,32 +429,34 @@ Mutant  Place and change                              Input that tells it apart
         turn ended by other cells' charges
 ======  ============================================  ============================================
 
-The share bench runs each of these inputs, and the sign-off counts them
-outside a release. Mutant 24 of the draw over all modules (``rtl/scheduler.sv``
+The share bench runs each of these inputs. Outside a release the sign-off's
+runs of it catch 96, 97, 101 and 109, and not 95 and 100 (above). Mutant 24 of the draw over all modules (``rtl/scheduler.sv``
 line 875, a mapping plan that leaves ``plan_skip`` as it was) changes a
 register that is read only through ``plan_match``, which a mapping plan
 holds at 0, and every other plan writes both together, so no input tells it
 apart.
 
 4.12 Gate-level runs from random register values
-------------------------------------------------
+-------------------------------------------------
 
-The base revision's release run of Run 21 fails the gate-level simulation
+The base revision's release run of Run 21 failed the gate-level simulation
 of the routed netlist with seed 2 (12 of 24 runs), with ``AHB slave not
 ready in the first cycle after reset`` and an ERROR response with no
-transfer, as the synthesized netlist did in Run 20; the ECO revision's run
-passes all 24. In the failing start the fabric reset synchronizer powers up
-with all three stages high, so the fabric domain runs for three edges with
-the port reset low before it enters reset (Corridor-TM Specification,
-section 9.1), and the AHB slave, from a power-up state that shows an open
-data phase, ends a two-cycle ERROR. The locked testbench's AHB checker
-judges an open data phase from the master's transfers alone, so it expects
-OKAY. The fault of the reset branch that Run 20 suspected was real but is
-not this failure: it is mended in Release 1.6 with its own test
-(``make ahb-reset-start``). A synchronizer whose reset is asserted as soon as
-any of its stages samples the port low would shorten the running start to
-one edge; it changes the reset timing of section 9.1 and is left for a
-later release.
+transfer (Corridor-TM Design Review, row F12). In that start the fabric reset
+synchronizer powered up with all three stages high, so the fabric domain ran
+for three edges with the port reset low before it entered reset, and the
+AHB slave, from a power-up wait state, ended its two-cycle ERROR after the
+port reset of minimum length was released. Release 1.7 ends a wait state
+under a two-flop warning of the coming reset (Corridor-TM Specification,
+sections 9.1 and 9.2), so the ERROR is over by the edge at which the domain
+enters reset. In Run 22 the gate-level runs of the base and ECO revisions
+pass, 24 of 24 each (synthesized and routed netlists, three random starts
+and all ones). The slave's own bench loads every reachable start state under
+the warning (``make ahb-reset-start``), and the Release 1.6 slave fails it
+(``make ahb-reset-cut-bad``). A port reset pulse that the warning's flops
+sample low and the reset's flops do not, shorter than the minimum of
+Corridor-TM Specification, section 9.3, would end an open wait state with
+ERROR and no reset after it; the access may still be performed by the core.
 
 5 Tools and sign-off
 ====================
@@ -430,10 +495,31 @@ setting, so ``signoff/pending`` holds no row for it.
 -------------------------
 
 The sign-off DRC deck runs on 90 of the die's 450 windows, and the markers of
-12 rules that stock blocks also break are not judged.
+14 rules that stock blocks also break are not judged (Run 22; 12 in Run 21).
 
 5.3 SRAM macro views
 --------------------
 
 Figures that depend on the SRAM macros (their paths, power and the drop) rest
 on typical-only views and are estimates.
+
+5.4 Frozen check of an ECO round that changes no cell
+-----------------------------------------------------
+
+The Release 1.7 base meets both margins of the ECO round at 850 MHz as
+routed (flow setup +5.2 ps, hold +16.3 ps at 1176.4 ps), so the round
+changes no cell and writes the start layout again. The sign-off command's
+frozen check then stops with ``frozen.start is the final layout itself`` and
+judges nothing. ``signoff/pending`` lists the item with a reason that starts
+with ``tool:``, and ``make check-eco`` stands in: 0 of 103,805 standard
+cells touched, none moved, 24 macros and both supply nets unchanged
+(Run 22). The ECO revision's verdict is therefore at best SIGNOFF OPEN.
+
+5.5 Timing audit time-out
+-------------------------
+
+The sdc, exceptions, constrained and clocks checks share one timing audit of
+each mode, which took 98 minutes in Run 21 and ran past its time-out of 120
+minutes at patience 2 in Run 22, with two sign-offs and a record run side by
+side. The configuration sets patience 3 from Run 22 on, and the four checks
+were run again alone (Run 22, section 4).

@@ -16,7 +16,8 @@ newest first.
 =======  ===========  ========================================  ======
 Release  Commit       Revisions                                 Record
 =======  ===========  ========================================  ======
-1.6      see Run 21   base, ECO, remap, low-power and 950 MHz    Run 21
+1.7      see Run 22   base, ECO, remap, low-power and 950 MHz    Run 22
+1.6      ``262c66e``  base, ECO, remap, low-power and 950 MHz    Run 21
 1.5      ``0d21f30``  base, ECO, remap, low-power and 950 MHz    Run 20
 1.4      ``ec6e9c0``  base, ECO, remap, low-power and 950 MHz    Run 18
 1.3      ``c03342c``  base, ECO, remap, low-power and 950 MHz    Run 17
@@ -28,7 +29,52 @@ Release  Commit       Revisions                                 Record
 
 Every record is in ``runs/``, beside the table of runs.
 
-2 Release 1.6
+2 Release 1.7
+=============
+
+Release 1.7 mends the AHB slave's answer to a fabric reset that meets a wait
+state, which the base revision's gate-level runs of Run 21 showed from
+random register values (Corridor-TM Design Review, row F12), and rebuilds
+all five revisions from the new RTL. The fabric reset synchronizer gains a
+two-flop warning of its own, up from the second edge that samples the port
+reset low, and under it the slave ends a wait state with the two-cycle
+ERROR at once and starts no request to the core, so that the ERROR is over
+by the edge at which the domain enters reset, whatever state the slave
+powered up in (Corridor-TM Specification, sections 9.1 and 9.2). The
+scheduler, dequeue and every other unit are those of Release 1.6. The share
+bench's new rewrite case found three scheduler faults that this release
+does not mend (Corridor-TM Design Review, rows F13 to F15). The ECO round
+changes no cell on the new base, which meets 850 MHz as routed. The
+following table gives the changes by file.
+
+==========================================  ==========================================
+File                                        Change
+==========================================  ==========================================
+``rtl/reset_sync.sv``                       two-flop warning of a coming reset, built
+                                            for the fabric domain only
+``rtl/ahb_slave.sv``                        wait state ended under the warning, first
+                                            ERROR cycle shown at once, no link request
+                                            under the warning
+``rtl/corridor_tm.sv``                      the warning wired to the slave
+``tests/bench/ahb_reset_start_tb.sv``       start states loaded under the warning too
+                                            (42 in all)
+``tests/bench/ahb_reset.mk``,               the Release 1.6 slave as a bad input
+``tests/faults/``                           (``make ahb-reset-cut-bad``), the other two
+                                            slave faults regenerated
+``scripts/check_floorplan.py``,             scan links traced through deep buffer
+``scripts/checks.mk``                       trees, a cut link as a bad input
+``tests/bench/shares_tb.sv``,               rewrite case (unchanged mappings written
+``tests/bench/bench.mk``                    again); it and the owed run with 6,000-byte
+                                            descriptors on both bearers are listed
+                                            misses (Corridor-TM Open Items, section
+                                            2.6)
+``signoff/corridor_tm_common.toml``         patience 3 for the timing audit
+``signoff/pending``                         the ECO revision's frozen check, which
+                                            cannot compare a round that changes no
+                                            cell (``tool:``)
+==========================================  ==========================================
+
+3 Release 1.6
 =============
 
 Release 1.6 mends three faults of the Release 1.5 scheduler, dequeue and
@@ -73,7 +119,7 @@ File                                        Change
                                             and remap move among owing lists
 ==========================================  ==========================================
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 mends three faults of the Release 1.4 scheduler and dequeue
@@ -111,7 +157,7 @@ File                                        Change
                                             ``test=sched``
 ==========================================  ==========================================
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 mends four faults of the RTL from which every revision is built
@@ -150,7 +196,7 @@ File                                        Change
                                             netlist to the placement density
 ==========================================  ==========================================
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 (commit ``c03342c``) adds the 950 MHz revision,
@@ -181,7 +227,7 @@ released revisions' final DEFs are byte-equal to Run 16's, and their
 verdicts and figures are unchanged after each configuration came to include
 its own limits.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is commit ``e65cdb5``. It adds the low-power revision and keeps
@@ -208,7 +254,7 @@ the macros does not depend on activity (Corridor-TM Specification, section
 12.2). For the SoC nothing changes at the pins, and only the clock structure
 inside differs (Corridor-TM Integration Notes, section 8.5).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is commit ``b2a07de``. It adds the remap revision and keeps the
@@ -256,7 +302,7 @@ Software can rely on each revision as given in the following table.
        section 6.4.2, and joins its new list if enabled and holding
        descriptors
 
-8 Release 1.0.1
+9 Release 1.0.1
 ===============
 
 Release 1.0.1 was commit ``dc8dd0a``. The base and ECO revisions' figures in
@@ -282,8 +328,8 @@ run records, the README's picture target and the tool table.
 The items that stay open are given in Corridor-TM Open Items. Apart from the
 reader item, the list at this release was that of Release 1.0.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 was commit ``d6cdb2e`` (Run 13). Both revisions passed the whole
 sign-off with its release bars from clean checkouts of that commit. The base
@@ -309,7 +355,7 @@ release:
 - The integration notes cover both revisions' constraints, corners, views,
   clock insertion delay and IR drop.
 
-10 RTL freeze
+11 RTL freeze
 =============
 
 The RTL is frozen from commit ``c6f3de8`` (the scheduler's state held as
@@ -339,7 +385,7 @@ The sign-off configuration holds these die figures as goals. The remap
 revision's RTL change is a patch in ``eco/remap/`` that make applies to a copy
 under ``build/``, so ``rtl/`` stays as frozen.
 
-11 Hand-off views
+12 Hand-off views
 =================
 
 The hand-off views are written by make, from a clean checkout, into the
@@ -368,7 +414,7 @@ folders of the following table.
      - ``build/r950/flow/final/``
      - ``build/r950/flow/views/``
 
-12 Make targets
+13 Make targets
 ===============
 
 The test command, which CI runs through ``.ci/run``, is ``make test``. It
@@ -379,9 +425,11 @@ low-power revision's wrappers with its bad inputs and on the 950 MHz
 revision's, the frame check's bad inputs, the share and stale-rate bench on
 the base and remap RTL (``make own-bench``, whose eight-cell owed run is a
 listed miss, Corridor-TM Open Items, section 2.3) and the fabric-reset bench
-(``make ahb-reset``), each with its bad input (``make own-bench-bad``,
+(``make ahb-reset``, with the slave's start states of ``make
+ahb-reset-start``), each with its bad input (``make own-bench-bad``,
 ``make own-bench-turn-bad`` and ``make own-bench-debt-bad`` for the share
-bench). It also runs the
+bench, ``make ahb-reset-bad``, ``make ahb-reset-start-bad`` and ``make
+ahb-reset-cut-bad`` for the fabric-reset benches). It also runs the
 flow through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, open supplies), the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
@@ -468,7 +516,7 @@ The other targets are given in the following table.
        (``r950-macro-clocks-bad`` shows it failing), and the equivalence of
        its placed netlist with its RTL copy
 
-13 Own checks
+14 Own checks
 =============
 
 The sign-off command measures timing, port-register skew, clock latency,
@@ -497,8 +545,10 @@ input in ``tests/cases/``, or on a copy of the RTL edited at build time, and
        and by the current netlist
      - 56% at freeze, at most the placement density (62%) now
      - ``scripts/check_outline.py``
-   * - Outline, aspect, macros and pin edges
-     - 1.4:1, edges as specified
+   * - Outline, aspect, macros and pin edges, scan chains traced from
+       ``scan_in`` to ``scan_out`` through buffers (a cut link as its bad
+       input, ``make check-floorplan-chain-bad``)
+     - 1.4:1, edges as specified, 8 chains of one clock each
      - ``scripts/check_floorplan.py``
    * - Cells touched and moved by the ECO, macro places and the power and
        ground wiring against the base (ECO revision) or the ECO revision
@@ -570,7 +620,7 @@ Run 14). The uncontended latency is the bench figure
 ``bench_empty_bearer_latency``. Neither has a script of the project's own,
 so that no sign-off check is repeated.
 
-14 Repository layout
+15 Repository layout
 ====================
 
 The repository's folders are given in the following table.

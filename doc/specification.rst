@@ -663,7 +663,9 @@ no list. It keeps accepting and holding descriptors and is still swept by its
 timer, so no configuration loses or leaks an entry. A later write that enables
 it lists it at once if it holds descriptors. The non-empty flag is not changed
 by any of this, and a write that leaves a listed bearer enabled with the same
-cell and slice has no effect.
+cell and slice has no effect. Release 1.7 does not meet this last rule: such a
+write takes the scheduler's planning slot and can drop a turn-end rotation
+(Corridor-TM Open Items, section 2.6).
 
 A list is flagged when a write marks a bearer stale on it, and the flags are
 cleared together in the cycle after the last stale bearer has left. A bearer
@@ -808,7 +810,11 @@ and 1.5 (Corridor-TM Open Items, section 2.3). The row was met in the share
 bench's runs and the top-level testbench's debt cases with two cells
 eligible and lists of two, for every bearer quantum tried, from 1 to 32,767,
 and every slice quantum tried, from 1 to 65,535, and with lists of three or
-more where the quanta are at least the longest descriptor.
+more where the quanta are at least the longest descriptor, with one
+exception: with descriptors of about three quanta on both bearers of a list
+of two, owed turns are lost at the count's limit, and 6,000-byte descriptors
+at the reset quanta give 11,718.8 and 17,578.1 quanta (Corridor-TM Open
+Items, section 2.6).
 
 The credit bound follows from the decision cycle, the three dequeue stages and
 the scheduler's input register. Five picks of one cell can be decided on a
@@ -1039,6 +1045,15 @@ domain is in reset from that fourth edge until the first edge at which the
 synchronized reset is released again, three edges after the port reset is
 sampled high. Both clocks must run while either reset is asserted.
 
+The fabric synchronizer has a second chain of two flops on the same port
+reset, whose output warns the AHB slave of a coming reset after the second
+edge that samples the port reset low, one edge before the domain enters
+reset. The slave ends a wait state under the warning (section 9.2), so that
+no data phase is in its wait states at the edge at which the domain enters
+reset, whatever state the slave powered up in. No stage of the three-flop
+chain feeds anything but the next stage, and the warning is a synchronizer
+output of its own. In ``test_mode`` the warning is held low.
+
 9.2 Reset of one domain
 -----------------------
 
@@ -1059,10 +1074,11 @@ Core registers      ``TICK_DIVIDER``, ``SLICE_QUANTUM`` and every     unchanged
 PDCP, RLC, discard  ``pdcp_ready`` low until ``init_done``,           unaffected
                     ``rlc_valid`` and ``discard_valid`` low
 MAC grant           grants while in reset are lost                    unaffected
-AHB access          ERROR while in reset or initializing, an access   ERROR for an access whose data phase is open
-                    in flight ends with ERROR, or OKAY if the core    when the domain enters reset, and the core
-                    acknowledged it before the reset                  side still completes it if it had taken the
-                                                                      request
+AHB access          ERROR while in reset or initializing, an access   ERROR for an access whose data phase is in
+                    in flight ends with ERROR, or OKAY if the core    its wait states under the warning of section
+                    acknowledged it before the reset                  9.1 or open when the domain enters reset, and
+                                                                      the core side still completes it if it had
+                                                                      taken the request
 ==================  ================================================  =============================================
 
 Resets of the two domains may start and end in any order and at any cycle of a
@@ -1075,13 +1091,26 @@ the access may or may not have taken effect.
 ================================================  ==========================================
 Address phase                                     Response
 ================================================  ==========================================
-before the edge at which the domain enters        as usual if its data phase ends before that
-reset                                             edge, else the two-cycle ERROR from that edge
+before the second edge that samples the port      as usual if its data phase ends at that
+reset low                                         edge or before, or if the core's answer
+                                                  arrives in the cycle after it, else the
+                                                  two-cycle ERROR from that edge
+at the second or third edge that samples the      as usual for an access that needs no wait
+port reset low                                    state, else the two-cycle ERROR in its
+                                                  first two data-phase cycles, no access
 at the edge at which the domain enters reset,     two-cycle ERROR, no access
 or at any later edge while it is in reset
 at the edge at which the domain runs again, or    as usual
 later
 ================================================  ==========================================
+
+The warning of section 9.1 rises after the second edge that samples the port
+reset low. From then on, a data phase in its wait states shows the first
+ERROR cycle at once and the second at the next edge, and the slave starts no
+request to the core, so the two-cycle ERROR is over by the edge at which the
+domain enters reset. With ``test_mode`` high the warning stays low, and a
+data phase open at the first edge of the reset ends with the two-cycle ERROR
+from that edge.
 
 9.3 Minimum reset lengths
 -------------------------
@@ -1214,7 +1243,7 @@ and so on to 496, whose tails all start in bank 0.
 The outline is a 1.4:1 rectangle at 56% utilization, computed from a
 synthesized cell area and fixed at RTL freeze. The frozen outline was written
 by ``make outline`` from the netlist of the frozen RTL (Corridor-TM Releases,
-section 10), and it is derived in the following table.
+section 11), and it is derived in the following table.
 
 =================================  ===========================================
 Item                               Value

@@ -72,6 +72,11 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 21    remap, flow only            route       +6.3      0          +13.7     -          -      -         -
 21    low-power, flow only        route       +25.2     0          +17.2     -          -      26,603    -
 21    950 MHz, flow only          route       +5.6      0          +9.1      -          -      26,511    -
+22    release 1.7, base, record   sign-off    +65.6     0          +15.8     -          0      26,462    87,422
+22    ECO, record, no change      sign-off    +15.1     0          +15.8     -          0      26,462    87,422
+22    remap, flow only            route       +6.2      0          +16.3     -          -      -         -
+22    low-power, flow only        route       +29.4     0          +16.7     -          -      26,467    -
+22    950 MHz, flow only          route       +0.1      0          +12.9     -          -      26,550    -
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -114,7 +119,12 @@ without the constrained and exceptions checks (its DRC column gives the
 router's violations); Run 21, Release 1.6, the faults of the Release 1.5
 scheduler, dequeue and remap patch mended, all five revisions laid out
 anew, and release runs of the base and ECO revisions (the rows of the
-other three give the flow's own figures). The Run 18 950 MHz row gives the
+other three give the flow's own figures); Run 22, Release 1.7, the AHB
+slave's answer to a fabric reset in a wait state mended, all five
+revisions laid out anew, and record runs of the base and ECO revisions
+without the release bars, whose four audit checks ran past their time-out
+and were run again alone (the rows of the other three give the flow's own
+figures). The Run 18 950 MHz row gives the
 flow's own extraction and the synthesis log's count, macros included. Rows
 named ``timing`` ran sign-off's
 timing groups alone (``--only timing``); the first of them times Run 16's
@@ -135,4 +145,5 @@ remap-picture``, Run 15). ``images/layout_lp_16.png`` shows the routed low-power
 revision of Run 16 (``make lp-picture``, reduced to 32 colours). ``images/layout_950_17.png`` shows the routed 950 MHz revision of Run 17
 (``make r950-picture``, reduced to 32 colours). ``images/layout_18_small.png`` shows the routed base
 revision of Run 18 (``make layout-picture-small``), ``images/layout_20_small.png``
-that of Run 20, and ``images/layout_21_small.png`` that of Run 21.
+that of Run 20, ``images/layout_21_small.png`` that of Run 21, and
+``images/layout_22_small.png`` that of Run 22.

@@ -9,11 +9,11 @@ and bearer by deficit round-robin within the slice. A background sweep drops
 descriptors whose bearer timer has expired and reports their handles.
 Software configures the block over AHB-Lite on a 400 MHz fabric clock. The
 block holds 512 bearers, 8 cells, 4 slices per cell and 4,096 descriptor
-entries, in 88,476 standard cells after synthesis and 24 SRAM macros.
+entries, in 87,422 standard cells after synthesis and 24 SRAM macros.
 
-![Routed layout of Run 21, wires and fill hidden](runs/images/layout_21_small.png)
+![Routed layout of Run 22, wires and fill hidden](runs/images/layout_22_small.png)
 
-The picture shows the routed base revision of Run 21 without its wires,
+The picture shows the routed base revision of Run 22 without its wires,
 straps and fill (`make layout-picture-small`, 32 colours). The full-colour
 picture of the Run 13 layout is `runs/images/layout_13.png`. The
 sixteen descriptor banks stand in four quads along the north edge, each of
@@ -23,90 +23,107 @@ The standard cells fill the south band. The PDCP and discard pins are on the
 west edge, the RLC and grant pins on the east, and the AHB, clock, reset and
 scan pins on the south.
 
-Release 1.6 mends the bearer shares of the Release 1.5 scheduler with
-bearer quanta below the descriptor length, the pick slots lost to refused
-picks at the reset quanta, and the remap revision's held pop, which lost its
-rotation (Corridor-TM Design Review, rows F8 to F10), as well as the slew of
-the held test trees and the AHB slave's response at a fabric reset. The base
-revision runs at 815 MHz. The ECO revision reaches 850 MHz in one timing ECO
-round on the routed base. The remap revision is a functional ECO on the
-routed ECO revision, in which a remapped or disabled bearer leaves its old
-list within a stated bound. The low-power revision is the remap revision's
-function built anew from the RTL, with every macro clock pin gated by its
-port's enable, on the released outline, pins, macro places and grid. The
-950 MHz revision `corridor_tm-950` is the low-power revision's RTL built
-anew at a core clock of 1052.6 ps, with each gated macro clock placed within
-10 ps of a planned arrival. All five were laid out anew from the RTL of
-Release 1.6 (Run 21), and every ECO script runs on the new layout.
+Release 1.7 mends the AHB slave's answer to a fabric reset that meets a
+wait state, which the gate-level runs of Release 1.6 showed from random
+register values (Corridor-TM Design Review, row F12): a two-flop warning of
+the coming reset ends the wait with the two-cycle ERROR before the domain
+enters reset. Release 1.6 mended the bearer shares of the Release 1.5
+scheduler with bearer quanta below the descriptor length, the pick slots
+lost to refused picks at the reset quanta, and the remap revision's held
+pop (rows F8 to F10). The base revision runs at 815 MHz. The ECO revision
+is the routed base at 850 MHz, reached in a timing ECO round on the routed
+base, which on the Release 1.7 layout changes no cell. The remap revision
+is a functional ECO on the routed ECO revision, in which a remapped or
+disabled bearer leaves its old list within a stated bound. The low-power
+revision is the remap revision's function built anew from the RTL, with
+every macro clock pin gated by its port's enable, on the released outline,
+pins, macro places and grid. The 950 MHz revision `corridor_tm-950` is the
+low-power revision's RTL built anew at a core clock of 1052.6 ps, with each
+gated macro clock placed within 10 ps of a planned arrival. All five were
+laid out anew from the RTL of Release 1.7 (Run 22), and every ECO script
+runs on the new layout.
 
 Bearer shares follow `BEARER_QUANTUM` within the bound of Corridor-TM
 Specification, section 6.5, in every run of the top-level testbench (seeds
-1 to 3) and in every run of the share bench with two cells eligible, for
-bearer quanta from 1 to 32,767. One run still misses it, as Releases 1.3 to
-1.5 did: all eight cells backlogged with bearer quanta below the descriptor
-lengths, where the lists need about two list operations a pick and the
-scheduler plans one a cycle (Corridor-TM Open Items, section 2.3). A pick
-of a bearer whose debt is more than its owed turns can hold is refused and
-costs its slot, which needs a quantum below 2,048 with long descriptors
-(Corridor-TM Specification, section 10.1).
+1 to 3) and in most runs of the share bench with two cells eligible, for
+bearer quanta from 1 to 32,767. These runs still miss it: all eight cells
+backlogged, and two cells with three bearers a list, with bearer quanta
+below the descriptor lengths, where the lists need about two list
+operations a pick and the scheduler plans one a cycle (Corridor-TM Open
+Items, section 2.3); a list of two whose bearers both have descriptors of
+about three quanta, where owed turns are lost at the count's limit; and
+writes of `BEARER_CONFIG` that keep a bearer's mapping, which take the
+scheduler's planning slot and drop turn-end rotations, against
+specification 6.4 (Open Items, section 2.6, Design Review rows F13 to F15).
+Each is a listed miss of `make own-bench`. A pick of a bearer whose debt is
+more than its owed turns can hold is refused and costs its slot, which
+needs a quantum below 2,048 with long descriptors (Corridor-TM
+Specification, section 10.1).
 
-No revision is signed off with the release bars on the RTL of Release 1.6.
-The base revision's release run (Run 21) passes 26 of the sign-off's checks,
-timing with +36.2 ps of setup at SS and +13.4 ps of hold at FF, the
-electrical check that failed in Run 20, DRC, LVS, IR drop and coverage, and
-fails three: mutants (the top-level testbench alone catches 11 of the 20
-control mutants against 14, open items 4.11), the gate-level runs of seed 2
-(an AHB ERROR after a power-up with the fabric reset synchronizer running,
-open items 4.12), and the record check, whose figures were recorded on
-Release 1.5; a record run after it renewed the base's figures in
-`runs/signoff.csv`, and the other revisions' are still those of Run 20. The ECO revision's release run passes 28 checks, with +15.3 ps of setup at 850 MHz and +13.4 ps of hold, its gate-level runs included, and fails mutants and record for the same reasons. The remap, low-power and 950
-MHz revisions were laid out on the new RTL and not signed off in Run 21, and
-their sign-off figures in the table below are of Run 20. Two own checks fail
-on the new layouts: the remap revision's change touches 4.21% of the cells
-(open items 3.8), and one 950 MHz macro clock lands 12.3 ps from its target
-(open items 3.3). `signoff/pending` is empty.
+No revision has a `SIGNOFF PASS` on the RTL of Release 1.7. The base
+revision's run of Run 22 (`make base-signoff`, `--record`, without the
+release bars) passed 23 checks, timing with +65.6 ps of setup at SS and
++15.8 ps of hold at FF, electrical, DRC, LVS, IR drop (1.10%), coverage
+(99.5% of lines, 97.7% of branches), mutants (96.7% and 75% with the share
+bench) and its 24 gate-level runs, and ended with an error in the four
+checks that share the timing audit (sdc, exceptions, constrained, clocks),
+which ran past its 120 minutes beside the ECO revision's run (Open Items,
+section 5.5). The ECO revision's run passed the same 23, with +15.1 ps of
+setup at 850 MHz and +15.8 ps of hold, and ended with the same four errors
+and one of the frozen check, which cannot compare a round that changes no
+cell; that item is pending with a `tool:` reason and `make check-eco`
+stands in (Open Items, section 5.4). The four audit checks of both
+revisions were started again alone at patience 3; their results are given
+in the run record of Run 22 where the runs ended in time. With the release bars
+the mutants check binds on the top-level testbench alone, which catches 11
+of the 20 control mutants against 14 (Open Items, section 4.11). The
+remap, low-power and 950 MHz revisions were laid out on the new RTL and
+their own checks run; they were not signed off in Run 22, and their sign-off
+figures in the table below are of Run 20 unless a record run of Run 22 is
+named. One own check fails: two 950 MHz macro clocks land 11.7 and 11.2 ps from
+their targets (limit 10 ps, open items 3.3).
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result of each revision and the run that gave it (records in
 `runs/`). Timing, power and drop figures are sign-off's unless the row says
-otherwise. Run 21 figures are on the RTL and layouts of Release 1.6, those of
-Run 20 on Release 1.5, and figures of Runs 14 to 17 on earlier RTL and
+otherwise. Run 22 figures are on the RTL and layouts of Release 1.7, those of
+Run 21 on Release 1.6, those of Run 20 on Release 1.5, and figures of Runs 14 to 17 on earlier RTL and
 layouts; none of these was measured again on the later RTL. A
 dash marks a target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +36.2 ps (Run 21) | +15.3 ps (Run 21) | +20.6 ps (Run 20) | +45.1 ps (Run 20) | +35.9 ps (Run 20) |
-| Fabric clock | 400 MHz | passes in the same slack check (Run 21) | passes in the same slack check (Run 21) | passes in the same slack check (Run 20) | passes in the same slack check (Run 20) | passes in the same slack check (Run 20) |
-| Hold at FF, `func` and `shift` | no violation | +13.4 ps (Run 21) | +13.4 ps (Run 21) | +12.9 ps (Run 20) | +9.4 ps (Run 20) | +15.8 ps (Run 20) |
-| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 170.5 mW (Run 21) | 174.3 mW (Run 21) | 174.9 mW (Run 20) | 117.8 mW (Run 20) | 132.4 mW (Run 20) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 22) | +15.1 ps (Run 22) | +20.6 ps (Run 20) | +45.1 ps (Run 20) | +35.9 ps (Run 20) |
+| Fabric clock | 400 MHz | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 20) | passes in the same slack check (Run 20) | passes in the same slack check (Run 20) |
+| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 22) | +15.8 ps (Run 22) | +12.9 ps (Run 20) | +9.4 ps (Run 20) | +15.8 ps (Run 20) |
+| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 171.0 mW (Run 22) | 174.9 mW (Run 22) | 174.9 mW (Run 20) | 117.8 mW (Run 20) | 132.4 mW (Run 20) |
 | Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
-| ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | 376 cells (0.36%), none moved (Run 21, ECO check) | 4.21%: 3,756 added, 650 removed, 9 resized, 3 moved by up to 0.05 um (Run 21, ECO check, over the limit) | - | - |
+| ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | no cell changed, the base meets 850 MHz as routed (Run 22, ECO check); 376 cells (0.36%) on the Release 1.6 base (Run 21) | 3.46%: 2,896 added, 678 removed, 15 resized, none moved (Run 22, ECO check) | - | - |
 | Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | `test=remap` passes in the sign-off bench (Run 17) |
-| Cells after synthesis, placed | about 50,000 (estimate) | 88,476, 104,670 (Run 21) | 105,046 placed (Run 21) | 87,017, 103,823 (Run 20) | 86,239, 103,332 (Run 20) | 84,645, 103,332 (Run 20) |
-| SLVT share of routed cells, Vt-mix check | at most 28% | 6.1% (Run 21) | 6.2% (Run 21) | 6.3% (Run 15) | 5.1% (Run 16) | 4.8% (Run 17) |
+| Cells after synthesis, placed | about 50,000 (estimate) | 87,422, 103,805 (Run 22) | 103,805 placed (Run 22) | 87,017, 103,823 (Run 20) | 86,239, 103,332 (Run 20) | 84,645, 103,332 (Run 20) |
+| SLVT share of routed cells, Vt-mix check | at most 28% | 7.9% (Run 22) | 7.9% (Run 22) | 8.4% (Run 22) | 8.9% (Run 22) | 17.5% (Run 22) |
 | Port-register skew, core | 5% of the period | 19.2 ps, limit 61.3 (Run 21) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
-| Scan, 8 chains, scan shift check | full scan | 2,514 core flops a chain, 1 x 93 fabric (Run 21, scan shift check) | 7 x 2,224 core flops, 1 x 93 fabric (Run 14) | chain 3 holds 2,258 core flops (Run 15) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 16) | 2,228 to 2,229 core flops a chain, 93 fabric (Run 17) |
-| Coverage, lines and branches | 90% each | 99.5%, 97.7% by the top-level testbench (Run 21) | 99.5%, 97.7% (Run 21) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 75% with the share bench; 96.7%, 55% by the top-level testbench alone, which binds at a release (Run 21) | 93.3%, 55% by the top-level testbench alone (Run 21) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
-| Static IR drop | at most 3% a rail | 1.21% worst rail (Run 21) | 1.25% worst rail (Run 21) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
-| Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 21) | the same (Run 21) | the same (Run 15) | the same (Run 16) | the same (Run 17) |
+| Scan, 8 chains, scan shift check | full scan | 2,514 core flops a chain, 1 x 95 fabric (Run 22, scan shift check) | the same layout as the base (Run 22) | chains 2 and 3 hold 2,515 (Run 22, scan shift check) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) |
+| Coverage, lines and branches | 90% each | 99.5%, 97.7% with the share bench (Run 22) | 99.5%, 97.7% (Run 22) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 75% with the share bench; 96.7%, 55% by the top-level testbench alone, which binds at a release (Run 22) | 93.3%, 75% with the share bench; 93.3%, 55% alone (Run 22) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
+| Static IR drop | at most 3% a rail | 1.10% worst rail (Run 22) | 1.13% worst rail (Run 22) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
+| Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 22) | the same (Run 22) | the same (Run 15) | the same (Run 16) | the same (Run 17) |
 
 The targets in the following table are set by the RTL and the frozen
 floorplan, and were measured on the base revision.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Enqueue rate | 1.0 a cycle | 1.000 | Run 21, bench `test=workload` |
-| Dequeue rate | 1.0 a cycle | 1.000, and 1.0000 at the reset quanta with descriptors of up to 16,383 bytes | Run 21, bench `test=workload` and `test=sched` debt case 6 |
-| Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 21, bench `test=latency` |
-| Outline | 1.4:1 at 56%, fixed at RTL freeze | 249.102 x 177.930 um, 56.0% at freeze, 62.0% with the RTL of Release 1.6 | Run 21, outline check |
+| Enqueue rate | 1.0 a cycle | 1.000 | Run 22, bench `test=workload` |
+| Dequeue rate | 1.0 a cycle | 1.000, and 1.0000 at the reset quanta with descriptors of up to 16,383 bytes | Run 22, bench `test=workload` and `test=sched` debt case 6 |
+| Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 22, bench `test=latency` |
+| Outline | 1.4:1 at 56%, fixed at RTL freeze | 249.102 x 177.930 um, 56.0% at freeze, 61.8% with the RTL of Release 1.7 | Run 22, outline check |
 | Pin edges | as specified | passes | Run 14, floorplan check |
 
 Cells after synthesis are sign-off's `synth_cells` (the base's synthesis
-log counts 88,500), and placed cells are `placed_cells`.
+log counts 87,446), and placed cells are `placed_cells`.
 Of the four revisions' power in Run 16, the macros' Liberty power was 73.5,
 76.5, 76.5 and 20.1 mW, and sign-off adds 76.0 mW for the macros
 (Corridor-TM Specification, section 12.2); the low-power revision's 114.2 mW
@@ -123,7 +140,7 @@ sign-off command's lock, design and bench checks, the unit benches, the flow
 through placement with its checks, the equivalence of the placed netlist
 with the RTL, the early sign-off of the placed layout and the project's own
 checks, each of which is also shown failing on a bad input. From a clean
-checkout it took 45 minutes in Run 21. The main other targets are given
+checkout it took 45 minutes in Run 21 (not timed again in Run 22). The main other targets are given
 in the following table.
 
 | Target | What it does |
@@ -136,7 +153,7 @@ in the following table.
 | `make model` | the three protocol models (outside CI) |
 
 Corridor-TM Releases gives every step of `make test` and every target in
-section 12, and the own checks in section 13.
+section 13, and the own checks in section 14.
 
 ## Required tools and folders
 
@@ -152,7 +169,7 @@ section 12, and the own checks in section 13.
 The RTL is in `rtl/`, the testbench in `tb/`, the layout stages in `flow/`,
 the later revisions in `eco/`, `lp/` and `r950/`, the sign-off configuration
 in `signoff/`, the documents in `doc/` and the run records in `runs/`.
-Corridor-TM Releases, section 14, lists every folder.
+Corridor-TM Releases, section 15, lists every folder.
 
 ## Releases
 
@@ -161,14 +178,15 @@ The releases are given in the following table, with each one's run record in
 
 | Release | Commit | Content | Record | Section |
 |---|---|---|---|---|
-| 1.6 | see Run 21 | mends bearer shares with quanta below the lengths, refused picks at the reset quanta, the remap revision's held pop, the held test trees' slew and the AHB slave's reset response, and rebuilds all five revisions | Run 21 | 2 |
-| 1.5 | `0d21f30` | mends bearers and slices in debt (starved front bearer, lists of two, small quanta, slices of two cells), keeps port buffers through the repairs, and rebuilds all five revisions | Run 20 | 3 |
-| 1.4 | `ec6e9c0` | mends the bearer and slice round-robin, the offer of refilled seconds and the response at a fabric reset, and rebuilds all five revisions | Run 18 | 4 |
-| 1.3 | `c03342c` | adds the 950 MHz revision, and five revisions pass in one `make signoff` | Run 17 | 5 |
-| 1.2 | `e65cdb5` | adds the low-power revision, and four revisions pass in one `make signoff` | Run 16 | 6 |
-| 1.1 | `b2a07de` | adds the remap revision, and three revisions pass in one `make signoff` | Run 15 | 7 |
-| 1.0.1 | `dc8dd0a` | sign-off command's RTL reader on one thread, both revisions pass in one `make signoff` | Run 14 | 8 |
-| 1.0 | `d6cdb2e` | base and ECO revisions pass with the release bars, the base only outside `make signoff` | Run 13 | 9 |
+| 1.7 | see Run 22 | mends the AHB slave's answer to a fabric reset that meets a wait state, lists the scheduler faults of rewritten mappings, and rebuilds all five revisions | Run 22 | 2 |
+| 1.6 | `262c66e` | mends bearer shares with quanta below the lengths, refused picks at the reset quanta, the remap revision's held pop, the held test trees' slew and the AHB slave's reset response, and rebuilds all five revisions | Run 21 | 3 |
+| 1.5 | `0d21f30` | mends bearers and slices in debt (starved front bearer, lists of two, small quanta, slices of two cells), keeps port buffers through the repairs, and rebuilds all five revisions | Run 20 | 4 |
+| 1.4 | `ec6e9c0` | mends the bearer and slice round-robin, the offer of refilled seconds and the response at a fabric reset, and rebuilds all five revisions | Run 18 | 5 |
+| 1.3 | `c03342c` | adds the 950 MHz revision, and five revisions pass in one `make signoff` | Run 17 | 6 |
+| 1.2 | `e65cdb5` | adds the low-power revision, and four revisions pass in one `make signoff` | Run 16 | 7 |
+| 1.1 | `b2a07de` | adds the remap revision, and three revisions pass in one `make signoff` | Run 15 | 8 |
+| 1.0.1 | `dc8dd0a` | sign-off command's RTL reader on one thread, both revisions pass in one `make signoff` | Run 14 | 9 |
+| 1.0 | `d6cdb2e` | base and ECO revisions pass with the release bars, the base only outside `make signoff` | Run 13 | 10 |
 
 ## Open items
 
@@ -179,17 +197,18 @@ with its reason, in the section named.
 |---|---|
 | 2.1 | Base and ECO: a remapped bearer behind others on a cell without credit moves only at the front. |
 | 2.2 | Remap: a list stays flagged until no bearer anywhere is stale, and meanwhile its order ignores turn ends. |
-| 2.3 | With all eight cells backlogged and bearer quanta below the descriptor lengths, the lists need about two list operations a pick against one planned a cycle, and the byte shares miss the bound of specification 6.5, as in Releases 1.3 to 1.5. |
+| 2.3 | With all eight cells backlogged, or two cells with three bearers a list, and bearer quanta below the descriptor lengths, the lists need about two list operations a pick against one planned a cycle, and the byte shares miss the bound of specification 6.5, as in Releases 1.3 to 1.6. |
 | 2.4 | The list model and the remap unit bench do not exercise owed turns that dequeue credits. |
 | 2.5 | A pop candidate is held also when the turn-end rotation that denied it is not kept, which costs a planning slot. |
+| 2.6 | Writes of `BEARER_CONFIG` that keep a bearer's mapping take the planning slot and drop turn-end rotations (against specification 6.4); owed turns are lost at the count's limit with descriptors of about three quanta on both bearers of a list; a pass-over can lose its turn end after a pop of the owing head. Listed misses of `make own-bench`. |
 | 3.1 | Remap: the change was routed as a whole, since incremental routing did not converge. |
 | 3.2 | Low-power: the macro clock pins land from 69 ps before to 29 ps after the registers at SS. |
-| 3.3 | 950 MHz: one macro lands 12.3 ps from its target (limit 10 ps, Run 21); macro targets come from one measurement before repair, and hold is repaired in `func` only. |
+| 3.3 | 950 MHz: two macros land 11.7 and 11.2 ps from their targets (limit 10 ps, Run 22); macro targets come from one measurement before repair, and hold is repaired in `func` only. |
 | 3.4 | Low-power: no check holds the skew between a table macro's read and write clocks. |
-| 3.5 | Remap: scan chain 3 holds the 2 new registers, so a scan load takes 2 more cycles. |
-| 3.6 | The netlist of Release 1.6 starts at 62.0% of the frozen core (the low-power one at 62.1%), which was sized for 56% at RTL freeze. |
+| 3.5 | Remap: scan chains 2 and 3 hold the 2 new registers, so a scan load takes 1 more cycle. |
+| 3.6 | The netlist of Release 1.7 starts at 61.8% of the frozen core, which was sized for 56% at RTL freeze. |
 | 3.7 | Low-power: port buffers are now kept through the repairs, and the electrical check passes on the new layout (Run 20); it stays listed until a release run has passed. |
-| 3.8 | Remap: the functional ECO on the Release 1.6 layout touches 4.21% of the cells, over the project's 4%. |
+| 3.8 | Remap: the functional ECO touches 3.46% of the cells on the Release 1.7 layout, and touched 4.21% on that of Release 1.6, over the project's 4%; the margin moves with each layout. |
 | 4.1 | Remap and low-power: the mutants draw placed no mutant in the new scheduler lines. |
 | 4.2 | Low-power: two clock-gate enable mutants survive, and only the gates' unit test catches them. |
 | 4.3 | Low-power: the clock gates' own faults cannot be tested by scan. |
@@ -200,8 +219,10 @@ with its reason, in the section named.
 | 4.8 | `test=turns` catches two mutants only with its exact scripted timing. |
 | 4.9 | Four mutants of the sign-off draw survive, each changing an order or a timing that no rule fixes. |
 | 4.10 | The sweep arbiters' arms for a pointer that has waited 32 cycles are reached by no run. |
-| 4.11 | Release 1.6: with the share bench the control mutants are caught 15 of 20 (bar 14); with the release bars only the top-level testbench counts, which catches 11; each survivor is listed with the input that tells it apart. |
-| 4.12 | The gate-level runs from random register values fail with seed 2 on the base revision: the fabric reset synchronizer can power up running, and the AHB slave ends a power-up ERROR that the locked checker does not expect. |
+| 4.11 | Releases 1.6 and 1.7: with the share bench the control mutants are caught 15 of 20 (bar 14); with the release bars only the top-level testbench counts, which catches 11; each survivor is listed with the input that tells it apart. |
+| 4.12 | Mended in Release 1.7: the gate-level runs from random register values pass 24 of 24 on the base and ECO revisions (Run 22); listed for the one case left, a port reset pulse below the minimum length that only the warning's flops sample. |
 | 5.1 | Tool: the sign-off command's RTL reader crashes at random on several threads. |
-| 5.2 | The sign-off DRC deck runs on 90 of 450 windows and leaves 12 rules unjudged. |
+| 5.2 | The sign-off DRC deck runs on 90 of 450 windows and leaves 14 rules unjudged. |
 | 5.3 | Figures that depend on the SRAM macros rest on typical-only views and are estimates. |
+| 5.4 | Tool: the frozen check cannot compare an ECO round that changes no cell; pending with a `tool:` reason, and `make check-eco` stands in. |
+| 5.5 | The timing audit of four checks ran past its time-out with runs side by side in Run 22; patience is now 3 and the four checks were run again alone. |
