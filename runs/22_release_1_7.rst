@@ -176,10 +176,12 @@ lock`` in the main working tree passed.
   Their results were not in when this record was written.
 * Record runs of the remap and low-power revisions (``--record --only
   bench,size,placement,routing,power,slack``) were started as the base and
-  ECO runs ended; a first low-power record run beside them was ended by the
-  kernel for memory, as its setting made it the first to go. Their results
-  were not in when this record was written. The 950 MHz revision's row is
-  still that of Run 20.
+  ECO runs ended. Beside the four audit reruns the kernel ended processes
+  of both for memory, as their setting made them the first to go: the remap
+  run lost its routing and slack checks and was stopped before it wrote
+  the record, and the low-power run was started again alone. Its result was
+  not in when this record was written. The remap and 950 MHz revisions'
+  rows are still those of Run 20.
 * No run with the release bars was made in Run 22. The mutants check would
   fail it on every revision: the top-level testbench alone catches 11 of the
   20 control mutants (Corridor-TM Open Items, section 4.11).
