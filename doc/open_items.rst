@@ -49,7 +49,7 @@ and slice quanta 2,048 unless given). The Release 1.4 column is from the
 survey of Run 19.
 
 ============================================  =====================  =====================  =====================
-Run (cells, bearers a list, lengths, quanta)  Releases 1.6 and 1.5   Release 1.4            Release 1.3
+Run (cells, bearers a list, lengths, quanta)  Release 1.7 (Run 22)   Release 1.4            Release 1.3
 ============================================  =====================  =====================  =====================
 8 cells, 64, 6,000 and 2,000                  38.1 to 117.2          0.0 to 6,981.4         38.1 to 117.2
 2 cells, 3, 6,000 and 2,000                   3,263.7 to 9,791.0     not run                3,280.3 to 9,755.9
@@ -57,16 +57,21 @@ Run (cells, bearers a list, lengths, quanta)  Releases 1.6 and 1.5   Release 1.4
 2 cells, 2, 6,000 each, bearer 12,000         2,500.0 each (pass)    0.0 to 5,000.0         2,500.0 each (pass)
 2 cells, 2, 6,000 and 2,000, both 6,000       2,500.0 each (pass)    1,818.3 to 5,454.0     1,818.3 to 5,454.0
 2 cells, 2, 1,500 and 500, slice 6,000        1,831.1 each (pass)    1,415.0 to 3,077.6     1,415.0 to 3,077.6
-2 cells, 3, 1,500 each                        2,441.2 to 2,441.9     2,368.7 to 2,477.8     2,436.8 to 2,446.3
-                                              (pass)                                        (pass)
+2 cells, 3, 1,500 each                        2,435.3 to 2,447.0     2,368.7 to 2,477.8     2,436.8 to 2,446.3
+                                              (miss)                                        (pass)
 8 cells, 64, 6,000 and 2,000, both 6,000      19.0 to 20.0 (pass)    19.0 to 20.0 (pass)    19.0 to 21.0 (pass)
 8 cells, 8, 6,000 and 2,000, both 6,000       155.0 to 156.7 (pass)  155.0 to 156.7 (pass)  155.7 to 157.0 (pass)
 ============================================  =====================  =====================  =====================
 
-Two runs of the table miss the bound, as in Release 1.3: eight cells
-backlogged with 64 bearers a list, and two cells with three bearers a list,
-each at a bearer quantum of 2,048 below the 6,000-byte descriptors. Both are
-listed misses of ``make own-bench``. In the run of three bearers a list
+Three runs of the table miss the bound on the RTL of Release 1.7, whose
+scheduler is that of Release 1.6. Two miss it as in Release 1.3: eight
+cells backlogged with 64 bearers a list, and two cells with three bearers a
+list, each at a bearer quantum of 2,048 below the 6,000-byte descriptors.
+The third, two cells with three bearers a list of 1,500-byte descriptors at
+a quantum of 2,048, misses by 11.7 quanta against 9.3, although the quanta
+are above the lengths; the table of Run 21 gave 2,441.2 to 2,441.9 quanta
+for it, a figure that the survey of Run 22 does not repeat, and its cause
+was not traced. All three are listed misses of ``make own-bench``. In the run of three bearers a list
 every bearer gets about one descriptor a turn, so the shares follow the
 descriptor counts, not the quanta. The cause is the list operations: a bearer of 6,000-byte descriptors needs about three turns,
 each a rotation or a pass-over, for every descriptor, and one of 2,000-byte

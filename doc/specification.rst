@@ -810,8 +810,9 @@ and 1.5 (Corridor-TM Open Items, section 2.3). The row was met in the share
 bench's runs and the top-level testbench's debt cases with two cells
 eligible and lists of two, for every bearer quantum tried, from 1 to 32,767,
 and every slice quantum tried, from 1 to 65,535, and with lists of three or
-more where the quanta are at least the longest descriptor, with one
-exception: with descriptors of about three quanta on both bearers of a list
+more where the quanta are at least the longest descriptor but one (two
+cells with three bearers of 1,500-byte descriptors at 2,048 end 11.7 quanta
+apart against 9.3), with one more exception: with descriptors of about three quanta on both bearers of a list
 of two, owed turns are lost at the count's limit, and 6,000-byte descriptors
 at the reset quanta give 11,718.8 and 17,578.1 quanta (Corridor-TM Open
 Items, section 2.6).

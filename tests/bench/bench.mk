@@ -16,7 +16,7 @@ OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=
                    cells,+slice0=1,+slice1=2048,+cells=2,+length=16383 rate \
                    owed,+bearers=24,+cells=2,+long=16383,+short=1000,+quantum=16383 owed,+bearers=24,+cells=2 \
                    owed,+bearers=16,+cells=2,+short=6000 rewrite,+spacing=0 rewrite rewrite,+spacing=1000 \
-                   rewrite,+quantum=16383
+                   rewrite,+quantum=16383 owed,+bearers=24,+cells=2,+long=1500,+short=1500
 
 
 # Runs of the remap revision alone
@@ -26,7 +26,7 @@ OWN_BENCH_REMAP_CASES := remap
 # given in the open items of the documents. A listed run that passes fails
 # the target, so that the list is kept true.
 OWN_BENCH_MISSES := owed owed,+bearers=24,+cells=2 owed,+bearers=16,+cells=2,+short=6000 \
-                    rewrite rewrite,+spacing=1000 rewrite,+quantum=16383
+                    rewrite rewrite,+spacing=1000 rewrite,+quantum=16383 owed,+bearers=24,+cells=2,+long=1500,+short=1500
 
 # Runs of the bad scheduler, each of which must fail on its own rule
 OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1

@@ -49,8 +49,9 @@ Specification, section 6.5, in every run of the top-level testbench (seeds
 bearer quanta from 1 to 32,767. These runs still miss it: all eight cells
 backlogged, and two cells with three bearers a list, with bearer quanta
 below the descriptor lengths, where the lists need about two list
-operations a pick and the scheduler plans one a cycle (Corridor-TM Open
-Items, section 2.3); a list of two whose bearers both have descriptors of
+operations a pick and the scheduler plans one a cycle, and two cells with
+three bearers of 1,500-byte descriptors at a quantum of 2,048 (Corridor-TM
+Open Items, section 2.3); a list of two whose bearers both have descriptors of
 about three quanta, where owed turns are lost at the count's limit; and
 writes of `BEARER_CONFIG` that keep a bearer's mapping, which take the
 scheduler's planning slot and drop turn-end rotations, against
@@ -197,7 +198,7 @@ with its reason, in the section named.
 |---|---|
 | 2.1 | Base and ECO: a remapped bearer behind others on a cell without credit moves only at the front. |
 | 2.2 | Remap: a list stays flagged until no bearer anywhere is stale, and meanwhile its order ignores turn ends. |
-| 2.3 | With all eight cells backlogged, or two cells with three bearers a list, and bearer quanta below the descriptor lengths, the lists need about two list operations a pick against one planned a cycle, and the byte shares miss the bound of specification 6.5, as in Releases 1.3 to 1.6. |
+| 2.3 | With all eight cells backlogged, or two cells with three bearers a list, and bearer quanta below the descriptor lengths, the lists need about two list operations a pick against one planned a cycle, and the byte shares miss the bound of specification 6.5, as in Releases 1.3 to 1.6; two cells with three bearers of 1,500-byte descriptors at 2,048 miss it too (11.7 quanta apart against 9.3, not traced). |
 | 2.4 | The list model and the remap unit bench do not exercise owed turns that dequeue credits. |
 | 2.5 | A pop candidate is held also when the turn-end rotation that denied it is not kept, which costs a planning slot. |
 | 2.6 | Writes of `BEARER_CONFIG` that keep a bearer's mapping take the planning slot and drop turn-end rotations (against specification 6.4); owed turns are lost at the count's limit with descriptors of about three quanta on both bearers of a list; a pass-over can lose its turn end after a pop of the owing head. Listed misses of `make own-bench`. |
