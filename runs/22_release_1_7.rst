@@ -179,9 +179,10 @@ lock`` in the main working tree passed.
   ECO runs ended. Beside the four audit reruns the kernel ended processes
   of both for memory, as their setting made them the first to go: the remap
   run lost its routing and slack checks and was stopped before it wrote
-  the record, and the low-power run was started again alone. Its result was
-  not in when this record was written. The remap and 950 MHz revisions'
-  rows are still those of Run 20.
+  the record, and the low-power run was started again alone. It passed its
+  six checks (setup +40.9 ps at 1176.4 ps, hold +15.7 ps, 118.3 mW, 88,095
+  cells after synthesis, 105,261 placed) and renewed its rows. The remap and
+  950 MHz revisions' rows are still those of Run 20.
 * No run with the release bars was made in Run 22. The mutants check would
   fail it on every revision: the top-level testbench alone catches 11 of the
   20 control mutants (Corridor-TM Open Items, section 4.11).

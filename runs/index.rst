@@ -76,6 +76,7 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 22    ECO, record, no change      sign-off    +15.1     0          +15.8     -          0      26,462    87,422
 22    remap, flow only            route       +6.2      0          +16.3     -          -      -         -
 22    low-power, flow only        route       +29.4     0          +16.7     -          -      26,467    -
+22    low-power, record           sign-off    +40.9     0          +15.7     -          0      26,467    88,095
 22    950 MHz, flow only          route       +0.1      0          +12.9     -          -      26,550    -
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 

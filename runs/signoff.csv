@@ -110,19 +110,19 @@ corridor_tm-lp,bench_slices_per_cell,4
 corridor_tm-lp,bench_store_capacity,3586
 corridor_tm-lp,bench_sweep_round,623
 corridor_tm-lp,bench_two_slice_dequeue_rate,1
-corridor_tm-lp,cell_area_um2,15821.4
+corridor_tm-lp,cell_area_um2,16079.9
 corridor_tm-lp,core_area_um2,43253.1
 corridor_tm-lp,die_area_um2,44322.7
 corridor_tm-lp,excepted_endpoints,37094
 corridor_tm-lp,exceptions,14
-corridor_tm-lp,hold_slack_ns,0.009416
+corridor_tm-lp,hold_slack_ns,0.015745
 corridor_tm-lp,max_delays_ns,23.9337
 corridor_tm-lp,period_ns,1.1764
-corridor_tm-lp,power_mw,117.842
-corridor_tm-lp,setup_slack_ns,0.045143
-corridor_tm-lp,synth_cells,86239
+corridor_tm-lp,power_mw,118.309
+corridor_tm-lp,setup_slack_ns,0.040902
+corridor_tm-lp,synth_cells,88095
 corridor_tm-lp,timed_endpoints,80016
-corridor_tm-lp,wire_length_um,1.02542e+06
+corridor_tm-lp,wire_length_um,1.01731e+06
 corridor_tm-remap,bench_backpressure_delivered,6037
 corridor_tm-remap,bench_backpressure_discarded,1467
 corridor_tm-remap,bench_bank_pattern_dequeue_rate,1
