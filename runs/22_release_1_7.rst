@@ -192,4 +192,10 @@ lock`` in the main working tree passed.
   bearers and of two cells of three bearers (Open Items, section 2.3), and
   the owed run with 6,000-byte descriptors on both bearers and three runs of
   the rewrite case (Open Items, section 2.6).
-* ``.ci/run`` was not timed on a clean checkout in Run 22.
+
+5 CI
+----
+
+``.ci/run`` on a clean clone of ``d9360e0`` with an empty ``HOME`` passed in
+2,916 s, beside the two audit reruns and a record run. The commits after it
+change documents and ``runs/`` only.
