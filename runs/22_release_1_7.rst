@@ -181,8 +181,10 @@ lock`` in the main working tree passed.
   run lost its routing and slack checks and was stopped before it wrote
   the record, and the low-power run was started again alone. It passed its
   six checks (setup +40.9 ps at 1176.4 ps, hold +15.7 ps, 118.3 mW, 88,095
-  cells after synthesis, 105,261 placed) and renewed its rows. The remap and
-  950 MHz revisions' rows are still those of Run 20.
+  cells after synthesis, 105,261 placed) and renewed its rows. The remap
+  revision's second record run passed its six checks (setup +24.5 ps, hold
+  +15.7 ps, 175.1 mW, 88,194 cells after synthesis) and renewed its rows. The
+  950 MHz revision's row is still that of Run 20.
 * No run with the release bars was made in Run 22. The mutants check would
   fail it on every revision: the top-level testbench alone catches 11 of the
   20 control mutants (Corridor-TM Open Items, section 4.11).

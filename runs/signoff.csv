@@ -143,16 +143,16 @@ corridor_tm-remap,bench_slices_per_cell,4
 corridor_tm-remap,bench_store_capacity,3586
 corridor_tm-remap,bench_sweep_round,623
 corridor_tm-remap,bench_two_slice_dequeue_rate,1
-corridor_tm-remap,cell_area_um2,15912.1
+corridor_tm-remap,cell_area_um2,16206.5
 corridor_tm-remap,core_area_um2,43253.1
 corridor_tm-remap,die_area_um2,44322.7
 corridor_tm-remap,excepted_endpoints,36536
 corridor_tm-remap,exceptions,14
-corridor_tm-remap,hold_slack_ns,0.012891
+corridor_tm-remap,hold_slack_ns,0.015699
 corridor_tm-remap,max_delays_ns,23.9337
 corridor_tm-remap,period_ns,1.1764
-corridor_tm-remap,power_mw,174.901
-corridor_tm-remap,setup_slack_ns,0.020602
-corridor_tm-remap,synth_cells,87017
+corridor_tm-remap,power_mw,175.065
+corridor_tm-remap,setup_slack_ns,0.024485
+corridor_tm-remap,synth_cells,88194
 corridor_tm-remap,timed_endpoints,78833
-corridor_tm-remap,wire_length_um,1.03943e+06
+corridor_tm-remap,wire_length_um,1.06411e+06

@@ -82,8 +82,9 @@ remap, low-power and 950 MHz revisions were laid out on the new RTL and
 their own checks run; they were not signed off in Run 22. A record run of
 the low-power revision (bench, size, placement, routing, power and slack
 checks, all passed) gives +40.9 ps of setup at 850 MHz, +15.7 ps of hold and
-118.3 mW; the other sign-off figures of these three revisions in the table
-below are of Run 20. One own check fails: two 950 MHz macro clocks land 11.7 and 11.2 ps from
+118.3 mW, and one of the remap revision +24.5 ps, +15.7 ps and 175.1 mW; the
+other sign-off figures of these three revisions in the table below are of
+Run 20. One own check fails: two 950 MHz macro clocks land 11.7 and 11.2 ps from
 their targets (limit 10 ps, open items 3.3).
 
 ## Targets and results
@@ -98,14 +99,14 @@ dash marks a target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 22) | +15.1 ps (Run 22) | +20.6 ps (Run 20) | +40.9 ps (Run 22, record run) | +35.9 ps (Run 20) |
-| Fabric clock | 400 MHz | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 20) | passes in the same slack check (Run 22) | passes in the same slack check (Run 20) |
-| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 22) | +15.8 ps (Run 22) | +12.9 ps (Run 20) | +15.7 ps (Run 22) | +15.8 ps (Run 20) |
-| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 171.0 mW (Run 22) | 174.9 mW (Run 22) | 174.9 mW (Run 20) | 118.3 mW (Run 22) | 132.4 mW (Run 20) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 22) | +15.1 ps (Run 22) | +24.5 ps (Run 22, record run) | +40.9 ps (Run 22, record run) | +35.9 ps (Run 20) |
+| Fabric clock | 400 MHz | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 20) |
+| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 22) | +15.8 ps (Run 22) | +15.7 ps (Run 22) | +15.7 ps (Run 22) | +15.8 ps (Run 20) |
+| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 171.0 mW (Run 22) | 174.9 mW (Run 22) | 175.1 mW (Run 22) | 118.3 mW (Run 22) | 132.4 mW (Run 20) |
 | Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
 | ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | no cell changed, the base meets 850 MHz as routed (Run 22, ECO check); 376 cells (0.36%) on the Release 1.6 base (Run 21) | 3.46%: 2,896 added, 678 removed, 15 resized, none moved (Run 22, ECO check) | - | - |
 | Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | `test=remap` passes in the sign-off bench (Run 17) |
-| Cells after synthesis, placed | about 50,000 (estimate) | 87,422, 103,805 (Run 22) | 103,805 placed (Run 22) | 87,017, 103,823 (Run 20) | 88,095, 105,261 (Run 22) | 84,645, 103,332 (Run 20) |
+| Cells after synthesis, placed | about 50,000 (estimate) | 87,422, 103,805 (Run 22) | 103,805 placed (Run 22) | 88,194, 106,023 (Run 22) | 88,095, 105,261 (Run 22) | 84,645, 103,332 (Run 20) |
 | SLVT share of routed cells, Vt-mix check | at most 28% | 7.9% (Run 22) | 7.9% (Run 22) | 8.4% (Run 22) | 8.9% (Run 22) | 17.5% (Run 22) |
 | Port-register skew, core | 5% of the period | 19.2 ps, limit 61.3 (Run 21) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
 | Scan, 8 chains, scan shift check | full scan | 2,514 core flops a chain, 1 x 95 fabric (Run 22, scan shift check) | the same layout as the base (Run 22) | chains 2 and 3 hold 2,515 (Run 22, scan shift check) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) |
