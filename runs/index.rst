@@ -75,6 +75,7 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 22    release 1.7, base, record   sign-off    +65.6     0          +15.8     -          0      26,462    87,422
 22    ECO, record, no change      sign-off    +15.1     0          +15.8     -          0      26,462    87,422
 22    remap, flow only            route       +6.2      0          +16.3     -          -      -         -
+22    remap, record               sign-off    +24.5     0          +15.7     -          0      -         88,194
 22    low-power, flow only        route       +29.4     0          +16.7     -          -      26,467    -
 22    low-power, record           sign-off    +40.9     0          +15.7     -          0      26,467    88,095
 22    950 MHz, flow only          route       +0.1      0          +12.9     -          -      26,550    -
