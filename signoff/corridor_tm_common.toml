@@ -5,9 +5,10 @@
 # Each configuration includes its own limits first and this file after them.
 # It includes no limits file itself, since included files cannot override
 # one another and the 950 MHz revision's limits stand alone.
-# The timing audit of the sdc, exceptions, constrained and clocks checks ran
-# past its 120 minutes at patience 2 with two sign-offs side by side (Run 22).
-patience = 3
+# The timing audit of the sdc, exceptions, constrained and clocks checks took
+# 98 minutes alone (Run 21) and ran past 120 minutes beside a second sign-off
+# at patience 3 (Run 22), so it gets 240 minutes.
+patience = 6
 
 # ----------------------------------------------------------------------------
 # Port budgets the limits leave to the project
