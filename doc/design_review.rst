@@ -977,17 +977,25 @@ protocol model targets (section 2).
        planning slot as a mapping plan and drops that cycle's turn-end
        rotation and the held pop's next one.
      - high
-     - None in Release 1.7 (Corridor-TM Open Items, section 2.6).
+     - None in Release 1.7. A trial mend of rows F13 to F15 passes the
+       rewrite runs and fails debt case 5 of ``test=sched``, since fills of
+       the last resort drop the debt below the deficit's floor (Corridor-TM
+       Open Items, section 2.6).
      - ``make own-bench``, rewrite case, listed as a miss
      - open
    * - F14
      - Release 1.7 (earlier releases not run): the same lists with 6,000-byte
-       descriptors on both bearers and no writes: 11,718.8 and 17,578.1 quanta. A turn end
-       whose rotation is dropped owes one turn more than dequeue left room
-       for, so the owed count meets its limit of seven early and the turn is
-       lost while its quantum stays.
+       descriptors on both bearers and no writes: the owed count is cut at
+       its limit of seven about 8,000 times. A turn end whose rotation is
+       dropped owes one turn more than dequeue left room for, so the count
+       meets the limit at five and six already and the turn is lost while its
+       quantum stays. The run's own miss (11,718.8 and 17,578.1 quanta) stays
+       when the count is kept, and comes from row F11.
      - high
-     - None in Release 1.7 (Corridor-TM Open Items, section 2.6).
+     - None in Release 1.7. A trial mend of rows F13 to F15 passes the
+       rewrite runs and fails debt case 5 of ``test=sched``, since fills of
+       the last resort drop the debt below the deficit's floor (Corridor-TM
+       Open Items, section 2.6).
      - ``make own-bench``, owed run with 6,000-byte descriptors on both
        bearers, listed as a miss
      - open
@@ -998,7 +1006,10 @@ protocol model targets (section 2).
        owing head of the same list is planned finds the list swapped, and
        its turn end neither rotates nor is owed.
      - medium
-     - None in Release 1.7 (Corridor-TM Open Items, section 2.6).
+     - None in Release 1.7. A trial mend of rows F13 to F15 passes the
+       rewrite runs and fails debt case 5 of ``test=sched``, since fills of
+       the last resort drop the debt below the deficit's floor (Corridor-TM
+       Open Items, section 2.6).
      - ``make own-bench``, rewrite case at a quantum of 16,383, listed as a
        miss
      - open

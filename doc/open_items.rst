@@ -70,8 +70,9 @@ list, each at a bearer quantum of 2,048 below the 6,000-byte descriptors.
 The third, two cells with three bearers a list of 1,500-byte descriptors at
 a quantum of 2,048, misses by 11.7 quanta against 9.3, although the quanta
 are above the lengths; the table of Run 21 gave 2,441.2 to 2,441.9 quanta
-for it, a figure that the survey of Run 22 does not repeat, and its cause
-was not traced. All three are listed misses of ``make own-bench``. In the run of three bearers a list
+for it, a figure that the survey of Run 22 does not repeat. It passes in the
+trial mend of the turn-end faults of section 2.6 (Run 23, not released), so
+its cause is among them. All three are listed misses of ``make own-bench``. In the run of three bearers a list
 every bearer gets about one descriptor a turn, so the shares follow the
 descriptor counts, not the quanta. The cause is the list operations: a bearer of 6,000-byte descriptors needs about three turns,
 each a rotation or a pass-over, for every descriptor, and one of 2,000-byte
@@ -155,8 +156,9 @@ The traces, with prints in a copy of the scheduler, gave three faults:
   the owed turn is lost while its quantum stays (Corridor-TM Specification,
   section 6.2: each quantum added is paired with one turn). In the run of
   6,000-byte descriptors on both bearers of a list at the reset quanta this
-  happens without any write, about 4,000 times a bearer, and the two bearers
-  of each list get 11,718.8 and 17,578.1 quanta;
+  happens without any write, about 4,000 times a bearer. That run misses the
+  bound (11,718.8 and 17,578.1 quanta), but the trial below shows another
+  cause for it;
 * a pass-over planned while a pop of the owing head of the same list is
   planned finds the list already swapped when it is carried out, and its
   turn end then neither rotates nor is owed (8 turn ends of one bearer in
@@ -172,6 +174,29 @@ quantum of 16,383, and the owed case with 6,000-byte descriptors on both
 bearers are listed misses of ``make own-bench``, and the case without writes
 passes. Mending the three faults changes the scheduler, so it needs a new
 layout of every revision, and Release 1.7 does not have it.
+
+A trial mend of the three faults in a copy of the scheduler and dequeue
+(Run 23, not released) keeps unchanged writes off the planning slot, leaves
+one owed turn free for the turn end when dequeue credits quanta, and makes a
+pass-over that finds its list swapped an owed turn of its bearer. The
+rewrite runs then keep the bound at 1.0000 dequeues a cycle (4.8, 3.0 and
+3.0 quanta apart with writes every 50, 200 and 1,000 cycles, and 0.7 at a
+quantum of 16,383), and the run of three bearers of 1,500-byte descriptors
+of section 2.3 passes (4.4 quanta apart against 9.4). The trial fails the
+top-level testbench, whose ``test=sched`` debt case 5 gives 2,232,000 and
+1,569,000 bytes at a quantum of 2,048. A second form, which rotates a
+bearer that finds its list swapped at the front, passes ``test=sched`` at
+seed 1 but fails its debt case 2 at seeds 2 and 3, and the share bench's
+debt case with a bearer at a quantum of 1 gets 22 descriptors against at
+most 5. In both forms, fills of the last resort serve a bearer whose
+deficit is at its floor of -32,768, and the debt below the floor is lost.
+Release 1.7 keeps these cases within their bounds only because its lost
+turn ends leave fewer bearers owing turns. The run of 6,000-byte
+descriptors on both bearers gives the same shares in the trial, where no
+owed count is ever cut at seven, so its miss comes from the charges clamped
+at the floor (about 16,000 in the run) and the list operations of section
+2.3. The three faults are therefore to be mended together with the debt
+that the floor drops.
 
 3 Layout and clocking
 =====================
