@@ -22,11 +22,15 @@ corridor_tm,bench_two_slice_dequeue_rate,1
 corridor_tm,cell_area_um2,15994.9
 corridor_tm,core_area_um2,43253.1
 corridor_tm,die_area_um2,44322.7
+corridor_tm,excepted_endpoints,37098
+corridor_tm,exceptions,14
 corridor_tm,hold_slack_ns,0.015801
+corridor_tm,max_delays_ns,24.0221
 corridor_tm,period_ns,1.2269
 corridor_tm,power_mw,170.988
 corridor_tm,setup_slack_ns,0.065589
 corridor_tm,synth_cells,87422
+corridor_tm,timed_endpoints,80276
 corridor_tm,wire_length_um,1.04345e+06
 corridor_tm-950,bench_backpressure_delivered,6079
 corridor_tm-950,bench_backpressure_discarded,1469
