@@ -52,19 +52,19 @@ corridor_tm-950,bench_slices_per_cell,4
 corridor_tm-950,bench_store_capacity,3586
 corridor_tm-950,bench_sweep_round,626
 corridor_tm-950,bench_two_slice_dequeue_rate,1
-corridor_tm-950,cell_area_um2,15912.3
+corridor_tm-950,cell_area_um2,16710
 corridor_tm-950,core_area_um2,43253.1
 corridor_tm-950,die_area_um2,44322.7
 corridor_tm-950,excepted_endpoints,36530
 corridor_tm-950,exceptions,14
-corridor_tm-950,hold_slack_ns,0.015792
+corridor_tm-950,hold_slack_ns,0.012436
 corridor_tm-950,max_delays_ns,23.7171
 corridor_tm-950,period_ns,1.0526
-corridor_tm-950,power_mw,132.428
-corridor_tm-950,setup_slack_ns,0.035851
-corridor_tm-950,synth_cells,84645
+corridor_tm-950,power_mw,131.864
+corridor_tm-950,setup_slack_ns,-0.001664
+corridor_tm-950,synth_cells,88351
 corridor_tm-950,timed_endpoints,78892
-corridor_tm-950,wire_length_um,990638
+corridor_tm-950,wire_length_um,1.03828e+06
 corridor_tm-eco,bench_backpressure_delivered,6037
 corridor_tm-eco,bench_backpressure_discarded,1467
 corridor_tm-eco,bench_bank_pattern_dequeue_rate,1
