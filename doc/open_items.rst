@@ -7,10 +7,11 @@ Corridor-TM Open Items
 
 The five revisions of Corridor-TM (base at 815 MHz, ECO, remap and
 low-power at 850 MHz, and the 950 MHz revision) are built from the RTL of
-Release 1.7. Each sign-off result is given in the run record of Run 22, and
-``signoff/pending`` holds one row, the ECO revision's frozen check, which
-cannot compare an ECO round that changes no cell (section 5.4). The items
-below stay open as known limits and weaknesses, each with its reason.
+Release 1.7, laid out in Run 22. The base revision passed sign-off in Run
+23 (``SIGNOFF PASS`` without the release bars). ``signoff/pending`` holds
+one row, the ECO revision's frozen check, which cannot compare an ECO round
+that changes no cell (section 5.4). The items below stay open as known
+limits and weaknesses, each with its reason.
 
 2 Function of the revisions
 ===========================
@@ -316,6 +317,18 @@ start, so the item stays listed. The ECO revision's timing round, to which
 the requirements' 4% per round applies, changes no cell on the Release 1.7
 base (Run 22) and touched 0.36% on that of Release 1.6.
 
+3.9 Setup of the 950 MHz revision
+---------------------------------
+
+The record run of the 950 MHz revision on the Release 1.7 layout of Run 22
+(Run 23, bench, size, placement, routing, power and slack checks) fails its
+slack check by 1.7 ps at SS: 2 of 40,069 endpoints miss, both from the
+inputs ``mac_grant_bytes[5]`` and ``mac_grant_bytes[21]`` to the
+scheduler's grant register (-1.7 and -0.1 ps), where the flow read +0.12 ps
+for the whole layout. The hold, power and routing checks
+passed (hold +12.4 ps at FF, 131.9 mW). The 950 MHz revision was not laid
+out again, and ``signoff/pending`` lists the item with its figure.
+
 4 Verification
 ==============
 
@@ -549,7 +562,10 @@ cells touched, none moved, 24 macros and both supply nets unchanged
 -------------------------
 
 The sdc, exceptions, constrained and clocks checks share one timing audit of
-each mode, which took 98 minutes in Run 21 and ran past its time-out of 120
-minutes at patience 2 in Run 22, with two sign-offs and a record run side by
-side. The configuration sets patience 3 from Run 22 on, and the four checks
-were run again alone (Run 22, section 4).
+each mode, which took 98 minutes alone in Run 21 and ran past its time-out
+of 120 minutes in Run 22, with two sign-offs and a record run side by side.
+In Run 23, beside a second sign-off, the audit of the base revision took
+159 minutes in ``shift`` and 179 in ``func``, and the configuration sets
+patience 6, which gives it 240 minutes. The ECO revision's run of Run 23,
+at two jobs after a first run was ended for memory, had not finished its
+audit when its record was written.

@@ -16,7 +16,7 @@ newest first.
 =======  ===========  ========================================  ======
 Release  Commit       Revisions                                 Record
 =======  ===========  ========================================  ======
-1.7      see Run 22   base, ECO, remap, low-power and 950 MHz    Run 22
+1.7      see Run 22   base, ECO, remap, low-power and 950 MHz    Run 22, 23
 1.6      ``262c66e``  base, ECO, remap, low-power and 950 MHz    Run 21
 1.5      ``0d21f30``  base, ECO, remap, low-power and 950 MHz    Run 20
 1.4      ``ec6e9c0``  base, ECO, remap, low-power and 950 MHz    Run 18
@@ -44,8 +44,9 @@ powered up in (Corridor-TM Specification, sections 9.1 and 9.2). The
 scheduler, dequeue and every other unit are those of Release 1.6. The share
 bench's new rewrite case found three scheduler faults that this release
 does not mend (Corridor-TM Design Review, rows F13 to F15). The ECO round
-changes no cell on the new base, which meets 850 MHz as routed. The
-following table gives the changes by file.
+changes no cell on the new base, which meets 850 MHz as routed. The base
+revision passed sign-off in Run 23 (``SIGNOFF PASS``, 28 checks, without the
+release bars). The following table gives the changes by file.
 
 ==========================================  ==========================================
 File                                        Change
@@ -68,7 +69,8 @@ File                                        Change
                                             descriptors on both bearers are listed
                                             misses (Corridor-TM Open Items, section
                                             2.6)
-``signoff/corridor_tm_common.toml``         patience 3 for the timing audit
+``signoff/corridor_tm_common.toml``         patience 3 for the timing audit, 6 from
+                                            Run 23 on
 ``signoff/pending``                         the ECO revision's frozen check, which
                                             cannot compare a round that changes no
                                             cell (``tool:``)

@@ -79,6 +79,10 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 22    low-power, flow only        route       +29.4     0          +16.7     -          -      26,467    -
 22    low-power, record           sign-off    +40.9     0          +15.7     -          0      26,467    88,095
 22    950 MHz, flow only          route       +0.1      0          +12.9     -          -      26,550    -
+23    release 1.7, base, signed   sign-off    +65.6     0          +15.8     -          0      26,462    87,422
+23    ECO, sign-off not ended     sign-off    +15.1     0          +15.8     -          -      26,462    87,422
+23    950 MHz, record             sign-off    -1.7      -1.8       +12.4     -          0      26,550    88,351
+23    trial, debt flags, base     route       +1.6      0          +14.9     -          -      26,886    -
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -126,7 +130,10 @@ slave's answer to a fabric reset in a wait state mended, all five
 revisions laid out anew, and record runs of the base and ECO revisions
 without the release bars, whose four audit checks ran past their time-out
 and were run again alone (the rows of the other three give the flow's own
-figures). The Run 18 950 MHz row gives the
+figures); Run 23, the base revision of Release 1.7 signed off on the layout
+of Run 22 with patience 6, the ECO revision's sign-off run again, and two
+trial mends of the scheduler, the second laid out as a base revision (the
+flow's own figures). The Run 18 950 MHz row gives the
 flow's own extraction and the synthesis log's count, macros included. Rows
 named ``timing`` ran sign-off's
 timing groups alone (``--only timing``); the first of them times Run 16's

@@ -56,64 +56,72 @@ about three quanta, where owed turns are lost at the count's limit; and
 writes of `BEARER_CONFIG` that keep a bearer's mapping, which take the
 scheduler's planning slot and drop turn-end rotations, against
 specification 6.4 (Open Items, section 2.6, Design Review rows F13 to F15).
-Each is a listed miss of `make own-bench`. A pick of a bearer whose debt is
+Each is a listed miss of `make own-bench`. A trial mend of the three faults
+fails the top-level testbench's scheduler debt case 5, and a second trial
+that passes it no longer fits the frozen outline (Run 23), so neither is
+released. A pick of a bearer whose debt is
 more than its owed turns can hold is refused and costs its slot, which
 needs a quantum below 2,048 with long descriptors (Corridor-TM
 Specification, section 10.1).
 
-No revision has a `SIGNOFF PASS` on the RTL of Release 1.7. The base
-revision's run of Run 22 (`make base-signoff`, `--record`, without the
-release bars) passed 23 checks, timing with +65.6 ps of setup at SS and
-+15.8 ps of hold at FF, electrical, DRC, LVS, IR drop (1.10%), coverage
-(99.5% of lines, 97.7% of branches), mutants (96.7% and 75% with the share
-bench) and its 24 gate-level runs, and ended with an error in the four
-checks that share the timing audit (sdc, exceptions, constrained, clocks),
-which ran past its 120 minutes beside the ECO revision's run (Open Items,
-section 5.5). The ECO revision's run passed the same 23, with +15.1 ps of
-setup at 850 MHz and +15.8 ps of hold, and ended with the same four errors
-and one of the frozen check, which cannot compare a round that changes no
-cell; that item is pending with a `tool:` reason and `make check-eco`
-stands in (Open Items, section 5.4). The four audit checks of both
-revisions were started again alone at patience 3; their results are given
-in the run record of Run 22 where the runs ended in time. With the release bars
-the mutants check binds on the top-level testbench alone, which catches 11
-of the 20 control mutants against 14 (Open Items, section 4.11). The
-remap, low-power and 950 MHz revisions were laid out on the new RTL and
-their own checks run; they were not signed off in Run 22. A record run of
-the low-power revision (bench, size, placement, routing, power and slack
-checks, all passed) gives +40.9 ps of setup at 850 MHz, +15.7 ps of hold and
-118.3 mW, and one of the remap revision +24.5 ps, +15.7 ps and 175.1 mW; the
-other sign-off figures of these three revisions in the table below are of
-Run 20. One own check fails: two 950 MHz macro clocks land 11.7 and 11.2 ps from
-their targets (limit 10 ps, open items 3.3).
+The base revision is signed off on the RTL and layout of Release 1.7. Its
+run of Run 23 (`make base-signoff`, `--record`, without the release bars)
+gave `SIGNOFF PASS` with 28 checks passed, among them timing with +65.6 ps
+of setup at SS and +15.8 ps of hold at FF, the timing audit of the sdc,
+exceptions, constrained and clocks checks, electrical, DRC, LVS, IR drop
+(1.10%), coverage (99.5% of lines, 97.7% of branches), mutants (96.7% and 75%
+with the share bench) and its 24 gate-level runs, and the own checks of
+`make base-signoff` passed. The audit took about three hours beside a second
+sign-off, so the configuration sets patience 6 (Open Items, section 5.5).
+The ECO revision is not signed off. Its run of Run 23 passed 21 checks by
+the time this was written, among them timing with +15.1 ps of setup at
+850 MHz and +15.8 ps of hold, IR drop (1.13%), coverage and its 24
+gate-level runs, and was still running its DRC, mutants and timing audit
+checks. Its frozen check cannot compare a round that changes no cell; that
+item is pending with a `tool:` reason and `make check-eco` stands in (Open
+Items, section 5.4), so its verdict can at best be `SIGNOFF OPEN`.
+With the release bars the mutants check binds on the top-level testbench
+alone, which catches 11 of the 20 control mutants against 14 (Open Items,
+section 4.11), so no revision passes a release run. The remap, low-power and
+950 MHz revisions were laid out on the RTL of Release 1.7 in Run 22 and
+their own checks run, but not signed off. Record runs (bench, size,
+placement, routing, power and slack checks) give the low-power revision
++40.9 ps of setup at 850 MHz, +15.7 ps of hold and 118.3 mW, and the remap
+revision +24.5 ps, +15.7 ps and 175.1 mW (Run 22). The record run of the
+950 MHz revision (Run 23) fails its slack check by 1.7 ps at SS on two
+core-clock input paths, with +12.4 ps of hold and 131.9 mW (Open Items,
+section 3.9), and is listed in `signoff/pending`. One own check fails, also
+listed: two 950 MHz macro clocks land 11.7 and 11.2 ps from their targets
+(limit 10 ps, open items 3.3).
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result of each revision and the run that gave it (records in
 `runs/`). Timing, power and drop figures are sign-off's unless the row says
-otherwise. Run 22 figures are on the RTL and layouts of Release 1.7, those of
+otherwise. Run 22 and Run 23 figures are on the RTL and layouts of Release
+1.7 (Run 23 signed off the layouts of Run 22), those of
 Run 21 on Release 1.6, those of Run 20 on Release 1.5, and figures of Runs 14 to 17 on earlier RTL and
 layouts; none of these was measured again on the later RTL. A
 dash marks a target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 22) | +15.1 ps (Run 22) | +24.5 ps (Run 22, record run) | +40.9 ps (Run 22, record run) | +35.9 ps (Run 20) |
-| Fabric clock | 400 MHz | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 20) |
-| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 22) | +15.8 ps (Run 22) | +15.7 ps (Run 22) | +15.7 ps (Run 22) | +15.8 ps (Run 20) |
-| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 171.0 mW (Run 22) | 174.9 mW (Run 22) | 175.1 mW (Run 22) | 118.3 mW (Run 22) | 132.4 mW (Run 20) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 23) | +15.1 ps (Run 22) | +24.5 ps (Run 22, record run) | +40.9 ps (Run 22, record run) | -1.7 ps, misses (Run 23, record run) |
+| Fabric clock | 400 MHz | passes in the same slack check (Run 23) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | fabric paths meet; the slack check fails on two core inputs (Run 23) |
+| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 23) | +15.8 ps (Run 22) | +15.7 ps (Run 22) | +15.7 ps (Run 22) | +12.4 ps (Run 23) |
+| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 171.0 mW (Run 23) | 174.9 mW (Run 22) | 175.1 mW (Run 22) | 118.3 mW (Run 22) | 131.9 mW (Run 23) |
 | Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
 | ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | no cell changed, the base meets 850 MHz as routed (Run 22, ECO check); 376 cells (0.36%) on the Release 1.6 base (Run 21) | 3.46%: 2,896 added, 678 removed, 15 resized, none moved (Run 22, ECO check) | - | - |
 | Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | `test=remap` passes in the sign-off bench (Run 17) |
-| Cells after synthesis, placed | about 50,000 (estimate) | 87,422, 103,805 (Run 22) | 103,805 placed (Run 22) | 88,194, 106,023 (Run 22) | 88,095, 105,261 (Run 22) | 84,645, 103,332 (Run 20) |
+| Cells after synthesis, placed | about 50,000 (estimate) | 87,422, 103,805 (Run 23) | 103,805 placed (Run 22) | 88,194, 106,023 (Run 22) | 88,095, 105,261 (Run 22) | 88,351, 112,815 (Run 23) |
 | SLVT share of routed cells, Vt-mix check | at most 28% | 7.9% (Run 22) | 7.9% (Run 22) | 8.4% (Run 22) | 8.9% (Run 22) | 17.5% (Run 22) |
-| Port-register skew, core | 5% of the period | 19.2 ps, limit 61.3 (Run 21) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
+| Port-register skew, core | 5% of the period | 19.2 ps, limit 61.3 (Run 23) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
 | Scan, 8 chains, scan shift check | full scan | 2,514 core flops a chain, 1 x 95 fabric (Run 22, scan shift check) | the same layout as the base (Run 22) | chains 2 and 3 hold 2,515 (Run 22, scan shift check) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) |
-| Coverage, lines and branches | 90% each | 99.5%, 97.7% with the share bench (Run 22) | 99.5%, 97.7% (Run 22) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 75% with the share bench; 96.7%, 55% by the top-level testbench alone, which binds at a release (Run 22) | 93.3%, 75% with the share bench; 93.3%, 55% alone (Run 22) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
-| Static IR drop | at most 3% a rail | 1.10% worst rail (Run 22) | 1.13% worst rail (Run 22) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
-| Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 22) | the same (Run 22) | the same (Run 15) | the same (Run 16) | the same (Run 17) |
+| Coverage, lines and branches | 90% each | 99.5%, 97.7% with the share bench (Run 23) | 99.5%, 97.7% (Run 22) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 75% with the share bench; 96.7%, 55% by the top-level testbench alone, which binds at a release (Run 23) | 93.3%, 75% with the share bench; 93.3%, 55% alone (Run 22) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
+| Static IR drop | at most 3% a rail | 1.10% worst rail (Run 23) | 1.13% worst rail (Run 22) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
+| Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 23) | the same (Run 22) | the same (Run 15) | the same (Run 16) | the same (Run 17) |
 
 The targets in the following table are set by the RTL and the frozen
 floorplan, and were measured on the base revision.
@@ -213,6 +221,7 @@ with its reason, in the section named.
 | 3.6 | The netlist of Release 1.7 starts at 61.8% of the frozen core, which was sized for 56% at RTL freeze. |
 | 3.7 | Low-power: port buffers are now kept through the repairs, and the electrical check passes on the new layout (Run 20); it stays listed until a release run has passed. |
 | 3.8 | Remap: the functional ECO touches 3.46% of the cells on the Release 1.7 layout, and touched 4.21% on that of Release 1.6, over the project's 4%; the margin moves with each layout. |
+| 3.9 | 950 MHz: the record run of Run 23 misses setup by 1.7 ps at SS on two MAC grant inputs; pending. |
 | 4.1 | Remap and low-power: the mutants draw placed no mutant in the new scheduler lines. |
 | 4.2 | Low-power: two clock-gate enable mutants survive, and only the gates' unit test catches them. |
 | 4.3 | Low-power: the clock gates' own faults cannot be tested by scan. |
@@ -229,4 +238,4 @@ with its reason, in the section named.
 | 5.2 | The sign-off DRC deck runs on 90 of 450 windows and leaves 14 rules unjudged. |
 | 5.3 | Figures that depend on the SRAM macros rest on typical-only views and are estimates. |
 | 5.4 | Tool: the frozen check cannot compare an ECO round that changes no cell; pending with a `tool:` reason, and `make check-eco` stands in. |
-| 5.5 | The timing audit of four checks ran past its time-out with runs side by side in Run 22; patience is now 3 and the four checks were run again alone. |
+| 5.5 | The timing audit of four checks takes up to three hours beside a second sign-off; patience 6 gives it four, and the base revision's audit passed in Run 23. |
