@@ -59,7 +59,7 @@ Gate-level runs                   24 of 24
 The ECO revision's first run was ended by the kernel for memory 32 minutes
 in: its process held 7.7 GB beside the base run's eight timing sessions.
 It was started again at two jobs (``SIGNOFF_JOBS=2``) and, when this record
-was written, had passed 21 checks with the frozen item open on its pending
+was written, had passed 22 checks with the frozen item open on its pending
 row::
 
     OPEN  frozen       0 of 1 items passed, 36 s
@@ -67,10 +67,11 @@ row::
     PASS  ir           2 of 2 items passed, 7614 s
     PASS  bench        16 of 16 items passed, 9569 s
     PASS  gatesim      24 of 24 items passed, 15392 s
+    PASS  drc          3 of 3 items passed, 17638 s
 
 Its setup slack is +15.1 ps at 1176.4 ps (SS) and its hold slack +15.8 ps
 (FF), with 1.13% of drop on the worst rail, as in Run 22. At two jobs it
-runs its two timing audits one after the other, and its DRC, mutants, sdc,
+runs its two timing audits one after the other, and its mutants, sdc,
 exceptions, constrained and clocks checks had not ended, so its verdict is
 not in. It can at best be ``SIGNOFF OPEN``, since the round changes no cell
 and the frozen check cannot compare it (Corridor-TM Open Items, section
@@ -89,7 +90,9 @@ the MAC grant input, at -1.7 and -0.1 ps. The flow had read +0.12 ps for the
 whole layout in Run 22. Hold (+12.4 ps), power (131.9 mW), routing, bench,
 size and placement passed. The miss is listed in ``signoff/pending`` with
 its figure (Corridor-TM Open Items, section 3.9), as is the macro clock
-report of section 3.3, which is one of the project's own checks.
+report of section 3.3, which is one of the project's own checks. A run of
+the slack check alone with the new row (``--only slack``) reads ``open:
+slack``.
 
 2 Scheduler trials
 ------------------
@@ -150,9 +153,9 @@ Release 1.7.
 --------------------
 
 * The ECO revision's sign-off had not ended when this record was written
-  (section 1). Its DRC, mutants and timing audit checks on the Release 1.7
-  layout have their last results in Run 22 (DRC and mutants passed, the
-  audit timed out).
+  (section 1). Its mutants and timing audit checks on the Release 1.7
+  layout have their last results in Run 22 (mutants passed, the audit
+  timed out).
 * No run with the release bars was made. The mutants check would fail it on
   every revision: the top-level testbench alone catches 11 of the 20 control
   mutants (Corridor-TM Open Items, section 4.11).

@@ -73,10 +73,10 @@ exceptions, constrained and clocks checks, electrical, DRC, LVS, IR drop
 with the share bench) and its 24 gate-level runs, and the own checks of
 `make base-signoff` passed. The audit took about three hours beside a second
 sign-off, so the configuration sets patience 6 (Open Items, section 5.5).
-The ECO revision is not signed off. Its run of Run 23 passed 21 checks by
+The ECO revision is not signed off. Its run of Run 23 passed 22 checks by
 the time this was written, among them timing with +15.1 ps of setup at
-850 MHz and +15.8 ps of hold, IR drop (1.13%), coverage and its 24
-gate-level runs, and was still running its DRC, mutants and timing audit
+850 MHz and +15.8 ps of hold, IR drop (1.13%), DRC, coverage and its 24
+gate-level runs, and was still running its mutants and timing audit
 checks. Its frozen check cannot compare a round that changes no cell; that
 item is pending with a `tool:` reason and `make check-eco` stands in (Open
 Items, section 5.4), so its verdict can at best be `SIGNOFF OPEN`.
