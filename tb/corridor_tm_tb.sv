@@ -2222,6 +2222,8 @@ module corridor_tm_tb;
     end
     debt_joiner();
     debt_rate();
+    slice_cells();
+    owed_rate();
   endtask
 
   // Case 6: every quantum at its reset value of 2,048 and descriptors of 64 to 16,383 bytes. Sixteen backlogged
@@ -2257,6 +2259,136 @@ module corridor_tm_tb;
       fail($sformatf("debt case 6, sixteen backlogged bearers in every cell at the reset quanta, descriptors of up to 16,383 bytes: %.4f dequeues a cycle, below one a cycle", measured_dequeue_rate));
     length_min = saved_min;
     length_max = saved_max;
+    drain(40000);
+  endtask
+
+  // Slice shares with two or more cells eligible (specification 6.5, slices of one cell). Case 7: each of the eight
+  // cells holds slices 0 and 1 with SLICE_QUANTUM 4,000 and 40,000, two bearers each at a BEARER_QUANTUM of 32,767,
+  // with 8,000-byte descriptors, and every cell is in credit, so each cell's turns end on its own charges while the
+  // charges of the other cells pass through the same stages. Case 8: cells 0 and 1 alone, SLICE_QUANTUM 64 and 2,048,
+  // 16,383-byte descriptors, so that both slices of each cell are in debt most of the time. Each cell's two slices must
+  // share a count of rounds within one quantum and five maximum-length descriptors each.
+  task automatic slice_cells();
+    int case_cells[2]     = '{8, 2};
+    int case_quanta[2][2] = '{'{4000, 40000}, '{64, 2048}};
+    int case_length[2]    = '{8000, 16383};
+    int case_picks[2]     = '{4800, 2400};
+    for (int k = 0; k < 2; k++) begin
+      longint start[CELLS][2];
+      longint picks_start;
+      longint picks;
+      longint fewest;
+      int     waited;
+      drain(40000);
+      grant_cells = 8'h00;
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_core_ready();
+      traffic_bearers.delete();
+      for (int c = 0; c < case_cells[k]; c++) begin
+        write_ok(slice_quantum_address(c, 0), 32'(case_quanta[k][0]));
+        write_ok(slice_quantum_address(c, 1), 32'(case_quanta[k][1]));
+        for (int i = 0; i < 4; i++) begin
+          configure_bearer(320 + 4 * c + i, 1, c, i / 2, 0);
+          write_ok(bearer_address(320 + 4 * c + i, OFFSET_QUANTUM), 32'd32767);
+          bearer_length[320 + 4 * c + i] = case_length[k];
+          traffic_bearers.push_back(320 + 4 * c + i);
+        end
+      end
+
+      // Every bearer backlogged before any credit arrives
+      rlc_mode = 1;
+      traffic_cap = 80;
+      traffic_on = 1;
+      while (model.held_count() < 70 * traffic_bearers.size()) @(negedge clk_core);
+      grant_target = 30000000;
+      grant_cells = 8'((1 << case_cells[k]) - 1);
+      wait_core(200);
+      picks_start = 0;
+      for (int c = 0; c < case_cells[k]; c++) begin
+        picks_start += model.rlc_picks_cell[c];
+        for (int s = 0; s < 2; s++) start[c][s] = model.rlc_bytes_slice[c][s];
+      end
+      fewest = traffic_cap;
+      waited = 0;
+      do begin
+        @(negedge clk_core);
+        waited++;
+        picks = -picks_start;
+        for (int c = 0; c < case_cells[k]; c++) picks += model.rlc_picks_cell[c];
+        foreach (traffic_bearers[i]) if (model.occupancy(traffic_bearers[i]) < fewest) fewest = model.occupancy(traffic_bearers[i]);
+      end while (picks < case_picks[k] && waited < 40000);
+      if (picks < case_picks[k]) fail($sformatf("slice case %0d: %0d picks in %0d cycles", 7 + k, picks, waited));
+      if (fewest == 0) fail($sformatf("slice case %0d: a bearer under test ran empty", 7 + k));
+
+      // Each slice's bytes over its quantum give a count of rounds within its quantum and five maximum-length
+      // descriptors; the counts of both slices of a cell must have one value in common
+      for (int c = 0; c < case_cells[k]; c++) begin
+        longint bytes[2];
+        real    low;
+        real    high;
+        low = -1.0e18;
+        high = 1.0e18;
+        for (int s = 0; s < 2; s++) begin
+          real slack;
+          bytes[s] = model.rlc_bytes_slice[c][s] - start[c][s];
+          slack = real'(case_quanta[k][s]) + 5.0 * 16383.0;
+          if ((real'(bytes[s]) - slack) / real'(case_quanta[k][s]) > low) low = (real'(bytes[s]) - slack) / real'(case_quanta[k][s]);
+          if ((real'(bytes[s]) + slack) / real'(case_quanta[k][s]) < high) high = (real'(bytes[s]) + slack) / real'(case_quanta[k][s]);
+        end
+        $display("slice case %0d, cell %0d: %0d bytes at SLICE_QUANTUM %0d; %0d bytes at SLICE_QUANTUM %0d", 7 + k, c,
+                 bytes[0], case_quanta[k][0], bytes[1], case_quanta[k][1]);
+        if (low > high)
+          fail($sformatf("slice case %0d, slices of cell %0d with %0d cells eligible: %0d bytes at SLICE_QUANTUM %0d and %0d at %0d, no common round count",
+                         7 + k, c, case_cells[k], bytes[0], case_quanta[k][0], bytes[1], case_quanta[k][1]));
+      end
+      foreach (traffic_bearers[i]) bearer_length[traffic_bearers[i]] = 0;
+    end
+    drain(40000);
+  endtask
+
+  // Case 9: cells 0 and 1 each hold a list of two bearers on slice 0 at the reset quanta, one with 6,000-byte and one
+  // with 2,000-byte descriptors, so that the first owes turns. Both cells in credit give one dequeue a cycle
+  // (specification 10.1), and each list's bearers share a count of rounds within one quantum and five maximum-length
+  // descriptors each (specification 6.5).
+  task automatic owed_rate();
+    int     bearers[4] = '{0, 8, 1, 9};
+    int     lengths[4] = '{6000, 2000, 6000, 2000};
+    longint start[4];
+    drain(40000);
+    grant_cells = 8'h00;
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    traffic_bearers.delete();
+    for (int i = 0; i < 4; i++) begin
+      configure_bearer(bearers[i], 1, i / 2, 0, 0);
+      bearer_length[bearers[i]] = lengths[i];
+      traffic_bearers.push_back(bearers[i]);
+    end
+    rlc_mode = 1;
+    traffic_cap = 24;
+    traffic_on = 1;
+    while (model.held_count() < 20 * 4) @(negedge clk_core);
+    grant_target = 30000000;
+    grant_cells = 8'hFF;
+    wait_core(500);
+    for (int i = 0; i < 4; i++) start[i] = model.rlc_bearer_count[bearers[i]];
+    measure_rates(10000);
+    $display("debt case 9: %.4f dequeues a cycle, lists of two with 6,000- and 2,000-byte descriptors at the reset quanta", measured_dequeue_rate);
+    if (measured_dequeue_rate < 0.995)
+      fail($sformatf("debt case 9, two cells with a list of two bearers each at the reset quanta, descriptors of 6,000 and 2,000 bytes: %.4f dequeues a cycle, below one a cycle",
+                     measured_dequeue_rate));
+    for (int c = 0; c < 2; c++) begin
+      real rounds[2];
+      real slack;
+      for (int i = 0; i < 2; i++)
+        rounds[i] = real'(lengths[2 * c + i]) * real'(model.rlc_bearer_count[bearers[2 * c + i]] - start[2 * c + i]) / real'(QUANTUM_RESET);
+      slack = real'(QUANTUM_RESET + 5 * 16383) / real'(QUANTUM_RESET);
+      $display("debt case 9, cell %0d: %.1f and %.1f quanta", c, rounds[0], rounds[1]);
+      if (rounds[0] - rounds[1] > 2.0 * slack || rounds[1] - rounds[0] > 2.0 * slack)
+        fail($sformatf("debt case 9, cell %0d: bearers %0d and %0d got %.1f and %.1f quanta, apart by more than %.1f", c, bearers[2 * c], bearers[2 * c + 1],
+                       rounds[0], rounds[1], 2.0 * slack));
+    end
+    for (int i = 0; i < 4; i++) bearer_length[bearers[i]] = 0;
     drain(40000);
   endtask
 

@@ -40,7 +40,7 @@
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -2732,4 +2737,351 @@
+@@ -2864,4 +2869,351 @@
      drain(2000);
    endtask
  
