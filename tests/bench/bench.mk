@@ -9,6 +9,9 @@ OWN_BENCH_FAULT ?= tests/faults/sched_released.patch
 # Slices of two cells in debt whose shares miss their bound on Release 1.4
 OWN_BENCH_SLICE_DEBT := cells,+slice0=2048,+slice1=6000,+cells=2 cells,+slice0=64,+slice1=2048,+cells=2,+length=16383
 
+# Lists of two, five and three bearers at bearer quanta below the descriptor length
+OWN_BENCH_LISTS := lists,+part=two lists,+part=five lists,+part=three
+
 # Plusargs after +case= of each run, commas standing for spaces
 OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=16,+cells=2 \
                    debt,+part=front debt,+part=pair debt,+part=small debt,+part=joiner \
@@ -16,8 +19,12 @@ OWN_BENCH_CASES := bearers slices stale stale,+third=1 cells owed owed,+bearers=
                    cells,+slice0=1,+slice1=2048,+cells=2,+length=16383 rate \
                    owed,+bearers=24,+cells=2,+long=16383,+short=1000,+quantum=16383 owed,+bearers=24,+cells=2 \
                    owed,+bearers=16,+cells=2,+short=6000 rewrite,+spacing=0 rewrite rewrite,+spacing=1000 \
-                   rewrite,+quantum=16383 owed,+bearers=24,+cells=2,+long=1500,+short=1500
+                   rewrite,+quantum=16383 owed,+bearers=24,+cells=2,+long=1500,+short=1500 \
+                   $(OWN_BENCH_LISTS) owed,+grouped=1,+cycles=40000,+longest=16383 fills fills,+filler_length=1000
 
+# Runs of the repository RTL built with 12 slices a cell
+OWN_BENCH_WIDE_SLICES := 12
+OWN_BENCH_WIDE_CASES  := slice_rate,+seed=1 slice_rate,+seed=1,+quantum=1000
 
 # Runs of the remap revision alone
 OWN_BENCH_REMAP_CASES := remap
@@ -26,7 +33,8 @@ OWN_BENCH_REMAP_CASES := remap
 # given in the open items of the documents. A listed run that passes fails
 # the target, so that the list is kept true.
 OWN_BENCH_MISSES := owed owed,+bearers=24,+cells=2 owed,+bearers=16,+cells=2,+short=6000 \
-                    rewrite rewrite,+spacing=1000 rewrite,+quantum=16383 owed,+bearers=24,+cells=2,+long=1500,+short=1500
+                    rewrite rewrite,+spacing=1000 rewrite,+quantum=16383 owed,+bearers=24,+cells=2,+long=1500,+short=1500 \
+                    $(OWN_BENCH_LISTS) owed,+grouped=1,+cycles=40000,+longest=16383 fills $(OWN_BENCH_WIDE_CASES)
 
 # Runs of the bad scheduler, each of which must fail on its own rule
 OWN_BENCH_BAD_CASES := bearers slices stale stale,+third=1
@@ -47,11 +55,12 @@ OWN_BENCH_REMAP_FAULT ?= tests/faults/remap_hold_rotation.patch
 
 .PHONY: own-bench own-bench-bad own-bench-turn-bad own-bench-debt-bad own-bench-rate-bad own-bench-remap-bad own-bench-survey
 
-# Arguments: prefix of the RTL paths, output folder
+# Arguments: prefix of the RTL paths, output folder, and an optional define
+# that goes ahead of the files
 own_bench_files = mkdir -p $(2) && \
     python3 -c 'import json, sys; files = json.load(open("design.json"))["files"]; \
-        print("\n".join(sys.argv[1:] + ["$(1)" + name for name in files] + ["tb/tm_bench_pkg.sv", "$(OWN_BENCH_TB)"]))' \
-        $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(2)/files.f
+        print("\n".join([name for name in sys.argv[1:] if name] + ["$(1)" + name for name in files] + ["tb/tm_bench_pkg.sv", "$(OWN_BENCH_TB)"]))' \
+        '$(3)' $(MACRO_MODELS) $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(2)/files.f
 
 # Shell function: own_bench_case OUTPUT_FOLDER RUN, which leaves the log name
 # in $log and the exit status in $status
@@ -69,16 +78,19 @@ own_bench_case = own_bench_case() { \
 # ----------------------------------------------------------------------------
 
 # A run passes only on its own PASS line with a clean exit, so a crash, a
-# time-out or a missing verdict is a failure.
+# time-out or a missing verdict is a failure. The wide build is the
+# repository RTL at 12 slices a cell and runs its own cases only.
 own-bench: $(OWN_BENCH_TB) $(REMAP_SRC_STAMP)
-	rm -rf $(OWN_BENCH_DIR)/base $(OWN_BENCH_DIR)/remap
+	rm -rf $(OWN_BENCH_DIR)/base $(OWN_BENCH_DIR)/remap $(OWN_BENCH_DIR)/wide
 	$(call own_bench_files,,$(OWN_BENCH_DIR)/base)
 	$(call own_bench_files,$(REMAP_SRC)/,$(OWN_BENCH_DIR)/remap)
+	$(call own_bench_files,,$(OWN_BENCH_DIR)/wide,+define+SHARES_TB_SLICES=$(OWN_BENCH_WIDE_SLICES))
 	$(own_bench_case); \
 	failed=0; \
-	for revision in base remap; do \
+	for revision in base remap wide; do \
 	    runs="$(OWN_BENCH_CASES)"; \
 	    test $$revision = remap && runs="$$runs $(OWN_BENCH_REMAP_CASES)"; \
+	    test $$revision = wide && runs="$(OWN_BENCH_WIDE_CASES)"; \
 	    for run in $$runs; do \
 	        own_bench_case $(OWN_BENCH_DIR)/$$revision $$run; \
 	        verdict=$$(grep -m 1 '^PASS shares_tb \|^FAIL shares_tb ' $$log); \

@@ -15,6 +15,11 @@ module shares_tb;
   localparam real RATE_FLOOR       = 0.99;
   localparam int  STALE_WINDOW     = 1200;
   localparam int  STALE_MOVES      = 4;
+`ifdef SHARES_TB_SLICES
+  localparam int  SLICES           = `SHARES_TB_SLICES;
+`else
+  localparam int  SLICES           = 4;
+`endif
 
   // --------------------------------------------------------------------------
   // Block
@@ -56,7 +61,15 @@ module shares_tb;
   logic [31:0] ahb_hrdata;
   logic [7:0]  scan_out;
 
+  // The block keeps its own slice count unless the file list sets one, so
+  // that a build without the parameter elaborates as before.
+`ifdef SHARES_TB_SLICES
+  corridor_tm #(
+    .SLICES_PER_CELL (SLICES)
+  ) dut (
+`else
   corridor_tm dut (
+`endif
     .clk_core        (clk_core),
     .clk_fabric      (clk_fabric),
     .rst_core_n      (rst_core_n),
@@ -214,8 +227,20 @@ module shares_tb;
   int          level[BEARERS];
   int          length_low[BEARERS];
   int          length_high[BEARERS];
+  int          length_ends[BEARERS];
   int          topped[$];
   int unsigned next_handle = 1;
+
+  // Uniform in the bearer's range, and each end in length_ends percent of draws
+  function automatic int draw_length(int bearer);
+    int unsigned end_draw;
+    if (length_ends[bearer] > 0) begin
+      end_draw = draw(STREAM_PDCP, 100);
+      if (end_draw < length_ends[bearer]) return length_low[bearer];
+      if (end_draw < 2 * length_ends[bearer]) return length_high[bearer];
+    end
+    return length_low[bearer] + int'(draw(STREAM_PDCP, length_high[bearer] - length_low[bearer] + 1));
+  endfunction
 
   // Scripted descriptors go first, then the emptiest bearer below its level
   always @(negedge clk_core) begin
@@ -236,8 +261,7 @@ module shares_tb;
         foreach (topped[i]) begin
           if (held(topped[i]) < level[topped[i]] && (bearer < 0 || held(topped[i]) < held(bearer))) bearer = topped[i];
         end
-        if (bearer >= 0)
-          pdcp_length = 14'(length_low[bearer] + int'(draw(STREAM_PDCP, length_high[bearer] - length_low[bearer] + 1)));
+        if (bearer >= 0) pdcp_length = 14'(draw_length(bearer));
       end
       if (bearer >= 0) begin
         pdcp_bearer = 9'(bearer);
@@ -527,7 +551,11 @@ module shares_tb;
   // that +bearers=16 +cells=2 gives two cells with one list of two bearers
   // each, a 6,000-byte and a 2,000-byte one. +quantum=Q writes every
   // bearer's quantum, +slice_quantum=Q the SLICE_QUANTUM of slice 0 of every
-  // cell, and +long=L and +short=L replace the two lengths.
+  // cell, and +long=L and +short=L replace the two lengths. +grouped=1 puts
+  // bearer 64 x c + i on cell c instead, with the length chosen by i,
+  // +cycles=N measures over N cycles instead of OWED_PICKS descriptors, and
+  // +longest=L sets the descriptor length of the bound in place of the
+  // run's longest (16,383 for the maximum length of specification 6.5).
   localparam int OWED_LONG    = 6000;
   localparam int OWED_SHORT   = 2000;
   localparam int OWED_QUANTUM = 2048;
@@ -542,6 +570,14 @@ module shares_tb;
     return total;
   endfunction
 
+  function automatic int owed_cell(int bearer, int grouped);
+    return grouped ? bearer / (BEARERS / CELLS) : bearer % CELLS;
+  endfunction
+
+  function automatic int owed_index(int bearer, int grouped);
+    return grouped ? bearer % (BEARERS / CELLS) : bearer / CELLS;
+  endfunction
+
   task automatic run_owed();
     string  reason;
     string  backlog;
@@ -553,19 +589,25 @@ module shares_tb;
     int     long_length;
     int     short_length;
     int     slice_quantum;
+    int     grouped;
+    int     cycles;
+    int     longest;
 
     if (!$value$plusargs("bearers=%d", bearers)) bearers = BEARERS;
+    if (!$value$plusargs("grouped=%d", grouped)) grouped = 0;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 0;
     if (!$value$plusargs("cells=%d", cells)) cells = CELLS;
     if (!$value$plusargs("quantum=%d", quantum)) quantum = OWED_QUANTUM;
     if (!$value$plusargs("long=%d", long_length)) long_length = OWED_LONG;
     if (!$value$plusargs("short=%d", short_length)) short_length = OWED_SHORT;
+    if (!$value$plusargs("longest=%d", longest)) longest = (long_length > short_length) ? long_length : short_length;
     if ($value$plusargs("slice_quantum=%d", slice_quantum))
       for (int c = 0; c < CELLS; c++) write_ok(slice_quantum_address(c, 0), slice_quantum);
     for (int bearer = 0; bearer < bearers; bearer++) begin
       int length;
-      if (bearer % CELLS >= cells) continue;
-      length = ((bearer / CELLS) % 2 == 0) ? long_length : short_length;
-      configure_bearer(bearer, bearer % CELLS, 0);
+      if (owed_cell(bearer, grouped) >= cells) continue;
+      length = (owed_index(bearer, grouped) % 2 == 0) ? long_length : short_length;
+      configure_bearer(bearer, owed_cell(bearer, grouped), 0);
       if (quantum != OWED_QUANTUM) bearer_quantum(bearer, quantum);
       keep_backlog(bearer, OWED_LEVEL, length, length);
     end
@@ -581,7 +623,10 @@ module shares_tb;
     end while (total_delivered == 0);
     repeat (64) @(negedge clk_core);
     open_window();
-    while (window_total() < OWED_PICKS) @(negedge clk_core);
+    if (cycles > 0)
+      while (window_cycles < cycles) @(negedge clk_core);
+    else
+      while (window_total() < OWED_PICKS) @(negedge clk_core);
     close_window();
 
     reason = "";
@@ -595,8 +640,9 @@ module shares_tb;
       low = 1.0e9;
       high = 0.0;
       if (c >= cells) continue;
-      for (int bearer = c; bearer < bearers; bearer += CELLS) begin
+      for (int bearer = 0; bearer < bearers; bearer++) begin
         real received;
+        if (owed_cell(bearer, grouped) != c) continue;
         names.push_back(bearer);
         bytes.push_back(window_bytes[bearer]);
         quanta.push_back(quantum);
@@ -604,11 +650,9 @@ module shares_tb;
         if (received < low) low = received;
         if (received > high) high = received;
       end
-      cell_reason = judge_quanta("bearer", names, bytes, quanta, (long_length > short_length) ? long_length : short_length,
-                                 names.size() > 8);
+      cell_reason = judge_quanta("bearer", names, bytes, quanta, longest, names.size() > 8);
       $display("cell %0d: %0d bearers, %0d descriptors, %.1f to %.1f quanta, bound %.1f a bearer",
-               c, names.size(), window_picks[c], low, high,
-               real'(quantum + 5 * ((long_length > short_length) ? long_length : short_length)) / real'(quantum));
+               c, names.size(), window_picks[c], low, high, real'(quantum + 5 * longest) / real'(quantum));
       if (reason == "" && cell_reason != "") reason = $sformatf("cell %0d: %s", c, cell_reason);
     end
     backlog = judge_backlog();
@@ -1120,6 +1164,199 @@ module shares_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Lists at bearer quanta below the descriptor length
+  // --------------------------------------------------------------------------
+
+  // Bearer shares of one list with two cells eligible (specification 6.5).
+  // Cell 1, slice 0 holds the list chosen by +part=:
+  //   two    bearers 8 and 23 at the reset quanta, with 16,383- and
+  //          1,000-byte descriptors;
+  //   five   bearers 8, 23, 40, 57 and 72 at quanta of 1,000, 300, 2,000,
+  //          1,500 and 400, with 8,000-byte descriptors;
+  //   three  bearers 8, 23 and 40 at quanta of 600, 2,048 and 2,048, with
+  //          8,000-byte descriptors.
+  // Cell 6, slice 0 holds bearers 100 and 117 at the reset quanta with
+  // 1,000-byte descriptors. PDCP tops every bearer up to 301 held
+  // descriptors. After 1,500 cycles without credit, cell 6 and then cell 1
+  // are granted and kept in credit, and the bytes of cell 1 are counted over
+  // the 6,300 cycles after the grants, or its first 3,000 descriptors if
+  // those come first.
+  localparam int LIST_LEVEL  = 301;
+  localparam int LIST_WAIT   = 1500;
+  localparam int LIST_CYCLES = 6300;
+  localparam int LIST_PICKS  = 3000;
+
+  task automatic run_lists();
+    string  part;
+    int     bearers[$];
+    int     quanta[$];
+    int     lengths[$];
+    int     filler_bearers[$] = '{100, 117};
+    longint bytes[$];
+    string  reason;
+    string  backlog;
+
+    if (!$value$plusargs("part=%s", part)) part = "two";
+    case (part)
+      "two": begin
+        bearers = '{8, 23}; quanta = '{2048, 2048}; lengths = '{16383, 1000};
+      end
+      "five": begin
+        bearers = '{8, 23, 40, 57, 72}; quanta = '{1000, 300, 2000, 1500, 400};
+        lengths = '{8000, 8000, 8000, 8000, 8000};
+      end
+      "three": begin
+        bearers = '{8, 23, 40}; quanta = '{600, 2048, 2048}; lengths = '{8000, 8000, 8000};
+      end
+      default: begin
+        finish($sformatf("unknown part %s", part));
+        return;
+      end
+    endcase
+    foreach (bearers[i]) begin
+      configure_bearer(bearers[i], 1, 0);
+      if (quanta[i] != QUANTUM_RESET) bearer_quantum(bearers[i], quanta[i]);
+    end
+    foreach (filler_bearers[i]) configure_bearer(filler_bearers[i], 6, 0);
+    foreach (bearers[i]) keep_backlog(bearers[i], LIST_LEVEL, lengths[i], lengths[i]);
+    foreach (filler_bearers[i]) keep_backlog(filler_bearers[i], LIST_LEVEL, 1000, 1000);
+    repeat (LIST_WAIT) @(negedge clk_core);
+
+    open_window();
+    script_grant(6);
+    script_grant(1);
+    while (window_cycles < LIST_CYCLES && window_picks[1] < LIST_PICKS) @(negedge clk_core);
+    close_window();
+
+    foreach (bearers[i]) bytes.push_back(window_bytes[bearers[i]]);
+    $display("lists %s: cell 1 %0d descriptors, cell 6 %0d, %0d cycles", part, window_picks[1], window_picks[6], window_cycles);
+    reason = judge_quanta("bearer", bearers, bytes, quanta);
+    if (reason != "") reason = $sformatf("cell 1, %0d descriptors: %s", window_picks[1], reason);
+    backlog = judge_backlog();
+    if (reason == "") reason = backlog;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slices beside fills of the last resort
+  // --------------------------------------------------------------------------
+
+  // Slice shares with two cells eligible (specification 6.5) while the other
+  // cell offers only fills of the last resort. Cell 1 sets SLICE_QUANTUM
+  // 4,000, 16,000 and 44,000 for slices 0, 1 and 2, which hold bearers 10
+  // and 11, 20 and 21, and 30 and 31, each at a BEARER_QUANTUM of 32,767
+  // with 8,000-byte descriptors. Cell 4, slice 0 holds bearers 100 and 117
+  // at the reset quanta with 16,383-byte descriptors, or +filler_length=L.
+  // PDCP tops every bearer up to 60 held descriptors. After 1,500 cycles
+  // without credit, cell 4 and then cell 1 are granted and kept in credit,
+  // and the slices are judged over the first 1,200 descriptors of cell 1.
+  localparam int FILL_LEVEL = 60;
+  localparam int FILL_WAIT  = 1500;
+  localparam int FILL_PICKS = 1200;
+
+  task automatic run_fills();
+    int     slices[$] = '{0, 1, 2};
+    int     quanta[$] = '{4000, 16000, 44000};
+    int     filler_bearers[$] = '{100, 117};
+    int     filler_length;
+    longint bytes[$];
+    string  reason;
+    string  backlog;
+
+    if (!$value$plusargs("filler_length=%d", filler_length)) filler_length = MAX_LENGTH;
+    foreach (slices[s]) begin
+      write_ok(slice_quantum_address(1, s), quanta[s]);
+      for (int k = 0; k < 2; k++) begin
+        configure_bearer(10 * (s + 1) + k, 1, s);
+        bearer_quantum(10 * (s + 1) + k, 32767);
+      end
+    end
+    foreach (filler_bearers[i]) configure_bearer(filler_bearers[i], 4, 0);
+    foreach (slices[s]) begin
+      for (int k = 0; k < 2; k++) keep_backlog(10 * (s + 1) + k, FILL_LEVEL, 8000, 8000);
+    end
+    foreach (filler_bearers[i]) keep_backlog(filler_bearers[i], FILL_LEVEL, filler_length, filler_length);
+    repeat (FILL_WAIT) @(negedge clk_core);
+
+    open_window();
+    script_grant(4);
+    script_grant(1);
+    while (window_picks[1] < FILL_PICKS / 2) @(negedge clk_core);
+    $display("fills: after %0d descriptors of cell 1, slices at %.1f, %.1f and %.1f rounds", window_picks[1],
+             real'(window_bytes[10] + window_bytes[11]) / real'(quanta[0]),
+             real'(window_bytes[20] + window_bytes[21]) / real'(quanta[1]),
+             real'(window_bytes[30] + window_bytes[31]) / real'(quanta[2]));
+    while (window_picks[1] < FILL_PICKS) @(negedge clk_core);
+    close_window();
+
+    foreach (slices[s]) bytes.push_back(window_bytes[10 * (s + 1)] + window_bytes[10 * (s + 1) + 1]);
+    $display("fills: cell 1 %0d descriptors, cell 4 %0d, %0d cycles", window_picks[1], window_picks[4], window_cycles);
+    reason = judge_quanta("slice", slices, bytes, quanta);
+    if (reason != "") reason = $sformatf("cell 1, %0d descriptors: %s", window_picks[1], reason);
+    backlog = judge_backlog();
+    if (reason == "") reason = backlog;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Dequeue rate at the build's slice count
+  // --------------------------------------------------------------------------
+
+  // Bearers 0 to 127 on cell b mod 8 and slice (b / 8) mod SLICES, at the
+  // reset quanta or +quantum=Q. Lengths are drawn from 40 to 16,383 bytes,
+  // with each end taken outright in one draw in twenty. Every bearer first
+  // gets 16 descriptors, and from then on PDCP tops it up to 20. Every cell
+  // is then kept in credit, and from 1,000 cycles later the block must give
+  // one dequeue a cycle over 10,000 cycles (specification 10.1) at every
+  // slice count from 4 to 12 (specification 6.1).
+  localparam int SLICE_RATE_BEARERS = 128;
+  localparam int SLICE_RATE_FIRST   = 16;
+  localparam int SLICE_RATE_LEVEL   = 20;
+  localparam int SLICE_RATE_LOW     = 40;
+  localparam int SLICE_RATE_ENDS    = 5;
+  localparam int SLICE_RATE_DELAY   = 1000;
+  localparam int SLICE_RATE_CYCLES  = 10000;
+
+  task automatic run_slice_rate();
+    int     quantum;
+    longint picks;
+    real    rate;
+    string  reason;
+    string  backlog;
+
+    if (!$value$plusargs("quantum=%d", quantum)) quantum = QUANTUM_RESET;
+    for (int bearer = 0; bearer < SLICE_RATE_BEARERS; bearer++) begin
+      configure_bearer(bearer, bearer % CELLS, (bearer / CELLS) % SLICES);
+      if (quantum != QUANTUM_RESET) bearer_quantum(bearer, quantum);
+    end
+    for (int bearer = 0; bearer < SLICE_RATE_BEARERS; bearer++) begin
+      keep_backlog(bearer, SLICE_RATE_FIRST, SLICE_RATE_LOW, MAX_LENGTH);
+      length_ends[bearer] = SLICE_RATE_ENDS;
+    end
+    backlog_quiet = 1;
+    wait_filled();
+
+    for (int bearer = 0; bearer < SLICE_RATE_BEARERS; bearer++) level[bearer] = SLICE_RATE_LEVEL;
+    foreach (grant_target[c]) grant_target[c] = 30000000;
+    repeat (SLICE_RATE_DELAY) @(negedge clk_core);
+    open_window();
+    while (window_cycles < SLICE_RATE_CYCLES) @(negedge clk_core);
+    close_window();
+
+    picks = window_total();
+    rate = real'(picks) / real'(window_cycles);
+    $display("slice rate: %0d slices a cell, quantum %0d, %0d descriptors in %0d cycles, %.4f a cycle, %0d idle cycles",
+             SLICES, quantum, picks, window_cycles, rate, window_idle);
+    reason = "";
+    if (rate < RATE_FLOOR)
+      reason = $sformatf("%.4f descriptors a cycle over %0d cycles with %0d slices a cell and every cell backlogged, %0d idle cycles",
+                         rate, window_cycles, SLICES, window_idle);
+    backlog = judge_backlog();
+    if (reason == "") reason = backlog;
+    finish(reason);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -1130,16 +1367,19 @@ module shares_tb;
     seed_streams(seed);
     start_block();
     case (case_name)
-      "bearers": run_bearers();
-      "slices":  run_slices();
-      "stale":   run_stale();
-      "owed":    run_owed();
-      "cells":   run_cell_slices();
-      "debt":    run_debt();
-      "rate":    run_rate();
-      "remap":   run_remap();
-      "rewrite": run_rewrite();
-      default:   finish("unknown case");
+      "bearers":    run_bearers();
+      "slices":     run_slices();
+      "stale":      run_stale();
+      "owed":       run_owed();
+      "cells":      run_cell_slices();
+      "debt":       run_debt();
+      "rate":       run_rate();
+      "remap":      run_remap();
+      "rewrite":    run_rewrite();
+      "lists":      run_lists();
+      "fills":      run_fills();
+      "slice_rate": run_slice_rate();
+      default:      finish("unknown case");
     endcase
   end
 
