@@ -36,7 +36,9 @@ mended in Release 1.6, row F11 a fault of every release so far that the
 share bench found in Release 1.6, row F12 a fault of the AHB slave that
 the base revision's release run of Run 21 found, mended in Release 1.7, and
 rows F13 to F15 faults of the scheduler that the share bench's rewrite case
-found in Release 1.7, not mended.
+found in Release 1.7, and rows F16 to F18 faults of the scheduler and
+dequeue that its list, fill and 12-slice runs found in Release 1.7, none of
+them mended.
 These reviews
 ran no tool, so their figures are requests for runs, which the covers give. Each finding is listed in the following table with
 its failing case, its severity, the change made, and the test or run that
@@ -977,10 +979,8 @@ protocol model targets (section 2).
        planning slot as a mapping plan and drops that cycle's turn-end
        rotation and the held pop's next one.
      - high
-     - None in Release 1.7. A trial mend of rows F13 to F15 passes the
-       rewrite runs and fails debt case 5 of ``test=sched``, since fills of
-       the last resort drop the debt below the deficit's floor (Corridor-TM
-       Open Items, section 2.6).
+     - None in Release 1.7. The trial change of Run 24, not released,
+       mends it (Corridor-TM Open Items, section 2.6).
      - ``make own-bench``, rewrite case, listed as a miss
      - open
    * - F14
@@ -992,10 +992,8 @@ protocol model targets (section 2).
        quantum stays. The run's own miss (11,718.8 and 17,578.1 quanta) stays
        when the count is kept, and comes from row F11.
      - high
-     - None in Release 1.7. A trial mend of rows F13 to F15 passes the
-       rewrite runs and fails debt case 5 of ``test=sched``, since fills of
-       the last resort drop the debt below the deficit's floor (Corridor-TM
-       Open Items, section 2.6).
+     - None in Release 1.7. The trial change of Run 24, not released,
+       mends it (Corridor-TM Open Items, section 2.6).
      - ``make own-bench``, owed run with 6,000-byte descriptors on both
        bearers, listed as a miss
      - open
@@ -1006,12 +1004,50 @@ protocol model targets (section 2).
        owing head of the same list is planned finds the list swapped, and
        its turn end neither rotates nor is owed.
      - medium
-     - None in Release 1.7. A trial mend of rows F13 to F15 passes the
-       rewrite runs and fails debt case 5 of ``test=sched``, since fills of
-       the last resort drop the debt below the deficit's floor (Corridor-TM
-       Open Items, section 2.6).
+     - None in Release 1.7. The trial change of Run 24, not released,
+       mends it (Corridor-TM Open Items, section 2.6).
      - ``make own-bench``, rewrite case at a quantum of 16,383, listed as a
        miss
+     - open
+   * - F16
+     - Release 1.7: two cells eligible, cell 1 with a list of two at the
+       reset quanta, 16,383- and 1,000-byte descriptors: 1,463.9 and
+       1,275.9 quanta against at most 82.0 apart. Lists of five and three
+       bearers at quanta of 300 to 2,048 with 8,000-byte descriptors get
+       bytes in proportion to their descriptor counts (964.0 to 6,480.0
+       quanta), and eight cells of 64 bearers get 77.1 to 228.5. Owed turns
+       are lost at the count's limit of seven, debt is dropped at the
+       deficit floor of -32,768, and the lists need more list operations
+       than the one a cycle that the scheduler plans.
+     - high
+     - None in Release 1.7. The trial change of Run 24 mends the list of
+       two only (Corridor-TM Open Items, section 2.3).
+     - ``make own-bench``, list runs and the owed run of 64 bearers judged
+       at 16,383 bytes, listed as misses
+     - open
+   * - F17
+     - Release 1.7: cell 1 with slice quanta of 4,000, 16,000 and 44,000
+       beside cell 4, whose bearers are in debt at the reset quanta with
+       16,383-byte descriptors: the slices get 216.0, 146.5 and 145.3
+       rounds against at most 21.5 apart for slice 0, and the gap grows.
+       Cell 1 takes nearly every fill, charged to slices in debt down to the
+       slice deficit's floor.
+     - high
+     - None in Release 1.7. The trial change of Run 24 mends it and loses
+       more pick slots at 12 slices a cell (Corridor-TM Open Items, section
+       2.7).
+     - ``make own-bench``, fills run listed as a miss, and the same run
+       with 1,000-byte descriptors on cell 4, which passes
+     - open
+   * - F18
+     - Release 1.7 built with 12 slices a cell: 128 bearers with lengths of
+       40 to 16,383 bytes and every cell in credit give 0.9688 dequeues a
+       cycle at the reset quanta and 0.9299 at a bearer quantum of 1,000,
+       against one a cycle (1.0000 at 4 slices). Each lost slot is a
+       refused pick.
+     - high
+     - None in Release 1.7 (Corridor-TM Open Items, section 2.8).
+     - ``make own-bench``, 12-slice rate runs, listed as misses
      - open
 
 2 Covers

@@ -36,60 +36,68 @@ ends, and a cell whose only backlogged list is flagged can lose up to one
 pick in three (Corridor-TM Specification, section 6.5, and Corridor-TM Design
 Review, row M4).
 
-2.3 Bearer shares with every cell backlogged
---------------------------------------------
+2.3 Bearer shares with quanta below the descriptor lengths
+----------------------------------------------------------
 
-The owed case of the share bench backlogs bearers with descriptors of two
-lengths on slice 0 of each cell, the lengths alternating along each list, and
-judges each list's byte shares against the bound of Corridor-TM
-Specification, section 6.5, with the run's longest descriptor as the
-maximum length. ``make own-bench-survey`` repeats eight runs on the design
-and on the scheduler of Release 1.3, with the results in the following table
-(quanta received by the least and the most served bearer of any list; bearer
-and slice quanta 2,048 unless given). The Release 1.4 column is from the
-survey of Run 19.
+The share bench (``make own-bench``) judges the byte shares of the bearers
+of one list against the bound of Corridor-TM Specification, section 6.5.
+Its runs of the Release 1.7 RTL are given in the following table, as the
+quanta received by the least and the most served bearer of any judged list
+(two cells eligible unless eight are given; bearer and slice quanta 2,048
+unless given). The bound is one quantum and five descriptors of the run's
+longest length, or of 16,383 bytes where the table says so.
 
-============================================  =====================  =====================  =====================
-Run (cells, bearers a list, lengths, quanta)  Release 1.7 (Run 22)   Release 1.4            Release 1.3
-============================================  =====================  =====================  =====================
-8 cells, 64, 6,000 and 2,000                  38.1 to 117.2          0.0 to 6,981.4         38.1 to 117.2
-2 cells, 3, 6,000 and 2,000                   3,263.7 to 9,791.0     not run                3,280.3 to 9,755.9
-2 cells, 2, 6,000 and 2,000                   7,324.2 each (pass)    31.2 to 29,203.1       4,907.2 to 14,604.5
-2 cells, 2, 6,000 each, bearer 12,000         2,500.0 each (pass)    0.0 to 5,000.0         2,500.0 each (pass)
-2 cells, 2, 6,000 and 2,000, both 6,000       2,500.0 each (pass)    1,818.3 to 5,454.0     1,818.3 to 5,454.0
-2 cells, 2, 1,500 and 500, slice 6,000        1,831.1 each (pass)    1,415.0 to 3,077.6     1,415.0 to 3,077.6
-2 cells, 3, 1,500 each                        2,435.3 to 2,447.0     2,368.7 to 2,477.8     2,436.8 to 2,446.3
-                                              (miss)                                        (pass)
-8 cells, 64, 6,000 and 2,000, both 6,000      19.0 to 20.0 (pass)    19.0 to 20.0 (pass)    19.0 to 21.0 (pass)
-8 cells, 8, 6,000 and 2,000, both 6,000       155.0 to 156.7 (pass)  155.0 to 156.7 (pass)  155.7 to 157.0 (pass)
-============================================  =====================  =====================  =====================
+================================================  ===================  ========================
+Run (cells, bearers a list, lengths, quanta)      Quanta received      Verdict (bound apart)
+================================================  ===================  ========================
+8 cells, 64, 6,000 and 2,000                      38.1 to 117.2        miss (31.3)
+8 cells, 64, 6,000 and 2,000, 40,000 cycles,      77.1 to 228.5        miss (82.0)
+bound at 16,383
+2 cells, 3, 6,000 and 2,000                       3,263.7 to 9,791.0   miss (31.3)
+2 cells, 2, 16,383 and 1,000, bound at 16,383     1,275.9 and 1,463.9  miss (82.0)
+2 cells, 5, 8,000, quanta 1,000, 300, 2,000,      964.0 to 6,480.0     miss (316.0)
+1,500 and 400, bound at 16,383
+2 cells, 3, 8,000, quanta 600, 2,048 and 2,048,   1,582.0 to 5,440.0   miss (178.5)
+bound at 16,383
+2 cells, 2, 6,000 each                            11,718.8, 17,578.1   miss (31.3, section 2.6)
+2 cells, 3, 1,500 each                            2,435.3 to 2,447.0   miss (9.3)
+2 cells, 2, 6,000 and 2,000                       7,324.2 each         pass
+2 cells, 2, 6,000 each, quanta 12,000             2,500.0 each         pass
+2 cells, 2, 6,000 and 2,000, quanta 6,000         2,500.0 each         pass
+2 cells, 2, 1,500 and 500, slice quantum 6,000    1,831.1 each         pass
+8 cells, 64, 6,000 and 2,000, quanta 6,000        19.0 to 20.0         pass
+8 cells, 8, 6,000 and 2,000, quanta 6,000         155.0 to 156.7       pass
+================================================  ===================  ========================
 
-Three runs of the table miss the bound on the RTL of Release 1.7, whose
-scheduler is that of Release 1.6. Two miss it as in Release 1.3: eight
-cells backlogged with 64 bearers a list, and two cells with three bearers a
-list, each at a bearer quantum of 2,048 below the 6,000-byte descriptors.
-The third, two cells with three bearers a list of 1,500-byte descriptors at
-a quantum of 2,048, misses by 11.7 quanta against 9.3, although the quanta
-are above the lengths; the table of Run 21 gave 2,441.2 to 2,441.9 quanta
-for it, a figure that the survey of Run 22 does not repeat. It passes in the
-trial mend of the turn-end faults of section 2.6 (Run 23, not released), so
-its cause is among them. All three are listed misses of ``make own-bench``. In the run of three bearers a list
-every bearer gets about one descriptor a turn, so the shares follow the
-descriptor counts, not the quanta. The cause is the list operations: a bearer of 6,000-byte descriptors needs about three turns,
-each a rotation or a pass-over, for every descriptor, and one of 2,000-byte
-descriptors about one, so the lists need about two list operations a pick,
-and the scheduler plans one a cycle (Corridor-TM Specification, section
-6.2). Pass-overs fall behind, owing front bearers wait, and the fills of the
-last resort serve them past their owed turns, of which at most seven are
-kept. The need grows with the pick rate of the cells whose lists are in
-debt, not with their number, so two cells at one pick every other cycle each
-already need it. With two cells eligible and lists of two, every run of the
-table passes, as do the debt cases of the share bench and debt cases 0 to 5
-of ``test=sched``, and lists of three pass where the quanta are at least
-the longest descriptor. Mending these cases needs a second list operation a
-cycle or a scheduler that skips several rounds at once, neither of which
-this release has.
+Every miss is a listed miss of ``make own-bench``. Each quantum that a turn
+end or dequeue's credit adds is paired with one turn of the list
+(Corridor-TM Specification, section 6.2), and a bearer whose descriptors
+are several quanta long needs a rotation or a pass-over for each of them.
+The misses have three causes, each seen in traces of the runs:
 
+* the owed count holds seven turns. A turn end whose rotation is dropped,
+  or that finds its bearer behind the front, owes one turn on top of the
+  quanta that dequeue credited, and a turn end of a bearer that already
+  owes seven is lost while its quantum stays;
+* the bearer deficit stops at its floor of -32,768, and the debt below it is
+  dropped. Fills of the last resort charge bearers that owe turns, so in the
+  lists of three and five bearers at 8,000 bytes the charges met the floor
+  942 and 1,111 times;
+* the scheduler plans one list operation a cycle, for a rotation, a
+  pass-over, a pop or a mapping write. A descriptor of the five-bearer list
+  needs about 7.7 of them, and with every cell backlogged the pass-overs
+  fall behind, so that 38,800 of 40,070 picks in the trial change of Run 24
+  were fills of the last resort.
+
+Where the quanta are at least the descriptor lengths, or with lists of two
+of shorter descriptors, the runs pass, as do the debt cases of the share
+bench and ``test=sched``. A mend needs owed counts and deficits that hold
+every debt, and a scheduler that passes over several rounds at once or
+plans more than one list operation a cycle. The per-bearer state of such a
+scheduler does not fit the frozen outline at the flow's placement density
+(section 3.6): a trial change in Run 24 that keeps to the present state
+mends the list of two and ends 0.1 point below the density, and a four-bit
+owed count alone takes 512 more registers.
 
 2.4 Owed-turn pops and the remap bound
 --------------------------------------
@@ -176,28 +184,48 @@ bearers are listed misses of ``make own-bench``, and the case without writes
 passes. Mending the three faults changes the scheduler, so it needs a new
 layout of every revision, and Release 1.7 does not have it.
 
-A trial mend of the three faults in a copy of the scheduler and dequeue
-(Run 23, not released) keeps unchanged writes off the planning slot, leaves
-one owed turn free for the turn end when dequeue credits quanta, and makes a
-pass-over that finds its list swapped an owed turn of its bearer. The
-rewrite runs then keep the bound at 1.0000 dequeues a cycle (4.8, 3.0 and
-3.0 quanta apart with writes every 50, 200 and 1,000 cycles, and 0.7 at a
-quantum of 16,383), and the run of three bearers of 1,500-byte descriptors
-of section 2.3 passes (4.4 quanta apart against 9.4). The trial fails the
-top-level testbench, whose ``test=sched`` debt case 5 gives 2,232,000 and
-1,569,000 bytes at a quantum of 2,048. A second form, which rotates a
-bearer that finds its list swapped at the front, passes ``test=sched`` at
-seed 1 but fails its debt case 2 at seeds 2 and 3, and the share bench's
-debt case with a bearer at a quantum of 1 gets 22 descriptors against at
-most 5. In both forms, fills of the last resort serve a bearer whose
-deficit is at its floor of -32,768, and the debt below the floor is lost.
-Release 1.7 keeps these cases within their bounds only because its lost
-turn ends leave fewer bearers owing turns. The run of 6,000-byte
-descriptors on both bearers gives the same shares in the trial, where no
-owed count is ever cut at seven, so its miss comes from the charges clamped
-at the floor (about 16,000 in the run) and the list operations of section
-2.3. The three faults are therefore to be mended together with the debt
-that the floor drops.
+The faults of this section and of section 2.3 change the same scheduler
+lines, and Release 1.7 mends none of them. The trial change of Run 24 mends
+the three faults above (the rewrite runs and the run of three bearers of
+1,500-byte descriptors pass) and is not released, for the reasons given in
+section 2.3.
+
+2.7 Slice shares beside a cell of last-resort fills
+---------------------------------------------------
+
+Cell 1 sets ``SLICE_QUANTUM`` to 4,000, 16,000 and 44,000 on slices 0 to 2,
+each with two bearers at a ``BEARER_QUANTUM`` of 32,767 and 8,000-byte
+descriptors, and cell 4 holds a list of two at the reset quanta with
+16,383-byte descriptors (share bench, ``+case=fills``). Over the first
+1,200 descriptors of cell 1 the slices get 216.0, 146.5 and 145.3 rounds of
+their quanta, against at most 21.5 rounds apart for slice 0 (Corridor-TM
+Specification, section 6.5), and the gap grows with the run. Cell 4's
+bearers are in debt, so its fills are of the last resort, and the fill
+classes of Corridor-TM Specification, section 6.3, give cell 1 nearly
+every fill slot. Cell 1's fills are charged to slices already in debt, the
+slice deficits reach their floor of -131,072, and the slice with the
+smallest quantum gains the most. With 1,000-byte descriptors on cell 4 the
+same input passes (152.0, 150.0 and 149.8 rounds). The run is a listed miss
+of ``make own-bench``. The trial change of Run 24 passes it (150.0, 150.5
+and 149.8 rounds) by offering the front bearer of another slice in debt
+only in the class of the owing fills, and then loses slightly more pick
+slots at 12 slices a cell (section 2.8).
+
+2.8 Pick rate at 12 slices a cell
+---------------------------------
+
+The share bench builds the RTL with ``SLICES_PER_CELL`` set to 12, the top
+of its accepted range (Corridor-TM Specification, section 6.1), and
+backlogs 128 bearers, bearer b on cell b mod 8 and slice (b / 8) mod 12,
+with lengths drawn from 40 to 16,383 bytes (``+case=slice_rate``, seed 1).
+With every cell in credit it delivers 0.9688 descriptors a cycle at the
+reset quanta and 0.9299 at a ``BEARER_QUANTUM`` of 1,000, against one a
+cycle, and 1.0000 with 4 slices a cell. The lost slots are refused picks
+(Corridor-TM Specification, section 5.3): a pick of a bearer whose deficit
+is below zero, from two charges before its owed turns are paid, from owed
+turns lost at the count's limit or from debt dropped at the floor. Both runs
+are listed misses of ``make own-bench``. The released revisions are built
+with 4 slices a cell.
 
 3 Layout and clocking
 =====================

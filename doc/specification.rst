@@ -422,8 +422,9 @@ the timer as a timer): a pick of a bearer that is alone on its list, and a
 fill of the last resort (section 6.3). A refused
 pick costs its slot (section 10.1). It needs a debt that the credit does
 not cover, which comes from a ``BEARER_QUANTUM`` below 2,048 with
-descriptors of up to 16,383 bytes, or from two charges of a bearer in debt
-before its owed turns are paid.
+descriptors of up to 16,383 bytes, from two charges of a bearer in debt
+before its owed turns are paid, or from owed turns lost at the count's
+limit, so it occurs at every bearer quantum.
 
 5.4 Empty bearers
 -----------------
@@ -788,7 +789,7 @@ Bearers of one slice (a)            bytes of each backlogged bearer in proportio
                                     one quantum and five maximum-length descriptors per bearer (b)
 Slices of one cell (a)              bytes of each backlogged slice in proportion to its
                                     ``SLICE_QUANTUM``, within one quantum and five maximum-length
-                                    descriptors
+                                    descriptors (c)
 One cell eligible, one bearer       one dequeue every other cycle
 One cell eligible, several bearers  one dequeue a cycle, and the front bearer gets every other pick, so
                                     bearer quanta of 9:1 give about 1:1
@@ -798,24 +799,21 @@ Bytes of a cell over an interval    at most its credit at the start, plus its gr
 
 (a) With two or more cells eligible throughout.
 
-(b) With bearer quanta below the descriptor lengths, the turns and
-pass-overs of the lists can need more list operations than the one a cycle
-that the scheduler plans (section 6.2), and the byte shares then miss this
-row. This happens with every cell backlogged (the share bench's owed run,
-eight cells of 64 bearers with 6,000- and 2,000-byte descriptors at quanta of
-2,048, gives 38.1 to 117.2 quanta against at most 31.3 apart), and already
-with two cells eligible and three bearers a list of such lengths (3,263.7 to
-9,791.0 quanta, each bearer about one descriptor a turn), as in Releases 1.3
-and 1.5 (Corridor-TM Open Items, section 2.3). The row was met in the share
-bench's runs and the top-level testbench's debt cases with two cells
-eligible and lists of two, for every bearer quantum tried, from 1 to 32,767,
-and every slice quantum tried, from 1 to 65,535, and with lists of three or
-more where the quanta are at least the longest descriptor but one (two
-cells with three bearers of 1,500-byte descriptors at 2,048 end 11.7 quanta
-apart against 9.3), with one more exception: with descriptors of about three quanta on both bearers of a list
-of two, owed turns are lost at the count's limit, and 6,000-byte descriptors
-at the reset quanta give 11,718.8 and 17,578.1 quanta (Corridor-TM Open
-Items, section 2.6).
+(b) Where the bearer quanta are below the descriptor lengths, the row is
+not met when a bearer's debt needs more owed turns than its count of seven
+holds, more than its deficit floor of -32,768 keeps, or more list
+operations than the one a cycle that the scheduler plans (section 6.2). It
+is missed by a list of two at the reset quanta with 16,383- and 1,000-byte
+descriptors, by lists of three and five bearers at quanta of 300 to 2,048
+with 8,000-byte descriptors, whose bytes then follow the descriptor counts,
+and with every cell backlogged. Corridor-TM Open Items, section 2.3, gives
+the runs that meet it and those that miss it.
+
+(c) The row is not met while another eligible cell offers only fills of
+the last resort and the slices of the cell are in debt. The cell then takes
+nearly every fill, each charged to a slice in debt, and the slice deficits
+reach their floor of -131,072, so that the slice with the smallest quantum
+gains the most (Corridor-TM Open Items, section 2.7).
 
 The credit bound follows from the decision cycle, the three dequeue stages and
 the scheduler's input register. Five picks of one cell can be decided on a
@@ -1160,8 +1158,8 @@ Condition                                                            Cost
 One eligible bearer                                                  one dequeue every other cycle
 Bearer found empty at the front of its list                          one pick slot
 Pass of a bearer emptied by an earlier pass                          one pick slot
-Pick refused, its bearer's deficit below zero (section 5.3)          one pick slot; only with a debt that
-                                                                     eight quanta do not cover
+Pick refused, its bearer's deficit below zero (section 5.3)          one pick slot, at every bearer quantum
+                                                                     (Corridor-TM Open Items, section 2.8)
 Sweep pointer waiting 32 cycles                                      one pick slot (one in about 39 at worst)
 Configuration access waiting 32 cycles                               one enqueue slot, one pick slot or both
 Recycle queue at five entries                                        one pick slot for each cycle of hold

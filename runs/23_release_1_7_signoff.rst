@@ -97,9 +97,8 @@ slack``.
 2 Scheduler trials
 ------------------
 
-Two trial mends were made in copies of the RTL and are kept on the
-repository's branch ``trial-scheduler-f13-f15``. Neither is in Release 1.7,
-and neither was signed off.
+Two trial mends were made in copies of the RTL. Neither is in Release 1.7,
+neither was signed off, and neither was kept in the repository.
 
 The first mends the three faults of rows F13 to F15. A ``BEARER_CONFIG``
 write takes the planning slot only if it changes the mapping, dequeue

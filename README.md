@@ -43,26 +43,23 @@ gated macro clock placed within 10 ps of a planned arrival. All five were
 laid out anew from the RTL of Release 1.7 (Run 22), and every ECO script
 runs on the new layout.
 
-Bearer shares follow `BEARER_QUANTUM` within the bound of Corridor-TM
-Specification, section 6.5, in every run of the top-level testbench (seeds
-1 to 3) and in most runs of the share bench with two cells eligible, for
-bearer quanta from 1 to 32,767. These runs still miss it: all eight cells
-backlogged, and two cells with three bearers a list, with bearer quanta
-below the descriptor lengths, where the lists need about two list
-operations a pick and the scheduler plans one a cycle, and two cells with
-three bearers of 1,500-byte descriptors at a quantum of 2,048 (Corridor-TM
-Open Items, section 2.3); a list of two whose bearers both have descriptors of
-about three quanta, where owed turns are lost at the count's limit; and
-writes of `BEARER_CONFIG` that keep a bearer's mapping, which take the
-scheduler's planning slot and drop turn-end rotations, against
-specification 6.4 (Open Items, section 2.6, Design Review rows F13 to F15).
-Each is a listed miss of `make own-bench`. A trial mend of the three faults
-fails the top-level testbench's scheduler debt case 5, and a second trial
-that passes it no longer fits the frozen outline (Run 23), so neither is
-released. A pick of a bearer whose debt is
-more than its owed turns can hold is refused and costs its slot, which
-needs a quantum below 2,048 with long descriptors (Corridor-TM
-Specification, section 10.1).
+Bearer and slice shares follow their quanta within the bound of
+Corridor-TM Specification, section 6.5, in every run of the top-level
+testbench (seeds 1 to 3) and in the share bench's runs where the bearer
+quanta are at least the descriptor lengths. Release 1.7 misses the bound
+where they are below: a list of two at the reset quanta with 16,383- and
+1,000-byte descriptors, lists of three and five bearers whose bytes then
+follow the descriptor counts, and every cell backlogged, because owed turns
+are lost at the count's limit, debt is dropped at the deficit floor, and
+the lists need more list operations than the scheduler plans (Open Items,
+section 2.3). Slice shares miss it while another eligible cell offers only
+fills of the last resort (section 2.7). Built with 12 slices a cell, the
+block loses about 3% of its pick slots to refused picks at the reset quanta
+and 7% at a bearer quantum of 1,000 (section 2.8), and unchanged
+`BEARER_CONFIG` writes take the planning slot (section 2.6). Each case is a
+listed miss of `make own-bench` and a row of Corridor-TM Design Review (F13
+to F18). A trial change of Run 24 mends the list of two, the slice shares
+and the faults of section 2.6, but not the rest, and is not released.
 
 The base revision is signed off on the RTL and layout of Release 1.7. Its
 run of Run 23 (`make base-signoff`, `--record`, without the release bars)
@@ -129,7 +126,7 @@ floorplan, and were measured on the base revision.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Enqueue rate | 1.0 a cycle | 1.000 | Run 22, bench `test=workload` |
-| Dequeue rate | 1.0 a cycle | 1.000, and 1.0000 at the reset quanta with descriptors of up to 16,383 bytes | Run 22, bench `test=workload` and `test=sched` debt case 6 |
+| Dequeue rate | 1.0 a cycle | 1.000, and 1.0000 at the reset quanta with descriptors of up to 16,383 bytes, at 4 slices a cell; 0.9688 when built with 12 slices a cell, a miss (Open Items, section 2.8) | Run 22, bench `test=workload` and `test=sched` debt case 6; Run 24, share bench `+case=slice_rate` |
 | Latency, enqueue to empty bearer | at most 10 cycles | 8 cycles | Run 22, bench `test=latency` |
 | Outline | 1.4:1 at 56%, fixed at RTL freeze | 249.102 x 177.930 um, 56.0% at freeze, 61.8% with the RTL of Release 1.7 | Run 22, outline check |
 | Pin edges | as specified | passes | Run 14, floorplan check |
@@ -209,10 +206,12 @@ with its reason, in the section named.
 |---|---|
 | 2.1 | Base and ECO: a remapped bearer behind others on a cell without credit moves only at the front. |
 | 2.2 | Remap: a list stays flagged until no bearer anywhere is stale, and meanwhile its order ignores turn ends. |
-| 2.3 | With all eight cells backlogged, or two cells with three bearers a list, and bearer quanta below the descriptor lengths, the lists need about two list operations a pick against one planned a cycle, and the byte shares miss the bound of specification 6.5, as in Releases 1.3 to 1.6; two cells with three bearers of 1,500-byte descriptors at 2,048 miss it too (11.7 quanta apart against 9.3, not traced). |
+| 2.3 | Bearer shares miss specification 6.5 where the bearer quanta are below the descriptor lengths: lists of two with 16,383- and 1,000-byte descriptors, lists of three and five, every cell backlogged; owed turns lost at seven, debt dropped at the floor, one list operation a cycle. |
 | 2.4 | The list model and the remap unit bench do not exercise owed turns that dequeue credits. |
 | 2.5 | A pop candidate is held also when the turn-end rotation that denied it is not kept, which costs a planning slot. |
 | 2.6 | Writes of `BEARER_CONFIG` that keep a bearer's mapping take the planning slot and drop turn-end rotations (against specification 6.4); owed turns are lost at the count's limit with descriptors of about three quanta on both bearers of a list; a pass-over can lose its turn end after a pop of the owing head. Listed misses of `make own-bench`. |
+| 2.7 | Slice shares miss specification 6.5 while another eligible cell offers only fills of the last resort (216.0 against 146.5 and 145.3 rounds). |
+| 2.8 | At 12 slices a cell, refused picks cost 3.1% of the pick slots at the reset quanta and 7.0% at a bearer quantum of 1,000. |
 | 3.1 | Remap: the change was routed as a whole, since incremental routing did not converge. |
 | 3.2 | Low-power: the macro clock pins land from 69 ps before to 29 ps after the registers at SS. |
 | 3.3 | 950 MHz: two macros land 11.7 and 11.2 ps from their targets (limit 10 ps, Run 22); macro targets come from one measurement before repair, and hold is repaired in `func` only. |
