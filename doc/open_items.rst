@@ -96,8 +96,9 @@ every debt, and a scheduler that passes over several rounds at once or
 plans more than one list operation a cycle. The per-bearer state of such a
 scheduler does not fit the frozen outline at the flow's placement density
 (section 3.6): a trial change in Run 24 that keeps to the present state
-mends the list of two and ends 0.1 point below the density, and a four-bit
-owed count alone takes 512 more registers.
+mends the list of two and ends 0.1 point below the density, a four-bit
+owed count alone takes 561 um2 more (63.1% of the core), and the
+scheduler's copy of every bearer's mapping takes about 1,288 um2 (Run 24).
 
 2.4 Owed-turn pops and the remap bound
 --------------------------------------

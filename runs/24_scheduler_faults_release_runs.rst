@@ -131,6 +131,27 @@ remaining faults need owed counts and deficits that hold every debt and a
 scheduler that passes over several rounds at once or plans more than one
 list operation a cycle (Corridor-TM Open Items, section 2.3).
 
+Synthesis at 1226.9 ps of three variants of the Release 1.7 RTL, made
+only to measure the cost of the scheduler's per-bearer state and not
+simulated, gave the figures in the following table.
+
+==========================================  ==========  ==============  ===========  ===================
+Variant                                     Cells       Cell area       Outline      Synthesis estimate
+                                                        (um2)           check
+==========================================  ==========  ==============  ===========  ===================
+Release 1.7                                 87,422      13,253.4        61.8%        met by 11 ps
+Owed count of 4 bits (limit 15)             90,111      13,814.1        63.1%        met by 1 ps
+Owed count of 5 bits (limit 31)             95,357      14,553.2        64.8%        missed by 390 ps
+Mapping copy taken out, fed by ports        82,128      11,965.7        58.8%        met by 1 ps
+==========================================  ==========  ==============  ===========  ===================
+
+A four-bit count adds 512 registers and 512 clock gates, since a group of
+four bits takes a gate of its own. The scheduler's copy of every bearer's
+mapping (3,072 registers with their gates and logic) costs about 1,288 um2,
+more than the four-bit count needs. The last variant ties the scheduler's
+new ports to the write's own mapping, so it gives the copy's area and not a
+design.
+
 3 MAC grant inputs of the 950 MHz revision
 ------------------------------------------
 

@@ -27,10 +27,7 @@ Release 1.7 mends the AHB slave's answer to a fabric reset that meets a
 wait state, which the gate-level runs of Release 1.6 showed from random
 register values (Corridor-TM Design Review, row F12): a two-flop warning of
 the coming reset ends the wait with the two-cycle ERROR before the domain
-enters reset. Release 1.6 mended the bearer shares of the Release 1.5
-scheduler with bearer quanta below the descriptor length, the pick slots
-lost to refused picks at the reset quanta, and the remap revision's held
-pop (rows F8 to F10). The base revision runs at 815 MHz. The ECO revision
+enters reset. The base revision runs at 815 MHz. The ECO revision
 is the routed base at 850 MHz, reached in a timing ECO round on the routed
 base, which on the Release 1.7 layout changes no cell. The remap revision
 is a functional ECO on the routed ECO revision, in which a remapped or
