@@ -452,61 +452,27 @@ section 16.2.
 The sweep arbiters' arms for a pointer that has waited 32 cycles
 (``rtl/discard_sweep.sv``, lines 116 and 142) are reached by no run.
 
-4.11 Mutants of Releases 1.6 and 1.7
-------------------------------------
+4.11 Mutants of Release 1.7
+---------------------------
 
-The sign-off counts the share bench (``tests/bench/shares_tb.sv``) with the
-top-level testbench for the coverage and mutants checks, but not with the
-release bars. On the base revision of Release 1.7 (Run 22) both benches
-together catch 29 of 30 mutants in all (96.7%, bar 85%) and 15 of 20 in
-control logic (75%, bar 70%), with one more proved equivalent, and on the
-ECO revision 28 of 30 and 15 of 20. The top-level testbench alone catches
-96.7% and 55% (11 of 20), so a run with the release bars fails the mutants
-check on this RTL, as on that of Releases 1.4 to 1.6. Lines and branches are
-99.5% and 97.7%. The owed runs of the share bench among the sign-off's runs
-do not catch mutants 95 and 100 under the sign-off's simulator (Run 22, each
-run repeated with the mutant on), against what Run 21 recorded for them from
-the project's simulator; no passing run of the share bench was found that
-catches them. The control mutants that the top-level testbench does not
-catch on Release 1.6 are given in the following table, with the input that
-tells each apart; on Release 1.7 the draw is the same but for the
-discard-sweep order, which is mutant 105 there.
-
-======  ============================================  ============================================
-Mutant  Place and change                              Input that tells it apart
-======  ============================================  ============================================
-92      ``rtl/entry_allocator.sv`` line 73, the bank  none: the bank of an entry is free
-        search after the last candidate skips a       (Corridor-TM Specification, section 16.2)
-        bank unless it wraps
-95      ``rtl/scheduler.sv`` line 1059, every         two cells, slice 0, two or three bearers a
-        bearer's owed count written from each         list (owed run of the share bench), for
-        charge                                        example three at a quantum of 16,383 with
-                                                      16,383- and 1,000-byte descriptors: 289.4
-                                                      to 2,891.0 quanta, bound 12.0 apart
-96      ``rtl/scheduler.sv`` line 1322, deep rounds   the share bench's cells case, slices of
-        always on for cell 4                          4,000 and 40,000 on every cell with
-                                                      8,000-byte descriptors
-97      ``rtl/scheduler.sv`` line 1301, a deep round  two cells with slices of 64 and 2,048 and
-        never ends                                    16,383-byte descriptors
-98      ``rtl/discard_sweep.sv`` line 204, the read   none: the first read turn after a core
-        turn kept through a core reset                reset is free (specification 16.2)
-100     ``rtl/scheduler.sv`` line 1103, every list's  the owed run of two cells and two bearers a
-        head owing flag set from each charge          list, 6,000- and 2,000-byte descriptors at
-                                                      the reset quanta: 0.958 dequeues a cycle
-101     ``rtl/scheduler.sv`` line 1260, the turn      the share bench's cells case
-        slice always taken as open
-106     ``rtl/discard_sweep.sv`` line 217, the order  none: the order of two drop requests of
-        of two drop requests of one cycle             one cycle is free (specification 16.2)
-109     ``rtl/scheduler.sv`` line 1267, a slice's     the share bench's cells case
-        turn ended by other cells' charges
-======  ============================================  ============================================
-
-The share bench runs each of these inputs. Outside a release the sign-off's
-runs of it catch 96, 97, 101 and 109, and not 95 and 100 (above). Mutant 24 of the draw over all modules (``rtl/scheduler.sv``
-line 875, a mapping plan that leaves ``plan_skip`` as it was) changes a
-register that is read only through ``plan_match``, which a mapping plan
-holds at 0, and every other plan writes both together, so no input tells it
-apart.
+With the release bars the mutants check counts the top-level testbench
+alone. Its ``test=sched`` slice cases 7 and 8 and debt case 9 now take the
+inputs that tell mutants 96, 97, 101 and 109 apart, and on the base
+revision of Release 1.7 it catches 29 of 30 mutants in all and 15 of 20 in
+control logic (bars 85% and 70%), so the check passes with the release bars
+(Run 24). Lines and branches are 99.5% and 97.7%. Outside a release the
+share bench counts as well (``[[extra_bench]]``), and it catches no further
+mutant of this draw under the sign-off's simulator. Five control mutants survive: 92,
+98 and 105 change an order that the specification leaves free
+(Corridor-TM Specification, section 16.2), and 95 and 100 change the scheduler's owed counts and owing flags.
+Made by hand in the RTL, each fails passing runs of the share bench, which
+counts only outside a release, and the sign-off's own form of the two was
+not caught by that bench in Runs 22 and 23. Each is listed with its place and input in
+the record of Run 24. Mutant 24 of the draw over all modules
+(``rtl/scheduler.sv`` line 875, a mapping plan that leaves ``plan_skip`` as
+it was) changes a register that is read only through ``plan_match``, which
+a mapping plan holds at 0, and every other plan writes both together, so no
+input tells it apart.
 
 4.12 Gate-level runs from random register values
 -------------------------------------------------

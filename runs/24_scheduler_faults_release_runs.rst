@@ -185,3 +185,47 @@ in the flow is +0.12 ps and its macro clock report again lands bank 0 and
 ``tail_table0`` 11.7 and 11.2 ps from their targets. The ECO revision's
 frozen check was run again alone (``--only frozen``) and stops with
 ``frozen.start is the final layout itself``, as in Run 23.
+
+5 Sign-off with the release bars
+--------------------------------
+
+SIGNOFF_SECTION_PLACEHOLDER
+
+The mutants check of the base revision passed with the release bars, the
+top-level testbench alone catching 29 of 30 mutants in all and 15 of 20 in
+control logic (bars 85% and 70%). Its new ``test=sched`` cases catch
+mutants 96, 97, 101 and 109, which the top-level testbench missed in Runs
+21 to 23. The mutants that survive are given in the following table, with
+the input that tells each apart.
+
+======  ============================================  ============================================
+Mutant  Place and change                              Input that tells it apart
+======  ============================================  ============================================
+24      ``rtl/scheduler.sv`` line 875, a mapping      none: ``plan_skip`` is read only through
+(all)   plan leaves ``plan_skip`` as it was           ``plan_match``, which a mapping plan holds
+                                                      at 0, and every other plan writes both
+92      ``rtl/entry_allocator.sv`` line 73, the bank  none: the bank of an entry is free
+        search after the last candidate skips a       (Corridor-TM Specification, section 16.2)
+        bank unless it wraps
+95      ``rtl/scheduler.sv`` line 1059, every         the share bench's debt run with
+        bearer's owed count written from each         ``+part=small``: bearer 8 gets 16,333,851
+        charge                                        quanta against a bound of 81,919.5 apart
+98      ``rtl/discard_sweep.sv`` line 204, the read   none: the first read turn after a core
+        turn kept through a core reset                reset is free (specification 16.2)
+100     ``rtl/scheduler.sv`` line 1103, every list's  the share bench's cells run with slice
+        head owing flag set from each charge          quanta of 1 and 2,048 on two cells and
+                                                      16,383-byte descriptors: slice 0 gets
+                                                      7,667,244 quanta against a bound of
+                                                      81,957.0 apart
+105     ``rtl/discard_sweep.sv`` line 217, the order  none: the order of two drop requests of
+        of two drop requests of one cycle             one cycle is free (specification 16.2)
+======  ============================================  ============================================
+
+The inputs of mutants 95 and 100 were found in Run 24 by making each
+change by hand in the RTL, for every bearer and every list, and running
+``make own-bench`` with the project's simulator: each fails several runs
+that pass without it (mutant 95 also the bearers run and the debt runs with
+``+part=front`` and ``pair``, mutant 100 the debt run with ``+part=pair``).
+Both runs are among the sign-off's share-bench runs, which did not catch
+the sign-off's own form of the two mutants in Runs 22 and 23, and with the
+release bars only the top-level testbench counts, which is locked.
