@@ -189,7 +189,9 @@ frozen check was run again alone (``--only frozen``) and stops with
 5 Sign-off with the release bars
 --------------------------------
 
-SIGNOFF_SECTION_PLACEHOLDER
+The base and ECO revisions of Release 1.7 were run with the release bars
+on the rebuilt layouts, side by side (``make base-signoff`` at four jobs
+and ``make eco-signoff`` at three, ``SIGNOFF_FLAGS=--release``).
 
 The mutants check of the base revision passed with the release bars, the
 top-level testbench alone catching 29 of 30 mutants in all and 15 of 20 in
