@@ -7,10 +7,12 @@ Corridor-TM Open Items
 
 The five revisions of Corridor-TM (base at 815 MHz, ECO, remap and
 low-power at 850 MHz, and the 950 MHz revision) are built from the RTL of
-Release 1.7, laid out in Run 22. The base revision passed sign-off in Run
-23 (``SIGNOFF PASS`` without the release bars). ``signoff/pending`` holds
-one row, the ECO revision's frozen check, which cannot compare an ECO round
-that changes no cell (section 5.4). The items below stay open as known
+Release 1.7. The base revision passed sign-off with the release bars in Run
+24 (``SIGNOFF PASS``). ``signoff/pending`` holds the ECO revision's frozen
+check, which cannot compare an ECO round that changes no cell (section
+5.4), the 950 MHz revision's setup and macro clock misses (sections 3.3 and
+3.9), and the function misses of sections 2.3 and 2.6 to 2.8, which are
+listed misses of the share bench. The items below stay open as known
 limits and weaknesses, each with its reason.
 
 2 Function of the revisions
