@@ -66,8 +66,14 @@ at SS and hold +15.8 ps at FF, the timing audit, electrical, DRC, LVS, IR
 drop (1.10%), coverage (99.5% of lines, 97.7% of branches), mutants by the
 top-level testbench alone (96.7% in all, 75% in control logic, bars 85% and
 70%) and its 24 gate-level runs, and the own checks of `make base-signoff`
-passed. ECO_RELEASE_PLACEHOLDER The remap, low-power and 950 MHz revisions
-were laid out on the RTL of Release 1.7 and their own checks run. OTHER_RELEASE_PLACEHOLDER
+passed. The ECO revision's run with the release bars (Run 24) had passed 23 checks,
+among them slack, gate-level runs, DRC and mutants, with its timing audit
+still running, when this was written; its frozen check cannot compare a
+round that changes no cell, which the release bars do not accept, so it
+cannot pass (Open Items, section 5.4), and `make check-eco` stands in. The remap, low-power and 950 MHz revisions
+were laid out on the RTL of Release 1.7 and their own checks run.
+A release run of the low-power revision was started in Run 24; the remap
+and 950 MHz revisions have no release run on Release 1.7.
 Record runs (bench, size,
 placement, routing, power and slack checks) give the low-power revision
 +40.9 ps of setup at 850 MHz, +15.7 ps of hold and 118.3 mW, and the remap
