@@ -191,7 +191,24 @@ frozen check was run again alone (``--only frozen``) and stops with
 
 The base and ECO revisions of Release 1.7 were run with the release bars
 on the rebuilt layouts, side by side (``make base-signoff`` at four jobs
-and ``make eco-signoff`` at three, ``SIGNOFF_FLAGS=--release``).
+and ``make eco-signoff`` at three, ``SIGNOFF_FLAGS=--release``). The base
+revision passed every check, the record of ``runs/signoff.csv`` among
+them, since the rebuilt layout gives the figures of Run 23::
+
+    PASS  slack        36 of 36 items passed, 2160 s
+    PASS  gatesim      24 of 24 items passed, 5260 s
+    PASS  drc          3 of 3 items passed, 6265 s
+    PASS  mutants      2 of 2 items passed, 7292 s
+    PASS  sdc          21 of 21 items passed, 8076 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS corridor_tm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make base-signoff: sign-off exit 0, own checks exit 0
+
+Setup is +65.6 ps at SS and hold +15.8 ps at FF, 171.0 mW, 1.10% of drop
+on the worst rail, and 99.5% of lines and 97.7% of branches covered by the
+top-level testbench alone. The whole run took 135 minutes beside the ECO
+revision's run. The report's lines are in
+``excerpts/24_signoff_base_release.txt``.
 
 The mutants check of the base revision passed with the release bars, the
 top-level testbench alone catching 29 of 30 mutants in all and 15 of 20 in
