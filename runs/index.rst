@@ -83,6 +83,10 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 23    ECO, sign-off not ended     sign-off    +15.1     0          +15.8     -          -      26,462    87,422
 23    950 MHz, record             sign-off    -1.7      -1.8       +12.4     -          0      26,550    88,351
 23    trial, debt flags, base     route       +1.6      0          +14.9     -          -      26,886    -
+24    trial change, synthesis     synthesis   -         -          -         -          -      26,488    89,361
+24    950 MHz, margin 25 ps       route       -2.3      -3.1       +6.9      0          -      26,550    -
+24    950 MHz, grant budget +20   route       -4.1      -9.2       +13.0     0          -      26,550    -
+24    release 1.7, base, release  sign-off    +65.6     0          +15.8     -          0      26,462    87,422
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after
@@ -133,7 +137,10 @@ and were run again alone (the rows of the other three give the flow's own
 figures); Run 23, the base revision of Release 1.7 signed off on the layout
 of Run 22 with patience 6, the ECO revision's sign-off run again, and two
 trial mends of the scheduler, the second laid out as a base revision (the
-flow's own figures). The Run 18 950 MHz row gives the
+flow's own figures); Run 24, the share bench's runs of the scheduler
+faults, a trial change of the scheduler and dequeue (synthesis only), two
+950 MHz routing trials (the flow's own figures), and release runs of the
+Release 1.7 revisions on their layouts built again from the checkout. The Run 18 950 MHz row gives the
 flow's own extraction and the synthesis log's count, macros included. Rows
 named ``timing`` ran sign-off's
 timing groups alone (``--only timing``); the first of them times Run 16's
