@@ -182,7 +182,9 @@ The miss stays listed (Corridor-TM Open Items, section 3.9).
 The five layouts were built from the checkout with ``make -j2`` in 25
 minutes and gave the figures of Run 22: the 950 MHz revision's worst setup
 in the flow is +0.12 ps and its macro clock report again lands bank 0 and
-``tail_table0`` 11.7 and 11.2 ps from their targets. The ECO revision's
+``tail_table0`` 11.7 and 11.2 ps from their targets. The pictures of Run 22
+(``images/layout_22_small.png`` for the base revision) show these
+layouts. The ECO revision's
 frozen check was run again alone (``--only frozen``) and stops with
 ``frozen.start is the final layout itself``, as in Run 23.
 
