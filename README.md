@@ -145,7 +145,7 @@ sign-off command's lock, design and bench checks, the unit benches, the flow
 through placement with its checks, the equivalence of the placed netlist
 with the RTL, the early sign-off of the placed layout and the project's own
 checks, each of which is also shown failing on a bad input. From a clean
-checkout it took 49 minutes in Run 22, beside other runs (45 in Run 21). The main other targets are given
+checkout with an empty home it took 38 minutes in Run 24, beside three sign-off runs (49 in Run 22). The main other targets are given
 in the following table.
 
 | Target | What it does |
