@@ -212,12 +212,40 @@ top-level testbench alone. The whole run took 135 minutes beside the ECO
 revision's run. The report's lines are in
 ``excerpts/24_signoff_base_release.txt``.
 
+The ECO revision's run ended with ``SIGNOFF FAIL`` and 28 checks passed::
+
+    ERROR frozen       0 of 1 items passed, 27 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    PASS  slack        36 of 36 items passed, 2578 s
+    PASS  mutants      2 of 2 items passed, 8221 s
+    FAIL  record       30 of 31 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL corridor_tm-eco (not signed off): 28 passed; failed: frozen, record; not applicable: antenna, rebuilt, levels, faults
+    make eco-signoff: sign-off exit 1, own checks exit 0
+
+The frozen check cannot compare a round that changes no cell, and with the
+release bars its pending row does not count (Corridor-TM Open Items,
+section 5.4); ``make check-eco`` stands in and passes (0 of 103,805 cells
+touched). The record check failed because the ECO revision's rows of
+``runs/signoff.csv`` lack the four figures of the timing audit, whose run in
+Run 23 had not ended. Its setup slack is +15.1 ps at 1176.4 ps and its hold
+slack +15.8 ps, its mutants 93.3% in all and 70% in control logic (14 of 20,
+bar 70%), and the timing audit passed. The report's lines are in
+``excerpts/24_signoff_eco_release.txt``.
+
 The mutants check of the base revision passed with the release bars, the
 top-level testbench alone catching 29 of 30 mutants in all and 15 of 20 in
 control logic (bars 85% and 70%). Its new ``test=sched`` cases catch
 mutants 96, 97, 101 and 109, which the top-level testbench missed in Runs
 21 to 23. The mutants that survive are given in the following table, with
-the input that tells each apart.
+the input that tells each apart. The ECO revision's run, in which the
+testbench runs at the 850 MHz period, missed two more: mutant 23 (all
+modules, ``rtl/scheduler.sv`` line 985, bit 2 of the mapping copy's reset
+value stuck at 1, caught by ``test=backpressure`` at the base period) and
+mutant 97 (control, ``rtl/scheduler.sv`` line 1301, a deep round of cell 1
+that never ends, caught by ``test=sched`` at the base period and by the
+share bench's cells run with slice quanta of 64 and 2,048 on two cells and
+16,383-byte descriptors).
 
 ======  ============================================  ============================================
 Mutant  Place and change                              Input that tells it apart

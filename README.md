@@ -66,11 +66,15 @@ at SS and hold +15.8 ps at FF, the timing audit, electrical, DRC, LVS, IR
 drop (1.10%), coverage (99.5% of lines, 97.7% of branches), mutants by the
 top-level testbench alone (96.7% in all, 75% in control logic, bars 85% and
 70%) and its 24 gate-level runs, and the own checks of `make base-signoff`
-passed. The ECO revision's run with the release bars (Run 24) had passed 23 checks,
-among them slack, gate-level runs, DRC and mutants, with its timing audit
-still running, when this was written; its frozen check cannot compare a
-round that changes no cell, which the release bars do not accept, so it
-cannot pass (Open Items, section 5.4), and `make check-eco` stands in. The remap, low-power and 950 MHz revisions
+passed. The ECO revision's run with the release bars (Run 24) ended with
+`SIGNOFF FAIL` and 28 checks passed, among them setup +15.1 ps at 850 MHz,
+hold +15.8 ps, the timing audit, gate-level runs, DRC and mutants (93.3%
+and 70%, the bench running at the 850 MHz period). It failed two: the
+frozen check, which cannot compare a round that changes no cell and whose
+pending row the release bars do not accept (Open Items, section 5.4; `make
+check-eco` stands in), and the record check, since the revision's rows of
+`runs/signoff.csv` lack the four audit figures. So the ECO revision is not
+signed off. The remap, low-power and 950 MHz revisions
 were laid out on the RTL of Release 1.7 and their own checks run.
 A release run of the low-power revision was started in Run 24; the remap
 and 950 MHz revisions have no release run on Release 1.7.
@@ -100,9 +104,9 @@ dash marks a target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 24) | +15.1 ps (Run 22) | +24.5 ps (Run 22, record run) | +40.9 ps (Run 22, record run) | -1.7 ps, misses (Run 23, record run) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 24) | +15.1 ps (Run 24) | +24.5 ps (Run 22, record run) | +40.9 ps (Run 22, record run) | -1.7 ps, misses (Run 23, record run) |
 | Fabric clock | 400 MHz | passes in the same slack check (Run 24) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | fabric paths meet; the slack check fails on two core inputs (Run 23) |
-| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 24) | +15.8 ps (Run 22) | +15.7 ps (Run 22) | +15.7 ps (Run 22) | +12.4 ps (Run 23) |
+| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 24) | +15.8 ps (Run 24) | +15.7 ps (Run 22) | +15.7 ps (Run 22) | +12.4 ps (Run 23) |
 | Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 171.0 mW (Run 24) | 174.9 mW (Run 22) | 175.1 mW (Run 22) | 118.3 mW (Run 22) | 131.9 mW (Run 23) |
 | Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
 | ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | no cell changed, the base meets 850 MHz as routed (Run 22, ECO check); 376 cells (0.36%) on the Release 1.6 base (Run 21) | 3.46%: 2,896 added, 678 removed, 15 resized, none moved (Run 22, ECO check) | - | - |
@@ -112,7 +116,7 @@ dash marks a target that does not apply to the revision.
 | Port-register skew, core | 5% of the period | 19.2 ps, limit 61.3 (Run 23) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
 | Scan, 8 chains, scan shift check | full scan | 2,514 core flops a chain, 1 x 95 fabric (Run 22, scan shift check) | the same layout as the base (Run 22) | chains 2 and 3 hold 2,515 (Run 22, scan shift check) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) |
 | Coverage, lines and branches | 90% each | 99.5%, 97.7% by the top-level testbench alone (Run 24) | 99.5%, 97.7% (Run 22) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 75% by the top-level testbench alone, with the release bars (Run 24) | 93.3%, 75% with the share bench; 93.3%, 55% alone (Run 22) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 75% by the top-level testbench alone, with the release bars (Run 24) | 93.3%, 70% by the top-level testbench alone, with the release bars (Run 24) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
 | Static IR drop | at most 3% a rail | 1.10% worst rail (Run 24) | 1.13% worst rail (Run 22) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
 | Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 24) | the same (Run 22) | the same (Run 15) | the same (Run 16) | the same (Run 17) |
 
