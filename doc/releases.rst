@@ -45,8 +45,14 @@ scheduler, dequeue and every other unit are those of Release 1.6. The share
 bench's new rewrite case found three scheduler faults that this release
 does not mend (Corridor-TM Design Review, rows F13 to F15). The ECO round
 changes no cell on the new base, which meets 850 MHz as routed. The base
-revision passed sign-off in Run 23 (``SIGNOFF PASS``, 28 checks, without the
-release bars). The following table gives the changes by file.
+revision passed sign-off with the release bars in Run 24 (``SIGNOFF PASS``,
+29 checks), on its layout built again from the checkout. The ECO
+revision's release run passed 28 checks and failed its frozen check, which
+cannot compare a round that changes no cell, and its record check, whose
+audit figures are missing (Corridor-TM Open Items, sections 5.4 and 1).
+The share bench's runs of Run 24 list further scheduler faults of this
+release (Corridor-TM Design Review, rows F16 to F18). The following table
+gives the changes by file.
 
 ==========================================  ==========================================
 File                                        Change
