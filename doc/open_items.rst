@@ -553,7 +553,12 @@ frozen check then stops with ``frozen.start is the final layout itself`` and
 judges nothing. ``signoff/pending`` lists the item with a reason that starts
 with ``tool:``, and ``make check-eco`` stands in: 0 of 103,805 standard
 cells touched, none moved, 24 macros and both supply nets unchanged
-(Run 22). The ECO revision's verdict is therefore at best SIGNOFF OPEN.
+(Run 22). The ECO revision's verdict is therefore at best SIGNOFF OPEN,
+and with the release bars, which accept no open item, it fails (Run 24).
+The revision's rows of ``runs/signoff.csv`` also lack the four figures of
+the timing audit, whose run of Run 23 had not ended when the record was
+written, so its record check fails as well, and ``signoff/pending`` lists
+it; a record run of the four audit checks renews them.
 
 5.5 Timing audit time-out
 -------------------------

@@ -49,7 +49,7 @@ revision passed sign-off with the release bars in Run 24 (``SIGNOFF PASS``,
 29 checks), on its layout built again from the checkout. The ECO
 revision's release run passed 28 checks and failed its frozen check, which
 cannot compare a round that changes no cell, and its record check, whose
-audit figures are missing (Corridor-TM Open Items, sections 5.4 and 1).
+audit figures are missing (Corridor-TM Open Items, section 5.4).
 The share bench's runs of Run 24 list further scheduler faults of this
 release (Corridor-TM Design Review, rows F16 to F18). The following table
 gives the changes by file.
