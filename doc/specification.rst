@@ -492,7 +492,8 @@ Masked table write and read of the same row   read returns old slots, forwarding
 
 Slice and cell state stays in flops, because each cell's selector reads all of
 its slices every cycle. The number of slices per cell is the parameter
-``SLICES_PER_CELL``, accepted from 4 to 12, and it is set to 4. The first
+``SLICES_PER_CELL``, accepted from 4 to 12, and it is set to 4. Built
+with 12, the block loses pick slots to refused picks (section 10.1). The first
 synthesis counted 76,066 cells at 8 slices per cell and 63,266 at 4, about
 3,300 cells for each slice per cell, so 4 is the setting in the accepted range
 nearest to the planned 50,000 cells (Run 01 of the run records). With the later
