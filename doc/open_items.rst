@@ -11,8 +11,10 @@ Release 1.7. The base revision passed sign-off with the release bars in Run
 24 (``SIGNOFF PASS``). ``signoff/pending`` holds the ECO revision's frozen
 check, which cannot compare an ECO round that changes no cell (section
 5.4), the 950 MHz revision's setup and macro clock misses (sections 3.3 and
-3.9), and the function misses of sections 2.3 and 2.6 to 2.8, which are
-listed misses of the share bench. The items below stay open as known
+3.9), the ECO and low-power revisions' record figures (section 5.4 and
+Run 24), the low-power revision's planted fault that no run catches
+(section 4.13), and the function misses of sections 2.3 and 2.6 to 2.8,
+which are listed misses of the share bench. The items below stay open as known
 limits and weaknesses, each with its reason.
 
 2 Function of the revisions
@@ -497,6 +499,21 @@ the warning (``make ahb-reset-start``), and the Release 1.6 slave fails it
 sample low and the reset's flops do not, shorter than the minimum of
 Corridor-TM Specification, section 9.3, would end an open wait state with
 ERROR and no reset after it; the access may still be performed by the core.
+
+4.13 Planted mapping-plan fault of the remap scheduler
+------------------------------------------------------
+
+The sign-off configurations of the remap, low-power and 950 MHz revisions
+plant ``tests/faults/remap_map_blocks.patch``, in which a mapping plan keeps
+its list out of the pop choice while a bearer is stale, and expect the
+remap revision's scheduler unit bench (``make remap-unit``) to fail its
+starve case. On Release 1.7 the bench passes with the fault: the starve
+case at a spacing of 40 cycles ends at 0.690 of its bound with and without
+it, so the low-power revision's release run of Run 24 failed its faults
+check, and ``signoff/pending`` lists it. The remap and 950 MHz revisions
+carry the same entry and were not run. The unit bench is locked, so the
+fault needs a test of its own that tells it apart, which does not exist
+yet.
 
 5 Tools and sign-off
 ====================

@@ -233,6 +233,35 @@ slack +15.8 ps, its mutants 93.3% in all and 70% in control logic (14 of 20,
 bar 70%), and the timing audit passed. The report's lines are in
 ``excerpts/24_signoff_eco_release.txt``.
 
+The low-power revision's release run (``make lp-signoff`` at four jobs,
+started after the base run ended) ended with ``SIGNOFF FAIL`` and 28 checks
+passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      3 of 3 items passed, 7730 s
+    FAIL  faults       2 of 3 items passed, 15 s
+            fail remap_map_blocks: the command exited with 0 and did not print 'remap_unit: FAIL +case=starve +writes=300 +busy=1 +spacing=40'
+    FAIL  record       34 of 35 items passed, 0 s
+            fail excepted_endpoints: 37098, recorded as 37094 (within 0.02)
+    SIGNOFF FAIL corridor_tm-lp (not signed off): 28 passed; failed: faults, record; not applicable: frozen, antenna, rebuilt, levels
+
+Its setup slack is +40.9 ps at 1176.4 ps and its hold slack +15.7 ps, with
+118.3 mW (limit 130), 0.74% of drop on the worst rail, 99.5% and 97.7% of
+lines and branches, and mutants 86.7% in all and 70% in control logic (14
+of 20, survivors 92, 95, 97, 98, 100 and 105, as in the ECO revision). The
+planted fault ``remap_map_blocks`` no longer changes the remap scheduler
+unit bench's runs (Corridor-TM Open Items, section 4.13), and the recorded
+count of excepted endpoints predates the Release 1.7 layout. Both are
+listed in ``signoff/pending``. The report's lines are in
+``excerpts/24_signoff_lp_release.txt``.
+
+The remap revision's release run was started beside the other three and
+ended by the kernel for memory after 10 minutes (its sign-off process held
+9.9 GB); it was not run again. A record run of the ECO revision's four
+audit checks, to renew its missing figures, was started at 03:38 and
+stopped unfinished when this record was written. The 950 MHz revision had
+no release run.
+
 The mutants check of the base revision passed with the release bars, the
 top-level testbench alone catching 29 of 30 mutants in all and 15 of 20 in
 control logic (bars 85% and 70%). Its new ``test=sched`` cases catch

@@ -88,6 +88,7 @@ Run   Design                      Stage       WNS (ps)  TNS (ps)   Hold      Ove
 24    950 MHz, grant budget +20   route       -4.1      -9.2       +13.0     0          -      26,550    -
 24    release 1.7, base, release  sign-off    +65.6     0          +15.8     -          0      26,462    87,422
 24    ECO, release, fails         sign-off    +15.1     0          +15.8     -          0      26,462    87,422
+24    low-power, release, fails   sign-off    +40.9     0          +15.7     -          0      26,467    88,095
 ====  ==========================  ==========  ========  =========  ========  =========  =====  ========  ======
 
 Area is the synthesized cell and macro area. Cells is the count after

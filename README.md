@@ -76,12 +76,17 @@ check-eco` stands in), and the record check, since the revision's rows of
 `runs/signoff.csv` lack the four audit figures. So the ECO revision is not
 signed off. The remap, low-power and 950 MHz revisions
 were laid out on the RTL of Release 1.7 and their own checks run.
-A release run of the low-power revision was started in Run 24; the remap
-and 950 MHz revisions have no release run on Release 1.7.
-Record runs (bench, size,
-placement, routing, power and slack checks) give the low-power revision
-+40.9 ps of setup at 850 MHz, +15.7 ps of hold and 118.3 mW, and the remap
-revision +24.5 ps, +15.7 ps and 175.1 mW (Run 22). The record run of the
+The low-power revision's release run (Run 24) ended with `SIGNOFF FAIL`
+and 28 checks passed (setup +40.9 ps at 850 MHz, hold +15.7 ps, 118.3 mW,
+mutants 86.7% and 70%); its faults check failed because the planted
+mapping-plan fault no longer changes the locked remap unit bench's runs
+(Open Items, section 4.13), and its record check on one audit figure
+recorded before the Release 1.7 layout. Both are in `signoff/pending`. The
+remap revision's release run was ended by the kernel for memory beside
+three other runs, and the 950 MHz revision had none.
+A record run (bench, size, placement, routing, power and slack checks)
+gives the remap revision +24.5 ps of setup at 850 MHz, +15.7 ps of hold and
+175.1 mW (Run 22). The record run of the
 950 MHz revision (Run 23) fails its slack check by 1.7 ps at SS on two
 core-clock input paths, with +12.4 ps of hold and 131.9 mW (Open Items,
 section 3.9), and is listed in `signoff/pending`; two trials of Run 24
@@ -104,10 +109,10 @@ dash marks a target that does not apply to the revision.
 
 | Target | Limit | Base, 815 MHz | ECO, 850 MHz | Remap, 850 MHz | Low-power, 850 MHz | 950 MHz |
 |---|---|---|---|---|---|---|
-| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 24) | +15.1 ps (Run 24) | +24.5 ps (Run 22, record run) | +40.9 ps (Run 22, record run) | -1.7 ps, misses (Run 23, record run) |
+| Core clock, setup in `func` at SS | 1226.9 ps base, 1176.4 ps at 850 MHz, 1052.6 ps at 950 MHz | +65.6 ps (Run 24) | +15.1 ps (Run 24) | +24.5 ps (Run 22, record run) | +40.9 ps (Run 24, release run) | -1.7 ps, misses (Run 23, record run) |
 | Fabric clock | 400 MHz | passes in the same slack check (Run 24) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | passes in the same slack check (Run 22) | fabric paths meet; the slack check fails on two core inputs (Run 23) |
-| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 24) | +15.8 ps (Run 24) | +15.7 ps (Run 22) | +15.7 ps (Run 22) | +12.4 ps (Run 23) |
-| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 171.0 mW (Run 24) | 174.9 mW (Run 22) | 175.1 mW (Run 22) | 118.3 mW (Run 22) | 131.9 mW (Run 23) |
+| Hold at FF, `func` and `shift` | no violation | +15.8 ps (Run 24) | +15.8 ps (Run 24) | +15.7 ps (Run 22) | +15.7 ps (Run 24) | +12.4 ps (Run 23) |
+| Power, workload at TT | at most 130 mW for the low-power and 140 mW for the 950 MHz revision, none for the base, ECO and remap revisions | 171.0 mW (Run 24) | 174.9 mW (Run 22) | 175.1 mW (Run 22) | 118.3 mW (Run 24) | 131.9 mW (Run 23) |
 | Frame | outline, macro places, pins and grid of the released revisions | - | - | - | die area, 24 macros, 278 pins, VDD and VSS wiring and the LEF's size and pin shapes equal to the base and remap revisions' (Run 16, frame check) | the same, against the base and remap revisions (Run 17, frame check) |
 | ECO budget | at most 4% of the starting revision's cells touched, moves at most 5 um | - | no cell changed, the base meets 850 MHz as routed (Run 22, ECO check); 376 cells (0.36%) on the Release 1.6 base (Run 21) | 3.46%: 2,896 added, 678 removed, 15 resized, none moved (Run 22, ECO check) | - | - |
 | Move of a remapped or disabled bearer | within B = 66 x (n + 13 + M) + 2 x W cycles (Corridor-TM Specification, section 6.4.2) | - | - | first descriptor on the new cell within 26 cycles of the write's OKAY (`test=remap`), at most 0.686 of B in the scheduler unit bench (Run 15) | `test=remap` passes in the sign-off bench (Run 16) | `test=remap` passes in the sign-off bench (Run 17) |
@@ -115,9 +120,9 @@ dash marks a target that does not apply to the revision.
 | SLVT share of routed cells, Vt-mix check | at most 28% | 7.9% (Run 22) | 7.9% (Run 22) | 8.4% (Run 22) | 8.9% (Run 22) | 17.5% (Run 22) |
 | Port-register skew, core | 5% of the period | 19.2 ps, limit 61.3 (Run 23) | 26.9 ps, limit 58.8 (Run 14) | 26.3 ps (Run 15) | 37.5 ps (Run 16) | 25.0 ps, limit 52.6 (Run 17) |
 | Scan, 8 chains, scan shift check | full scan | 2,514 core flops a chain, 1 x 95 fabric (Run 22, scan shift check) | the same layout as the base (Run 22) | chains 2 and 3 hold 2,515 (Run 22, scan shift check) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) | 2,514 to 2,515 core flops a chain, 95 fabric (Run 22) |
-| Coverage, lines and branches | 90% each | 99.5%, 97.7% by the top-level testbench alone (Run 24) | 99.5%, 97.7% (Run 22) | 99.5%, 97.4% (Run 15) | 99.5%, 97.4% (Run 16) | 99.5%, 97.2% (Run 17) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 75% by the top-level testbench alone, with the release bars (Run 24) | 93.3%, 70% by the top-level testbench alone, with the release bars (Run 24) | 96.7%, 85% (Run 15) | 90%, 85% (Run 16) | 90%, 85% (Run 17) |
-| Static IR drop | at most 3% a rail | 1.10% worst rail (Run 24) | 1.13% worst rail (Run 22) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 16) | 0.82% worst rail (Run 17) |
+| Coverage, lines and branches | 90% each | 99.5%, 97.7% by the top-level testbench alone (Run 24) | 99.5%, 97.7% (Run 22) | 99.5%, 97.4% (Run 15) | 99.5%, 97.7% (Run 24) | 99.5%, 97.2% (Run 17) |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 75% by the top-level testbench alone, with the release bars (Run 24) | 93.3%, 70% by the top-level testbench alone, with the release bars (Run 24) | 96.7%, 85% (Run 15) | 86.7%, 70% (Run 24) | 90%, 85% (Run 17) |
+| Static IR drop | at most 3% a rail | 1.10% worst rail (Run 24) | 1.13% worst rail (Run 22) | 1.13% VSS (Run 15) | 0.74% worst rail (Run 24) | 0.82% worst rail (Run 17) |
 | Routing, M1 to M7 | no violation | 0 router violations, DRC and LVS pass (Run 24) | the same (Run 22) | the same (Run 15) | the same (Run 16) | the same (Run 17) |
 
 The targets in the following table are set by the RTL and the frozen
