@@ -238,8 +238,9 @@ with its reason, in the section named.
 | 4.10 | The sweep arbiters' arms for a pointer that has waited 32 cycles are reached by no run. |
 | 4.11 | Releases 1.6 and 1.7: with the share bench the control mutants are caught 15 of 20 (bar 14); with the release bars only the top-level testbench counts, which catches 11; each survivor is listed with the input that tells it apart. |
 | 4.12 | Mended in Release 1.7: the gate-level runs from random register values pass 24 of 24 on the base and ECO revisions (Run 22); listed for the one case left, a port reset pulse below the minimum length that only the warning's flops sample. |
+| 4.13 | The planted remap mapping-plan fault no longer changes any run of the locked remap unit bench, so the low-power revision's faults check fails (Run 24); pending. |
 | 5.1 | Tool: the sign-off command's RTL reader crashes at random on several threads. |
 | 5.2 | The sign-off DRC deck runs on 90 of 450 windows and leaves 14 rules unjudged. |
 | 5.3 | Figures that depend on the SRAM macros rest on typical-only views and are estimates. |
-| 5.4 | Tool: the frozen check cannot compare an ECO round that changes no cell; pending with a `tool:` reason, and `make check-eco` stands in. |
+| 5.4 | Tool: the frozen check cannot compare an ECO round that changes no cell; pending with a `tool:` reason, and `make check-eco` stands in. The ECO revision's record also lacks its four audit figures; pending. |
 | 5.5 | The timing audit of four checks takes up to three hours beside a second sign-off; patience 6 gives it four, and the base revision's audit passed in Run 23. |
